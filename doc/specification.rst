@@ -1,0 +1,569 @@
+.. ==========================================================================
+.. specification.rst : Viridian-ASF slice datasheet
+.. ==========================================================================
+
+==========================================
+Viridian-ASF adapter finder: specification
+==========================================
+
+1. Overview
+===========
+
+Viridian-ASF finds adapter sequences in the base-call stream of one slice of
+a circular-template sequencer's stream processor and reports subread
+boundaries. Base calls arrive on a 64-bit valid/ready stream at one beat a
+cycle, 16 bases a beat. Four lanes hash every read position into a seed table
+and emit each hit with 64 bases of context. A verify partition runs a banded
+edit distance of the 45-base adapter against each candidate and returns the
+results in per-well order. The top merges the results into 64-bit
+subread-boundary records. Registers sit behind a 32-bit AHB-Lite slave on the
+fabric clock.
+
+The slice is built in ASAP7 at 1.1 GHz (909 ps, SS 0.63 V 100 C). It has two
+levels, listed in the table below.
+
+======================  ===========  =======================  ===================================
+Level                   Module       Instances                Memories
+======================  ===========  =======================  ===================================
+lane partition          asf_lane     u_lane0 to u_lane3       2 x fakeram_256x128, 4 x fakeram7_64x28
+verify partition        asf_verify   u_verify                 3 x fakeram_256x64
+top                     asf_top                               none
+======================  ===========  =======================  ===================================
+
+Every memory, clock gate and synchronizer is instantiated through a project
+wrapper (asf_sram_256x128, asf_sram_256x64, asf_sram_64x28, asf_clock_gate,
+asf_sync, asf_reset_sync). The kit macro inside each memory wrapper is named
+u_macro.
+
+2. Data formats
+===============
+
+2.1 Base call beat
+------------------
+
+A base is two bits (A = 0, C = 1, G = 2, T = 3). The beat on ``bc_data`` has
+the fields below. Base k of a beat is read position ``position + k``.
+
+==========  =======  ===================================================
+Bits        Field    Meaning
+==========  =======  ===================================================
+31:0        bases    base k in bits 2k+1:2k, base 0 first in read order
+41:32       well     well ID, 0 to 1023
+61:42       position read position of base 0
+62          last     last beat of the read
+63          first    first beat of the read
+==========  =======  ===================================================
+
+A beat is well-formed when ``first`` is set exactly when ``position`` is 0,
+and ``position[3:0]`` is 0. Any other beat is accepted, dropped and counted
+(CNT_DROPPED, interrupt source FRAMING). Reads start at position 0 and grow
+by 16 bases a beat, so the longest read that the 20-bit position allows is
+1,048,576 bases (65,536 beats). The beats of one well must arrive in read
+order. Beats of different wells may interleave freely.
+
+Well w is served by lane ``w mod 4`` as local well ``w / 4``. The lane beat
+(``beat_data[61:0]``) is ``{first, last, position[19:0], well[9:2],
+bases[31:0]}``.
+
+2.2 Candidate
+-------------
+
+A candidate is a hit with its context, sent from a lane to verify on
+``candN_data[167:0]``.
+
+==========  ===========  ===========================================================
+Bits        Field        Meaning
+==========  ===========  ===========================================================
+127:0       context      64 bases, base k in bits 2k+1:2k, base 0 oldest
+147:128     position     read position of context base 8 (signed, two's complement)
+155:148     well         local well
+156         read_first   first candidate of the current read of this well
+161:157     reserved     zero
+167:162     after        count of context bases after the end of the hit's read
+==========  ===========  ===========================================================
+
+Context base 8 is the adapter's expected start, so the seed offset is not
+carried. The position is counted from the start of the read that holds the
+hit's k-mer, which is the current read or, for a tail hit, the read that
+ended before it. It ranges from -34 to 1,048,565 and is negative only when
+the read starts inside an adapter. The count of context bases before the
+read's start is implied by the position, ``before = max(0, 8 - position)``,
+at most 42. ``after`` is at most 45. Context bases before the read's start
+or after its end are zero.
+
+2.3 Result
+----------
+
+Verify returns one result for each candidate on ``res_data[56:0]``.
+
+==========  ===========  ===========================================================
+Bits        Field        Meaning
+==========  ===========  ===========================================================
+9:0         well         slice well, ``{local well, lane}``
+29:10       start        adapter start, equal to the candidate position
+49:30       end          read position of the adapter's last base
+54:50       distance     banded edit distance, 31 when the result fails
+55          pass         distance at most the threshold
+56          read_first   copied from the candidate
+==========  ===========  ===========================================================
+
+For a failing result ``end`` is ``start + 44``.
+
+2.4 Record
+----------
+
+The top sends one 64-bit record on ``rec_data`` for each subread boundary.
+
+==========  ===========  ===========================================================
+Bits        Field        Meaning
+==========  ===========  ===========================================================
+9:0         well         slice well
+29:10       start        adapter start of the best result
+49:30       end          adapter end of the best result
+54:50       distance     best distance
+60:55       merged       passing results merged into the boundary, saturating at 63
+61          split        emitted early because the merge table was full
+63:62       reserved     zero
+==========  ===========  ===========================================================
+
+3. Lane
+=======
+
+3.1 Window path
+---------------
+
+Each lane serves 256 local wells. Its window memory is two 256x128 SRAMs
+addressed by local well, holding the well's last 128 bases (the older 64 in
+``u_window_lo``, the newer 64 in ``u_window_hi``). A beat is handled in a
+four-cycle slot, and the lane accepts at most one beat a slot
+(``beat_ready`` is high only in the slot's first cycle).
+
+=====  =====================================================================
+Cycle  Window path
+=====  =====================================================================
+0      beat accepted, both SRAMs read at the beat's well
+1      SRAM data merged with the 16 new bases into V[0:143]
+2      V[16:143] written back (V[128:143] are the beat's bases)
+=====  =====================================================================
+
+V[x] holds read position ``p - 128 + x`` for a beat at position p. The next
+beat of the same well can be read in cycle 4 at the earliest, after the write
+in cycle 2, so the loop closes in four cycles with no bypass. The window is
+not cleared by reset. Bases that lie before a well's first read after reset
+are never scanned and never reach a candidate.
+
+3.2 K-mer scan
+--------------
+
+Every slot scans 16 k-mer slots, each an 11-base k-mer V[s:s+10] with s from
+73 to 88 (read positions ``p - 55`` to ``p - 40``). The k-mer value is
+``kmer[2j+1:2j] = V[s+j]``, j = 0 to 10. Four k-mers are hashed a cycle in
+cycles 2 to 5 of the slot (k-mer slots 0 to 3, 4 to 7, 8 to 11, 12 to 15).
+Each group reads the four seed copies one cycle later (copy i serves k-mer
+slot 4g + i) and compares one cycle after that. The bucket is
+
+``bucket = kmer[5:0] ^ kmer[11:6] ^ kmer[17:12] ^ {2'b00, kmer[21:18]}``
+
+A seed entry is ``{offset[5:0], seed[21:0]}``. Offset 63 marks an empty
+bucket, and offsets 0 to 34 are valid. A hit is an entry with a valid offset
+whose seed equals the k-mer. A k-mer slot belongs to the read that holds all
+11 of its bases. A slot is looked up only when the lane is enabled
+(``cfg_enable``) and the slot is one of the following:
+
+* a current-read slot: ``s_read = p - 55 + i >= 0``;
+* a tail slot: the slot lies wholly in the previous read of this well
+  (``s_read <= -11`` and ``L + s_read >= 0``, L being the ended read's length
+  in bases) and its tail group is pending (section 3.3).
+
+Every other slot is suppressed, among them the ten slots that straddle two
+reads. A hit with offset o at a k-mer starting in V[s] has its context at
+V[s-o-8] to V[s-o+55] and its position ``s_read - o`` in the coordinates of
+the k-mer's read (``L + s_read - o`` for a tail hit). The shift amount
+``s - o - 8`` lies between 31 and 80.
+
+3.3 Tail of a read
+------------------
+
+A read of length L (in bases, a multiple of 16) has k-mers at read positions
+0 to L - 11. Its last beat scans up to L - 56, so 45 k-mers are left, its
+tail. They fall in three groups of 16 slots: group k covers read positions
+``L - 55 + 16k`` to ``L - 40 + 16k`` (the last three slots of group 2
+straddle). The lane keeps for each local well a tail state (0, 1 or 2 = the
+next group to scan, 3 = nothing pending), the ended read's length in beats
+(16 bits) and a read-first bit. Reset sets every tail state to 3 and every
+read-first bit to 0.
+
+* The last beat of a read sets the tail state to 0 and stores the length.
+  If the state was not 3 after the beat's own scan, the pending groups of the
+  previous read are lost and ``stat_tail_drop`` pulses once.
+* Beat k of the next read (k = 0, 1, 2) scans group k in its slots when the
+  tail state is k, and then moves the state to k + 1 (3 after group 2). When
+  the state is greater than k, the group was already scanned in idle slots
+  and the beat scans no tail slots. When it is less than k, the group is lost
+  (``stat_tail_drop``) and the state moves to 3.
+* A slot with no beat, with the lane enabled and not stalled, is an idle
+  slot. It scans the next group of the lowest-numbered local well whose tail
+  state is 0 to 2, with V taken as the window shifted by 16k bases (V[x] =
+  window[x + 16k], zero beyond the window), so the same slots V[73:88] cover
+  group k.
+
+So each read position is scanned exactly once, and no slot is added at full
+rate. A read shorter than 48 bases ends the previous read's tail scan early.
+The read-first bit is set by a first beat and cleared when a current-read
+hit of that read enters the hit FIFO. That hit's candidate carries
+``read_first`` = 1.
+
+While the lane is disabled, every slot is suppressed, and the window, the tail
+states and the lengths are updated as if the slots had been scanned.
+
+3.4 Hits and candidates
+-----------------------
+
+A hit enters a 32-entry hit FIFO with its shift amount, position, ``after``
+count, read-first flag and the index of its V copy. V is copied into a ring
+of four V copies when the slot's k-mer path starts, so the next beat's merge
+cannot overwrite it. A V copy is freed when the last hit that uses it leaves
+the FIFO. A six-stage logarithmic shifter on two-bit symbols, split over two
+pipeline stages, selects the 64 context bases, and the bases outside the read
+are zeroed. The candidate pipeline is a valid/ready pipeline whose last stage
+is a two-entry skid buffer, so ``cand_data`` leaves the lane from a register.
+Candidates leave in hit order, and ``stat_candidate`` pulses for each.
+
+3.5 Lane-wide stall
+-------------------
+
+At full rate every lookup slot is used, so a lost slot is never made up. One
+lane-wide stall freezes hashing, seed reads, compares and the V copy, and
+blocks the next beat. It is raised in the cycle of a seed write, and while
+fewer than eight hit FIFO entries or no V copy are free. The window path
+always finishes its current beat. The seed memories' outputs are captured, so
+a frozen compare keeps its data. ``stat_stall`` pulses in each stalled cycle.
+
+A seed write (``seed_we`` with ``seed_addr`` and ``seed_wdata``) is accepted
+in any cycle. It writes the same entry into all four copies in one stalled
+cycle, and a lookup in the next cycle sees the new entry. A seed write during
+traffic therefore costs one lookup cycle. The seed memories are not cleared
+by reset, so software loads the table before it sets CTRL.ENABLE.
+
+4. Verify
+=========
+
+4.1 Queue and dispatch
+----------------------
+
+Each candidate bus ends in a holding register with a registered
+``candN_ready``. A round-robin arbiter moves one candidate a cycle from the
+holding registers into the queue, three single-port 256x64 SRAMs at one
+address (192 bits, 170 used with the lane number), 256 candidates deep. A
+dequeue has priority over an enqueue, so the queue is accessed once a cycle.
+Candidates of one lane keep their order through the queue.
+
+``ENGINES`` engines (parameter, 4 to 12, set to 8) verify candidates. A
+reorder buffer has one slot for each dispatched candidate that has not
+retired, ``2 x ENGINES`` slots in all. A candidate is dispatched when an
+engine and a reorder slot are free. Results retire in dispatch order, which
+gives per-well order, onto ``res_valid``/``res_ready``. An engine is freed at
+completion, and dispatch waits only when every slot is taken.
+
+4.2 Banded edit distance
+------------------------
+
+The engine aligns the adapter A[0:44] (CFG adapter, base i in bits 2i+1:2i)
+against the context C[0:63]. A context base outside the read (the first
+``before`` bases and the last ``after`` bases) matches any adapter base. The
+distance is defined by the recurrence below, with rows i = 0 to 45 and
+columns j = 0 to 61. Cell (i, j) exists when ``0 <= j - i <= 16``, a band of
+plus or minus 8 around the expected start at context base 8.
+
+* ``D[0][j] = 0`` for j = 0 to 16.
+* ``D[i][j] = min(D[i-1][j-1] + cost, D[i][j-1] + 1, D[i-1][j] + 1)``, with
+  ``cost = 0`` when A[i-1] matches C[j-1] and 1 otherwise, and cells outside
+  the band left out of the minimum.
+* The distance is the least ``D[45][j]`` over j = 45 to 61, and the end
+  column is the smallest j that reaches it. The result's end is ``position +
+  j - 9``.
+* Distances above 31 saturate at 31. The result passes when the distance is
+  at most CFG threshold, and a failing result reports distance 31.
+
+The engine processes one context column a cycle as a 17-bit bit-parallel
+column update, so one candidate takes at most 64 cycles including its load,
+and the next context is loaded as the last column is consumed. An engine ends
+a candidate early, as failing, once every cell of a column j from 16 to 44
+exceeds the threshold, because every path to row 45 crosses that column and
+no cost is negative. Engines therefore finish out of order. Early ends change
+only the timing, never a result.
+
+4.3 Throughput
+--------------
+
+Each engine verifies one candidate in 64 cycles at most, so verify clears
+``ENGINES / 64`` candidates a cycle. Each adapter occurrence gives about 27
+hits (its 35 k-mers into 64 buckets). The slice therefore sustains 16 bases a
+cycle while adapters lie at least ``16 x 64 x 27 / ENGINES`` bases apart in
+its input, as the table below gives.
+
+=========  ===================================
+ENGINES    Minimum adapter spacing (bases)
+=========  ===================================
+4          6,912
+8          3,456
+12         2,304
+=========  ===================================
+
+Closer adapters fill the queue and then stall the lanes through
+``candN_ready``. The input then slows, and nothing is lost.
+
+5. Top
+======
+
+5.1 Ingress
+-----------
+
+The ingress register sits at the west edge. ``bc_ready`` comes from a
+two-entry skid buffer, so it does not depend on ``bc_data``. Ill-formed beats
+are dropped there. Beats are steered by ``well[1:0]`` into a four-entry FIFO
+for each lane, placed beside that lane's ``beat_`` pins. A full lane FIFO
+holds the ingress. ``bc_ready`` is low while the core is in reset and until
+the configuration has been sent again after a core reset (section 6.3).
+
+5.2 Merge
+---------
+
+The merge stage turns results into records. It holds up to 32 open
+boundaries, at most one for each well, ordered by the time they were opened.
+For each result of well w, in order:
+
+1. If ``read_first`` is set, the open boundary of w, if any, is emitted.
+2. A failing result does nothing more.
+3. A passing result that overlaps the open boundary of w (the ranges
+   ``[start, end]`` meet, compared as signed numbers) is merged: ``merged``
+   grows by one, and when its distance is smaller than the boundary's, the
+   boundary takes its start, end and distance.
+4. A passing result that does not overlap emits the open boundary of w and
+   opens a new one with ``merged`` = 1.
+5. When a boundary must be opened and the table is full, the oldest boundary
+   is emitted first with ``split`` set.
+
+A boundary is also emitted when it has been open for MERGE_AGE accepted
+beats (default 6,144), oldest first, and every open boundary is emitted
+when software writes COMMAND.FLUSH. Records leave from a register at the east
+edge. When ``rec_ready`` is low the merge stage holds ``res_ready`` low.
+
+With all 1,024 wells interleaved at full rate, a well sends a beat every
+1,024 cycles, and an adapter's hits come from three beats of its well, so its
+results arrive over about 2,048 cycles plus the queue's delay. At the rated
+spacing of section 4.3 a new boundary opens every 216 cycles, so 6,144 beats
+keep about 28 boundaries open, within the 32 entries. Inserts must be at
+least 1,000 bases long, so that the well's next adapter opens after its
+boundary has aged out.
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+=========  ==========  ====================================================
+Clock      Period      Use
+=========  ==========  ====================================================
+clk        909 ps      core: ingress, lanes, verify, merge, counters
+hclk       2000 ps     fabric: AHB-Lite slave and the CSR copies
+=========  ==========  ====================================================
+
+The clocks are asynchronous. In scan shift mode both run at 10 ns. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
+
+6.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a reset
+synchronizer (two flops, ``test_mode`` bypass). The core reset then runs
+through a two-stage registered pipeline into each partition's ``rst_n``,
+which adds a stage of its own. ``hresetn`` is the synchronous reset of the
+hclk domain, because AHB-Lite releases it on an hclk edge and a slave
+cannot hold off an address phase. The core domain sees a synchronized copy
+of ``hresetn``, which returns the core side of both handshakes to idle.
+Only valid bits, state machines, pointers, counters and the configuration
+copies are reset. The memories are not.
+
+The minimum assertion of each reset covers the synchronizers, the reset
+pipelines and one handshake in flight.
+
+=========  ===================  =================================================
+Reset      Minimum assertion    What it resets
+=========  ===================  =================================================
+rst_n      40 ns                core domain, core copies of the configuration
+hresetn    16 hclk cycles       hclk domain, hclk copies of the configuration
+=========  ===================  =================================================
+
+6.3 Configuration copies
+------------------------
+
+Every configuration register has an hclk copy, which software reads, and a
+core copy, which the logic uses. Both reset to the same defaults. A write
+crosses to the core over a four-phase request/acknowledge handshake with the
+data held stable, and the AHB write completes (HREADYOUT high) only when the
+core has acknowledged it. When either reset ends, the CSR block sends every
+configuration word to the core again, CTRL last, and holds core accesses in
+wait states until that is done. So the two copies always agree once the
+resend ends. After a core reset the core holds ``bc_ready`` low until CTRL
+has arrived.
+
+An access that needs the core domain while ``clk`` is in reset ends with an
+AHB ERROR response and has no effect. Reads of configuration copies, ID and
+the counter snapshots do not need the core domain.
+
+7. Registers
+============
+
+The registers are 32 bits wide at word addresses. Only word accesses
+(HSIZE = 2) are supported. Other sizes and unmapped addresses end with an
+ERROR response. Core accesses are the writes marked C in the table below.
+
+=======  ==============  ======  ===========  ==============================================
+Offset   Name            Access  Reset        Fields
+=======  ==============  ======  ===========  ==============================================
+0x000    ID              R       0xA5F001nn   [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
+0x004    CTRL            RW, C   0            [0] ENABLE, lanes scan
+0x008    STATUS          R       0            [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
+0x00C    IRQ_STATUS      R/W1C   0            [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE, [3] TAIL_DROP
+0x010    IRQ_ENABLE      RW      0            [3:0], irq = OR of IRQ_STATUS and IRQ_ENABLE
+0x014    THRESHOLD       RW, C   9            [4:0] distance threshold
+0x018    MERGE_AGE       RW, C   6144         [15:0] age limit in accepted beats
+0x01C    COMMAND         W, C    0            [0] FLUSH, [1] SNAPSHOT, reads 0
+0x020    ADAPTER0        RW, C   0            adapter bases 0 to 15
+0x024    ADAPTER1        RW, C   0            adapter bases 16 to 31
+0x028    ADAPTER2        RW, C   0            [25:0] adapter bases 32 to 44
+0x030    SEED_INDEX      RW      0            [5:0] bucket
+0x034    SEED_DATA       W, C    0            [21:0] seed, [27:22] offset; writes all four lanes
+0x040    CNT_BEATS       R       0            beats accepted at bc_data
+0x044    CNT_DROPPED     R       0            ill-formed beats dropped
+0x048    CNT_CANDIDATES  R       0            candidates sent by the lanes
+0x04C    CNT_RESULTS     R       0            results from verify
+0x050    CNT_PASSED      R       0            passing results
+0x054    CNT_RECORDS     R       0            records sent
+0x058    CNT_SPLITS      R       0            records with split set
+0x05C    CNT_TAIL_DROPS  R       0            tail groups lost
+0x060    CNT_STALLS      R       0            lane stall cycles, all lanes
+=======  ==============  ======  ===========  ==============================================
+
+The counters count in the core domain, wrap at 2^32 and are cleared by a core
+reset. They are read from hclk snapshots. A write of COMMAND.SNAPSHOT copies
+every counter at one core cycle and completes when the copies have reached
+the hclk domain. COMMAND.FLUSH completes when the core has taken it, and
+STATUS.FLUSH_BUSY is high until the last open boundary has left. The
+interrupt sources are sticky flags in the core domain, read through a
+synchronizer. A write of 1 to an IRQ_STATUS bit clears the flag over the
+handshake. STATUS.CORE_READY is high when the core is out of reset and no
+resend is in progress.
+
+8. Ordering rules
+=================
+
+Requests that meet on one resource have the outcomes below.
+
+==============================================  =========================================================
+Case                                            Outcome
+==============================================  =========================================================
+two beats of one well, back to back in a lane   the second is read in cycle 4, after the first's write
+seed write against a lookup                     the write takes one stalled cycle, later lookups see it
+seed write during a stall                       accepted; the stall lasts one more cycle
+queue enqueue and dequeue in one cycle          the dequeue goes first, the enqueue waits a cycle
+full queue                                      the holding registers keep their candidates, ready falls
+full reorder buffer                             dispatch waits, the queue holds
+two results of one well                         retire in dispatch order
+full merge table                                the oldest boundary leaves with split set
+record back-pressure                            res_ready falls, verify holds, then the lanes stall
+AHB core write during a core reset              ERROR, no effect
+AHB core access during a resend                 wait states until the resend ends
+AHB access in the first cycle after hresetn     served normally
+==============================================  =========================================================
+
+9. Floorplan
+============
+
+The outline is a rectangle twice as wide as tall, about 432 x 216 um, fixed
+at RTL freeze. Base calls enter on the west edge and records leave on the
+east. AHB, clocks and scan sit on the south edge. The north edge abuts the
+neighbouring slice and has no pins.
+
+==========  ============  =============  =============
+Block       Size (um)     Place          Orientation
+==========  ============  =============  =============
+u_lane0     130 x 90      north-west     R0
+u_lane1     130 x 90      south-west     MX
+u_lane2     130 x 90      north-east     MY
+u_lane3     130 x 90      south-east     R180
+u_verify    52 x 192      centre column  R0
+==========  ============  =============  =============
+
+Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
+Channels between partitions are at most 12 um wide. Starting utilization is
+52% in each partition.
+
+10. Clock insertion
+===================
+
+The insertion delay is at most 595 ps from the slice's clock pin to any flop
+or macro and at most 350 ps inside a partition, with at most 100 ps of skew
+across both levels. The plan is about 250 ps inside each partition and about
+250 ps of top trunk, with the top's own flops delayed to the same total.
+
+11. Static IR drop
+==================
+
+The 2.5% static drop is shared as 2.0% for the top and 0.5% inside each
+partition. Memory power for IR is 3 mW per 256x128, 2 mW per 256x64 and
+0.6 mW per 64x28 (estimates).
+
+12. Partition ports
+===================
+
+Each partition has ``clk``, a synchronous active-low ``rst_n`` driven from the
+top's reset pipeline, ``scan_en``, and its own ``scan_in`` and ``scan_out``
+(two chains in a lane, four in verify). The scan outputs are tied low in the
+RTL, and the chains are stitched after placement. The lane's ports are listed
+below.
+
+=================  =====  =====  ===============================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ===============================================
+beat_valid         in     1      beat offered by the top's lane FIFO
+beat_ready         out    1      beat taken in this cycle
+beat_data          in     62     lane beat (section 2.1)
+cfg_enable         in     1      core copy of CTRL.ENABLE
+seed_we            in     1      seed write, one cycle
+seed_addr          in     6      bucket
+seed_wdata         in     28     {offset, seed}
+cand_valid         out    1      candidate valid, from a register
+cand_ready         in     1      verify's holding register can take it
+cand_data          out    168    candidate (section 2.2), from a register
+stat_candidate     out    1      a candidate left
+stat_stall         out    1      stalled cycle
+stat_tail_drop     out    1      a tail group was lost
+=================  =====  =====  ===============================================
+
+Verify's ports are listed below. ``candN_`` stands for ``cand0_`` to
+``cand3_``, and bus N carries lane N.
+
+=================  =====  =====  ===============================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ===============================================
+candN_valid        in     1      candidate from lane N
+candN_ready        out    1      holding register free, from a register
+candN_data         in     168    candidate
+res_valid          out    1      result valid, from a register
+res_ready          in     1      merge can take it
+res_data           out    57     result (section 2.3), from a register
+cfg_adapter        in     90     adapter bases, base i in bits 2i+1:2i
+cfg_threshold      in     5      distance threshold
+stat_result        out    1      a result retired
+stat_pass          out    1      a passing result retired
+stat_queue_level   out    9      candidates in the queue
+=================  =====  =====  ===============================================
+
+The slice's scan chains are allocated as follows: ``scan_in[2k+1:2k]`` to lane
+k, ``scan_in[11:8]`` to verify, ``scan_in[12]`` to the top's clk flops and
+``scan_in[13]`` to its hclk flops, with ``scan_out`` alike. The clock gates'
+test enable is ``scan_en``. ``test_mode`` bypasses the reset synchronizer and
+holds the reset pipelines released.

@@ -1,0 +1,26 @@
+// ==========================================================================
+// fakeram7_64x28.v : simulation model of the kit SRAM
+// ==========================================================================
+
+// A write replaces the word, and read data holds while the macro is idle.
+// The read port returns the old word during a write.
+module fakeram7_64x28 (
+    input  wire          clk,
+    input  wire          ce_in,
+    input  wire          we_in,
+    input  wire [5:0]   addr_in,
+    input  wire [27:0] wd_in,
+    output reg  [27:0] rd_out
+);
+
+    reg [27:0] memory [0:63];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in)
+                memory[addr_in] <= wd_in;
+        end
+    end
+
+endmodule
