@@ -2,9 +2,9 @@
 .. specification.rst : Viridian-ASF slice datasheet
 .. ==========================================================================
 
-==========================================
-Viridian-ASF adapter finder: specification
-==========================================
+=========================================
+Viridian-ASF adapter finder specification
+=========================================
 
 1. Overview
 ===========
@@ -44,21 +44,23 @@ u_macro.
 A base is two bits (A = 0, C = 1, G = 2, T = 3). The beat on ``bc_data`` has
 the fields below. Base k of a beat is read position ``position + k``.
 
-==========  =======  ===================================================
-Bits        Field    Meaning
-==========  =======  ===================================================
-31:0        bases    base k in bits 2k+1:2k, base 0 first in read order
-41:32       well     well ID, 0 to 1023
-61:42       position read position of base 0
-62          last     last beat of the read
-63          first    first beat of the read
-==========  =======  ===================================================
+==========  ==========  ===================================================
+Bits        Field       Meaning
+==========  ==========  ===================================================
+31:0        bases       base k in bits 2k+1:2k, base 0 first in read order
+41:32       well        well ID, 0 to 1023
+61:42       position    read position of base 0
+62          last        last beat of the read
+63          first       first beat of the read
+==========  ==========  ===================================================
 
 A beat is well-formed when ``first`` is set exactly when ``position`` is 0,
 and ``position[3:0]`` is 0. Any other beat is accepted, dropped and counted
 (CNT_DROPPED, interrupt source FRAMING). Reads start at position 0 and grow
 by 16 bases a beat, so the longest read that the 20-bit position allows is
-1,048,576 bases (65,536 beats). The beats of one well must arrive in read
+1,048,576 bases (65,536 beats). Positions are counted modulo 2^20, and two
+positions are compared by the sign of their 20-bit difference, which is exact
+for positions less than 2^19 apart. The beats of one well must arrive in read
 order. Beats of different wells may interleave freely.
 
 Well w is served by lane ``w mod 4`` as local well ``w / 4``. The lane beat
@@ -85,8 +87,8 @@ Bits        Field        Meaning
 Context base 8 is the adapter's expected start, so the seed offset is not
 carried. The position is counted from the start of the read that holds the
 hit's k-mer, which is the current read or, for a tail hit, the read that
-ended before it. It ranges from -34 to 1,048,565 and is negative only when
-the read starts inside an adapter. The count of context bases before the
+ended before it. It is negative (modulo 2^20) only when the read starts
+inside an adapter, down to -34. The count of context bases before the
 read's start is implied by the position, ``before = max(0, 8 - position)``,
 at most 42. ``after`` is at most 45. Context bases before the read's start
 or after its end are zero.
@@ -136,7 +138,8 @@ Each lane serves 256 local wells. Its window memory is two 256x128 SRAMs
 addressed by local well, holding the well's last 128 bases (the older 64 in
 ``u_window_lo``, the newer 64 in ``u_window_hi``). A beat is handled in a
 four-cycle slot, and the lane accepts at most one beat a slot
-(``beat_ready`` is high only in the slot's first cycle).
+(``beat_ready`` is high only in the slot's first cycle). The window path of a
+slot is listed below.
 
 =====  =====================================================================
 Cycle  Window path
@@ -155,8 +158,9 @@ are never scanned and never reach a candidate.
 3.2 K-mer scan
 --------------
 
-Every slot scans 16 k-mer slots, each an 11-base k-mer V[s:s+10] with s from
-73 to 88 (read positions ``p - 55`` to ``p - 40``). The k-mer value is
+Every beat slot scans 16 k-mer positions, each an 11-base k-mer V[s:s+10]
+with ``s = 73 + i`` for i from 0 to 15 (read positions ``p - 55`` to
+``p - 40``). The k-mer value is
 ``kmer[2j+1:2j] = V[s+j]``, j = 0 to 10. Four k-mers are hashed a cycle in
 cycles 2 to 5 of the slot (k-mer slots 0 to 3, 4 to 7, 8 to 11, 12 to 15).
 Each group reads the four seed copies one cycle later (copy i serves k-mer
@@ -168,12 +172,12 @@ A seed entry is ``{offset[5:0], seed[21:0]}``. Offset 63 marks an empty
 bucket, and offsets 0 to 34 are valid. A hit is an entry with a valid offset
 whose seed equals the k-mer. A k-mer slot belongs to the read that holds all
 11 of its bases. A slot is looked up only when the lane is enabled
-(``cfg_enable``) and the slot is one of the following:
+(``cfg_enable``) and the slot is one of the following.
 
-* a current-read slot: ``s_read = p - 55 + i >= 0``;
-* a tail slot: the slot lies wholly in the previous read of this well
+* A current-read slot, with ``s_read = p - 55 + i >= 0``.
+* A tail slot, which lies wholly in the previous read of this well
   (``s_read <= -11`` and ``L + s_read >= 0``, L being the ended read's length
-  in bases) and its tail group is pending (section 3.3).
+  in bases) and whose tail group is pending (section 3.3).
 
 Every other slot is suppressed, among them the ten slots that straddle two
 reads. A hit with offset o at a k-mer starting in V[s] has its context at
@@ -188,12 +192,14 @@ A read of length L (in bases, a multiple of 16) has k-mers at read positions
 0 to L - 11. Its last beat scans up to L - 56, so 45 k-mers are left, its
 tail. They fall in three groups of 16 slots: group k covers read positions
 ``L - 55 + 16k`` to ``L - 40 + 16k`` (the last three slots of group 2
-straddle). The lane keeps for each local well a tail state (0, 1 or 2 = the
-next group to scan, 3 = nothing pending), the ended read's length in beats
-(16 bits) and a read-first bit. Reset sets every tail state to 3 and every
-read-first bit to 0.
+straddle). The lane keeps for each local well a tail state (0 to 2 give the
+next group to scan, and 3 means nothing is pending), the ended read's last
+beat number (``position[19:4]`` of its last beat, 16 bits, so that
+``L = 16 x (n + 1)``), a read-first bit and a tail-first bit. Reset sets
+every tail state to 3 and clears the read-first and tail-first bits.
 
-* The last beat of a read sets the tail state to 0 and stores the length.
+* The last beat of a read sets the tail state to 0, stores its beat number
+  and copies the read-first bit into the tail-first bit.
   If the state was not 3 after the beat's own scan, the pending groups of the
   previous read are lost and ``stat_tail_drop`` pulses once.
 * Beat k of the next read (k = 0, 1, 2) scans group k in its slots when the
@@ -207,11 +213,14 @@ read-first bit to 0.
   window[x + 16k], zero beyond the window), so the same slots V[73:88] cover
   group k.
 
-So each read position is scanned exactly once, and no slot is added at full
-rate. A read shorter than 48 bases ends the previous read's tail scan early.
-The read-first bit is set by a first beat and cleared when a current-read
-hit of that read enters the hit FIFO. That hit's candidate carries
-``read_first`` = 1.
+Unless a tail group is lost, every k-mer that lies wholly in one read is
+scanned once, and no slot is added at full rate. A read shorter than 48 bases
+ends the previous read's tail scan early. The read-first bit is set by a
+first beat and cleared when a current-read hit of that read enters the hit
+FIFO, and that hit's candidate carries ``read_first`` = 1. When a read had no
+current-read hit, its first tail hit carries ``read_first`` = 1 instead and
+clears the tail-first bit, so every read that has a hit flags its first
+one.
 
 While the lane is disabled, every slot is suppressed, and the window, the tail
 states and the lengths are updated as if the slots had been scanned.
@@ -263,12 +272,13 @@ reorder buffer has one slot for each dispatched candidate that has not
 retired, ``2 x ENGINES`` slots in all. A candidate is dispatched when an
 engine and a reorder slot are free. Results retire in dispatch order, which
 gives per-well order, onto ``res_valid``/``res_ready``. An engine is freed at
-completion, and dispatch waits only when every slot is taken.
+completion, and dispatch waits while every engine is busy or every reorder
+slot is taken.
 
 4.2 Banded edit distance
 ------------------------
 
-The engine aligns the adapter A[0:44] (CFG adapter, base i in bits 2i+1:2i)
+The engine aligns the adapter A[0:44] (``cfg_adapter``, base i in bits 2i+1:2i)
 against the context C[0:63]. A context base outside the read (the first
 ``before`` bases and the last ``after`` bases) matches any adapter base. The
 distance is defined by the recurrence below, with rows i = 0 to 45 and
@@ -283,7 +293,7 @@ plus or minus 8 around the expected start at context base 8.
   column is the smallest j that reaches it. The result's end is ``position +
   j - 9``.
 * Distances above 31 saturate at 31. The result passes when the distance is
-  at most CFG threshold, and a failing result reports distance 31.
+  at most ``cfg_threshold``, and a failing result reports distance 31.
 
 The engine processes one context column a cycle as a 17-bit bit-parallel
 column update, so one candidate takes at most 64 cycles including its load,
@@ -335,10 +345,11 @@ For each result of well w, in order:
 
 1. If ``read_first`` is set, the open boundary of w, if any, is emitted.
 2. A failing result does nothing more.
-3. A passing result that overlaps the open boundary of w (the ranges
-   ``[start, end]`` meet, compared as signed numbers) is merged: ``merged``
-   grows by one, and when its distance is smaller than the boundary's, the
-   boundary takes its start, end and distance.
+3. A passing result that overlaps the open boundary of w is merged, so
+   ``merged`` grows by one, and when its distance is smaller than the
+   boundary's, the boundary takes its start, end and distance. The ranges
+   ``[start, end]`` overlap when neither ``end - start'`` nor ``end' - start``
+   is negative as a 20-bit difference.
 4. A passing result that does not overlap emits the open boundary of w and
    opens a new one with ``merged`` = 1.
 5. When a boundary must be opened and the table is full, the oldest boundary
@@ -351,11 +362,14 @@ edge. When ``rec_ready`` is low the merge stage holds ``res_ready`` low.
 
 With all 1,024 wells interleaved at full rate, a well sends a beat every
 1,024 cycles, and an adapter's hits come from three beats of its well, so its
-results arrive over about 2,048 cycles plus the queue's delay. At the rated
-spacing of section 4.3 a new boundary opens every 216 cycles, so 6,144 beats
-keep about 28 boundaries open, within the 32 entries. Inserts must be at
-least 1,000 bases long, so that the well's next adapter opens after its
-boundary has aged out.
+results arrive over about 2,048 beats plus the queue's delay (at most 2,048
+cycles at 8 engines). MERGE_AGE must cover both, which 6,144 does. The table
+then holds the boundaries opened in the last MERGE_AGE beats, that is
+``MERGE_AGE x 16 / spacing`` for adapters ``spacing`` bases apart in the
+input. At the default age the 32 entries hold for adapters at least 3,072
+bases apart, which is inserts of about 3,030 bases and more. At the rated
+spacing of section 4.3 (3,456 bases at 8 engines) about 28 boundaries are
+open. At 12 engines MERGE_AGE must be at most 4,608.
 
 6. Clocks and resets
 ====================
@@ -363,11 +377,13 @@ boundary has aged out.
 6.1 Clocks
 ----------
 
+The clocks are listed below.
+
 =========  ==========  ====================================================
 Clock      Period      Use
 =========  ==========  ====================================================
-clk        909 ps      core: ingress, lanes, verify, merge, counters
-hclk       2000 ps     fabric: AHB-Lite slave and the CSR copies
+clk        909 ps      core logic (ingress, lanes, verify, merge, counters)
+hclk       2000 ps     fabric logic (AHB-Lite slave, CSR copies)
 =========  ==========  ====================================================
 
 The clocks are asynchronous. In scan shift mode both run at 10 ns. Setup
@@ -387,7 +403,7 @@ Only valid bits, state machines, pointers, counters and the configuration
 copies are reset. The memories are not.
 
 The minimum assertion of each reset covers the synchronizers, the reset
-pipelines and one handshake in flight.
+pipelines and one handshake in flight. The resets are listed below.
 
 =========  ===================  =================================================
 Reset      Minimum assertion    What it resets
@@ -420,32 +436,32 @@ The registers are 32 bits wide at word addresses. Only word accesses
 (HSIZE = 2) are supported. Other sizes and unmapped addresses end with an
 ERROR response. Core accesses are the writes marked C in the table below.
 
-=======  ==============  ======  ===========  ==============================================
-Offset   Name            Access  Reset        Fields
-=======  ==============  ======  ===========  ==============================================
-0x000    ID              R       0xA5F001nn   [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
-0x004    CTRL            RW, C   0            [0] ENABLE, lanes scan
-0x008    STATUS          R       0            [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
-0x00C    IRQ_STATUS      R/W1C   0            [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE, [3] TAIL_DROP
-0x010    IRQ_ENABLE      RW      0            [3:0], irq = OR of IRQ_STATUS and IRQ_ENABLE
-0x014    THRESHOLD       RW, C   9            [4:0] distance threshold
-0x018    MERGE_AGE       RW, C   6144         [15:0] age limit in accepted beats
-0x01C    COMMAND         W, C    0            [0] FLUSH, [1] SNAPSHOT, reads 0
-0x020    ADAPTER0        RW, C   0            adapter bases 0 to 15
-0x024    ADAPTER1        RW, C   0            adapter bases 16 to 31
-0x028    ADAPTER2        RW, C   0            [25:0] adapter bases 32 to 44
-0x030    SEED_INDEX      RW      0            [5:0] bucket
-0x034    SEED_DATA       W, C    0            [21:0] seed, [27:22] offset; writes all four lanes
-0x040    CNT_BEATS       R       0            beats accepted at bc_data
-0x044    CNT_DROPPED     R       0            ill-formed beats dropped
-0x048    CNT_CANDIDATES  R       0            candidates sent by the lanes
-0x04C    CNT_RESULTS     R       0            results from verify
-0x050    CNT_PASSED      R       0            passing results
-0x054    CNT_RECORDS     R       0            records sent
-0x058    CNT_SPLITS      R       0            records with split set
-0x05C    CNT_TAIL_DROPS  R       0            tail groups lost
-0x060    CNT_STALLS      R       0            lane stall cycles, all lanes
-=======  ==============  ======  ===========  ==============================================
+=======  ==============  ========  ===========  ==============================================
+Offset   Name            Access    Reset        Fields
+=======  ==============  ========  ===========  ==============================================
+0x000    ID              R         0xA5F00108   [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
+0x004    CTRL            RW, C     0            [0] ENABLE, lanes scan
+0x008    STATUS          R         0            [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
+0x00C    IRQ_STATUS      R/W1C,C   0            [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE, [3] TAIL_DROP
+0x010    IRQ_ENABLE      RW        0            [3:0], irq high while a bit is set in both
+0x014    THRESHOLD       RW, C     9            [4:0] distance threshold
+0x018    MERGE_AGE       RW, C     6144         [15:0] age limit in accepted beats
+0x01C    COMMAND         W, C      0            [0] FLUSH, [1] SNAPSHOT, reads 0
+0x020    ADAPTER0        RW, C     0            adapter bases 0 to 15
+0x024    ADAPTER1        RW, C     0            adapter bases 16 to 31
+0x028    ADAPTER2        RW, C     0            [25:0] adapter bases 32 to 44
+0x030    SEED_INDEX      RW        0            [5:0] bucket
+0x034    SEED_DATA       W, C      0            [21:0] seed, [27:22] offset, to all lanes
+0x040    CNT_BEATS       R         0            beats accepted at bc_data
+0x044    CNT_DROPPED     R         0            ill-formed beats dropped
+0x048    CNT_CANDIDATES  R         0            candidates sent by the lanes
+0x04C    CNT_RESULTS     R         0            results from verify
+0x050    CNT_PASSED      R         0            passing results
+0x054    CNT_RECORDS     R         0            records sent
+0x058    CNT_SPLITS      R         0            records with split set
+0x05C    CNT_TAIL_DROPS  R         0            stat_tail_drop pulses, all lanes
+0x060    CNT_STALLS      R         0            lane stall cycles, all lanes
+=======  ==============  ========  ===========  ==============================================
 
 The counters count in the core domain, wrap at 2^32 and are cleared by a core
 reset. They are read from hclk snapshots. A write of COMMAND.SNAPSHOT copies
@@ -467,7 +483,7 @@ Case                                            Outcome
 ==============================================  =========================================================
 two beats of one well, back to back in a lane   the second is read in cycle 4, after the first's write
 seed write against a lookup                     the write takes one stalled cycle, later lookups see it
-seed write during a stall                       accepted; the stall lasts one more cycle
+seed write during a stall                       accepted, the stall lasts one more cycle
 queue enqueue and dequeue in one cycle          the dequeue goes first, the enqueue waits a cycle
 full queue                                      the holding registers keep their candidates, ready falls
 full reorder buffer                             dispatch waits, the queue holds
@@ -476,7 +492,7 @@ full merge table                                the oldest boundary leaves with 
 record back-pressure                            res_ready falls, verify holds, then the lanes stall
 AHB core write during a core reset              ERROR, no effect
 AHB core access during a resend                 wait states until the resend ends
-AHB access in the first cycle after hresetn     served normally
+AHB access in the first cycle after hresetn     taken, a core access waits for the resend
 ==============================================  =========================================================
 
 9. Floorplan
@@ -485,7 +501,8 @@ AHB access in the first cycle after hresetn     served normally
 The outline is a rectangle twice as wide as tall, about 432 x 216 um, fixed
 at RTL freeze. Base calls enter on the west edge and records leave on the
 east. AHB, clocks and scan sit on the south edge. The north edge abuts the
-neighbouring slice and has no pins.
+neighbouring slice and has no pins. The partitions are placed as listed
+below.
 
 ==========  ============  =============  =============
 Block       Size (um)     Place          Orientation

@@ -1,0 +1,162 @@
+.. ==========================================================================
+.. design_review.rst : Viridian-ASF plan review findings
+.. ==========================================================================
+
+==============================
+Viridian-ASF design review
+==============================
+
+1. Findings
+===========
+
+The plan of the slice was reviewed against its requirements before design
+work began, and the specification was reviewed again after the merge and
+reset rules had been written. Findings R1 to R12 come from the first review
+and S1 to S4 from the second. Each is listed below with its failing case,
+its severity, the fix now in the specification and the run that must show
+the fix. Section numbers refer to the Viridian-ASF adapter finder
+specification. None of the listed runs has been made at this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tail k-mers of a read were scanned after its last beat, which cost
+       12 cycles in a lane that has no spare slots. The input fell to
+       16L / (L + 48) bases a cycle (15.27 at 1,000-base reads).
+     - serious
+     - The tail is scanned in the first three beats of the well's next read
+       and in idle slots when no next read comes (section 3.3).
+     - workload, read_edges
+   * - R2
+     - A read that starts inside an adapter puts 42 context bases before the
+       read, and a tail hit can have 45 after it. The offset and two outside
+       counts needed 18 bits where 10 were free, and the position could not
+       go negative.
+     - serious
+     - The candidate carries the signed position of context base 8 and the
+       count after the read. The count before follows from the position, and
+       the lane comes from the bus (section 2.2).
+     - read_edges
+   * - R3
+     - With every adapter k-mer in the table and one busy well in each lane,
+       four hits a cycle entered a 16-entry FIFO that drained at one. Seed
+       writes during traffic let a compare use the next beat's window.
+     - serious
+     - One lane-wide stall on a seed write, on fewer than eight free hit
+       entries or on no free V copy, with a ring of four V copies, a 32-entry
+       hit FIFO, captured seed outputs and a skid buffer at the candidate
+       output (sections 3.4 and 3.5).
+     - backpressure, seed_writes, lane pipeline model
+   * - R4
+     - With 1,024 wells interleaved, one adapter's results span about 2,048
+       cycles, so about 31 boundaries were open against 16 entries and
+       adapters were split.
+     - serious
+     - 32 entries, a minimum insert of 1,000 bases and a split flag on every
+       record emitted early (section 5.2).
+     - workload, merge
+   * - R5
+     - ``hresetn`` released just before a write address phase left the slave
+       in reset behind a synchronizer. The write was lost and the master saw
+       OKAY.
+     - serious
+     - ``hresetn`` is the synchronous reset of the ``hclk`` domain, timed as an
+       AHB input, and only the core sees a synchronized copy (section 6.2).
+     - reset_fabric
+   * - R6
+     - After a reset of one domain alone, the two copies of a configuration
+       register held different values, so a read disagreed with the
+       behaviour.
+     - serious
+     - Both copies reset to the same defaults. After either reset every word
+       is sent again, and core accesses wait until that ends (section 6.3).
+     - reset_core, reset_fabric, reset_both
+   * - R7
+     - The slice centre lies inside verify, where the top has only vertical
+       M7, so the tree could not branch there. The longer unshared paths cost
+       more OCV than the top's 150 ps share of the candidate path.
+     - serious
+     - The tree splits at the root into mirrored branches beside verify,
+       verify's clock pin moves to its south edge, the two ends of each
+       candidate bus are held within 50 ps, and hold padding is planned at
+       verify's inputs (section 10).
+     - flat timing at SS and FF, insertion and skew script
+   * - R8
+     - A 50 um bump cell over a lane's two 256x128 memories carries about
+       1.43 W/mm2 from the memories alone, which scales to about 2.4% drop
+       against the top's 1.5% share (estimate).
+     - serious
+     - Bumps for each rail on a 50 um pitch with feed points over each pad,
+       and a split of 2.0% for the top and 0.5% in each partition
+       (section 11).
+     - sign-off ir check at every level
+   * - R9
+     - A V copy for each of 16 hits (4,320 flops) and the memories' hold
+       buffers took the lane to 59% of 120 x 90 um after the scan swap.
+     - serious
+     - The V ring of R3, a lane of 130 x 90 um with hold buffers counted, and
+       every partition resized to 52% from its first synthesis (section 9).
+     - first synthesis report, floorplan utilization check
+   * - R10
+     - The engines placed above and below verify's memory column reached 65%
+       to 85% local density.
+     - minor
+     - The engines also use the strip beside the column.
+     - placement density of u_verify after global placement
+   * - R11
+     - The kit's 256x128 and 256x64 models merge a write into the old word
+       and drive X while idle, and its 64x28 model is empty.
+     - minor
+     - The memory wrappers carry the project's own models.
+     - workload and saturate on RTL, which must fail once with a merging
+       model
+   * - R12
+     - Each adapter gives about 27 hits and verify clears ENGINES / 64
+       candidates a cycle, so full rate holds only for adapters at least
+       3,456 bases apart at eight engines.
+     - minor
+     - The spacing is stated, and closer adapters slow the input without
+       loss (section 4.3).
+     - workload, saturate
+   * - S1
+     - Two successive reads of one well with an adapter at the same read
+       position gave overlapping results, which merged into one record.
+     - serious
+     - The first candidate of each read carries ``read_first``, which verify
+       returns even on a failing result, and it closes the well's open
+       boundary (sections 3.3 and 5.2).
+     - merge
+   * - S2
+     - An adapter in a read's last 55 bases was found partly by the read's
+       own slots and partly by tail slots counted from the next read, so its
+       results did not overlap and gave two records.
+     - serious
+     - Each well keeps its ended read's length (16 bits in beats, 4,096 flops
+       a lane, added to the lane's estimate), and both scan paths report tail
+       hits in that read's coordinates (sections 2.2 and 3.3).
+     - read_edges, first synthesis report, floorplan utilization check
+   * - S3
+     - The merge age counted cycles, so a pause in the input closed a
+       boundary before the rest of its results arrived. The 8,192-cycle age
+       also kept about 38 boundaries open at the rated spacing, more than the
+       32 entries.
+     - serious
+     - The age counts accepted beats with a default of 6,144, about 28 open
+       boundaries at eight engines, and COMMAND.FLUSH closes a batch
+       (sections 5.2 and 7).
+     - merge, workload, registers
+   * - S4
+     - After a core reset alone, ``bc_ready`` rose before the configuration
+       had been sent again, so the first beats met the default
+       configuration with the lanes disabled.
+     - serious
+     - ``bc_ready`` stays low until CTRL, which is sent last, has reached the
+       core (sections 5.1 and 6.3).
+     - reset_core

@@ -1,0 +1,221 @@
+.. ==========================================================================
+.. integration.rst : Viridian-ASF notes for chip integration
+.. ==========================================================================
+
+==========================================
+Viridian-ASF adapter finder integration
+==========================================
+
+1. Overview
+===========
+
+Viridian-ASF is one slice of the secondary-analysis chip, which carries eight
+of them. The slice is a hard block in ASAP7 with two levels, four lane
+partitions and one verify partition under the top. Base calls enter on the
+west edge, records leave on the east edge, and the AHB-Lite port, clocks,
+resets and scan sit on the south edge. The north edge abuts the neighbouring
+slice and has no pins. The pins, their budgets and the registers are given
+in the Viridian-ASF adapter finder interface, cited below as the interface.
+The function is given in the Viridian-ASF adapter finder specification.
+
+No hand-off figure below has been produced yet. Each one is marked pending
+with the run that will give it.
+
+2. Hand-off views
+=================
+
+The slice is handed off as the views listed below. The slice GDS holds the
+partitions, and the partition views serve hierarchical timing. The partition
+SDC files carry the final port budgets of each partition.
+
+==========  ====================  ==============================  ===========
+View        Levels                Corners or modes                Status
+==========  ====================  ==============================  ===========
+GDS         slice and partitions  none                            pending run
+LEF         slice and partitions  none                            pending run
+Liberty     slice and partitions  SS 0.63 V 100 C, FF 0.77 V 0 C  pending run
+netlist     slice and partitions  none                            pending run
+SPEF        slice and partitions  none                            pending run
+SDC         slice and partitions  func, shift                     pending run
+==========  ====================  ==============================  ===========
+
+The memory timing in the kit is characterized at the typical corner only
+(0.7 V, 25 C). Memory arcs in the SS and FF Liberty views therefore rest on
+that typical model and are estimates.
+
+The physical figures that integration needs are listed below.
+
+==========================  ====================================  ===========
+Item                        Plan                                  Status
+==========================  ====================================  ===========
+outline                     about 432 x 216 um                    pending run
+signal routing              M1 to M7                              pending run
+power                       M8 and M9, bumps on M9                pending run
+pin layers and positions    west, east and south edges            pending run
+==========================  ====================================  ===========
+
+3. Clocking
+===========
+
+``clk`` enters at the centre of the south edge. The tree splits at the root
+into two mirrored branches that run up the channels on either side of the
+verify partition to the four lane clock pins, with a short branch to verify
+and branches to the top's own regions. ``hclk`` has its own small tree in
+the south region and is asynchronous to ``clk``.
+
+The base-caller and DMA neighbours share ``clk`` with the slice, and no
+synchronizer sits between them and the ``bc_`` and ``rec_`` ports. The chip
+clock tree must therefore reach their registers with the latency that the
+slice's port registers see, which is the slice's mean insertion at those
+registers plus the chip's delay to the slice pin. The slice holds every
+``clk`` sink within the 100 ps window below the 595 ps cap, between 495 ps
+and 595 ps from its clock pin. The figures are listed below.
+
+=======================================  ===========  ============================
+Item                                     Limit        Figure
+=======================================  ===========  ============================
+insertion, pin to any flop or macro      595 ps       pending run (clock tree)
+window of every sink                     100 ps       pending run (clock tree)
+mean insertion at ``bc_`` registers                   pending run (clock tree)
+mean insertion at ``rec_`` registers                  pending run (clock tree)
+``hclk`` insertion                                    pending run (clock tree)
+=======================================  ===========  ============================
+
+The mean insertion figures come from the insertion and skew script on the
+routed slice.
+
+4. Resets
+=========
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released
+through a synchronizer inside the slice, so its release needs no timing from
+the chip. ``hresetn`` is the synchronous reset of the ``hclk`` domain. It is
+released on an ``hclk`` edge, as AHB-Lite requires, and is timed like the
+other AHB inputs. Both clocks must run while either reset is asserted. The
+minimum lengths and the behaviour of each reset alone and together are given
+in the interface, section 7.
+
+5. Operating limits
+===================
+
+The slice sustains 16 bases a cycle while the adapters in its input lie at
+least a minimum spacing apart, which depends on the number of verify engines
+(specification, section 4.3). The slice is built with eight engines, which
+ID[7:0] reports. The spacing for each engine count is listed below.
+
+=========  ===============================
+ENGINES    Minimum adapter spacing (bases)
+=========  ===============================
+4          6,912
+8          3,456
+12         2,304
+=========  ===============================
+
+Closer adapters slow the input through ``bc_ready``, and nothing is lost.
+
+The other limits on the input are listed below.
+
+=======================  =======================  ==============================
+Limit                    Value                    Source
+=======================  =======================  ==============================
+minimum insert           1,000 bases              specification, section 5.2
+longest read             1,048,576 bases          specification, section 2.1
+wells                    1,024                    specification, section 2.1
+=======================  =======================  ==============================
+
+Full rate also needs the wells spread over the four lanes (lane = well
+mod 4), because each lane takes at most one beat in four cycles.
+
+6. Software sequences
+=====================
+
+6.1 Start
+---------
+
+After a reset, software starts the slice as follows:
+
+#. Wait until STATUS.CORE_READY reads 1.
+#. For each of the 64 buckets, write SEED_INDEX and then SEED_DATA. Unused
+   buckets get offset 63. Every bucket is written, because the seed memories
+   are not cleared by reset.
+#. Write ADAPTER0, ADAPTER1 and ADAPTER2.
+#. Write THRESHOLD, and MERGE_AGE where the default does not suit.
+#. Write IRQ_ENABLE.
+#. Write CTRL with ENABLE set.
+
+Base calls may be offered before step 6, but no candidate is made from them.
+Software changes the adapter and threshold only while CTRL.ENABLE is 0 and
+the slice has drained, because the adapter takes three writes and a candidate
+verified between them would meet a mixed adapter.
+
+6.2 End of a batch
+------------------
+
+Boundaries age in accepted beats, so the last boundaries of a batch stay open
+once the input stops. Software closes the batch as follows:
+
+#. Send the last beat of every well's last read with ``last`` set, stop the
+   input and keep ``rec_ready`` high.
+#. Wait until the slice has drained. Two snapshots at least 4,096 core cycles
+   apart must both show CNT_RESULTS equal to CNT_CANDIDATES and the same
+   CNT_CANDIDATES. The gap covers the idle-slot scan of every pending tail,
+   three four-cycle slots for each of 256 wells (3,072 cycles).
+#. Write COMMAND.FLUSH.
+#. Wait until STATUS.FLUSH_BUSY reads 0, or for IRQ_STATUS.FLUSH_DONE.
+#. Write COMMAND.SNAPSHOT and read the counters.
+
+A flush taken while results are still in flight can split an adapter into
+two records (interface, section 8), which is why step 2 comes first.
+
+7. Power
+========
+
+The 2.5% static IR drop of each rail is shared as 2.0% for the top and 0.5%
+inside each partition. Partitions bring VDD and VSS out as M6 pins. The top
+builds its grid on M7, M8 and M9, with M7 straps on the partitions' M6 pins,
+and takes supply from bumps on M9 at a 50 um pitch for each rail.
+
+The memory power used for IR analysis is estimated as listed below.
+
+=================  =====  ===========  ==========
+Memory             Count  Each (mW)    Total (mW)
+=================  =====  ===========  ==========
+fakeram_256x128    8      3            24
+fakeram_256x64     3      2            6
+fakeram7_64x28     16     0.6          9.6
+all                27                  39.6
+=================  =====  ===========  ==========
+
+The figures that need a run are listed below.
+
+================================  ======  ================================
+Item                              Limit   Figure
+================================  ======  ================================
+static IR drop, top               2.0%    pending run (sign-off ir check)
+static IR drop, each partition    0.5%    pending run (sign-off ir check)
+slice power, sustained workload           pending run (workload activity)
+================================  ======  ================================
+
+8. Scan
+=======
+
+The slice has full scan in 14 chains, shifted at 100 MHz with both clocks at
+10 ns. ``scan_en`` drives the scan enables and the clock gates' test enable.
+``test_mode`` bypasses the reset synchronizer and holds the reset pipelines
+released. The chains are listed below.
+
+==============  =============  =======  ===========
+Chains          Domain         Clock    Length
+==============  =============  =======  ===========
+0, 1            u_lane0        clk      pending run
+2, 3            u_lane1        clk      pending run
+4, 5            u_lane2        clk      pending run
+6, 7            u_lane3        clk      pending run
+8 to 11         u_verify       clk      pending run
+12              top            clk      pending run
+13              top            hclk     pending run
+==============  =============  =======  ===========
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
+after placement, so their lengths and the inversion of each chain come from
+the stitched netlist.
