@@ -1,0 +1,134 @@
+# ============================================================================
+#  Makefile    Synthesis and layout of every level
+# ============================================================================
+
+BUILD        ?= build
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+
+.DEFAULT_GOAL := all
+
+LEVELS     = asf_lane asf_verify asf_top
+PARTITIONS = asf_lane asf_verify
+
+# ----------------------------------------------------------------------------
+#  Levels
+# ----------------------------------------------------------------------------
+rtl_of = $(sort $(wildcard $(addsuffix /*.v,$(1)) $(addsuffix /*.sv,$(1))))
+
+SOURCES_asf_lane    = $(call rtl_of,rtl/lib rtl/lane)
+MACROS_asf_lane     = fakeram_256x128 fakeram7_64x28
+SDC_asf_lane        = constraints/asf_lane.sdc
+RESETS_asf_lane     = rst_n
+
+SOURCES_asf_verify  = $(call rtl_of,rtl/lib rtl/verify)
+MACROS_asf_verify   = fakeram_256x64
+SDC_asf_verify      = constraints/asf_verify.sdc
+RESETS_asf_verify   = rst_n
+
+SOURCES_asf_top     = $(call rtl_of,rtl/lib rtl/lane rtl/verify rtl/top)
+BLACKBOXES_asf_top  = asf_lane asf_verify
+BLOCKS_asf_top      = asf_lane asf_verify
+SDC_asf_top         = constraints/asf_top.sdc
+RESETS_asf_top      = rst_n hresetn
+
+# ----------------------------------------------------------------------------
+#  Content hashes
+# ----------------------------------------------------------------------------
+# A stage depends on hash files that change only when their file's content
+# changes, so a touched but unchanged input starts nothing.
+hashed = $(foreach file,$(2),$(BUILD)/$(1)/hash/$(file).sha256)
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) build folder
+define hash_rules
+$(BUILD)/$(1)/hash/%.sha256: % FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$< | cmp -s - $$@ || sha256sum $$< > $$@
+endef
+
+$(foreach folder,$(LEVELS) $(addprefix synth-,$(LEVELS)),$(eval $(call hash_rules,$(folder))))
+
+# $(1) level
+define settings_rule
+$(BUILD)/synth-$(1)/hash/settings: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(PLATFORM_DIR) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(RESETS_$(1))" | cmp -s - $$@ || \
+	    echo "$(PLATFORM_DIR) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(RESETS_$(1))" > $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call settings_rule,$(level))))
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+#  Stages
+# ----------------------------------------------------------------------------
+COMMON_FLOW = flow/setup.tcl
+
+# $(1) level
+define layout_rules
+$(BUILD)/$(1)/floorplan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
+	@mkdir -p $$(@D)
+	$$(call run_layout,$(1),flow/floorplan.tcl,floorplan)
+
+$(BUILD)/$(1)/scan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/scan_swap.tcl $(BUILD)/$(1)/floorplan.odb)
+	$$(call run_layout,$(1),flow/scan_swap.tcl,scan_swap)
+
+$(BUILD)/$(1)/power.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/scan.odb)
+	$$(call run_layout,$(1),flow/power.tcl,power)
+
+$(BUILD)/$(1)/global.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SDC_$(1)) $(BUILD)/$(1)/power.odb)
+	$$(call run_layout,$(1),flow/place.tcl,place)
+
+$(BUILD)/$(1)/placed.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/global.odb)
+	$$(call run_layout,$(1),flow/stitch.tcl,stitch)
+
+$(BUILD)/$(1)/timing_func.rpt $(BUILD)/$(1)/timing_shift.rpt: $(call hashed,$(1),$(COMMON_FLOW) flow/report.tcl $(SDC_$(1)) $(BUILD)/$(1)/placed.odb)
+	MODE=func $$(call run_layout,$(1),flow/report.tcl,report_func)
+	MODE=shift $$(call run_layout,$(1),flow/report.tcl,report_shift)
+
+$(BUILD)/$(1)/placed.png: $(call hashed,$(1),flow/picture.tcl $(BUILD)/$(1)/placed.odb)
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(BUILD)/asf_top/views \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+$(BUILD)/$(1)/check.rpt: $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/placed.odb)
+	$$(call run_layout,$(1),scripts/check_floorplan.tcl,check)
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-stitch $(1)-report $(1)-picture $(1)-check
+$(1)-synth:     $(BUILD)/synth-$(1)/netlist.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-scan:      $(BUILD)/$(1)/scan.odb
+$(1)-power:     $(BUILD)/$(1)/power.odb
+$(1)-place:     $(BUILD)/$(1)/placed.odb
+$(1)-report:    $(BUILD)/$(1)/timing_func.rpt
+$(1)-picture:   $(BUILD)/$(1)/placed.png
+$(1)-check:     $(BUILD)/$(1)/check.rpt
+$(1): $(1)-report $(1)-picture $(1)-check
+endef
+
+# ----------------------------------------------------------------------------
+#  Partition views for the top
+# ----------------------------------------------------------------------------
+VIEWS = $(foreach block,$(PARTITIONS),$(BUILD)/asf_top/views/$(block).lef $(BUILD)/asf_top/views/$(block)_slow.lib $(BUILD)/asf_top/views/$(block)_fast.lib)
+
+# $(1) partition
+define view_rules
+$(BUILD)/asf_top/views/$(1).lef $(BUILD)/asf_top/views/$(1)_slow.lib $(BUILD)/asf_top/views/$(1)_fast.lib: $(call hashed,asf_top,$(COMMON_FLOW) flow/views.tcl $(SDC_$(1)) $(BUILD)/$(1)/placed.odb)
+	@mkdir -p $(BUILD)/asf_top/views
+	CORNER=slow $$(call run_layout,$(1),flow/views.tcl,views_slow)
+	CORNER=fast $$(call run_layout,$(1),flow/views.tcl,views_fast)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
+
+.PHONY: all views
+all: $(LEVELS)
+views: $(VIEWS)

@@ -1,0 +1,94 @@
+# ============================================================================
+#  asf_verify.sdc    Verify partition constraints, func and shift
+# ============================================================================
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+#  Clock
+# ----------------------------------------------------------------------------
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 909
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable selects the mode, so the timer sees one path set at a time.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+#  Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set candidate_inputs [get_ports {cand?_valid cand?_data[*]}]
+set candidate_ready [get_ports {cand?_ready}]
+set config_inputs [get_ports {rst_n cfg_*}]
+set result_outputs [get_ports {res_valid res_data[*]}]
+set status_outputs [get_ports {stat_*}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The memories have a single typical view, so they take a 10% derate of their own.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+#  Ports against the mean clock arrival
+# ----------------------------------------------------------------------------
+set outside [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+    # Candidate buses: 300 ps in the lane and 150 ps of top wire come before
+    # the verify input registers.
+    set_input_delay {*}$outside -max 450 $candidate_inputs
+    set_input_delay {*}$outside -min 0 $candidate_inputs
+    set_output_delay {*}$outside -max 609 $candidate_ready
+    set_output_delay {*}$outside -min 0 $candidate_ready
+
+    set_output_delay {*}$outside -max 609 $result_outputs
+    set_output_delay {*}$outside -min 0 $result_outputs
+    set_input_delay {*}$outside -max 450 [get_ports res_ready]
+    set_input_delay {*}$outside -min 0 [get_ports res_ready]
+
+    # Configuration and reset come from top registers at the pins.
+    set_input_delay {*}$outside -max 250 $config_inputs
+    set_input_delay {*}$outside -min 0 $config_inputs
+    set_output_delay {*}$outside -max 450 $status_outputs
+    set_output_delay {*}$outside -min 0 $status_outputs
+
+    # Scan ports carry no data while scan_en is low; they get a plain budget
+    # so that no endpoint is left untimed.
+    set_input_delay {*}$outside -max 450 $scan_inputs
+    set_input_delay {*}$outside -min 0 $scan_inputs
+    set_output_delay {*}$outside -max 450 $scan_outputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+} else {
+    set_input_delay {*}$outside -max 2500 $scan_inputs
+    set_input_delay {*}$outside -min 0 $scan_inputs
+    set_output_delay {*}$outside -max 2500 $scan_outputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+
+    set_input_delay {*}$outside -max 2500 [get_ports {cand?_valid cand?_data[*] res_ready rst_n cfg_*}]
+    set_input_delay {*}$outside -min 0 [get_ports {cand?_valid cand?_data[*] res_ready rst_n cfg_*}]
+    set_output_delay {*}$outside -max 2500 [get_ports {cand?_ready res_valid res_data[*] stat_*}]
+    set_output_delay {*}$outside -min 0 [get_ports {cand?_ready res_valid res_data[*] stat_*}]
+}

@@ -1,0 +1,27 @@
+# ============================================================================
+#  macros.tcl    Partition placement in the slice
+# ============================================================================
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set height [expr {[$die dy] / double($dbu)}]
+
+# Lanes 1 and 3 are mirrored about the middle channel, lanes 2 and 3 about
+# the verify column, so every candidate bus faces verify across one channel.
+set west_x $region_width
+set verify_x [expr {$west_x + $lane_width + $channel}]
+set east_x [expr {$verify_x + $verify_width + $channel}]
+set south_y $channel
+set north_y [expr {$channel + $lane_height + $channel}]
+
+set placements [list \
+    u_lane0  $west_x   $north_y R0 \
+    u_lane1  $west_x   $south_y MX \
+    u_lane2  $east_x   $north_y MY \
+    u_lane3  $east_x   $south_y R180 \
+    u_verify $verify_x $south_y R0]
+
+foreach {name x y orientation} $placements {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}

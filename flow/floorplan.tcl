@@ -1,0 +1,96 @@
+# ============================================================================
+#  floorplan.tcl    Outline, rows, macros and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+read_physical
+read_timing
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+
+# ----------------------------------------------------------------------------
+#  Area from the synthesized netlist
+# ----------------------------------------------------------------------------
+# Flops grow by the difference to their scan twin, because the swap comes
+# after this outline is fixed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match DFFHQN* [$master getName]]} {
+        incr flop_count
+    }
+}
+set scan_growth [expr {$flop_count * (1.35 - 1.08) * 0.27}]
+set utilization 0.52
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+
+# ----------------------------------------------------------------------------
+#  Outline
+# ----------------------------------------------------------------------------
+set row_height 0.27
+set site_width 0.054
+set margin 1.08
+set channel 12.0
+
+# Lane height is set by the 84 um window memory plus its halo, verify spans
+# both lane rows and the channel between them, and the top is 2:1. In the
+# trial synthesis this gave:
+#   lane    (3513 + 586 scan + 3160 macros) / 0.52 = 13960 um2, 87.75 um tall, 159.2 um wide
+#   verify  (2364 + 366 scan + 2107 macros) / 0.52 =  9302 um2, 189.54 um tall, 49.2 um wide
+#   top     2 x 89.91 + 3 x 12 = 215.8, rounded to 216.0 um tall and 432.0 um wide
+set lane_rows 325
+set lane_die_height [expr {$lane_rows * $row_height + 2 * $margin}]
+switch $level {
+    asf_lane {
+        set core_height [expr {$lane_rows * $row_height}]
+    }
+    asf_verify {
+        set rows [expr {round((2 * $lane_die_height + $channel - 2 * $margin) / $row_height)}]
+        set core_height [expr {$rows * $row_height}]
+    }
+    asf_top {
+        source $::env(FLOW_DIR)/asf_top/outline.tcl
+    }
+}
+if {$level ne "asf_top"} {
+    set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+    set sites [expr {($sites + 3) / 4 * 4}]
+    set core_width [expr {$sites * $site_width}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+}
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set outline [open $build/outline.rpt w]
+puts $outline [format "%-16s %10.1f um2" "cell area" $cell_area]
+puts $outline [format "%-16s %10.1f um2" "scan growth" $scan_growth]
+puts $outline [format "%-16s %10.1f um2" "macro area" $macro_area]
+puts $outline [format "%-16s %10d" "flops" $flop_count]
+puts $outline [format "%-16s %10.3f x %.3f um" "core" [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]
+puts $outline [format "%-16s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $outline [format "%-16s %10.3f" "utilization" \
+    [expr {($cell_area + $scan_growth + $macro_area) / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]]
+close $outline
+
+# ----------------------------------------------------------------------------
+#  Macros and pins
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/$level/macros.tcl
+source $::env(FLOW_DIR)/$level/pins.tcl
+
+write_db $build/floorplan.odb

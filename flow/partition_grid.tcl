@@ -1,0 +1,30 @@
+# ============================================================================
+#  partition_grid.tcl    Partition grid, M1 to M6
+# ============================================================================
+
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps become the block's
+# supply pins, on which the top's M7 straps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+#  Memories
+# ----------------------------------------------------------------------------
+# Their supply pins are M4 bars; M5 straps over each memory pick them up.
+set memory_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memory_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -macro -cells [lsort -unique $memory_masters] -name memories \
+    -voltage_domains CORE -halo [concat $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

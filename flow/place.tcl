@@ -1,0 +1,21 @@
+# ============================================================================
+#  place.tcl    Global placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+read_physical
+read_timing
+read_db $build/power.odb
+read_constraints
+set_dont_use $dont_use
+
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+
+# ----------------------------------------------------------------------------
+#  Placement
+# ----------------------------------------------------------------------------
+# The target density sits above the 52% outline so that the cells gather
+# around their memories instead of filling every channel.
+global_placement -timing_driven -density 0.62
+
+write_db $build/global.odb
