@@ -1,0 +1,34 @@
+# ============================================================================
+#  tools.mk    Tool names, versions and the rules that call them
+# ============================================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+
+# ----------------------------------------------------------------------------
+#  Synthesis
+# ----------------------------------------------------------------------------
+# $(1) level
+define synthesis_rule
+$(BUILD)/synth-$(1)/netlist.v: $(call hashed,synth-$(1),tools/synth.tcl $(SDC_$(1)) $(SOURCES_$(1))) $(BUILD)/synth-$(1)/hash/settings
+	@mkdir -p $$(@D)
+	printf '%s\n' $(SOURCES_$(1)) > $(BUILD)/synth-$(1)/sources.f
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS="$(MACROS_$(1))" \
+	BLACKBOXES="$(BLACKBOXES_$(1))" PARAMETERS="$(PARAMETERS_$(1))" RESETS="$(RESETS_$(1))" \
+	$(GATESYN) tools/synth.tcl $(1) $(BUILD)/synth-$(1)/sources.f $(SDC_$(1)) $(BUILD)/synth-$(1) \
+	    > $(BUILD)/synth-$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/synth-$(1)/synth.log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+#  Layout
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) script, $(3) log name; the script reads its settings from
+# the environment.
+run_layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
+	BLOCK_VIEWS=$(BUILD)/asf_top/views NETLIST=$(BUILD)/synth-$(1)/netlist.v \
+	$(LAYPNR) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(3).log; exit 1)
+
+tool_versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
