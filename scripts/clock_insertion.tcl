@@ -1,0 +1,191 @@
+# ============================================================================
+#  clock_insertion.tcl    Clock insertion and skew across both levels
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
+set check clock_insertion
+
+# Clock pins of the registers that launch to or capture from the given pins
+proc register_clock_pins {pins direction} {
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -through $pins -to [all_registers -data_pins] -path_delay max \
+                       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set ends [lmap path $paths {get_property $path endpoint}]
+    } else {
+        set paths [find_timing_paths -from [all_registers -clock_pins] -through $pins -path_delay max \
+                       -group_path_count 1000000 -endpoint_path_count 1000000]
+        set ends [lmap path $paths {get_property $path startpoint}]
+    }
+    set clock_pins {}
+    foreach cell [get_cells -quiet -of_objects $ends] {
+        foreach pin [get_pins -quiet -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} {
+                lappend clock_pins $pin
+            }
+        }
+    }
+    return $clock_pins
+}
+
+proc arrivals {check pins} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin arrival_max_rise]
+        if {![string is double -strict $value]} {
+            check_fail $check "no clock arrival at [get_full_name $pin]"
+        }
+        lappend values $value
+    }
+    return $values
+}
+
+# ----------------------------------------------------------------------------
+#  One corner
+# ----------------------------------------------------------------------------
+# The limits bound the tree itself, so arrivals are read without the OCV
+# derates that flat timing applies.
+if {[info exists ::env(CHECK_MODE)]} {
+    read_flat_slice $check $::env(CHECK_MODE) $::env(CHECK_CORNER)
+    set_timing_derate -early 1.0 -cell_delay -net_delay
+    set_timing_derate -late 1.0 -cell_delay -net_delay
+    set period [get_property [get_clocks clk] period]
+    puts "FIGURE period_ps $period"
+
+    # Every flop and macro clock pin on clk
+    set sinks {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical -filter "is_register_clock==1"]] {
+        set name [get_full_name $pin]
+        if {[info exists seen($name)]} {
+            continue
+        }
+        set seen($name) 1
+        if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            lappend sinks $pin
+        }
+    }
+    if {[llength $sinks] == 0} {
+        check_fail $check "no clock pins on clk"
+    }
+    set values [arrivals $check $sinks]
+    puts "FIGURE sinks [llength $sinks]"
+    puts "FIGURE insertion_ps [tcl::mathfunc::max {*}$values]"
+    puts "FIGURE skew_ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]"
+
+    foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_verify} {
+        # The partition's clk pin is read at the first cells its net reaches
+        set entry {}
+        foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk]] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+                lappend entry [get_property $pin arrival_max_rise]
+            }
+        }
+        if {[llength $entry] == 0} {
+            check_fail $check "$instance/clk reaches no cell"
+        }
+        set base [tcl::mathfunc::min {*}$entry]
+        set inside [lmap pin $sinks {expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}}]
+        if {[llength $inside] == 0} {
+            check_fail $check "no clock pins inside $instance"
+        }
+        puts "FIGURE ${instance}_insertion_ps [expr {[tcl::mathfunc::max {*}[arrivals $check $inside]] - $base}]"
+
+        # Registers on the partition's data ports
+        set data_in {}
+        set data_out {}
+        foreach pin [get_pins -quiet $instance/*] {
+            if {[regexp {^(clk|scan_en|scan_in|scan_out)} [get_name $pin]]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                lappend data_in $pin
+            } else {
+                lappend data_out $pin
+            }
+        }
+        set port_registers [concat [register_clock_pins $data_in in] [register_clock_pins $data_out out]]
+        set port_registers [lmap pin $port_registers {expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}}]
+        if {[llength $port_registers] == 0} {
+            check_fail $check "no port registers found in $instance"
+        }
+        set values [arrivals $check $port_registers]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set spread [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
+        puts "FIGURE ${instance}_port_registers [llength $values]"
+        puts "FIGURE ${instance}_port_spread_ps $spread"
+    }
+
+    # Both ends of each candidate bus
+    foreach lane {0 1 2 3} {
+        set launch [register_clock_pins [get_pins [list u_lane$lane/cand_valid u_lane$lane/cand_data*]] out]
+        set capture [register_clock_pins [get_pins [list u_verify/cand${lane}_valid u_verify/cand${lane}_data*]] in]
+        set launch [lmap pin $launch {expr {[string match u_lane$lane/* [get_full_name $pin]] ? $pin : [continue]}}]
+        set capture [lmap pin $capture {expr {[string match u_verify/* [get_full_name $pin]] ? $pin : [continue]}}]
+        if {[llength $launch] == 0 || [llength $capture] == 0} {
+            check_fail $check "candidate bus $lane has no register at one end"
+        }
+        set launch [arrivals $check $launch]
+        set capture [arrivals $check $capture]
+        set apart [expr {max([tcl::mathfunc::max {*}$launch] - [tcl::mathfunc::min {*}$capture],
+                             [tcl::mathfunc::max {*}$capture] - [tcl::mathfunc::min {*}$launch])}]
+        puts "FIGURE cand${lane}_ends_ps $apart"
+    }
+    puts "SESSION DONE"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+#  Both corners against the limits
+# ----------------------------------------------------------------------------
+set folder build/checks/clock_insertion
+if {[info exists ::env(CHECK_BUILD)]} {
+    set folder $::env(CHECK_BUILD)
+}
+file mkdir $folder
+set partitions {u_lane0 u_lane1 u_lane2 u_lane3 u_verify}
+set misses {}
+set worst [dict create]
+foreach corner {slow fast} {
+    set figures [run_session $check [file normalize [info script]] func $corner $folder]
+    set names {period_ps sinks insertion_ps skew_ps cand0_ends_ps cand1_ends_ps cand2_ends_ps cand3_ends_ps}
+    foreach instance $partitions {
+        lappend names ${instance}_insertion_ps ${instance}_port_spread_ps
+    }
+    foreach name $names {
+        if {![dict exists $figures $name]} {
+            check_fail $check "$corner gave no $name"
+        }
+        puts "FIGURE ${name}_$corner [dict get $figures $name]"
+    }
+    set period [dict get $figures period_ps]
+    set limits [dict create insertion_ps 595 skew_ps 100]
+    foreach instance $partitions {
+        dict set limits ${instance}_insertion_ps 350
+        dict set limits ${instance}_port_spread_ps [expr {0.05 * $period}]
+    }
+    foreach lane {0 1 2 3} {
+        dict set limits cand${lane}_ends_ps 50
+    }
+    puts ""
+    puts "Corner $corner"
+    puts [format "%-28s %10s %10s" figure ps limit]
+    dict for {name limit} $limits {
+        set value [dict get $figures $name]
+        puts [format "%-28s %10.1f %10.1f" $name $value $limit]
+        if {$value > $limit} {
+            lappend misses "$name $corner [format %.1f $value]"
+        }
+        if {![dict exists $worst $name] || $value > [dict get $worst $name]} {
+            dict set worst $name $value
+        }
+    }
+}
+dict for {name value} $worst {
+    puts "FIGURE $name $value"
+}
+set summary "insertion [format %.1f [dict get $worst insertion_ps]] ps, skew [format %.1f [dict get $worst skew_ps]] ps"
+if {[llength $misses]} {
+    puts "$check: FAIL $summary, [llength $misses] miss(es): [join $misses {, }]"
+    exit 1
+}
+puts "$check: PASS $summary at SS and FF"
+exit 0

@@ -1,0 +1,133 @@
+#!/usr/bin/env bash
+# ============================================================================
+#  selftest.sh    Every check must fail on a bad input
+# ============================================================================
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+cd "$here/.."
+work=$(mktemp -d /tmp/asf_selftest.XXXXXX)
+failures=0
+passes=0
+
+# $1 label, $2 text the FAIL line must hold, rest the command
+expect_fail() {
+    local label=$1 reason=$2
+    shift 2
+    local log=$work/$label.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(grep -E ": (PASS|FAIL)" "$log" | tail -1)
+    if [ $status -ne 0 ] && echo "$verdict" | grep -q "FAIL" && echo "$verdict" | grep -q -- "$reason"; then
+        echo "selftest $label: seen to fail ($verdict)"
+        passes=$((passes + 1))
+    else
+        echo "selftest $label: NOT SEEN TO FAIL (exit $status, '$verdict'), see $log"
+        failures=$((failures + 1))
+    fi
+}
+
+for variable in CHECK_TOOL XPROP_SIMULATOR; do
+    if [ -z "${!variable:-}" ]; then
+        echo "selftest: FAIL $variable is not set"
+        exit 1
+    fi
+done
+
+# ----------------------------------------------------------------------------
+#  Bad inputs
+# ----------------------------------------------------------------------------
+python3 scripts/tiny_slice.py $work/broken --broken-chain
+python3 scripts/tiny_slice.py $work/unknown --unknown-output
+python3 scripts/tiny_slice.py $work/slow --slow-crossing
+python3 scripts/tiny_slice.py $work/late --late-lane
+
+cat > $work/slvt.v <<'VERILOG'
+module asf_lane (a, y);
+  input a;
+  output y;
+  wire n1;
+  wire n2;
+  INVx1_ASAP7_75t_SL g1 (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_SL g2 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R g3 (.A(n2), .Y(y));
+endmodule
+VERILOG
+
+cat > $work/crowded.def <<'DEF'
+VERSION 5.8 ;
+DESIGN asf_lane ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2000 2000 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 37 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 270 FS DO 37 BY 1 STEP 54 0 ;
+COMPONENTS 3 ;
+- g1 DFFHQNx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+- g2 DFFHQNx1_ASAP7_75t_R + PLACED ( 1000 0 ) N ;
+- g3 DFFHQNx1_ASAP7_75t_R + PLACED ( 0 270 ) FS ;
+END COMPONENTS
+END DESIGN
+DEF
+
+cat > $work/blocks.lef <<'LEF'
+MACRO asf_lane
+  CLASS BLOCK ;
+  SIZE 130 BY 90 ;
+END asf_lane
+LEF
+
+cat > $work/wide.def <<'DEF'
+VERSION 5.8 ;
+DESIGN asf_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 432000 216000 ) ;
+COMPONENTS 2 ;
+- u_lane0 asf_lane + FIXED ( 0 120000 ) N ;
+- u_lane1 asf_lane + FIXED ( 0 10000 ) FS ;
+END COMPONENTS
+END DESIGN
+DEF
+
+flat_env() {
+    local folder=$1
+    echo FLAT_LANE_NETLIST=$folder/asf_lane.v FLAT_VERIFY_NETLIST=$folder/asf_verify.v \
+        FLAT_TOP_NETLIST=$folder/asf_top.v FLAT_LANE_SPEF=$folder/asf_lane.spef \
+        FLAT_VERIFY_SPEF=$folder/asf_verify.spef FLAT_TOP_SPEF=$folder/asf_top.spef THREADS=4
+}
+netlists() {
+    echo --netlist $1/asf_lane.v --netlist $1/asf_verify.v --netlist $1/asf_top.v
+}
+
+# ----------------------------------------------------------------------------
+#  Checks
+# ----------------------------------------------------------------------------
+expect_fail flat_timing_slow "u_lane0 candidate bus" \
+    env $(flat_env $work/slow) CHECK_BUILD=$work/flat_slow "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_fail flat_timing_missing "FLAT_TOP_SPEF" \
+    env $(flat_env $work/slow) FLAT_TOP_SPEF=$work/none.spef CHECK_BUILD=$work/flat_missing \
+    "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_fail flat_timing_timeout "timed out" \
+    env $(flat_env $work/slow) CHECK_TIMEOUT=0.05 CHECK_BUILD=$work/flat_timeout "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_fail clock_insertion_late "cand3_ends_ps" \
+    env $(flat_env $work/late) CHECK_BUILD=$work/clock_late "$CHECK_TOOL" -no_init -exit scripts/clock_insertion.tcl
+expect_fail cell_mix_slvt "SLVT" python3 scripts/cell_mix.py slvt --top asf_lane --netlist $work/slvt.v
+expect_fail cell_mix_utilization "limit 51 to 53" python3 scripts/cell_mix.py utilization --def $work/crowded.def
+expect_fail cell_mix_missing "cannot read" python3 scripts/cell_mix.py utilization --def $work/none.def
+expect_fail cell_mix_channels "limit 12" \
+    python3 scripts/cell_mix.py channels --def $work/wide.def --lef $work/blocks.lef
+expect_fail scan_shift_broken "matches no input\|problem" \
+    python3 scripts/scan_shift.py --top asf_top $(netlists $work/broken) --build $work/scan_broken --threads 4
+expect_fail scan_shift_missing "cannot read" \
+    python3 scripts/scan_shift.py --top asf_top --netlist $work/none.v --build $work/scan_missing
+expect_fail xprop_unknown "hresp" \
+    python3 scripts/xprop.py --top asf_top $(netlists $work/unknown) --build $work/xprop_unknown
+expect_fail xprop_no_simulator "cannot start" \
+    python3 scripts/xprop.py --top asf_top $(netlists $work/unknown) --build $work/xprop_none --simulator missing_simulator
+
+echo "selftest: $passes passed, $failures failed"
+if [ $failures -eq 0 ]; then
+    rm -rf "$work"
+    exit 0
+fi
+exit 1

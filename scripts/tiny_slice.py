@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# tiny_slice.py : small slice netlists and SPEF for check tests
+# ==========================================================================
+
+import argparse
+import os
+
+# Output pin first, then inputs
+CELLS = {
+    "SDFHx1_ASAP7_75t_R": ("QN", ["D", "SE", "SI", "CLK"]),
+    "ICGx1_ASAP7_75t_R": ("GCLK", ["ENA", "SE", "CLK"]),
+    "BUFx2_ASAP7_75t_R": ("Y", ["A"]),
+    "INVx1_ASAP7_75t_R": ("Y", ["A"]),
+    "AND2x2_ASAP7_75t_R": ("Y", ["A", "B"]),
+    "OR2x2_ASAP7_75t_R": ("Y", ["A", "B"]),
+    "TIELOx1_ASAP7_75t_R": ("L", []),
+    "SDFHx1_ASAP7_75t_SL": ("QN", ["D", "SE", "SI", "CLK"]),
+    "BUFx2_ASAP7_75t_SL": ("Y", ["A"]),
+}
+
+
+class Level:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.instances = []
+        self.count = 0
+
+    def port(self, direction, name, width=1):
+        self.ports.append((direction, name, width))
+
+    def cell(self, cell, pins, name=None):
+        self.count += 1
+        self.instances.append((cell, name or f"g{self.count}", pins))
+
+    def chain(self, stages, source, cell="BUFx2_ASAP7_75t_R"):
+        net = source
+        for _ in range(stages):
+            self.count += 1
+            out = f"n_{self.name}_{self.count}"
+            self.cell(cell, {"A": net, "Y": out})
+            net = out
+        return net
+
+    def verilog(self):
+        lines = [f"module {self.name} ({', '.join(name for _, name, _ in self.ports)});"]
+        for direction, name, width in self.ports:
+            lines.append(f"  {direction} {f'[{width - 1}:0] ' if width > 1 else ''}{name};")
+        port_names = {name for _, name, _ in self.ports}
+        wires = set()
+        buses = {}
+        for _, _, pins in self.instances:
+            for value in pins.values():
+                for net in value if isinstance(value, list) else [value]:
+                    base, _, index = net.partition("[")
+                    if base in port_names:
+                        continue
+                    if index:
+                        buses[base] = max(buses.get(base, 0), int(index.rstrip("]")))
+                    else:
+                        wires.add(net)
+        for net in sorted(wires):
+            lines.append(f"  wire {net};")
+        for net, high in sorted(buses.items()):
+            lines.append(f"  wire [{high}:0] {net};")
+        for cell, name, pins in self.instances:
+            connections = []
+            for pin, net in pins.items():
+                if isinstance(net, list):
+                    net = "{" + ", ".join(net) + "}"
+                connections.append(f".{pin}({net})")
+            lines.append(f"  {cell} {name} ({', '.join(connections)});")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+    def spef(self, blocks):
+        # Lumped RC on every net: 1 fF a pin and 20 ohm a branch
+        nets = {}
+        for _, name, width in self.ports:
+            for bit in range(width):
+                port = f"{name}[{bit}]" if width > 1 else name
+                nets.setdefault(port, []).append(("*P", port))
+        for cell, name, pins in self.instances:
+            if cell in CELLS:
+                output, _ = CELLS[cell]
+                for pin, net in pins.items():
+                    nets.setdefault(net, []).append(("*I", f"{name}:{pin}", "O" if pin == output else "I"))
+            else:
+                for pin, net in pins.items():
+                    bits = net if isinstance(net, list) else [net]
+                    width = blocks[cell][pin][1]
+                    for index, bit_net in enumerate(reversed(bits)):
+                        label = f"{pin}[{index}]" if width > 1 else pin
+                        nets.setdefault(bit_net, []).append(("*I", f"{name}:{label}", blocks[cell][pin][0]))
+        directions = {name: direction for direction, name, _ in self.ports}
+        lines = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{self.name}"', '*DATE "0"', '*VENDOR "none"', '*PROGRAM "tiny_slice"',
+                 '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+                 "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+        for net, nodes in sorted(nets.items()):
+            lines.append(f"*D_NET {net} {len(nodes):.3f}")
+            lines.append("*CONN")
+            driver = None
+            for node in nodes:
+                if node[0] == "*P":
+                    port = node[1].split("[")[0]
+                    direction = "I" if directions[port] == "input" else "O"
+                    lines.append(f"*P {node[1]} {direction}")
+                    if direction == "I":
+                        driver = node[1]
+                else:
+                    lines.append(f"*I {node[1]} {node[2]}")
+                    if node[2] == "O":
+                        driver = node[1]
+            driver = driver or nodes[0][1]
+            lines.append("*CAP")
+            for index, node in enumerate(nodes, 1):
+                lines.append(f"{index} {node[1]} 1.0")
+            lines.append("*RES")
+            count = 0
+            for node in nodes:
+                if node[1] != driver:
+                    count += 1
+                    lines.append(f"{count} {driver} {node[1]} 20.0")
+            lines.append("*END")
+            lines.append("")
+        return "\n".join(lines)
+
+
+def flop(level, name, data, scan_in, clock, cell="SDFHx1_ASAP7_75t_R"):
+    out = f"{name}_qn"
+    level.cell(cell, {"D": data, "SE": "scan_en", "SI": scan_in, "CLK": clock, "QN": out}, name)
+    return out
+
+
+def lane(options):
+    level = Level("asf_lane")
+    for direction, name, width in [("input", "clk", 1), ("input", "rst_n", 1), ("input", "scan_en", 1),
+                                   ("input", "scan_in", 2), ("output", "scan_out", 2), ("input", "beat_valid", 1),
+                                   ("input", "beat_data", 4), ("output", "cand_valid", 1), ("input", "cand_ready", 1),
+                                   ("output", "cand_data", 4)]:
+        level.port(direction, name, width)
+    level.cell("BUFx2_ASAP7_75t_R", {"A": "clk", "Y": "clk_root"}, "clock_root")
+    level.cell("ICGx1_ASAP7_75t_R", {"CLK": "clk_root", "ENA": "beat_valid", "SE": "scan_en", "GCLK": "clk_gated"}, "clock_gate")
+    net = "scan_in[0]"
+    inputs = []
+    flavour = "SDFHx1_ASAP7_75t_SL" if options.slvt else "SDFHx1_ASAP7_75t_R"
+    for bit in range(4):
+        net = flop(level, f"beat_q{bit}", f"beat_data[{bit}]", net, "clk_gated", flavour)
+        inputs.append(net)
+    level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": "scan_out[0]"}, "scan_out0_buffer")
+    net = flop(level, "reset_q", "rst_n", "scan_in[1]", "clk_root")
+    for bit in range(4):
+        level.cell("AND2x2_ASAP7_75t_R", {"A": inputs[bit], "B": inputs[(bit + 1) % 4], "Y": f"mix{bit}"})
+        data = level.chain(options.lane_depth, f"mix{bit}")
+        if options.broken_chain and bit == 2:
+            level.cell("TIELOx1_ASAP7_75t_R", {"L": "broken_tie"})
+            net = flop(level, f"cand_q{bit}", data, "broken_tie", "clk_root")
+        else:
+            net = flop(level, f"cand_q{bit}", data, net, "clk_root")
+        level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": f"cand_data[{bit}]"})
+    level.cell("AND2x2_ASAP7_75t_R", {"A": "reset_q_qn", "B": "cand_ready", "Y": "valid_d"})
+    net = flop(level, "cand_valid_q", "valid_d", net, "clk_root")
+    level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": "cand_valid"})
+    level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": "scan_out[1]"}, "scan_out1_buffer")
+    return level
+
+
+def verify(options):
+    level = Level("asf_verify")
+    level.port("input", "clk")
+    level.port("input", "rst_n")
+    level.port("input", "scan_en")
+    level.port("input", "scan_in", 4)
+    level.port("output", "scan_out", 4)
+    for lane_index in range(4):
+        level.port("input", f"cand{lane_index}_valid")
+        level.port("output", f"cand{lane_index}_ready")
+        level.port("input", f"cand{lane_index}_data", 4)
+    level.port("output", "res_valid")
+    level.port("input", "res_ready")
+    level.cell("BUFx2_ASAP7_75t_R", {"A": "clk", "Y": "clk_root"}, "clock_root")
+    for lane_index in range(4):
+        net = f"scan_in[{lane_index}]"
+        for bit in range(4):
+            net = flop(level, f"hold{lane_index}_q{bit}", f"cand{lane_index}_data[{bit}]", net, "clk_root")
+        level.cell("AND2x2_ASAP7_75t_R", {"A": f"cand{lane_index}_valid", "B": "rst_n", "Y": f"valid{lane_index}_d"})
+        net = flop(level, f"hold{lane_index}_valid", f"valid{lane_index}_d", net, "clk_root")
+        level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": f"cand{lane_index}_ready"})
+        level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": f"scan_out[{lane_index}]"})
+    level.cell("AND2x2_ASAP7_75t_R", {"A": "hold0_valid_qn", "B": "res_ready", "Y": "res_d"})
+    level.cell("INVx1_ASAP7_75t_R", {"A": "res_d", "Y": "res_valid"})
+    return level
+
+
+def top(options):
+    level = Level("asf_top")
+    for direction, name, width in [("input", "clk", 1), ("input", "rst_n", 1), ("input", "bc_valid", 1),
+                                   ("output", "bc_ready", 1), ("input", "bc_data", 64), ("output", "rec_valid", 1),
+                                   ("input", "rec_ready", 1), ("output", "rec_data", 64), ("input", "hclk", 1),
+                                   ("input", "hresetn", 1), ("input", "hsel", 1), ("input", "haddr", 12),
+                                   ("input", "htrans", 2), ("input", "hwrite", 1), ("input", "hsize", 3),
+                                   ("input", "hwdata", 32), ("input", "hready", 1), ("output", "hrdata", 32),
+                                   ("output", "hreadyout", 1), ("output", "hresp", 1), ("output", "irq", 1),
+                                   ("input", "scan_en", 1), ("input", "test_mode", 1), ("input", "scan_in", 14),
+                                   ("output", "scan_out", 14)]:
+        level.port(direction, name, width)
+    level.cell("BUFx2_ASAP7_75t_R", {"A": "clk", "Y": "clk_trunk"}, "clock_trunk")
+    level.cell("BUFx2_ASAP7_75t_R", {"A": "hclk", "Y": "hclk_root"}, "hclock_root")
+    for lane_index in range(4):
+        clock = "clk_trunk"
+        if options.late_lane and lane_index == 3:
+            clock = level.chain(40, "clk_trunk")
+        data = [f"cand{lane_index}_data[{bit}]" for bit in range(4)]
+        if options.slow_crossing and lane_index == 0:
+            lane0_crossing = [level.chain(90, net) for net in data]
+        elif lane_index == 0:
+            lane0_crossing = data
+        level.cell("asf_lane", {
+            "clk": clock, "rst_n": "rst_n", "scan_en": "scan_en",
+            "scan_in": [f"scan_in[{2 * lane_index + 1}]", f"scan_in[{2 * lane_index}]"],
+            "scan_out": [f"scan_out[{2 * lane_index + 1}]", f"scan_out[{2 * lane_index}]"],
+            "beat_valid": "bc_valid", "beat_data": [f"bc_data[{bit}]" for bit in (3, 2, 1, 0)],
+            "cand_valid": f"cand{lane_index}_valid", "cand_ready": f"cand{lane_index}_ready",
+            "cand_data": list(reversed(data))}, f"u_lane{lane_index}")
+    pins = {"clk": "clk_trunk", "rst_n": "rst_n", "scan_en": "scan_en",
+            "scan_in": [f"scan_in[{bit}]" for bit in (11, 10, 9, 8)],
+            "scan_out": [f"scan_out[{bit}]" for bit in (11, 10, 9, 8)],
+            "res_valid": "res_valid", "res_ready": "rec_ready"}
+    for lane_index in range(4):
+        pins[f"cand{lane_index}_valid"] = f"cand{lane_index}_valid"
+        pins[f"cand{lane_index}_ready"] = f"cand{lane_index}_ready"
+        data = lane0_crossing if lane_index == 0 else [f"cand{lane_index}_data[{bit}]" for bit in range(4)]
+        pins[f"cand{lane_index}_data"] = list(reversed(data))
+    level.cell("asf_verify", pins, "u_verify")
+
+    # Top registers, one chain a clock
+    level.cell("AND2x2_ASAP7_75t_R", {"A": "rst_n", "B": "rec_ready", "Y": "ready_d"})
+    net = flop(level, "bc_ready_q", "ready_d", "scan_in[12]", "clk_trunk")
+    level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": "bc_ready"})
+    level.cell("AND2x2_ASAP7_75t_R", {"A": "rst_n", "B": "res_valid", "Y": "record_d"})
+    net = flop(level, "rec_valid_q", "record_d", net, "clk_trunk")
+    level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": "rec_valid"})
+    level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": "scan_out[12]"})
+    net = "scan_in[13]"
+    for name in ("hreadyout", "hresp", "irq"):
+        if options.unknown_output and name == "hresp":
+            net = flop(level, f"{name}_q", f"{name}_q_qn", net, "hclk_root")
+        else:
+            level.cell("AND2x2_ASAP7_75t_R", {"A": "hresetn", "B": "hsel", "Y": f"{name}_d"})
+            net = flop(level, f"{name}_q", f"{name}_d", net, "hclk_root")
+        level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": name})
+    level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": "scan_out[13]"})
+    for bus, width in (("rec_data", 64), ("hrdata", 32)):
+        for bit in range(width):
+            level.cell("TIELOx1_ASAP7_75t_R", {"L": f"{bus}[{bit}]"})
+    return level
+
+
+def block_pins(level):
+    return {name: ("I" if direction == "input" else "O", width) for direction, name, width in level.ports}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a small slice for check tests")
+    parser.add_argument("folder")
+    parser.add_argument("--broken-chain", action="store_true")
+    parser.add_argument("--unknown-output", action="store_true")
+    parser.add_argument("--slow-crossing", action="store_true")
+    parser.add_argument("--late-lane", action="store_true")
+    parser.add_argument("--slvt", action="store_true")
+    parser.add_argument("--lane-depth", type=int, default=2)
+    options = parser.parse_args()
+    os.makedirs(options.folder, exist_ok=True)
+    lane_level = lane(options)
+    verify_level = verify(options)
+    blocks = {"asf_lane": block_pins(lane_level), "asf_verify": block_pins(verify_level)}
+    top_level = top(options)
+    for level in (lane_level, verify_level, top_level):
+        with open(os.path.join(options.folder, f"{level.name}.v"), "w") as handle:
+            handle.write(level.verilog())
+        with open(os.path.join(options.folder, f"{level.name}.spef"), "w") as handle:
+            handle.write(level.spef(blocks))
+
+
+if __name__ == "__main__":
+    main()
