@@ -1,0 +1,75 @@
+// ==========================================================================
+// asf_top_reset.v : core reset pipelines and reset synchronizers
+// ==========================================================================
+
+module asf_top_reset (
+    input  wire       clk,
+    input  wire       hclk,
+    input  wire       rst_n,
+    input  wire       hresetn,
+    input  wire       test_mode,
+    output wire [3:0] lane_rst_n,
+    output wire       verify_rst_n,
+    output wire       core_rst_n,
+    output wire       core_hresetn,
+    output wire       core_in_reset
+);
+
+    wire       rst_sync_n;
+    reg  [3:0] lane_stage1;
+    reg  [3:0] lane_stage2;
+    reg        verify_stage1;
+    reg        verify_stage2;
+    reg        top_stage1;
+    reg        top_stage2;
+    reg        top_stage3;
+    wire       hresetn_sync;
+    wire       core_rst_sync_n;
+
+    // core reset synchronizer
+    asf_reset_sync u_rst_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_sync_n)
+    );
+
+    // partition pipelines
+    always @(posedge clk) begin
+        lane_stage1   <= {4{rst_sync_n}};
+        lane_stage2   <= lane_stage1;
+        verify_stage1 <= rst_sync_n;
+        verify_stage2 <= verify_stage1;
+    end
+
+    // The top's own logic gets a third stage, so that it leaves reset in
+    // the same cycle as the partitions, which register rst_n once more.
+    always @(posedge clk) begin
+        top_stage1 <= rst_sync_n;
+        top_stage2 <= top_stage1;
+        top_stage3 <= top_stage2;
+    end
+
+    assign lane_rst_n   = lane_stage2 | {4{test_mode}};
+    assign verify_rst_n = verify_stage2 | test_mode;
+    assign core_rst_n   = top_stage3 | test_mode;
+
+    // fabric reset seen by the core
+    asf_sync u_hresetn_sync (
+        .clk      (clk),
+        .async_in (hresetn),
+        .sync_out (hresetn_sync)
+    );
+
+    assign core_hresetn = hresetn_sync | test_mode;
+
+    // core reset seen by the fabric
+    asf_sync u_core_reset_sync (
+        .clk      (hclk),
+        .async_in (top_stage3),
+        .sync_out (core_rst_sync_n)
+    );
+
+    assign core_in_reset = ~core_rst_sync_n;
+
+endmodule
