@@ -144,14 +144,18 @@ slot is listed below.
 =====  =====================================================================
 Cycle  Window path
 =====  =====================================================================
-0      beat accepted, both SRAMs read at the beat's well
-1      SRAM data merged with the 16 new bases into V[0:143]
-2      V[16:143] written back (V[128:143] are the beat's bases)
+0      beat registered, per-well state selected
+1      both SRAMs read at the beat's well, per-well entry read
+2      SRAM data merged with the 16 new bases into V[0:143]
+3      V[16:143] written back (V[128:143] are the beat's bases)
 =====  =====================================================================
 
 V[x] holds read position ``p - 128 + x`` for a beat at position p. The next
-beat of the same well can be read in cycle 4 at the earliest, after the write
-in cycle 2, so the loop closes in four cycles with no bypass. The window is
+beat of the same well is read in cycle 5 at the earliest, after the write in
+cycle 3, so the loop closes in four cycles with no bypass. The k-mer path
+then looks up one group of four k-mers a cycle in cycles 4 to 7, compares
+each group one cycle after its lookup, and inserts the hits one cycle after
+that. The first candidate of a beat leaves about 10 cycles after it. The window is
 not cleared by reset. Bases that lie before a well's first read after reset
 are never scanned and never reach a candidate.
 
@@ -161,10 +165,9 @@ are never scanned and never reach a candidate.
 Every beat slot scans 16 k-mer positions, each an 11-base k-mer V[s:s+10]
 with ``s = 73 + i`` for i from 0 to 15 (read positions ``p - 55`` to
 ``p - 40``). The k-mer value is
-``kmer[2j+1:2j] = V[s+j]``, j = 0 to 10. Four k-mers are hashed a cycle in
-cycles 2 to 5 of the slot (k-mer slots 0 to 3, 4 to 7, 8 to 11, 12 to 15).
-Each group reads the four seed copies one cycle later (copy i serves k-mer
-slot 4g + i) and compares one cycle after that. The bucket is
+``kmer[2j+1:2j] = V[s+j]``, j = 0 to 10. Four k-mers are hashed and looked up a
+cycle (k-mer slots 0 to 3, 4 to 7, 8 to 11, 12 to 15), copy i of the seed
+table serving k-mer slot 4g + i. The bucket is
 
 ``bucket = kmer[5:0] ^ kmer[11:6] ^ kmer[17:12] ^ {2'b00, kmer[21:18]}``
 
@@ -195,7 +198,8 @@ tail. They fall in three groups of 16 slots: group k covers read positions
 straddle). The lane keeps for each local well a tail state (0 to 2 give the
 next group to scan, and 3 means nothing is pending), the ended read's last
 beat number (``position[19:4]`` of its last beat, 16 bits, so that
-``L = 16 x (n + 1)``), a read-first bit and a tail-first bit. Reset sets
+``L = 16 x (n + 1)``), the count b of the next read's beats written since
+that end (0 to 3), a read-first bit and a tail-first bit. Reset sets
 every tail state to 3 and clears the read-first and tail-first bits.
 
 * The last beat of a read sets the tail state to 0, stores its beat number
@@ -208,10 +212,11 @@ every tail state to 3 and clears the read-first and tail-first bits.
   and the beat scans no tail slots. When it is less than k, the group is lost
   (``stat_tail_drop``) and the state moves to 3.
 * A slot with no beat, with the lane enabled and not stalled, is an idle
-  slot. It scans the next group of the lowest-numbered local well whose tail
-  state is 0 to 2, with V taken as the window shifted by 16k bases (V[x] =
-  window[x + 16k], zero beyond the window), so the same slots V[73:88] cover
-  group k.
+  slot. It scans the next group k of the lowest-numbered local well whose
+  tail state is 0 to 2, with V taken as the window shifted by 16(k - b) bases
+  (V[x] = window[x + 16(k - b)], zero beyond the window), so the same slots
+  V[73:88] cover group k. An idle slot with b greater than k loses the
+  group.
 
 Unless a tail group is lost, every k-mer that lies wholly in one read is
 scanned once, and no slot is added at full rate. A read shorter than 48 bases
@@ -236,7 +241,8 @@ the FIFO. A six-stage logarithmic shifter on two-bit symbols, split over two
 pipeline stages, selects the 64 context bases, and the bases outside the read
 are zeroed. The candidate pipeline is a valid/ready pipeline whose last stage
 is a two-entry skid buffer, so ``cand_data`` leaves the lane from a register.
-Candidates leave in hit order, and ``stat_candidate`` pulses for each.
+Candidates leave in hit order, and ``stat_candidate`` pulses for each. The
+lane's ``stat_`` outputs are registered and follow their event by one cycle.
 
 3.5 Lane-wide stall
 -------------------
@@ -247,6 +253,9 @@ blocks the next beat. It is raised in the cycle of a seed write, and while
 fewer than eight hit FIFO entries or no V copy are free. The window path
 always finishes its current beat. The seed memories' outputs are captured, so
 a frozen compare keeps its data. ``stat_stall`` pulses in each stalled cycle.
+A free hit FIFO entry is one that is neither filled nor reserved by a lookup
+in flight. A beat slot also stays empty while the previous slot's job has not
+yet entered the k-mer path, which happens only after stalls.
 
 A seed write (``seed_we`` with ``seed_addr`` and ``seed_wdata``) is accepted
 in any cycle. It writes the same entry into all four copies in one stalled
