@@ -146,6 +146,7 @@ module asf_lane (
     wire [1:0]  job_group;
     wire [15:0] job_index;
     wire        job_first;
+    wire        job_ends_read;
     wire [7:0]  job_well;
 
     asf_lane_tail u_tail (
@@ -170,6 +171,7 @@ module asf_lane (
         .job_group      (job_group),
         .job_index      (job_index),
         .job_first      (job_first),
+        .job_ends_read  (job_ends_read),
         .job_well       (job_well),
         .stat_tail_drop (stat_tail_drop)
     );
@@ -190,6 +192,7 @@ module asf_lane (
     wire [1:0]   insert_vidx;
     wire [7:0]   insert_well;
     wire         insert_first;
+    wire         insert_ends_read;
     wire         insert_current;
     wire         insert_last;
     wire [2:0]   insert_count;
@@ -204,6 +207,7 @@ module asf_lane (
         .job_mask       (job_mask),
         .job_current    (job_current),
         .job_first      (job_first),
+        .job_ends_read  (job_ends_read),
         .job_well       (job_well),
         .alloc_vidx     (alloc_vidx),
         .transfer       (transfer),
@@ -219,6 +223,7 @@ module asf_lane (
         .insert_vidx    (insert_vidx),
         .insert_well    (insert_well),
         .insert_first   (insert_first),
+        .insert_ends_read (insert_ends_read),
         .insert_current (insert_current),
         .insert_last    (insert_last),
         .insert_count   (insert_count)
@@ -329,6 +334,7 @@ module asf_lane (
         .insert_vidx    (insert_vidx),
         .insert_well    (insert_well),
         .insert_first   (insert_first),
+        .insert_ends_read (insert_ends_read),
         .insert_current (insert_current),
         .reserve_count  (reserve_count),
         .release_count  (release_count),

@@ -1,5 +1,5 @@
 // ==========================================================================
-// asf_lane_hit_fifo.v : 32-entry hit FIFO and read-first flags
+// asf_lane_hit_fifo.v : 32-entry hit FIFO and first-hit flags
 // ==========================================================================
 
 module asf_lane_hit_fifo (
@@ -11,6 +11,7 @@ module asf_lane_hit_fifo (
     input  wire [1:0]  insert_vidx,
     input  wire [7:0]  insert_well,
     input  wire        insert_first,
+    input  wire        insert_ends_read,
     input  wire        insert_current,
     input  wire [2:0]  reserve_count,
     input  wire [2:0]  release_count,
@@ -25,11 +26,16 @@ module asf_lane_hit_fifo (
 
     localparam DEPTH = 32;
 
-    // Read-first flags. Set by the job of a first beat and claimed by the
-    // first current-read hit of the well, both in job order.
+    // First-hit flags, in job order. A job that is not a current-read job
+    // can only hit in tail slots, so its hits claim the tail-first flag.
     reg  [255:0] read_first;
-    wire         flag  = read_first[insert_well];
-    wire         claim = insert_valid & insert_current & (|insert_hit);
+    reg  [255:0] tail_first;
+    wire         read_flag  = read_first[insert_well];
+    wire         tail_flag  = tail_first[insert_well];
+    wire         any_hit    = insert_valid & (|insert_hit);
+    wire         claim      = any_hit & insert_current;
+    wire         tail_claim = any_hit & ~insert_current;
+    wire         flag       = insert_current ? read_flag : tail_flag;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -38,6 +44,15 @@ module asf_lane_hit_fifo (
             read_first[insert_well] <= 1'b1;
         else if (claim)
             read_first[insert_well] <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            tail_first <= 256'd0;
+        else if (insert_valid & insert_ends_read)
+            tail_first[insert_well] <= read_flag & ~claim;
+        else if (tail_claim)
+            tail_first[insert_well] <= 1'b0;
     end
 
     // compaction of up to four hits
@@ -57,10 +72,10 @@ module asf_lane_hit_fifo (
     wire [4:0] target2 = write_pointer[4:0] + {2'd0, prefix2};
     wire [4:0] target3 = write_pointer[4:0] + {2'd0, prefix3};
 
-    wire [8:0] data0 = {insert_vidx, insert_shift[5:0],   claim & flag & leading[0]};
-    wire [8:0] data1 = {insert_vidx, insert_shift[11:6],  claim & flag & leading[1]};
-    wire [8:0] data2 = {insert_vidx, insert_shift[17:12], claim & flag & leading[2]};
-    wire [8:0] data3 = {insert_vidx, insert_shift[23:18], claim & flag & leading[3]};
+    wire [8:0] data0 = {insert_vidx, insert_shift[5:0],   flag & leading[0]};
+    wire [8:0] data1 = {insert_vidx, insert_shift[11:6],  flag & leading[1]};
+    wire [8:0] data2 = {insert_vidx, insert_shift[17:12], flag & leading[2]};
+    wire [8:0] data3 = {insert_vidx, insert_shift[23:18], flag & leading[3]};
 
     genvar e;
     generate

@@ -12,6 +12,7 @@ module asf_lane_kmer (
     input  wire [15:0]  job_mask,
     input  wire         job_current,
     input  wire         job_first,
+    input  wire         job_ends_read,
     input  wire [7:0]   job_well,
     input  wire [1:0]   alloc_vidx,
     output wire         transfer,
@@ -27,6 +28,7 @@ module asf_lane_kmer (
     output reg  [1:0]   insert_vidx,
     output reg  [7:0]   insert_well,
     output reg          insert_first,
+    output reg          insert_ends_read,
     output reg          insert_current,
     output reg          insert_last,
     output wire [2:0]   insert_count
@@ -41,6 +43,7 @@ module asf_lane_kmer (
     reg [1:0]  scan_vidx;
     reg [7:0]  scan_well;
     reg        scan_first;
+    reg        scan_ends_read;
     reg        scan_current;
     wire       scan_clk;
 
@@ -85,12 +88,13 @@ module asf_lane_kmer (
     );
 
     always @(posedge scan_clk) begin
-        scan_kmers   <= job_kmers;
-        scan_mask    <= job_mask;
-        scan_vidx    <= alloc_vidx;
-        scan_well    <= job_well;
-        scan_first   <= job_first;
-        scan_current <= job_current;
+        scan_kmers     <= job_kmers;
+        scan_mask      <= job_mask;
+        scan_vidx      <= alloc_vidx;
+        scan_well      <= job_well;
+        scan_first     <= job_first;
+        scan_ends_read <= job_ends_read;
+        scan_current   <= job_current;
     end
 
     // lookup: four k-mers of the group, copy j serves slot 4g+j
@@ -124,6 +128,7 @@ module asf_lane_kmer (
     reg [1:0]  compare_vidx;
     reg [7:0]  compare_well;
     reg        compare_first;
+    reg        compare_ends_read;
     reg        compare_current;
 
     always @(posedge clk) begin
@@ -135,13 +140,14 @@ module asf_lane_kmer (
 
     always @(posedge clk) begin
         if (lookup) begin
-            compare_kmers   <= kmers;
-            compare_enable  <= group_mask;
-            compare_group   <= scan_group;
-            compare_vidx    <= scan_vidx;
-            compare_well    <= scan_well;
-            compare_first   <= scan_first & (scan_group == 2'd0);
-            compare_current <= scan_current;
+            compare_kmers     <= kmers;
+            compare_enable    <= group_mask;
+            compare_group     <= scan_group;
+            compare_vidx      <= scan_vidx;
+            compare_well      <= scan_well;
+            compare_first     <= scan_first & (scan_group == 2'd0);
+            compare_ends_read <= scan_ends_read & (scan_group == 2'd3);
+            compare_current   <= scan_current;
         end
     end
 
@@ -175,14 +181,15 @@ module asf_lane_kmer (
 
     always @(posedge clk) begin
         if (compare_valid) begin
-            insert_enable  <= compare_enable;
-            insert_hit     <= hit;
-            insert_shift   <= shift;
-            insert_vidx    <= compare_vidx;
-            insert_well    <= compare_well;
-            insert_first   <= compare_first;
-            insert_current <= compare_current;
-            insert_last    <= (compare_group == 2'd3);
+            insert_enable    <= compare_enable;
+            insert_hit       <= hit;
+            insert_shift     <= shift;
+            insert_vidx      <= compare_vidx;
+            insert_well      <= compare_well;
+            insert_first     <= compare_first;
+            insert_ends_read <= compare_ends_read;
+            insert_current   <= compare_current;
+            insert_last      <= (compare_group == 2'd3);
         end
     end
 

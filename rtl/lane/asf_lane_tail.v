@@ -24,6 +24,7 @@ module asf_lane_tail (
     output reg  [1:0]  job_group,
     output reg  [15:0] job_index,
     output reg         job_first,
+    output reg         job_ends_read,
     output reg  [7:0]  job_well,
     output reg         stat_tail_drop
 );
@@ -77,13 +78,19 @@ module asf_lane_tail (
     endgenerate
 
     // Entry read in cycle 1 at the slot's well. The entry is written at the
-    // end of cycle 2, so the next slot reads the new value.
+    // end of cycle 2, so the next slot reads the new value. Every entry is
+    // clocked during reset and takes its length and count from this copy,
+    // so the copy is reset to leave no entry unknown after two reset cycles.
     reg [1:0]  state;
     reg [15:0] length;
     reg [1:0]  since;
 
     always @(posedge clk) begin
-        if (phase == 2'd1) begin
+        if (!rst_n) begin
+            state  <= 2'd3;
+            length <= 16'd0;
+            since  <= 2'd0;
+        end else if (phase == 2'd1) begin
             state  <= state_flat[2*read_well +: 2];
             length <= length_flat[16*read_well +: 16];
             since  <= since_flat[2*read_well +: 2];
@@ -142,13 +149,14 @@ module asf_lane_tail (
     // job registers
     always @(posedge clk) begin
         if (update) begin
-            job_mask    <= mask;
-            job_current <= slot_beat & ~early;
-            job_tail    <= slot_beat ? scan_tail : 1'b1;
-            job_group   <= group;
-            job_index   <= (slot_beat & ~scan_tail) ? index : length;
-            job_first   <= slot_beat & slot_first;
-            job_well    <= slot_well;
+            job_mask      <= mask;
+            job_current   <= slot_beat & ~early;
+            job_tail      <= slot_beat ? scan_tail : 1'b1;
+            job_group     <= group;
+            job_index     <= (slot_beat & ~scan_tail) ? index : length;
+            job_first     <= slot_beat & slot_first;
+            job_ends_read <= slot_beat & slot_last;
+            job_well      <= slot_well;
         end
     end
 
