@@ -62,6 +62,7 @@ module asf_top (
     wire         stat_result;
     wire         stat_pass;
     wire [8:0]   stat_queue_level;
+    wire [3:0]   engine_count;
 
     // merge and egress
     wire         flush_busy;
@@ -299,7 +300,8 @@ module asf_top (
         .cfg_threshold    (threshold),
         .stat_result      (stat_result),
         .stat_pass        (stat_pass),
-        .stat_queue_level (stat_queue_level)
+        .stat_queue_level (stat_queue_level),
+        .engine_count     (engine_count)
     );
 
     // ----------------------------------------------------------------------
@@ -421,6 +423,7 @@ module asf_top (
         .hreadyout      (hreadyout),
         .hresp          (hresp),
         .irq            (irq),
+        .engine_count   (engine_count),
         .core_in_reset  (core_in_reset),
         .flush_busy     (flush_busy),
         .irq_flags      (irq_flags),

@@ -16,6 +16,7 @@ module asf_top_csr (
     output reg          hreadyout,
     output reg          hresp,
     output reg          irq,
+    input  wire [3:0]   engine_count,
     input  wire         core_in_reset,
     input  wire         flush_busy,
     input  wire [3:0]   irq_flags,
@@ -31,8 +32,6 @@ module asf_top_csr (
     output reg  [5:0]   request_index
 );
 
-    // ID fields; ENGINES equals the verify partition's own default
-    localparam [7:0] ENGINES = 8'd8;
     localparam [7:0] VERSION = 8'd1;
 
     // register indices, haddr[6:2]
@@ -295,7 +294,7 @@ module asf_top_csr (
         if (!hresetn) begin
             ctrl_enable <= 1'b0;
             threshold   <= 5'd9;
-            merge_age   <= 16'd6144;
+            merge_age   <= 16'd4096;
             adapter0    <= 32'd0;
             adapter1    <= 32'd0;
             adapter2    <= 26'd0;
@@ -330,9 +329,11 @@ module asf_top_csr (
     assign core_ready  = ~core_in_reset & ~resend_pending;
     assign resend_busy = ~core_in_reset & resend_pending;
 
+    // engine_count is tied off inside verify and never changes, so it is
+    // read on hclk without a synchronizer.
     always @(*) begin
         case (data_index)
-            REG_ID:         hrdata = {16'hA5F0, VERSION, ENGINES};
+            REG_ID:         hrdata = {16'hA5F0, VERSION, 4'd0, engine_count};
             REG_CTRL:       hrdata = {31'd0, ctrl_enable};
             REG_STATUS:     hrdata = {29'd0, resend_busy, flush_busy_sync, core_ready};
             REG_IRQ_STATUS: hrdata = {28'd0, irq_flags_sync};

@@ -92,8 +92,12 @@ module asf_top_merge (
     reg  [4:0]   read_rank;
 
     // stage 3: decide
-    wire         overlap = ($signed(result_start) <= $signed(read_end))
-                         & ($signed(read_start) <= $signed(result_end));
+    // Positions wrap at 2^20, so the ranges are compared by the sign of
+    // their 20-bit differences, not by the positions' own signs. The span
+    // is added in the same sum, which keeps read_end's carry chain out of
+    // the decision.
+    wire         overlap = ($signed(read_start - result_start + {14'd0, read_span}) >= 20'sd0)
+                         & ($signed(result_end - read_start) >= 20'sd0);
     wire         better = result_distance < read_distance;
     wire         update = ~drain & hit_q & ~result_read_first & result_pass & overlap;
     wire         open_new = ~drain & result_pass & ~update;

@@ -23,6 +23,7 @@ module asf_top_reset (
     reg        top_stage1;
     reg        top_stage2;
     reg        top_stage3;
+    reg        fabric_rst_n;
     wire       hresetn_sync;
     wire       core_rst_sync_n;
 
@@ -55,9 +56,14 @@ module asf_top_reset (
     assign core_rst_n   = top_stage3 | test_mode;
 
     // fabric reset seen by the core
+    // The pin arrives late in the hclk cycle, so the crossing starts from an
+    // hclk flop to keep it inside the clk-side bound.
+    always @(posedge hclk)
+        fabric_rst_n <= hresetn;
+
     asf_sync u_hresetn_sync (
         .clk      (clk),
-        .async_in (hresetn),
+        .async_in (fabric_rst_n),
         .sync_out (hresetn_sync)
     );
 
