@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# eqcheck_job.py : equivalence job and scan-free netlist copy
+# ==========================================================================
+"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES LIB [LIB ...]"""
+
+import re
+import sys
+
+level, netlist, folder, stages = sys.argv[1:5]
+libraries = sys.argv[5:]
+
+# Netlist copy without the scan outputs
+with open(netlist) as handle:
+    text = handle.read()
+header_end = text.index(");")
+header = text[:header_end]
+cleaned = re.sub(r"\n\s*scan_out,", "", header)
+if cleaned == header:
+    sys.exit(f"eqcheck_job: no scan_out port in the header of {netlist}")
+text = cleaned + text[header_end:]
+text, count = re.subn(r"\boutput (\[\d+:0\] )?scan_out;", r"wire \1scan_out;", text, count=1)
+if count != 1:
+    sys.exit(f"eqcheck_job: no scan_out declaration in {netlist}")
+with open(f"{folder}/in/net.v", "w") as handle:
+    handle.write(text)
+
+# Job
+quoted = ", ".join(f"'{library}'" for library in libraries)
+job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: {level}
+verilog_design2_top: {level}
+liberty_files: [{quoted}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk]
+constants: {{scan_en: 0}}
+hints: ['{stages}']
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: 1200
+threads: 4
+"""
+with open(f"{folder}/job.yaml", "w") as handle:
+    handle.write(job)
