@@ -276,7 +276,11 @@ address (192 bits, 170 used with the lane number), 256 candidates deep. A
 dequeue has priority over an enqueue, so the queue is accessed once a cycle.
 Candidates of one lane keep their order through the queue.
 
-``ENGINES`` engines (parameter, 4 to 12, set to 8) verify candidates. A
+``ENGINES`` engines (parameter, 4 to 12) verify candidates. The first
+synthesis gave about 2,000 cells plus 1,540 for each engine (14,229 cells at
+8 engines, 20,524 at 12), so ENGINES is 12, the count within the range that
+comes nearest the 24,000-cell estimate. Verify reports it on the constant
+port ``engine_count``. A
 reorder buffer has one slot for each dispatched candidate that has not
 retired, ``2 x ENGINES`` slots in all. A candidate is dispatched when an
 engine and a reorder slot are free. Results retire in dispatch order, which
@@ -305,7 +309,7 @@ plus or minus 8 around the expected start at context base 8.
   at most ``cfg_threshold``, and a failing result reports distance 31.
 
 The engine processes one context column a cycle as a 17-bit bit-parallel
-column update, so one candidate takes at most 64 cycles including its load,
+column update, so one candidate takes 62 cycles including its load,
 and the next context is loaded as the last column is consumed. An engine ends
 a candidate early, as failing, once every cell of a column j from 16 to 44
 exceeds the threshold, because every path to row 45 crosses that column and
@@ -365,20 +369,20 @@ For each result of well w, in order:
    is emitted first with ``split`` set.
 
 A boundary is also emitted when it has been open for MERGE_AGE accepted
-beats (default 6,144), oldest first, and every open boundary is emitted
+beats (default 4,096), oldest first, and every open boundary is emitted
 when software writes COMMAND.FLUSH. Records leave from a register at the east
 edge. When ``rec_ready`` is low the merge stage holds ``res_ready`` low.
 
 With all 1,024 wells interleaved at full rate, a well sends a beat every
 1,024 cycles, and an adapter's hits come from three beats of its well, so its
-results arrive over about 2,048 beats plus the queue's delay (at most 2,048
-cycles at 8 engines). MERGE_AGE must cover both, which 6,144 does. The table
-then holds the boundaries opened in the last MERGE_AGE beats, that is
-``MERGE_AGE x 16 / spacing`` for adapters ``spacing`` bases apart in the
-input. At the default age the 32 entries hold for adapters at least 3,072
-bases apart, which is inserts of about 3,030 bases and more. At the rated
-spacing of section 4.3 (3,456 bases at 8 engines) about 28 boundaries are
-open. At 12 engines MERGE_AGE must be at most 4,608.
+results arrive over about 2,048 beats plus the queue's delay (at most
+``256 x 62 / 12``, about 1,330 cycles). MERGE_AGE must cover both, which the
+default of 4,096 does. The table then holds the boundaries opened in the last
+MERGE_AGE beats, that is ``MERGE_AGE x 16 / spacing`` for adapters
+``spacing`` bases apart in the input. At the default age the 32 entries hold
+for adapters at least 2,048 bases apart, which is inserts of about 2,000
+bases and more. At the rated spacing of section 4.3 (2,304 bases at 12
+engines) about 28 boundaries are open.
 
 6. Clocks and resets
 ====================
@@ -448,13 +452,13 @@ ERROR response. Core accesses are the writes marked C in the table below.
 =======  ==============  ========  ===========  ==============================================
 Offset   Name            Access    Reset        Fields
 =======  ==============  ========  ===========  ==============================================
-0x000    ID              R         0xA5F00108   [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
+0x000    ID              R         0xA5F0010C   [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
 0x004    CTRL            RW, C     0            [0] ENABLE, lanes scan
 0x008    STATUS          R         0            [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
 0x00C    IRQ_STATUS      R/W1C,C   0            [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE, [3] TAIL_DROP
 0x010    IRQ_ENABLE      RW        0            [3:0], irq high while a bit is set in both
 0x014    THRESHOLD       RW, C     9            [4:0] distance threshold
-0x018    MERGE_AGE       RW, C     6144         [15:0] age limit in accepted beats
+0x018    MERGE_AGE       RW, C     4096         [15:0] age limit in accepted beats
 0x01C    COMMAND         W, C      0            [0] FLUSH, [1] SNAPSHOT, reads 0
 0x020    ADAPTER0        RW, C     0            adapter bases 0 to 15
 0x024    ADAPTER1        RW, C     0            adapter bases 16 to 31
@@ -585,7 +589,8 @@ cfg_adapter        in     90     adapter bases, base i in bits 2i+1:2i
 cfg_threshold      in     5      distance threshold
 stat_result        out    1      a result retired
 stat_pass          out    1      a passing result retired
-stat_queue_level   out    9      candidates in the queue
+stat_queue_level   out    9      candidates in the queue memories
+engine_count       out    4      ENGINES, constant
 =================  =====  =====  ===============================================
 
 The slice's scan chains are allocated as follows: ``scan_in[2k+1:2k]`` to lane
