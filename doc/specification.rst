@@ -225,7 +225,13 @@ first beat and cleared when a current-read hit of that read enters the hit
 FIFO, and that hit's candidate carries ``read_first`` = 1. When a read had no
 current-read hit, its first tail hit carries ``read_first`` = 1 instead and
 clears the tail-first bit, so every read that has a hit flags its first
-one.
+one. Both bits are updated in job order, when the last lookup group of
+the beat's job inserts its hits, because the next read's first beat can
+arrive before the ended read's last hits reach the FIFO. The hit FIFO needs
+more entries than the stall threshold plus the entries that a frozen
+compare holds, and the V ring more copies than the frozen k-mer path holds,
+or the lane deadlocks. The 32 entries, threshold of 8 and four copies meet
+both rules.
 
 While the lane is disabled, every slot is suppressed, and the window, the tail
 states and the lengths are updated as if the slots had been scanned.
