@@ -124,10 +124,13 @@ module asf_lane_vring (
         end
     endgenerate
 
-    // Copies are freed in allocation order, so the next one is the oldest.
-    wire [1:0] alloc_next = alloc_vidx + {1'b0, transfer};
+    // The next job takes the lowest free copy. A copy whose beat had many
+    // hits stays busy while they drain, and the beats behind it need not wait.
+    wire [1:0] alloc_next = ~busy_next[0] ? 2'd0 :
+                            ~busy_next[1] ? 2'd1 :
+                            ~busy_next[2] ? 2'd2 : 2'd3;
 
-    assign vring_full_next = busy_next[alloc_next];
+    assign vring_full_next = &busy_next;
 
     always @(posedge clk) begin
         if (!rst_n) begin
