@@ -7,6 +7,7 @@ THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
+PYTHON_EXE   ?= python3
 
 .DEFAULT_GOAL := all
 
@@ -72,56 +73,80 @@ COMMON_FLOW = flow/setup.tcl
 
 # $(1) level
 define layout_rules
-$(BUILD)/$(1)/floorplan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
+$(BUILD)/$(1)/1_floorplan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
 	@mkdir -p $$(@D)
-	$$(call run_layout,$(1),flow/floorplan.tcl,floorplan)
+	$$(call run_layout,$(1),flow/floorplan.tcl,1_floorplan)
 
-$(BUILD)/$(1)/scan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/scan_swap.tcl $(BUILD)/$(1)/floorplan.odb)
-	$$(call run_layout,$(1),flow/scan_swap.tcl,scan_swap)
+$(BUILD)/$(1)/2_scan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/scan_swap.tcl $(BUILD)/$(1)/1_floorplan.odb)
+	$$(call run_layout,$(1),flow/scan_swap.tcl,2_scan)
 
-$(BUILD)/$(1)/power.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/scan.odb)
-	$$(call run_layout,$(1),flow/power.tcl,power)
+$(BUILD)/$(1)/3_power.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/2_scan.odb)
+	$$(call run_layout,$(1),flow/power.tcl,3_power)
 
-$(BUILD)/$(1)/global.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SDC_$(1)) $(BUILD)/$(1)/power.odb)
-	$$(call run_layout,$(1),flow/place.tcl,place)
+$(BUILD)/$(1)/4_global.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
+	$$(call run_layout,$(1),flow/place.tcl,4_global)
 
-$(BUILD)/$(1)/placed.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/global.odb)
-	$$(call run_layout,$(1),flow/stitch.tcl,stitch)
+$(BUILD)/$(1)/5_placed.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/4_global.odb)
+	$$(call run_layout,$(1),flow/stitch.tcl,5_placed)
 
-$(BUILD)/$(1)/timing_func.rpt $(BUILD)/$(1)/timing_shift.rpt: $(call hashed,$(1),$(COMMON_FLOW) flow/report.tcl $(SDC_$(1)) $(BUILD)/$(1)/placed.odb)
+$(BUILD)/$(1)/6_cts.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/cts.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
+	$$(call run_layout,$(1),flow/cts.tcl,6_cts)
+
+$(BUILD)/$(1)/7_route_global.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/route_global.tcl $(SDC_$(1)) $(BUILD)/$(1)/6_cts.odb)
+	$$(call run_layout,$(1),flow/route_global.tcl,7_route_global)
+
+$(BUILD)/$(1)/8_route_detail.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/route_detail.tcl $(SDC_$(1)) $(BUILD)/$(1)/7_route_global.odb)
+	$$(call run_layout,$(1),flow/route_detail.tcl,8_route_detail)
+
+$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call hashed,$(1),$(COMMON_FLOW) flow/finish.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
+	$$(call run_layout,$(1),flow/finish.tcl,9_final)
+
+$(BUILD)/$(1)/final.gds: $(call hashed,$(1),flow/gds.py $(BUILD)/$(1)/final.def) $(if $(filter asf_top,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$(1))" \
+	BLOCK_VIEWS=$(BUILD)/asf_top/views BLOCKS="$(BLOCKS_$(1))" BLOCK_GDS="$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)" \
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/final.def $$@ > $(BUILD)/$(1)/10_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/10_gds.log; exit 1)
+
+$(BUILD)/$(1)/timing_func.rpt $(BUILD)/$(1)/timing_shift.rpt: $(call hashed,$(1),$(COMMON_FLOW) flow/report.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
 	MODE=func $$(call run_layout,$(1),flow/report.tcl,report_func)
 	MODE=shift $$(call run_layout,$(1),flow/report.tcl,report_shift)
 
-$(BUILD)/$(1)/placed.png: $(call hashed,$(1),flow/picture.tcl $(BUILD)/$(1)/placed.odb)
+$(BUILD)/$(1)/placed.png: $(call hashed,$(1),flow/picture.tcl $(BUILD)/$(1)/5_placed.odb)
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(BUILD)/asf_top/views \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-$(BUILD)/$(1)/check.rpt: $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/placed.odb)
+$(BUILD)/$(1)/check.rpt: $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/5_placed.odb)
 	$$(call run_layout,$(1),scripts/check_floorplan.tcl,check)
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-stitch $(1)-report $(1)-picture $(1)-check
-$(1)-synth:     $(BUILD)/synth-$(1)/netlist.v
-$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
-$(1)-scan:      $(BUILD)/$(1)/scan.odb
-$(1)-power:     $(BUILD)/$(1)/power.odb
-$(1)-place:     $(BUILD)/$(1)/placed.odb
-$(1)-report:    $(BUILD)/$(1)/timing_func.rpt
-$(1)-picture:   $(BUILD)/$(1)/placed.png
-$(1)-check:     $(BUILD)/$(1)/check.rpt
-$(1): $(1)-report $(1)-picture $(1)-check
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-cts $(1)-route-global $(1)-route-detail
+.PHONY: $(1)-final $(1)-gds $(1)-report $(1)-picture $(1)-check
+$(1)-synth:        $(BUILD)/synth-$(1)/netlist.v
+$(1)-floorplan:    $(BUILD)/$(1)/1_floorplan.odb
+$(1)-scan:         $(BUILD)/$(1)/2_scan.odb
+$(1)-power:        $(BUILD)/$(1)/3_power.odb
+$(1)-place:        $(BUILD)/$(1)/5_placed.odb
+$(1)-cts:          $(BUILD)/$(1)/6_cts.odb
+$(1)-route-global: $(BUILD)/$(1)/7_route_global.odb
+$(1)-route-detail: $(BUILD)/$(1)/8_route_detail.odb
+$(1)-final:        $(BUILD)/$(1)/9_final.odb
+$(1)-gds:          $(BUILD)/$(1)/final.gds
+$(1)-report:       $(BUILD)/$(1)/timing_func.rpt
+$(1)-picture:      $(BUILD)/$(1)/placed.png
+$(1)-check:        $(BUILD)/$(1)/check.rpt
+$(1): $(1)-gds $(1)-report $(1)-picture $(1)-check
 endef
 
 # ----------------------------------------------------------------------------
 #  Partition views for the top
 # ----------------------------------------------------------------------------
-VIEWS = $(foreach block,$(PARTITIONS),$(BUILD)/asf_top/views/$(block).lef $(BUILD)/asf_top/views/$(block)_slow.lib $(BUILD)/asf_top/views/$(block)_fast.lib)
+VIEWS = $(foreach block,$(PARTITIONS),$(BUILD)/asf_top/views/$(block).lef $(foreach corner,slow typical fast,$(BUILD)/asf_top/views/$(block)_$(corner).lib))
 
 # $(1) partition
 define view_rules
-$(BUILD)/asf_top/views/$(1).lef $(BUILD)/asf_top/views/$(1)_slow.lib $(BUILD)/asf_top/views/$(1)_fast.lib: $(call hashed,asf_top,$(COMMON_FLOW) flow/views.tcl $(SDC_$(1)) $(BUILD)/$(1)/placed.odb)
+$(BUILD)/asf_top/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/asf_top/views/$(1)_$(corner).lib) &: $(call hashed,asf_top,$(COMMON_FLOW) flow/views.tcl $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef)
 	@mkdir -p $(BUILD)/asf_top/views
 	CORNER=slow $$(call run_layout,$(1),flow/views.tcl,views_slow)
+	CORNER=typical $$(call run_layout,$(1),flow/views.tcl,views_typical)
 	CORNER=fast $$(call run_layout,$(1),flow/views.tcl,views_fast)
 endef
 
@@ -132,3 +157,30 @@ $(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
 .PHONY: all views
 all: $(LEVELS)
 views: $(VIEWS)
+
+# ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF ?= signoff
+GDS      = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+
+# Partitions go first, because the top's check of its levels reads their
+# reports. Every level is run even when an earlier one fails.
+.PHONY: gds signoff
+gds: $(GDS)
+
+signoff: $(GDS)
+	@failed=""; \
+	for level in $(PARTITIONS) asf_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+#  Simulation, models and own checks
+# ----------------------------------------------------------------------------
+include tools/sim.mk
+include tools/eqcheck.mk
+include tools/checks.mk
+include model/cases.mk
+include murphi/model.mk

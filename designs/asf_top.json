@@ -72,12 +72,14 @@
       "+test=saturate",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes",
       "+test=backpressure",
       "+test=read_edges",
       "+test=merge",
-      "+test=registers"
+      "+test=registers",
+      "+test=flag_order",
+      "+test=seed_race"
     ],
     "files": [
       "tb/asf_tb.sv"

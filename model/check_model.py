@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_model.py : hand-made cases for the reference model
+# ==========================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import asf_model as model  # noqa: E402
+from asf_model import (Merge, Result, SeedTable, Slice, WellLane,  # noqa: E402
+                       adapter_table, beat_word, bucket, edit_distance,
+                       kmer_value, record_fields, signed20, well_formed)
+
+failures = []
+
+
+def check(condition, what):
+    if not condition:
+        failures.append(what)
+        print("FAIL " + what)
+
+
+def context_with(adapter, shift, rng):
+    """Context whose adapter starts at context base 8 + shift."""
+    context = [rng.getrandbits(2) for _ in range(64)]
+    for index, base in enumerate(adapter):
+        if 0 <= 8 + shift + index < 64:
+            context[8 + shift + index] = base
+    return context
+
+
+def result(well, start, end, distance, passed=True, read_first=False):
+    item = Result()
+    item.well = well
+    item.start = start & model.MASK20
+    item.end = end & model.MASK20
+    item.distance = distance if passed else 31
+    item.passed = passed
+    item.read_first = read_first
+    item.stamp = 0
+    return item
+
+
+rng = random.Random(5)
+adapter = [rng.getrandbits(2) for _ in range(45)]
+
+# ----------------------------------------------------------------------
+# Banded edit distance
+# ----------------------------------------------------------------------
+
+context = context_with(adapter, 0, rng)
+check(edit_distance(adapter, context, 0, 0) == (0, 53),
+      "exact adapter: distance 0, end column 53 (end = start + 44)")
+
+substituted = list(context)
+substituted[30] ^= 1
+check(edit_distance(adapter, substituted, 0, 0)[0] == 1, "one substitution")
+
+deleted = context[:30] + context[31:] + [0]
+check(edit_distance(adapter, deleted, 0, 0)[0] == 1, "one deletion")
+
+inserted = context[:30] + [(context[30] + 1) & 3] + context[30:63]
+check(edit_distance(adapter, inserted, 0, 0)[0] == 1, "one insertion")
+
+for shift in (-8, 8):
+    distance, column = edit_distance(adapter, context_with(adapter, shift, rng),
+                                     0, 0)
+    check(distance == 0 and column == 53 + shift,
+          "shift %d lies inside the band" % shift)
+
+check(edit_distance(adapter, context_with(adapter, 9, rng), 0, 0)[0] > 8,
+      "shift 9 lies outside the band")
+
+check(edit_distance(adapter, [0] * 64, 64, 0) == (0, 45),
+      "a context wholly outside the read matches at the first end column")
+
+truncated = context_with(adapter, 0, rng)
+for index in range(40, 64):
+    truncated[index] = (truncated[index] + 1) & 3
+check(edit_distance(adapter, truncated, 0, 24)[0] == 0,
+      "bases after the read's end match anything")
+
+# ----------------------------------------------------------------------
+# Hash, table and beat format
+# ----------------------------------------------------------------------
+
+kmer = 0b1101100011100100111001
+check(bucket(kmer) == ((kmer & 63) ^ ((kmer >> 6) & 63) ^ ((kmer >> 12) & 63)
+                       ^ (kmer >> 18)), "bucket formula")
+check(kmer_value([1, 2, 3] + [0] * 8, 0) == 1 | (2 << 2) | (3 << 4),
+      "k-mer base j in bits 2j+1:2j")
+
+table = SeedTable()
+table.set(bucket(kmer), 34, kmer)
+check(table.lookup(kmer) == 34, "offset 34 is valid")
+table.set(bucket(kmer), 35, kmer)
+check(table.lookup(kmer) is None, "offset 35 is not valid")
+table.set(bucket(kmer), 63, kmer)
+check(table.lookup(kmer) is None, "offset 63 marks an empty bucket")
+
+check(well_formed(beat_word(3, 0, [0] * 16, True, False)), "first at 0")
+check(not well_formed(beat_word(3, 16, [0] * 16, True, False)),
+      "first away from 0")
+check(not well_formed(beat_word(3, 0, [0] * 16, False, False)),
+      "position 0 without first")
+check(not well_formed(beat_word(3, 8, [0] * 16, False, False)),
+      "position not a multiple of 16")
+
+# ----------------------------------------------------------------------
+# Lane scan
+# ----------------------------------------------------------------------
+
+full = adapter_table(adapter)
+stored = sum(1 for offset, _ in full.entries if offset <= 34)
+
+
+def read_hits(bases, well=0, first_table=full):
+    lane = WellLane(well)
+    hits = []
+    for index in range(len(bases) // 16):
+        hits += lane.beat(16 * index, bases[16 * index:16 * index + 16],
+                          index == 0, False, first_table)
+    return lane, hits
+
+
+bases = [rng.getrandbits(2) for _ in range(256)]
+bases[100:145] = adapter
+lane, hits = read_hits(bases)
+adapter_hits = [hit for hit in hits if hit.position == 100]
+check(len(adapter_hits) == stored, "every stored seed hits once")
+check(hits[0].read_first and not any(hit.read_first for hit in hits[1:]),
+      "only the first current-read hit carries read_first")
+check(all(hit.after == 0 for hit in hits), "current-read hits end in the read")
+check(adapter_hits[0].context[8:53] == adapter, "context base 8 is the start")
+
+bases = [rng.getrandbits(2) for _ in range(64)]
+bases[0:30] = adapter[15:]
+lane, hits = read_hits(bases + [rng.getrandbits(2) for _ in range(64)])
+check(any(hit.position == -15 and hit.before == 23 for hit in hits),
+      "a read that starts inside an adapter gives a negative position")
+check(all(hit.context[:hit.before] == [0] * hit.before for hit in hits),
+      "bases before the read's start are zero")
+
+# tail of a read: positions L-55 to L-11, each scanned once
+lane = WellLane(0)
+length = 128
+bases = [rng.getrandbits(2) for _ in range(length)]
+bases[78:123] = adapter
+scanned = []
+for index in range(length // 16):
+    scanned += lane.beat(16 * index, bases[16 * index:16 * index + 16],
+                         index == 0, index == length // 16 - 1, full)
+check(lane.tail_state == 0, "the last beat sets the tail state to 0")
+tail_hits = lane.idle(full)
+check(lane.tail_state == 3, "idle slots scan every pending group")
+check(all(hit.tail and hit.kmer_position >= length - 55 for hit in tail_hits)
+      and len(tail_hits) > 0, "tail hits come from the last 55 bases")
+check(all(hit.after == max(0, hit.position + 56 - length) for hit in tail_hits),
+      "after counts the context bases beyond the read")
+check(tail_hits[0].read_first,
+      "the first candidate of a read with no current hit carries read_first")
+check(lane._tail_group(2) == list(range(105, 118)),
+      "group 2 ends at L - 11")
+
+# one-beat read then one-beat read: the first tail is cut short
+lane = WellLane(0)
+lane.beat(0, bases[:16], True, True, full)
+lane.beat(0, bases[16:32], True, True, full)
+check(lane.tail_drops == 1, "a one-beat read ends the previous tail early")
+lane = WellLane(0)
+lane.beat(0, bases[:16], True, True, full)
+lane.idle(full)
+lane.beat(0, bases[16:32], True, True, full)
+check(lane.tail_drops == 0, "idle slots finish the tail before the next read")
+
+disabled = WellLane(0)
+hits = disabled.beat(0, bases[:16], True, False, full, enabled=False)
+check(hits == [], "a disabled lane scans nothing")
+
+# ----------------------------------------------------------------------
+# Merge
+# ----------------------------------------------------------------------
+
+merge = Merge()
+merge.result(result(7, 100, 144, 3))
+merge.result(result(7, 101, 145, 1))
+merge.result(result(7, 100, 144, 1))
+merge.result(result(7, 90, 134, 0, passed=False))
+check(merge.records == [], "overlapping and failing results emit nothing")
+merge.result(result(7, 300, 344, 2))
+fields = record_fields(merge.records[0])
+check((fields["start"], fields["end"], fields["distance"], fields["merged"])
+      == (101, 145, 1, 3), "a smaller distance takes the boundary over")
+merge.result(result(7, 300, 344, 5, passed=False, read_first=True))
+check(len(merge.records) == 2, "read_first emits the open boundary")
+
+merge = Merge(entries=2)
+merge.result(result(1, 0, 44, 0))
+merge.result(result(2, 0, 44, 0))
+merge.result(result(3, 0, 44, 0))
+check(record_fields(merge.records[0])["well"] == 1
+      and record_fields(merge.records[0])["split"] == 1,
+      "a full table emits the oldest boundary with split set")
+
+merge = Merge()
+for _ in range(70):
+    merge.result(result(9, -20, 24, 0))
+merge.flush()
+fields = record_fields(merge.records[0])
+check(fields["merged"] == 63 and fields["start"] == -20,
+      "merged saturates at 63 and negative starts survive")
+check(signed20(-20 & model.MASK20) == -20, "20-bit two's complement")
+
+merge = Merge(age_limit=10)
+merge.result(result(4, 0, 44, 0))
+merge.open[0].opened = 0
+merge.advance(9)
+check(merge.records == [], "a boundary younger than the age stays open")
+merge.advance(10)
+check(len(merge.records) == 1, "a boundary of the age limit leaves")
+
+# ----------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------
+
+slice_model = Slice(adapter, full, threshold=9)
+bases = [rng.getrandbits(2) for _ in range(160)]
+bases[50:95] = adapter
+for index in range(10):
+    slice_model.beat(beat_word(5, 16 * index, bases[16 * index:16 * index + 16],
+                               index == 0, False))
+slice_model.flush()
+fields = record_fields(slice_model.merge.records[0])
+check((fields["well"], fields["start"], fields["end"], fields["distance"])
+      == (5, 50, 94, 0), "one exact adapter gives one record")
+
+if failures:
+    print("%d model checks failed" % len(failures))
+    sys.exit(1)
+print("model checks passed")

@@ -1,0 +1,1615 @@
+// ==========================================================================
+// asf_tb.sv : self-checking slice testbench
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module asf_tb;
+
+    // ======================================================================
+    // Constants
+    // ======================================================================
+
+    localparam logic [11:0] REG_ID          = 12'h000;
+    localparam logic [11:0] REG_CTRL        = 12'h004;
+    localparam logic [11:0] REG_STATUS      = 12'h008;
+    localparam logic [11:0] REG_IRQ_STATUS  = 12'h00C;
+    localparam logic [11:0] REG_IRQ_ENABLE  = 12'h010;
+    localparam logic [11:0] REG_THRESHOLD   = 12'h014;
+    localparam logic [11:0] REG_MERGE_AGE   = 12'h018;
+    localparam logic [11:0] REG_COMMAND     = 12'h01C;
+    localparam logic [11:0] REG_ADAPTER0    = 12'h020;
+    localparam logic [11:0] REG_ADAPTER1    = 12'h024;
+    localparam logic [11:0] REG_ADAPTER2    = 12'h028;
+    localparam logic [11:0] REG_SEED_INDEX  = 12'h030;
+    localparam logic [11:0] REG_SEED_DATA   = 12'h034;
+    localparam logic [11:0] REG_CNT_BEATS   = 12'h040;
+    localparam logic [11:0] REG_CNT_RESULTS = 12'h04C;
+
+    localparam int STATUS_CORE_READY  = 0;
+    localparam int STATUS_FLUSH_BUSY  = 1;
+    localparam int STATUS_RESEND_BUSY = 2;
+
+    localparam logic [7:0] OP_END           = 8'h00;
+    localparam logic [7:0] OP_BEAT          = 8'h01;
+    localparam logic [7:0] OP_IDLE          = 8'h02;
+    localparam logic [7:0] OP_DRAIN         = 8'h03;
+    localparam logic [7:0] OP_MARK          = 8'h04;
+    localparam logic [7:0] OP_FLUSH         = 8'h05;
+    localparam logic [7:0] OP_RECORDS       = 8'h06;
+    localparam logic [7:0] OP_PHASE         = 8'h07;
+    localparam logic [7:0] OP_COUNTERS      = 8'h08;
+    localparam logic [7:0] OP_WRITE         = 8'h09;
+    localparam logic [7:0] OP_HOOK          = 8'h0A;
+    localparam logic [7:0] OP_MEASURE_START = 8'h0B;
+    localparam logic [7:0] OP_MEASURE_END   = 8'h0C;
+    localparam logic [7:0] OP_SEED          = 8'h0D;
+    localparam logic [7:0] OP_REC_READY     = 8'h0E;
+    localparam logic [7:0] OP_QUIET         = 8'h0F;
+    localparam logic [7:0] OP_PROBE         = 8'h10;
+    localparam logic [7:0] OP_DISCARD       = 8'h11;
+    localparam logic [7:0] OP_SEED_ASYNC    = 8'h13;
+
+    // reserved bits set: no record can match it
+    localparam logic [63:0] NO_ALTERNATIVE  = 64'hC000_0000_0000_0000;
+
+    localparam int HOOK_RESET_CORE   = 1;
+    localparam int HOOK_RESET_FABRIC = 2;
+    localparam int HOOK_SEED_WRITER  = 3;
+    localparam int HOOK_SATURATE     = 4;
+    localparam int HOOK_SWEEP_CORE   = 6;
+    localparam int HOOK_SWEEP_FABRIC = 7;
+    localparam int HOOK_RECONFIGURE  = 8;
+    localparam int HOOK_IRQ          = 9;
+    localparam int HOOK_BOTH_RESETS  = 10;
+    localparam int HOOK_REGISTERS    = 11;
+
+    localparam int SCRIPT_DEPTH  = 65536;
+    localparam int RECORD_DEPTH  = 4096;
+    localparam int CONFIG_WORDS  = 70;
+    localparam int COUNTER_CHECKS = 16;
+
+    localparam logic [31:0] MERGE_AGE_DEFAULT = 32'd4096;
+
+    localparam real HCLK_HALF_NS     = 1.0;
+    localparam real SETTLE_NS        = 0.02;
+    localparam real RST_N_MINIMUM_NS = 40.0;
+    localparam int  HRESETN_MINIMUM  = 16;
+
+    // ======================================================================
+    // Clocks
+    // ======================================================================
+
+    real period_ns;
+    real clk_high_ns;
+    real clk_low_ns;
+    logic clk;
+    logic hclk;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.909;
+        clk_high_ns = $itor($rtoi(period_ns * 500.0)) / 1000.0;
+        clk_low_ns = period_ns - clk_high_ns;
+        clk = 1'b0;
+        forever begin
+            #(clk_low_ns) clk = 1'b1;
+            #(clk_high_ns) clk = 1'b0;
+        end
+    end
+
+    initial begin
+        hclk = 1'b0;
+        #0.37;
+        forever begin
+            #(HCLK_HALF_NS) hclk = 1'b1;
+            #(HCLK_HALF_NS) hclk = 1'b0;
+        end
+    end
+
+    // ======================================================================
+    // Design
+    // ======================================================================
+
+    logic        rst_n;
+    logic        hresetn;
+    logic        bc_valid;
+    logic        bc_ready;
+    logic [63:0] bc_data;
+    logic        rec_valid;
+    logic        rec_ready;
+    logic [63:0] rec_data;
+    logic        hsel;
+    logic [11:0] haddr;
+    logic [1:0]  htrans;
+    logic        hwrite;
+    logic [2:0]  hsize;
+    logic [31:0] hwdata;
+    logic        hready;
+    logic [31:0] hrdata;
+    logic        hreadyout;
+    logic        hresp;
+    logic        irq;
+    logic        scan_en;
+    logic        test_mode;
+    logic [13:0] scan_in;
+    logic [13:0] scan_out;
+
+    // single slave, so the bus ready is its own
+    assign hready = hreadyout;
+
+    asf_top dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .bc_valid  (bc_valid),
+        .bc_ready  (bc_ready),
+        .bc_data   (bc_data),
+        .rec_valid (rec_valid),
+        .rec_ready (rec_ready),
+        .rec_data  (rec_data),
+        .hclk      (hclk),
+        .hresetn   (hresetn),
+        .hsel      (hsel),
+        .haddr     (haddr),
+        .htrans    (htrans),
+        .hwrite    (hwrite),
+        .hsize     (hsize),
+        .hwdata    (hwdata),
+        .hready    (hready),
+        .hrdata    (hrdata),
+        .hreadyout (hreadyout),
+        .hresp     (hresp),
+        .irq       (irq),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    // ======================================================================
+    // Run state
+    // ======================================================================
+
+    string test_name;
+    int    errors;
+    longint cycle;
+    logic  checks_armed;
+
+    logic [95:0] script_memory [SCRIPT_DEPTH];
+    logic [79:0] record_memory [RECORD_DEPTH];
+    logic [31:0] config_memory [CONFIG_WORDS];
+    logic [31:0] counter_memory [COUNTER_CHECKS * 11];
+
+    logic [63:0] expected [1024][$];
+    logic [63:0] alternative [1024][$];
+    int    outstanding;
+    int    records_seen;
+    int    records_discarded;
+    int    either_records;
+    int    alternative_records;
+    int    beats_since_reset;
+    int    beats_total;
+    realtime beat_end_time;
+    logic [31:0] results_mark;
+    logic [31:0] noise;
+
+    logic [27:0] seed_shadow [64];
+    logic        seed_priority_valid;
+    logic [5:0]  seed_priority_index;
+    logic        seed_writer_on;
+    logic        seed_writer_busy;
+    int          seed_writes;
+    logic [33:0] seed_async [$];
+    logic        seed_async_busy;
+
+    int    rec_ready_mode;
+    int    rec_ready_hold;
+    logic [31:0] rec_lfsr;
+
+    logic  fabric_hook_busy;
+    logic  ahb_busy;
+    int    engines;
+
+    function automatic void fail(input string message);
+        errors++;
+        $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+    endfunction
+
+    // a hang ends the run at once
+    task automatic fatal(input string message);
+        fail(message);
+        $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    function automatic logic [31:0] lfsr_next(input logic [31:0] value);
+        return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+    endfunction
+
+    // ======================================================================
+    // Watchdog
+    // ======================================================================
+
+    real watchdog_us;
+
+    initial begin
+        #1;
+        if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+            case (test_name)
+                "workload":     watchdog_us = 100.0;
+                "backpressure": watchdog_us = 75.0;
+                "reset_both":   watchdog_us = 60.0;
+                "saturate":     watchdog_us = 45.0;
+                default:        watchdog_us = 30.0;
+            endcase
+        end
+        #(watchdog_us * 1000.0);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // ======================================================================
+    // Output checks
+    // ======================================================================
+
+    always @(negedge clk) begin
+        #(SETTLE_NS);
+        if (checks_armed && rst_n && hresetn) begin
+            if ($isunknown(bc_ready))
+                fail("bc_ready unknown");
+            if ($isunknown(rec_valid))
+                fail("rec_valid unknown");
+            if (rec_valid === 1'b1 && $isunknown(rec_data))
+                fail("rec_data unknown while valid");
+        end
+    end
+
+    always @(negedge hclk) begin
+        #(SETTLE_NS);
+        if (checks_armed && hresetn && $isunknown({hreadyout, hresp, irq}))
+            fail("AHB outputs or irq unknown");
+    end
+
+    // ======================================================================
+    // Records
+    // ======================================================================
+
+    function automatic string record_text(input logic [63:0] record);
+        return $sformatf("well %0d start %0d end %0d distance %0d merged %0d split %0d",
+                         record[9:0], $signed(record[29:10]), $signed(record[49:30]),
+                         record[54:50], record[60:55], record[61]);
+    endfunction
+
+    logic trace;
+    initial trace = $test$plusargs("trace");
+
+    always @(negedge clk) begin
+        #(SETTLE_NS);
+        if (trace && bc_valid === 1'b1 && bc_ready === 1'b1)
+            $display("trace %0d beat %h well %0d position %0d first %0d last %0d",
+                     cycle, bc_data, bc_data[41:32], bc_data[61:42], bc_data[63], bc_data[62]);
+        if (trace && rec_valid === 1'b1 && rec_ready === 1'b1)
+            $display("trace %0d record %s", cycle, record_text(rec_data));
+    end
+
+    // a transfer takes place at the next rising edge
+    always @(negedge clk) begin
+        #(SETTLE_NS);
+        if (rst_n && rec_valid === 1'b1 && rec_ready === 1'b1) begin
+            records_seen++;
+            if (rec_data[63:62] != 2'b00)
+                fail($sformatf("record reserved bits set: %h", rec_data));
+            if (expected[rec_data[9:0]].size() == 0) begin
+                fail($sformatf("unexpected record: %s", record_text(rec_data)));
+            end else begin
+                if (expected[rec_data[9:0]][0] !== rec_data
+                        && alternative[rec_data[9:0]][0] !== rec_data)
+                    fail($sformatf("record mismatch:\n    got      %s\n    expected %s",
+                                   record_text(rec_data),
+                                   record_text(expected[rec_data[9:0]][0])));
+                if (alternative[rec_data[9:0]][0] !== NO_ALTERNATIVE)
+                    either_records++;
+                if (expected[rec_data[9:0]][0] !== rec_data
+                        && alternative[rec_data[9:0]][0] === rec_data)
+                    alternative_records++;
+                void'(expected[rec_data[9:0]].pop_front());
+                void'(alternative[rec_data[9:0]].pop_front());
+                outstanding--;
+            end
+        end
+    end
+
+    // record back-pressure patterns
+    always @(negedge clk) begin
+        rec_lfsr <= lfsr_next(rec_lfsr);
+        case (rec_ready_mode)
+            0: rec_ready <= 1'b1;
+            1: rec_ready <= rec_lfsr[3] | rec_lfsr[7];
+            default: begin
+                rec_ready <= 1'b0;
+                if (rec_ready_hold > 0)
+                    rec_ready_hold <= rec_ready_hold - 1;
+                else
+                    rec_ready_mode <= 1;
+            end
+        endcase
+    end
+
+    task automatic expect_record(input logic [63:0] record,
+                                 input logic [63:0] other = NO_ALTERNATIVE);
+        expected[record[9:0]].push_back(record);
+        alternative[record[9:0]].push_back(other);
+        outstanding++;
+    endtask
+
+    // A line of phase p with bit 15 set is an alternative to the line before.
+    task automatic load_phase(input int phase);
+        int count;
+        logic [63:0] other;
+        count = 0;
+        for (int index = 0; index < RECORD_DEPTH; index++) begin
+            if (record_memory[index][79:64] == 16'hFFFF)
+                break;
+            if (record_memory[index][79:64] == phase[15:0]) begin
+                other = NO_ALTERNATIVE;
+                if (index + 1 < RECORD_DEPTH
+                        && record_memory[index + 1][79:64] == {1'b1, phase[14:0]})
+                    other = record_memory[index + 1][63:0];
+                expect_record(record_memory[index][63:0], other);
+                count++;
+            end
+        end
+        $display("phase %0d: %0d records expected", phase, count);
+    endtask
+
+    task automatic discard_expected();
+        int count;
+        count = 0;
+        for (int well = 0; well < 1024; well++) begin
+            count += expected[well].size();
+            expected[well].delete();
+            alternative[well].delete();
+        end
+        outstanding = 0;
+        records_discarded += count;
+        $display("%0d expected records discarded at the core reset", count);
+    endtask
+
+    task automatic wait_records(input int timeout_cycles);
+        int waited;
+        waited = 0;
+        while (outstanding > 0 && waited < timeout_cycles) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (outstanding > 0) begin
+            fail($sformatf("%0d expected records missing", outstanding));
+            for (int well = 0; well < 1024; well++)
+                foreach (expected[well][index])
+                    $display("    missing %s", record_text(expected[well][index]));
+        end
+        repeat (100) @(negedge clk);
+    endtask
+
+    // ======================================================================
+    // AHB-Lite master
+    // ======================================================================
+
+    task automatic ahb_lock();
+        while (ahb_busy)
+            @(negedge hclk);
+        ahb_busy = 1'b1;
+    endtask
+
+    task automatic ahb_unlock();
+        ahb_busy = 1'b0;
+    endtask
+
+    // One transfer. Inputs change on falling edges, outputs are sampled just
+    // after them, and the task ends on the falling edge after completion.
+    task automatic ahb_transfer(input logic write, input logic [11:0] address,
+                                input logic [2:0] size, input logic [31:0] write_data,
+                                output logic [31:0] read_data, output logic error,
+                                output int waits, output logic aborted);
+        logic previous_error;
+        logic ready;
+        int   guard;
+        aborted = 1'b0;
+        error = 1'b0;
+        waits = 0;
+        read_data = '0;
+        @(negedge hclk);
+        hsel = 1'b1;
+        haddr = address;
+        htrans = 2'b10;
+        hwrite = write;
+        hsize = size;
+        guard = 0;
+        do begin
+            #(SETTLE_NS);
+            ready = hreadyout;
+            @(negedge hclk);
+            guard++;
+        end while (hresetn && ready !== 1'b1 && guard < 4000);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = write ? write_data : noise;
+        if (!hresetn) begin
+            aborted = 1'b1;
+            return;
+        end
+        previous_error = 1'b0;
+        do begin
+            #(SETTLE_NS);
+            ready = hreadyout;
+            if (ready === 1'b1) begin
+                read_data = hrdata;
+                error = hresp;
+            end else begin
+                previous_error = hresp;
+                waits++;
+            end
+            @(negedge hclk);
+            guard++;
+        end while (hresetn && ready !== 1'b1 && guard < 4000);
+        if (!hresetn) begin
+            aborted = 1'b1;
+            return;
+        end
+        if (guard >= 4000)
+            fatal($sformatf("AHB transfer to %03h never completed", address));
+        if (error && (waits == 0 || !previous_error))
+            fail($sformatf("AHB error response to %03h is not two cycles", address));
+        if (!write && !error && $isunknown(read_data))
+            fail($sformatf("AHB read of %03h returned unknown bits", address));
+    endtask
+
+    task automatic ahb_write_raw(input logic [11:0] address, input logic [31:0] data,
+                                 input logic [2:0] size, output logic error,
+                                 output int waits);
+        logic [31:0] unused;
+        logic aborted;
+        ahb_lock();
+        ahb_transfer(1'b1, address, size, data, unused, error, waits, aborted);
+        ahb_unlock();
+    endtask
+
+    task automatic ahb_read_raw(input logic [11:0] address, input logic [2:0] size,
+                                output logic [31:0] data, output logic error);
+        int waits;
+        logic aborted;
+        ahb_lock();
+        ahb_transfer(1'b0, address, size, '0, data, error, waits, aborted);
+        ahb_unlock();
+    endtask
+
+    task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+        logic error;
+        int waits;
+        ahb_write_raw(address, data, 3'd2, error, waits);
+        if (error)
+            fail($sformatf("write of %08h to %03h ended in ERROR", data, address));
+    endtask
+
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        logic error;
+        ahb_read_raw(address, 3'd2, data, error);
+        if (error)
+            fail($sformatf("read of %03h ended in ERROR", address));
+    endtask
+
+    task automatic check_register(input logic [11:0] address, input logic [31:0] value,
+                                  input string what);
+        logic [31:0] data;
+        read_register(address, data);
+        if (data !== value)
+            fail($sformatf("%s: register %03h reads %08h, expected %08h",
+                           what, address, data, value));
+    endtask
+
+    task automatic snapshot();
+        write_register(REG_COMMAND, 32'h2);
+    endtask
+
+    task automatic read_counter(input logic [11:0] address, output logic [31:0] value);
+        snapshot();
+        read_register(address, value);
+    endtask
+
+    task automatic wait_core_ready(input string what);
+        logic [31:0] status;
+        int polls;
+        polls = 0;
+        do begin
+            read_register(REG_STATUS, status);
+            polls++;
+        end while ((!status[STATUS_CORE_READY] || status[STATUS_RESEND_BUSY]) && polls < 2000);
+        if (polls >= 2000)
+            fatal($sformatf("%s: STATUS never showed the core ready", what));
+    endtask
+
+    // ======================================================================
+    // Base-call driver
+    // ======================================================================
+
+    // Starts and ends on a falling clk edge. The beat is taken at the rising
+    // edge that follows a falling edge where bc_ready is seen high.
+    task automatic send_beat(input logic [63:0] word, input int gap);
+        logic ready;
+        int guard;
+        // back-to-back beats stay on the falling edge where the last one ended
+        if ($realtime != beat_end_time)
+            @(negedge clk);
+        for (int index = 0; index < gap; index++) begin
+            bc_valid = 1'b0;
+            bc_data = {noise, noise ^ 32'h5A5A_A5A5};
+            @(negedge clk);
+        end
+        bc_valid = 1'b1;
+        bc_data = word;
+        guard = 0;
+        do begin
+            #(SETTLE_NS);
+            ready = bc_ready;
+            @(negedge clk);
+            guard++;
+            if (guard == 20000)
+                fatal("bc_ready stayed low for 20000 cycles");
+        end while (ready !== 1'b1);
+        beats_since_reset++;
+        beats_total++;
+        bc_valid = 1'b0;
+        bc_data = {noise ^ 32'h0F0F_F0F0, noise};
+        beat_end_time = $realtime;
+    endtask
+
+    always @(negedge clk) noise <= lfsr_next(noise);
+
+    // ======================================================================
+    // Resets and configuration
+    // ======================================================================
+
+    task automatic apply_resets(input real core_ns, input int fabric_cycles);
+        checks_armed = 1'b0;
+        @(negedge hclk);
+        hresetn <= 1'b0;
+        rst_n = 1'b0;
+        fork
+            begin
+                #(core_ns);
+                rst_n = 1'b1;
+            end
+            begin
+                repeat (fabric_cycles) @(negedge hclk);
+                hresetn <= 1'b1;
+            end
+        join
+        beats_since_reset = 0;
+        @(negedge hclk);
+        checks_armed = 1'b1;
+        wait_core_ready("resets");
+    endtask
+
+    task automatic load_seed_table();
+        for (int index = 0; index < 64; index++) begin
+            seed_shadow[index] = config_memory[index][27:0];
+            write_register(REG_SEED_INDEX, index);
+            write_register(REG_SEED_DATA, config_memory[index]);
+        end
+    endtask
+
+    task automatic load_registers();
+        write_register(REG_ADAPTER0, config_memory[64]);
+        write_register(REG_ADAPTER1, config_memory[65]);
+        write_register(REG_ADAPTER2, config_memory[66]);
+        write_register(REG_THRESHOLD, config_memory[67]);
+        write_register(REG_MERGE_AGE, config_memory[68]);
+        write_register(REG_CTRL, config_memory[69]);
+    endtask
+
+    // ======================================================================
+    // Counters
+    // ======================================================================
+
+    task automatic check_counters(input int index);
+        logic [31:0] value;
+        logic [31:0] exact;
+        logic [31:0] minimum;
+        string names [9];
+        names = '{"CNT_BEATS", "CNT_DROPPED", "CNT_CANDIDATES", "CNT_RESULTS",
+                  "CNT_PASSED", "CNT_RECORDS", "CNT_SPLITS", "CNT_TAIL_DROPS",
+                  "CNT_STALLS"};
+        exact = counter_memory[11 * index];
+        minimum = counter_memory[11 * index + 1];
+        snapshot();
+        for (int counter = 0; counter < 9; counter++) begin
+            read_register(REG_CNT_BEATS + 12'(4 * counter), value);
+            $display("%-15s %0d", names[counter], value);
+            if (exact[counter] && value !== counter_memory[11 * index + 2 + counter])
+                fail($sformatf("%s is %0d, expected %0d", names[counter], value,
+                               counter_memory[11 * index + 2 + counter]));
+            if (minimum[counter] && value < counter_memory[11 * index + 2 + counter])
+                fail($sformatf("%s is %0d, expected at least %0d", names[counter],
+                               value, counter_memory[11 * index + 2 + counter]));
+            if (counter == 0 && value !== beats_since_reset)
+                fail($sformatf("CNT_BEATS is %0d, the bench sent %0d", value,
+                               beats_since_reset));
+        end
+    endtask
+
+    task automatic mark_results();
+        read_counter(REG_CNT_RESULTS, results_mark);
+    endtask
+
+    task automatic drain_results(input logic [31:0] count);
+        logic [31:0] value;
+        logic [31:0] last;
+        int stalled;
+        stalled = 0;
+        last = 0;
+        forever begin
+            read_counter(REG_CNT_RESULTS, value);
+            if (value - results_mark == count)
+                break;
+            if (value - results_mark > count) begin
+                fail($sformatf("%0d results, the model gives %0d", value - results_mark, count));
+                break;
+            end
+            if (value == last) begin
+                stalled++;
+                if (stalled == 100)
+                    fatal($sformatf("results stopped at %0d of %0d", value - results_mark, count));
+            end else begin
+                stalled = 0;
+            end
+            last = value;
+            repeat (40) @(negedge clk);
+        end
+        @(negedge clk);
+    endtask
+
+    task automatic flush(input logic held = 1'b0);
+        logic [31:0] status;
+        logic [31:0] flags;
+        logic seen_busy;
+        int polls;
+        write_register(REG_COMMAND, 32'h1);
+        polls = 0;
+        seen_busy = 1'b0;
+        do begin
+            read_register(REG_STATUS, status);
+            seen_busy |= status[STATUS_FLUSH_BUSY];
+            polls++;
+        end while (status[STATUS_FLUSH_BUSY] && polls < 20000);
+        if (held && !seen_busy)
+            fail("STATUS.FLUSH_BUSY never seen while records were held back");
+        if (polls >= 20000)
+            fatal("STATUS.FLUSH_BUSY never fell");
+        polls = 0;
+        do begin
+            read_register(REG_IRQ_STATUS, flags);
+            polls++;
+        end while (!flags[2] && polls < 20);
+        if (!flags[2])
+            fail("IRQ_STATUS.FLUSH_DONE not set after a flush");
+        write_register(REG_IRQ_STATUS, 32'h4);
+        polls = 0;
+        do begin
+            read_register(REG_IRQ_STATUS, flags);
+            polls++;
+        end while (flags[2] && polls < 20);
+        if (flags[2])
+            fail("IRQ_STATUS.FLUSH_DONE not cleared by a write of 1");
+        @(negedge clk);
+    endtask
+
+    task automatic check_irq(input logic [3:0] bits);
+        logic [31:0] flags;
+        int polls;
+        polls = 0;
+        do begin
+            read_register(REG_IRQ_STATUS, flags);
+            polls++;
+        end while ((flags[3:0] & bits) != bits && polls < 20);
+        if ((flags[3:0] & bits) != bits)
+            fail($sformatf("IRQ_STATUS %h lacks %h", flags[3:0], bits));
+        if (irq !== 1'b0)
+            fail("irq high with IRQ_ENABLE clear");
+        write_register(REG_IRQ_ENABLE, {28'd0, bits});
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b1)
+            fail($sformatf("irq low with IRQ_STATUS %h and IRQ_ENABLE %h", flags[3:0], bits));
+        write_register(REG_IRQ_STATUS, {28'd0, bits});
+        polls = 0;
+        do begin
+            read_register(REG_IRQ_STATUS, flags);
+            polls++;
+        end while ((flags[3:0] & bits) != 0 && polls < 20);
+        if ((flags[3:0] & bits) != 0)
+            fail($sformatf("IRQ_STATUS %h not cleared by writing %h", flags[3:0], bits));
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b0)
+            fail("irq still high after the flags were cleared");
+        write_register(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // ======================================================================
+    // Figures
+    // ======================================================================
+
+    longint measure_cycle;
+    longint measure_held;
+    longint held_cycles;
+
+    always @(negedge clk) begin
+        #(SETTLE_NS);
+        if (bc_valid === 1'b1 && bc_ready !== 1'b1)
+            held_cycles <= held_cycles + 1;
+    end
+    int     measure_beats;
+
+    task automatic verify_rate(input int start_cycles, input int window_cycles);
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [31:0] id;
+        longint first_cycle;
+        longint second_cycle;
+        repeat (start_cycles) @(negedge clk);
+        snapshot();
+        first_cycle = cycle;
+        read_register(REG_CNT_RESULTS, first);
+        repeat (window_cycles) @(negedge clk);
+        snapshot();
+        second_cycle = cycle;
+        read_register(REG_CNT_RESULTS, second);
+        read_register(REG_ID, id);
+        $display("FIGURE verified_per_kcycle %0d",
+                 (longint'(second - first) * 1000) / (second_cycle - first_cycle));
+        $display("FIGURE engines %0d", id[7:0]);
+    endtask
+
+    // ======================================================================
+    // Seed writes during traffic
+    // ======================================================================
+
+    // Seed writes beside the beat stream, so that lookups meet them. They
+    // leave in the order of the script.
+    task automatic seed_write_worker();
+        logic [33:0] entry;
+        logic [31:0] unused;
+        logic error;
+        logic aborted;
+        int waits;
+        while (seed_async.size() > 0) begin
+            entry = seed_async.pop_front();
+            ahb_lock();
+            ahb_transfer(1'b1, REG_SEED_INDEX, 3'd2, {26'd0, entry[33:28]}, unused,
+                         error, waits, aborted);
+            if (error)
+                fail("SEED_INDEX write ended in ERROR");
+            ahb_transfer(1'b1, REG_SEED_DATA, 3'd2, {4'd0, entry[27:0]}, unused,
+                         error, waits, aborted);
+            if (error)
+                fail("SEED_DATA write ended in ERROR");
+            ahb_unlock();
+        end
+        seed_async_busy = 1'b0;
+    endtask
+
+    task automatic seed_writer(input int period);
+        longint started;
+        logic [5:0] index;
+        index = 0;
+        seed_writer_busy = 1'b1;
+        while (seed_writer_on) begin
+            started = cycle;
+            if (seed_priority_valid) begin
+                index = seed_priority_index;
+                seed_priority_valid = 1'b0;
+            end
+            write_register(REG_SEED_INDEX, {26'd0, index});
+            write_register(REG_SEED_DATA, {4'd0, seed_shadow[index]});
+            seed_writes++;
+            index = index + 1;
+            while (cycle - started < period)
+                @(negedge clk);
+        end
+        seed_writer_busy = 1'b0;
+    endtask
+
+    // ======================================================================
+    // Core reset in mid-traffic
+    // ======================================================================
+
+    task automatic reset_core_in_traffic(input logic [4:0] new_threshold);
+        logic [31:0] earlier;
+        logic [31:0] later;
+        logic [31:0] status;
+        logic [31:0] unused;
+        logic error;
+        logic aborted;
+        int waits;
+        longint released;
+        longint ready_cycle;
+        longint last_busy;
+        int low_cycles;
+        realtime reset_start;
+
+        read_register(REG_THRESHOLD, earlier);
+
+        // a beat stays offered while the reset lands
+        @(negedge clk);
+        bc_valid = 1'b1;
+        bc_data = {1'b1, 1'b0, 20'd0, 10'd1023, noise};
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        reset_start = $realtime;
+        repeat (6) @(negedge clk);
+        bc_valid = 1'b0;
+        low_cycles = 0;
+        while ($realtime - reset_start < RST_N_MINIMUM_NS + 5.0) begin
+            #(SETTLE_NS);
+            if (bc_ready !== 1'b0)
+                fail("bc_ready high during the core reset");
+            if (rec_valid !== 1'b0)
+                fail("rec_valid high during the core reset");
+            @(negedge clk);
+        end
+        rst_n = 1'b1;
+        released = cycle;
+        beats_since_reset = 0;
+
+        // a core write in the first hclk cycle after the release
+        ahb_lock();
+        ahb_transfer(1'b1, REG_THRESHOLD, 3'd2, {27'd0, new_threshold}, unused, error,
+                     waits, aborted);
+        ahb_unlock();
+        $display("THRESHOLD write right after rst_n: %s after %0d wait states",
+                 error ? "ERROR" : "OKAY", waits);
+
+        // bc_ready stays low until the resend has ended
+        last_busy = released;
+        ready_cycle = 0;
+        fork
+            begin
+                while (bc_ready !== 1'b1)
+                    @(negedge clk);
+                ready_cycle = cycle;
+            end
+            begin
+                do begin
+                    read_register(REG_STATUS, status);
+                    if (status[STATUS_RESEND_BUSY] || !status[STATUS_CORE_READY])
+                        last_busy = cycle;
+                end while (status[STATUS_RESEND_BUSY] || !status[STATUS_CORE_READY]);
+            end
+        join
+        $display("bc_ready rose %0d cycles after rst_n, resend last seen busy at %0d",
+                 ready_cycle - released, last_busy - released);
+        if (ready_cycle - released < 8)
+            fail("bc_ready rose before the reset could have been synchronized");
+        if (ready_cycle + 16 < last_busy)
+            fail("bc_ready rose while the resend was still running");
+
+        read_register(REG_THRESHOLD, later);
+        if (error && later !== earlier)
+            fail($sformatf("THRESHOLD %0d after an ERROR write, expected %0d", later, earlier));
+        if (!error && later !== {27'd0, new_threshold})
+            fail($sformatf("THRESHOLD %0d after an OKAY write of %0d", later, new_threshold));
+        check_register(REG_ADAPTER0, config_memory[64], "after rst_n");
+        check_register(REG_ADAPTER1, config_memory[65], "after rst_n");
+        check_register(REG_ADAPTER2, config_memory[66], "after rst_n");
+        check_register(REG_MERGE_AGE, config_memory[68], "after rst_n");
+        check_register(REG_CTRL, config_memory[69], "after rst_n");
+        @(negedge clk);
+    endtask
+
+    // ======================================================================
+    // Fabric reset in mid-traffic
+    // ======================================================================
+
+    task automatic reset_fabric_in_traffic();
+        logic [31:0] data;
+        logic ready;
+        logic watching;
+        int waits;
+        int stalls;
+        logic [31:0] unused;
+        logic error;
+        logic aborted;
+
+        ahb_lock();
+        @(negedge hclk);
+        hresetn = 1'b0;
+        stalls = 0;
+        watching = 1'b1;
+        fork
+            while (watching) begin
+                @(negedge clk);
+                #(SETTLE_NS);
+                if (bc_valid === 1'b1 && bc_ready !== 1'b1)
+                    stalls++;
+            end
+        join_none
+        repeat (HRESETN_MINIMUM + 4) @(negedge hclk);
+
+        // write and read in the first cycles after the release
+        hresetn = 1'b1;
+        hsel = 1'b1;
+        haddr = REG_SEED_INDEX;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        #(SETTLE_NS);
+        if (hreadyout !== 1'b1)
+            fail("HREADYOUT low in the first cycle after hresetn");
+        @(negedge hclk);
+        hwrite = 1'b0;
+        hwdata = 32'h2A;
+        do begin
+            #(SETTLE_NS);
+            ready = hreadyout;
+            error = hresp;
+            @(negedge hclk);
+        end while (ready !== 1'b1);
+        if (error)
+            fail("ERROR for the write in the first cycle after hresetn");
+        hsel = 1'b0;
+        htrans = 2'b00;
+        do begin
+            #(SETTLE_NS);
+            ready = hreadyout;
+            error = hresp;
+            data = hrdata;
+            @(negedge hclk);
+        end while (ready !== 1'b1);
+        if (error)
+            fail("ERROR for the read after the first write after hresetn");
+        if (data !== 32'h2A)
+            fail($sformatf("SEED_INDEX reads %h right after hresetn, expected 2a", data));
+
+        // a core write waits for the resend
+        ahb_transfer(1'b1, REG_CTRL, 3'd2, 32'h1, unused, error, waits, aborted);
+        ahb_unlock();
+        $display("CTRL write after hresetn: %0d wait states", waits);
+        if (error)
+            fail("CTRL write after hresetn ended in ERROR");
+        if (waits < 4)
+            fail("CTRL write during the resend saw no wait states");
+
+        check_register(REG_THRESHOLD, 32'd9, "after hresetn");
+        check_register(REG_MERGE_AGE, MERGE_AGE_DEFAULT, "after hresetn");
+        check_register(REG_ADAPTER0, 32'd0, "after hresetn");
+        check_register(REG_ADAPTER1, 32'd0, "after hresetn");
+        check_register(REG_ADAPTER2, 32'd0, "after hresetn");
+        check_register(REG_IRQ_ENABLE, 32'd0, "after hresetn");
+        check_register(REG_CTRL, 32'd1, "after hresetn");
+        check_register(REG_SEED_INDEX, 32'h2A, "after hresetn");
+        watching = 1'b0;
+        read_register(REG_STATUS, data);
+        if (!data[STATUS_CORE_READY] || data[STATUS_RESEND_BUSY])
+            fail($sformatf("STATUS %h after the resend", data));
+        if (stalls != 0)
+            fail($sformatf("a fabric reset held bc_ready low for %0d cycles", stalls));
+        fabric_hook_busy = 1'b0;
+    endtask
+
+    // ======================================================================
+    // Reset sweeps across a transfer between the clocks
+    // ======================================================================
+
+    int  probe_line;
+    int  probe_beats;
+    int  probe_results;
+    int  probe_distance;
+    logic [63:0] probe_record;
+    logic [4:0]  threshold_low;
+    logic [4:0]  threshold_high;
+
+    task automatic run_probe(input logic [4:0] threshold);
+        mark_results();
+        if (threshold >= probe_distance)
+            expect_record(probe_record);
+        @(negedge clk);
+        for (int index = 0; index < probe_beats; index++)
+            send_beat(script_memory[probe_line + 1 + index][63:0], 0);
+        drain_results(probe_results);
+        flush();
+        wait_records(20000);
+    endtask
+
+    task automatic reprogram();
+        load_registers();
+    endtask
+
+    task automatic sweep_core();
+        logic [31:0] earlier;
+        logic [31:0] later;
+        logic [31:0] value;
+        logic [31:0] unused;
+        logic error;
+        logic aborted;
+        int waits;
+        int kind;
+        int okay_count;
+        int error_count;
+        okay_count = 0;
+        error_count = 0;
+        for (int delay = 0; delay < 40; delay++) begin
+            read_register(REG_THRESHOLD, earlier);
+            kind = delay % 3;
+            value = (earlier == threshold_low) ? threshold_high : threshold_low;
+            error = 1'b0;
+            fork
+                begin
+                    ahb_lock();
+                    if (kind == 2)
+                        ahb_transfer(1'b1, REG_COMMAND, 3'd2, 32'h2, unused, error,
+                                     waits, aborted);
+                    else
+                        ahb_transfer(1'b1, REG_THRESHOLD, 3'd2, value, unused, error,
+                                     waits, aborted);
+                    ahb_unlock();
+                end
+                begin
+                    @(negedge hclk);
+                    repeat (delay) @(negedge clk);
+                    #(period_ns * 0.2);
+                    rst_n = 1'b0;
+                    #(RST_N_MINIMUM_NS);
+                    rst_n = 1'b1;
+                    beats_since_reset = 0;
+                end
+            join
+            wait_core_ready("rst_n sweep");
+            read_register(REG_THRESHOLD, later);
+            if (kind != 2) begin
+                if (error && later !== earlier)
+                    fail($sformatf("rst_n sweep %0d: THRESHOLD %0d after ERROR, was %0d",
+                                   delay, later, earlier));
+                if (!error && later !== value)
+                    fail($sformatf("rst_n sweep %0d: THRESHOLD %0d after OKAY write of %0d",
+                                   delay, later, value));
+            end else if (later !== earlier) begin
+                fail($sformatf("rst_n sweep %0d: THRESHOLD moved during a snapshot", delay));
+            end
+            read_counter(REG_CNT_BEATS, value);
+            if (value !== 0)
+                fail($sformatf("rst_n sweep %0d: CNT_BEATS %0d after the core reset", delay, value));
+            if (error)
+                error_count++;
+            else
+                okay_count++;
+            run_probe(later[4:0]);
+        end
+        $display("rst_n sweep: %0d transfers ended OKAY, %0d in ERROR", okay_count, error_count);
+        if (okay_count == 0 || error_count == 0)
+            fail("the rst_n sweep did not reach both outcomes");
+    endtask
+
+    task automatic sweep_fabric();
+        logic [31:0] unused;
+        logic [31:0] data;
+        logic error;
+        logic aborted;
+        int waits;
+        for (int delay = 0; delay < 20; delay++) begin
+            fork
+                begin
+                    ahb_lock();
+                    ahb_transfer(1'b1, REG_THRESHOLD, 3'd2, threshold_low, unused, error,
+                                 waits, aborted);
+                    hsel <= 1'b0;
+                    htrans <= 2'b00;
+                    ahb_unlock();
+                end
+                begin
+                    @(negedge hclk);
+                    repeat (delay) @(negedge hclk);
+                    hresetn = 1'b0;
+                    repeat (HRESETN_MINIMUM) @(negedge hclk);
+                    hresetn = 1'b1;
+                end
+            join
+            wait_core_ready("hresetn sweep");
+            check_register(REG_THRESHOLD, 32'd9, "hresetn sweep");
+            check_register(REG_CTRL, 32'd0, "hresetn sweep");
+            check_register(REG_ADAPTER0, 32'd0, "hresetn sweep");
+            write_register(REG_ADAPTER0, config_memory[64]);
+            write_register(REG_ADAPTER1, config_memory[65]);
+            write_register(REG_ADAPTER2, config_memory[66]);
+            write_register(REG_CTRL, config_memory[69]);
+            run_probe(5'd9);
+        end
+    endtask
+
+    task automatic both_resets();
+        logic [31:0] value;
+
+        // the probe read is cut off by both resets together
+        mark_results();
+        @(negedge clk);
+        for (int index = 0; index < probe_beats / 2; index++)
+            send_beat(script_memory[probe_line + 1 + index][63:0], 0);
+        bc_valid <= 1'b1;
+        bc_data <= script_memory[probe_line + 1 + probe_beats / 2][63:0];
+        fork
+            apply_resets(RST_N_MINIMUM_NS, HRESETN_MINIMUM);
+            begin
+                repeat (4) @(negedge clk);
+                bc_valid <= 1'b0;
+            end
+        join
+        discard_expected();
+        repeat (20) @(negedge clk);
+        check_register(REG_THRESHOLD, 32'd9, "both resets");
+        check_register(REG_CTRL, 32'd0, "both resets");
+        check_register(REG_IRQ_STATUS, 32'd0, "both resets");
+        read_counter(REG_CNT_BEATS, value);
+        if (value !== 0)
+            fail($sformatf("CNT_BEATS %0d after both resets", value));
+        beats_since_reset = 0;
+        reprogram();
+        run_probe(config_memory[67][4:0]);
+    endtask
+
+    // ======================================================================
+    // Register checks
+    // ======================================================================
+
+    task automatic register_reset_values();
+        logic [31:0] data;
+        read_register(REG_ID, data);
+        if (data[31:8] !== 24'hA5F001 || data[7:0] < 4 || data[7:0] > 12)
+            fail($sformatf("ID reads %08h", data));
+        engines = data[7:0];
+        check_register(REG_CTRL, 32'd0, "reset value");
+        check_register(REG_STATUS, 32'd1, "reset value");
+        check_register(REG_IRQ_STATUS, 32'd0, "reset value");
+        check_register(REG_IRQ_ENABLE, 32'd0, "reset value");
+        check_register(REG_THRESHOLD, 32'd9, "reset value");
+        check_register(REG_MERGE_AGE, MERGE_AGE_DEFAULT, "reset value");
+        check_register(REG_COMMAND, 32'd0, "reset value");
+        check_register(REG_ADAPTER0, 32'd0, "reset value");
+        check_register(REG_ADAPTER1, 32'd0, "reset value");
+        check_register(REG_ADAPTER2, 32'd0, "reset value");
+        check_register(REG_SEED_INDEX, 32'd0, "reset value");
+        for (int counter = 0; counter < 9; counter++)
+            check_register(REG_CNT_BEATS + 12'(4 * counter), 32'd0, "reset value");
+        if (irq !== 1'b0)
+            fail("irq high after reset");
+    endtask
+
+    task automatic check_error(input logic write, input logic [11:0] address,
+                               input logic [2:0] size, input string what);
+        logic [31:0] data;
+        logic error;
+        int waits;
+        if (write)
+            ahb_write_raw(address, 32'hFFFF_FFFF, size, error, waits);
+        else
+            ahb_read_raw(address, size, data, error);
+        if (!error)
+            fail($sformatf("%s %s of %03h size %0d gave OKAY, expected ERROR",
+                           what, write ? "write" : "read", address, size));
+    endtask
+
+    task automatic check_okay_read(input logic [11:0] address, input string what);
+        logic [31:0] data;
+        logic error;
+        ahb_read_raw(address, 3'd2, data, error);
+        if (error)
+            fail($sformatf("%s: read of %03h ended in ERROR", what, address));
+    endtask
+
+    task automatic register_checks();
+        logic [11:0] addresses [9];
+        logic [31:0] masks [9];
+        logic [31:0] restore [9];
+        logic [31:0] data;
+        logic [31:0] status;
+        logic error;
+        int waits;
+        int polls;
+        logic [11:0] unmapped [7];
+        logic [11:0] core_writes [8];
+
+        // read/write masks
+        addresses = '{REG_CTRL, REG_IRQ_ENABLE, REG_THRESHOLD, REG_MERGE_AGE, REG_ADAPTER0,
+                      REG_ADAPTER1, REG_ADAPTER2, REG_SEED_INDEX, REG_IRQ_ENABLE};
+        masks = '{32'h1, 32'hF, 32'h1F, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                  32'h03FF_FFFF, 32'h3F, 32'hF};
+        restore = '{config_memory[69], 32'h0, config_memory[67], config_memory[68],
+                    config_memory[64], config_memory[65], config_memory[66], 32'h0, 32'h0};
+        for (int index = 0; index < 8; index++) begin
+            write_register(addresses[index], 32'hFFFF_FFFF);
+            check_register(addresses[index], masks[index], "all ones");
+            write_register(addresses[index], 32'hA5C3_5A3C);
+            check_register(addresses[index], 32'hA5C3_5A3C & masks[index], "pattern");
+            write_register(addresses[index], 32'h0);
+            check_register(addresses[index], 32'h0, "zero");
+            write_register(addresses[index], restore[index]);
+        end
+        write_register(REG_COMMAND, 32'h2);
+        check_register(REG_COMMAND, 32'h0, "COMMAND reads 0");
+
+        // read-only registers keep their values
+        ahb_write_raw(REG_ID, 32'h0, 3'd2, error, waits);
+        read_register(REG_ID, data);
+        if (data[31:8] !== 24'hA5F001)
+            fail("a write changed ID");
+
+        // unmapped addresses and sizes
+        unmapped = '{12'h02C, 12'h038, 12'h03C, 12'h064, 12'h080, 12'h400, 12'hFFC};
+        foreach (unmapped[index]) begin
+            check_error(1'b0, unmapped[index], 3'd2, "unmapped");
+            check_error(1'b1, unmapped[index], 3'd2, "unmapped");
+        end
+        check_error(1'b1, REG_THRESHOLD, 3'd0, "byte");
+        check_error(1'b1, REG_THRESHOLD, 3'd1, "halfword");
+        check_error(1'b1, REG_THRESHOLD, 3'd3, "doubleword");
+        check_error(1'b0, REG_THRESHOLD, 3'd0, "byte");
+        check_error(1'b0, REG_IRQ_ENABLE, 3'd1, "halfword");
+        check_error(1'b1, REG_IRQ_ENABLE, 3'd0, "byte");
+        check_register(REG_THRESHOLD, config_memory[67], "after size errors");
+        check_register(REG_IRQ_ENABLE, 32'h0, "after size errors");
+
+        // sticky flag, enable and W1C
+        @(negedge clk);
+        send_beat({1'b1, 1'b0, 20'd16, 10'd1000, 32'h1234_5678}, 0);
+        polls = 0;
+        do begin
+            read_register(REG_IRQ_STATUS, data);
+            polls++;
+        end while (!data[0] && polls < 20);
+        if (data[3:0] !== 4'b0001)
+            fail($sformatf("IRQ_STATUS %h after a framing error", data[3:0]));
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b0)
+            fail("irq high with IRQ_ENABLE clear");
+        write_register(REG_IRQ_ENABLE, 32'hE);
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b0)
+            fail("irq high with only other sources enabled");
+        write_register(REG_IRQ_ENABLE, 32'h1);
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b1)
+            fail("irq low with FRAMING set and enabled");
+        write_register(REG_IRQ_STATUS, 32'h0);
+        repeat (10) @(negedge hclk);
+        check_register(REG_IRQ_STATUS, 32'h1, "write of 0 to IRQ_STATUS");
+        write_register(REG_IRQ_STATUS, 32'hE);
+        repeat (10) @(negedge hclk);
+        check_register(REG_IRQ_STATUS, 32'h1, "write of 1 to other bits");
+        write_register(REG_IRQ_STATUS, 32'h1);
+        polls = 0;
+        do begin
+            read_register(REG_IRQ_STATUS, data);
+            polls++;
+        end while (data[0] && polls < 20);
+        if (data[3:0] !== 4'b0000)
+            fail($sformatf("IRQ_STATUS %h after W1C", data[3:0]));
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b0)
+            fail("irq high after W1C");
+        write_register(REG_IRQ_ENABLE, 32'h0);
+
+        // counters
+        read_counter(REG_CNT_BEATS, data);
+        if (data !== beats_since_reset)
+            fail($sformatf("CNT_BEATS %0d, the bench sent %0d", data, beats_since_reset));
+        check_register(REG_CNT_BEATS + 12'h4, 32'd1, "CNT_DROPPED");
+
+        // core accesses while clk is in reset
+        @(negedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b0;
+        repeat (20) @(negedge hclk);
+        read_register(REG_STATUS, status);
+        if (status[STATUS_CORE_READY])
+            fail("STATUS.CORE_READY high during the core reset");
+        core_writes = '{REG_CTRL, REG_THRESHOLD, REG_MERGE_AGE, REG_COMMAND,
+                        REG_ADAPTER0, REG_ADAPTER2, REG_SEED_DATA, REG_IRQ_STATUS};
+        foreach (core_writes[index])
+            check_error(1'b1, core_writes[index], 3'd2, "core reset");
+        check_register(REG_THRESHOLD, config_memory[67], "ERROR write has no effect");
+        check_register(REG_CTRL, config_memory[69], "ERROR write has no effect");
+        check_register(REG_MERGE_AGE, config_memory[68], "ERROR write has no effect");
+        check_okay_read(REG_ID, "core reset");
+        check_okay_read(REG_THRESHOLD, "core reset");
+        check_okay_read(REG_CNT_BEATS, "core reset");
+        write_register(REG_IRQ_ENABLE, 32'h0);
+        write_register(REG_SEED_INDEX, 32'h0);
+        if (bc_ready !== 1'b0)
+            fail("bc_ready high during the core reset");
+
+        // wait states during the resend
+        rst_n = 1'b1;
+        beats_since_reset = 0;
+        polls = 0;
+        do begin
+            read_register(REG_STATUS, status);
+            polls++;
+        end while (!status[STATUS_RESEND_BUSY] && polls < 200);
+        if (!status[STATUS_RESEND_BUSY])
+            fail("STATUS.RESEND_BUSY never seen after the core reset");
+        ahb_write_raw(REG_THRESHOLD, config_memory[67], 3'd2, error, waits);
+        $display("THRESHOLD write during the resend: %0d wait states", waits);
+        if (error)
+            fail("core write during the resend ended in ERROR");
+        if (waits < 2)
+            fail("core write during the resend saw no wait states");
+        read_register(REG_STATUS, status);
+        if (status[2:0] !== 3'b001)
+            fail($sformatf("STATUS %h after the resend write", status[2:0]));
+        read_counter(REG_CNT_BEATS, data);
+        if (data !== 0)
+            fail($sformatf("CNT_BEATS %0d after the core reset", data));
+        check_register(REG_CNT_BEATS + 12'h4, 32'd0, "CNT_DROPPED after the core reset");
+        check_register(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after the core reset");
+        @(negedge clk);
+    endtask
+
+    // ======================================================================
+    // Probe reads
+    // ======================================================================
+
+    task automatic setup_probe(input logic [63:0] data, input int index);
+        threshold_low = data[44:40];
+        threshold_high = data[36:32];
+        probe_results = int'(data[31:16]);
+        probe_beats = int'(data[15:0]);
+        probe_line = index + 1;
+        probe_distance = int'(script_memory[index + 1][87:64]);
+        probe_record = script_memory[index + 1][63:0];
+    endtask
+
+    // ======================================================================
+    // Main
+    // ======================================================================
+
+    task automatic hook(input int number, input logic [63:0] data, inout int index);
+        case (number)
+            HOOK_RESET_CORE:
+                reset_core_in_traffic(data[4:0]);
+            HOOK_RESET_FABRIC: begin
+                fabric_hook_busy = 1'b1;
+                fork reset_fabric_in_traffic(); join_none
+            end
+            HOOK_RECONFIGURE: begin
+                while (fabric_hook_busy)
+                    @(negedge clk);
+                load_registers();
+            end
+            HOOK_SEED_WRITER:
+                if (data[31:0] != 0) begin
+                    seed_writer_on = 1'b1;
+                    fork seed_writer(int'(data[31:0])); join_none
+                    @(negedge clk);
+                end else begin
+                    seed_writer_on = 1'b0;
+                    while (seed_writer_busy)
+                        @(negedge clk);
+                    $display("%0d seed writes during traffic", seed_writes);
+                end
+            HOOK_SATURATE:
+                fork verify_rate(int'(data[63:32]), int'(data[31:0])); join_none
+            HOOK_IRQ:
+                check_irq(data[3:0]);
+            HOOK_SWEEP_CORE: begin
+                setup_probe(data, index);
+                sweep_core();
+                index = index + 1 + probe_beats;
+            end
+            HOOK_SWEEP_FABRIC: begin
+                setup_probe(data, index);
+                sweep_fabric();
+                index = index + 1 + probe_beats;
+            end
+            HOOK_BOTH_RESETS: begin
+                setup_probe(data, index);
+                both_resets();
+                index = index + 1 + probe_beats;
+            end
+            HOOK_REGISTERS:
+                register_checks();
+            default:
+                fail($sformatf("unknown hook %0d", number));
+        endcase
+    endtask
+
+    initial begin
+        string folder;
+        errors = 0;
+        cycle = 0;
+        checks_armed = 1'b0;
+        outstanding = 0;
+        records_seen = 0;
+        records_discarded = 0;
+        either_records = 0;
+        alternative_records = 0;
+        beats_since_reset = 0;
+        beats_total = 0;
+        beat_end_time = -1.0;
+        results_mark = 0;
+        noise = 32'h1D87_2B41;
+        rec_lfsr = 32'h0BAD_5EED;
+        rec_ready_mode = 0;
+        rec_ready_hold = 0;
+        seed_priority_valid = 1'b0;
+        seed_priority_index = 6'd0;
+        seed_writer_on = 1'b0;
+        seed_writer_busy = 1'b0;
+        seed_writes = 0;
+        seed_async_busy = 1'b0;
+        fabric_hook_busy = 1'b0;
+        ahb_busy = 1'b0;
+        engines = 0;
+        measure_cycle = 0;
+        measure_held = 0;
+        held_cycles = 0;
+        measure_beats = 0;
+
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        bc_valid = 1'b0;
+        bc_data = '0;
+        rec_ready = 1'b1;
+        hsel = 1'b0;
+        haddr = '0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        hwdata = '0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = '0;
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        folder = {"tests/cases/", test_name, "/"};
+        for (int index = 0; index < SCRIPT_DEPTH; index++)
+            script_memory[index] = {8'hFF, 88'd0};
+        for (int index = 0; index < RECORD_DEPTH; index++)
+            record_memory[index] = {16'hFFFF, 64'd0};
+        $readmemh({folder, "script.hex"}, script_memory);
+        $readmemh({folder, "records.hex"}, record_memory);
+        $readmemh({folder, "config.hex"}, config_memory);
+        $readmemh({folder, "counters.hex"}, counter_memory);
+        if (script_memory[0][95:88] == 8'hFF || $isunknown(config_memory[69])) begin
+            fail({"no vectors for run ", test_name, " in ", folder});
+            $display("BENCH FAIL");
+            $finish;
+        end
+        $display("run %s, clk period %0.3f ns", test_name, period_ns);
+
+        // both resets together, at their minimum lengths for reset_both
+        if (test_name == "reset_both")
+            apply_resets(RST_N_MINIMUM_NS, HRESETN_MINIMUM);
+        else
+            apply_resets(100.0, 24);
+        if (test_name == "registers")
+            register_reset_values();
+        else begin
+            logic [31:0] id;
+            read_register(REG_ID, id);
+            engines = id[7:0];
+        end
+        load_seed_table();
+        load_registers();
+        load_phase(0);
+        @(negedge clk);
+
+        begin
+            logic [95:0] line;
+            int index;
+            index = 0;
+            forever begin
+                line = script_memory[index];
+                if ($isunknown(line) || line[95:88] == 8'hFF) begin
+                    fail($sformatf("script line %0d unreadable", index));
+                    break;
+                end
+                if (line[95:88] == OP_END)
+                    break;
+                if (line[95:88] == OP_HOOK)
+                    hook(int'(line[87:64]), line[63:0], index);
+                else
+                    step(line, index);
+                index++;
+            end
+        end
+
+        // end of run
+        repeat (200) @(negedge clk);
+        if (outstanding != 0)
+            fail($sformatf("%0d expected records never arrived", outstanding));
+        $display("%0d records checked, %0d beats sent, %0d cycles", records_seen,
+                 beats_total, cycle);
+        if (either_records > 0)
+            $display("%0d records could take either of two values, %0d took the second",
+                     either_records, alternative_records);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+    task automatic step(input logic [95:0] line, input int index);
+        logic [7:0]  op;
+        logic [23:0] arg;
+        logic [63:0] data;
+        op = line[95:88];
+        arg = line[87:64];
+        data = line[63:0];
+        case (op)
+            OP_BEAT:
+                send_beat(data, int'(arg));
+            OP_IDLE:
+                repeat (int'(arg)) @(negedge clk);
+            OP_MARK:
+                mark_results();
+            OP_DRAIN:
+                drain_results(data[31:0]);
+            OP_FLUSH:
+                flush(arg[0]);
+            OP_RECORDS:
+                wait_records(100 * int'(arg));
+            OP_PHASE:
+                load_phase(int'(arg));
+            OP_COUNTERS:
+                check_counters(int'(arg));
+            OP_WRITE: begin
+                write_register(data[43:32], data[31:0]);
+                @(negedge clk);
+            end
+            OP_MEASURE_START: begin
+                measure_cycle = cycle;
+                measure_held = held_cycles;
+                measure_beats = beats_total;
+            end
+            OP_MEASURE_END:
+                begin
+                $display("input held back in %0d of %0d cycles", held_cycles - measure_held, cycle - measure_cycle);
+                $display("FIGURE bases_per_kcycle %0d",
+                         (longint'(beats_total - measure_beats) * 16000)
+                         / (cycle - measure_cycle));
+            end
+            OP_SEED: begin
+                seed_shadow[data[37:32]] = data[27:0];
+                seed_priority_index = data[37:32];
+                seed_priority_valid = 1'b1;
+            end
+            OP_REC_READY: begin
+                rec_ready_hold <= int'(data[31:0]);
+                rec_ready_mode <= int'(arg);
+                @(negedge clk);
+            end
+            OP_QUIET: begin
+                int seen;
+                seen = records_seen;
+                repeat (int'(arg)) @(negedge clk);
+                if (records_seen != seen)
+                    fail($sformatf("%0d records during a quiet period", records_seen - seen));
+            end
+            OP_DISCARD:
+                discard_expected();
+            OP_SEED_ASYNC: begin
+                seed_async.push_back({data[37:32], data[27:0]});
+                if (!seed_async_busy) begin
+                    seed_async_busy = 1'b1;
+                    fork
+                        seed_write_worker();
+                    join_none
+                end
+            end
+            default:
+                fail($sformatf("script line %0d has unknown operation %h", index, op));
+        endcase
+    endtask
+
+endmodule
