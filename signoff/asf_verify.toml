@@ -3,7 +3,8 @@ design = "designs/asf_verify.json"
 
 [files]
 synth = "build/synth-asf_verify/netlist.v"
-def = "build/asf_verify/placed.def"
+def = "build/asf_verify/final.def"
+gds = "build/asf_verify/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -16,3 +17,74 @@ sdc = ["constraints/asf_verify.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/asf_verify.sdc"]
+
+# ----------------------------------------------------------------------------
+#  Port budgets
+# ----------------------------------------------------------------------------
+# Candidates leave a lane register with 300 ps and cross 150 ps of top wire.
+[[timing.port]]
+name = ["cand*_valid", "cand*_data*", "res_ready", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cand*_ready", "res_valid", "res_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.609]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Configuration and the partition reset come from top registers at the pins.
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["stat_*", "engine_count*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# The clock pin is held to the same driver as the data pins.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# The bench simulates the whole slice, so it needs every memory's model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["engine_count"]
+reason = "the engine count is a constant, so the top reads ENGINES from the partition instead of a second copy of the parameter"
