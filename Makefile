@@ -184,3 +184,44 @@ include tools/eqcheck.mk
 include tools/checks.mk
 include model/cases.mk
 include murphi/model.mk
+
+# ----------------------------------------------------------------------------
+#  Continuous integration
+# ----------------------------------------------------------------------------
+# The bench, its mutants and the constraints of every level, the main
+# partition through placement with its gate, equivalence and floorplan
+# check, and the early sign-off of each level.
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early
+	@echo "CI PASS"
+
+ci-function:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(CI_OUT)/$$level-function \
+	        > $(CI_OUT)-$$level-function.log 2>&1 || failed="$$failed $$level"; \
+	    tail -1 $(CI_OUT)-$$level-function.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "function checks failed:$$failed"; exit 1; fi
+
+$(BUILD)/asf_lane/gate.rpt: $(call hashed,asf_lane,flow/gate.tcl $(COMMON_FLOW) $(SDC_asf_lane) $(BUILD)/asf_lane/5_placed.odb)
+	$(call run_layout,asf_lane,flow/gate.tcl,gate)
+	grep -h "GATE" $(BUILD)/asf_lane/gate.log > $@
+
+ci-flow: $(BUILD)/asf_lane/gate.rpt asf_lane-eqcheck $(BUILD)/asf_lane/check.rpt
+	@cat $(BUILD)/asf_lane/gate.rpt
+	@tail -1 $(BUILD)/asf_lane/check.rpt
+
+ci-early: $(BUILD)/asf_lane/5_placed.odb $(BUILD)/synth-asf_verify/netlist.v $(BUILD)/synth-asf_top/netlist.v
+	@mkdir -p $(CI_OUT)
+	@failed=""; \
+	for run in "asf_lane $(BUILD)/asf_lane/placed.def" "asf_verify $(BUILD)/synth-asf_verify/netlist.v" \
+	           "asf_top $(BUILD)/synth-asf_top/netlist.v"; do \
+	    set -- $$run; \
+	    $(SIGNOFF) run signoff/$$1.toml --early $$2 --out $(CI_OUT)/$$1-early > $(CI_OUT)-$$1-early.log 2>&1 || failed="$$failed $$1"; \
+	    tail -1 $(CI_OUT)-$$1-early.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "early sign-off failed:$$failed"; exit 1; fi
