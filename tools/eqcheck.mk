@@ -9,10 +9,10 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real build folder with its inputs one folder below.
-# $(1) level, $(2) netlist
+# $(1) level, $(2) netlist, $(3) the stage that writes it
 define eqcheck_rule
 .PHONY: $(1)-eqcheck
-$(1)-eqcheck: $(2)
+$(1)-eqcheck: $(3)
 	rm -rf $(BUILD)/eqcheck-$(1) && mkdir -p $(BUILD)/eqcheck-$(1)/in
 	cd $$$$(realpath $(BUILD))/eqcheck-$(1) && \
 	gatesyn ref --top $(1) $(foreach lib,$(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib),--lib $(lib)) \
@@ -25,4 +25,4 @@ $(1)-eqcheck: $(2)
 	@echo "EQUIVALENCE PASS $(1)"
 endef
 
-$(eval $(call eqcheck_rule,asf_lane,$(BUILD)/asf_lane/placed.v))
+$(eval $(call eqcheck_rule,asf_lane,$(BUILD)/asf_lane/placed.v,$(BUILD)/asf_lane/5_placed.odb))
