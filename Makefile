@@ -188,7 +188,7 @@ include murphi/model.mk
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-# The bench, its mutants and the constraints of every level, the main
+# The bench of every level with the slice's mutants, the main
 # partition through placement with its gate, equivalence and floorplan
 # check, and the early sign-off of each level.
 CI_OUT = $(BUILD)/ci
@@ -198,10 +198,14 @@ CI_OUT = $(BUILD)/ci
 ci: ci-function ci-flow ci-early
 	@echo "CI PASS"
 
+# The top's mutants are drawn over every module of the slice, so the
+# partitions run their bench alone.
 ci-function:
-	@failed=""; \
+	@mkdir -p $(CI_OUT); failed=""; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(CI_OUT)/$$level-function \
+	    checks=lock,design,bench; \
+	    if [ $$level = asf_top ]; then checks=$$checks,mutants; fi; \
+	    $(SIGNOFF) run signoff/$$level.toml --only $$checks --out $(CI_OUT)/$$level-function \
 	        > $(CI_OUT)-$$level-function.log 2>&1 || failed="$$failed $$level"; \
 	    tail -1 $(CI_OUT)-$$level-function.log; \
 	done; \
