@@ -173,7 +173,8 @@ table serving k-mer slot 4g + i. The bucket is
 
 A seed entry is ``{offset[5:0], seed[21:0]}``. Offset 63 marks an empty
 bucket, and offsets 0 to 34 are valid. A hit is an entry with a valid offset
-whose seed equals the k-mer. A k-mer slot belongs to the read that holds all
+whose seed equals the k-mer. The hits of one lookup group enter the hit
+FIFO in ascending slot order. A k-mer slot belongs to the read that holds all
 11 of its bases. A slot is looked up only when the lane is enabled
 (``cfg_enable``) and the slot is one of the following.
 
@@ -311,8 +312,11 @@ plus or minus 8 around the expected start at context base 8.
 * The distance is the least ``D[45][j]`` over j = 45 to 61, and the end
   column is the smallest j that reaches it. The result's end is ``position +
   j - 9``.
-* Distances above 31 saturate at 31. The result passes when the distance is
-  at most ``cfg_threshold``, and a failing result reports distance 31.
+* Distances above 31 saturate at 31. The result passes when the saturated
+  distance is at most ``cfg_threshold``, and a failing result reports
+  distance 31. A threshold of 31 therefore passes every result, with the end
+  column of the first saturated cell. A passing result has ``end - start``
+  between 36 and 52.
 
 The engine processes one context column a cycle as a 17-bit bit-parallel
 column update, so one candidate takes 62 cycles including its load,
@@ -325,8 +329,8 @@ only the timing, never a result.
 4.3 Throughput
 --------------
 
-Each engine verifies one candidate in 64 cycles at most, so verify clears
-``ENGINES / 64`` candidates a cycle. Each adapter occurrence gives about 27
+Each engine verifies one candidate in 62 cycles at most, so verify clears
+at least ``ENGINES / 64`` candidates a cycle. Each adapter occurrence gives about 27
 hits (its 35 k-mers into 64 buckets). The slice therefore sustains 16 bases a
 cycle while adapters lie at least ``16 x 64 x 27 / ENGINES`` bases apart in
 its input, as the table below gives.
@@ -483,14 +487,27 @@ Offset   Name            Access    Reset        Fields
 =======  ==============  ========  ===========  ==============================================
 
 The counters count in the core domain, wrap at 2^32 and are cleared by a core
-reset. They are read from hclk snapshots. A write of COMMAND.SNAPSHOT copies
+reset. CNT_BEATS and the merge age count every accepted beat, dropped ones
+included. CNT_STALLS adds the stalled cycles of the four lanes, so one seed
+write adds 4. Records and splits are counted at the ``rec_valid`` and
+``rec_ready`` handshake. The hclk snapshots read 0 after ``hresetn`` until
+the next COMMAND.SNAPSHOT. Writes to read-only registers are ignored with
+an OKAY response, COMMAND and SEED_DATA read 0, and a misaligned address or
+one with ``haddr[11:7]`` not zero ends with ERROR. A new interrupt event wins
+over a write-1-to-clear of the same bit in the same cycle. During a flush the
+merge stage holds new results, and FLUSH_DONE sets when the table is empty
+and the last record has left. MERGE_AGE = 0 emits each boundary as soon as it
+opens. They are read from hclk snapshots. A write of COMMAND.SNAPSHOT copies
 every counter at one core cycle and completes when the copies have reached
 the hclk domain. COMMAND.FLUSH completes when the core has taken it, and
 STATUS.FLUSH_BUSY is high until the last open boundary has left. The
 interrupt sources are sticky flags in the core domain, read through a
 synchronizer. A write of 1 to an IRQ_STATUS bit clears the flag over the
 handshake. STATUS.CORE_READY is high when the core is out of reset and no
-resend is in progress.
+resend is owed, and STATUS.RESEND_BUSY while a resend is owed with the core
+out of reset. A core access issued just after ``rst_n`` is released, before
+the hclk side has seen the release, ends with ERROR. A reset of the fabric
+domain alone leaves ``bc_ready`` unchanged.
 
 8. Ordering rules
 =================
