@@ -93,4 +93,4 @@ close $outline
 source $::env(FLOW_DIR)/$level/macros.tcl
 source $::env(FLOW_DIR)/$level/pins.tcl
 
-write_db $build/floorplan.odb
+write_db $build/1_floorplan.odb

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_physical
 read_timing
-read_db $build/placed.odb
+read_db $build/5_placed.odb
 set failures {}
 
 # ----------------------------------------------------------------------------

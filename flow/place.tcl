@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_physical
 read_timing
-read_db $build/power.odb
+read_db $build/3_power.odb
 read_constraints
 set_dont_use $dont_use
 
@@ -18,4 +18,4 @@ set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 # around their memories instead of filling every channel.
 global_placement -timing_driven -density 0.62
 
-write_db $build/global.odb
+write_db $build/4_global.odb

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_physical
-read_db $build/scan.odb
+read_db $build/2_scan.odb
 
 # ----------------------------------------------------------------------------
 #  Taps
@@ -32,4 +32,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $build/power.odb
+write_db $build/3_power.odb

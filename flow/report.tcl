@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set mode $::env(MODE)
 read_physical
 read_timing
-read_db $build/placed.odb
+read_db $build/5_placed.odb
 read_constraints $mode
 estimate_parasitics -placement
 

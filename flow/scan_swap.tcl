@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_physical
-read_db $build/floorplan.odb
+read_db $build/1_floorplan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -84,4 +84,4 @@ foreach name $kept {
 }
 close $report
 
-write_db $build/scan.odb
+write_db $build/2_scan.odb

@@ -30,7 +30,7 @@ proc read_physical {} {
 # ----------------------------------------------------------------------------
 proc read_timing {{corner slow}} {
     global platform
-    set kit_corner [dict get {slow SS fast FF} $corner]
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {RVT LVT SLVT} {
         foreach group [list INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz \
                            AO_${vt}_${kit_corner}_nldm_211120.lib.gz OA_${vt}_${kit_corner}_nldm_211120.lib.gz \
@@ -46,14 +46,44 @@ proc read_timing {{corner slow}} {
     }
 }
 
+# Both corners in one session, for repair after the clock tree
+proc read_corners {} {
+    global platform
+    define_corners slow fast
+    foreach corner {slow fast} {
+        set kit_corner [dict get {slow SS fast FF} $corner]
+        foreach vt {RVT LVT SLVT} {
+            foreach group [list INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz \
+                               AO_${vt}_${kit_corner}_nldm_211120.lib.gz OA_${vt}_${kit_corner}_nldm_211120.lib.gz \
+                               SEQ_${vt}_${kit_corner}_nldm_220123.lib] {
+                read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
+            }
+        }
+        foreach macro $::env(MACROS) {
+            read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        }
+        foreach block $::env(BLOCKS) {
+            read_liberty -corner $corner $::env(BLOCK_VIEWS)/${block}_$corner.lib
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 #  Constraints and wires
 # ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# kit's default of 51 ohm/um. M8 and M9 have no resistance in the kit's
+# settings, so they take the extraction rules' values.
 proc read_constraints {{mode func}} {
-    global platform sdc_file
+    global platform sdc_file level
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {$level eq "asf_top"} {
+        set_layer_rc -layer M8 -resistance 8.4e-3
+        set_layer_rc -layer M9 -resistance 8.9e-3
+    }
 }
 
 # Cells that repair may use; flops stay as scan insertion left them.
@@ -74,3 +104,39 @@ if {$level eq "asf_top"} {
 } else {
     set top_routing_layer M6
 }
+
+# ----------------------------------------------------------------------------
+#  Stage report
+# ----------------------------------------------------------------------------
+proc report_stage {name} {
+    global build
+    set channel [open $build/$name.rpt w]
+    puts $channel [format "%-8s %10s %12s %10s %12s" corner "setup wns" "setup tns" "hold wns" "hold tns"]
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts $channel [format "%-8s %10.1f %12.1f %10.1f %12.1f" [$scene name] {*}$figures]
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach clock [all_clocks] {
+            foreach scene [sta::scenes] {
+                puts $channel [format "mean arrival %-6s %-6s %8.1f" [get_name $clock] [$scene name] \
+                    [mean_clock_arrival [get_name $clock] [$scene name]]]
+            }
+        }
+    }
+    close $channel
+    foreach scene {slow fast} {
+        report_clock_latency -include_internal_latency -scenes $scene -digits 1 >> $build/$name.rpt
+        report_clock_skew -include_internal_latency -scenes $scene -digits 1 >> $build/$name.rpt
+    }
+    report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $build/$name.rpt
+    report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $build/$name.rpt
+    report_checks -path_delay max -digits 1 >> $build/$name.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/$name.rpt
+    report_design_area >> $build/$name.rpt
+}
+

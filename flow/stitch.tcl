@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_physical
 read_timing
-read_db $build/global.odb
+read_db $build/4_global.odb
 read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
@@ -165,6 +165,6 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-write_db $build/placed.odb
+write_db $build/5_placed.odb
 write_def $build/placed.def
 write_verilog $build/placed.v

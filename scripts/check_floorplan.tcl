@@ -7,7 +7,7 @@ read_physical
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 } else {
-    set database $build/placed.odb
+    set database $build/5_placed.odb
 }
 read_db $database
 

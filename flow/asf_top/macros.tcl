@@ -11,8 +11,8 @@ set height [expr {[$die dy] / double($dbu)}]
 set west_x $region_width
 set verify_x [expr {$west_x + $lane_width + $channel}]
 set east_x [expr {$verify_x + $verify_width + $channel}]
-set south_y $channel
-set north_y [expr {$channel + $lane_height + $channel}]
+set south_y $edge_channel
+set north_y [expr {$edge_channel + $lane_height + $channel}]
 
 set placements [list \
     u_lane0  $west_x   $north_y R0 \

@@ -1,0 +1,77 @@
+# ============================================================================
+#  cts.tcl    Clock tree, timing repair at both corners
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+read_physical
+read_corners
+read_db $build/5_placed.odb
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+#  Tree
+# ----------------------------------------------------------------------------
+# Low-threshold buffers keep the insertion near 250 ps; regular ones gave
+# about 320 ps in both partitions.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_target 30
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 24 \
+    -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+
+# ----------------------------------------------------------------------------
+#  Port budgets from the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+#  Memories on the register tree
+# ----------------------------------------------------------------------------
+# The tree builder takes the memories' clock pins as ordinary sinks and
+# balances them with the registers in one tree, so no macro tree is built.
+# Each memory's leaf net and arrival are recorded against the register mean.
+set memory_report [open $build/memory_clocks.rpt w]
+set register_mean [mean_clock_arrival clk slow]
+puts $memory_report [format "%-36s %-24s %9s %9s" memory "leaf net" registers "to mean"]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch -exact $::env(BLOCKS) [$master getName]] >= 0} continue
+    set term [$inst findITerm clk]
+    set registers 0
+    foreach load [[$term getNet] getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} { incr registers }
+    }
+    set pin [get_pins [$inst getName]/clk]
+    with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "no clock arrival at [$inst getName]/clk"
+    }
+    puts $memory_report [format "%-36s %-24s %9d %9.1f" [$inst getName] [[$term getNet] getName] $registers \
+        [expr {($early + $late) / 2 - $register_mean}]]
+}
+close $memory_report
+
+# ----------------------------------------------------------------------------
+#  Repair
+# ----------------------------------------------------------------------------
+# Scan enable is constant under the timer in both modes, so its tree shows
+# no slew to repair; it is set free for this repair and held again after.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage 6_cts
+write_db $build/6_cts.odb

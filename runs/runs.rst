@@ -1,0 +1,60 @@
+.. ==========================================================================
+.. runs.rst : Layout runs and their figures
+.. ==========================================================================
+
+===========
+Layout runs
+===========
+
+Every layout run that decided something is listed below, with the furthest
+stage it reached. Setup WNS and TNS are at SS, and hold WNS is the worse of
+SS and FF, all from the flow's own timer at that stage (placement or global
+route estimates before routing, extracted parasitics at the final stage).
+Overflow is counted against the router's real track capacity, and the
+tracks over the adjusted capacity after repair are given in brackets. DRC is the router's
+count after detailed routing. Area is the cell and macro area of the level.
+A record of each run's cause and fix is named in the last column.
+
+======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
+Run     Level       Stage        Setup WNS  TNS       Hold WNS   Overflow      DRC    Area (um2)  Record
+======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
+pd01a   asf_lane    6_cts        2.4        0.0       6.7        --            --     8,338       pd01_clock_tree
+pd01a   asf_verify  6_cts        -6.2       -45.0     -60.4      --            --     5,224       pd01_clock_tree
+pd01b   asf_lane    6_cts        84.0       0.0       9.8        --            --     --          pd01_clock_tree
+pd01b   asf_verify  6_cts        5.3        0.0       12.0       --            --     --          pd01_clock_tree
+pd01c   asf_lane    6_cts        33.9       0.0       12.0       --            --     8,131       pd01_clock_tree
+pd01c   asf_verify  6_cts        26.5       0.0       12.0       --            --     6,515       pd01_clock_tree
+pd03a   asf_lane    GDS          62.0       0.0       6.4        0 (1)         0      8,196       pd03_scan_enable_slew
+pd03a   asf_verify  GDS          73.5       0.0       10.3       0 (3)         0      6,562       pd03_scan_enable_slew
+pd02a   asf_top     1_floorplan  --         --        --         --            --     --          pd02_slice_outline
+pd02b   asf_top     GDS          45.3       0.0       9.4        0 (298)       0      75,970      pd02_slice_outline
+pd03b   asf_lane    GDS          35.5       0.0       5.6        0 (0)         0      8,198       pd03_scan_enable_slew
+pd03b   asf_verify  GDS          55.9       0.0       8.7        0 (1)         0      6,562       pd03_scan_enable_slew
+pd03b   asf_top     GDS          36.8       0.0       -1.2       0 (219)       0      75,942      pd04_hold_margin
+pd04    asf_lane    GDS          37.1       0.0       8.6        0 (0)         0      8,302       pd04_hold_margin
+pd04    asf_verify  GDS          56.6       0.0       11.1       0 (1)         0      6,632       pd04_hold_margin
+pd04    asf_top     GDS          43.3       0.0       9.5        0 (198)       0      75,944      pd04_hold_margin
+pd05    asf_lane    GDS          37.1       0.0       8.6        0 (0)         0      8,302       pd05_typical_views
+pd05    asf_verify  GDS          56.6       0.0       11.1       0 (1)         0      6,632       pd05_typical_views
+pd05    asf_top     GDS          21.6       0.0       9.6        0 (177)       0      76,029      pd05_typical_views
+pd06    asf_lane    GDS          46.1       0.0       11.8       0 (0)         0      8,181       pd06_candidate_channel
+pd06    asf_verify  GDS          15.9       0.0       11.9       0 (6)         0      7,080       pd06_candidate_channel
+pd06    asf_top     GDS          22.8       0.0       9.2        0 (1925)      0      76,284      pd06_candidate_channel
+======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
+
+The clock figures of the last run, pd06, are listed below. Insertion is the
+registers' range from the flow's timer at SS with extracted parasitics,
+early derate on the low end and late on the high end, so the range holds
+10% of derate besides the skew. At the top it runs from the slice's clk
+pin and counts the tree inside each partition.
+
+==========  ===============  ===============  ==================
+Level       Mean SS (ps)     Mean FF (ps)     Insertion SS (ps)
+==========  ===============  ===============  ==================
+asf_lane    234.6            138.5            205.3 to 265.8
+asf_verify  240.0            141.8            205.2 to 272.3
+asf_top     389.0            225.2            335.9 to 432.9
+==========  ===============  ===============  ==================
+
+The top's mean counts its own registers only. The insertion at the top runs
+from the slice pin to every register of both levels.
