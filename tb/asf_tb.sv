@@ -25,6 +25,7 @@ module asf_tb;
     localparam logic [11:0] REG_SEED_DATA   = 12'h034;
     localparam logic [11:0] REG_CNT_BEATS   = 12'h040;
     localparam logic [11:0] REG_CNT_RESULTS = 12'h04C;
+    localparam logic [11:0] REG_CNT_STALLS  = 12'h060;
 
     localparam int STATUS_CORE_READY  = 0;
     localparam int STATUS_FLUSH_BUSY  = 1;
@@ -869,6 +870,8 @@ module asf_tb;
         ahb_unlock();
         $display("THRESHOLD write right after rst_n: %s after %0d wait states",
                  error ? "ERROR" : "OKAY", waits);
+        if (!error)
+            fail("core write in the first hclk cycle after rst_n ended OKAY, expected ERROR");
 
         // bc_ready stays low until the resend has ended
         last_busy = released;
@@ -1216,6 +1219,7 @@ module asf_tb;
         int polls;
         logic [11:0] unmapped [7];
         logic [11:0] core_writes [8];
+        logic [31:0] first_stalls;
 
         // read/write masks
         addresses = '{REG_CTRL, REG_IRQ_ENABLE, REG_THRESHOLD, REG_MERGE_AGE, REG_ADAPTER0,
@@ -1235,12 +1239,40 @@ module asf_tb;
         end
         write_register(REG_COMMAND, 32'h2);
         check_register(REG_COMMAND, 32'h0, "COMMAND reads 0");
+        check_register(REG_SEED_DATA, 32'h0, "SEED_DATA reads 0");
 
-        // read-only registers keep their values
+        // read-only registers keep their values, and the writes end OKAY
         ahb_write_raw(REG_ID, 32'h0, 3'd2, error, waits);
+        if (error)
+            fail("write to ID ended in ERROR");
         read_register(REG_ID, data);
         if (data[31:8] !== 24'hA5F001)
             fail("a write changed ID");
+        read_register(REG_STATUS, status);
+        ahb_write_raw(REG_STATUS, ~status, 3'd2, error, waits);
+        if (error)
+            fail("write to STATUS ended in ERROR");
+        check_register(REG_STATUS, status, "write to STATUS");
+        snapshot();
+        for (int counter = 0; counter < 9; counter++) begin
+            read_register(REG_CNT_BEATS + 12'(4 * counter), data);
+            ahb_write_raw(REG_CNT_BEATS + 12'(4 * counter), ~data, 3'd2, error, waits);
+            if (error)
+                fail($sformatf("write to counter %03h ended in ERROR", REG_CNT_BEATS + 12'(4 * counter)));
+            check_register(REG_CNT_BEATS + 12'(4 * counter), data, "write to a counter");
+        end
+
+        // an idle seed write stalls each of the four lanes for one cycle
+        read_counter(REG_CNT_STALLS, first_stalls);
+        for (int index = 0; index < 3; index++) begin
+            write_register(REG_SEED_INDEX, index);
+            write_register(REG_SEED_DATA, {4'd0, seed_shadow[index]});
+        end
+        read_counter(REG_CNT_STALLS, data);
+        if (data - first_stalls !== 32'd12)
+            fail($sformatf("CNT_STALLS rose by %0d for three idle seed writes, expected 12",
+                           data - first_stalls));
+        write_register(REG_SEED_INDEX, 32'h0);
 
         // unmapped addresses and sizes
         unmapped = '{12'h02C, 12'h038, 12'h03C, 12'h064, 12'h080, 12'h400, 12'hFFC};
