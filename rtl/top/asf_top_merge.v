@@ -252,7 +252,7 @@ module asf_top_merge (
             stage3    <= stage2 | stall;
             stage4    <= stage3 & ~stall;
             res_ready <= ~accept & ~drain_start & ~stage1 & ~stage2 & ~stall
-                       & ~flush_busy & ~flush_request & ~due;
+                       & ~flush_busy & ~flush_request & ~due_q;
         end
     end
 
@@ -384,7 +384,9 @@ module asf_top_merge (
     end
 
     // The check takes three cycles, so it is trusted only three cycles
-    // after the last write to the table.
+    // after the last write to the table. Results wait while the oldest
+    // boundary looks due, or a steady stream of them would restart the wait
+    // forever and aged boundaries would pile up into split records.
     always @(posedge clk) begin
         if (!rst_n) begin
             oldest_any <= 1'b0;
