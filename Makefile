@@ -229,3 +229,21 @@ ci-early: $(BUILD)/asf_lane/5_placed.odb $(BUILD)/synth-asf_verify/netlist.v $(B
 	    tail -1 $(CI_OUT)-$$1-early.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "early sign-off failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+#  Routed pictures for the documents
+# ----------------------------------------------------------------------------
+# The committed pictures are made here from each level's final DEF.
+PICTURE_RESOLUTION_asf_lane   = 0.2
+PICTURE_RESOLUTION_asf_verify = 0.2
+PICTURE_RESOLUTION_asf_top    = 0.45
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+doc/images/%.png: $(BUILD)/%/final.gds flow/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	SDC_FILE=$(SDC_$*) MACROS="$(MACROS_$*)" BLOCKS="$(BLOCKS_$*)" BLOCK_VIEWS=$(BUILD)/asf_top/views \
+	PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1

@@ -76,7 +76,8 @@
   },
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "fakeram_256x64"
   ],
   "flow": {
     "config": "Makefile",

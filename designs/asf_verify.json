@@ -75,6 +75,8 @@
     "instance": "dut.u_verify"
   },
   "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
     "fakeram_256x64"
   ],
   "flow": {
