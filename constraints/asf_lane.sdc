@@ -31,7 +31,6 @@ if {$mode eq "shift"} {
 # ----------------------------------------------------------------------------
 #  Drivers, loads and derates
 # ----------------------------------------------------------------------------
-set feed_inputs [get_ports {rst_n beat_valid beat_data[*] cfg_enable seed_*}]
 set candidate_outputs [get_ports {cand_valid cand_data[*]}]
 set status_outputs [get_ports {stat_*}]
 set scan_inputs [get_ports {scan_in[*]}]
@@ -55,21 +54,41 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
-    # Beats, seed writes, configuration and reset come from top registers
-    # placed at the pins; beat_ready feeds the top's lane FIFO.
-    set_input_delay {*}$outside -max 250 $feed_inputs
-    set_input_delay {*}$outside -min 0 $feed_inputs
-    set_output_delay {*}$outside -max 450 [get_ports beat_ready]
+    # Budgets from flat timing at SS. Each level keeps its worst measured
+    # time through the port, a partition's with its own setup uncertainty,
+    # plus an equal share of what is left of the cycle; each delay is
+    # rounded up to 10 ps, so the rounding goes to the top.
+    set budgets {
+        beat_valid     460
+        beat_data      590
+        seed           480
+        cfg_enable     410
+        rst_n          320
+        beat_ready     590
+        cand           610
+        cand_ready     440
+        stat           600
+    }
+
+    # Beats, seed writes, configuration and reset come from the top's lane
+    # FIFO, configuration and reset registers; beat_ready feeds the FIFO.
+    set_input_delay {*}$outside -max [dict get $budgets beat_valid] [get_ports beat_valid]
+    set_input_delay {*}$outside -max [dict get $budgets beat_data] [get_ports {beat_data[*]}]
+    set_input_delay {*}$outside -max [dict get $budgets seed] [get_ports {seed_*}]
+    set_input_delay {*}$outside -max [dict get $budgets cfg_enable] [get_ports cfg_enable]
+    set_input_delay {*}$outside -max [dict get $budgets rst_n] [get_ports rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports {rst_n beat_valid beat_data[*] cfg_enable seed_*}]
+    set_output_delay {*}$outside -max [dict get $budgets beat_ready] [get_ports beat_ready]
     set_output_delay {*}$outside -min 0 [get_ports beat_ready]
 
-    # Candidate bus: 300 ps of the cycle stay inside the lane, the rest is
-    # top wire and verify.
-    set_output_delay {*}$outside -max 609 $candidate_outputs
+    # The candidate bus runs from a lane register through the top to a
+    # verify register in one cycle.
+    set_output_delay {*}$outside -max [dict get $budgets cand] $candidate_outputs
     set_output_delay {*}$outside -min 0 $candidate_outputs
-    set_input_delay {*}$outside -max 450 [get_ports cand_ready]
+    set_input_delay {*}$outside -max [dict get $budgets cand_ready] [get_ports cand_ready]
     set_input_delay {*}$outside -min 0 [get_ports cand_ready]
 
-    set_output_delay {*}$outside -max 450 $status_outputs
+    set_output_delay {*}$outside -max [dict get $budgets stat] $status_outputs
     set_output_delay {*}$outside -min 0 $status_outputs
 
     # Scan ports carry no data while scan_en is low; they get a plain budget

@@ -57,22 +57,38 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
-    # Candidate buses: 300 ps in the lane and 150 ps of top wire come before
-    # the verify input registers.
-    set_input_delay {*}$outside -max 450 $candidate_inputs
+    # Budgets from flat timing at SS. Each level keeps its worst measured
+    # time through the port, a partition's with its own setup uncertainty,
+    # plus an equal share of what is left of the cycle; each delay is
+    # rounded up to 10 ps, so the rounding goes to the top.
+    set budgets {
+        cand           450
+        cand_ready     580
+        res            590
+        res_ready      380
+        cfg            260
+        rst_n          300
+        stat           400
+    }
+
+    # Candidate buses run from a lane register through the top to a verify
+    # register in one cycle.
+    set_input_delay {*}$outside -max [dict get $budgets cand] $candidate_inputs
     set_input_delay {*}$outside -min 0 $candidate_inputs
-    set_output_delay {*}$outside -max 609 $candidate_ready
+    set_output_delay {*}$outside -max [dict get $budgets cand_ready] $candidate_ready
     set_output_delay {*}$outside -min 0 $candidate_ready
 
-    set_output_delay {*}$outside -max 609 $result_outputs
+    set_output_delay {*}$outside -max [dict get $budgets res] $result_outputs
     set_output_delay {*}$outside -min 0 $result_outputs
-    set_input_delay {*}$outside -max 450 [get_ports res_ready]
+    set_input_delay {*}$outside -max [dict get $budgets res_ready] [get_ports res_ready]
     set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
-    # Configuration and reset come from top registers at the pins.
-    set_input_delay {*}$outside -max 250 $config_inputs
+    # Configuration and reset come from the top's configuration and reset
+    # registers.
+    set_input_delay {*}$outside -max [dict get $budgets cfg] [get_ports {cfg_*}]
+    set_input_delay {*}$outside -max [dict get $budgets rst_n] [get_ports rst_n]
     set_input_delay {*}$outside -min 0 $config_inputs
-    set_output_delay {*}$outside -max 450 $status_outputs
+    set_output_delay {*}$outside -max [dict get $budgets stat] $status_outputs
     set_output_delay {*}$outside -min 0 $status_outputs
 
     # Scan ports carry no data while scan_en is low; they get a plain budget

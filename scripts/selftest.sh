@@ -109,6 +109,8 @@ expect_fail flat_timing_missing "FLAT_TOP_SPEF" \
     "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
 expect_fail flat_timing_timeout "timed out" \
     env $(flat_env $work/slow) CHECK_TIMEOUT=0.05 CHECK_BUILD=$work/flat_timeout "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_fail rebudget_pins "seed_" \
+    env $(flat_env $work/slow) CHECK_BUILD=$work/rebudget_pins "$CHECK_TOOL" -no_init -exit scripts/rebudget.tcl
 expect_fail clock_insertion_late "cand3_ends_ps" \
     env $(flat_env $work/late) CHECK_BUILD=$work/clock_late "$CHECK_TOOL" -no_init -exit scripts/clock_insertion.tcl
 expect_fail cell_mix_slvt "SLVT" python3 scripts/cell_mix.py slvt --top asf_lane --netlist $work/slvt.v

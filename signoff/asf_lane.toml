@@ -25,33 +25,82 @@ sdc = ["constraints/asf_lane.sdc"]
 # ----------------------------------------------------------------------------
 #  Port budgets
 # ----------------------------------------------------------------------------
-# Beats, seed writes, configuration and the partition reset come from top
-# registers placed at the pins.
+# Budgets from flat timing, as in the partition's constraints.
 [[timing.port]]
-name = ["beat_valid", "beat_data*", "seed_*", "cfg_enable", "rst_n"]
+name = "beat_valid"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The candidate bus leaves from a register and has 300 ps inside the lane.
+[[timing.port]]
+name = "beat_data*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "seed_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_enable"
+modes = ["func"]
+input_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "beat_ready"
+modes = ["func"]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# The candidate bus leaves from a register and crosses the top to verify.
 [[timing.port]]
 name = ["cand_valid", "cand_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.609]
+output_ns = [0.0, 0.61]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # The ready comes from verify's holding register through the top.
 [[timing.port]]
-name = ["cand_ready", "scan_in*"]
+name = "cand_ready"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports carry no data while scan_en is low.
+[[timing.port]]
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["beat_ready", "stat_*", "scan_out*"]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"

@@ -21,31 +21,66 @@ sdc = ["constraints/asf_verify.sdc"]
 # ----------------------------------------------------------------------------
 #  Port budgets
 # ----------------------------------------------------------------------------
-# Candidates leave a lane register with 300 ps and cross 150 ps of top wire.
+# Budgets from flat timing, as in the partition's constraints.
 [[timing.port]]
-name = ["cand*_valid", "cand*_data*", "res_ready", "scan_in*"]
+name = ["cand*_valid", "cand*_data*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["cand*_ready", "res_valid", "res_data*"]
+name = "cand*_ready"
 modes = ["func"]
-output_ns = [0.0, 0.609]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# Configuration and the partition reset come from top registers at the pins.
-[[timing.port]]
-name = ["cfg_*", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["stat_*", "engine_count*", "scan_out*"]
+name = ["res_valid", "res_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.26]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["stat_*", "engine_count*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports carry no data while scan_en is low.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
