@@ -21,10 +21,13 @@ FLAT_ENV = FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_VERIFY_NETLIST=$(VERIFY_NETLIS
 	FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_VERIFY_SPEF=$(VERIFY_SPEF) \
 	FLAT_TOP_SPEF=$(TOP_SPEF) THREADS=4 CHECK_TOOL=$(shell command -v $(CHECK_TOOL))
 
-.PHONY: checks check-flat-timing check-clock-insertion check-cell-mix check-scan-shift check-xprop check-selftest
+.PHONY: checks check-flat-timing check-rebudget check-clock-insertion check-cell-mix check-scan-shift check-xprop check-selftest
 
 check-flat-timing:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/flat_timing $(CHECK_TOOL) -no_init -exit scripts/flat_timing.tcl
+
+check-rebudget:
+	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/rebudget $(CHECK_TOOL) -no_init -exit scripts/rebudget.tcl
 
 check-clock-insertion:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/clock_insertion $(CHECK_TOOL) -no_init -exit scripts/clock_insertion.tcl
