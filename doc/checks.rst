@@ -152,7 +152,9 @@ The partitions' placed netlists were the only design inputs available when
 the scripts were written. On them the scan shift passed for the lane (2
 chains of 3,992 and 3,991 flops, all 7,983 scan flops) in 85 s, the SLVT
 share read 3.68% of 18,695 cells for the lane, and utilization read 52.91%
-for the lane and 52.41% for verify from their placed DEFs. Flat timing, clock
-insertion, channels and the four-state check need the routed top and the
-final netlists and SPEF of every level, and have run only on the small
-slice so far.
+for the lane and 52.41% for verify from their placed DEFs. Flat timing and
+clock insertion were later run on the final netlists and SPEF of layout run
+pd06 and passed. Flat timing gave 15.9 ps of setup and 9.2 ps of hold slack
+over both modes at SS and FF, and the clock figures are given in the
+specification, section 10. The channel check and the four-state check have
+no recorded run on a layout.

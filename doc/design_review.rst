@@ -12,10 +12,13 @@ Viridian-ASF design review
 The plan of the slice was reviewed against its requirements before design
 work began, and the specification was reviewed again after the merge and
 reset rules had been written. Findings R1 to R12 come from the first review
-and S1 to S4 from the second. Each is listed below with its failing case,
-its severity, the fix now in the specification and the run that must show
-the fix. Section numbers refer to the Viridian-ASF adapter finder
-specification. None of the listed runs has been made at this revision.
+and S1 to S4 from the second. Findings L1 to L6 were found later, while the
+RTL was written, by model checking, on the testbench and in the layout runs.
+Each is listed below with its failing case, its severity, its fix and the
+run that must show the fix. Section numbers refer to the Viridian-ASF
+adapter finder specification. The runs made so far that bear on the
+findings are listed in section 2. This document records no result for the
+other runs in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,7 @@ specification. None of the listed runs has been made at this revision.
        writes during traffic let a compare use the next beat's window.
      - serious
      - One lane-wide stall on a seed write, on fewer than eight free hit
-       entries or on no free V copy, with a ring of four V copies, a 32-entry
+       entries or on no free V copy, with four V copies, a 32-entry
        hit FIFO, captured seed outputs and a skid buffer at the candidate
        output (sections 3.4 and 3.5).
      - backpressure, seed_writes, lane pipeline model
@@ -59,8 +62,8 @@ specification. None of the listed runs has been made at this revision.
        cycles, so about 31 boundaries were open against 16 entries and
        adapters were split.
      - serious
-     - 32 entries, a minimum insert of 1,000 bases and a split flag on every
-       record emitted early (section 5.2).
+     - 32 entries, which hold at the default age for adapters as far apart
+       as section 5.2 gives, and a split flag on every record emitted early.
      - workload, merge
    * - R5
      - ``hresetn`` released just before a write address phase left the slave
@@ -101,8 +104,9 @@ specification. None of the listed runs has been made at this revision.
      - A V copy for each of 16 hits (4,320 flops) and the memories' hold
        buffers took the lane to 59% of 120 x 90 um after the scan swap.
      - serious
-     - The V ring of R3, a lane of 130 x 90 um with hold buffers counted, and
-       every partition resized to 52% from its first synthesis (section 9).
+     - The V copies of R3, hold buffers counted in the lane's area, and every
+       partition sized to 52% from its synthesis (section 9). The later
+       growth is L5.
      - first synthesis report, floorplan utilization check
    * - R10
      - The engines placed above and below verify's memory column reached 65%
@@ -122,8 +126,9 @@ specification. None of the listed runs has been made at this revision.
        candidates a cycle, so full rate holds only for adapters at least
        3,456 bases apart at eight engines.
      - minor
-     - The spacing is stated, and closer adapters slow the input without
-       loss (section 4.3).
+     - The spacing is stated for each engine count, twelve engines are
+       built, and closer adapters slow the input without loss
+       (section 4.3).
      - workload, saturate
    * - S1
      - Two successive reads of one well with an adapter at the same read
@@ -138,9 +143,9 @@ specification. None of the listed runs has been made at this revision.
        own slots and partly by tail slots counted from the next read, so its
        results did not overlap and gave two records.
      - serious
-     - Each well keeps its ended read's length (16 bits in beats, 4,096 flops
-       a lane, added to the lane's estimate), and both scan paths report tail
-       hits in that read's coordinates (sections 2.2 and 3.3).
+     - Each well keeps its ended read's last beat number (16 bits, 4,096
+       flops a lane, added to the lane's estimate), and both scan paths
+       report tail hits in that read's coordinates (sections 2.2 and 3.3).
      - read_edges, first synthesis report, floorplan utilization check
    * - S3
      - The merge age counted cycles, so a pause in the input closed a
@@ -148,9 +153,9 @@ specification. None of the listed runs has been made at this revision.
        also kept about 38 boundaries open at the rated spacing, more than the
        32 entries.
      - serious
-     - The age counts accepted beats with a default of 6,144, about 28 open
-       boundaries at eight engines, and COMMAND.FLUSH closes a batch
-       (sections 5.2 and 7).
+     - The age counts accepted beats, with the default and the open count at
+       the rated spacing given in section 5.2, and COMMAND.FLUSH closes a
+       batch (section 7).
      - merge, workload, registers
    * - S4
      - After a core reset alone, ``bc_ready`` rose before the configuration
@@ -160,3 +165,104 @@ specification. None of the listed runs has been made at this revision.
      - ``bc_ready`` stays low until CTRL, which is sent last, has reached the
        core (sections 5.1 and 6.3).
      - reset_core
+   * - L1
+     - Once the next read of a well had begun, an idle slot that scanned
+       tail group k with the window shifted by 16k bases read the wrong
+       bases, because the next read's beats had already moved the window.
+     - serious
+     - The lane keeps the count b of the next read's beats since the end,
+       and an idle slot shifts the window by 16(k - b) bases (section 3.3).
+     - read_edges, lane pipeline model
+   * - L2
+     - A read whose first hit came from its last beat was flagged twice. The
+       last beat copied the read-first bit into the tail-first bit before
+       its own hits reached the FIFO, and the next read's first beat could
+       set the bit again before they arrived.
+     - serious
+     - The read-first and tail-first bits are updated in job order, when the
+       last lookup group of a beat's job inserts its hits (section 3.3).
+     - lane pipeline model and its faulty variant with the bits updated in
+       cycle 3, flag_order
+   * - L3
+     - A beat with many hits kept its V copy busy while they drained, and
+       round-robin allocation stalled the lane until that copy came round
+       free. Verify's one-entry holding register with a registered ready
+       took a candidate only every second cycle. The workload run measured
+       15,278 bases per kilocycle.
+     - serious
+     - The next job takes the lowest free V copy (section 3.4), and each
+       candidate bus ends in a two-entry holding buffer that takes a
+       candidate every cycle (section 4.1).
+     - workload, which now runs at 16 bases a cycle at its own adapter
+       spacing (Viridian-ASF adapter finder integration, section 5)
+   * - L4
+     - With verify saturated, results arrived every five to seven cycles.
+       Each table write restarted the three-cycle wait before the age check
+       was trusted, so aged boundaries stayed open and the full table split
+       records. A bench probe at saturation with MERGE_AGE 64 gave 759 split
+       records.
+     - serious
+     - Results wait while the oldest boundary appears due (section 5.2).
+     - the probe repeated on the fixed RTL and an aged phase of saturate,
+       both pending run
+   * - L5
+     - The lane (8,296 flops) and verify (twelve engines) outgrew the first
+       floorplan, and at 52% their widths left 5.8 um for the west and east
+       regions of the 432 x 216 um outline (run pd02a).
+     - serious
+     - The outline is derived from the partition sizes with every channel
+       and region one channel wide, which grew it to 447 x 224 um
+       (section 9).
+     - layout runs pd02b and pd06, floorplan utilization check
+   * - L6
+     - With one M6 strap of each rail over each seed memory, the static drop
+       at the lane's seed memories read 0.80% against the 0.5% share
+       (sign-off ir check).
+     - serious
+     - The partitions' M6 straps are placed at a 2.16 um pitch, so two
+       straps of each rail feed every seed memory. The specification is not
+       changed.
+     - sign-off ir check, pending run
+
+2. Runs made
+============
+
+The runs made so far that bear on the findings are listed below, with
+their result and where the figures are recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Run
+     - Result
+     - Findings
+   * - verify order, lane pipeline and lane drain models
+     - No error found. Every faulty variant found its error (Model
+       checking, sections 4 and 6).
+     - R3, L1, L2
+   * - workload bench run
+     - 15,278 bases per kilocycle before the fix of L3, 16 bases a cycle
+       after it (Viridian-ASF adapter finder integration, section 5)
+     - R12, L3
+   * - saturate bench run
+     - verify above its ENGINES / 64 rate (Viridian-ASF adapter finder
+       integration, section 5)
+     - R12
+   * - bench probe at saturation, MERGE_AGE 64
+     - 759 split records before the fix of L4
+     - L4
+   * - layout runs pd02a and pd02b
+     - the first outline failed, the derived outline placed and routed
+       (pd02 Slice outline after the partitions grew, sections 1 to 3)
+     - L5
+   * - layout run pd06, flat timing and clock insertion
+     - every limit of section 10 met, flat timing met at SS and FF
+       (pd06 New RTL and congestion in the east channel, section 3)
+     - R7
+   * - layout run pd06, utilization
+     - within one point of 52% in both partitions (section 9)
+     - R9, L5
+   * - sign-off ir check
+     - 0.80% at the lane's seed memories before the fix of L6
+     - L6

@@ -18,26 +18,33 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-No hand-off figure below has been produced yet. Each one is marked pending
-with the run that will give it.
+Figures from layout run pd06 are marked with that run. No whole sign-off
+run is recorded for any level, and every other figure is marked pending with
+the run that will give it.
 
 2. Hand-off views
 =================
 
 The slice is handed off as the views listed below. The slice GDS holds the
 partitions, and the partition views serve hierarchical timing. The partition
-SDC files carry the final port budgets of each partition.
+port budgets were set once from flat timing of the routed slice (run record
+Partition port budgets from flat timing, section 3), and the partitions have
+not yet been rebuilt on them.
 
-==========  ====================  ==============================  ===========
-View        Levels                Corners or modes                Status
-==========  ====================  ==============================  ===========
-GDS         slice and partitions  none                            pending run
-LEF         slice and partitions  none                            pending run
-Liberty     slice and partitions  SS 0.63 V 100 C, FF 0.77 V 0 C  pending run
-netlist     slice and partitions  none                            pending run
-SPEF        slice and partitions  none                            pending run
-SDC         slice and partitions  func, shift                     pending run
-==========  ====================  ==============================  ===========
+==========  ====================  ===============================  ==============================
+View        Levels                Corners or modes                 Status
+==========  ====================  ===============================  ==============================
+GDS         slice and partitions  none                             pd06, no sign-off
+LEF         partitions            none                             pd06, no sign-off
+LEF         slice                 none                             pending run
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd06, no sign-off
+                                  FF 0.77 V 0 C
+Liberty     slice                 SS, FF                           pending run
+netlist     slice and partitions  none                             pd06, no sign-off
+SPEF        slice and partitions  none                             pd06, no sign-off
+SDC         slice and partitions  func, shift                      partitions rebudgeted after
+                                                                   pd06, rebuild pending
+==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
 (0.7 V, 25 C). Memory arcs in the SS and FF Liberty views therefore rest on
@@ -45,14 +52,14 @@ that typical model and are estimates.
 
 The physical figures that integration needs are listed below.
 
-==========================  ====================================  ===========
-Item                        Plan                                  Status
-==========================  ====================================  ===========
-outline                     about 432 x 216 um                    pending run
-signal routing              M1 to M7                              pending run
-power                       M8 and M9, bumps on M9                pending run
-pin layers and positions    west, east and south edges            pending run
-==========================  ====================================  ===========
+==========================  ====================================  ======================
+Item                        Value                                 Status
+==========================  ====================================  ======================
+outline                     specification, section 9              pd06
+signal routing              M1 to M7                              pd06
+power                       M8 and M9, bumps on M9                pd06, IR pending
+pin layers and positions    west, east and south edges            pd06
+==========================  ====================================  ======================
 
 3. Clocking
 ===========
@@ -67,22 +74,26 @@ The base-caller and DMA neighbours share ``clk`` with the slice, and no
 synchronizer sits between them and the ``bc_`` and ``rec_`` ports. The chip
 clock tree must therefore reach their registers with the latency that the
 slice's port registers see, which is the slice's mean insertion at those
-registers plus the chip's delay to the slice pin. The slice holds every
-``clk`` sink within the 100 ps window below the 595 ps cap, between 495 ps
-and 595 ps from its clock pin. The figures are listed below.
+registers plus the chip's delay to the slice pin. The limits on insertion
+and skew, and the figures measured on run pd06, are given in the
+specification, section 10.
 
-=======================================  ===========  ============================
-Item                                     Limit        Figure
-=======================================  ===========  ============================
-insertion, pin to any flop or macro      595 ps       pending run (clock tree)
-window of every sink                     100 ps       pending run (clock tree)
-mean insertion at ``bc_`` registers                   pending run (clock tree)
-mean insertion at ``rec_`` registers                  pending run (clock tree)
-``hclk`` insertion                                    pending run (clock tree)
-=======================================  ===========  ============================
+The mean insertion at the port registers is listed below. A partition's
+figure runs from its own clock pin and is the reference of its port budgets
+in hierarchical timing. The slice's figures run from the slice's clock pin.
 
-The mean insertion figures come from the insertion and skew script on the
-routed slice.
+=====================================  ===========================================
+Registers                              Mean insertion, SS and FF
+=====================================  ===========================================
+port registers of u_lane0 to u_lane3   234.6 ps and 138.5 ps (pd06)
+port registers of u_verify             240.0 ps and 141.8 ps (pd06)
+``bc_`` registers of the slice         pending run (insertion and skew script)
+``rec_`` registers of the slice        pending run (insertion and skew script)
+``hclk`` registers of the slice        pending run (insertion and skew script)
+=====================================  ===========================================
+
+The slice figures come from the insertion and skew script on the routed
+slice.
 
 4. Resets
 =========
@@ -100,31 +111,39 @@ in the interface, section 7.
 
 The slice sustains 16 bases a cycle while the adapters in its input lie at
 least a minimum spacing apart, which depends on the number of verify engines
-(specification, section 4.3). The slice is built with eight engines, which
-ID[7:0] reports. The spacing for each engine count is listed below.
+(specification, section 4.3). The slice is built with twelve engines, which
+ID[7:0] reports. Closer adapters slow the input through ``bc_ready``, and
+nothing is lost. The limits on the input are listed below.
 
-=========  ===============================
-ENGINES    Minimum adapter spacing (bases)
-=========  ===============================
-4          6,912
-8          3,456
-12         2,304
-=========  ===============================
+=============================  =======================  ==============================
+Limit                          Value                    Source
+=============================  =======================  ==============================
+minimum adapter spacing        2,304 bases              specification, section 4.3
+spacing with no split record   2,048 bases              specification, section 5.2
+longest read                   1,048,576 bases          specification, section 2.1
+wells                          1,024                    specification, section 2.1
+=============================  =======================  ==============================
 
-Closer adapters slow the input through ``bc_ready``, and nothing is lost.
+The spacing with no split record holds at the default MERGE_AGE. Full rate
+also needs the wells spread over the four lanes (lane = well mod 4), because
+each lane takes at most one beat in four cycles.
 
-The other limits on the input are listed below.
+The rates measured on the RTL testbench are listed below.
 
-=======================  =======================  ==============================
-Limit                    Value                    Source
-=======================  =======================  ==============================
-minimum insert           1,000 bases              specification, section 5.2
-longest read             1,048,576 bases          specification, section 2.1
-wells                    1,024                    specification, section 2.1
-=======================  =======================  ==============================
+==========  ==========================================  ===========================================
+Bench run   Load                                        Rate
+==========  ==========================================  ===========================================
+workload    1,024 wells interleaved, adapters 3,456     16,000 bases per kilocycle
+            to about 4,200 bases apart in the stream
+saturate    32 wells, adapters 75 to 105 bases apart    193 results per kilocycle, 1,029 per mille
+            in each read                                of the ENGINES / 64 rate
+==========  ==========================================  ===========================================
 
-Full rate also needs the wells spread over the four lanes (lane = well
-mod 4), because each lane takes at most one beat in four cycles.
+Verify clears slightly more than ENGINES / 64 candidates a cycle, because an
+engine takes 62 cycles a candidate. The workload run keeps the spacing and
+the MERGE_AGE of 6,144 beats of the eight-engine plan, so full rate at the
+rated spacing of twelve engines and at the default MERGE_AGE has not been
+measured.
 
 6. Software sequences
 =====================
@@ -170,10 +189,13 @@ two records (interface, section 8), which is why step 2 comes first.
 7. Power
 ========
 
-The 2.5% static IR drop of each rail is shared as 2.0% for the top and 0.5%
-inside each partition. Partitions bring VDD and VSS out as M6 pins. The top
-builds its grid on M7, M8 and M9, with M7 straps on the partitions' M6 pins,
-and takes supply from bumps on M9 at a 50 um pitch for each rail.
+The static IR drop of each rail is shared between the top and the
+partitions as the specification, section 11, gives. Partitions bring VDD and
+VSS out as M6 pins on straps at a 2.16 um pitch, so two straps of each rail
+cross every seed memory. The pd06 layouts were built with the earlier
+pitch. The top builds its grid on M7, M8 and M9, with M7
+straps on the partitions' M6 pins, and takes supply from bumps on M9 at a
+50 um pitch for each rail.
 
 The memory power used for IR analysis is estimated as listed below.
 
@@ -192,7 +214,9 @@ The figures that need a run are listed below.
 Item                              Limit   Figure
 ================================  ======  ================================
 static IR drop, top               2.0%    pending run (sign-off ir check)
-static IR drop, each partition    0.5%    pending run (sign-off ir check)
+static IR drop, each partition    0.5%    pending run (sign-off ir check,
+                                          Viridian-ASF design review,
+                                          finding L6)
 slice power, sustained workload           pending run (workload activity)
 ================================  ======  ================================
 

@@ -112,15 +112,20 @@ one of the following occurs:
 * a passing result of the well does not overlap its open boundary
 * a boundary must be opened while all 32 entries are in use, and the oldest
   boundary is then emitted with ``split`` set
-* the boundary has been open for MERGE_AGE accepted beats
+* the boundary has been open for MERGE_AGE accepted beats, ill-formed beats
+  included
 * software writes COMMAND.FLUSH
 
-A well holds at most one open boundary at a time, so the records of one
-well leave in read order. Records of different wells leave in any order.
-``start`` and ``end`` are read positions in the coordinates of the read that
-holds the adapter's hits (specification, section 2.2). An adapter in the
-last 55 bases of a read is therefore reported in that read's coordinates
-even though part of it is scanned during the next read.
+At the default MERGE_AGE no record is split while the adapters in the input
+are as far apart as the specification, section 5.2, requires.
+
+A well holds at most one open boundary at a time, so the records of one well
+leave in read order. Records of different wells leave in any order. ``start``
+and ``end`` are read positions in the coordinates of the read that holds the
+adapter's hits (specification, section 2.2), counted modulo 2^20
+(specification, section 2.1). An adapter in the last 55 bases of a read is
+therefore reported in that read's coordinates even though part of it is
+scanned during the next read.
 
 5. AHB-Lite slave
 =================
@@ -158,14 +163,14 @@ domain. No read needs the core domain.
 ======  ==============  ==========  ==========  =============================================
 Offset  Name            Access      Reset       Fields
 ======  ==============  ==========  ==========  =============================================
-0x000   ID              R           0xA5F001nn  [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
+0x000   ID              R           0xA5F0010C  [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
 0x004   CTRL            RW, C       0x00000000  [0] ENABLE, the lanes scan
 0x008   STATUS          R           0x00000000  [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
 0x00C   IRQ_STATUS      R/W1C, C    0x00000000  [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE,
                                                 [3] TAIL_DROP
 0x010   IRQ_ENABLE      RW          0x00000000  [3:0] enable for each IRQ_STATUS bit
 0x014   THRESHOLD       RW, C       0x00000009  [4:0] distance threshold
-0x018   MERGE_AGE       RW, C       0x00001800  [15:0] age limit in accepted beats
+0x018   MERGE_AGE       RW, C       0x00001000  [15:0] age limit in accepted beats
 0x01C   COMMAND         W, C        0x00000000  [0] FLUSH, [1] SNAPSHOT, reads 0
 0x020   ADAPTER0        RW, C       0x00000000  adapter bases 0 to 15
 0x024   ADAPTER1        RW, C       0x00000000  adapter bases 16 to 31
@@ -183,7 +188,7 @@ Offset  Name            Access      Reset       Fields
 0x060   CNT_STALLS      R           0x00000000  lane stall cycles, all lanes
 ======  ==============  ==========  ==========  =============================================
 
-The low byte of ID is ENGINES, so ID reads 0xA5F00108 at eight engines.
+The low byte of ID is the number of verify engines, twelve in this slice.
 Offsets 0x02C, 0x038, 0x03C and 0x064 to 0xFFC are unmapped. Adapter base i
 lies in bits 2i+1:2i of the 90-bit value {ADAPTER2[25:0], ADAPTER1,
 ADAPTER0}, with A = 0, C = 1, G = 2 and T = 3.
@@ -303,7 +308,7 @@ SEED_DATA write against a lookup       The entry is written in one stalled cycle
                                        beats in flight during the write may see either.
 SEED_DATA write during a lane stall    The write is accepted, and the stall lasts one
                                        more cycle. No lookup is lost.
-full verify queue                      The holding registers keep their candidates and
+full verify queue                      The holding buffers keep their candidates and
                                        ``candN_ready`` falls. The lanes stall, then
                                        ``bc_ready`` falls. Nothing is lost.
 full reorder buffer                    Dispatch waits and the queue holds, with the

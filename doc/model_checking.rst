@@ -33,16 +33,17 @@ error, on a missing "No error found" line and after 300 s. The target is in
 2.1 Design modelled
 -------------------
 
-Each lane bus ends in a holding register whose ready is registered, so a
-lane can deliver only into an empty holding register. A round-robin
-arbiter moves one candidate a cycle into the queue, unless the queue is
-full or a dequeue uses the queue that cycle. A dequeue happens when the
-queue is not empty, an engine is free and a reorder slot is free. It takes
-the reorder slot at the tail in that cycle, and the candidate, read from
-the single-port queue, loads the free engine in the next cycle. A busy
-engine may end in any later cycle. Its result fills its reorder slot, and
-the engine is free from the next cycle. The head slot retires into the
-result register when that register is empty or is taken in the same cycle.
+Each lane bus ends in a holding register whose ready is registered, so a lane
+can deliver only into an empty holding register. The RTL has since given each
+holding buffer a second entry (specification, section 4.1), which the model
+does not hold. A round-robin arbiter moves one candidate a cycle into the
+queue, unless the queue is full or a dequeue uses the queue that cycle. A
+dequeue happens when the queue is not empty, an engine is free and a reorder
+slot is free. It takes the reorder slot at the tail in that cycle, and the
+candidate, read from the single-port queue, loads the free engine in the next
+cycle. A busy engine may end in any later cycle. Its result fills its reorder
+slot, and the engine is free from the next cycle. The head slot retires into
+the result register when that register is empty or is taken in the same cycle.
 ``res_ready`` is an input of every cycle.
 
 A candidate carries its well and its rank, the number of older open
@@ -88,15 +89,15 @@ no deadlock                            from every state a state with no open can
 3.1 Design modelled
 -------------------
 
-The window path follows the four-cycle slot of the specification: the beat
-is registered in cycle 0, the window and the per-well entry are read in
-cycle 1, V is merged in cycle 2 and written back in cycle 3. A beat is
-accepted only in cycle 0 of a slot, when the lane is not stalled and the
-previous job has entered the k-mer path. A slot without a beat scans the
-next tail group of a pending well with the window shifted by ``k - b``
-beats. The job enters the k-mer path from cycle 4 by copying V into a free
-ring copy, and then looks up one group a cycle, compares one cycle later
-and inserts its hit one cycle after that.
+The window path follows the four-cycle slot of the specification: the beat is
+registered in cycle 0, the window and the per-well entry are read in cycle 1,
+V is merged in cycle 2 and written back in cycle 3. A beat is accepted only in
+cycle 0 of a slot, when the lane is not stalled and the previous job has
+entered the k-mer path. A slot without a beat scans the next tail group of a
+pending well with the window shifted by ``k - b`` beats. The job enters the
+k-mer path from cycle 4 by copying V into the lowest free copy, and then looks
+up one group a cycle, compares one cycle later and inserts its hit one cycle
+after that.
 
 The stall is raised in the cycle of a seed write, while fewer free hit
 FIFO entries than the threshold remain (neither filled nor reserved), and
@@ -164,13 +165,13 @@ The runs below were made on 2026-12-23 by the ``model`` target of
 ``murphi/model.mk`` with Rumur 2025.02.02, 8 threads and
 ``--deadlock-detection stuttering``.
 
-===============  ===============  ==============  ==========  ========
-Run              Model            States          Rules       Time
-===============  ===============  ==============  ==========  ========
-verify_order     verify_order.m   106,448         3,406,336   36 s
-lane_pipeline    lane_pipeline.m  29,042,228      348,506,736 92 s
-lane_drain       lane_pipeline.m  1,166,508       13,998,096  23 s
-===============  ===============  ==============  ==========  ========
+===============  ===============  ==============  ============  ========
+Run              Model            States          Rules         Time
+===============  ===============  ==============  ============  ========
+verify_order     verify_order.m   106,448         3,406,336     36 s
+lane_pipeline    lane_pipeline.m  29,042,228      348,506,736   92 s
+lane_drain       lane_pipeline.m  1,166,508       13,998,096    23 s
+===============  ===============  ==============  ============  ========
 
 All three report "No error found". The whole target took 2 min 40 s.
 
@@ -188,7 +189,9 @@ given, and the RTL must do the same or the model must change.
    the previous result is taken.
 #. ``candN_ready`` is the inverse of the holding register's valid at the
    end of the previous cycle, so each lane moves at most one candidate every
-   second cycle. This stays above ``ENGINES / 64`` a cycle.
+   second cycle. The RTL no longer follows this rule, because the one-entry
+   register stalled the lanes at full rate. Its two-entry holding buffer
+   takes a candidate every cycle, and the model has not been changed.
 #. The stall is decided from the state at the start of the cycle.
    Insertion into the hit FIFO and the candidate output are not frozen.
 #. The seed output capture register is loaded in the cycle after the
@@ -277,7 +280,9 @@ The items below are not checked.
   two-well version ran past 300 s.
 * The lane is always enabled. The disabled lane, which updates the tail
   state as if scanned, is not modelled.
-* Engine run time is unbounded, so the 64-cycle limit is not modelled.
+* Engine run time is unbounded, so the 62-cycle limit is not modelled.
+* The verify model holds a one-entry holding register, so the RTL's
+  two-entry holding buffer is not checked.
 * A lane may withdraw a candidate that it offered, which covers the
   valid/ready rule as a superset.
 * Beat tokens are counted modulo 3 and reads modulo 4, so two jobs of one
@@ -310,7 +315,7 @@ M5    hits from three beats held by low ``cand_ready``    the lane stalls on the
       so that all four V copies are taken                 its own beat's context
 M6    two candidates of one well, the second ending       results leave in candidate order
       early in another engine
-M7    holding registers full while the queue is being     the dequeue goes first and the enqueue follows a cycle
+M7    holding buffers full while the queue is being       the dequeue goes first and the enqueue follows a cycle
       read                                                later, no candidate lost
 M8    every reorder slot taken, the newest engine         dispatch waits, results leave in dispatch order
       finishing first, ``res_ready`` low then high

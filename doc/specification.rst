@@ -198,7 +198,7 @@ tail. They fall in three groups of 16 slots: group k covers read positions
 ``L - 55 + 16k`` to ``L - 40 + 16k`` (the last three slots of group 2
 straddle). The lane keeps for each local well a tail state (0 to 2 give the
 next group to scan, and 3 means nothing is pending), the ended read's last
-beat number (``position[19:4]`` of its last beat, 16 bits, so that
+beat number n (``position[19:4]`` of its last beat, 16 bits, so that
 ``L = 16 x (n + 1)``), the count b of the next read's beats written since
 that end (0 to 3), a read-first bit and a tail-first bit. Reset sets
 every tail state to 3 and clears the read-first and tail-first bits.
@@ -230,26 +230,28 @@ one. Both bits are updated in job order, when the last lookup group of
 the beat's job inserts its hits, because the next read's first beat can
 arrive before the ended read's last hits reach the FIFO. The hit FIFO needs
 more entries than the stall threshold plus the entries that a frozen
-compare holds, and the V ring more copies than the frozen k-mer path holds,
+compare holds, and more V copies than the frozen k-mer path holds,
 or the lane deadlocks. The 32 entries, threshold of 8 and four copies meet
 both rules.
 
 While the lane is disabled, every slot is suppressed, and the window, the tail
-states and the lengths are updated as if the slots had been scanned.
+states and the ended reads' beat numbers are updated as if the slots had been
+scanned.
 
 3.4 Hits and candidates
 -----------------------
 
 A hit enters a 32-entry hit FIFO with its shift amount, position, ``after``
-count, read-first flag and the index of its V copy. V is copied into a ring
-of four V copies when the slot's k-mer path starts, so the next beat's merge
-cannot overwrite it. A V copy is freed when the last hit that uses it leaves
-the FIFO. A six-stage logarithmic shifter on two-bit symbols, split over two
-pipeline stages, selects the 64 context bases, and the bases outside the read
-are zeroed. The candidate pipeline is a valid/ready pipeline whose last stage
-is a two-entry skid buffer, so ``cand_data`` leaves the lane from a register.
-Candidates leave in hit order, and ``stat_candidate`` pulses for each. The
-lane's ``stat_`` outputs are registered and follow their event by one cycle.
+count, read-first flag and the index of its V copy. V is copied into the
+lowest-numbered free one of four V copies when the slot's k-mer path starts,
+so the next beat's merge cannot overwrite it. A V copy is freed when the last
+hit that uses it leaves the FIFO. A six-stage logarithmic shifter on two-bit
+symbols, split over two pipeline stages, selects the 64 context bases, and the
+bases outside the read are zeroed. The candidate pipeline is a valid/ready
+pipeline whose last stage is a two-entry skid buffer, so ``cand_data`` leaves
+the lane from a register. Candidates leave in hit order, and
+``stat_candidate`` pulses for each. The lane's ``stat_`` outputs are
+registered and follow their event by one cycle.
 
 3.5 Lane-wide stall
 -------------------
@@ -276,12 +278,13 @@ by reset, so software loads the table before it sets CTRL.ENABLE.
 4.1 Queue and dispatch
 ----------------------
 
-Each candidate bus ends in a holding register with a registered
-``candN_ready``. A round-robin arbiter moves one candidate a cycle from the
-holding registers into the queue, three single-port 256x64 SRAMs at one
-address (192 bits, 170 used with the lane number), 256 candidates deep. A
-dequeue has priority over an enqueue, so the queue is accessed once a cycle.
-Candidates of one lane keep their order through the queue.
+Each candidate bus ends in a two-entry holding buffer with a registered
+``candN_ready``, so a lane can send one candidate a cycle. A round-robin
+arbiter moves one candidate a cycle from the holding buffers into the queue,
+three single-port 256x64 SRAMs at one address (192 bits, 170 used with the
+lane number), 256 candidates deep. A dequeue has priority over an enqueue, so
+the queue is accessed once a cycle. Candidates of one lane keep their order
+through the queue.
 
 ``ENGINES`` engines (parameter, 4 to 12) verify candidates. The first
 synthesis gave about 2,000 cells plus 1,540 for each engine (14,229 cells at
@@ -380,8 +383,10 @@ For each result of well w, in order:
 
 A boundary is also emitted when it has been open for MERGE_AGE accepted
 beats (default 4,096), oldest first, and every open boundary is emitted
-when software writes COMMAND.FLUSH. Records leave from a register at the east
-edge. When ``rec_ready`` is low the merge stage holds ``res_ready`` low.
+when software writes COMMAND.FLUSH. Results wait while the oldest boundary
+appears due, so a steady stream of results cannot hold off the age check.
+Records leave from a register at the east edge. When ``rec_ready`` is low the
+merge stage holds ``res_ready`` low.
 
 With all 1,024 wells interleaved at full rate, a well sends a beat every
 1,024 cycles, and an adapter's hits come from three beats of its well, so its
@@ -490,18 +495,18 @@ The counters count in the core domain, wrap at 2^32 and are cleared by a core
 reset. CNT_BEATS and the merge age count every accepted beat, dropped ones
 included. CNT_STALLS adds the stalled cycles of the four lanes, so one seed
 write adds 4. Records and splits are counted at the ``rec_valid`` and
-``rec_ready`` handshake. The hclk snapshots read 0 after ``hresetn`` until
-the next COMMAND.SNAPSHOT. Writes to read-only registers are ignored with
-an OKAY response, COMMAND and SEED_DATA read 0, and a misaligned address or
-one with ``haddr[11:7]`` not zero ends with ERROR. A new interrupt event wins
-over a write-1-to-clear of the same bit in the same cycle. During a flush the
-merge stage holds new results, and FLUSH_DONE sets when the table is empty
-and the last record has left. MERGE_AGE = 0 emits each boundary as soon as it
-opens. They are read from hclk snapshots. A write of COMMAND.SNAPSHOT copies
-every counter at one core cycle and completes when the copies have reached
-the hclk domain. COMMAND.FLUSH completes when the core has taken it, and
-STATUS.FLUSH_BUSY is high until the last open boundary has left. The
-interrupt sources are sticky flags in the core domain, read through a
+``rec_ready`` handshake. The hclk snapshots read 0 after ``hresetn`` until the
+next COMMAND.SNAPSHOT. Writes to read-only registers are ignored with an OKAY
+response, COMMAND and SEED_DATA read 0, and a misaligned address or one with
+``haddr[11:7]`` not zero ends with ERROR. A new interrupt event wins over a
+write-1-to-clear of the same bit in the same cycle. During a flush the merge
+stage holds new results, and FLUSH_DONE sets when the table is empty and the
+last record has left. MERGE_AGE = 0 emits each boundary as soon as it opens.
+The counter registers are read from hclk snapshots. A write of
+COMMAND.SNAPSHOT copies every counter at one core cycle and completes when the
+copies have reached the hclk domain. COMMAND.FLUSH completes when the core has
+taken it, and STATUS.FLUSH_BUSY is high until the last open boundary has left.
+The interrupt sources are sticky flags in the core domain, read through a
 synchronizer. A write of 1 to an IRQ_STATUS bit clears the flag over the
 handshake. STATUS.CORE_READY is high when the core is out of reset and no
 resend is owed, and STATUS.RESEND_BUSY while a resend is owed with the core
@@ -517,11 +522,11 @@ Requests that meet on one resource have the outcomes below.
 ==============================================  =========================================================
 Case                                            Outcome
 ==============================================  =========================================================
-two beats of one well, back to back in a lane   the second is read in cycle 4, after the first's write
+two beats of one well, back to back in a lane   the second is read in cycle 5, after the first's write
 seed write against a lookup                     the write takes one stalled cycle, later lookups see it
 seed write during a stall                       accepted, the stall lasts one more cycle
 queue enqueue and dequeue in one cycle          the dequeue goes first, the enqueue waits a cycle
-full queue                                      the holding registers keep their candidates, ready falls
+full queue                                      the holding buffers keep their candidates, ready falls
 full reorder buffer                             dispatch waits, the queue holds
 two results of one well                         retire in dispatch order
 full merge table                                the oldest boundary leaves with split set
@@ -534,33 +539,61 @@ AHB access in the first cycle after hresetn     taken, a core access waits for t
 9. Floorplan
 ============
 
-The outline is a rectangle twice as wide as tall, about 432 x 216 um, fixed
-at RTL freeze. Base calls enter on the west edge and records leave on the
-east. AHB, clocks and scan sit on the south edge. The north edge abuts the
-neighbouring slice and has no pins. The partitions are placed as listed
-below.
+The slice is a rectangle twice as wide as tall. Base calls enter on the west
+edge and records leave on the east. AHB, clocks and scan sit on the south
+edge. The north edge abuts the neighbouring slice and has no pins. The
+partitions are placed as listed below, with the sizes of layout run pd06.
 
-==========  ============  =============  =============
-Block       Size (um)     Place          Orientation
-==========  ============  =============  =============
-u_lane0     130 x 90      north-west     R0
-u_lane1     130 x 90      south-west     MX
-u_lane2     130 x 90      north-east     MY
-u_lane3     130 x 90      south-east     R180
-u_verify    52 x 192      centre column  R0
-==========  ============  =============  =============
+==========  ==================  =============  =============
+Block       Size (um)           Place          Orientation
+==========  ==================  =============  =============
+u_lane0     166.104 x 89.910    north-west     R0
+u_lane1     166.104 x 89.910    south-west     MX
+u_lane2     166.104 x 89.910    north-east     MY
+u_lane3     166.104 x 89.910    south-east     R180
+u_verify    66.312 x 191.700    centre column  R0
+==========  ==================  =============  =============
+
+The outline follows from the partition sizes. The lane height is set by its
+84 um window memories. Two lane rows with a 12 um channel north, south and
+between them round to a height of 216.0 um on the row grid, which would make
+the slice 432.0 um wide. The two lanes, verify and four 12 um widths (the
+channels on either side of verify and the west and east regions) need
+446.52 um, so the width sets the outline instead. With the height rounded up
+to an even number of 0.27 um rows, the outline is 447.12 x 223.56 um in run
+pd06.
+
+Channels between partitions are at most 12 um wide. The channel between the
+lane rows and the two channels beside verify are 12 um wide. The west region
+(ingress) and the east region (merge and egress) take the rounding and are
+about 12.3 um wide. The extra height goes to the north and south channels,
+between the lanes and the die edge, which are about 15.9 um.
 
 Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
-Channels between partitions are at most 12 um wide. Starting utilization is
-52% in each partition.
+Starting utilization is 52% in each partition (52.0% in the lane and 51.9%
+in verify in run pd06).
 
 10. Clock insertion
 ===================
 
-The insertion delay is at most 595 ps from the slice's clock pin to any flop
-or macro and at most 350 ps inside a partition, with at most 100 ps of skew
-across both levels. The plan is about 250 ps inside each partition and about
-250 ps of top trunk, with the top's own flops delayed to the same total.
+The tree is planned as about 250 ps inside each partition and a top trunk,
+with the top's own flops delayed to the same total. The limits and the
+figures of the project's clock insertion check on run pd06 are listed below.
+Arrivals are at the rising edge without derates, at SS and FF.
+
+==========================================  ==================  ===================
+Item                                        Limit               pd06
+==========================================  ==================  ===================
+insertion, slice clock pin to any sink      595 ps              412.3 ps
+insertion inside a partition                350 ps              244.1 to 251.7 ps
+skew across both levels                     100 ps              47.5 ps
+port registers of a partition, from mean    5% of the period    11.3 ps
+two ends of each candidate bus              50 ps               18.6 ps
+==========================================  ==================  ===================
+
+A sink is any flop or macro clock pin. The partition figures run from the
+partition's clock pin, and the two ends of a candidate bus are its lane's
+launch registers and verify's capture registers.
 
 11. Static IR drop
 ==================
@@ -589,7 +622,7 @@ seed_we            in     1      seed write, one cycle
 seed_addr          in     6      bucket
 seed_wdata         in     28     {offset, seed}
 cand_valid         out    1      candidate valid, from a register
-cand_ready         in     1      verify's holding register can take it
+cand_ready         in     1      verify's holding buffer can take it
 cand_data          out    168    candidate (section 2.2), from a register
 stat_candidate     out    1      a candidate left
 stat_stall         out    1      stalled cycle
@@ -603,7 +636,7 @@ Verify's ports are listed below. ``candN_`` stands for ``cand0_`` to
 Port               Dir    Width  Meaning
 =================  =====  =====  ===============================================
 candN_valid        in     1      candidate from lane N
-candN_ready        out    1      holding register free, from a register
+candN_ready        out    1      holding buffer has room, from a register
 candN_data         in     168    candidate
 res_valid          out    1      result valid, from a register
 res_ready          in     1      merge can take it
