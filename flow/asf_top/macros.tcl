@@ -8,11 +8,14 @@ set height [expr {[$die dy] / double($dbu)}]
 
 # Lanes 1 and 3 are mirrored about the middle channel, lanes 2 and 3 about
 # the verify column, so every candidate bus faces verify across one channel.
+# place_macro snaps each origin to the site grid, which widened a 12 um
+# channel to 12.024 um, so the gaps are laid 0.1 um under the limit.
+set gap [expr {$channel - 0.1}]
 set west_x $region_width
-set verify_x [expr {$west_x + $lane_width + $channel}]
-set east_x [expr {$verify_x + $verify_width + $channel}]
+set verify_x [expr {$west_x + $lane_width + $gap}]
+set east_x [expr {$verify_x + $verify_width + $gap}]
 set south_y $edge_channel
-set north_y [expr {$edge_channel + $lane_height + $channel}]
+set north_y [expr {$edge_channel + $lane_height + $gap}]
 
 set placements [list \
     u_lane0  $west_x   $north_y R0 \
