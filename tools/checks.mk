@@ -12,8 +12,8 @@ TOP_NETLIST    ?= $(BUILD)/asf_top/final.v
 LANE_SPEF      ?= $(BUILD)/asf_lane/final.spef
 VERIFY_SPEF    ?= $(BUILD)/asf_verify/final.spef
 TOP_SPEF       ?= $(BUILD)/asf_top/final.spef
-LANE_DEF       ?= $(BUILD)/asf_lane/placed.def
-VERIFY_DEF     ?= $(BUILD)/asf_verify/placed.def
+LANE_DEF       ?= $(BUILD)/asf_lane/floorplan.def
+VERIFY_DEF     ?= $(BUILD)/asf_verify/floorplan.def
 TOP_DEF        ?= $(BUILD)/asf_top/final.def
 SLICE_NETLISTS  = --netlist $(LANE_NETLIST) --netlist $(VERIFY_NETLIST) --netlist $(TOP_NETLIST)
 
@@ -32,7 +32,7 @@ check-rebudget:
 check-clock-insertion:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/clock_insertion $(CHECK_TOOL) -no_init -exit scripts/clock_insertion.tcl
 
-check-cell-mix:
+check-cell-mix: $(LANE_DEF) $(VERIFY_DEF)
 	python3 scripts/cell_mix.py slvt --top asf_top $(SLICE_NETLISTS)
 	python3 scripts/cell_mix.py utilization --def $(LANE_DEF)
 	python3 scripts/cell_mix.py utilization --def $(VERIFY_DEF)
