@@ -482,7 +482,93 @@ def saturate(seed=12):
     run.collect()
     run.records()
     run.check_counters()
+    aged_stream(run, rng, adapter, table)
     return run
+
+
+def aged_stream(run, rng, adapter, table, age=264, spacing=256, rounds=60):
+    """Boundaries age out while verify stays saturated."""
+    # Two adapters lie 256 bases apart in each of 64 wells, with the wells'
+    # phases staggered, so about 20 boundaries are open at the age limit
+    # while every well holds one for most of the stream. The age leaves a
+    # margin over the 128 beats that one adapter's hits span.
+    #
+    # Failing copies, with their last 15 bases changed, come before and
+    # after them. An empty queue would deliver a boundary's first results
+    # almost at once and its last ones only after the queue has filled,
+    # hundreds of beats later. Once the beats stop, results still in the
+    # queue would open boundaries that nothing ages. The failing copies keep
+    # the queue full and the beats coming at both ends. They give fewer hits
+    # a beat than the exact copies before them and more after them, so the
+    # delay in beats falls across either change rather than grows.
+    wells = list(range(64, 128))
+    reads = {}
+    for index, well in enumerate(wells):
+        first = index * spacing // len(wells) + rng.below(4)
+        exact = [first + spacing, first + 2 * spacing]
+        while True:
+            read = Read(16 * rounds, rng)
+            failing = [first]
+            position = exact[-1] + spacing // 2
+            while position + ADAPTER_LENGTH + 8 <= len(read.bases):
+                failing.append(position)
+                position += spacing // 2
+            for position in failing:
+                variant = list(adapter)
+                for place in range(30, ADAPTER_LENGTH):
+                    variant[place] = (variant[place] + 1 + rng.below(3)) & 3
+                read.place(position, variant)
+            for position in exact:
+                read.place(position, adapter)
+            trial = probe_record(adapter, table, run.slice.threshold, read,
+                                 well)
+            if all(result.passed == (result.start in exact)
+                   for result in trial.results):
+                break
+        reads[well] = [(read, False)]
+    words = interleaved(reads, round_robin(wells, rounds))
+
+    # records must not depend on when a boundary ages out
+    reference = None
+    for limit, most in ((None, None), (age - 96, None), (age, 21),
+                        (age + 64, 28)):
+        trial = Slice(adapter, table, run.slice.threshold, age_limit=limit)
+        for number, word in enumerate(words):
+            trial.beat(word, number)
+        trial.flush()
+        if reference is None:
+            reference = trial.records_by_well()
+        assert trial.records_by_well() == reference, \
+            "%s: records depend on the age limit %s" % (run.name, limit)
+        if most is not None:
+            assert trial.merge.peak <= most, \
+                "%s: %d boundaries open at age %d" % (run.name,
+                                                     trial.merge.peak, limit)
+    assert all(len(reference[well]) == 2 for well in wells)
+
+    run.new_phase()
+    run.write(REG_MERGE_AGE, age)
+    run.slice.merge.age_limit = age
+    run.mark()
+    run.beats(words)
+    run.drain()
+
+    # beats with no hits age out the last boundaries, without a flush
+    fillers = list(range(960, 968))
+    length = (age + 40) // len(fillers)
+    while True:
+        filler = {well: [(Read(16 * length, rng), False)] for well in fillers}
+        if not any(run.slice.table.lookup(kmer_value(read.bases, start))
+                   is not None
+                   for plan in filler.values() for read, _ in plan
+                   for start in range(len(read.bases) - KMER_LENGTH + 1)):
+            break
+    hits = len(run.slice.hits)
+    run.beats(interleaved(filler, round_robin(fillers, length)))
+    assert len(run.slice.hits) == hits and not run.slice.merge.open
+    run.collect()
+    run.records()
+    run.check_counters()
 
 
 def periodic_table(rng, period, offsets, avoid=()):

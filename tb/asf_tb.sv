@@ -242,7 +242,7 @@ module asf_tb;
                 "workload":     watchdog_us = 100.0;
                 "backpressure": watchdog_us = 75.0;
                 "reset_both":   watchdog_us = 60.0;
-                "saturate":     watchdog_us = 45.0;
+                "saturate":     watchdog_us = 80.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
