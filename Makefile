@@ -115,7 +115,7 @@ $(BUILD)/$(1)/placed.png: $(call hashed,$(1),flow/picture.tcl $(BUILD)/$(1)/5_pl
 	SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(BUILD)/asf_top/views \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-$(BUILD)/$(1)/floorplan.def: $(call hashed,$(1),flow/floorplan_def.tcl $(BUILD)/$(1)/1_floorplan.odb)
+$(BUILD)/$(1)/floorplan.def: $(call hashed,$(1),flow/floorplan_def.tcl $(BUILD)/$(1)/2_scan.odb)
 	$$(call run_layout,$(1),flow/floorplan_def.tcl,floorplan_def)
 
 $(BUILD)/$(1)/check.rpt: $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/5_placed.odb)
