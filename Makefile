@@ -191,7 +191,7 @@ include murphi/model.mk
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-# The bench of every level with the slice's mutants, the main
+# The bench of every level with the slice's coverage and mutants, the main
 # partition through placement with its gate, equivalence and floorplan
 # check, and the early sign-off of each level.
 CI_OUT = $(BUILD)/ci
@@ -207,7 +207,7 @@ ci-function:
 	@mkdir -p $(CI_OUT); failed=""; \
 	for level in $(LEVELS); do \
 	    checks=lock,design,bench; \
-	    if [ $$level = asf_top ]; then checks=$$checks,mutants; fi; \
+	    if [ $$level = asf_top ]; then checks=$$checks,coverage,mutants; fi; \
 	    $(SIGNOFF) run signoff/$$level.toml --only $$checks --out $(CI_OUT)/$$level-function \
 	        > $(CI_OUT)-$$level-function.log 2>&1 || failed="$$failed $$level"; \
 	    tail -1 $(CI_OUT)-$$level-function.log; \
