@@ -1,0 +1,31 @@
+name,figure,value
+asf_lane,bench_bases_per_kcycle,16000
+asf_lane,bench_engines,12
+asf_lane,bench_verified_per_kcycle,193
+asf_lane,cell_area_um2,4960.36
+asf_lane,core_area_um2,12727.6
+asf_lane,die_area_um2,14934.4
+asf_lane,excepted_endpoints,0
+asf_lane,exceptions,2
+asf_lane,hold_slack_ns,0.011429
+asf_lane,period_ns,0.909
+asf_lane,power_mw,31.2977
+asf_lane,setup_slack_ns,0.058568
+asf_lane,synth_cells,19285
+asf_lane,timed_endpoints,35098
+asf_lane,wire_length_um,206244
+asf_verify,bench_bases_per_kcycle,16000
+asf_verify,bench_engines,12
+asf_verify,bench_verified_per_kcycle,193
+asf_verify,cell_area_um2,4872.01
+asf_verify,core_area_um2,12159.4
+asf_verify,die_area_um2,12712
+asf_verify,excepted_endpoints,0
+asf_verify,exceptions,2
+asf_verify,hold_slack_ns,0.010736
+asf_verify,period_ns,0.909
+asf_verify,power_mw,20.7562
+asf_verify,setup_slack_ns,0.052688
+asf_verify,synth_cells,21890
+asf_verify,timed_endpoints,31632
+asf_verify,wire_length_um,193502
