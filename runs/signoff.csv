@@ -2,18 +2,18 @@ name,figure,value
 asf_lane,bench_bases_per_kcycle,16000
 asf_lane,bench_engines,12
 asf_lane,bench_verified_per_kcycle,193
-asf_lane,cell_area_um2,4960.36
+asf_lane,cell_area_um2,4958.06
 asf_lane,core_area_um2,12727.6
 asf_lane,die_area_um2,14934.4
 asf_lane,excepted_endpoints,0
 asf_lane,exceptions,2
-asf_lane,hold_slack_ns,0.011429
+asf_lane,hold_slack_ns,0.012085
 asf_lane,period_ns,0.909
-asf_lane,power_mw,31.2977
-asf_lane,setup_slack_ns,0.058568
+asf_lane,power_mw,31.2982
+asf_lane,setup_slack_ns,0.051446
 asf_lane,synth_cells,19285
 asf_lane,timed_endpoints,35098
-asf_lane,wire_length_um,206244
+asf_lane,wire_length_um,206019
 asf_verify,bench_bases_per_kcycle,16000
 asf_verify,bench_engines,12
 asf_verify,bench_verified_per_kcycle,193
