@@ -2,9 +2,9 @@
 .. pd07_budgets_and_grid.rst : Rebudget, merge fix and partition grid
 .. ==========================================================================
 
-=================================================
-pd07 and pd08 New budgets and the partition grid
-=================================================
+===============================================================
+pd07 to pd09 New budgets, the partition grid and the top's slew
+===============================================================
 
 Run pd07 rebuilt every level from synthesis with the partition port budgets
 of the single rebudget, the merge stage that no longer starves its age
@@ -58,7 +58,26 @@ with 44.3 ps of skew, 238 to 260 ps inside the partitions, the two ends of
 every candidate bus within 23.6 ps, 1.66% SLVT cells, 51.97% starting
 utilization in both partitions, and the widest channel 11.928 um.
 
-4. Not checked
+4. Slew at the top
+==================
+
+The top's whole sign-off on pd08 found eight pins over the 320 ps slew limit
+at SS, on channel nets that came out longer after detailed routing than the
+global router had estimated them:
+
+.. code-block:: text
+
+   fail slew/func/SS: 8 pins over; worst load_slew5719/A 0.3385 ns (at most 0.32), _15423_/B1 0.3372 ns (at most 0.32)
+
+Run pd09 repaired the top's slew at global route with a 30% margin instead
+of 15%. The partitions were rebuilt with their own margin unchanged, and
+their GDS and DEF came out byte for byte the same. The top then met setup by
+41.3 ps at SS and hold by 8.7 ps at FF on the flow's timer, and the
+sign-off's electrical, slack and clocks checks passed. The project's own
+checks on pd09 passed again: flat timing at 39.2 ps of setup and 8.7 ps of
+hold, insertion of 405.3 ps with 43.1 ps of skew, 1.41% SLVT cells.
+
+5. Not checked
 ==============
 
 The top's global route still needs more than the adjusted capacity on 278

@@ -121,19 +121,20 @@ one group the two worst parts would overrun the cycle by 36 ps.
 
 The flat slack of each lane instance is listed below, as the worst of every
 path that ends in the instance or leaves it, in func mode. The figures
-before are from the layouts named above. The figures after are from ``make check-rebudget`` on layout run pd08, in
-which every level was rebuilt from synthesis with the new budgets (and the
-denser grid of the seed memories). Every candidate bus keeps 328 to 363 ps of
-setup slack at SS, and flat timing of the whole slice passes with 30.9 ps of
-setup and 9.6 ps of hold slack.
+before are from the layouts named above. The figures after are from ``make check-rebudget`` on layout run pd09, the
+layouts that were signed off. Every level was rebuilt from synthesis with the
+new budgets in pd07, and pd08 and pd09 changed only the lane's grid and the
+top's slew repair. Every candidate bus keeps 315 to 362 ps of setup slack at
+SS, and flat timing of the whole slice passes with 39.2 ps of setup and
+8.7 ps of hold slack.
 
 ========  ===============  ==============  ===============  ==============
 Instance  Setup SS before  Hold FF before  Setup SS after   Hold FF after
 ========  ===============  ==============  ===============  ==============
-u_lane0   43.8 ps          11.8 ps         43.6 ps          12.7 ps
-u_lane1   53.8 ps          11.8 ps         36.4 ps          12.7 ps
-u_lane2   53.8 ps          11.8 ps         30.9 ps          12.7 ps
-u_lane3   49.8 ps          11.8 ps         32.9 ps          12.7 ps
+u_lane0   43.8 ps          11.8 ps         39.2 ps          12.7 ps
+u_lane1   53.8 ps          11.8 ps         39.6 ps          12.7 ps
+u_lane2   53.8 ps          11.8 ps         40.7 ps          12.7 ps
+u_lane3   49.8 ps          11.8 ps         43.6 ps          12.7 ps
 ========  ===============  ==============  ===============  ==============
 
 5. Checks
