@@ -177,6 +177,7 @@ signoff: $(GDS)
 	for level in $(PARTITIONS) asf_top; do \
 	    $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------

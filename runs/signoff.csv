@@ -17,20 +17,20 @@ asf_lane,wire_length_um,206019
 asf_top,bench_bases_per_kcycle,16000
 asf_top,bench_engines,12
 asf_top,bench_verified_per_kcycle,193
-asf_top,cell_area_um2,3632.53
+asf_top,cell_area_um2,3627.99
 asf_top,core_area_um2,98514.1
 asf_top,die_area_um2,99958.1
 asf_top,excepted_endpoints,2278
 asf_top,exceptions,10
-asf_top,hold_slack_ns,0.009852
+asf_top,hold_slack_ns,0.008659
 asf_top,max_delays_ns,0.909
 asf_top,period_ns,0.909
-asf_top,power_mw,150.971
-asf_top,setup_slack_ns,0.058296
+asf_top,power_mw,150.957
+asf_top,setup_slack_ns,0.048957
 asf_top,synth_cells,13266
 asf_top,timed_endpoints,23798
 asf_top,verify_engine_permille,1029.33
-asf_top,wire_length_um,278119
+asf_top,wire_length_um,277974
 asf_verify,bench_bases_per_kcycle,16000
 asf_verify,bench_engines,12
 asf_verify,bench_verified_per_kcycle,193

@@ -8,8 +8,8 @@ Sign-off runs
 
 Each level was signed off by the machine's sign-off command on layout run
 pd08, partitions first and then the top, with ``--record`` so that the main
-figures stand in ``runs/signoff.csv``. The runs are named so4 (the fourth
-whole run of each level). Earlier whole runs of the lane on pd06 and pd07
+figures stand in ``runs/signoff.csv``. The partitions' runs are named so4 and
+the top's so5, after the number of whole runs each level has had. Earlier whole runs of the lane on pd06 and pd07
 failed only the static drop check at the seed memories (run record pd07).
 
 1. Lane partition
@@ -41,7 +41,34 @@ applies passed, as in the lane.
 
    SIGNOFF PASS asf_verify: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-3. Figures
+3. Top
+======
+
+The top's first whole run on layout run pd08 failed structure, crossings,
+equivalence and the RTL comparison for want of configuration entries (the
+record's reserved bits, htrans[0], the crossing schemes and the inserted
+scan), and electrical on eight pins over the 320 ps slew limit (run record
+pd07). After those entries and the top's slew repair of pd09, run so5
+passed every check that applies, the check of its levels included.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 561 s
+   PASS  lvs          7 of 7 items passed, 591 s
+   PASS  mutants      2 of 2 items passed, 688 s
+   PASS  drc          3 of 3 items passed, 932 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS asf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures are 13,266 synthesized cells of its own and 112,264 over
+both levels, setup slack 49.0 ps at SS and hold slack 8.7 ps at FF, clock
+latency 384.4 ps, skew 34.1 ps, port register skew 13.5 ps, 151.0 mW (146 mW
+of it the memories' estimate) and a static drop of 1.486% against the top's
+2.0% share. The bench reached 100% of lines and 99.4% of branches, and the
+mutants 27 of 30 (90%) and 18 of 20 in control logic (90%).
+
+4. Figures
 ==========
 
 The main figures of the two partitions, from the reports of so4, are listed
