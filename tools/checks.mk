@@ -48,4 +48,4 @@ check-xprop:
 check-selftest:
 	CHECK_TOOL=$(shell command -v $(CHECK_TOOL)) XPROP_SIMULATOR="$(SIMULATOR)" bash scripts/selftest.sh
 
-checks: check-flat-timing check-clock-insertion check-cell-mix check-scan-shift check-xprop
+checks: check-flat-timing check-clock-insertion check-cell-mix check-rebudget check-scan-shift check-xprop
