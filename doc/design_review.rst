@@ -203,8 +203,7 @@ other runs in the last column.
        records.
      - serious
      - Results wait while the oldest boundary appears due (section 5.2).
-     - the probe repeated on the fixed RTL and an aged phase of saturate,
-       both pending run
+     - saturate, phase 1 (90 split records before the fix, none after)
    * - L5
      - The lane (8,296 flops) and verify (twelve engines) outgrew the first
        floorplan, and at 52% their widths left 5.8 um for the west and east
@@ -220,9 +219,10 @@ other runs in the last column.
        (sign-off ir check).
      - serious
      - The partitions' M6 straps are placed at a 2.16 um pitch, so two
-       straps of each rail feed every seed memory. The specification is not
+       straps of each rail feed every seed memory, and the M5 straps over
+       memories under 10 um tall at 1.08 um. The specification is not
        changed.
-     - sign-off ir check, pending run
+     - sign-off ir check of the lane, 0.356% in run so4
 
 2. Runs made
 ============

@@ -18,9 +18,9 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-Figures from layout run pd06 are marked with that run. No whole sign-off
-run is recorded for any level, and every other figure is marked pending with
-the run that will give it.
+Figures are of layout run pd09, on which the partitions' whole sign-off
+(run so4) and the top's (run so5) passed. A figure that needs another run is
+marked pending with the run that will give it.
 
 2. Hand-off views
 =================
@@ -28,22 +28,21 @@ the run that will give it.
 The slice is handed off as the views listed below. The slice GDS holds the
 partitions, and the partition views serve hierarchical timing. The partition
 port budgets were set once from flat timing of the routed slice (run record
-Partition port budgets from flat timing, section 3), and the partitions have
-not yet been rebuilt on them.
+Partition port budgets from flat timing, section 3), and every level was
+rebuilt on them from layout run pd07 on.
 
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd06, no sign-off
-LEF         partitions            none                             pd06, no sign-off
+GDS         slice and partitions  none                             pd09, signed off
+LEF         partitions            none                             pd09, signed off
 LEF         slice                 none                             pending run
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd06, no sign-off
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd09, signed off
                                   FF 0.77 V 0 C
 Liberty     slice                 SS, FF                           pending run
-netlist     slice and partitions  none                             pd06, no sign-off
-SPEF        slice and partitions  none                             pd06, no sign-off
-SDC         slice and partitions  func, shift                      partitions rebudgeted after
-                                                                   pd06, rebuild pending
+netlist     slice and partitions  none                             pd09, signed off
+SPEF        slice and partitions  none                             pd09, signed off
+SDC         slice and partitions  func, shift                      rebudgeted once, pd09
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -55,10 +54,10 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd06
-signal routing              M1 to M7                              pd06
-power                       M8 and M9, bumps on M9                pd06, IR pending
-pin layers and positions    west, east and south edges            pd06
+outline                     specification, section 9              pd09
+signal routing              M1 to M7                              pd09
+power                       M8 and M9, bumps on M9                pd09, so5
+pin layers and positions    west, east and south edges            pd09
 ==========================  ====================================  ======================
 
 3. Clocking
@@ -85,8 +84,8 @@ in hierarchical timing. The slice's figures run from the slice's clock pin.
 =====================================  ===========================================
 Registers                              Mean insertion, SS and FF
 =====================================  ===========================================
-port registers of u_lane0 to u_lane3   234.6 ps and 138.5 ps (pd06)
-port registers of u_verify             240.0 ps and 141.8 ps (pd06)
+port registers of u_lane0 to u_lane3   220.6 ps and 130.4 ps (pd09)
+port registers of u_verify             244.6 ps and 146.5 ps (pd09)
 ``bc_`` registers of the slice         pending run (insertion and skew script)
 ``rec_`` registers of the slice        pending run (insertion and skew script)
 ``hclk`` registers of the slice        pending run (insertion and skew script)
@@ -213,11 +212,12 @@ The figures that need a run are listed below.
 ================================  ======  ================================
 Item                              Limit   Figure
 ================================  ======  ================================
-static IR drop, top               2.0%    pending run (sign-off ir check)
-static IR drop, each partition    0.5%    pending run (sign-off ir check,
-                                          Viridian-ASF design review,
-                                          finding L6)
-slice power, sustained workload           pending run (workload activity)
+static IR drop, top               2.0%    1.486%, run so5 (estimate)
+static IR drop, each partition    0.5%    lane 0.356%, verify 0.228%,
+                                          run so4 (estimate)
+slice power, sustained workload           151.0 mW top, 31.3 mW a lane,
+                                          20.8 mW verify, so4 and so5
+                                          (estimate)
 ================================  ======  ================================
 
 8. Scan
@@ -231,15 +231,15 @@ released. The chains are listed below.
 ==============  =============  =======  ===========
 Chains          Domain         Clock    Length
 ==============  =============  =======  ===========
-0, 1            u_lane0        clk      pending run
-2, 3            u_lane1        clk      pending run
-4, 5            u_lane2        clk      pending run
-6, 7            u_lane3        clk      pending run
-8 to 11         u_verify       clk      pending run
-12              top            clk      pending run
-13              top            hclk     pending run
+0, 1            u_lane0        clk      4,148 each
+2, 3            u_lane1        clk      4,148 each
+4, 5            u_lane2        clk      4,148 each
+6, 7            u_lane3        clk      4,148 each
+8 to 11         u_verify       clk      1,925 (11: 1,922)
+12              top            clk      4,742
+13              top            hclk     487
 ==============  =============  =======  ===========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-after placement, so their lengths and the inversion of each chain come from
-the stitched netlist.
+after placement, and the lengths above are those of layout run pd09, which
+the scan shift check shifted through in full (46,110 flops).
