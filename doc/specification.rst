@@ -542,7 +542,7 @@ AHB access in the first cycle after hresetn     taken, a core access waits for t
 The slice is a rectangle twice as wide as tall. Base calls enter on the west
 edge and records leave on the east. AHB, clocks and scan sit on the south
 edge. The north edge abuts the neighbouring slice and has no pins. The
-partitions are placed as listed below, with the sizes of layout run pd06.
+partitions are placed as listed below, with the sizes of layout run pd09.
 
 ==========  ==================  =============  =============
 Block       Size (um)           Place          Orientation
@@ -561,34 +561,36 @@ the slice 432.0 um wide. The two lanes, verify and four 12 um widths (the
 channels on either side of verify and the west and east regions) need
 446.52 um, so the width sets the outline instead. With the height rounded up
 to an even number of 0.27 um rows, the outline is 447.12 x 223.56 um in run
-pd06.
+pd09. The outline is fixed from RTL freeze on.
 
 Channels between partitions are at most 12 um wide. The channel between the
-lane rows and the two channels beside verify are 12 um wide. The west region
+lane rows and the two channels beside verify are laid 0.1 um under 12 um,
+because placement snaps each partition to the site grid (11.93 um at most in
+run pd09). The west region
 (ingress) and the east region (merge and egress) take the rounding and are
 about 12.3 um wide. The extra height goes to the north and south channels,
 between the lanes and the die edge, which are about 15.9 um.
 
 Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
-Starting utilization is 52% in each partition (52.0% in the lane and 51.9%
-in verify in run pd06).
+Starting utilization is 52% in each partition (51.97% in both after the
+scan swap in run pd09).
 
 10. Clock insertion
 ===================
 
 The tree is planned as about 250 ps inside each partition and a top trunk,
 with the top's own flops delayed to the same total. The limits and the
-figures of the project's clock insertion check on run pd06 are listed below.
+figures of the project's clock insertion check on run pd09 are listed below.
 Arrivals are at the rising edge without derates, at SS and FF.
 
 ==========================================  ==================  ===================
-Item                                        Limit               pd06
+Item                                        Limit               pd09
 ==========================================  ==================  ===================
-insertion, slice clock pin to any sink      595 ps              412.3 ps
-insertion inside a partition                350 ps              244.1 to 251.7 ps
-skew across both levels                     100 ps              47.5 ps
-port registers of a partition, from mean    5% of the period    11.3 ps
-two ends of each candidate bus              50 ps               18.6 ps
+insertion, slice clock pin to any sink      595 ps              405.3 ps
+insertion inside a partition                350 ps              238.1 to 260.4 ps
+skew across both levels                     100 ps              43.1 ps
+port registers of a partition, from mean    5% of the period    14.6 ps
+two ends of each candidate bus              50 ps               22.5 ps
 ==========================================  ==================  ===================
 
 A sink is any flop or macro clock pin. The partition figures run from the
