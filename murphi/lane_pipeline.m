@@ -132,7 +132,7 @@ var
   ref_hit     : array [well_t] of array [0..READS-1] of boolean;
 
 -- =====================================================================
--- Helpers
+-- Functions
 -- =====================================================================
 
 function older(t : token_t; n : 0..TOKENS) : token_t;
