@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-#  Procedures
+#  Helpers
 # ----------------------------------------------------------------------------
 proc port_net {name} {
     set port [[ord::get_db_block] findBTerm $name]
