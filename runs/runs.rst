@@ -42,11 +42,11 @@ pd06    asf_verify  GDS          15.9       0.0       11.9       0 (6)         0
 pd06    asf_top     GDS          22.8       0.0       9.2        0 (1925)      0      76,284      pd06_candidate_channel
 pd07    asf_lane    GDS          33.8       0.0       11.5       0 (0)         0      8,121       pd07_budgets_and_grid
 pd07    asf_verify  GDS          46.8       0.0       11.1       0 (1)         0      6,979       pd07_budgets_and_grid
-pd07    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,284      pd07_budgets_and_grid
+pd07    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,081      pd07_budgets_and_grid
 pd08    asf_lane    GDS          43.6       0.0       12.2       0 (0)         0      8,118       pd07_budgets_and_grid
 pd08    asf_verify  GDS          46.8       0.0       11.1       0 (1)         0      6,979       pd07_budgets_and_grid
-pd08    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,284      pd07_budgets_and_grid
-pd09    asf_top     GDS          41.3       0.0       8.7        0 (287)       0      76,284      pd07_budgets_and_grid
+pd08    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,081      pd07_budgets_and_grid
+pd09    asf_top     GDS          41.3       0.0       8.7        0 (287)       0      76,076      pd07_budgets_and_grid
 ======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
 
 The clock figures of the last run, pd06, are listed below. Insertion is the
