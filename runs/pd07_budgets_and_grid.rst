@@ -80,6 +80,6 @@ hold, insertion of 405.3 ps with 43.1 ps of skew, 1.41% SLVT cells.
 5. Not checked
 ==============
 
-The top's global route still needs more than the adjusted capacity on 278
-gcell edges (287 tracks), with free real tracks on all of them, and the
+In pd08 the top's global route needed more than the adjusted capacity on 278
+gcell edges (287 tracks, 262 edges and 267 tracks in pd09), with free real tracks on all of them, and the
 east channel crossing of the candidate bus is not yet placed in bit order.

@@ -46,7 +46,7 @@ pd07    asf_top     GDS          50.3       0.0       9.6        0 (287)       0
 pd08    asf_lane    GDS          43.6       0.0       12.2       0 (0)         0      8,118       pd07_budgets_and_grid
 pd08    asf_verify  GDS          46.8       0.0       11.1       0 (1)         0      6,979       pd07_budgets_and_grid
 pd08    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,081      pd07_budgets_and_grid
-pd09    asf_top     GDS          41.3       0.0       8.7        0 (287)       0      76,076      pd07_budgets_and_grid
+pd09    asf_top     GDS          41.3       0.0       8.7        0 (267)       0      76,076      pd07_budgets_and_grid
 ======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
 
 The clock figures of the last run, pd06, are listed below. Insertion is the
