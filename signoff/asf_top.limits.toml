@@ -70,3 +70,9 @@ min = 16000
 figure = "verify_engine_permille"
 value = "bench_verified_per_kcycle * 64 / bench_engines"
 min = 990
+
+# Slice outline, 447.12 x 223.56 um (2:1), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 99958.0
+max = 99958.3
