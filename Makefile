@@ -64,6 +64,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call settings_rule,$(level))))
 
+# Layout stages also depend on the thread count, since the placer and router
+# give other results at another count, and the top's stages on the content
+# of the partitions' views, which the timing-driven steps read.
+define layout_settings_rule
+$(BUILD)/$(1)/hash/settings: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(PLATFORM_DIR) $(THREADS) $(MACROS_$(1)) $(BLOCKS_$(1))" | cmp -s - $$@ || \
+	    echo "$(PLATFORM_DIR) $(THREADS) $(MACROS_$(1)) $(BLOCKS_$(1))" > $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_settings_rule,$(level))))
+
+layout_inputs = $(BUILD)/$(1)/hash/settings $(if $(filter asf_top,$(1)),$(call hashed,$(1),$(VIEWS)))
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -73,32 +87,32 @@ COMMON_FLOW = flow/setup.tcl
 
 # $(1) level
 define layout_rules
-$(BUILD)/$(1)/1_floorplan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
+$(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
 	@mkdir -p $$(@D)
 	$$(call run_layout,$(1),flow/floorplan.tcl,1_floorplan)
 
-$(BUILD)/$(1)/2_scan.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/scan_swap.tcl $(BUILD)/$(1)/1_floorplan.odb)
+$(BUILD)/$(1)/2_scan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/scan_swap.tcl $(BUILD)/$(1)/1_floorplan.odb)
 	$$(call run_layout,$(1),flow/scan_swap.tcl,2_scan)
 
-$(BUILD)/$(1)/3_power.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/2_scan.odb)
+$(BUILD)/$(1)/3_power.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/2_scan.odb)
 	$$(call run_layout,$(1),flow/power.tcl,3_power)
 
-$(BUILD)/$(1)/4_global.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
+$(BUILD)/$(1)/4_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
 	$$(call run_layout,$(1),flow/place.tcl,4_global)
 
-$(BUILD)/$(1)/5_placed.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/4_global.odb)
+$(BUILD)/$(1)/5_placed.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/4_global.odb)
 	$$(call run_layout,$(1),flow/stitch.tcl,5_placed)
 
-$(BUILD)/$(1)/6_cts.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/cts.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
+$(BUILD)/$(1)/6_cts.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/cts.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
 	$$(call run_layout,$(1),flow/cts.tcl,6_cts)
 
-$(BUILD)/$(1)/7_route_global.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/route_global.tcl $(SDC_$(1)) $(BUILD)/$(1)/6_cts.odb)
+$(BUILD)/$(1)/7_route_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/route_global.tcl $(SDC_$(1)) $(BUILD)/$(1)/6_cts.odb)
 	$$(call run_layout,$(1),flow/route_global.tcl,7_route_global)
 
-$(BUILD)/$(1)/8_route_detail.odb: $(call hashed,$(1),$(COMMON_FLOW) flow/route_detail.tcl $(SDC_$(1)) $(BUILD)/$(1)/7_route_global.odb)
+$(BUILD)/$(1)/8_route_detail.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/route_detail.tcl $(SDC_$(1)) $(BUILD)/$(1)/7_route_global.odb)
 	$$(call run_layout,$(1),flow/route_detail.tcl,8_route_detail)
 
-$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call hashed,$(1),$(COMMON_FLOW) flow/finish.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
+$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/finish.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
 	$$(call run_layout,$(1),flow/finish.tcl,9_final)
 
 $(BUILD)/$(1)/final.gds: $(call hashed,$(1),flow/gds.py $(BUILD)/$(1)/final.def) $(if $(filter asf_top,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
@@ -106,7 +120,7 @@ $(BUILD)/$(1)/final.gds: $(call hashed,$(1),flow/gds.py $(BUILD)/$(1)/final.def)
 	BLOCK_VIEWS=$(BUILD)/asf_top/views BLOCKS="$(BLOCKS_$(1))" BLOCK_GDS="$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)" \
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/final.def $$@ > $(BUILD)/$(1)/10_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/10_gds.log; exit 1)
 
-$(BUILD)/$(1)/timing_func.rpt $(BUILD)/$(1)/timing_shift.rpt: $(call hashed,$(1),$(COMMON_FLOW) flow/report.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
+$(BUILD)/$(1)/timing_func.rpt $(BUILD)/$(1)/timing_shift.rpt: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/report.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
 	MODE=func $$(call run_layout,$(1),flow/report.tcl,report_func)
 	MODE=shift $$(call run_layout,$(1),flow/report.tcl,report_shift)
 
@@ -115,10 +129,10 @@ $(BUILD)/$(1)/placed.png: $(call hashed,$(1),flow/picture.tcl $(BUILD)/$(1)/5_pl
 	SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(BUILD)/asf_top/views \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-$(BUILD)/$(1)/floorplan.def: $(call hashed,$(1),flow/floorplan_def.tcl $(BUILD)/$(1)/2_scan.odb)
+$(BUILD)/$(1)/floorplan.def: $(call layout_inputs,$(1)) $(call hashed,$(1),flow/floorplan_def.tcl $(BUILD)/$(1)/2_scan.odb)
 	$$(call run_layout,$(1),flow/floorplan_def.tcl,floorplan_def)
 
-$(BUILD)/$(1)/check.rpt: $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/5_placed.odb)
+$(BUILD)/$(1)/check.rpt: $(call layout_inputs,$(1)) $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/5_placed.odb)
 	$$(call run_layout,$(1),scripts/check_floorplan.tcl,check)
 
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-cts $(1)-route-global $(1)-route-detail
