@@ -24,7 +24,9 @@ endef
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) script, $(3) log name; the script reads its settings from
 # the environment.
-run_layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+run_layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
 	BLOCK_VIEWS=$(BUILD)/asf_top/views NETLIST=$(BUILD)/synth-$(1)/netlist.v \
 	$(LAYPNR) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(3).log; exit 1)
