@@ -83,7 +83,7 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 #  Stages
 # ----------------------------------------------------------------------------
-COMMON_FLOW = flow/setup.tcl
+COMMON_FLOW = flow/setup.tcl $(LAYOUT_HOOKS)
 
 # $(1) level
 define layout_rules
@@ -198,7 +198,7 @@ signoff: $(GDS)
 #  Simulation, models and own checks
 # ----------------------------------------------------------------------------
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 include model/cases.mk
 include murphi/model.mk
@@ -233,7 +233,7 @@ $(BUILD)/asf_lane/gate.rpt: $(call hashed,asf_lane,flow/gate.tcl $(COMMON_FLOW) 
 	$(call run_layout,asf_lane,flow/gate.tcl,gate)
 	grep -h "GATE" $(BUILD)/asf_lane/gate.log > $@
 
-ci-flow: $(BUILD)/asf_lane/gate.rpt asf_lane-eqcheck $(BUILD)/asf_lane/check.rpt
+ci-flow: $(BUILD)/asf_lane/gate.rpt asf_lane-equivalence $(BUILD)/asf_lane/check.rpt
 	@cat $(BUILD)/asf_lane/gate.rpt
 	@tail -1 $(BUILD)/asf_lane/check.rpt
 
