@@ -68,7 +68,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 estimate_parasitics -placement

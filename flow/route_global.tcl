@@ -34,14 +34,12 @@ global_route -start_incremental
 # Scan enable is constant under the timer in both modes, so its tree shows
 # no slew to repair; it is set free for this repair and held again after.
 unset_case_analysis [get_ports scan_en]
-# The top's channel nets come out longer after detailed routing than the
-# global router estimates them, and eight missed the 320 ps slew limit by up
-# to 19 ps at a 15% margin, so the top repairs with a wider one.
-set slew_margin [dict get {asf_lane 15 asf_verify 15 asf_top 30} $level]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+# Hold is padded only a little beyond what the global routes show, and the
+# post-route stage repairs what still fails on extracted wires.
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

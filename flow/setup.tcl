@@ -8,6 +8,12 @@ set platform $::env(PLATFORM_DIR)
 set sdc_file $::env(SDC_FILE)
 set_thread_count $::env(THREADS)
 
+# Settings of the layout tool's own, from the make include
+proc after_constraints {} {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 #  Physical views
 # ----------------------------------------------------------------------------
@@ -78,6 +84,7 @@ proc read_constraints {{mode func}} {
     global platform sdc_file level
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
+    after_constraints
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     if {$level eq "asf_top"} {

@@ -175,6 +175,42 @@ if {[info exists ::env(CHECK_MODE)]} {
         foreach lane {0 1 2 3} {
             puts "FIGURE u_lane${lane}_hold_ps [instance_slack $check u_lane$lane min]"
         }
+
+        # Hold through each interface, and the earliest data change at the
+        # capturing partition's pins after its mean clock arrival, which the
+        # 0 ps minimum input delays take to be at least 0
+        foreach level {u_lane0 u_lane1 u_lane2 u_lane3 u_verify} {
+            set mean($level) [mean_arrival $check $level]
+        }
+        foreach {name launch capture crossings} $interfaces {
+            set through [get_pins [lindex $crossings 0]]
+            set paths [find_timing_paths -through $through -path_delay min -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $paths] == 0} {
+                check_fail $check "no hold path for $name"
+            }
+            puts "FIGURE ${name}_hold_ps [get_property [lindex $paths 0] slack]"
+            if {$capture ne "top"} {
+                set earliest {}
+                foreach port [get_pins [lindex $crossings end]] {
+                    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+                        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"
+                            || [level_of $pin] ne $capture} {
+                            continue
+                        }
+                        foreach edge {rise fall} {
+                            set arrival [get_property $pin arrival_min_$edge]
+                            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                                lappend earliest $arrival
+                            }
+                        }
+                    }
+                }
+                if {![llength $earliest]} {
+                    check_fail $check "no early arrival at the pins of $name"
+                }
+                puts "FIGURE ${name}_early_ps [expr {[tcl::mathfunc::min {*}$earliest] - $mean($capture)}]"
+            }
+        }
         puts "SESSION DONE"
         exit 0
     }
@@ -404,8 +440,23 @@ foreach lane {0 1 2 3} {
     puts "FIGURE u_lane${lane}_hold_ps $hold"
 }
 
+puts ""
+puts "Hold through each interface, func FF, ps"
+puts [format "%-14s %-8s %-8s %8s %8s" interface launch capture slack early]
+foreach {name launch capture crossings} $interfaces {
+    set slack [figure $check $fast ${name}_hold_ps]
+    set early [expr {$capture eq "top" ? "-" : [format %.1f [figure $check $fast ${name}_early_ps]]}]
+    puts [format "%-14s %-8s %-8s %8.1f %8s" $name $launch $capture $slack $early]
+    if {$slack < 0} {
+        lappend misses "$name hold [format %.1f $slack] ps"
+    }
+    if {$early ne "-" && $early < 0} {
+        lappend misses "$name changes [format %.1f $early] ps before the mean clock"
+    }
+}
+
 if {[llength $misses]} {
-    puts "$check: FAIL budgets out of the cycle: [join $misses {, }]"
+    puts "$check: FAIL [join $misses {, }]"
     exit 1
 }
 puts "$check: PASS [expr {[llength $interfaces] / 4}] interfaces decomposed, [expr {[llength $budgets] / 4}] budgets derived"
