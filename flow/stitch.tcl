@@ -72,6 +72,37 @@ proc serpentine {insts band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Flops behind one clock gate stay together, each group in serpentine order
+# and the groups in the serpentine order of their centres. A link between
+# two gates crosses a clock skew that needs hold buffers, and such links
+# carried 858 of the lane's 893 hold buffers on scan inputs.
+proc gated_serpentine {insts band} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {clock members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [location $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $clock]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $entry 2]] $band]
+    }
+    return $ordered
+}
+
 # ----------------------------------------------------------------------------
 #  Chains
 # ----------------------------------------------------------------------------
@@ -101,11 +132,11 @@ if {$level eq "asf_top"} {
             lappend core_flops $inst
         }
     }
-    lappend chains [list 12 [serpentine $core_flops $band]]
-    lappend chains [list 13 [serpentine $fabric_flops $band]]
+    lappend chains [list 12 [gated_serpentine $core_flops $band]]
+    lappend chains [list 13 [gated_serpentine $fabric_flops $band]]
 } else {
     set count [llength [get_ports -quiet {scan_in[*]}]]
-    set ordered [serpentine $scan_flops $band]
+    set ordered [gated_serpentine $scan_flops $band]
     set size [expr {([llength $ordered] + $count - 1) / $count}]
     for {set index 0} {$index < $count} {incr index} {
         lappend chains [list $index [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]]
