@@ -62,11 +62,13 @@ close $memory_report
 # ----------------------------------------------------------------------------
 #  Repair
 # ----------------------------------------------------------------------------
-# Scan enable is constant under the timer in both modes, so its tree shows
-# no slew to repair; it is set free for this repair and held again after.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and test mode are constant under the timer in both modes, so
+# their trees show no slew to repair; they are set free for this repair and
+# held again after. The top's inverted test mode had 18 loads unbuffered.
+set case_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $case_ports
 repair_design -slew_margin 20
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $case_ports
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 0
 detailed_placement

@@ -31,11 +31,13 @@ report_stage 7_route_global_before
 #  Repair on routed wires
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-# Scan enable is constant under the timer in both modes, so its tree shows
-# no slew to repair; it is set free for this repair and held again after.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and test mode are constant under the timer in both modes, so
+# their trees show no slew to repair; they are set free for this repair and
+# held again after. The top's inverted test mode had 18 loads unbuffered.
+set case_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $case_ports
 repair_design -slew_margin 15
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $case_ports
 repair_timing -setup -setup_margin 5
 # Hold is padded only a little beyond what the global routes show, and the
 # post-route stage repairs what still fails on extracted wires.
