@@ -71,6 +71,32 @@ if {[info exists ::env(CHECK_MODE)]} {
     puts "FIGURE insertion_ps [tcl::mathfunc::max {*}$values]"
     puts "FIGURE skew_ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]"
 
+    # Arrivals from the slice pin, by instance and for the top's own sinks
+    set top_sinks [lmap pin $sinks {expr {[regexp {^u_(lane[0-3]|verify)/} [get_full_name $pin]] ? [continue] : $pin}}]
+    foreach {group pins} [list top $top_sinks] {
+        set values [arrivals $check $pins]
+        puts "FIGURE ${group}_min_ps [tcl::mathfunc::min {*}$values]"
+        puts "FIGURE ${group}_mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]"
+        puts "FIGURE ${group}_max_ps [tcl::mathfunc::max {*}$values]"
+    }
+
+    # Port registers of the slice on the neighbours' clk, and every hclk register
+    set port_groups [list \
+        bc  [concat [register_clock_pins [get_ports {bc_valid bc_data[*]}] in] \
+                    [register_clock_pins [get_ports bc_ready] out]] \
+        rec [concat [register_clock_pins [get_ports rec_ready] in] \
+                    [register_clock_pins [get_ports {rec_valid rec_data[*]}] out]] \
+        hclk [all_registers -clock hclk -clock_pins]]
+    foreach {group pins} $port_groups {
+        if {[llength $pins] == 0} {
+            check_fail $check "no $group registers found"
+        }
+        set values [arrivals $check $pins]
+        puts "FIGURE ${group}_registers [llength $values]"
+        puts "FIGURE ${group}_mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]"
+        puts "FIGURE ${group}_spread_ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]"
+    }
+
     foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_verify} {
         # The partition's clk pin is read at the first cells its net reaches
         set entry {}
@@ -87,7 +113,12 @@ if {[info exists ::env(CHECK_MODE)]} {
         if {[llength $inside] == 0} {
             check_fail $check "no clock pins inside $instance"
         }
-        puts "FIGURE ${instance}_insertion_ps [expr {[tcl::mathfunc::max {*}[arrivals $check $inside]] - $base}]"
+        set values [arrivals $check $inside]
+        puts "FIGURE ${instance}_pin_ps $base"
+        puts "FIGURE ${instance}_insertion_ps [expr {[tcl::mathfunc::max {*}$values] - $base}]"
+        puts "FIGURE ${instance}_min_ps [tcl::mathfunc::min {*}$values]"
+        puts "FIGURE ${instance}_mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]"
+        puts "FIGURE ${instance}_max_ps [tcl::mathfunc::max {*}$values]"
 
         # Registers on the partition's data ports
         set data_in {}
@@ -149,6 +180,11 @@ foreach corner {slow fast} {
     set names {period_ps sinks insertion_ps skew_ps cand0_ends_ps cand1_ends_ps cand2_ends_ps cand3_ends_ps}
     foreach instance $partitions {
         lappend names ${instance}_insertion_ps ${instance}_port_spread_ps
+        lappend names ${instance}_pin_ps ${instance}_min_ps ${instance}_mean_ps ${instance}_max_ps
+    }
+    lappend names top_min_ps top_mean_ps top_max_ps
+    foreach group {bc rec hclk} {
+        lappend names ${group}_registers ${group}_mean_ps ${group}_spread_ps
     }
     foreach name $names {
         if {![dict exists $figures $name]} {
