@@ -103,7 +103,7 @@ $(BUILD)/$(1)/4_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMM
 $(BUILD)/$(1)/5_placed.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/4_global.odb)
 	$$(call run_layout,$(1),flow/stitch.tcl,5_placed)
 
-$(BUILD)/$(1)/6_cts.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/cts.tcl $(if $(filter asf_top,$(1)),flow/asf_top/clock_trunk.tcl) $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
+$(BUILD)/$(1)/6_cts.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/cts.tcl $(SDC_$(1)) $(BUILD)/$(1)/5_placed.odb)
 	$$(call run_layout,$(1),flow/cts.tcl,6_cts)
 
 $(BUILD)/$(1)/7_route_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/route_global.tcl $(SDC_$(1)) $(BUILD)/$(1)/6_cts.odb)

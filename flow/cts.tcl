@@ -20,15 +20,9 @@ set block [ord::get_db_block]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_target 30
 
-# The top's trunk to the partition pins is laid by script, and the builder
-# then balances the top's own sinks under it.
-if {$level eq "asf_top"} {
-    source $::env(FLOW_DIR)/asf_top/clock_trunk.tcl
-} else {
-    estimate_parasitics -placement
-    clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 24 \
-        -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
-}
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 24 \
+    -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
 
 # ----------------------------------------------------------------------------
 #  Port budgets from the tree
