@@ -86,11 +86,16 @@ other runs in the last column.
        M7, so the tree could not branch there. The longer unshared paths cost
        more OCV than the top's 150 ps share of the candidate path.
      - serious
-     - The tree splits at the root into mirrored branches beside verify,
-       verify's clock pin moves to its south edge, the two ends of each
-       candidate bus are held within 50 ps, and hold padding is planned at
-       verify's inputs (section 10).
-     - flat timing at SS and FF, insertion and skew script
+     - The tree branches in the channels beside verify, verify's clock pin
+       moves to its south edge, the two ends of each candidate bus are held
+       within 50 ps, and hold padding is planned at verify's inputs
+       (section 10). The tree builder builds these branches itself, with
+       the lane pins within 1.1 ps of each other. Trunks with mirrored
+       branches laid by script gave at best 44.1 ps of skew against 53.0,
+       but a longer insertion and less hold slack, so the builder's tree is
+       kept.
+     - flat timing at SS and FF, clock insertion check, layout runs pd11a
+       to pd11c
    * - R8
      - A 50 um bump cell over a lane's two 256x128 memories carries about
        1.43 W/mm2 from the memories alone, which scales to about 2.4% drop
@@ -259,6 +264,14 @@ their result and where the figures are recorded.
    * - layout run pd06, flat timing and clock insertion
      - every limit of section 10 met, flat timing met at SS and FF
        (pd06 New RTL and congestion in the east channel, section 3)
+     - R7
+   * - layout runs pd11a to pd11c, clock insertion, flat timing and the
+       sign-off slack and clocks checks
+     - the builder's tree met every limit of section 10 (379.2 ps, 53.0 ps
+       of skew), and the scripted trunks met them with 412.4 ps and 58.8 ps
+       (pd11b) and 385.0 ps and 44.1 ps (pd11c), the latter with 0.5 ps
+       less flat hold slack (pd11 Top clock trunk by script against the
+       builder's tree, sections 4 and 5)
      - R7
    * - layout run pd06, utilization
      - within one point of 52% in both partitions (section 9)

@@ -63,36 +63,42 @@ pin layers and positions    west, east and south edges            pd09
 3. Clocking
 ===========
 
-``clk`` enters at the centre of the south edge. The tree splits at the root
-into two mirrored branches that run up the channels on either side of the
-verify partition to the four lane clock pins, with a short branch to verify
-and branches to the top's own regions. ``hclk`` has its own small tree in
-the south region and is asynchronous to ``clk``.
+``clk`` enters at the centre of the south edge. The tree builder builds the
+top's tree from there and balances the top's registers against the
+partitions' insertion, which it reads from their timing views. In layout
+run pd11a the tree splits near the root into a west and an east branch,
+which run up the channels on either side of the verify partition to one
+leaf buffer between each pair of lane clock pins, with a short branch to
+verify's clock pin on its south edge and branches to the top's own regions.
+``hclk`` has its own small tree in the south region and is asynchronous to
+``clk``.
 
 The base-caller and DMA neighbours share ``clk`` with the slice, and no
 synchronizer sits between them and the ``bc_`` and ``rec_`` ports. The chip
 clock tree must therefore reach their registers with the latency that the
 slice's port registers see, which is the slice's mean insertion at those
 registers plus the chip's delay to the slice pin. The limits on insertion
-and skew, and the figures measured on run pd06, are given in the
+and skew, and the figures measured on run pd11a, are given in the
 specification, section 10.
 
 The mean insertion at the port registers is listed below. A partition's
 figure runs from its own clock pin and is the reference of its port budgets
-in hierarchical timing. The slice's figures run from the slice's clock pin.
+in hierarchical timing. The slice's figures run from the slice's clock pin,
+and the spread is that between the earliest and latest register of the
+group at SS.
 
-=====================================  ===========================================
+=====================================  ================================================
 Registers                              Mean insertion, SS and FF
-=====================================  ===========================================
+=====================================  ================================================
 port registers of u_lane0 to u_lane3   220.6 ps and 130.4 ps (pd09)
 port registers of u_verify             244.6 ps and 146.5 ps (pd09)
-``bc_`` registers of the slice         pending run (insertion and skew script)
-``rec_`` registers of the slice        pending run (insertion and skew script)
-``hclk`` registers of the slice        pending run (insertion and skew script)
-=====================================  ===========================================
+``bc_`` registers of the slice         356.2 ps and 211.5 ps, spread 15.9 ps (pd11a)
+``rec_`` registers of the slice        362.3 ps and 219.8 ps, spread 23.6 ps (pd11a)
+``hclk`` registers of the slice        153.6 ps and 85.5 ps, spread 4.3 ps (pd11a)
+=====================================  ================================================
 
-The slice figures come from the insertion and skew script on the routed
-slice.
+The slice figures come from the clock insertion check on the routed slice
+of run pd11a.
 
 4. Resets
 =========

@@ -578,24 +578,48 @@ scan swap in run pd09).
 10. Clock insertion
 ===================
 
-The tree is planned as about 250 ps inside each partition and a top trunk,
-with the top's own flops delayed to the same total. The limits and the
-figures of the project's clock insertion check on run pd09 are listed below.
-Arrivals are at the rising edge without derates, at SS and FF.
+The tree inside each partition is planned at about 250 ps. The top's tree
+is built by the tree builder in one pass from ``clk`` at the centre of the
+south edge. It reads each partition's insertion from the clock tree path
+arcs of the partition's timing view and delays the top's own registers to
+about the same total. The tree it built in layout run pd11a splits near the root
+into a west and an east branch, which run up the channels on either side of
+verify to one leaf buffer between the clock pins of each pair of mirrored
+lanes, and a short branch reaches verify's clock pin on its south edge. The
+four lane pins are reached within 1.1 ps of each other at SS. Trunks laid
+by script (runs pd11b and pd11c) are not used. The better of them cut the
+skew across both levels to 44.1 ps, but its insertion was 5.8 ps longer and
+its hold slack smaller.
+
+The limits and the figures of the project's clock insertion check on run
+pd11a are listed below. Arrivals are at the rising edge without derates,
+at SS and FF, and the worse corner is given.
 
 ==========================================  ==================  ===================
-Item                                        Limit               pd09
+Item                                        Limit               pd11a
 ==========================================  ==================  ===================
-insertion, slice clock pin to any sink      595 ps              405.3 ps
-insertion inside a partition                350 ps              238.1 to 260.4 ps
-skew across both levels                     100 ps              43.1 ps
+insertion, slice clock pin to any sink      595 ps              379.2 ps
+insertion inside a partition                350 ps              238.4 to 259.7 ps
+skew across both levels                     100 ps              53.0 ps
 port registers of a partition, from mean    5% of the period    14.6 ps
-two ends of each candidate bus              50 ps               22.5 ps
+two ends of each candidate bus              50 ps               24.8 ps
 ==========================================  ==================  ===================
 
 A sink is any flop or macro clock pin. The partition figures run from the
 partition's clock pin, and the two ends of a candidate bus are its lane's
-launch registers and verify's capture registers.
+launch registers and verify's capture registers. The arrivals at each
+instance are listed below (ps from the slice clock pin, at SS and FF).
+
+==========  ==========  =====================  ==========  =====================
+Instance    Pin, SS     Sinks, SS              Pin, FF     Sinks, FF
+==========  ==========  =====================  ==========  =====================
+u_lane0     125.7       337.4 to 364.1         79.4        199.3 to 221.3
+u_lane1     125.7       337.4 to 364.1         79.4        199.3 to 221.3
+u_lane2     124.7       336.3 to 363.1         79.4        199.2 to 221.3
+u_lane3     124.6       336.2 to 362.9         79.2        199.1 to 221.1
+u_verify    90.9        326.2 to 350.6         52.8        189.8 to 211.3
+top         --          341.5 to 379.2         --          204.2 to 232.7
+==========  ==========  =====================  ==========  =====================
 
 11. Static IR drop
 ==================
