@@ -79,6 +79,11 @@ cells that its net reaches inside the partition. Port registers are those that
 launch to or capture from the partition's data ports (every port except
 ``clk`` and the scan ports). The two ends of a candidate bus are compared as
 the largest difference between any launch and any capture register.
+The script also reports, without a limit, the earliest, mean and latest
+arrival from the slice pin at each partition's sinks and at the top's own,
+and the mean and spread at the slice's ``bc_`` and ``rec_`` port registers
+and at every ``hclk`` register. A group with no register found is a
+``FAIL``.
 
 3.2 Cell mix
 ------------
