@@ -85,6 +85,13 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 COMMON_FLOW = flow/setup.tcl
 
+# The ECO times each mode at each corner in a session of its own.
+# $(1) level, $(2) before or after, $(3) database
+ECO_CHECKS = func_slow func_fast shift_slow shift_fast
+eco_checks = $(foreach check,$(ECO_CHECKS),ECO_STEP=check MODE=$(word 1,$(subst _, ,$(check))) \
+	CORNER=$(word 2,$(subst _, ,$(check))) ECO_INPUT=$(BUILD)/$(1)/$(3).odb ECO_SPEF=$(BUILD)/$(1)/eco_$(2).spef \
+	ECO_RESULT=$(BUILD)/$(1)/eco_$(2)_$(check).txt $(call run_layout,$(1),flow/eco.tcl,eco_$(2)_$(check)) &&) true
+
 # $(1) level
 define layout_rules
 $(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
@@ -112,7 +119,26 @@ $(BUILD)/$(1)/7_route_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),
 $(BUILD)/$(1)/8_route_detail.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/route_detail.tcl $(SDC_$(1)) $(BUILD)/$(1)/7_route_global.odb)
 	$$(call run_layout,$(1),flow/route_detail.tcl,8_route_detail)
 
-$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/finish.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
+# The database takes its name only when the report finds nothing left, so
+# a failed ECO is never taken up by the next make.
+$(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/eco.rpt &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/eco.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
+	rm -f $(BUILD)/$(1)/eco_* $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/8_eco.odb
+	ECO_STEP=extract ECO_INPUT=$(BUILD)/$(1)/8_route_detail.odb ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
+	$$(call run_layout,$(1),flow/eco.tcl,eco_extract)
+	$$(call eco_checks,$(1),before,8_route_detail)
+	ECO_STEP=repair MODE=func ECO_INPUT=$(BUILD)/$(1)/8_route_detail.odb ECO_INPUT_SPEF=$(BUILD)/$(1)/eco_before.spef \
+	ECO_OUTPUT=$(BUILD)/$(1)/eco_func.odb ECO_OUTPUT_SPEF=$(BUILD)/$(1)/eco_func.spef ECO_CHANGES=$(BUILD)/$(1)/eco_changes_func.txt \
+	$$(call run_layout,$(1),flow/eco.tcl,eco_repair_func)
+	ECO_STEP=repair MODE=shift ECO_INPUT=$(BUILD)/$(1)/eco_func.odb ECO_INPUT_SPEF=$(BUILD)/$(1)/eco_func.spef \
+	ECO_OUTPUT=$(BUILD)/$(1)/eco_shift.odb ECO_OUTPUT_SPEF=$(BUILD)/$(1)/eco_after.spef ECO_CHANGES=$(BUILD)/$(1)/eco_changes_shift.txt \
+	$$(call run_layout,$(1),flow/eco.tcl,eco_repair_shift)
+	$$(call eco_checks,$(1),after,eco_shift)
+	ECO_STEP=report $$(call run_layout,$(1),flow/eco.tcl,eco_report)
+	@cat $(BUILD)/$(1)/eco.rpt
+	mv $(BUILD)/$(1)/eco_shift.odb $(BUILD)/$(1)/8_eco.odb
+	touch $(BUILD)/$(1)/8_eco.odb
+
+$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/finish.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_eco.odb)
 	$$(call run_layout,$(1),flow/finish.tcl,9_final)
 
 $(BUILD)/$(1)/final.gds: $(call hashed,$(1),flow/gds.py $(BUILD)/$(1)/final.def) $(if $(filter asf_top,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
@@ -135,7 +161,7 @@ $(BUILD)/$(1)/floorplan.def: $(call layout_inputs,$(1)) $(call hashed,$(1),flow/
 $(BUILD)/$(1)/check.rpt: $(call layout_inputs,$(1)) $(call hashed,$(1),scripts/check_floorplan.tcl $(COMMON_FLOW) $(BUILD)/$(1)/5_placed.odb)
 	$$(call run_layout,$(1),scripts/check_floorplan.tcl,check)
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-cts $(1)-route-global $(1)-route-detail
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-cts $(1)-route-global $(1)-route-detail $(1)-eco
 .PHONY: $(1)-final $(1)-gds $(1)-report $(1)-picture $(1)-check
 $(1)-synth:        $(BUILD)/synth-$(1)/netlist.v
 $(1)-floorplan:    $(BUILD)/$(1)/1_floorplan.odb
@@ -145,6 +171,7 @@ $(1)-place:        $(BUILD)/$(1)/5_placed.odb
 $(1)-cts:          $(BUILD)/$(1)/6_cts.odb
 $(1)-route-global: $(BUILD)/$(1)/7_route_global.odb
 $(1)-route-detail: $(BUILD)/$(1)/8_route_detail.odb
+$(1)-eco:          $(BUILD)/$(1)/8_eco.odb
 $(1)-final:        $(BUILD)/$(1)/9_final.odb
 $(1)-gds:          $(BUILD)/$(1)/final.gds
 $(1)-report:       $(BUILD)/$(1)/timing_func.rpt

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_physical
 read_corners
-read_db $build/8_route_detail.odb
+read_db $build/8_eco.odb
 read_constraints
 set_propagated_clock [all_clocks]
 
