@@ -87,7 +87,7 @@ COMMON_FLOW = flow/setup.tcl
 
 # The ECO times each mode at each corner in a session of its own.
 # $(1) level, $(2) before or after, $(3) database
-ECO_CHECKS = func_slow func_fast shift_slow shift_fast
+ECO_CHECKS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 eco_checks = $(foreach check,$(ECO_CHECKS),ECO_STEP=check MODE=$(word 1,$(subst _, ,$(check))) \
 	CORNER=$(word 2,$(subst _, ,$(check))) ECO_INPUT=$(BUILD)/$(1)/$(3).odb ECO_SPEF=$(BUILD)/$(1)/eco_$(2).spef \
 	ECO_RESULT=$(BUILD)/$(1)/eco_$(2)_$(check).txt $(call run_layout,$(1),flow/eco.tcl,eco_$(2)_$(check)) &&) true

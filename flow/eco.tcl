@@ -12,6 +12,10 @@ set rules $platform/rcx_patterns.rules
 set modes {func shift}
 set corners {slow fast}
 
+# Sign-off also times the typical corner, so the checks take it too,
+# though repair works on the slow and fast ones.
+set check_corners {slow typical fast}
+
 # ----------------------------------------------------------------------------
 #  Figures of one mode at one corner
 # ----------------------------------------------------------------------------
@@ -281,7 +285,7 @@ if {$step eq "report"} {
     set figures {}
     foreach when {before after} {
         foreach mode $modes {
-            foreach corner $corners {
+            foreach corner $check_corners {
                 set file $build/eco_${when}_${mode}_$corner.txt
                 set channel [open $file]
                 set line [string trim [read $channel]]
@@ -349,7 +353,7 @@ if {$step eq "report"} {
     set remaining 0
     foreach when {before after} {
         foreach mode $modes {
-            foreach corner $corners {
+            foreach corner $check_corners {
                 set line [dict get $figures $when $mode $corner]
                 puts $channel [format "%-6s %-6s %-6s %9.1f %10.1f %6d %9.1f %10.1f %6d %5d %5d %6d" $when {*}$line]
                 if {$when eq "after" && [failing $line]} {
