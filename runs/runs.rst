@@ -47,6 +47,10 @@ pd08    asf_lane    GDS          43.6       0.0       12.2       0 (0)         0
 pd08    asf_verify  GDS          46.8       0.0       11.1       0 (1)         0      6,979       pd07_budgets_and_grid
 pd08    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,081      pd07_budgets_and_grid
 pd09    asf_top     GDS          41.3       0.0       8.7        0 (267)       0      76,076      pd07_budgets_and_grid
+pd12    asf_lane    GDS          43.6       0.0       12.2       --            0      8,187       pd12_eco_stage
+pd12    asf_verify  GDS          46.8       0.0       11.1       --            0      7,073       pd12_eco_stage
+pd12    asf_top     GDS          48.1       0.0       10.7       --            0      76,322      pd12_eco_stage
+pd12a   asf_lane    GDS          54.2       0.0       1.2        --            0      7,907       pd12_eco_stage
 ======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
 
 The clock figures of the last run, pd06, are listed below. Insertion is the
