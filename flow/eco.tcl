@@ -141,7 +141,7 @@ if {$step eq "repair"} {
     puts $changes "failing setup $setup_fails hold $hold_fails limits $limit_fails"
 }
 
-# Nothing to repair: the database and its parasitics go on unchanged.
+# With nothing to repair, the database and its parasitics go on unchanged.
 if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
     puts $changes "unchanged $mode"
     close $changes
@@ -222,8 +222,8 @@ if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
         }
     }
 
-    # A net is routed again when a pin was added, taken off, resized or
-    # moved; every other wire stays as the router left it.
+    # Only nets with a pin added, taken off, resized or moved are routed
+    # again, and every other wire stays as the router left it.
     set nets_after [net_snapshot $block]
     set reroute {}
     dict for {name pins} $nets_after {
