@@ -50,6 +50,13 @@ pd09    asf_top     GDS          41.3       0.0       8.7        0 (267)       0
 pd11a   asf_top     GDS          48.1       0.0       10.7       0 (333)       0      76,322      pd11_clock_trunk
 pd11b   asf_top     GDS          36.1       0.0       3.1        0 (797)       0      76,421      pd11_clock_trunk
 pd11c   asf_top     GDS          38.0       0.0       8.0        0 (937)       0      76,372      pd11_clock_trunk
+pd12    asf_lane    GDS          43.6       0.0       12.2       --            0      8,187       pd12_eco_stage
+pd12    asf_verify  GDS          46.8       0.0       11.1       --            0      7,073       pd12_eco_stage
+pd12    asf_top     GDS          48.1       0.0       10.7       --            0      76,322      pd12_eco_stage
+pd12a   asf_lane    GDS          54.2       0.0       1.2        --            0      7,907       pd12_eco_stage
+pd13    asf_lane    GDS          44.2       0.0       12.3       0 (0)         0      7,954       pd13_cell_growth
+pd13    asf_verify  GDS          36.2       0.0       9.1        0 (1)         0      6,927       pd13_cell_growth
+pd13    asf_top     GDS          64.5       0.0       6.4        0 (483)       0      75,749      pd13_cell_growth
 ======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
 
 The clock figures of the last run, pd06, are listed below. Insertion is the
