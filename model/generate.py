@@ -60,6 +60,7 @@ HOOK_RECONFIGURE = 8
 HOOK_IRQ = 9
 HOOK_BOTH_RESETS = 10
 HOOK_REGISTERS = 11
+HOOK_RELEASE = 12
 
 
 # --------------------------------------------------------------------------
@@ -360,8 +361,8 @@ def workload(seed=11):
     rng, adapter, table, decoys = base_setup(seed)
     wells = 1024
     rounds = 36
-    run = Run("workload", adapter, table, threshold=9, merge_age=6144,
-              age_limit=None)
+    run = Run("workload", adapter, table, threshold=9, merge_age=4096,
+              merge_entries=32, age_limit=4096)
 
     # reads of every well, at least three beats each
     plans = {}
@@ -386,20 +387,22 @@ def workload(seed=11):
                 return index, 16 * (beat - start)
         raise ValueError
 
-    # adapters at least 3,456 bases apart in the stream, 1,000 in a well
+    # Adapters 144 beats (2,304 bases) apart in the stream, the rated
+    # spacing of twelve engines. A well holds 576 bases, so it takes one
+    # adapter at most, and a taken well passes the adapter to the next one.
     stream_index = 600
-    last_in_well = {}
+    taken = set()
     adapters = 0
     while True:
-        stream_index += 216 + rng.below(48)
+        stream_index += 144
+        while stream_index % wells in taken:
+            stream_index += 1
         if stream_index >= wells * (rounds - 1):
             break
         well = stream_index % wells
         beat = stream_index // wells
         absolute = 16 * beat + rng.below(16)
-        if well in last_in_well and absolute - last_in_well[well] < 1000:
-            continue
-        last_in_well[well] = absolute
+        taken.add(well)
         index, offset = read_at(well, beat)
         kind = rng.below(10)
         edits = 0 if kind < 6 else (rng.between(1, 3) if kind < 9
@@ -437,28 +440,33 @@ def workload(seed=11):
     run.check_counters()
 
     # merge table occupancy and age margins, from the beat stamps
-    check_ages(run, words, adapter, table, 6144)
+    check_ages(run, words, adapter, table, 4096, 3100)
     run.adapters = adapters
+    run.spacing = 16 * (stream_index - 600) // adapters
     return run
 
 
-def check_ages(run, words, adapter, table, age):
+def check_ages(run, words, adapter, table, age, shortest):
     """Records must not change with the age limit cut by the queue delay."""
-    reference = sorted(run.slice.merge.records)
-    for limit in (age - 2800,):
+    # One adapter's hits come from up to four beats of its well, 3,072
+    # beats apart in the stream, so with an unbounded table the records
+    # hold from an age of `shortest` up. The RTL's boundaries open and
+    # close a queue delay later than these stamps, so its records match
+    # while that delay varies by less than age - shortest beats within one
+    # boundary. Splits from the full table are taken from the run's own
+    # 32-entry table at the same stamps.
+    reference = None
+    for limit in (shortest, age):
         trial = Slice(adapter, table, run.slice.threshold, age_limit=limit)
         for number, word in enumerate(words):
             trial.beat(word, number)
         trial.idle(stamp=len(words))
         trial.flush()
+        if reference is None:
+            reference = sorted(trial.merge.records)
         assert sorted(trial.merge.records) == reference, \
-            "%s: records depend on the age limit" % run.name
-    trial = Slice(adapter, table, run.slice.threshold, age_limit=age + 400)
-    for number, word in enumerate(words):
-        trial.beat(word, number)
-    run.peak_open = trial.merge.peak
-    assert trial.merge.peak <= 31, "%s: %d boundaries open" % (run.name,
-                                                               trial.merge.peak)
+            "%s: records depend on the age limit %d" % (run.name, limit)
+        run.peak_open = trial.merge.peak
 
 
 def saturate(seed=12):
@@ -1067,6 +1075,9 @@ def reset_core(seed=18):
         trial.flush()
         assert (sorted(trial.merge.records)
                 == sorted(run.slice.merge.records)) == same, threshold
+
+    # release cycle of the core reset, at twelve phases
+    run.op(OP_HOOK, HOOK_RELEASE, 12)
     return run
 
 
@@ -1375,7 +1386,7 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.runs or RUNS:
         run = RUNS[name]()
-        if name != "workload" and run.slice.merge.entries is None:
+        if run.slice.merge.entries is None:
             assert run.slice.merge.peak <= 32, \
                 "%s: %d boundaries open at once" % (name, run.slice.merge.peak)
         run.write_files(os.path.join(arguments.out, name))

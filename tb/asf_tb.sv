@@ -64,6 +64,7 @@ module asf_tb;
     localparam int HOOK_IRQ          = 9;
     localparam int HOOK_BOTH_RESETS  = 10;
     localparam int HOOK_REGISTERS    = 11;
+    localparam int HOOK_RELEASE      = 12;
 
     localparam int SCRIPT_DEPTH  = 65536;
     localparam int RECORD_DEPTH  = 4096;
@@ -1160,6 +1161,90 @@ module asf_tb;
     endtask
 
     // ======================================================================
+    // Core reset release cycle
+    // ======================================================================
+
+    // The core leaves reset at the fifth clk edge after rst_n rises (two
+    // synchronizer flops, two pipeline stages, the partitions' own stage),
+    // and STATUS.RESEND_BUSY shows it after two more hclk edges. STATUS is
+    // read back to back, so hrdata follows the hclk view every cycle. The
+    // release phase moves across both clocks, so that some releases put an
+    // hclk edge between the fourth and fifth clk edges, where a release one
+    // clk cycle early would be seen one hclk cycle early.
+    task automatic release_sweep(input int count);
+        realtime released;
+        realtime clk_edges [6];
+        realtime hclk_edges [2];
+        realtime expected;
+        realtime seen;
+        int edges;
+        int telling;
+        int skipped;
+        logic [31:0] status;
+        telling = 0;
+        skipped = 0;
+        for (int trial = 0; trial < count; trial++) begin
+            ahb_lock();
+            @(negedge clk);
+            rst_n = 1'b0;
+            #(RST_N_MINIMUM_NS + 0.173 * trial);
+            rst_n = 1'b1;
+            released = $realtime;
+            beats_since_reset = 0;
+            seen = 0.0;
+            fork
+                begin
+                    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+                        @(posedge clk);
+                        clk_edges[edge_index] = $realtime;
+                    end
+                    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+                        @(posedge hclk);
+                        hclk_edges[edge_index] = $realtime;
+                    end
+                end
+                begin
+                    @(negedge hclk);
+                    hsel = 1'b1;
+                    haddr = REG_STATUS;
+                    htrans = 2'b10;
+                    hwrite = 1'b0;
+                    hsize = 3'd2;
+                    for (int cycle_index = 0; cycle_index < 40 && seen == 0.0; cycle_index++) begin
+                        @(negedge hclk);
+                        #(SETTLE_NS);
+                        if (hreadyout === 1'b1 && hrdata[STATUS_RESEND_BUSY] === 1'b1)
+                            seen = $realtime - SETTLE_NS;
+                    end
+                    hsel = 1'b0;
+                    htrans = 2'b00;
+                    @(negedge hclk);
+                end
+            join
+            ahb_unlock();
+            expected = hclk_edges[1] + HCLK_HALF_NS;
+            edges = 0;
+            for (realtime edge_time = hclk_edges[0] - 2.0 * HCLK_HALF_NS; edge_time > clk_edges[4];
+                 edge_time -= 2.0 * HCLK_HALF_NS)
+                edges++;
+            if (hclk_edges[0] - clk_edges[5] < 0.05 || clk_edges[5] - (hclk_edges[0] - 2.0 * HCLK_HALF_NS) < 0.05) begin
+                skipped++;
+            end else begin
+                if (edges > 0)
+                    telling++;
+                if (seen < expected - 0.01 || seen > expected + 0.01)
+                    fail($sformatf("release %0d: RESEND_BUSY seen at %0.3f ns, expected %0.3f ns (rst_n released at %0.3f ns)",
+                                   trial, seen, expected, released));
+            end
+            wait_core_ready("release sweep");
+        end
+        $display("release sweep: %0d releases, %0d with an hclk edge between the fourth and fifth clk edges, %0d skipped",
+                 count, telling, skipped);
+        if (telling == 0)
+            fail("no release put an hclk edge between the fourth and fifth clk edges");
+    endtask
+
+    // ======================================================================
     // Register checks
     // ======================================================================
 
@@ -1448,6 +1533,8 @@ module asf_tb;
             end
             HOOK_REGISTERS:
                 register_checks();
+            HOOK_RELEASE:
+                release_sweep(int'(data[31:0]));
             default:
                 fail($sformatf("unknown hook %0d", number));
         endcase
