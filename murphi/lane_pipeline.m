@@ -21,6 +21,9 @@ const
   FIFO_RESERVE : 2;
   READS        : 4;
 
+-- 0 leaves seed writes out, which the one-well runs cover
+  SEED_WRITES  : 1;
+
 -- deliberate faults, all 0 in the checked model
   BUG_NO_CAPTURE : 0;
   BUG_NO_V_STALL : 0;
@@ -213,7 +216,7 @@ end;
 -- seed: a seed write, which flips the one bucket between empty and matching
 ruleset beat : 0..2*WELLS; seed : boolean; cand_ready : boolean do
 rule "cycle"
-  true
+  !seed | SEED_WRITES = 1
 ==>
 var
   stall     : boolean;

@@ -10,11 +10,14 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuttering
 # run name, model, constants changed for the run
 MODEL_RUNS := verify_order:verify_order: \
               lane_pipeline:lane_pipeline: \
-              lane_drain:lane_pipeline:CHECK_FLAGS=0,CHECK_LIVENESS=1
+              lane_drain:lane_pipeline:CHECK_FLAGS=0,CHECK_LIVENESS=1 \
+              lane_wells:lane_pipeline:WELLS=2,SEED_WRITES=0 \
+              lane_wells_drain:lane_pipeline:WELLS=2,SEED_WRITES=0,CHECK_FLAGS=0,CHECK_LIVENESS=1
 
 # faulty variants and the read-first race, each expected to fail
 MODEL_BUGS := skip_rob:verify_order:BUG_SKIP_ROB=1 \
               enq_priority:verify_order:BUG_ENQ_PRIORITY=1 \
+              early_ready:verify_order:BUG_EARLY_READY=1 \
               no_capture:lane_pipeline:BUG_NO_CAPTURE=1 \
               no_v_stall:lane_pipeline:BUG_NO_V_STALL=1 \
               flag_at_window:lane_pipeline:FLAG_AT_WINDOW=1

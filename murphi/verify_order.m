@@ -10,7 +10,7 @@ const
   QUEUE_DEPTH  : 2;
   ENGINES      : 2;
   ROB_SLOTS    : 2 * ENGINES;
-  MAX_OPEN     : LANES + QUEUE_DEPTH + ROB_SLOTS + 1;
+  MAX_OPEN     : 2 * LANES + QUEUE_DEPTH + ROB_SLOTS + 1;
 
 -- input choices a cycle, written out for two lanes and two engines
   OFFERS       : (LOCAL_WELLS + 1) * (LOCAL_WELLS + 1);
@@ -19,6 +19,9 @@ const
 -- deliberate faults, all 0 in the checked model
   BUG_SKIP_ROB      : 0;
   BUG_ENQ_PRIORITY  : 0;
+
+-- 1 forms the registered ready before the cycle's candidate is placed
+  BUG_EARLY_READY   : 0;
 
 type
   lane_t   : 0..LANES-1;
@@ -37,10 +40,13 @@ type
     rank : rank_t;
   end;
 
+  -- two entries, the head offered to the arbiter and a spare behind it
   hold_t : record
-    valid : boolean;
-    ready : boolean;
-    cand  : cand_t;
+    valid       : boolean;
+    cand        : cand_t;
+    spare_valid : boolean;
+    spare       : cand_t;
+    ready       : boolean;
   end;
 
   slot_state_t : enum { SLOT_FREE, SLOT_BUSY, SLOT_DONE };
@@ -110,6 +116,9 @@ begin
     if hold[l].valid & hold[l].cand.well = w then
       hold[l].cand.rank := hold[l].cand.rank - 1;
     end;
+    if hold[l].spare_valid & hold[l].spare.well = w then
+      hold[l].spare.rank := hold[l].spare.rank - 1;
+    end;
   end;
   for i : qidx_t do
     if i < q_count & queue[(q_head + i) % QUEUE_DEPTH].well = w then
@@ -156,6 +165,7 @@ var
   ready_next  : array [lane_t] of boolean;
   w           : well_t;
   queue_accesses : 0..2;
+  incoming    : cand_t;
 begin
   queue_accesses := 0;
 
@@ -264,18 +274,38 @@ begin
     arb_next := (pick + 1) % LANES;
   end;
 
-  -- lane buses into holding registers, ready is registered
+  -- lane buses into the holding buffers, ready is registered
   for l2 : lane_t do
+
+    -- the spare moves up when the head has left
+    if !hold[l2].valid & hold[l2].spare_valid then
+      hold[l2].valid := true;
+      hold[l2].cand := hold[l2].spare;
+      hold[l2].spare_valid := false;
+      undefine hold[l2].spare;
+    end;
+    if BUG_EARLY_READY = 1 then
+      ready_next[l2] := !(hold[l2].valid & hold[l2].spare_valid);
+    end;
+
     lane_offer := digit(offer, LOCAL_WELLS + 1, l2);
     if lane_offer != 0 & hold[l2].ready then
-      assert !hold[l2].valid "candidate into a full holding register";
+      assert !(hold[l2].valid & hold[l2].spare_valid) "candidate into a full holding buffer";
       w := l2 * LOCAL_WELLS + lane_offer - 1;
-      hold[l2].valid := true;
-      hold[l2].cand.well := w;
-      hold[l2].cand.rank := open_count[w];
+      incoming.well := w;
+      incoming.rank := open_count[w];
       open_count[w] := open_count[w] + 1;
+      if hold[l2].valid then
+        hold[l2].spare_valid := true;
+        hold[l2].spare := incoming;
+      else
+        hold[l2].valid := true;
+        hold[l2].cand := incoming;
+      end;
     end;
-    ready_next[l2] := !hold[l2].valid;
+    if BUG_EARLY_READY = 0 then
+      ready_next[l2] := !(hold[l2].valid & hold[l2].spare_valid);
+    end;
   end;
   for l2 : lane_t do
     hold[l2].ready := ready_next[l2];
@@ -292,8 +322,10 @@ startstate "reset"
 begin
   for l : lane_t do
     hold[l].valid := false;
-    hold[l].ready := true;
     undefine hold[l].cand;
+    hold[l].spare_valid := false;
+    undefine hold[l].spare;
+    hold[l].ready := false;
   end;
   arb_next := 0;
   undefine queue;
@@ -332,6 +364,7 @@ begin
   n := 0;
   for l : lane_t do
     if hold[l].valid & hold[l].cand.well = w & hold[l].cand.rank = r then n := n + 1; end;
+    if hold[l].spare_valid & hold[l].spare.well = w & hold[l].spare.rank = r then n := n + 1; end;
   end;
   for i : qidx_t do
     if i < q_count & queue[(q_head + i) % QUEUE_DEPTH].well = w
