@@ -35,6 +35,7 @@ OP_REC_READY = 0x0E
 OP_QUIET = 0x0F
 OP_PROBE = 0x10
 OP_DISCARD = 0x11
+OP_DROPPED = 0x12
 OP_SEED_ASYNC = 0x13
 
 # register offsets
@@ -179,6 +180,14 @@ class Run:
     def beats(self, words, gap=0):
         for word in words:
             self.beat(word, gap)
+
+    def dropped(self, count):
+        """Ill-formed beats back to back, sent by the testbench."""
+        for _ in range(count):
+            self.slice.beat(beat_word(1000, 16, [0] * 16, True, False),
+                            self.stamp)
+            self.stamp += 1
+        self.op(OP_DROPPED, count)
 
     def idle(self, cycles, scan=True):
         if scan:
@@ -1341,6 +1350,66 @@ def seed_race(seed=22):
     return run
 
 
+def merge_wrap(seed=23):
+    """A boundary aged past the 16-bit beat count while records are held."""
+    # MERGE_AGE is 65,535, so a boundary is due for a single beat before
+    # the age count wraps. Boundaries B1 and B2 open just before A and come
+    # due first while rec_ready is low, so B2's drain waits in the merge
+    # pipeline while A's age passes 65,535. A must then be emitted as aged
+    # once the records flow again, and the later hits of its adapter open a
+    # second boundary instead of merging into A. Dropped beats keep the
+    # lanes idle and still count as accepted beats.
+    rng, adapter, table, decoys = base_setup(seed)
+    age = 65535
+    run = Run("merge_wrap", adapter, table, threshold=9, merge_age=age,
+              merge_entries=32, age_limit=age)
+    while True:
+        reads = {well: Read(16 * 8, rng) for well in (8, 9, 10)}
+        for well, read in reads.items():
+            read.place(20, adapter)
+        early = {well: read.beats(well, False) for well, read in reads.items()}
+        trial = Slice(adapter, table, 9)
+        for word in early[10][:5]:
+            trial.beat(word)
+        first = sum(1 for result in trial.results if result.passed)
+        for word in early[10][5:]:
+            trial.beat(word)
+        later = sum(1 for result in trial.results if result.passed) - first
+        if first > 0 and later > 0:
+            break
+
+    stream = interleaved({8: [(reads[8], False)], 9: [(reads[9], False)],
+                          10: [(reads[10], False)]},
+                         round_robin([8, 9, 10], 5))
+    run.mark()
+    run.beats(stream)
+    run.drain()
+    opened = run.stamp
+
+    # dropped beats up to 300 before the first boundary comes due, then
+    # rec_ready low across all three due points and A's wrap
+    run.dropped(age - opened - 300)
+    run.op(OP_REC_READY, 2, 900)
+    run.dropped(1400)
+    run.op(OP_REC_READY, 0)
+    run.dropped(200)
+    run.beats(early[10][5:])
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    assert run.slice.merge.splits == 0 and len(run.phases[0]) == 4
+
+    # without the wrap, A would take the later hits and give one record less
+    trial = Slice(adapter, table, 9)
+    for word in stream + early[10][5:]:
+        trial.beat(word)
+    trial.flush()
+    assert len(trial.merge.records) == 3
+    return run
+
+
 def registers(seed=17):
     rng, adapter, table, decoys = base_setup(seed)
     run = Run("registers", adapter, table, threshold=9, merge_age=6144)
@@ -1375,6 +1444,7 @@ RUNS = {
     "registers": registers,
     "flag_order": flag_order,
     "seed_race": seed_race,
+    "merge_wrap": merge_wrap,
 }
 
 

@@ -49,6 +49,7 @@ module asf_tb;
     localparam logic [7:0] OP_QUIET         = 8'h0F;
     localparam logic [7:0] OP_PROBE         = 8'h10;
     localparam logic [7:0] OP_DISCARD       = 8'h11;
+    localparam logic [7:0] OP_DROPPED       = 8'h12;
     localparam logic [7:0] OP_SEED_ASYNC    = 8'h13;
 
     // reserved bits set: no record can match it
@@ -244,6 +245,7 @@ module asf_tb;
                 "backpressure": watchdog_us = 75.0;
                 "reset_both":   watchdog_us = 60.0;
                 "saturate":     watchdog_us = 80.0;
+                "merge_wrap":   watchdog_us = 120.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
@@ -1717,6 +1719,9 @@ module asf_tb;
             end
             OP_DISCARD:
                 discard_expected();
+            OP_DROPPED:
+                for (int count = 0; count < int'(arg); count++)
+                    send_beat({1'b1, 1'b0, 20'd16, 10'd1000, 32'd0}, 0);
             OP_SEED_ASYNC: begin
                 seed_async.push_back({data[37:32], data[27:0]});
                 if (!seed_async_busy) begin
