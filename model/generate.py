@@ -1351,62 +1351,66 @@ def seed_race(seed=22):
 
 
 def merge_wrap(seed=23):
-    """A boundary aged past the 16-bit beat count while records are held."""
+    """Boundaries aged past the 16-bit beat count while records are held."""
     # MERGE_AGE is 65,535, so a boundary is due for a single beat before
-    # the age count wraps. Boundaries B1 and B2 open just before A and come
-    # due first while rec_ready is low, so B2's drain waits in the merge
-    # pipeline while A's age passes 65,535. A must then be emitted as aged
-    # once the records flow again, and the later hits of its adapter open a
-    # second boundary instead of merging into A. Dropped beats keep the
-    # lanes idle and still count as accepted beats.
+    # the age count wraps. All 32 entries are opened within a few hundred
+    # beats, and rec_ready is held low while they come due. The first
+    # boundary's record waits in the egress register and the second one's
+    # drain in the merge pipeline, so the other 30 pass their due beat and
+    # their ages wrap. Each must still leave as aged once the records flow,
+    # and the later hits of its adapter then open a second boundary instead
+    # of merging into the first. Dropped beats keep the lanes idle and still
+    # count as accepted beats.
     rng, adapter, table, decoys = base_setup(seed)
     age = 65535
+    wells = list(range(8, 40))
     run = Run("merge_wrap", adapter, table, threshold=9, merge_age=age,
               merge_entries=32, age_limit=age)
-    while True:
-        reads = {well: Read(16 * 8, rng) for well in (8, 9, 10)}
-        for well, read in reads.items():
+    reads = {}
+    for well in wells:
+        while True:
+            read = Read(16 * 8, rng)
             read.place(20, adapter)
-        early = {well: read.beats(well, False) for well, read in reads.items()}
-        trial = Slice(adapter, table, 9)
-        for word in early[10][:5]:
-            trial.beat(word)
-        first = sum(1 for result in trial.results if result.passed)
-        for word in early[10][5:]:
-            trial.beat(word)
-        later = sum(1 for result in trial.results if result.passed) - first
-        if first > 0 and later > 0:
-            break
+            words = read.beats(well, False)
+            trial = Slice(adapter, table, 9)
+            for word in words[:5]:
+                trial.beat(word)
+            first = sum(1 for result in trial.results if result.passed)
+            for word in words[5:]:
+                trial.beat(word)
+            later = sum(1 for result in trial.results if result.passed) - first
+            if first > 0 and later > 0:
+                break
+        reads[well] = words
+    early = [reads[well][beat] for beat in range(5) for well in wells]
+    late = [reads[well][beat] for beat in range(5, 8) for well in wells]
 
-    stream = interleaved({8: [(reads[8], False)], 9: [(reads[9], False)],
-                          10: [(reads[10], False)]},
-                         round_robin([8, 9, 10], 5))
     run.mark()
-    run.beats(stream)
+    run.beats(early)
     run.drain()
     opened = run.stamp
 
     # dropped beats up to 300 before the first boundary comes due, then
-    # rec_ready low across all three due points and A's wrap
+    # rec_ready low across every due point and wrap
     run.dropped(age - opened - 300)
-    run.op(OP_REC_READY, 2, 900)
-    run.dropped(1400)
+    run.op(OP_REC_READY, 2, 1200)
+    run.dropped(1600)
     run.op(OP_REC_READY, 0)
-    run.dropped(200)
-    run.beats(early[10][5:])
+    run.dropped(600)
+    run.beats(late)
     run.drain()
     run.flush()
     run.collect()
     run.records()
     run.check_counters()
-    assert run.slice.merge.splits == 0 and len(run.phases[0]) == 4
+    assert run.slice.merge.splits == 0 and len(run.phases[0]) == 64
 
-    # without the wrap, A would take the later hits and give one record less
+    # without the wrap, each boundary would take its later hits
     trial = Slice(adapter, table, 9)
-    for word in stream + early[10][5:]:
+    for word in early + late:
         trial.beat(word)
     trial.flush()
-    assert len(trial.merge.records) == 3
+    assert len(trial.merge.records) == 32
     return run
 
 
