@@ -13,7 +13,9 @@ The plan of the slice was reviewed against its requirements before design
 work began, and the specification was reviewed again after the merge and
 reset rules had been written. Findings R1 to R12 come from the first review
 and S1 to S4 from the second. Findings L1 to L6 were found later, while the
-RTL was written, by model checking, on the testbench and in the layout runs.
+RTL was written, by model checking, on the testbench and in the layout runs,
+and V1 and V2 by the workload bench run at the rated spacing after RTL
+freeze.
 Each is listed below with its failing case, its severity, its fix and the
 run that must show the fix. Section numbers refer to the Viridian-ASF
 adapter finder specification. The runs made so far that bear on the
@@ -223,6 +225,28 @@ other runs in the last column.
        memories under 10 um tall at 1.08 um. The specification is not
        changed.
      - sign-off ir check of the lane, 0.356% in run so4
+   * - V1
+     - At the rated spacing of 2,304 bases and MERGE_AGE 4,096 the input
+       ran at 15,892 bases per kilocycle. The single-port queue serves a
+       dequeue first, so hit bursts back up into the lanes, all four V
+       copies stay busy and the lanes stall, with verify two thirds loaded.
+     - serious
+     - Open. The queue should take an enqueue and a dequeue in one cycle
+       (two-port memories, or a flop buffer for the enqueue of a read
+       cycle), which gave 16,000 in a trial on a copy of the RTL. The RTL
+       is not changed.
+     - workload (bench01 Workload at the rated adapter spacing)
+   * - V2
+     - One adapter's k-mers fall into up to four beats of its well, 3,072
+       beats apart, not three (section 5.2), so MERGE_AGE must cover about
+       4,402 beats with the queue delay. At the rated spacing and the
+       default age 33 boundaries were open in the reference model, and the
+       RTL split eight records.
+     - serious
+     - Open. Either the table grows to at least 36 entries with a default
+       age of about 4,402 beats, or the spacing without split records is
+       raised to about 2,600 bases (sections 4.3 and 5.2).
+     - workload (bench01 Workload at the rated adapter spacing)
 
 2. Runs made
 ============
@@ -243,8 +267,13 @@ their result and where the figures are recorded.
      - R3, L1, L2
    * - workload bench run
      - 15,278 bases per kilocycle before the fix of L3, 16 bases a cycle
-       after it (Viridian-ASF adapter finder integration, section 5)
+       after it, at adapters 3,456 to 4,200 bases apart and MERGE_AGE 6,144
+       (Viridian-ASF adapter finder integration, section 5)
      - R12, L3
+   * - workload bench run at the rated spacing and default age
+     - 15,892 bases per kilocycle and eight split records (bench01 Workload
+       at the rated adapter spacing)
+     - R12, V1, V2
    * - saturate bench run
      - verify above its ENGINES / 64 rate (Viridian-ASF adapter finder
        integration, section 5)

@@ -123,26 +123,30 @@ longest read                   1,048,576 bases          specification, section 2
 wells                          1,024                    specification, section 2.1
 =============================  =======================  ==============================
 
-The spacing with no split record holds at the default MERGE_AGE. Full rate
-also needs the wells spread over the four lanes (lane = well mod 4), because
-each lane takes at most one beat in four cycles.
+The spacing with no split record is the specification's, but the workload
+bench run shows eight split records at 2,313 bases (bench01 Workload at the
+rated adapter spacing). Full rate also needs the wells spread over the four
+lanes (lane = well mod 4), because each lane takes at most one beat in four
+cycles.
 
-The rates measured on the RTL testbench are listed below.
+The rates measured on the RTL testbench at commit 1922764 are listed below.
 
 ==========  ==========================================  ===========================================
 Bench run   Load                                        Rate
 ==========  ==========================================  ===========================================
-workload    1,024 wells interleaved, adapters 3,456     16,000 bases per kilocycle
-            to about 4,200 bases apart in the stream
+workload    1,024 wells interleaved with read ends,     15,892 bases per kilocycle, 8 split records
+            adapters 2,304 bases apart in the stream,
+            MERGE_AGE 4,096
 saturate    32 wells, adapters 75 to 105 bases apart    193 results per kilocycle, 1,029 per mille
             in each read                                of the ENGINES / 64 rate
 ==========  ==========================================  ===========================================
 
 Verify clears slightly more than ENGINES / 64 candidates a cycle, because an
-engine takes 62 cycles a candidate. The workload run keeps the spacing and
-the MERGE_AGE of 6,144 beats of the eight-engine plan, so full rate at the
-rated spacing of twelve engines and at the default MERGE_AGE has not been
-measured.
+engine takes 62 cycles a candidate. Full rate is not met at the rated
+spacing. The single-port queue serves a dequeue first, so hit bursts back
+up into the lanes until their V rings fill and the lanes stall. A queue that
+takes an enqueue and a dequeue in one cycle gave 16,000 bases per kilocycle
+on the same vectors in a trial outside the repository (bench01, section 1).
 
 6. Software sequences
 =====================

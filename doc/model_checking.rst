@@ -22,8 +22,9 @@ access in a cycle) is an assertion failure. Idle fields are undefined, so
 states differ only in live data.
 
 ``make model`` generates each model with ``rumur``, compiles it with
-``cc -O2 -mcx16`` under ``build/model`` and runs it. A run fails on any
-error, on a missing "No error found" line and after 300 s. The target is in
+``cc -O2 -mcx16`` under ``build/model`` and runs it, once for each run of
+section 4 with the constants that the run sets. A run fails on any error,
+on a missing "No error found" line and after 300 s. The target is in
 ``murphi/model.mk`` and runs outside CI. Rumur comes from the Debian package
 ``rumur``.
 
@@ -33,11 +34,12 @@ error, on a missing "No error found" line and after 300 s. The target is in
 2.1 Design modelled
 -------------------
 
-Each lane bus ends in a holding register whose ready is registered, so a lane
-can deliver only into an empty holding register. The RTL has since given each
-holding buffer a second entry (specification, section 4.1), which the model
-does not hold. A round-robin arbiter moves one candidate a cycle into the
-queue, unless the queue is full or a dequeue uses the queue that cycle. A
+Each lane bus ends in a two-entry holding buffer, a head offered to the
+arbiter and a spare behind it. Its ready is registered and is high when the
+buffer will hold at most one candidate after the cycle, so a lane can deliver
+a candidate every cycle while the arbiter keeps taking them. The spare moves
+up in the cycle in which the head leaves. A round-robin arbiter moves one
+candidate a cycle from the heads into the queue, unless the queue is full or a dequeue uses the queue that cycle. A
 dequeue happens when the queue is not empty, an engine is free and a reorder
 slot is free. It takes the reorder slot at the tail in that cycle, and the
 candidate, read from the single-port queue, loads the free engine in the next
@@ -60,6 +62,7 @@ compete for the queue and results of one well complete out of order.
 Item               Model       Specification
 =================  ==========  ================
 lanes              2           4
+holding entries    2           2
 wells per lane     1           256
 queue depth        2           256
 engines            2           4 to 12
@@ -79,6 +82,7 @@ no loss or duplication                 every rank below the well's open count is
 one owner per busy slot                exactly one engine or the queue read holds each busy slot
 slot ring                              taken slots lie between head and tail
 single-port queue                      at most one queue access a cycle
+holding buffer                         no candidate is delivered into a full holding buffer
 no unexpected completion               a completion finds its slot busy
 no deadlock                            from every state a state with no open candidate is reachable
 =====================================  ============================================================
@@ -116,12 +120,18 @@ The candidate shifter and skid buffer are reduced to a FIFO pop whenever
 ---------
 
 The model is checked at the sizes below. A token stands for a beat of 16
-bases, and a lookup group for four k-mers with at most one hit.
+bases, and a lookup group for four k-mers with at most one hit. The model is
+run at one well with seed writes and at two wells without them. Two wells is
+the smallest size at which a beat of one well follows a beat of the same
+well or of another well into the four-cycle slot, and at which an idle slot
+must pick the lowest-numbered of two pending wells. Seed writes act on the
+whole lane, not on a well, and with them two wells ran past 300 s, so they
+are checked at one well only.
 
 ====================  ==========  =====================
 Item                  Model       Specification
 ====================  ==========  =====================
-wells                 1           256
+wells                 1 or 2      256
 window                2 beats     8 beats (128 bases)
 V                     3 beats     9 beats (144 bases)
 tail groups           2           3
@@ -155,25 +165,30 @@ no deadlock                            from every state the pipeline can drain a
 =====================================  ============================================================
 
 The read-first check and the drain check together exceed the time limit, so
-the model is run twice: once with the read-first check and no drain check,
-and once (``lane_drain``) with the drain check and no read-first state.
+each size is run twice: once with the read-first check and no drain check,
+and once with the drain check and no read-first state.
 
 4. Runs
 =======
 
-The runs below were made on 2026-12-23 by the ``model`` target of
-``murphi/model.mk`` with Rumur 2025.02.02, 8 threads and
-``--deadlock-detection stuttering``.
+The runs below were made by the ``model`` target of ``murphi/model.mk`` at
+commit 168d92c with Rumur 2025.02.02, 8 threads and
+``--deadlock-detection stuttering``. Other simulations were running on the
+machine at the time, so the times are upper figures.
 
-===============  ===============  ==============  ============  ========
-Run              Model            States          Rules         Time
-===============  ===============  ==============  ============  ========
-verify_order     verify_order.m   106,448         3,406,336     36 s
-lane_pipeline    lane_pipeline.m  29,042,228      348,506,736   92 s
-lane_drain       lane_pipeline.m  1,166,508       13,998,096    23 s
-===============  ===============  ==============  ============  ========
+=================  ===============  =====  ======  =====  ===========  ============  ======
+Run                Model            Wells  Seeds   Check  States       Rules         Time
+=================  ===============  =====  ======  =====  ===========  ============  ======
+verify_order       verify_order.m   --     --      all    199,577      6,386,464     101 s
+lane_pipeline      lane_pipeline.m  1      yes     flags  29,042,228   348,506,736   115 s
+lane_drain         lane_pipeline.m  1      yes     drain  1,166,508    13,998,096    29 s
+lane_wells         lane_pipeline.m  2      no      flags  10,141,916   101,419,160   46 s
+lane_wells_drain   lane_pipeline.m  2      no      drain  442,076      4,420,760     12 s
+=================  ===============  =====  ======  =====  ===========  ============  ======
 
-All three report "No error found". The whole target took 2 min 40 s.
+All five report "No error found". The whole target took 5 min 27 s. A
+two-well drain run with seed writes was stopped at the 300 s limit before
+it finished, which is why the two-well runs leave seed writes out.
 
 5. Rules that the model writer had to decide
 ============================================
@@ -187,11 +202,10 @@ given, and the RTL must do the same or the model must change.
 #. An engine freed by a completion can be loaded from the next cycle.
 #. The head slot retires into the result register in the cycle in which
    the previous result is taken.
-#. ``candN_ready`` is the inverse of the holding register's valid at the
-   end of the previous cycle, so each lane moves at most one candidate every
-   second cycle. The RTL no longer follows this rule, because the one-entry
-   register stalled the lanes at full rate. Its two-entry holding buffer
-   takes a candidate every cycle, and the model has not been changed.
+#. ``candN_ready`` is high when the holding buffer will hold at most one
+   candidate at the end of the cycle, after the arbiter's take and the
+   lane's delivery of that cycle. Formed before the delivery, it lets a
+   lane deliver into a full buffer (section 6).
 #. The stall is decided from the state at the start of the cycle.
    Insertion into the hit FIFO and the candidate output are not frozen.
 #. The seed output capture register is loaded in the cycle after the
@@ -216,7 +230,7 @@ was reached, so those branches of the specification are defensive only.
 
 Each model has constants that build a faulty variant, and ``make
 model-bugs`` runs each variant and fails when one of them finds no error.
-The run on 2026-12-23 gave the errors below.
+The run at commit 168d92c gave the errors below.
 
 ================  ==================  ================================================================
 Variant           Fault               Error
@@ -225,6 +239,9 @@ skip_rob          retire any done     result out of per-well order
                   slot first
 enq_priority      enqueue with a      two accesses to the single-port queue in one cycle
                   dequeue
+early_ready       ready formed        candidate into a full holding buffer
+                  before the
+                  delivery
 no_capture        no seed capture     compare used a clobbered seed output
 no_v_stall        no stall for a      no V copy free without a stall
                   full V ring
@@ -262,7 +279,16 @@ With one V copy, the stall for no free copy freezes the compares of the job
 that holds it, and the copy is never freed. The sizing rule of section 5
 covers this case.
 
-7.4 Ended read in the reference
+7.4 Holding buffer ready formed early
+-------------------------------------
+
+With the registered ready formed before the cycle's delivery, a buffer that
+holds one candidate and receives a second in the same cycle still raises
+ready, and the lane delivers a third candidate into the full buffer in the
+next cycle. The ``early_ready`` variant keeps this rule. The RTL forms ready
+from the next-state valids of both entries (rule 4 of section 5).
+
+7.5 Ended read in the reference
 -------------------------------
 
 A one-beat read that scans the previous read's tail set the ended read
@@ -275,14 +301,17 @@ the ended read from cycle 1, which is rule 7 of section 5.
 
 The items below are not checked.
 
-* The lane model has one well, so beats of different wells in one lane and
-  the choice of the lowest pending well for an idle slot are not checked. A
-  two-well version ran past 300 s.
+* The lane model has two wells at most, so the search for the lowest
+  pending well among more than two is not checked. Seed writes are checked
+  with one well only, so a seed write that meets beats of two wells is not
+  checked.
 * The lane is always enabled. The disabled lane, which updates the tail
   state as if scanned, is not modelled.
 * Engine run time is unbounded, so the 62-cycle limit is not modelled.
-* The verify model holds a one-entry holding register, so the RTL's
-  two-entry holding buffer is not checked.
+* The verify model's queue is read in the cycle of dispatch and loads the
+  engine in the next cycle. The RTL's prefetch buffer behind the queue
+  memories, which holds one read candidate until an engine and a reorder
+  slot are free, is not modelled.
 * A lane may withdraw a candidate that it offered, which covers the
   valid/ready rule as a superset.
 * Beat tokens are counted modulo 3 and reads modulo 4, so two jobs of one
@@ -319,4 +348,13 @@ M7    holding buffers full while the queue is being       the dequeue goes first
       read                                                later, no candidate lost
 M8    every reorder slot taken, the newest engine         dispatch waits, results leave in dispatch order
       finishing first, ``res_ready`` low then high
+M9    a lane delivering every cycle while the queue       ``candN_ready`` falls with both entries full, no candidate
+      port is taken by dequeues, so both holding          is lost or doubled, records and counters exact
+      entries fill (section 7.4)
 ====  ==================================================  ============================================================
+
+Case M9 is the workload bench run. A probe of that run (a copy of the
+testbench with references into the design, not committed) saw
+``candN_ready`` low with a candidate offered in 244 to 628 cycles a lane,
+and the run checks every record and counter. The two-well lane runs found
+no error, so they add no case.
