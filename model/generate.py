@@ -35,6 +35,7 @@ OP_REC_READY = 0x0E
 OP_QUIET = 0x0F
 OP_PROBE = 0x10
 OP_DISCARD = 0x11
+OP_DROPPED = 0x12
 OP_SEED_ASYNC = 0x13
 
 # register offsets
@@ -60,6 +61,7 @@ HOOK_RECONFIGURE = 8
 HOOK_IRQ = 9
 HOOK_BOTH_RESETS = 10
 HOOK_REGISTERS = 11
+HOOK_RELEASE = 12
 
 
 # --------------------------------------------------------------------------
@@ -178,6 +180,14 @@ class Run:
     def beats(self, words, gap=0):
         for word in words:
             self.beat(word, gap)
+
+    def dropped(self, count):
+        """Ill-formed beats back to back, sent by the testbench."""
+        for _ in range(count):
+            self.slice.beat(beat_word(1000, 16, [0] * 16, True, False),
+                            self.stamp)
+            self.stamp += 1
+        self.op(OP_DROPPED, count)
 
     def idle(self, cycles, scan=True):
         if scan:
@@ -360,8 +370,8 @@ def workload(seed=11):
     rng, adapter, table, decoys = base_setup(seed)
     wells = 1024
     rounds = 36
-    run = Run("workload", adapter, table, threshold=9, merge_age=6144,
-              age_limit=None)
+    run = Run("workload", adapter, table, threshold=9, merge_age=4096,
+              merge_entries=32, age_limit=4096)
 
     # reads of every well, at least three beats each
     plans = {}
@@ -386,20 +396,22 @@ def workload(seed=11):
                 return index, 16 * (beat - start)
         raise ValueError
 
-    # adapters at least 3,456 bases apart in the stream, 1,000 in a well
+    # Adapters 144 beats (2,304 bases) apart in the stream, the rated
+    # spacing of twelve engines. A well holds 576 bases, so it takes one
+    # adapter at most, and a taken well passes the adapter to the next one.
     stream_index = 600
-    last_in_well = {}
+    taken = set()
     adapters = 0
     while True:
-        stream_index += 216 + rng.below(48)
+        stream_index += 144
+        while stream_index % wells in taken:
+            stream_index += 1
         if stream_index >= wells * (rounds - 1):
             break
         well = stream_index % wells
         beat = stream_index // wells
         absolute = 16 * beat + rng.below(16)
-        if well in last_in_well and absolute - last_in_well[well] < 1000:
-            continue
-        last_in_well[well] = absolute
+        taken.add(well)
         index, offset = read_at(well, beat)
         kind = rng.below(10)
         edits = 0 if kind < 6 else (rng.between(1, 3) if kind < 9
@@ -437,28 +449,33 @@ def workload(seed=11):
     run.check_counters()
 
     # merge table occupancy and age margins, from the beat stamps
-    check_ages(run, words, adapter, table, 6144)
+    check_ages(run, words, adapter, table, 4096, 3100)
     run.adapters = adapters
+    run.spacing = 16 * (stream_index - 600) // adapters
     return run
 
 
-def check_ages(run, words, adapter, table, age):
+def check_ages(run, words, adapter, table, age, shortest):
     """Records must not change with the age limit cut by the queue delay."""
-    reference = sorted(run.slice.merge.records)
-    for limit in (age - 2800,):
+    # One adapter's hits come from up to four beats of its well, 3,072
+    # beats apart in the stream, so with an unbounded table the records
+    # hold from an age of `shortest` up. The RTL's boundaries open and
+    # close a queue delay later than these stamps, so its records match
+    # while that delay varies by less than age - shortest beats within one
+    # boundary. Splits from the full table are taken from the run's own
+    # 32-entry table at the same stamps.
+    reference = None
+    for limit in (shortest, age):
         trial = Slice(adapter, table, run.slice.threshold, age_limit=limit)
         for number, word in enumerate(words):
             trial.beat(word, number)
         trial.idle(stamp=len(words))
         trial.flush()
+        if reference is None:
+            reference = sorted(trial.merge.records)
         assert sorted(trial.merge.records) == reference, \
-            "%s: records depend on the age limit" % run.name
-    trial = Slice(adapter, table, run.slice.threshold, age_limit=age + 400)
-    for number, word in enumerate(words):
-        trial.beat(word, number)
-    run.peak_open = trial.merge.peak
-    assert trial.merge.peak <= 31, "%s: %d boundaries open" % (run.name,
-                                                               trial.merge.peak)
+            "%s: records depend on the age limit %d" % (run.name, limit)
+        run.peak_open = trial.merge.peak
 
 
 def saturate(seed=12):
@@ -1067,6 +1084,9 @@ def reset_core(seed=18):
         trial.flush()
         assert (sorted(trial.merge.records)
                 == sorted(run.slice.merge.records)) == same, threshold
+
+    # release cycle of the core reset, at twelve phases
+    run.op(OP_HOOK, HOOK_RELEASE, 12)
     return run
 
 
@@ -1330,6 +1350,70 @@ def seed_race(seed=22):
     return run
 
 
+def merge_wrap(seed=23):
+    """Boundaries aged past the 16-bit beat count while records are held."""
+    # MERGE_AGE is 65,535, so a boundary is due for a single beat before
+    # the age count wraps. All 32 entries are opened within a few hundred
+    # beats, and rec_ready is held low while they come due. The first
+    # boundary's record waits in the egress register and the second one's
+    # drain in the merge pipeline, so the other 30 pass their due beat and
+    # their ages wrap. Each must still leave as aged once the records flow,
+    # and the later hits of its adapter then open a second boundary instead
+    # of merging into the first. Dropped beats keep the lanes idle and still
+    # count as accepted beats.
+    rng, adapter, table, decoys = base_setup(seed)
+    age = 65535
+    wells = list(range(8, 40))
+    run = Run("merge_wrap", adapter, table, threshold=9, merge_age=age,
+              merge_entries=32, age_limit=age)
+    reads = {}
+    for well in wells:
+        while True:
+            read = Read(16 * 8, rng)
+            read.place(20, adapter)
+            words = read.beats(well, False)
+            trial = Slice(adapter, table, 9)
+            for word in words[:5]:
+                trial.beat(word)
+            first = sum(1 for result in trial.results if result.passed)
+            for word in words[5:]:
+                trial.beat(word)
+            later = sum(1 for result in trial.results if result.passed) - first
+            if first > 0 and later > 0:
+                break
+        reads[well] = words
+    early = [reads[well][beat] for beat in range(5) for well in wells]
+    late = [reads[well][beat] for beat in range(5, 8) for well in wells]
+
+    run.mark()
+    run.beats(early)
+    run.drain()
+    opened = run.stamp
+
+    # dropped beats up to 300 before the first boundary comes due, then
+    # rec_ready low across every due point and wrap
+    run.dropped(age - opened - 300)
+    run.op(OP_REC_READY, 2, 1200)
+    run.dropped(1600)
+    run.op(OP_REC_READY, 0)
+    run.dropped(600)
+    run.beats(late)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    assert run.slice.merge.splits == 0 and len(run.phases[0]) == 64
+
+    # without the wrap, each boundary would take its later hits
+    trial = Slice(adapter, table, 9)
+    for word in early + late:
+        trial.beat(word)
+    trial.flush()
+    assert len(trial.merge.records) == 32
+    return run
+
+
 def registers(seed=17):
     rng, adapter, table, decoys = base_setup(seed)
     run = Run("registers", adapter, table, threshold=9, merge_age=6144)
@@ -1364,6 +1448,7 @@ RUNS = {
     "registers": registers,
     "flag_order": flag_order,
     "seed_race": seed_race,
+    "merge_wrap": merge_wrap,
 }
 
 
@@ -1375,7 +1460,7 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.runs or RUNS:
         run = RUNS[name]()
-        if name != "workload" and run.slice.merge.entries is None:
+        if run.slice.merge.entries is None:
             assert run.slice.merge.peak <= 32, \
                 "%s: %d boundaries open at once" % (name, run.slice.merge.peak)
         run.write_files(os.path.join(arguments.out, name))
