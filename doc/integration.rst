@@ -60,6 +60,8 @@ power                       M8 and M9, bumps on M9                pd09, so5
 pin layers and positions    west, east and south edges            pd09
 ==========================  ====================================  ======================
 
+.. include:: pin_table.rst
+
 3. Clocking
 ===========
 
