@@ -202,6 +202,7 @@ include tools/eqcheck.mk
 include tools/checks.mk
 include model/cases.mk
 include murphi/model.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

@@ -1,0 +1,122 @@
+# ============================================================================
+#  handoff.mk    Hand-off views of every level from the routed layouts
+# ============================================================================
+
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_CHECK   = $(BUILD)/handoff_check
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES   = func shift
+STA            ?= sta
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+
+# ----------------------------------------------------------------------------
+#  Copies of the flow's own views
+# ----------------------------------------------------------------------------
+# $(1) level
+define handoff_copy_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc $(if $(filter asf_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: \
+	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef $(if $(filter asf_top,$(1)),$(VIEWS))
+	@mkdir -p $(HANDOFF)/$(1)
+	MODE=func HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_func)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_shift)
+endef
+
+# $(1) partition
+define handoff_partition_rules
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/asf_top/views/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/asf_top/views/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
+$(foreach block,$(PARTITIONS),$(eval $(call handoff_partition_rules,$(block))))
+
+# ----------------------------------------------------------------------------
+#  Slice timing models
+# ----------------------------------------------------------------------------
+# The slow session also writes an ideal-clock model beside the checks, which
+# the comparison reads to show the insertion in the port arcs.
+$(HANDOFF)/asf_top/asf_top_%.lib: flow/handoff_views.tcl $(COMMON_FLOW) $(SDC_asf_top) $(BUILD)/asf_top/9_final.odb \
+	    $(BUILD)/asf_top/final.spef $(VIEWS)
+	@mkdir -p $(@D) $(HANDOFF_CHECK)
+	CORNER=$* HANDOFF_DIR=$(HANDOFF)/asf_top $(if $(filter slow,$*),IDEAL_MODEL=$(HANDOFF_CHECK)/asf_top_slow_ideal.lib) \
+	$(call run_layout,asf_top,flow/handoff_views.tcl,handoff_views_$*)
+
+$(HANDOFF_CHECK)/asf_top_slow_ideal.lib: $(HANDOFF)/asf_top/asf_top_slow.lib
+
+# ----------------------------------------------------------------------------
+#  Read-back, comparison and index
+# ----------------------------------------------------------------------------
+# Each level's timing views are read in OpenSTA, one session per corner and
+# mode, its LEF and LVS netlist in OpenROAD, and its GDS in KLayout.
+HANDOFF_SESSIONS = slow-func typical-func fast-func slow-shift
+
+# $(1) level
+define handoff_check_rules
+$(HANDOFF_CHECK)/$(1).ok: $(call handoff_files,$(1)) $(if $(filter asf_top,$(1)),$(foreach block,$(PARTITIONS),$(call handoff_files,$(block)))) \
+	    flow/handoff_check.tcl flow/handoff_layout.tcl flow/handoff_gds.py
+	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $$@
+	@for session in $(HANDOFF_SESSIONS); do \
+	    corner=$$$${session%-*}; mode=$$$${session#*-}; \
+	    LEVEL=$(1) CORNER=$$$$corner MODE=$$$$mode HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$(1))" \
+	    BLOCKS="$(BLOCKS_$(1))" $(STA) -no_init -no_splash -exit flow/handoff_check.tcl \
+	        > $(HANDOFF_CHECK)/$(1)_$$$$session.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_$$$$session.log; exit 1; }; \
+	    tail -1 $(HANDOFF_CHECK)/$(1)_$$$$session.log; \
+	done
+	@LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
+	    DEF_FILE=$(BUILD)/$(1)/final.def $(OPENROAD) -no_init -exit flow/handoff_layout.tcl \
+	    > $(HANDOFF_CHECK)/$(1)_layout.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_layout.log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/$(1)_layout.log
+	@$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds $(1) $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def \
+	    > $(HANDOFF_CHECK)/$(1)_gds.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_gds.log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/$(1)_gds.log
+	@touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_check_rules,$(level))))
+
+$(HANDOFF)/compare.rpt: flow/handoff_compare.tcl $(HANDOFF_CHECK)/asf_top_slow_ideal.lib $(call handoff_files,asf_top) $(foreach block,$(PARTITIONS),$(call handoff_files,$(block)))
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK=$(HANDOFF_CHECK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(STA) -no_init -no_splash -exit flow/handoff_compare.tcl > $(HANDOFF_CHECK)/compare.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/compare.log; exit 1; }
+	@cat $@
+
+.PHONY: handoff handoff-views handoff-check
+handoff-views: $(HANDOFF_FILES)
+handoff-check: $(foreach level,$(LEVELS),$(HANDOFF_CHECK)/$(level).ok) $(HANDOFF)/compare.rpt
+
+handoff: handoff-check
+	$(PYTHON_EXE) flow/handoff_index.py $(HANDOFF) $(LEVELS)
+
+# Mean clock insertion at the slice's port registers, at SS and FF
+.PHONY: port-insertion
+port-insertion: $(BUILD)/asf_top/final.v $(BUILD)/asf_top/final.spef $(VIEWS)
+	PORT_VIEWS=$(BUILD)/asf_top/views PORT_TOP_NETLIST=$(BUILD)/asf_top/final.v PORT_TOP_SPEF=$(BUILD)/asf_top/final.spef \
+	CHECK_TOOL=$(shell command -v $(STA)) CHECK_BUILD=$(BUILD)/checks/port_insertion \
+	$(STA) -no_init -no_splash -exit scripts/port_insertion.tcl
+
+# Pin table of the integration notes, from the slice's routed DEF
+PIN_TABLE_RUN ?= pd09
+.PHONY: pin-table
+pin-table: $(BUILD)/asf_top/final.def scripts/pin_table.tcl $(SDC_asf_top)
+	tclsh scripts/pin_table.tcl $(BUILD)/asf_top/final.def $(SDC_asf_top) $(PIN_TABLE_RUN) doc/pin_table.rst

@@ -1,0 +1,128 @@
+# ============================================================================
+#  port_insertion.tcl    Clock insertion at the slice's port registers
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_pins.tcl]
+set check port_insertion
+
+# Port groups and the clock of their registers
+set groups {
+    bc   {clk  {bc_valid bc_ready bc_data[*]}}
+    rec  {clk  {rec_valid rec_ready rec_data[*]}}
+    ahb  {hclk {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp irq}}
+}
+
+# ----------------------------------------------------------------------------
+#  One corner
+# ----------------------------------------------------------------------------
+if {[info exists ::env(CHECK_MODE)]} {
+    set corner $::env(CHECK_CORNER)
+    set flow_home /opt/orfs/flow
+    if {[info exists ::env(FLOW_HOME)]} {
+        set flow_home $::env(FLOW_HOME)
+    }
+    set platform $flow_home/platforms/asap7
+    if {[info exists ::env(PLATFORM_DIR)]} {
+        set platform $::env(PLATFORM_DIR)
+    }
+    set kit_corner [dict get {slow SS fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz \
+                           AO_${vt}_${kit_corner}_nldm_211120.lib.gz OA_${vt}_${kit_corner}_nldm_211120.lib.gz \
+                           SEQ_${vt}_${kit_corner}_nldm_220123.lib] {
+            set path $platform/lib/NLDM/asap7sc7p5t_$group
+            if {![file readable $path]} {
+                check_fail $check "Liberty $path is missing"
+            }
+            read_liberty $path
+        }
+    }
+    set views [required_file $check PORT_VIEWS]
+    foreach block {asf_lane asf_verify} {
+        if {![file readable $views/${block}_$corner.lib]} {
+            check_fail $check "Liberty $views/${block}_$corner.lib is missing"
+        }
+        read_liberty $views/${block}_$corner.lib
+    }
+    read_verilog [required_file $check PORT_TOP_NETLIST]
+    if {[catch {link_design asf_top} message]} {
+        check_fail $check "link failed: $message"
+    }
+    read_spef [required_file $check PORT_TOP_SPEF]
+
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    if {[catch {read_sdc constraints/asf_top.sdc} message]} {
+        check_fail $check "SDC failed: $message"
+    }
+    set_propagated_clock [all_clocks]
+
+    # The tree itself is measured, without the OCV derates.
+    set_timing_derate -early 1.0 -cell_delay -net_delay
+    set_timing_derate -late 1.0 -cell_delay -net_delay
+
+    foreach {name group} $groups {
+        lassign $group clock patterns
+        set inputs {}
+        set outputs {}
+        foreach port [get_ports $patterns] {
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
+        }
+        set clock_pins {}
+        if {[llength $inputs]} {
+            set clock_pins [register_clock_pins $inputs in]
+        }
+        if {[llength $outputs]} {
+            set clock_pins [concat $clock_pins [register_clock_pins $outputs out]]
+        }
+        set unique {}
+        foreach pin $clock_pins {
+            if {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+                dict set unique [get_full_name $pin] $pin
+            }
+        }
+        if {[dict size $unique] == 0} {
+            check_fail $check "no $clock registers on the $name ports"
+        }
+        set values [arrivals $check [dict values $unique]]
+        puts "FIGURE ${name}_registers [llength $values]"
+        puts "FIGURE ${name}_mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]"
+        puts "FIGURE ${name}_min_ps [tcl::mathfunc::min {*}$values]"
+        puts "FIGURE ${name}_max_ps [tcl::mathfunc::max {*}$values]"
+    }
+    puts "SESSION DONE"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+#  SS and FF
+# ----------------------------------------------------------------------------
+set folder build/checks/port_insertion
+if {[info exists ::env(CHECK_BUILD)]} {
+    set folder $::env(CHECK_BUILD)
+}
+file mkdir $folder
+set report {}
+lappend report [format "%-6s %-8s %9s %10s %10s %10s" ports corner registers "mean ps" "min ps" "max ps"]
+foreach corner {slow fast} {
+    set figures [run_session $check [file normalize [info script]] func $corner $folder]
+    foreach {name group} $groups {
+        foreach figure {registers mean_ps min_ps max_ps} {
+            if {![dict exists $figures ${name}_$figure]} {
+                check_fail $check "$corner gave no ${name}_$figure"
+            }
+            puts "FIGURE ${name}_${figure}_$corner [dict get $figures ${name}_$figure]"
+        }
+        lappend report [format "%-6s %-8s %9d %10.1f %10.1f %10.1f" $name $corner [dict get $figures ${name}_registers] \
+                            [dict get $figures ${name}_mean_ps] [dict get $figures ${name}_min_ps] [dict get $figures ${name}_max_ps]]
+    }
+}
+puts ""
+puts [join $report \n]
+puts "$check: PASS mean insertion at the port registers at SS and FF"
+exit 0
