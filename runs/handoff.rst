@@ -1,0 +1,151 @@
+.. ==========================================================================
+.. handoff.rst : Hand-off views of run ho1 and their read-back
+.. ==========================================================================
+
+=============================================
+ho1 Hand-off views and their read-back
+=============================================
+
+The hand-off views of every level are built by ``make handoff`` from the
+routed databases into ``build/handoff``, with a README and a SHA-256
+manifest. Run ho1 built the layouts of commit 2a17dd6 with
+``make THREADS=3 gds`` and then the views and their read-back. At 3 threads
+the layouts are not those of pd09, which was built at 8, so the figures
+below are of ho1 only. The views will be built again on the final layouts.
+
+1. Views
+========
+
+Every level gets the files listed below, in a folder of its own.
+
+==================  =====================================================
+File                Source
+==================  =====================================================
+``LEVEL.gds``       copy of the flow's merged GDS
+``LEVEL.lef``       partitions: the flow's abstract; slice: written from
+                    the routed database with the same options
+``LEVEL_*.lib``     partitions: the flow's views; slice: written at SS,
+                    TT and FF, one corner a session
+``LEVEL.v``         routed netlist without fill and tap cells
+``LEVEL_lvs.v``     routed netlist with fill, taps and supply connections
+``LEVEL.spef``      the flow's extraction
+``LEVEL_MODE.sdc``  written by write_sdc in func and shift mode
+==================  =====================================================
+
+The constraints are written resolved, not copied, because the committed
+ones source the sign-off helper for their reference pins. The writer names
+the SS library on every driving cell, and that name is removed so that the
+SDC reads at TT and FF. The kit has one extraction rules file, so each
+level has exactly one SPEF, which sign-off also uses at every corner.
+
+2. Slice model and clock insertion
+==================================
+
+The slice's model carries the insertion from its clock pin to its port
+registers. It is written with clocks propagated, and a second copy with
+ideal clocks was written in the same session for comparison only. The
+worst bit of each port, timed through the model in a wrapper and through
+the routed top netlist with the partitions' models and the top SPEF, is
+listed below (``compare.rpt``, SS, 909 ps, port delays 0, no uncertainty
+or derates, all in ps).
+
+============================  ======  ======  =========  ======  ===========
+Figure                        Own     Model   Model-own  Ideal   Model-ideal
+============================  ======  ======  =========  ======  ===========
+bc_valid setup                -62.7   -62.7   0.0        262.1   -324.8
+bc_valid hold                 197.1   197.2   0.1        -141.1  338.3
+bc_data setup                 22.1    22.2    0.1        353.5   -331.3
+bc_data hold                  262.8   263.1   0.3        -81.5   344.6
+rec_ready setup               -82.4   -82.4   0.0        254.1   -336.5
+rec_ready hold                231.9   232.0   0.1        -109.0  341.0
+bc_ready clock to out, max    608.6   608.9   0.3        266.3   342.6
+rec_valid clock to out, max   603.2   603.5   0.3        259.9   343.6
+rec_data clock to out, max    634.8   635.1   0.3        283.3   351.8
+rec_data clock to out, min    463.7   463.8   0.1        128.2   335.6
+============================  ======  ======  =========  ======  ===========
+
+The difference from the ideal-clock model, 325 to 352 ps, lies within the
+insertion at those registers that ``make port-insertion`` gives at SS. Its
+figures, without OCV derates, are listed below.
+
+=======================  ==========  ========  ============  ========
+Registers                Count       Mean, SS  Range, SS     Mean, FF
+=======================  ==========  ========  ============  ========
+``bc_`` ports, clk       138         356.4     342.0-357.8   211.6
+``rec_`` ports, clk      65          362.2     346.4-370.0   219.7
+AHB ports, hclk          57 (FF 56)  153.9     152.2-155.1   86.7
+=======================  ==========  ========  ============  ========
+
+The first model was written with the constraints' 5% OCV derates in place,
+as the partitions' views are. Its setup and hold arcs then came out 22 to
+32 ps above the slice's own timing at every input, while its output arcs
+matched within 0.3 ps, so the writer folds the derates into the checks
+only. The slice's models are now written with the derates at 1.0, which
+gave the agreement above. The partitions' views were left as the flow
+writes them.
+
+3. Read-back
+============
+
+Each view was read once in the tool that consumes it. The timing views
+were read in OpenSTA at SS, TT and FF in func mode and at SS in shift mode,
+with the netlist linked to the kit's, the memories' and the partitions'
+Liberty, the SPEF and the written SDC. Every loaded driver was annotated
+(20 to 34 drivers with no load have no extracted net), check_setup was
+clean in func mode, and the worst slack is listed below against the flow's
+own final report, in ps.
+
+==========  ===============  ===============  ===============  ===============
+Level       Setup SS         Hold SS          Setup FF         Hold FF
+==========  ===============  ===============  ===============  ===============
+asf_lane    43.9 (43.6)      31.5 (31.5)      177.0 (167.4)    12.7 (12.2)
+asf_verify  47.1 (46.8)      35.7 (35.5)      192.4 (173.0)    11.1 (11.1)
+asf_top     49.2 (48.1)      26.5 (26.4)      241.5 (229.0)    10.7 (10.7)
+==========  ===============  ===============  ===============  ===============
+
+The flow's figures, in parentheses, come from one session with both corners
+loaded, in which the reference pins were chosen before the parasitics were
+read. Setup at FF differs by 10 to 19 ps for that reason or another not
+found, and was not followed further, since it is not the binding corner.
+In shift mode the case analysis leaves 5,360 to 9,914 functional endpoints
+unconstrained, which the check counts and passes.
+
+The abstracts were read in OpenROAD with the technology and cell LEF. The
+outline equals the DEF's die, every port of the netlist has a pin, VDD and
+VSS are supply pins, and every pin shape of the DEF is in the abstract.
+The LVS netlists linked against the LEF with the DEF's instance count. The
+GDS files were read in KLayout, each with one top cell within the die and
+with the slice holding four asf_lane and one asf_verify. The table below
+gives the abstracts and the instance counts of the LVS netlists.
+
+==========  ==================  ======  ====================  =============  ============
+Level       Abstract (um)       Pins    Obstructions          Instances      Fill and tap
+==========  ==================  ======  ====================  =============  ============
+asf_lane    166.10 x 89.91      282     M1 to M6, implants    204,898        179,176
+asf_verify  66.31 x 191.70      862     M1 to M6, implants    182,601        153,393
+asf_top     447.12 x 223.56     255     M1 to M9, implants    594,043        570,498
+==========  ==================  ======  ====================  =============  ============
+
+Each read-back was seen to fail once on a bad input: a SPEF cut short
+(syntax error) and one with a loaded net removed (driver with 2 loads and
+no parasitics), an abstract without the pin ``cand_valid``, the verify GDS
+given as the lane's, and, for the pin table, constraints without the
+``rec_data`` output budget and a DEF without its PINS section.
+
+4. Open items
+=============
+
+* The partitions' views carry the 5% derates in their setup and hold arcs,
+  as the slice's first model showed, so the top's sign-off applies them
+  twice on partition inputs. This is pessimistic only and was left as
+  signed off.
+* The model writer leaves out exceptions with -through or -to, so the
+  slice model times the clk and hclk crossings and rst_n as ordinary paths.
+* Memory arcs rest on typical-only memory views at every corner and are
+  estimates.
+* The slice's M9 obstruction covers the whole outline around the supply
+  pins, so the chip can't route over the slice on M8 or M9.
+* ``make port-insertion`` takes about 7.5 minutes in OpenSTA and found 57
+  AHB port registers at SS against 56 at FF. The cause was not found.
+* No LVS was run on the LVS netlists, and the GDS read-back checks
+  structure, not DRC.
