@@ -229,6 +229,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include model/cases.mk
 include murphi/model.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 #  Continuous integration
