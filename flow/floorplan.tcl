@@ -88,6 +88,61 @@ puts $outline [format "%-16s %10.3f" "utilization" \
 close $outline
 
 # ----------------------------------------------------------------------------
+#  Pins by script
+# ----------------------------------------------------------------------------
+# Ports of a bus from bit 0 up, then the ports given
+proc bus_ports {name width args} {
+    set ports {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend ports "$name\[$bit\]"
+    }
+    concat $ports $args
+}
+
+# Places one pin on an edge of the die, its centre on the track of the layer
+# nearest to position (um along the edge)
+proc place_edge_pin {port layer edge position} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$edge in {left right}} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    set along [expr {($origin + round(($position * $dbu - $origin) / double($step)) * $step) / double($dbu)}]
+    set location [dict get [list \
+        left   [list 0 $along] \
+        right  [list [expr {[$die xMax] / double($dbu)}] $along] \
+        bottom [list $along 0] \
+        top    [list $along [expr {[$die yMax] / double($dbu)}]]] $edge]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+# Places ports in the order given along an edge from start (um), a pitch
+# apart; the pitch must be a whole number of tracks.
+proc place_bus {ports layer edge start pitch} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$edge in {left right}} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    set pitch_dbu [expr {round($pitch * $dbu)}]
+    if {$pitch_dbu % $step} {
+        error "pitch $pitch um is no whole number of $layer tracks"
+    }
+    set position [expr {$origin + round(($start * $dbu - $origin) / double($step)) * $step}]
+    foreach port $ports {
+        place_edge_pin $port $layer $edge [expr {$position / double($dbu)}]
+        incr position $pitch_dbu
+    }
+}
+
+# ----------------------------------------------------------------------------
 #  Macros and pins
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/$level/macros.tcl
