@@ -35,6 +35,11 @@ BLOCKS_asf_top      = asf_lane asf_verify
 SDC_asf_top         = constraints/asf_top.sdc
 RESETS_asf_top      = rst_n hresetn
 
+# Verify's candidate pins face the lanes' as the slice places them, so its
+# floorplan reads the slice's outline script and the lane's view.
+FLOORPLAN_INPUTS_asf_verify = flow/asf_top/outline.tcl $(BUILD)/asf_top/views/asf_lane.lef
+FLOORPLAN_INPUTS_asf_top    = flow/asf_top/outline.tcl $(VIEWS)
+
 # ----------------------------------------------------------------------------
 #  Content hashes
 # ----------------------------------------------------------------------------
@@ -87,7 +92,7 @@ COMMON_FLOW = flow/setup.tcl
 
 # $(1) level
 define layout_rules
-$(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(if $(filter asf_top,$(1)),flow/asf_top/outline.tcl $(VIEWS)))
+$(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(FLOORPLAN_INPUTS_$(1)))
 	@mkdir -p $$(@D)
 	$$(call run_layout,$(1),flow/floorplan.tcl,1_floorplan)
 

@@ -61,6 +61,9 @@ switch $level {
     }
     asf_top {
         source $::env(FLOW_DIR)/asf_top/outline.tcl
+        set outline [slice_outline]
+        set die_width [dict get $outline die_width]
+        set die_height [dict get $outline die_height]
     }
 }
 if {$level ne "asf_top"} {
