@@ -123,8 +123,9 @@ if {$level eq "asf_top"} {
 #  Pin sides
 # ----------------------------------------------------------------------------
 set sides {
-    asf_lane   {cand_* right beat_* top seed_* top clk bottom_east rst_n bottom_east scan_* bottom_east}
-    asf_verify {cand0_* left cand1_* left cand2_* right cand3_* right res_* right clk bottom_centre}
+    asf_lane   {cand_* right beat_* top seed_* top cfg_* top stat_* top clk bottom_east rst_n bottom_east scan_* bottom_east}
+    asf_verify {cand0_* left cand1_* left cand2_* right cand3_* right res_* right clk bottom_centre
+                rst_n bottom scan_* bottom cfg_* bottom stat_* bottom engine_count* bottom}
     asf_top    {bc_* left rec_* right clk bottom_centre h* bottom scan_* bottom rst_n bottom test_mode bottom irq bottom}
 }
 proc side_of {box width height} {
@@ -157,6 +158,201 @@ foreach port [$block getBTerms] {
 verdict [expr {![llength $misplaced]}] "pins on their edges [lrange $misplaced 0 5]"
 if {$level eq "asf_top"} {
     verdict [expr {$north == 0}] "no pin on the north edge ($north)"
+}
+
+# ----------------------------------------------------------------------------
+#  Buses in bit order
+# ----------------------------------------------------------------------------
+# A bus runs along its edge in the order listed, each pin one pitch from the
+# last and on a track of its layer. Buses of verify that face a mirrored lane
+# run downwards.
+proc bits {name width args} {
+    set ports {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend ports "$name\[$bit\]"
+    }
+    concat $ports $args
+}
+
+# Layer name and centre {x y} in database units of a port's single pin shape
+proc pin_shape {port} {
+    set shapes {}
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $shapes
+}
+
+proc track_step {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$axis eq "y"} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    list $origin $step
+}
+
+proc check_bus {label ports direction} {
+    global block width height
+    set problems {}
+    set layers {}
+    set sides {}
+    set positions {}
+    foreach name $ports {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            lappend problems "$name missing"
+            continue
+        }
+        set shapes [pin_shape $port]
+        if {[llength $shapes] != 1} {
+            lappend problems "$name has [llength $shapes] shapes"
+            continue
+        }
+        lassign [lindex $shapes 0] layer x y
+        lappend layers $layer
+        lappend sides [side_of [$port getBBox] $width $height]
+        lappend positions [expr {[string match *left* [lindex $sides end]] || [string match *right* [lindex $sides end]] ? $y : $x}]
+    }
+    if {[llength $problems]} {
+        verdict 0 "$label in bit order: [lrange $problems 0 3]"
+        return
+    }
+    set layers [lsort -unique $layers]
+    set sides [lsort -unique $sides]
+    if {[llength $layers] != 1 || [llength $sides] != 1} {
+        verdict 0 "$label in bit order: layers $layers, edges $sides"
+        return
+    }
+    lassign [track_step $layers [expr {$sides in {left right} ? "y" : "x"}]] origin step
+
+    set count [llength $positions]
+    set first [lindex $positions 0]
+    set pitch [expr {([lindex $positions end] - $first) / double($count - 1)}]
+    set reversed {}
+    set off_pitch {}
+    set off_track {}
+    for {set index 0} {$index < $count} {incr index} {
+        set position [lindex $positions $index]
+        if {$index > 0 && ($position - [lindex $positions [expr {$index - 1}]]) * $direction <= 0} {
+            lappend reversed [lindex $ports $index]
+        }
+        if {abs($position - ($first + $index * $pitch)) > 1} {
+            lappend off_pitch [lindex $ports $index]
+        }
+        if {($position - $origin) % $step} {
+            lappend off_track [lindex $ports $index]
+        }
+    }
+    set ok [expr {$pitch * $direction >= 2 * $step && ![llength $reversed] && ![llength $off_pitch]
+                  && ![llength $off_track] && round(abs($pitch)) % $step == 0}]
+    set text [format "%s in bit order, %d pins on %s at the %s edge, pitch %.3f um" \
+                  $label $count $layers $sides [expr {$pitch / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    if {[llength $reversed]} { append text ", out of order at [lrange $reversed 0 3]" }
+    if {[llength $off_pitch]} { append text ", [llength $off_pitch] off the pitch [lrange $off_pitch 0 3]" }
+    if {[llength $off_track]} { append text ", [llength $off_track] off the tracks [lrange $off_track 0 3]" }
+    verdict $ok $text
+}
+
+if {$level eq "asf_lane"} {
+    check_bus cand_* [bits cand_data 168 cand_valid cand_ready] 1
+    check_bus beat_* [concat beat_valid beat_ready [bits beat_data 62]] 1
+    check_bus seed_* [concat seed_we [bits seed_addr 6] [bits seed_wdata 28]] 1
+}
+if {$level eq "asf_verify"} {
+    foreach lane {0 1 2 3} direction {1 -1 1 -1} {
+        check_bus cand${lane}_* [bits cand${lane}_data 168 cand${lane}_valid cand${lane}_ready] $direction
+    }
+    check_bus res_* [bits res_data 57 res_valid res_ready] 1
+}
+
+# ----------------------------------------------------------------------------
+#  Candidate pins face their lanes
+# ----------------------------------------------------------------------------
+# Every lane pin and the verify pin of the same bit lie on one track of the
+# slice, on the edges that face each other, so the bit crosses the channel
+# straight. The tolerance is a few database units.
+proc term_shape {inst name} {
+    set term [$inst findITerm $name]
+    if {$term eq "NULL"} {
+        return {}
+    }
+    set box [$term getBBox]
+    set layers {}
+    foreach pin [[$term getMTerm] getMPins] {
+        foreach shape [$pin getGeometry] {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    list [lsort -unique $layers] [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {$level eq "asf_top"} {
+    set tolerance 5
+    set verify [$block findInst u_verify]
+    set verify_box [$verify getBBox]
+    foreach lane {0 1 2 3} {
+        set inst [$block findInst u_lane$lane]
+        set lane_box [$inst getBBox]
+        set west [expr {[$lane_box xMax] <= [$verify_box xMin]}]
+        set channel [expr {$west ? [$verify_box xMin] - [$lane_box xMax] : [$lane_box xMin] - [$verify_box xMax]}]
+        set facing 0
+        set misses {}
+        set worst 0
+        foreach name [bits cand_data 168 cand_valid cand_ready] {
+            set lane_shape [term_shape $inst $name]
+            set verify_shape [term_shape $verify [regsub {^cand_} $name cand${lane}_]]
+            if {![llength $lane_shape] || ![llength $verify_shape]} {
+                lappend misses "$name:missing"
+                continue
+            }
+            lassign $lane_shape lane_layer lane_left lane_right lane_y
+            lassign $verify_shape verify_layer verify_left verify_right verify_y
+            set gap [expr {$west ? $verify_left - $lane_right : $lane_left - $verify_right}]
+            lassign [track_step $lane_layer y] origin step
+            set offset [expr {abs($lane_y - $verify_y)}]
+            set worst [expr {max($worst, $offset)}]
+            if {$lane_layer ne $verify_layer || [llength $lane_layer] != 1 || $offset > $tolerance
+                || abs($gap - $channel) > $tolerance || ($lane_y - $origin) % $step} {
+                lappend misses "$name:[um [expr {$verify_y - $lane_y}]]"
+            } else {
+                incr facing
+            }
+        }
+        verdict [expr {![llength $misses]}] [format "u_lane%d faces cand%d_* straight across %.3f um, %d of 170 bits, worst %.3f um off %s" \
+            $lane $lane [um $channel] $facing [um $worst] [lrange $misses 0 3]]
+    }
+
+    # Results into the channel between lanes 2 and 3, the lanes' outer
+    # buses on the slice's north and south channels
+    set low [[[$block findInst u_lane3] getBBox] yMax]
+    set high [[[$block findInst u_lane2] getBBox] yMin]
+    set outside {}
+    foreach name [bits res_data 57 res_valid res_ready] {
+        set shape [term_shape $verify $name]
+        if {![llength $shape] || [lindex $shape 3] <= $low || [lindex $shape 3] >= $high} {
+            lappend outside $name
+        }
+    }
+    verdict [expr {![llength $outside]}] "res_* face the channel between u_lane2 and u_lane3 [lrange $outside 0 3]"
+
+    foreach lane {0 1 2 3} outward {north south north south} {
+        set inst [$block findInst u_lane$lane]
+        set box [$inst getBBox]
+        set edge_y [expr {$outward eq "north" ? [$box yMax] : [$box yMin]}]
+        set inward {}
+        foreach name [concat beat_valid beat_ready [bits beat_data 62] seed_we [bits seed_addr 6] [bits seed_wdata 28]] {
+            set term [$inst findITerm $name]
+            if {$term eq "NULL" || ([[$term getBBox] yMin] != $edge_y && [[$term getBBox] yMax] != $edge_y)} {
+                lappend inward $name
+            }
+        }
+        verdict [expr {![llength $inward]}] "u_lane$lane beats and seeds on its $outward edge [lrange $inward 0 3]"
+    }
 }
 
 # ----------------------------------------------------------------------------
