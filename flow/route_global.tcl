@@ -23,6 +23,9 @@ set_global_routing_layer_adjustment M4-$top_routing_layer 0.20
 # ----------------------------------------------------------------------------
 #  Route
 # ----------------------------------------------------------------------------
+# The router writes its congestion report only where it finds congestion, so
+# the report of an earlier run is removed first.
+file delete -force $build/congestion.rpt
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 7_route_global_before
