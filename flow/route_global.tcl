@@ -34,15 +34,17 @@ report_stage 7_route_global_before
 #  Repair on routed wires
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-# Scan enable is constant under the timer in both modes, so its tree shows
-# no slew to repair; it is set free for this repair and held again after.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and the top's test mode are constant under the timer in both
+# modes, so their trees show no slew to repair; they are set free for this
+# repair and held again after.
+set held_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $held_ports
 # The top's channel nets come out longer after detailed routing than the
 # global router estimates them, and eight missed the 320 ps slew limit by up
 # to 19 ps at a 15% margin, so the top repairs with a wider one.
 set slew_margin [dict get {asf_lane 15 asf_verify 15 asf_top 30} $level]
 repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $held_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 detailed_placement
