@@ -19,6 +19,21 @@ set check_corners {slow typical fast}
 # ----------------------------------------------------------------------------
 #  Figures of one mode at one corner
 # ----------------------------------------------------------------------------
+# Slew, capacitance and fanout counted with scan enable and test mode free,
+# because sign-off reads their trees though the modes hold them constant,
+# and against 90% of the slew limit, because sign-off's extraction read the
+# top's scan-enable nets 5% slower than the flow's (334 ps against 320).
+proc limit_violations {mode} {
+    set case_ports [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis $case_ports
+    set_max_transition 288 [current_design]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                     + [sta::max_fanout_violation_count]}]
+    set_max_transition 320 [current_design]
+    set_case_analysis [expr {$mode eq "shift"}] $case_ports
+    return $count
+}
+
 # Each figure is taken from the timer, so a mode or corner that loses its
 # clock or its constraints reads as an error, never as zero violations.
 proc measure {mode corner} {
@@ -38,8 +53,13 @@ proc measure {mode corner} {
             [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]] \
             [sta::endpoint_violation_count $side]
     }
+    set case_ports [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis $case_ports
+    set_max_transition 288 [current_design]
     lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::max_fanout_violation_count]
+    set_max_transition 320 [current_design]
+    set_case_analysis [expr {$mode eq "shift"}] $case_ports
     return $figures
 }
 
@@ -136,8 +156,7 @@ if {$step eq "repair"} {
     }
     set setup_fails [expr {[sta::endpoint_violation_count max] > 0}]
     set hold_fails [expr {[sta::endpoint_violation_count min] > 0}]
-    set limit_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                           + [sta::max_fanout_violation_count] > 0}]
+    set limit_fails [expr {[limit_violations $mode] > 0}]
     puts $changes "failing setup $setup_fails hold $hold_fails limits $limit_fails"
 }
 
@@ -157,12 +176,13 @@ if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
     #  Sizing first, then buffers
     # --------------------------------------------------------------------
     global_route -start_incremental
-    # Scan enable is constant under the timer in both modes, so it is set
-    # free for this repair, as at global route.
+    # Scan enable and test mode are constant under the timer in both modes,
+    # so they are set free for this repair, as at global route.
     if {$limit_fails} {
-        unset_case_analysis [get_ports scan_en]
+        set case_ports [get_ports -quiet {scan_en test_mode}]
+        unset_case_analysis $case_ports
         repair_design -slew_margin 10 -cap_margin 10
-        set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+        set_case_analysis [expr {$mode eq "shift"}] $case_ports
     }
     if {$setup_fails} {
         repair_timing -setup -setup_margin 5 -skip_buffering
