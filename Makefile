@@ -211,6 +211,8 @@ views: $(VIEWS)
 #  Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF ?= signoff
+# For example --record, to renew runs/signoff.csv, or --release
+SIGNOFF_FLAGS ?=
 GDS      = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 # Partitions go first, because the top's check of its levels reads their
@@ -221,7 +223,7 @@ gds: $(GDS)
 signoff: $(GDS)
 	@failed=""; \
 	for level in $(PARTITIONS) asf_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
