@@ -12,7 +12,7 @@ Viridian-ASF design review
 The plan of the slice was reviewed against its requirements before design
 work began, and the specification was reviewed again after the merge and
 reset rules had been written. Findings R1 to R12 come from the first review
-and S1 to S4 from the second. Findings L1 to L6 were found later, while the
+and S1 to S4 from the second. Findings L1 to L7 were found later, while the
 RTL was written, by model checking, on the testbench and in the layout runs.
 Each is listed below with its failing case, its severity, its fix and the
 run that must show the fix. Section numbers refer to the Viridian-ASF
@@ -223,6 +223,17 @@ other runs in the last column.
        memories under 10 um tall at 1.08 um. The specification is not
        changed.
      - sign-off ir check of the lane, 0.356% in run so4
+   * - L7
+     - The pin placer put each candidate bus of the lane and verify in no
+       bit order and at other heights on the two sides, so every bit turned
+       in its channel. The top's global route used more than the adjusted
+       capacity on 314 gcell edges, 208 of the congested gcells in the east
+       channel (run pd10a).
+     - minor
+     - The partitions' buses are placed by script in bit order at a fixed
+       pitch, and verify's candidate pins face the lanes' pins where the
+       slice places the lanes (section 9).
+     - layout run pd10d, floorplan check
 
 2. Runs made
 ============
@@ -266,3 +277,7 @@ their result and where the figures are recorded.
    * - sign-off ir check
      - 0.80% at the lane's seed memories before the fix of L6
      - L6
+   * - layout runs pd10a to pd10d
+     - 314 gcell edges over the adjusted capacity at the top before the
+       fix of L7, 2 after it (pd10 Partition buses in bit order, section 3)
+     - L7

@@ -565,11 +565,30 @@ pd09. The outline is fixed from RTL freeze on.
 
 Channels between partitions are at most 12 um wide. The channel between the
 lane rows and the two channels beside verify are laid 0.1 um under 12 um,
-because placement snaps each partition to the site grid (11.93 um at most in
-run pd09). The west region
+because each partition's origin is moved up onto the slice's M4 and M5
+tracks (11.93 um at most in runs pd09 and pd10d). The west region
 (ingress) and the east region (merge and egress) take the rounding and are
 about 12.3 um wide. The extra height goes to the north and south channels,
 between the lanes and the die edge, which are about 15.9 um.
+
+The partitions' buses are placed in bit order at a fixed pitch, as listed
+below. In each partition's own frame bit 0 is lowest on a side edge and
+westmost on the lane's outer edge, except on verify's buses of lanes 1 and
+3, which run downwards because MX and R180 flip the lane's edge. Each
+candidate pin of verify lies on the M4 track of its lane's pin, so every bit
+crosses its channel straight. Clock, reset, scan and verify's configuration
+and status pins are placed by the pin placer.
+
+============================  ==============  =====  =========  ====================================
+Bus                           Edge            Layer  Pitch      Place
+============================  ==============  =====  =========  ====================================
+lane ``cand_*``               verify-facing   M4     0.144 um   from the foot of the edge
+verify ``candN_*``            facing lane N   M4     0.144 um   on the tracks of lane N's pins
+verify ``res_*``              east            M4     0.144 um   middle of the channel between
+                                                                lanes 2 and 3
+lane ``seed_*``, ``beat_*``   outer           M5     0.432 um   seeds over the seed memories, then
+                                                                beats, enable and status
+============================  ==============  =====  =========  ====================================
 
 Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
 Starting utilization is 52% in each partition (51.97% in both after the
