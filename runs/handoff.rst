@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. handoff.rst : Hand-off views of run ho1 and their read-back
+.. handoff.rst : Hand-off views and their read-back
 .. ==========================================================================
 
-=============================================
-ho1 Hand-off views and their read-back
-=============================================
+==================================
+Hand-off views and their read-back
+==================================
 
 The hand-off views of every level are built by ``make handoff`` from the
 routed databases into ``build/handoff``, with a README and a SHA-256
@@ -149,3 +149,44 @@ given as the lane's, and, for the pin table, constraints without the
   AHB port registers at SS against 56 at FF. The cause was not found.
 * No LVS was run on the LVS netlists, and the GDS read-back checks
   structure, not DRC.
+
+Final layouts
+=============
+
+``make handoff`` was run again on layout run pd14 in the working build,
+whose final DEF of every level equals that of the two clean rebuilds of
+commit e997223 (run record pd14). Every view read back without error
+(``build/handoff_check/*.ok`` for all three levels). The manifest names
+commit b6a3208 with one tracked document changed, which no view reads. The
+views were not built again from the clean checkout itself. The slice's
+Liberty against its own timing at SS is listed below, in ps.
+
+.. code-block:: text
+
+   figure                             own     model model-own     ideal   model-ideal
+   bc_valid setup                   -56.3     -56.4      -0.1     262.5        -318.9
+   bc_valid hold                    231.2     231.2       0.0    -117.0         348.2
+   bc_data setup                     -5.2      -4.9       0.3     335.6        -340.5
+   bc_data hold                     269.9     270.0       0.1     -78.0         348.0
+   rec_ready setup                 -103.2    -103.3      -0.1     235.0        -338.3
+   rec_ready hold                   190.3     190.4       0.1    -161.1         351.5
+   bc_ready clock to out, max       627.8     628.2       0.4     276.5         351.7
+   bc_ready clock to out, min       592.1     591.8      -0.3     253.8         338.0
+   rec_valid clock to out, max      582.9     583.1       0.2     220.9         362.2
+   rec_valid clock to out, min      556.2     555.9      -0.3     208.2         347.7
+   rec_data clock to out, max       608.4     608.6       0.2     253.4         355.2
+   rec_data clock to out, min       478.0     477.7      -0.3     137.4         340.3
+
+The manifest opens as follows (32 files in all).
+
+.. code-block:: text
+
+   commit b6a3208db4f98ef7f8430a9f730ce2a1ccb057f5
+   tree dirty, 1 tracked files changed:
+      M runs/rebudget.rst
+   
+   a9bf2100b66039912550c94b5b443d0faed630b7765ac4399e1b62f6aa730bfc  asf_lane/asf_lane.gds
+   003ed0eda49dcb2d5dd8bf96143ce455fcc08772f3da7c6ab0c7dae17ea14eda  asf_lane/asf_lane.lef
+   fb19dee8dae9fb2a69d4b7cfc5523f72143048a2d1de33239bd0c2d534e8e047  asf_lane/asf_lane.spef
+   7c11a2e0cb3d0052a3f2fbb818052b7c7e97ad16f1525ac0b5d431c7ca3d60d5  asf_lane/asf_lane.v
+   5b26c5773371f5ee217d09c5935fe725e684b4fce74328273dd1d4eb18ab2fcf  asf_lane/asf_lane_fast.lib

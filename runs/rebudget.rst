@@ -121,31 +121,98 @@ one group the two worst parts would overrun the cycle by 36 ps.
 
 The flat slack of each lane instance is listed below, as the worst of every
 path that ends in the instance or leaves it, in func mode. The figures
-before are from the layouts named above. The figures after are from ``make check-rebudget`` on layout run pd09, the
-layouts that were signed off. Every level was rebuilt from synthesis with the
-new budgets in pd07, and pd08 and pd09 changed only the lane's grid and the
-top's slew repair. Every candidate bus keeps 315 to 362 ps of setup slack at
-SS, and flat timing of the whole slice passes with 39.2 ps of setup and
-8.7 ps of hold slack.
+before are from the layouts named above. The figures after are from ``make
+check-rebudget`` on layout run pd14, the final layouts. Every level was
+rebuilt from synthesis on the new budgets from pd07 on, and later runs
+changed the flow, the pins and the repair, never the budgets. Flat timing
+of the whole slice on pd14 passes with 77.3 ps of setup and 4.6 ps of hold
+slack.
 
 ========  ===============  ==============  ===============  ==============
 Instance  Setup SS before  Hold FF before  Setup SS after   Hold FF after
 ========  ===============  ==============  ===============  ==============
-u_lane0   43.8 ps          11.8 ps         39.2 ps          12.7 ps
-u_lane1   53.8 ps          11.8 ps         39.6 ps          12.7 ps
-u_lane2   53.8 ps          11.8 ps         40.7 ps          12.7 ps
-u_lane3   49.8 ps          11.8 ps         43.6 ps          12.7 ps
+u_lane0   43.8 ps          11.8 ps         77.3 ps          10.7 ps
+u_lane1   53.8 ps          11.8 ps         78.0 ps          10.7 ps
+u_lane2   53.8 ps          11.8 ps         87.3 ps          10.7 ps
+u_lane3   49.8 ps          11.8 ps         83.0 ps          10.7 ps
 ========  ===============  ==============  ===============  ==============
 
-5. Checks
+5. Hold budgets
+===============
+
+Every partition port keeps a minimum delay of 0 ps, so each partition
+takes its inputs to change as early as its own mean clock arrival and must
+meet hold on that alone. The budgets are safe when the data at a
+partition's input pins never changes before that arrival in flat timing.
+The table below gives, for each interface of each instance, the flat hold
+slack at FF in func mode and the earliest data change at the capturing
+partition's pins after its mean clock arrival (early). ``make
+check-rebudget`` fails when either is negative.
+
+================  ========  ========  ==========  =========
+Interface         Launch    Capture   Slack (ps)  Early (ps)
+================  ========  ========  ==========  =========
+``cand0``         u_lane0   u_verify  60.0        35.3
+``ready0``        u_verify  u_lane0   80.5        51.5
+``beat_valid0``   top       u_lane0   143.7       110.6
+``beat_data0``    top       u_lane0   77.3        44.2
+``seed0``         top       u_lane0   52.7        25.9
+``cfg0``          top       u_lane0   96.6        57.7
+``reset0``        top       u_lane0   86.2        32.9
+``beat_ready0``   u_lane0   top       113.2       -
+``stat0``         u_lane0   top       136.6       -
+``cand1``         u_lane1   u_verify  59.4        35.0
+``ready1``        u_verify  u_lane1   90.4        61.2
+``beat_valid1``   top       u_lane1   81.5        50.0
+``beat_data1``    top       u_lane1   73.3        44.4
+``seed1``         top       u_lane1   62.8        35.5
+``cfg1``          top       u_lane1   75.1        42.7
+``reset1``        top       u_lane1   103.4       49.1
+``beat_ready1``   u_lane1   top       91.9        -
+``stat1``         u_lane1   top       91.8        -
+``cand2``         u_lane2   u_verify  63.2        36.1
+``ready2``        u_verify  u_lane2   87.2        58.1
+``beat_valid2``   top       u_lane2   138.3       106.6
+``beat_data2``    top       u_lane2   122.6       88.2
+``seed2``         top       u_lane2   59.4        31.7
+``cfg2``          top       u_lane2   107.0       67.6
+``reset2``        top       u_lane2   139.0       80.4
+``beat_ready2``   u_lane2   top       123.7       -
+``stat2``         u_lane2   top       133.4       -
+``cand3``         u_lane3   u_verify  65.1        36.5
+``ready3``        u_verify  u_lane3   81.5        52.4
+``beat_valid3``   top       u_lane3   193.8       156.5
+``beat_data3``    top       u_lane3   136.2       104.6
+``seed3``         top       u_lane3   57.2        33.6
+``cfg3``          top       u_lane3   102.0       68.0
+``reset3``        top       u_lane3   115.7       58.0
+``beat_ready3``   u_lane3   top       106.8       -
+``stat3``         u_lane3   top       60.2        -
+``result``        u_verify  top       70.8        -
+``result_ready``  top       u_verify  86.1        50.8
+``verify_cfg``    top       u_verify  71.1        40.5
+``verify_reset``  top       u_verify  81.0        40.9
+``verify_stat``   u_verify  top       83.9        -
+================  ========  ========  ==========  =========
+
+The data changes 25.9 ps or more after the capturing partition's mean
+clock at every interface, so the 0 ps minimum delays are safe, with that
+much to spare. The spare time is padding: each partition pads its inputs
+for hold as if the data changed at 0 ps. Run pd13 counts 3,203 hold buffers
+on partition and slice inputs, 1,914 of them on verify's candidate inputs.
+The specification's single rebudget leaves the hold budgets as they are.
+
+6. Checks
 =========
 
 Each partition's own timer, run on its routed netlist and SPEF at SS with
-the new constraints, met every port group. The least slack was 4.4 ps on
-the lane's ``beat_data``, 8.2 ps on its ``rst_n`` and 10.5 ps on its
-``cfg_enable``, and 25.0 ps on verify's ``cfg_*``. That session is not part
-of the project. No partition was rebuilt and no sign-off check was run on
-the new budgets. The rule measures each partition's part on the flat
-timer, so its own timer can differ by some picoseconds (its input driver
-is the constraints' buffer, and its reference register is not the mean).
-The hold budgets were not derived from flat timing.
+the new constraints, met every port group at the time of the rebudget. The
+least slack was 4.4 ps on the lane's ``beat_data``, 8.2 ps on its
+``rst_n`` and 10.5 ps on its ``cfg_enable``, and 25.0 ps on verify's
+``cfg_*``. That session is not part of the project. Every partition was
+rebuilt on the new budgets from pd07 on, and its whole sign-off (slack at
+SS, TT and FF in func and shift with its ports against these budgets)
+passed in the clean-checkout sign-off of pd14. The rule measures each
+partition's part on the flat timer, so its own timer can differ by some
+picoseconds (its input driver is the constraints' buffer, and its
+reference register is not the mean).
