@@ -56,6 +56,9 @@ pd12a   asf_lane    GDS             54.2       0.0       1.2        --          
 pd13    asf_lane    GDS             44.2       0.0       12.3       0 (0)         0      7,954       pd13_cell_growth
 pd13    asf_verify  GDS             36.2       0.0       9.1        0 (1)         0      6,927       pd13_cell_growth
 pd13    asf_top     GDS             64.5       0.0       6.4        0 (483)       0      75,749      pd13_cell_growth
+pd14    asf_lane    GDS             93.7       0.0       8.1        0 (0)         0      7,818       pd14_clean_rebuild
+pd14    asf_verify  GDS             76.1       0.0       8.2        0 (5)         0      6,827       pd14_clean_rebuild
+pd14    asf_top     GDS             100.9      0.0       8.4        0 (69)        0      75,537      pd14_clean_rebuild
 ======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
 =======
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
