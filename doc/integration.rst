@@ -18,9 +18,10 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-Figures are of layout run pd09, on which the partitions' whole sign-off
-(run so4) and the top's (run so5) passed. A figure that needs another run is
-marked pending with the run that will give it.
+Figures are of layout run pd14, built from a clean checkout of commit
+e997223, whose whole sign-off (run so6) passed at both partitions and left
+only the top's rate goal open. The hand-off views of pd14 are described in
+the hand-off record in ``runs/``.
 
 2. Hand-off views
 =================
@@ -34,15 +35,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd09, signed off
-LEF         partitions            none                             pd09, signed off
-LEF         slice                 none                             pending run
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd09, signed off
+GDS         slice and partitions  none                             pd14, so6
+LEF         partitions            none                             pd14, so6
+LEF         slice                 none                             pd14, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd14, so6
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, FF                           pending run
-netlist     slice and partitions  none                             pd09, signed off
-SPEF        slice and partitions  none                             pd09, signed off
-SDC         slice and partitions  func, shift                      rebudgeted once, pd09
+Liberty     slice                 SS, TT, FF                       pd14, read back
+netlist     slice and partitions  none                             pd14, so6
+SPEF        slice and partitions  none                             pd14, so6
+SDC         slice and partitions  func, shift                      rebudgeted once, pd14
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -54,10 +55,10 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd09
-signal routing              M1 to M7                              pd09
-power                       M8 and M9, bumps on M9                pd09, so5
-pin layers and positions    west, east and south edges            pd09
+outline                     specification, section 9              pd14
+signal routing              M1 to M7                              pd14
+power                       M8 and M9, bumps on M9                pd14, so6
+pin layers and positions    west, east and south edges            pd14
 ==========================  ====================================  ======================
 
 .. include:: pin_table.rst
@@ -68,7 +69,7 @@ pin layers and positions    west, east and south edges            pd09
 ``clk`` enters at the centre of the south edge. The tree builder builds the
 top's tree from there and balances the top's registers against the
 partitions' insertion, which it reads from their timing views. In layout
-run pd11a the tree splits near the root into a west and an east branch,
+runs pd11a and pd14 the tree splits near the root into a west and an east branch,
 which run up the channels on either side of the verify partition to one
 leaf buffer between each pair of lane clock pins, with a short branch to
 verify's clock pin on its south edge and branches to the top's own regions.
@@ -80,7 +81,7 @@ synchronizer sits between them and the ``bc_`` and ``rec_`` ports. The chip
 clock tree must therefore reach their registers with the latency that the
 slice's port registers see, which is the slice's mean insertion at those
 registers plus the chip's delay to the slice pin. The limits on insertion
-and skew, and the figures measured on run pd11a, are given in the
+and skew, and the figures measured on run pd14, are given in the
 specification, section 10.
 
 The mean insertion at the port registers is listed below. A partition's
@@ -92,15 +93,15 @@ group at SS.
 =====================================  ================================================
 Registers                              Mean insertion, SS and FF
 =====================================  ================================================
-port registers of u_lane0 to u_lane3   220.6 ps and 130.4 ps (pd09)
-port registers of u_verify             244.6 ps and 146.5 ps (pd09)
-``bc_`` registers of the slice         356.2 ps and 211.5 ps, spread 15.9 ps (pd11a)
-``rec_`` registers of the slice        362.3 ps and 219.8 ps, spread 23.6 ps (pd11a)
-``hclk`` registers of the slice        153.6 ps and 85.5 ps, spread 4.3 ps (pd11a)
+port registers of u_lane0 to u_lane3   215.7 ps and 126.5 ps (pd14, so6)
+port registers of u_verify             240.4 ps and 144.8 ps (pd14, so6)
+``bc_`` registers of the slice         357.5 ps and 206.6 ps, spread 11.8 ps (pd14)
+``rec_`` registers of the slice        365.6 ps and 214.2 ps, spread 23.6 ps (pd14)
+``hclk`` registers of the slice        149.4 ps and 84.0 ps, spread 4.8 ps (pd14)
 =====================================  ================================================
 
-The slice figures come from the clock insertion check on the routed slice
-of run pd11a.
+The slice figures come from ``make port-insertion`` on the routed slice of
+run pd14.
 
 4. Resets
 =========
@@ -224,11 +225,11 @@ The figures that need a run are listed below.
 ================================  ======  ================================
 Item                              Limit   Figure
 ================================  ======  ================================
-static IR drop, top               2.0%    1.486%, run so5 (estimate)
-static IR drop, each partition    0.5%    lane 0.356%, verify 0.228%,
-                                          run so4 (estimate)
-slice power, sustained workload           151.0 mW top, 31.3 mW a lane,
-                                          20.8 mW verify, so4 and so5
+static IR drop, top               2.0%    1.485%, run so6 (estimate)
+static IR drop, each partition    0.5%    lane 0.356%, verify 0.252%,
+                                          run so6 (estimate)
+slice power, sustained workload           152.6 mW top, 31.3 mW a lane,
+                                          22.3 mW verify, so6
                                           (estimate)
 ================================  ======  ================================
 
@@ -253,5 +254,5 @@ Chains          Domain         Clock    Length
 ==============  =============  =======  ===========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-after placement, and the lengths above are those of layout run pd09, which
+after placement, and the lengths above are those of layout run pd14, which
 the scan shift check shifted through in full (46,110 flops).
