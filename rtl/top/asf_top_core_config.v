@@ -64,7 +64,7 @@ module asf_top_core_config (
     always @(posedge clk) begin
         if (!rst_n) begin
             threshold <= 5'd9;
-            merge_age <= 16'd4096;
+            merge_age <= 16'd4608;
             adapter   <= 90'd0;
         end else begin
             if (write_threshold)

@@ -294,7 +294,7 @@ module asf_top_csr (
         if (!hresetn) begin
             ctrl_enable <= 1'b0;
             threshold   <= 5'd9;
-            merge_age   <= 16'd4096;
+            merge_age   <= 16'd4608;
             adapter0    <= 32'd0;
             adapter1    <= 32'd0;
             adapter2    <= 26'd0;

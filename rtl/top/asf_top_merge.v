@@ -19,22 +19,25 @@ module asf_top_merge (
     output wire [61:0] record_data
 );
 
+    localparam ENTRIES = 48;
+    localparam RANK_BITS = 6;
+
     integer i;
     genvar  g;
 
     // Table: one open boundary at most for each well, ranked by age. The
     // end is kept as its distance from the start, which is 36 to 52 for a
     // passing result, so six bits hold it exactly.
-    reg  [31:0]  entry_valid;
-    reg  [159:0] entry_rank;
-    reg  [63:0]  entry_epoch;
-    wire [319:0] entry_well;
-    wire [639:0] entry_start;
-    wire [191:0] entry_span;
-    wire [159:0] entry_distance;
-    wire [191:0] entry_merged;
-    wire [511:0] entry_stamp;
-    reg  [5:0]   count;
+    reg  [ENTRIES-1:0]            entry_valid;
+    reg  [ENTRIES*RANK_BITS-1:0]  entry_rank;
+    reg  [ENTRIES*2-1:0]          entry_epoch;
+    wire [ENTRIES*10-1:0]         entry_well;
+    wire [ENTRIES*20-1:0]         entry_start;
+    wire [ENTRIES*6-1:0]          entry_span;
+    wire [ENTRIES*5-1:0]          entry_distance;
+    wire [ENTRIES*6-1:0]          entry_merged;
+    wire [ENTRIES*16-1:0]         entry_stamp;
+    reg  [5:0]                    count;
 
     // age timebase in accepted beats
     reg          beat;
@@ -62,64 +65,64 @@ module asf_top_merge (
     wire         drain_start;
 
     // stage 1: match by well
-    reg  [31:0]  match;
-    reg  [31:0]  oldest;
-    wire [31:0]  free = ~entry_valid & (entry_valid + 32'd1);
-    reg  [31:0]  match_q;
-    reg  [31:0]  free_q;
-    reg          full_q;
+    reg  [ENTRIES-1:0]  match;
+    reg  [ENTRIES-1:0]  oldest;
+    wire [ENTRIES-1:0]  free = ~entry_valid & (entry_valid + {{(ENTRIES-1){1'b0}}, 1'b1});
+    reg  [ENTRIES-1:0]  match_q;
+    reg  [ENTRIES-1:0]  free_q;
+    reg                 full_q;
 
     // stage 2: read the matching or the oldest entry
-    wire         hit = ~drain & (|match_q);
-    wire [31:0]  select = hit ? match_q : oldest;
-    reg  [9:0]   read_well_next;
-    reg  [19:0]  read_start_next;
-    reg  [5:0]   read_span_next;
-    reg  [4:0]   read_distance_next;
-    reg  [5:0]   read_merged_next;
-    reg  [4:0]   read_rank_next;
-    reg  [15:0]  oldest_stamp_next;
-    reg  [1:0]   oldest_epoch_next;
+    wire                  hit = ~drain & (|match_q);
+    wire [ENTRIES-1:0]    select = hit ? match_q : oldest;
+    reg  [9:0]            read_well_next;
+    reg  [19:0]           read_start_next;
+    reg  [5:0]            read_span_next;
+    reg  [4:0]            read_distance_next;
+    reg  [5:0]            read_merged_next;
+    reg  [RANK_BITS-1:0]  read_rank_next;
+    reg  [15:0]           oldest_stamp_next;
+    reg  [1:0]            oldest_epoch_next;
 
-    reg  [31:0]  select_q;
-    reg          hit_q;
-    reg  [9:0]   read_well;
-    reg  [19:0]  read_start;
-    reg  [5:0]   read_span;
-    wire [19:0]  read_end = read_start + {14'd0, read_span};
-    reg  [4:0]   read_distance;
-    reg  [5:0]   read_merged;
-    reg  [4:0]   read_rank;
+    reg  [ENTRIES-1:0]    select_q;
+    reg                   hit_q;
+    reg  [9:0]            read_well;
+    reg  [19:0]           read_start;
+    reg  [5:0]            read_span;
+    wire [19:0]           read_end = read_start + {14'd0, read_span};
+    reg  [4:0]            read_distance;
+    reg  [5:0]            read_merged;
+    reg  [RANK_BITS-1:0]  read_rank;
 
     // stage 3: decide
     // Positions wrap at 2^20, so the ranges are compared by the sign of
     // their 20-bit differences, not by the positions' own signs. The span
     // is added in the same sum, which keeps read_end's carry chain out of
     // the decision.
-    wire         overlap = ($signed(read_start - result_start + {14'd0, read_span}) >= 20'sd0)
+    wire   overlap = ($signed(read_start - result_start + {14'd0, read_span}) >= 20'sd0)
                          & ($signed(result_end - read_start) >= 20'sd0);
-    wire         better = result_distance < read_distance;
-    wire         update = ~drain & hit_q & ~result_read_first & result_pass & overlap;
-    wire         open_new = ~drain & result_pass & ~update;
-    wire         split = open_new & ~hit_q & full_q;
-    wire         emit = drain | (hit_q & (result_read_first | (result_pass & ~overlap))) | split;
-    wire [31:0]  write_select = (drain | hit_q | full_q) ? select_q : free_q;
-    reg  [31:0]  decrement;
+    wire                better = result_distance < read_distance;
+    wire                update = ~drain & hit_q & ~result_read_first & result_pass & overlap;
+    wire                open_new = ~drain & result_pass & ~update;
+    wire                split = open_new & ~hit_q & full_q;
+    wire                emit = drain | (hit_q & (result_read_first | (result_pass & ~overlap))) | split;
+    wire [ENTRIES-1:0]  write_select = (drain | hit_q | full_q) ? select_q : free_q;
+    reg  [ENTRIES-1:0]  decrement;
 
-    reg          emit_q;
-    reg          split_q;
-    reg          open_q;
-    reg          update_q;
-    reg          better_q;
-    reg  [31:0]  write_q;
-    reg  [31:0]  decrement_q;
-    reg  [4:0]   new_rank_q;
+    reg                   emit_q;
+    reg                   split_q;
+    reg                   open_q;
+    reg                   update_q;
+    reg                   better_q;
+    reg  [ENTRIES-1:0]    write_q;
+    reg  [ENTRIES-1:0]    decrement_q;
+    reg  [RANK_BITS-1:0]  new_rank_q;
 
     // stage 4: write
-    wire [31:0]  data_enable = {32{stage4 & (open_q | update_q)}} & write_q;
-    wire [31:0]  open_enable = {32{stage4 & open_q}} & write_q;
-    wire [31:0]  close_enable = {32{stage4 & emit_q & ~open_q}} & write_q;
-    wire [19:0]  write_start = (open_q | better_q) ? result_start : read_start;
+    wire [ENTRIES-1:0]  data_enable = {ENTRIES{stage4 & (open_q | update_q)}} & write_q;
+    wire [ENTRIES-1:0]  open_enable = {ENTRIES{stage4 & open_q}} & write_q;
+    wire [ENTRIES-1:0]  close_enable = {ENTRIES{stage4 & emit_q & ~open_q}} & write_q;
+    wire [19:0]         write_start = (open_q | better_q) ? result_start : read_start;
     wire [5:0]   write_span = (open_q | better_q) ? result_span : read_span;
     wire [4:0]   write_distance = (open_q | better_q) ? result_distance : read_distance;
     wire [5:0]   write_merged = open_q ? 6'd1 : ((read_merged == 6'd63) ? 6'd63 : read_merged + 6'd1);
@@ -140,7 +143,7 @@ module asf_top_merge (
     // ----------------------------------------------------------------------
 
     generate
-        for (g = 0; g < 32; g = g + 1) begin : g_entry
+        for (g = 0; g < ENTRIES; g = g + 1) begin : g_entry
             wire        data_clk;
             wire        open_clk;
             reg  [9:0]  well;
@@ -188,7 +191,7 @@ module asf_top_merge (
     // valid, rank and epoch
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 32'd0;
+            entry_valid <= {ENTRIES{1'b0}};
             count       <= 6'd0;
         end else begin
             entry_valid <= (entry_valid | open_enable) & ~close_enable;
@@ -198,18 +201,18 @@ module asf_top_merge (
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             if (open_enable[i])
-                entry_rank[i*5 +: 5] <= new_rank_q;
+                entry_rank[i*RANK_BITS +: RANK_BITS] <= new_rank_q;
             else if (stage4 && decrement_q[i])
-                entry_rank[i*5 +: 5] <= entry_rank[i*5 +: 5] - 5'd1;
+                entry_rank[i*RANK_BITS +: RANK_BITS] <= entry_rank[i*RANK_BITS +: RANK_BITS] - 1'b1;
         end
     end
 
     // The epoch counts wraps of the timebase since the boundary opened, so
     // an age past 65,535 beats is still seen when the record is held up.
     always @(posedge clk) begin
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             if (open_enable[i])
                 entry_epoch[i*2 +: 2] <= {1'b0, wrap};
             else if (wrap && entry_epoch[i*2 +: 2] != 2'd2)
@@ -283,9 +286,9 @@ module asf_top_merge (
     // ----------------------------------------------------------------------
 
     always @(*) begin
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             match[i]  = entry_valid[i] & (entry_well[i*10 +: 10] == result_well);
-            oldest[i] = entry_valid[i] & (entry_rank[i*5 +: 5] == 5'd0);
+            oldest[i] = entry_valid[i] & (entry_rank[i*RANK_BITS +: RANK_BITS] == {RANK_BITS{1'b0}});
         end
     end
 
@@ -293,7 +296,7 @@ module asf_top_merge (
         if (stage1) begin
             match_q <= match;
             free_q  <= free;
-            full_q  <= count[5];
+            full_q  <= (count == ENTRIES);
         end
     end
 
@@ -307,14 +310,14 @@ module asf_top_merge (
         read_span_next     = 6'd0;
         read_distance_next = 5'd0;
         read_merged_next   = 6'd0;
-        read_rank_next     = 5'd0;
-        for (i = 0; i < 32; i = i + 1) begin
+        read_rank_next     = {RANK_BITS{1'b0}};
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             read_well_next     = read_well_next     | ({10{select[i]}} & entry_well[i*10 +: 10]);
             read_start_next    = read_start_next    | ({20{select[i]}} & entry_start[i*20 +: 20]);
             read_span_next     = read_span_next     | ({6{select[i]}} & entry_span[i*6 +: 6]);
             read_distance_next = read_distance_next | ({5{select[i]}} & entry_distance[i*5 +: 5]);
             read_merged_next   = read_merged_next   | ({6{select[i]}} & entry_merged[i*6 +: 6]);
-            read_rank_next     = read_rank_next     | ({5{select[i]}} & entry_rank[i*5 +: 5]);
+            read_rank_next     = read_rank_next     | ({RANK_BITS{select[i]}} & entry_rank[i*RANK_BITS +: RANK_BITS]);
         end
     end
 
@@ -336,8 +339,8 @@ module asf_top_merge (
     // ----------------------------------------------------------------------
 
     always @(*) begin
-        for (i = 0; i < 32; i = i + 1)
-            decrement[i] = emit & entry_valid[i] & (entry_rank[i*5 +: 5] > read_rank);
+        for (i = 0; i < ENTRIES; i = i + 1)
+            decrement[i] = emit & entry_valid[i] & (entry_rank[i*RANK_BITS +: RANK_BITS] > read_rank);
     end
 
     always @(posedge clk) begin
@@ -349,7 +352,7 @@ module asf_top_merge (
             better_q    <= better;
             write_q     <= write_select;
             decrement_q <= decrement;
-            new_rank_q  <= count[4:0] - {4'd0, emit};
+            new_rank_q  <= count[RANK_BITS-1:0] - {{(RANK_BITS-1){1'b0}}, emit};
         end
     end
 
@@ -367,7 +370,7 @@ module asf_top_merge (
     always @(*) begin
         oldest_stamp_next = 16'd0;
         oldest_epoch_next = 2'd0;
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             oldest_stamp_next = oldest_stamp_next | ({16{oldest[i]}} & entry_stamp[i*16 +: 16]);
             oldest_epoch_next = oldest_epoch_next | ({2{oldest[i]}} & entry_epoch[i*2 +: 2]);
         end
