@@ -1,5 +1,5 @@
 // ==========================================================================
-// asf_verify_queue.v : candidate arbiter, staging, SRAM queue and prefetch
+// asf_verify_queue.v : candidate arbiter, SRAM queue and prefetch buffer
 // ==========================================================================
 
 module asf_verify_queue (
@@ -22,15 +22,11 @@ module asf_verify_queue (
     output reg  [8:0]   level
 );
 
-    localparam STAGING_BITS = 2;
-    localparam STAGING = 1 << STAGING_BITS;
-
     reg  [1:0] first_lane;
     reg  [7:0] write_pointer;
     reg  [7:0] read_pointer;
     reg        read_pending;
-    reg  [8:0] memory_level;
-    reg        memory_empty;
+    reg        queue_empty;
 
     // round-robin pick, first_lane has the highest priority
     wire [1:0] second_lane = first_lane + 2'd1;
@@ -53,6 +49,16 @@ module asf_verify_queue (
     wire [1:0] pick_lane = first_lane + pick_offset;
     wire [3:0] pick_onehot = 4'b0001 << pick_lane;
 
+    // The memories have one port. An enqueue goes first, because a dequeue
+    // blocks the port every second cycle while engines are free, and the
+    // holding buffers then back up into the lanes. Engines wait at most
+    // until the queue is full, when dequeues take every second cycle again.
+    wire buffer_take = buffer_valid & dispatch_ready;
+    wire enqueue = (|hold_valid) & ~level[8];
+    wire dequeue = ~queue_empty & ~read_pending & (~buffer_valid | dispatch_ready) & ~enqueue;
+
+    assign hold_take = enqueue ? pick_onehot : 4'b0000;
+
     // selected candidate with its lane number
     reg [167:0] pick_data;
     integer lane;
@@ -65,40 +71,14 @@ module asf_verify_queue (
         end
     end
 
-    wire [169:0] pick_word = {pick_lane, pick_data};
-
-    // staging buffer
-    reg  [STAGING_BITS:0]   staging_count;
-    reg  [STAGING_BITS-1:0] staging_head;
-    reg  [STAGING_BITS-1:0] staging_tail;
-    wire [170*STAGING-1:0]  staging_words;
-    wire                    staging_any = (staging_count != 0);
-    wire                    staging_full = staging_count[STAGING_BITS];
-
-    // The memories have one port and a dequeue goes first, so while engines
-    // are free the port reads every second cycle. A candidate picked in a
-    // read cycle waits in the staging buffer and is written in a later free
-    // cycle, which keeps the pick at one candidate a cycle through a burst.
-    wire buffer_take = buffer_valid & dispatch_ready;
-    wire dequeue = ~memory_empty & ~read_pending & (~buffer_valid | dispatch_ready);
-    wire write_slot = ~dequeue;
-    wire accept = (|hold_valid) & ~level[8] & (~staging_full | write_slot);
-    wire direct = accept & ~staging_any & write_slot;
-    wire stage = accept & ~direct;
-    wire unstage = staging_any & write_slot;
-    wire enqueue = direct | unstage;
-
-    assign hold_take = accept ? pick_onehot : 4'b0000;
-
-    wire [169:0] staged_word = staging_words[170 * staging_head +: 170];
-    wire [191:0] write_word = {22'd0, direct ? pick_word : staged_word};
+    wire [191:0] write_word = {22'd0, pick_lane, pick_data};
     wire [191:0] read_word;
     wire         sram_enable = enqueue | dequeue;
     wire [7:0]   sram_address = dequeue ? read_pointer : write_pointer;
 
-    // pointers and levels
-    wire [8:0] level_next = level + {8'd0, accept} - {8'd0, dequeue};
-    wire [8:0] memory_level_next = memory_level + {8'd0, enqueue} - {8'd0, dequeue};
+    // pointers and level
+    wire [8:0] level_next = enqueue ? level + 9'd1 :
+                            dequeue ? level - 9'd1 : level;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -106,52 +86,22 @@ module asf_verify_queue (
             write_pointer <= 8'd0;
             read_pointer <= 8'd0;
             level <= 9'd0;
-            memory_level <= 9'd0;
-            memory_empty <= 1'b1;
+            queue_empty <= 1'b1;
             read_pending <= 1'b0;
             buffer_valid <= 1'b0;
-            staging_count <= {(STAGING_BITS + 1){1'b0}};
-            staging_head <= {STAGING_BITS{1'b0}};
-            staging_tail <= {STAGING_BITS{1'b0}};
         end else begin
-            if (accept)
+            if (enqueue) begin
                 first_lane <= pick_lane + 2'd1;
-            if (enqueue)
                 write_pointer <= write_pointer + 8'd1;
+            end
             if (dequeue)
                 read_pointer <= read_pointer + 8'd1;
-            if (stage)
-                staging_tail <= staging_tail + 1'b1;
-            if (unstage)
-                staging_head <= staging_head + 1'b1;
-            staging_count <= staging_count + {{STAGING_BITS{1'b0}}, stage} - {{STAGING_BITS{1'b0}}, unstage};
             level <= level_next;
-            memory_level <= memory_level_next;
-            memory_empty <= (memory_level_next == 9'd0);
+            queue_empty <= (level_next == 9'd0);
             read_pending <= dequeue;
             buffer_valid <= read_pending | (buffer_valid & ~buffer_take);
         end
     end
-
-    genvar slot;
-    generate
-        for (slot = 0; slot < STAGING; slot = slot + 1) begin : g_staging
-            wire        slot_clk;
-            reg [169:0] word;
-
-            asf_clock_gate u_slot_gate (
-                .clk         (clk),
-                .enable      (stage & (staging_tail == slot)),
-                .test_enable (scan_en),
-                .gated_clk   (slot_clk)
-            );
-
-            always @(posedge slot_clk)
-                word <= pick_word;
-
-            assign staging_words[170 * slot +: 170] = word;
-        end
-    endgenerate
 
     // queue memories, one 192-bit word at one address
     genvar bank;
