@@ -19,7 +19,7 @@ module asf_top_merge (
     output wire [61:0] record_data
 );
 
-    localparam ENTRIES = 48;
+    localparam ENTRIES = 40;
     localparam RANK_BITS = 6;
 
     integer i;
