@@ -39,9 +39,10 @@ arbiter and a spare behind it. Its ready is registered and is high when the
 buffer will hold at most one candidate after the cycle, so a lane can deliver
 a candidate every cycle while the arbiter keeps taking them. The spare moves
 up in the cycle in which the head leaves. A round-robin arbiter moves one
-candidate a cycle from the heads into the queue, unless the queue is full or a dequeue uses the queue that cycle. A
-dequeue happens when the queue is not empty, an engine is free and a reorder
-slot is free. It takes the reorder slot at the tail in that cycle, and the
+candidate a cycle from the heads into the queue, unless the queue is full.
+The queue has one port and the enqueue goes first, so a dequeue happens when
+no candidate is enqueued, the queue is not empty, an engine is free and a
+reorder slot is free. It takes the reorder slot at the tail in that cycle, and the
 candidate, read from the single-port queue, loads the free engine in the next
 cycle. A busy engine may end in any later cycle. Its result fills its reorder
 slot, and the engine is free from the next cycle. The head slot retires into
@@ -186,7 +187,15 @@ lane_wells         lane_pipeline.m  2      no      flags  10,141,916   101,419,1
 lane_wells_drain   lane_pipeline.m  2      no      drain  442,076      4,420,760     12 s
 =================  ===============  =====  ======  =====  ===========  ============  ======
 
-All five report "No error found". The whole target took 5 min 27 s. A
+All five report "No error found". The whole target took 5 min 27 s.
+
+The verify order model was changed after these runs to give the enqueue
+priority over a dequeue, as the RTL does from commit 778cb44. At commit
+628b735 the ``model`` target with ``MODEL_RUNS=verify_order:verify_order:``
+and 3 threads checked it again in 165 s (211,921 states, 6,781,472 rules,
+"No error found"), and ``model-bugs`` for its three faulty variants found
+the errors of the table in section 6 again. The lane runs were not repeated,
+because the lane RTL did not change. A
 two-well drain run with seed writes was stopped at the 300 s limit before
 it finished, which is why the two-well runs leave seed writes out.
 
@@ -237,8 +246,8 @@ Variant           Fault               Error
 ================  ==================  ================================================================
 skip_rob          retire any done     result out of per-well order
                   slot first
-enq_priority      enqueue with a      two accesses to the single-port queue in one cycle
-                  dequeue
+enq_priority      dequeue with an     two accesses to the single-port queue in one cycle
+                  enqueue
 early_ready       ready formed        candidate into a full holding buffer
                   before the
                   delivery

@@ -232,8 +232,19 @@ begin
     undefine read_cand;
   end;
 
+  -- round-robin pick, one queue access a cycle, the enqueue first
+  pick := LANES;
+  for i := 0 to LANES - 1 do
+    l := (arb_next + i) % LANES;
+    if pick = LANES & hold[l].valid then
+      pick := l;
+    end;
+  end;
+  enqueue := pick != LANES & q_count < QUEUE_DEPTH;
+
   -- dispatch: dequeue when an engine and a reorder slot are free
-  dequeue := q_count > 0 & rob_count < ROB_SLOTS & free_engines() > 0;
+  dequeue := q_count > 0 & rob_count < ROB_SLOTS & free_engines() > 0
+             & (!enqueue | BUG_ENQ_PRIORITY = 1);
   if dequeue then
     queue_accesses := queue_accesses + 1;
     read_valid := true;
@@ -253,16 +264,6 @@ begin
     q_count := q_count - 1;
   end;
 
-  -- round-robin enqueue, one queue access a cycle
-  pick := LANES;
-  for i := 0 to LANES - 1 do
-    l := (arb_next + i) % LANES;
-    if pick = LANES & hold[l].valid then
-      pick := l;
-    end;
-  end;
-  enqueue := pick != LANES & (q_count < QUEUE_DEPTH | dequeue & BUG_ENQ_PRIORITY = 1)
-             & (!dequeue | BUG_ENQ_PRIORITY = 1);
   if enqueue then
     queue_accesses := queue_accesses + 1;
     assert queue_accesses = 1 "two accesses to the single-port queue in one cycle";
