@@ -72,7 +72,7 @@ module asf_tb;
     localparam int CONFIG_WORDS  = 70;
     localparam int COUNTER_CHECKS = 16;
 
-    localparam logic [31:0] MERGE_AGE_DEFAULT = 32'd4096;
+    localparam logic [31:0] MERGE_AGE_DEFAULT = 32'd4608;
 
     localparam real HCLK_HALF_NS     = 1.0;
     localparam real SETTLE_NS        = 0.02;
