@@ -64,8 +64,9 @@ other runs in the last column.
        cycles, so about 31 boundaries were open against 16 entries and
        adapters were split.
      - serious
-     - 32 entries, which hold at the default age for adapters as far apart
-       as section 5.2 gives, and a split flag on every record emitted early.
+     - 32 entries, 40 since finding V2, which hold at the default age for
+       adapters as far apart as section 5.2 gives, and a split flag on every
+       record emitted early.
      - workload, merge
    * - R5
      - ``hresetn`` released just before a write address phase left the slave
@@ -243,15 +244,15 @@ other runs in the last column.
      - layout run pd10d, floorplan check
    * - V1
      - At the rated spacing of 2,304 bases and MERGE_AGE 4,096 the input
-       ran at 15,892 bases per kilocycle. The single-port queue serves a
-       dequeue first, so hit bursts back up into the lanes, all four V
-       copies stay busy and the lanes stall, with verify two thirds loaded.
+       ran at 15,892 bases per kilocycle. The single-port queue served a
+       dequeue first, so hit bursts backed up into the lanes, all four V
+       copies stayed busy and the lanes stalled, with verify two thirds
+       loaded.
      - serious
-     - Open. The queue should take an enqueue and a dequeue in one cycle
-       (two-port memories, or a flop buffer for the enqueue of a read
-       cycle), which gave 16,000 in a trial on a copy of the RTL. The RTL
-       is not changed.
-     - workload (bench01 Workload at the rated adapter spacing)
+     - Closed. The queue gives an enqueue priority over a dequeue (section
+       4.1), which gave 16,000 with no flop added. A four-entry staging
+       buffer gave the same rate but widened verify and the slice outline.
+     - bench02 Queue priority and merge table size
    * - V2
      - One adapter's k-mers fall into up to four beats of its well, 3,072
        beats apart, not three (section 5.2), so MERGE_AGE must cover about
@@ -259,10 +260,10 @@ other runs in the last column.
        default age 33 boundaries were open in the reference model, and the
        RTL split eight records.
      - serious
-     - Open. Either the table grows to at least 36 entries with a default
-       age of about 4,402 beats, or the spacing without split records is
-       raised to about 2,600 bases (sections 4.3 and 5.2).
-     - workload (bench01 Workload at the rated adapter spacing)
+     - Closed. The default age is 4,608 and the table has 40 entries,
+       which hold the 37 boundaries open at the rated spacing. A table of
+       48 entries crowded the top's routing and missed setup.
+     - bench02 Queue priority and merge table size
 
 2. Runs made
 ============
@@ -290,6 +291,10 @@ their result and where the figures are recorded.
      - 15,892 bases per kilocycle and eight split records (bench01 Workload
        at the rated adapter spacing)
      - R12, V1, V2
+   * - workload bench run after the queue and table changes
+     - 16,000 bases per kilocycle and no split record (bench02 Queue
+       priority and merge table size)
+     - V1, V2
    * - saturate bench run
      - verify above its ENGINES / 64 rate (Viridian-ASF adapter finder
        integration, section 5)

@@ -127,35 +127,31 @@ nothing is lost. The limits on the input are listed below.
 Limit                          Value                    Source
 =============================  =======================  ==============================
 minimum adapter spacing        2,304 bases              specification, section 4.3
-spacing with no split record   2,048 bases              specification, section 5.2
+spacing with no split record   2,304 bases              specification, section 5.2
 longest read                   1,048,576 bases          specification, section 2.1
 wells                          1,024                    specification, section 2.1
 =============================  =======================  ==============================
 
-The spacing with no split record is the specification's, but the workload
-bench run shows eight split records at 2,313 bases (bench01 Workload at the
-rated adapter spacing). Full rate also needs the wells spread over the four
-lanes (lane = well mod 4), because each lane takes at most one beat in four
-cycles.
+Full rate also needs the wells spread over the four lanes (lane = well mod
+4), because each lane takes at most one beat in four cycles.
 
-The rates measured on the RTL testbench at commit 1922764 are listed below.
+The rates measured on the RTL testbench at commit a8a16b1 are listed below.
 
 ==========  ==========================================  ===========================================
 Bench run   Load                                        Rate
 ==========  ==========================================  ===========================================
-workload    1,024 wells interleaved with read ends,     15,892 bases per kilocycle, 8 split records
+workload    1,024 wells interleaved with read ends,     16,000 bases per kilocycle, no split record
             adapters 2,304 bases apart in the stream,
-            MERGE_AGE 4,096
+            MERGE_AGE 4,608
 saturate    32 wells, adapters 75 to 105 bases apart    193 results per kilocycle, 1,029 per mille
             in each read                                of the ENGINES / 64 rate
 ==========  ==========================================  ===========================================
 
 Verify clears slightly more than ENGINES / 64 candidates a cycle, because an
-engine takes 62 cycles a candidate. Full rate is not met at the rated
-spacing. The single-port queue serves a dequeue first, so hit bursts back
-up into the lanes until their V rings fill and the lanes stall. A queue that
-takes an enqueue and a dequeue in one cycle gave 16,000 bases per kilocycle
-on the same vectors in a trial outside the repository (bench01, section 1).
+engine takes 62 cycles a candidate. At the rated spacing at most 37 merge
+boundaries were open at once in the workload run, against 40 entries, so
+closer adapters can split records, each flagged by ``split`` (bench02 Queue
+priority and merge table size).
 
 6. Software sequences
 =====================

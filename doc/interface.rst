@@ -110,7 +110,7 @@ one of the following occurs:
 * a result of the well with ``read_first`` set arrives, passing or failing
   (specification, section 3.3)
 * a passing result of the well does not overlap its open boundary
-* a boundary must be opened while all 32 entries are in use, and the oldest
+* a boundary must be opened while all 40 entries are in use, and the oldest
   boundary is then emitted with ``split`` set
 * the boundary has been open for MERGE_AGE accepted beats, ill-formed beats
   included
@@ -170,7 +170,7 @@ Offset  Name            Access      Reset       Fields
                                                 [3] TAIL_DROP
 0x010   IRQ_ENABLE      RW          0x00000000  [3:0] enable for each IRQ_STATUS bit
 0x014   THRESHOLD       RW, C       0x00000009  [4:0] distance threshold
-0x018   MERGE_AGE       RW, C       0x00001000  [15:0] age limit in accepted beats
+0x018   MERGE_AGE       RW, C       0x00001200  [15:0] age limit in accepted beats
 0x01C   COMMAND         W, C        0x00000000  [0] FLUSH, [1] SNAPSHOT, reads 0
 0x020   ADAPTER0        RW, C       0x00000000  adapter bases 0 to 15
 0x024   ADAPTER1        RW, C       0x00000000  adapter bases 16 to 31

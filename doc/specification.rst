@@ -282,9 +282,19 @@ Each candidate bus ends in a two-entry holding buffer with a registered
 ``candN_ready``, so a lane can send one candidate a cycle. A round-robin
 arbiter moves one candidate a cycle from the holding buffers into the queue,
 three single-port 256x64 SRAMs at one address (192 bits, 170 used with the
-lane number), 256 candidates deep. A dequeue has priority over an enqueue, so
-the queue is accessed once a cycle. Candidates of one lane keep their order
-through the queue.
+lane number), 256 candidates deep. The memories have one port, so the
+queue takes one enqueue or one dequeue a cycle, and an enqueue goes first.
+A dequeue is followed by a cycle without one, so with dequeues first the
+port would read every second cycle while engines are free, the pick would
+slow to one candidate in two cycles, and a burst of hits would back up into
+the lanes. With enqueues first an engine waits for a dequeue at most until
+the holding buffers are empty or the queue is full, and a full queue again
+reads every second cycle. Candidates of one lane keep their order through
+the queue.
+
+At the rated spacing of section 4.3 the workload bench run gave 15,892
+bases per kilocycle with dequeues first and 16,000 with enqueues first,
+and the saturate run 193 results per kilocycle with either (run bench02).
 
 ``ENGINES`` engines (parameter, 4 to 12) verify candidates. The first
 synthesis gave about 2,000 cells plus 1,540 for each engine (14,229 cells at
@@ -365,7 +375,7 @@ the configuration has been sent again after a core reset (section 6.3).
 5.2 Merge
 ---------
 
-The merge stage turns results into records. It holds up to 32 open
+The merge stage turns results into records. It holds up to 40 open
 boundaries, at most one for each well, ordered by the time they were opened.
 For each result of well w, in order:
 
@@ -382,22 +392,26 @@ For each result of well w, in order:
    is emitted first with ``split`` set.
 
 A boundary is also emitted when it has been open for MERGE_AGE accepted
-beats (default 4,096), oldest first, and every open boundary is emitted
+beats (default 4,608), oldest first, and every open boundary is emitted
 when software writes COMMAND.FLUSH. Results wait while the oldest boundary
 appears due, so a steady stream of results cannot hold off the age check.
 Records leave from a register at the east edge. When ``rec_ready`` is low the
 merge stage holds ``res_ready`` low.
 
 With all 1,024 wells interleaved at full rate, a well sends a beat every
-1,024 cycles, and an adapter's hits come from three beats of its well, so its
-results arrive over about 2,048 beats plus the queue's delay (at most
-``256 x 62 / 12``, about 1,330 cycles). MERGE_AGE must cover both, which the
-default of 4,096 does. The table then holds the boundaries opened in the last
-MERGE_AGE beats, that is ``MERGE_AGE x 16 / spacing`` for adapters
-``spacing`` bases apart in the input. At the default age the 32 entries hold
-for adapters at least 2,048 bases apart, which is inserts of about 2,000
-bases and more. At the rated spacing of section 4.3 (2,304 bases at 12
-engines) about 28 boundaries are open.
+1,024 cycles. The 35 k-mer starts of one adapter lie in four windows of 16
+read positions at most, so its hits come from up to four beats of its well,
+3,072 beats apart, and its results arrive over those beats plus the queue's
+delay (at most ``256 x 62 / 12``, about 1,330 cycles). MERGE_AGE must cover
+both, 4,402 beats, which the default of 4,608 does with a margin of 206
+beats. The table then holds the boundaries opened in the last MERGE_AGE
+beats, on average ``MERGE_AGE x 16 / spacing`` for adapters ``spacing``
+bases apart in the input, and more where adapters across read ends open two
+boundaries. At the rated spacing of section 4.3 (2,304 bases at 12
+engines) and the default age, at most 37 boundaries were open in the
+reference model of the workload run, so the 40 entries hold for adapters
+at least 2,304 bases apart. With 32 entries the same run split 59 of its
+221 records (run bench02).
 
 6. Clocks and resets
 ====================
@@ -473,7 +487,7 @@ Offset   Name            Access    Reset        Fields
 0x00C    IRQ_STATUS      R/W1C,C   0            [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE, [3] TAIL_DROP
 0x010    IRQ_ENABLE      RW        0            [3:0], irq high while a bit is set in both
 0x014    THRESHOLD       RW, C     9            [4:0] distance threshold
-0x018    MERGE_AGE       RW, C     4096         [15:0] age limit in accepted beats
+0x018    MERGE_AGE       RW, C     4608         [15:0] age limit in accepted beats
 0x01C    COMMAND         W, C      0            [0] FLUSH, [1] SNAPSHOT, reads 0
 0x020    ADAPTER0        RW, C     0            adapter bases 0 to 15
 0x024    ADAPTER1        RW, C     0            adapter bases 16 to 31
@@ -525,7 +539,7 @@ Case                                            Outcome
 two beats of one well, back to back in a lane   the second is read in cycle 5, after the first's write
 seed write against a lookup                     the write takes one stalled cycle, later lookups see it
 seed write during a stall                       accepted, the stall lasts one more cycle
-queue enqueue and dequeue in one cycle          the dequeue goes first, the enqueue waits a cycle
+queue enqueue and dequeue in one cycle          the enqueue goes first, the dequeue waits
 full queue                                      the holding buffers keep their candidates, ready falls
 full reorder buffer                             dispatch waits, the queue holds
 two results of one well                         retire in dispatch order
