@@ -15,52 +15,6 @@ tracks over the adjusted capacity after repair are given in brackets. DRC is the
 count after detailed routing. Area is the cell and macro area of the level.
 A record of each run's cause and fix is named in the last column.
 
-Run     Level       Stage        Setup WNS  TNS       Hold WNS   Overflow      DRC    Area (um2)  Record
-======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
-pd01a   asf_lane    6_cts        2.4        0.0       6.7        --            --     8,338       pd01_clock_tree
-pd01a   asf_verify  6_cts        -6.2       -45.0     -60.4      --            --     5,224       pd01_clock_tree
-pd01b   asf_lane    6_cts        84.0       0.0       9.8        --            --     --          pd01_clock_tree
-pd01b   asf_verify  6_cts        5.3        0.0       12.0       --            --     --          pd01_clock_tree
-pd01c   asf_lane    6_cts        33.9       0.0       12.0       --            --     8,131       pd01_clock_tree
-pd01c   asf_verify  6_cts        26.5       0.0       12.0       --            --     6,515       pd01_clock_tree
-pd03a   asf_lane    GDS          62.0       0.0       6.4        0 (1)         0      8,196       pd03_scan_enable_slew
-pd03a   asf_verify  GDS          73.5       0.0       10.3       0 (3)         0      6,562       pd03_scan_enable_slew
-pd02a   asf_top     1_floorplan  --         --        --         --            --     --          pd02_slice_outline
-pd02b   asf_top     GDS          45.3       0.0       9.4        0 (298)       0      75,970      pd02_slice_outline
-pd03b   asf_lane    GDS          35.5       0.0       5.6        0 (0)         0      8,198       pd03_scan_enable_slew
-pd03b   asf_verify  GDS          55.9       0.0       8.7        0 (1)         0      6,562       pd03_scan_enable_slew
-pd03b   asf_top     GDS          36.8       0.0       -1.2       0 (219)       0      75,942      pd04_hold_margin
-pd04    asf_lane    GDS          37.1       0.0       8.6        0 (0)         0      8,302       pd04_hold_margin
-pd04    asf_verify  GDS          56.6       0.0       11.1       0 (1)         0      6,632       pd04_hold_margin
-pd04    asf_top     GDS          43.3       0.0       9.5        0 (198)       0      75,944      pd04_hold_margin
-pd05    asf_lane    GDS          37.1       0.0       8.6        0 (0)         0      8,302       pd05_typical_views
-pd05    asf_verify  GDS          56.6       0.0       11.1       0 (1)         0      6,632       pd05_typical_views
-pd05    asf_top     GDS          21.6       0.0       9.6        0 (177)       0      76,029      pd05_typical_views
-pd06    asf_lane    GDS          46.1       0.0       11.8       0 (0)         0      8,181       pd06_candidate_channel
-pd06    asf_verify  GDS          15.9       0.0       11.9       0 (6)         0      7,080       pd06_candidate_channel
-pd06    asf_top     GDS          22.8       0.0       9.2        0 (1925)      0      76,284      pd06_candidate_channel
-pd07    asf_lane    GDS          33.8       0.0       11.5       0 (0)         0      8,121       pd07_budgets_and_grid
-pd07    asf_verify  GDS          46.8       0.0       11.1       0 (1)         0      6,979       pd07_budgets_and_grid
-pd07    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,081      pd07_budgets_and_grid
-pd08    asf_lane    GDS          43.6       0.0       12.2       0 (0)         0      8,118       pd07_budgets_and_grid
-pd08    asf_verify  GDS          46.8       0.0       11.1       0 (1)         0      6,979       pd07_budgets_and_grid
-pd08    asf_top     GDS          50.3       0.0       9.6        0 (287)       0      76,081      pd07_budgets_and_grid
-pd09    asf_top     GDS          41.3       0.0       8.7        0 (267)       0      76,076      pd07_budgets_and_grid
-pd11a   asf_top     GDS             48.1       0.0       10.7       0 (333)       0      76,322      pd11_clock_trunk
-pd11b   asf_top     GDS             36.1       0.0       3.1        0 (797)       0      76,421      pd11_clock_trunk
-pd11c   asf_top     GDS             38.0       0.0       8.0        0 (937)       0      76,372      pd11_clock_trunk
-pd12    asf_lane    GDS             43.6       0.0       12.2       --            0      8,187       pd12_eco_stage
-pd12    asf_verify  GDS             46.8       0.0       11.1       --            0      7,073       pd12_eco_stage
-pd12    asf_top     GDS             48.1       0.0       10.7       --            0      76,322      pd12_eco_stage
-pd12a   asf_lane    GDS             54.2       0.0       1.2        --            0      7,907       pd12_eco_stage
-pd13    asf_lane    GDS             44.2       0.0       12.3       0 (0)         0      7,954       pd13_cell_growth
-pd13    asf_verify  GDS             36.2       0.0       9.1        0 (1)         0      6,927       pd13_cell_growth
-pd13    asf_top     GDS             64.5       0.0       6.4        0 (483)       0      75,749      pd13_cell_growth
-pd14    asf_lane    GDS             93.7       0.0       8.1        0 (0)         0      7,818       pd14_clean_rebuild
-pd14    asf_verify  GDS             76.1       0.0       8.2        0 (5)         0      6,827       pd14_clean_rebuild
-pd14    asf_top     GDS             100.9      0.0       8.4        0 (69)        0      75,537      pd14_clean_rebuild
-======  ==========  ===========  =========  ========  =========  ============  =====  ==========  ==========================
-=======
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 Run     Level       Stage           Setup WNS  TNS       Hold WNS   Overflow      DRC    Area (um2)  Record
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
@@ -70,10 +24,10 @@ pd01b   asf_lane    6_cts           84.0       0.0       9.8        --          
 pd01b   asf_verify  6_cts           5.3        0.0       12.0       --            --     --          pd01_clock_tree
 pd01c   asf_lane    6_cts           33.9       0.0       12.0       --            --     8,131       pd01_clock_tree
 pd01c   asf_verify  6_cts           26.5       0.0       12.0       --            --     6,515       pd01_clock_tree
-pd03a   asf_lane    GDS             62.0       0.0       6.4        0 (1)         0      8,196       pd03_scan_enable_slew
-pd03a   asf_verify  GDS             73.5       0.0       10.3       0 (3)         0      6,562       pd03_scan_enable_slew
 pd02a   asf_top     1_floorplan     --         --        --         --            --     --          pd02_slice_outline
 pd02b   asf_top     GDS             45.3       0.0       9.4        0 (298)       0      75,970      pd02_slice_outline
+pd03a   asf_lane    GDS             62.0       0.0       6.4        0 (1)         0      8,196       pd03_scan_enable_slew
+pd03a   asf_verify  GDS             73.5       0.0       10.3       0 (3)         0      6,562       pd03_scan_enable_slew
 pd03b   asf_lane    GDS             35.5       0.0       5.6        0 (0)         0      8,198       pd03_scan_enable_slew
 pd03b   asf_verify  GDS             55.9       0.0       8.7        0 (1)         0      6,562       pd03_scan_enable_slew
 pd03b   asf_top     GDS             36.8       0.0       -1.2       0 (219)       0      75,942      pd04_hold_margin
@@ -100,6 +54,24 @@ pd10c   asf_top     GDS             30.4       0.0       8.7        0 (1)       
 pd10d   asf_lane    GDS             74.7       0.0       9.7        0 (0)         0      8,115       pd10_bus_pins
 pd10d   asf_verify  GDS             29.9       0.0       11.5       0 (6)         0      7,094       pd10_bus_pins
 pd10d   asf_top     GDS             26.6       0.0       7.5        0 (2)         0      76,299      pd10_bus_pins
+pd11a   asf_top     GDS             48.1       0.0       10.7       0 (333)       0      76,322      pd11_clock_trunk
+pd11b   asf_top     GDS             36.1       0.0       3.1        0 (797)       0      76,421      pd11_clock_trunk
+pd11c   asf_top     GDS             38.0       0.0       8.0        0 (937)       0      76,372      pd11_clock_trunk
+pd12    asf_lane    GDS             43.6       0.0       12.2       --            0      8,187       pd12_eco_stage
+pd12    asf_verify  GDS             46.8       0.0       11.1       --            0      7,073       pd12_eco_stage
+pd12    asf_top     GDS             48.1       0.0       10.7       --            0      76,322      pd12_eco_stage
+pd12a   asf_lane    GDS             54.2       0.0       1.2        --            0      7,907       pd12_eco_stage
+pd13    asf_lane    GDS             44.2       0.0       12.3       0 (0)         0      7,954       pd13_cell_growth
+pd13    asf_verify  GDS             36.2       0.0       9.1        0 (1)         0      6,927       pd13_cell_growth
+pd13    asf_top     GDS             64.5       0.0       6.4        0 (483)       0      75,749      pd13_cell_growth
+pd14    asf_lane    GDS             93.7       0.0       8.1        0 (0)         0      7,818       pd14_clean_rebuild
+pd14    asf_verify  GDS             76.1       0.0       8.2        0 (5)         0      6,827       pd14_clean_rebuild
+pd14    asf_top     GDS             100.9      0.0       8.4        0 (69)        0      75,537      pd14_clean_rebuild
+pd15    asf_verify  GDS             82.9       0.0       6.9        --            0      --          bench02_queue_and_merge
+pd15    asf_top     8_route_detail  -159.7     -2865.8   -27.1      0 (379)       --     --          bench02_queue_and_merge
+pd16a   asf_top     7_route_global  -5.2       -5.2      11.1       1 (--)        --     --          bench02_queue_and_merge
+pd16    asf_verify  GDS             32.5       0.0       2.2        --            0      --          bench02_queue_and_merge
+pd16    asf_top     GDS             26.5       0.0       9.6        1 (4322)      0      --          bench02_queue_and_merge
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 The clock figures of the last run, pd06, are listed below. Insertion is the
