@@ -86,4 +86,19 @@ The saturate run gives 193 results per kilocycle, 1,029 per mille of the
 ENGINES / 64 rate. The top of pd16 routed with no DRC violation, and its
 ECO stage resized one buffer for seven slew misses at the slow corner.
 The 40 entries hold at the rated spacing with three entries to spare in
-this run; closer adapters can split records, which are flagged.
+this run. A scratch copy of the workload generator (not committed) counted
+the open boundaries of the reference model with an unbounded table at the
+default age for other adapter steps and generator seeds 11 to 16. The
+greatest counts are below. The model stamps boundaries at the input beat,
+without the queue's delay.
+
+================================  ============  ======================
+Mean spacing (bases)              Seed 11       Seeds 11 to 16
+================================  ============  ======================
+2,039 to 2,071                    40 to 41      42
+2,297 to 2,329                    36 to 37      37
+2,587 to 2,620                    31 to 33      34
+================================  ============  ======================
+
+Adapters closer than the rated spacing can therefore split records, each
+flagged by ``split``.

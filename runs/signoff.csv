@@ -1,5 +1,5 @@
 name,figure,value
-asf_lane,bench_bases_per_kcycle,15892
+asf_lane,bench_bases_per_kcycle,16000
 asf_lane,bench_engines,12
 asf_lane,bench_verified_per_kcycle,193
 asf_lane,cell_area_um2,4658.03
@@ -9,40 +9,40 @@ asf_lane,excepted_endpoints,0
 asf_lane,exceptions,2
 asf_lane,hold_slack_ns,0.008089
 asf_lane,period_ns,0.909
-asf_lane,power_mw,31.2834
+asf_lane,power_mw,31.2766
 asf_lane,setup_slack_ns,0.093728
 asf_lane,synth_cells,19285
 asf_lane,timed_endpoints,35098
 asf_lane,wire_length_um,206950
-asf_top,bench_bases_per_kcycle,15892
+asf_top,bench_bases_per_kcycle,16000
 asf_top,bench_engines,12
 asf_top,bench_verified_per_kcycle,193
-asf_top,cell_area_um2,3087.61
+asf_top,cell_area_um2,3518.68
 asf_top,core_area_um2,98514.1
 asf_top,die_area_um2,99958.1
 asf_top,excepted_endpoints,2278
 asf_top,exceptions,10
-asf_top,hold_slack_ns,0.008443
+asf_top,hold_slack_ns,0.009336
 asf_top,max_delays_ns,0.909
 asf_top,period_ns,0.909
-asf_top,power_mw,152.551
-asf_top,setup_slack_ns,0.100938
-asf_top,synth_cells,13266
-asf_top,timed_endpoints,23798
+asf_top,power_mw,152.859
+asf_top,setup_slack_ns,0.050939
+asf_top,synth_cells,14982
+asf_top,timed_endpoints,26440
 asf_top,verify_engine_permille,1029.33
-asf_top,wire_length_um,263708
-asf_verify,bench_bases_per_kcycle,15892
+asf_top,wire_length_um,299655
+asf_verify,bench_bases_per_kcycle,16000
 asf_verify,bench_engines,12
 asf_verify,bench_verified_per_kcycle,193
-asf_verify,cell_area_um2,4720.77
+asf_verify,cell_area_um2,4667.12
 asf_verify,core_area_um2,12159.4
 asf_verify,die_area_um2,12712
 asf_verify,excepted_endpoints,0
 asf_verify,exceptions,2
-asf_verify,hold_slack_ns,0.008246
+asf_verify,hold_slack_ns,0.005169
 asf_verify,period_ns,0.909
-asf_verify,power_mw,22.318
-asf_verify,setup_slack_ns,0.076116
-asf_verify,synth_cells,21890
+asf_verify,power_mw,22.2709
+asf_verify,setup_slack_ns,0.049618
+asf_verify,synth_cells,21790
 asf_verify,timed_endpoints,31632
-asf_verify,wire_length_um,197229
+asf_verify,wire_length_um,195068
