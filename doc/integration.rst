@@ -18,10 +18,10 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-Figures are of layout run pd14, built from a clean checkout of commit
-e997223, whose whole sign-off (run so6) passed at both partitions and left
-only the top's rate goal open. The hand-off views of pd14 are described in
-the hand-off record in ``runs/``.
+Figures are of layout run pd16, built from a clean checkout of the release
+commit 96efdd8, whose whole release sign-off (run so8) passed at every
+level. The hand-off views were built from the same checkout and are
+described in the hand-off record in ``runs/``.
 
 2. Hand-off views
 =================
@@ -35,15 +35,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd14, so6
-LEF         partitions            none                             pd14, so6
-LEF         slice                 none                             pd14, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd14, so6
+GDS         slice and partitions  none                             pd16, so8
+LEF         partitions            none                             pd16, so8
+LEF         slice                 none                             pd16, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd16, so8
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd14, read back
-netlist     slice and partitions  none                             pd14, so6
-SPEF        slice and partitions  none                             pd14, so6
-SDC         slice and partitions  func, shift                      rebudgeted once, pd14
+Liberty     slice                 SS, TT, FF                       pd16, read back
+netlist     slice and partitions  none                             pd16, so8
+SPEF        slice and partitions  none                             pd16, so8
+SDC         slice and partitions  func, shift                      rebudgeted once, pd16
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -55,10 +55,10 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd14
-signal routing              M1 to M7                              pd14
-power                       M8 and M9, bumps on M9                pd14, so6
-pin layers and positions    west, east and south edges            pd14
+outline                     specification, section 9              pd16
+signal routing              M1 to M7                              pd16
+power                       M8 and M9, bumps on M9                pd16, so8
+pin layers and positions    west, east and south edges            pd16
 ==========================  ====================================  ======================
 
 .. include:: pin_table.rst
@@ -73,6 +73,8 @@ runs pd11a and pd14 the tree splits near the root into a west and an east branch
 which run up the channels on either side of the verify partition to one
 leaf buffer between each pair of lane clock pins, with a short branch to
 verify's clock pin on its south edge and branches to the top's own regions.
+The tree of run pd16 was built by the same script, and its branches were
+not traced again.
 ``hclk`` has its own small tree in the south region and is asynchronous to
 ``clk``.
 
@@ -81,7 +83,7 @@ synchronizer sits between them and the ``bc_`` and ``rec_`` ports. The chip
 clock tree must therefore reach their registers with the latency that the
 slice's port registers see, which is the slice's mean insertion at those
 registers plus the chip's delay to the slice pin. The limits on insertion
-and skew, and the figures measured on run pd14, are given in the
+and skew, and the figures measured on run pd16, are given in the
 specification, section 10.
 
 The mean insertion at the port registers is listed below. A partition's
@@ -93,15 +95,15 @@ group at SS.
 =====================================  ================================================
 Registers                              Mean insertion, SS and FF
 =====================================  ================================================
-port registers of u_lane0 to u_lane3   215.7 ps and 126.5 ps (pd14, so6)
-port registers of u_verify             240.4 ps and 144.8 ps (pd14, so6)
-``bc_`` registers of the slice         357.5 ps and 206.6 ps, spread 11.8 ps (pd14)
-``rec_`` registers of the slice        365.6 ps and 214.2 ps, spread 23.6 ps (pd14)
-``hclk`` registers of the slice        149.4 ps and 84.0 ps, spread 4.8 ps (pd14)
+port registers of u_lane0 to u_lane3   215.7 ps and 126.5 ps (pd16, so8)
+port registers of u_verify             236.9 ps and 141.3 ps (pd16, so8)
+``bc_`` registers of the slice         349.4 ps and 204.0 ps, spread 22.6 ps (pd16)
+``rec_`` registers of the slice        366.6 ps and 216.9 ps, spread 19.1 ps (pd16)
+``hclk`` registers of the slice        157.9 ps and 87.0 ps, spread 5.3 ps (pd16)
 =====================================  ================================================
 
 The slice figures come from ``make port-insertion`` on the routed slice of
-run pd14.
+run pd16.
 
 4. Resets
 =========
@@ -221,11 +223,11 @@ The figures that need a run are listed below.
 ================================  ======  ================================
 Item                              Limit   Figure
 ================================  ======  ================================
-static IR drop, top               2.0%    1.485%, run so6 (estimate)
-static IR drop, each partition    0.5%    lane 0.356%, verify 0.252%,
-                                          run so6 (estimate)
-slice power, sustained workload           152.6 mW top, 31.3 mW a lane,
-                                          22.3 mW verify, so6
+static IR drop, top               2.0%    1.485%, run so8 (estimate)
+static IR drop, each partition    0.5%    lane 0.356%, verify 0.150%,
+                                          run so8 (estimate)
+slice power, sustained workload           152.9 mW top, 31.3 mW a lane,
+                                          22.3 mW verify, so8
                                           (estimate)
 ================================  ======  ================================
 
@@ -245,10 +247,10 @@ Chains          Domain         Clock    Length
 4, 5            u_lane2        clk      4,148 each
 6, 7            u_lane3        clk      4,148 each
 8 to 11         u_verify       clk      1,925 (11: 1,922)
-12              top            clk      4,742
+12              top            clk      5,392
 13              top            hclk     487
 ==============  =============  =======  ===========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-after placement, and the lengths above are those of layout run pd14, which
-the scan shift check shifted through in full (46,110 flops).
+after placement, and the lengths above are those of layout run pd16, which
+the scan shift check shifted through in full (46,760 flops).

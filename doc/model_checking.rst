@@ -199,6 +199,13 @@ because the lane RTL did not change. A
 two-well drain run with seed writes was stopped at the 300 s limit before
 it finished, which is why the two-well runs leave seed writes out.
 
+At the release commit 96efdd8, in the build of sign-off run so8, ``make
+MODEL_THREADS=3 model`` ran all five again with "No error found": the lane
+runs reached the state counts of the table above, and verify_order 211,921
+states, in 167, 257, 31, 101 and 13 s in the order of the table. ``make
+MODEL_THREADS=3 model-bugs`` then found the error of each of the six faulty
+variants of section 6.
+
 5. Rules that the model writer had to decide
 ============================================
 

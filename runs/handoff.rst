@@ -11,7 +11,8 @@ routed databases into ``build/handoff``, with a README and a SHA-256
 manifest. Run ho1 built the layouts of commit 2a17dd6 with
 ``make THREADS=3 gds`` and then the views and their read-back. At 3 threads
 the layouts are not those of pd09, which was built at 8, so the figures
-below are of ho1 only. The views will be built again on the final layouts.
+below are of ho1 only. The views were built again on the layouts of pd14
+and, for release 1.0, from the clean checkout of run so8 (last sections).
 
 1. Views
 ========
@@ -190,3 +191,59 @@ The manifest opens as follows (32 files in all).
    fb19dee8dae9fb2a69d4b7cfc5523f72143048a2d1de33239bd0c2d534e8e047  asf_lane/asf_lane.spef
    7c11a2e0cb3d0052a3f2fbb818052b7c7e97ad16f1525ac0b5d431c7ca3d60d5  asf_lane/asf_lane.v
    5b26c5773371f5ee217d09c5935fe725e684b4fce74328273dd1d4eb18ab2fcf  asf_lane/asf_lane_fast.lib
+
+Release 1.0
+===========
+
+``make THREADS=8 handoff`` was run in the build of the release run so8, a
+clean checkout of commit 96efdd8 with an empty build folder, right after
+``make signoff``. It built the 32 files of the manifest, which names that
+commit with a clean tree and is listed in the release record, and every
+read-back passed. The timer's figures of the read-back are listed below,
+in ps, with the instance count of the netlist as linked.
+
+==========  =========  ====================  ====================  ====================  ====================
+Level       Instances  SS func setup, hold   TT func setup, hold   FF func setup, hold   SS shift setup, hold
+==========  =========  ====================  ====================  ====================  ====================
+asf_lane    21,806     89.4, 17.4            170.1, 11.7           195.2, 7.9            9,235.7, 28.7
+asf_verify  26,432     45.2, 18.0            155.4, 11.2           192.1, 6.3            6,957.5, 18.0
+asf_top     18,917     42.6, 22.0            190.3, 14.2           246.3, 9.6            563.0, 31.3
+==========  =========  ====================  ====================  ====================  ====================
+
+Each comes from a session of its own with one corner loaded and the
+written SDC, and is not a sign-off figure, which the sign-off record gives.
+The abstracts and LVS netlists read back as listed below.
+
+==========  ==================  ======  ====================  =============  ============
+Level       Abstract (um)       Pins    Obstructions          Instances      Fill and tap
+==========  ==================  ======  ====================  =============  ============
+asf_lane    166.10 x 89.91      282     M1 to M6, implants    210,573        188,767
+asf_verify  66.31 x 191.70      862     M1 to M6, implants    186,431        159,999
+asf_top     447.12 x 223.56     255     M1 to M9, implants    593,857        574,940
+==========  ==================  ======  ====================  =============  ============
+
+Each GDS read in KLayout with one top cell inside the die, the slice's
+with four asf_lane and one asf_verify. The slice's Liberty against its own
+timing at SS (``compare.rpt``) is listed below, in ps.
+
+.. code-block:: text
+
+   figure                             own     model model-own     ideal   model-ideal
+   bc_valid setup                     6.3       6.3       0.0     296.0        -289.7
+   bc_valid hold                    188.8     188.8       0.0    -167.1         355.9
+   bc_data setup                     62.2      62.5       0.3     399.1        -336.6
+   bc_data hold                     257.6     257.6       0.0     -76.1         333.7
+   rec_ready setup                  -71.9     -71.9       0.0     264.5        -336.4
+   rec_ready hold                   163.4     163.4       0.0    -184.5         347.9
+   bc_ready clock to out, max       643.1     643.6       0.5     308.6         335.0
+   bc_ready clock to out, min       601.4     601.3      -0.1     283.2         318.1
+   rec_valid clock to out, max      529.0     529.3       0.3     180.8         348.5
+   rec_valid clock to out, min      505.9     505.6      -0.3     173.5         332.1
+   rec_data clock to out, max       626.9     627.3       0.4     271.2         356.1
+   rec_data clock to out, min       449.6     449.3      -0.3     117.7         331.6
+
+   largest difference between model and own timing: 0.5 ps
+
+The open items of section 4 stand for release 1.0 as well. The AHB
+register count of ``make port-insertion`` was again 57 at SS and 56 at FF
+on this build.

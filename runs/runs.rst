@@ -68,13 +68,18 @@ pd14    asf_lane    GDS             93.7       0.0       8.1        0 (0)       
 pd14    asf_verify  GDS             76.1       0.0       8.2        0 (5)         0      6,827       pd14_clean_rebuild
 pd14    asf_top     GDS             100.9      0.0       8.4        0 (69)        0      75,537      pd14_clean_rebuild
 pd15    asf_verify  GDS             82.9       0.0       6.9        --            0      --          bench02_queue_and_merge
-pd15    asf_top     8_route_detail  -159.7     -2865.8   -27.1      0 (379)       --     --          bench02_queue_and_merge
+pd15    asf_top     8_route_detail  -159.7     -2865.8   -27.1      15 (379)      --     --          bench02_queue_and_merge
 pd16a   asf_top     7_route_global  -5.2       -5.2      11.1       1 (--)        --     --          bench02_queue_and_merge
 pd16    asf_verify  GDS             32.5       0.0       2.2        --            0      --          bench02_queue_and_merge
 pd16    asf_top     GDS             26.5       0.0       9.6        1 (4322)      0      --          bench02_queue_and_merge
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
-The clock figures of the last run, pd06, are listed below. Insertion is the
+Layout run pd16 is the layout of release 1.0. The release run so8 rebuilt
+it from a clean checkout of commit 96efdd8 with an empty build folder, with
+the sign-off figures of run so7 (release record). The area of pd15 and
+pd16 was not taken in the form of the rows above.
+
+The clock figures of run pd06 are listed below. Insertion is the
 registers' range from the flow's timer at SS with extracted parasitics,
 early derate on the low end and late on the high end, so the range holds
 10% of derate besides the skew. At the top it runs from the slice's clk

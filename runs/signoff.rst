@@ -6,38 +6,46 @@
 Sign-off runs
 =============
 
-Each level was judged by the machine's sign-off command in run so6,
-``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit e997223 (layout run pd14), partitions first and then the top, so that
-the main figures stand in ``runs/signoff.csv``. The earlier whole runs so4
-(partitions) and so5 (top) passed on layout run pd09, and the first whole
-runs of the top on pd08 failed as described in section 3.
+Each level was judged by the machine's sign-off command, partitions first
+and then the top. Run so7, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit 0167693 (layout run pd16), wrote the main
+figures to ``runs/signoff.csv``, which commit 96efdd8 holds. Run so8,
+``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+96efdd8 with an empty build folder, rebuilt every level and judged it
+against the release bars and that record. Both runs gave SIGNOFF PASS at
+every level, with the same figures. The earlier runs so4 and so5 passed on
+layout run pd09, and so6 on pd14 left the top's rate goal open, which the
+RTL change for findings V1 and V2 closed.
 
 1. Lane partition
 =================
 
-The closing lines of the lane's report are listed below.
+The lane's RTL and layout did not change from pd14 to pd16. The closing
+lines of its report in so8 are listed below.
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 108 s
-   PASS  lvs          7 of 7 items passed, 154 s
-   PASS  drc          3 of 3 items passed, 432 s
-   PASS  gatesim      24 of 24 items passed, 499 s
-   PASS  power        3 of 3 items passed, 540 s
-   PASS  ir           2 of 2 items passed, 596 s
-   PASS  mutants      2 of 2 items passed, 646 s
-   SIGNOFF PASS asf_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  sdc          20 of 20 items passed, 321 s
+   PASS  drc          3 of 3 items passed, 485 s
+   PASS  gatesim      24 of 24 items passed, 580 s
+   PASS  mutants      2 of 2 items passed, 713 s
+   PASS  power        3 of 3 items passed, 750 s
+   PASS  ir           2 of 2 items passed, 810 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS asf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 2. Verify partition
 ===================
 
-The closing line of verify's report is listed below. Every check that
-applies passed, as in the lane.
+The closing lines of verify's report in so8 are listed below.
 
 .. code-block:: text
 
-   SIGNOFF PASS asf_verify: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  constrained  19 of 19 items passed, 485 s
+   PASS  sdc          20 of 20 items passed, 486 s
+   PASS  mutants      2 of 2 items passed, 496 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS asf_verify: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 3. Top
 ======
@@ -46,50 +54,89 @@ The top's first whole run on layout run pd08 failed structure, crossings,
 equivalence and the RTL comparison for want of configuration entries (the
 record's reserved bits, htrans[0], the crossing schemes and the inserted
 scan), and electrical on eight pins over the 320 ps slew limit (run record
-pd07). After those entries and the top's slew repair of pd09, run so5 passed
-every check that applied. In so6 the workload bench run runs at the rated
-adapter spacing, and the top's goals check stays open on its rate, as
-``signoff/pending`` lists. Every other check passed, its levels included.
+pd07). After those entries and the top's slew repair of pd09, every check
+that applied passed. In so6 the workload run at the rated spacing left the
+goals check open at 15,892 bases per kilocycle. In so7 and so8 every check
+passed, the goals included. The closing lines of so8 are listed below.
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 527 s
-   PASS  lvs          7 of 7 items passed, 544 s
-   PASS  mutants      2 of 2 items passed, 623 s
-   PASS  drc          3 of 3 items passed, 874 s
+   PASS  lvs          7 of 7 items passed, 581 s
+   PASS  ir           2 of 2 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 675 s
+   PASS  drc          3 of 3 items passed, 920 s
    PASS  levels       2 of 2 items passed, 0 s
-   OPEN  goals        3 of 4 items passed, 0 s
-           fail bench_bases_per_kcycle: 15892 (at least 16000) [open: ...]
-   SIGNOFF OPEN asf_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS asf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's figures are 13,266 synthesized cells of its own and 112,264 over
-both levels, setup slack 100.9 ps at SS and hold slack 8.4 ps, clock latency
-361.3 ps, skew 34.6 ps, port register skew 13.4 ps, and 152.6 mW (147.5 mW of it
-the partitions' estimate, memories included) with a static drop of 1.485% against the top's
-2.0% share. The bench reached 100% of lines and 99.4% of branches, and the
-mutants 93% and 95% in control logic.
+The top's figures are 14,982 synthesized cells of its own and 113,880 over
+both levels, setup slack 50.9 ps at SS and hold slack 9.3 ps, clock latency
+356.4 ps, skew 58.7 ps, port register skew 21.5 ps, and 152.9 mW (147.4 mW
+of it the partitions' estimate, memories included) with a static drop of
+1.485% against the top's 2.0% share. The bench reached 100% of lines and
+99.4% of branches.
 
-4. Figures
+4. Mutants
 ==========
 
-The main figures of the two partitions, from the reports of so6, are listed
+The mutants check draws 30 mutants over all modules of a level and 20 in
+control logic, and runs the level's bench against each. Its figures in the
+release run so8 are listed below. Under ``--release`` only the design's own
+bench counts, so the top's merge epoch mutant 106 survives there, which the
+extra merge_wrap run catches (19 of 20 in control logic with it in so7).
+
+==========  ============  ==============  ==========================================
+Level       All           Control         Survivors
+==========  ============  ==============  ==========================================
+asf_top     28 of 30      18 of 20        11, 12 (all), 90, 106 (control)
+asf_lane    27 of 30      19 of 20        9, 15, 31 (all), 103 (control)
+asf_verify  26 of 30      19 of 20        0, 5, 13, 15 (all), 102 (control)
+==========  ============  ==============  ==========================================
+
+The top's survivors are answered in mutants01 Surviving mutants of the top.
+The check itself proved two other mutants of the lane's draw and one of the
+top's equivalent. The partitions' survivors, which are listed below as the
+check names them, had no answer at the release.
+
+==========  ======  ==========================================================================
+Level       Number  Mutant
+==========  ======  ==========================================================================
+asf_lane    9       asf_lane_window.v:74, idle_shift[1] stuck at 0 in ``idle_shift == 2'd0``
+asf_lane    15      asf_lane_tail.v:68, entry_length[2] of well 82 stuck at 1
+asf_lane    31      asf_lane_tail.v:107, bit 1 of the constant in ``lose_beat ? 2'd3 : state``
+asf_lane    103     asf_lane_tail.v:105, ahead stuck at 1 in ``~ahead``
+asf_verify  0       asf_verify_score.v:176, ``s4_column >= 6'd16`` stuck at 1
+asf_verify  5       asf_verify.v:131, target[10] stuck at 1
+asf_verify  13      asf_verify_score.v:36, bit 0 of the constant in ``k <= keep_limit``
+asf_verify  15      asf_verify_score.v:70, ``joined < low_min`` stuck at 0
+asf_verify  102     asf_verify_score.v:218, s4_valid stuck in the result column
+==========  ======  ==========================================================================
+
+The lane's four and verify's 0, 15 and a result-column mutant of s4_valid
+survived the same checks in so6 too, and were not listed then.
+
+5. Figures
+==========
+
+The main figures of the two partitions, from the reports of so8, are listed
 below.
 
 ==========================  ===========  ===========
 Figure                      asf_lane     asf_verify
 ==========================  ===========  ===========
-Synthesized cells           19,285       21,890
-Placed cells                21,800       26,924
-Cell area (um2)             4,658        4,721
-Setup slack (ps)            93.7         76.1
-Hold slack (ps)             8.1          8.2
-Clock latency (ps)          215.7        240.4
-Clock skew (ps)             20.7         25.7
-Port register skew (ps)     11.6         13.6
+Synthesized cells           19,285       21,790
+Placed cells                21,800       26,429
+Cell area (um2)             4,658        4,667
+Setup slack (ps)            93.7         49.6
+Hold slack (ps)             8.1          5.2
+Clock latency (ps)          215.7        236.9
+Clock skew (ps)             20.7         26.4
+Port register skew (ps)     11.6         14.0
 Power (mW)                  31.3         22.3
-Static drop (%)             0.356        0.252
+Static drop (%)             0.356        0.150
 Lines, branches covered     100%, 98.5%  100%, 99.0%
-Mutants caught              90.0%        93.3%
+Mutants caught              90.0%        86.7%
 Control mutants caught      95%          95%
 DRC markers judged          0            0
 ==========================  ===========  ===========
