@@ -143,9 +143,9 @@ The items below were not run at the release, or were run only in part.
 * The sign-off's DRC ran the kit's deck on sampled windows: 36 of 153 in
   the lane, 36 of 140 in verify and 207 of 1,035 in the slice. After the
   release, ``signoff run --only drc --seed 2`` on the same build drew
-  another sample of the same size at each level, and passed at each (markers only in
-  the rules that stock blocks break too: 12, 11 and 16 rules). The other
-  windows were not run.
+  another sample of the same size at each level. It passed at each, with
+  markers only in rules that stock blocks break too (12, 11 and 16 rules).
+  The other windows were not run.
 * The kit has no LVS deck. The sign-off's LVS traced the GDS's metal and
   vias to the cells' pins and extracted no device, and at the top it
   traced the partitions to their pins only. The hand-off LVS netlists were
