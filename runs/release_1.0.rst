@@ -135,7 +135,24 @@ so the GDS checksums change from build to build while the layout does not.
 The lane's LEF, SPEF, netlist and fast Liberty have the checksums of the
 hand-off of pd14, because the lane did not change.
 
-4. What was not run
+4. Second clean rebuild
+=======================
+
+After the release, a second fresh clone of 96efdd8 with an empty build
+folder was built with ``make THREADS=8 gds``. Its final DEF, routed netlist
+and SPEF have the SHA-256 of the release build at every level, listed below
+by their first 16 digits, and KLayout's layout comparison found each GDS
+identical to the release build's (210, 178 and 267 cells).
+
+==========  ================  ================  ================
+Level       final DEF         netlist           SPEF
+==========  ================  ================  ================
+asf_lane    98229429c4abce50  7c11a2e0cb3d0052  fb19dee8dae9fb2a
+asf_verify  91fd3fd3a9fb3b8f  7724dbdffc02a941  c399ef2f368a196d
+asf_top     0eae6756953c3fd8  9296693b30110970  1b4b142a4a9395ad
+==========  ================  ================  ================
+
+5. What was not run
 ===================
 
 The items below were not run at the release, or were run only in part.
@@ -157,13 +174,10 @@ The items below were not run at the release, or were run only in part.
   and are estimates.
 * Memory arcs rest on the kit's typical-only memory views at every corner
   and are estimates, in the partitions' views and the slice's.
-* No second clean rebuild was made of 96efdd8 itself. Run so7 rebuilt
-  commit 0167693, whose design files 96efdd8 holds unchanged, and gave the
-  same figures at every level as so8, which the record check confirmed.
-  The DEF checksums of so7 were not kept, so the layouts were compared by
-  figures and pictures, not by DEF.
+* The second clean rebuild of section 4 was compared by its layout files
+  only. The sign-off command and the own checks were not run on it.
 
-5. Listed misses and weaknesses
+6. Listed misses and weaknesses
 ===============================
 
 Nothing is open at the sign-off. The misses and weaknesses below are
