@@ -69,12 +69,30 @@ pin layers and positions    west, east and south edges            pd16
 ``clk`` enters at the centre of the south edge. The tree builder builds the
 top's tree from there and balances the top's registers against the
 partitions' insertion, which it reads from their timing views. In layout
-runs pd11a and pd14 the tree splits near the root into a west and an east branch,
-which run up the channels on either side of the verify partition to one
-leaf buffer between each pair of lane clock pins, with a short branch to
-verify's clock pin on its south edge and branches to the top's own regions.
-The tree of run pd16 was built by the same script, and its branches were
-not traced again.
+runs pd11a, pd14 and pd16 the tree splits at the root into a west and an
+east branch, which run up the channels on either side of the verify
+partition to one leaf buffer between each pair of lane clock pins, with a
+short branch to verify's clock pin on its south edge. The west and east
+branches also feed the top's own registers. The buffers of pd16 down to
+the leaves, from ``make clock-branches`` on the routed DEF, are listed
+below, with their lower-left corners in um and the count of the top's
+registers and clock gates that each drives through the top's own tree. The
+leaves lie in the channels between the lanes of each pair.
+
+=====================  ===========  ==============  =====  =============================
+Buffer                 Cell         Position        Sinks  Partition clock pins below
+=====================  ===========  ==============  =====  =============================
+root                   BUFx12f      236.6, 8.9      1,534  all five
+west, beside verify    BUFx12f      182.9, 35.4     991    u_lane0, u_lane1
+west, beside verify    BUFx12f      183.9, 85.3     991    u_lane0, u_lane1
+west leaf              BUFx12f      153.4, 111.0    0      u_lane0, u_lane1
+verify branch          BUFx12f      236.7, 13.0     0      u_verify
+verify leaf            BUFx4        224.3, 13.2     0      u_verify
+east, beside verify    BUFx12f      258.9, 48.1     543    u_lane2, u_lane3
+east, lanes 2 and 3    BUFx12f      278.9, 109.6    543    u_lane2, u_lane3
+east leaf              BUFx8        291.7, 111.2    0      u_lane2, u_lane3
+=====================  ===========  ==============  =====  =============================
+
 ``hclk`` has its own small tree in the south region and is asynchronous to
 ``clk``.
 

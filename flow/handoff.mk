@@ -115,6 +115,16 @@ port-insertion: $(BUILD)/asf_top/final.v $(BUILD)/asf_top/final.spef $(VIEWS)
 	CHECK_TOOL=$(shell command -v $(STA)) CHECK_BUILD=$(BUILD)/checks/port_insertion \
 	$(STA) -no_init -no_splash -exit scripts/port_insertion.tcl
 
+# Branches of the top's clock tree, from the slice's routed DEF
+.PHONY: clock-branches
+clock-branches: $(BUILD)/asf_top/final.def scripts/clock_branches.tcl
+	LEVEL=asf_top BUILD_DIR=$(BUILD)/asf_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	SDC_FILE=$(SDC_asf_top) MACROS="$(MACROS_asf_top)" BLOCKS="$(BLOCKS_asf_top)" BLOCK_VIEWS=$(BUILD)/asf_top/views \
+	$(OPENROAD) -exit scripts/clock_branches.tcl > $(BUILD)/asf_top/clock_branches.log 2>&1 || \
+	{ tail -5 $(BUILD)/asf_top/clock_branches.log; exit 1; }
+	grep -v '^\[' $(BUILD)/asf_top/clock_branches.log
+	grep -q '^clock_branches: PASS' $(BUILD)/asf_top/clock_branches.log
+
 # Pin table of the integration notes, from the slice's routed DEF
 PIN_TABLE_RUN ?= pd09
 .PHONY: pin-table
