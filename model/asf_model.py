@@ -178,13 +178,20 @@ class WellLane:
         if first:
             self.read = []
             self.read_first = True
-        if self.read is None:
-            raise ValueError("well %d continues a read it never started"
-                             % self.well)
-        if len(self.read) != position:
+        # A read that lost a beat to the ingress is out of step with its
+        # window, so it is taken only while the lane is disabled, and it must
+        # not end there. The tail rules still apply to its beats.
+        lost = self.read is None or len(self.read) != position
+        if lost and (enabled or last):
+            if self.read is None:
+                raise ValueError("well %d continues a read it never started"
+                                 % self.well)
             raise ValueError("well %d beat at %d, read holds %d bases"
                              % (self.well, position, len(self.read)))
-        self.read.extend(bases)
+        if lost:
+            self.read = None
+        else:
+            self.read.extend(bases)
         index = position // 16
 
         # tail slots of the previous read
