@@ -754,6 +754,18 @@ def read_edges(seed=14):
     stream += beats_of(24, 8, [(78, adapter)], True)
     stream += beats_of(32, 1, [(0, adapter[:16])], True)
     stream += beats_of(48, 8, [(120, adapter)], True)
+
+    # Only group 2 of this tail hits, because adapter bases 10, 21 and 26
+    # are changed. With the right shift an idle slot's V[49] holds read base
+    # 81 (adapter base 3), and without it read base 49, which differs.
+    variant = list(adapter)
+    for place in (10, 21, 26):
+        variant[place] = (variant[place] + 2) & 3
+    stream += beats_of(60, 8, [(78, variant), (49, [(adapter[3] + 1) & 3])],
+                       True)
+
+    # a read of nine beats, whose last beat number has bit 2 clear
+    stream += beats_of(328, 9, [(104, adapter)], True)
     for word in stream:
         run.beat(word)
     run.idle(1500)
