@@ -773,6 +773,23 @@ def read_edges(seed=14):
         run.beat(word)
     run.idle(1500)
 
+    # A read whose first beat is dropped, sent while the lane is disabled.
+    # Its beat 1 finds the tail of well 76's first read at group 0 and loses
+    # it, and its beat 2 then finds nothing pending.
+    run.write(REG_CTRL, 0)
+    run.slice.enabled = False
+    stream = beats_of(76, 4, [], True)
+    stream.append(beat_word(76, 0, rng.bases(16), False, False))
+    stream.append(beat_word(76, 16, rng.bases(16), False, False))
+    stream.append(beat_word(76, 32, rng.bases(16), False, False))
+    stream += beats_of(76, 4, [], True)
+    for word in stream:
+        run.beat(word)
+    run.idle(300, scan=False)
+    run.write(REG_CTRL, 1)
+    run.slice.enabled = True
+    run.idle(1500)
+
     # a read whose beats arrive with idle slots between them
     for word in beats_of(52, 6, [(30, adapter)], False):
         run.beat(word, 10)
@@ -789,7 +806,7 @@ def read_edges(seed=14):
     run.op(OP_HOOK, HOOK_IRQ, 0b1001)
     run.check_counters()
     counters = run.slice.counters()
-    assert counters["dropped"] == 4 and counters["tail_drops"] == 2, counters
+    assert counters["dropped"] == 5 and counters["tail_drops"] == 3, counters
     return run
 
 
