@@ -807,7 +807,59 @@ def read_edges(seed=14):
     run.check_counters()
     counters = run.slice.counters()
     assert counters["dropped"] == 5 and counters["tail_drops"] == 3, counters
+    band_edges(run, rng)
     return run
+
+
+def band_edges(run, rng):
+    """Bursts that fill the engines, with adapters on the band's edges."""
+    # The adapter has no T, so a candidate whose context holds T's fails
+    # and ends early. The k-mers of a burst lie in one beat of one lane-0
+    # well, so its candidates reach idle engines in hit order.
+    while True:
+        adapter = [rng.below(3) for _ in range(ADAPTER_LENGTH)]
+        kmers = [kmer_value(adapter, offset)
+                 for offset in range(ADAPTER_LENGTH - KMER_LENGTH + 1)]
+        if len(set(bucket(kmer) for kmer in kmers[:22])) == 22:
+            break
+    run.set_adapter(adapter)
+
+    def burst(well, place, offsets, threshold, last_base):
+        table = SeedTable()
+        for start, offset in offsets:
+            table.set(bucket(kmers[start]), offset, kmers[start])
+        run.new_phase()
+        run.load_table(table)
+        run.write(REG_THRESHOLD, threshold)
+        run.slice.threshold = threshold
+        read = Read(16 * 10, rng)
+        read.bases[place - 40:place] = [3] * 40
+        read.place(place, adapter[:-1] + [last_base])
+        run.mark()
+        run.beats(read.beats(well, False))
+        run.drain()
+        run.flush()
+        run.collect()
+        run.records()
+        return run.slice.results[run.results_mark:]
+
+    # Ten candidates with the adapter at context base 13 and its last base
+    # changed to T pass with distance 1 and hold their engines for the
+    # whole band. Three more, out of band on T's, end early while those
+    # run, so later candidates are loaded into an engine freed early.
+    results = burst(80, 57, [(start, start + 5) for start in range(10)]
+                    + [(start, 34) for start in range(10, 13)], 9, 3)
+    assert [result.passed for result in results] == [True] * 10 + [False] * 3
+    assert all(result.distance == 1 for result in results[:10])
+
+    # Fourteen candidates with the adapter at context base 0, on band 0
+    # alone, and a threshold of 0, so every other cell of a column exceeds
+    # it. They fill all twelve engines.
+    results = burst(84, 65, [(start, start - 8) for start in range(8, 22)], 0,
+                    adapter[-1])
+    assert len(results) == 14 and all(result.passed and result.distance == 0
+                                      for result in results)
+    run.check_counters()
 
 
 def forced_context(hits, adapter, threshold, base):
