@@ -236,6 +236,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include model/cases.mk
 include murphi/model.mk
+include formal/formal.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
