@@ -754,11 +754,40 @@ def read_edges(seed=14):
     stream += beats_of(24, 8, [(78, adapter)], True)
     stream += beats_of(32, 1, [(0, adapter[:16])], True)
     stream += beats_of(48, 8, [(120, adapter)], True)
+
+    # Only group 2 of this tail hits, because adapter bases 10, 21 and 26
+    # are changed. With the right shift an idle slot's V[49] holds read base
+    # 81 (adapter base 3), and without it read base 49, which differs.
+    variant = list(adapter)
+    for place in (10, 21, 26):
+        variant[place] = (variant[place] + 2) & 3
+    stream += beats_of(60, 8, [(78, variant), (49, [(adapter[3] + 1) & 3])],
+                       True)
+
+    # a read of nine beats, whose last beat number has bit 2 clear
+    stream += beats_of(328, 9, [(104, adapter)], True)
     for word in stream:
         run.beat(word)
     run.idle(1500)
     for word in beats_of(24, 5, [], False) + beats_of(48, 1, [], True):
         run.beat(word)
+    run.idle(1500)
+
+    # A read whose first beat is dropped, sent while the lane is disabled.
+    # Its beat 1 finds the tail of well 76's first read at group 0 and loses
+    # it, and its beat 2 then finds nothing pending.
+    run.write(REG_CTRL, 0)
+    run.slice.enabled = False
+    stream = beats_of(76, 4, [], True)
+    stream.append(beat_word(76, 0, rng.bases(16), False, False))
+    stream.append(beat_word(76, 16, rng.bases(16), False, False))
+    stream.append(beat_word(76, 32, rng.bases(16), False, False))
+    stream += beats_of(76, 4, [], True)
+    for word in stream:
+        run.beat(word)
+    run.idle(300, scan=False)
+    run.write(REG_CTRL, 1)
+    run.slice.enabled = True
     run.idle(1500)
 
     # a read whose beats arrive with idle slots between them
@@ -777,8 +806,60 @@ def read_edges(seed=14):
     run.op(OP_HOOK, HOOK_IRQ, 0b1001)
     run.check_counters()
     counters = run.slice.counters()
-    assert counters["dropped"] == 4 and counters["tail_drops"] == 2, counters
+    assert counters["dropped"] == 5 and counters["tail_drops"] == 3, counters
+    band_edges(run, rng)
     return run
+
+
+def band_edges(run, rng):
+    """Bursts that fill the engines, with adapters on the band's edges."""
+    # The adapter has no T, so a candidate whose context holds T's fails
+    # and ends early. The k-mers of a burst lie in one beat of one lane-0
+    # well, so its candidates reach idle engines in hit order.
+    while True:
+        adapter = [rng.below(3) for _ in range(ADAPTER_LENGTH)]
+        kmers = [kmer_value(adapter, offset)
+                 for offset in range(ADAPTER_LENGTH - KMER_LENGTH + 1)]
+        if len(set(bucket(kmer) for kmer in kmers[:22])) == 22:
+            break
+    run.set_adapter(adapter)
+
+    def burst(well, place, offsets, threshold, last_base):
+        table = SeedTable()
+        for start, offset in offsets:
+            table.set(bucket(kmers[start]), offset, kmers[start])
+        run.new_phase()
+        run.load_table(table)
+        run.write(REG_THRESHOLD, threshold)
+        run.slice.threshold = threshold
+        read = Read(16 * 10, rng)
+        read.bases[place - 40:place] = [3] * 40
+        read.place(place, adapter[:-1] + [last_base])
+        run.mark()
+        run.beats(read.beats(well, False))
+        run.drain()
+        run.flush()
+        run.collect()
+        run.records()
+        return run.slice.results[run.results_mark:]
+
+    # Ten candidates with the adapter at context base 13 and its last base
+    # changed to T pass with distance 1 and hold their engines for the
+    # whole band. Three more, out of band on T's, end early while those
+    # run, so later candidates are loaded into an engine freed early.
+    results = burst(80, 57, [(start, start + 5) for start in range(10)]
+                    + [(start, 34) for start in range(10, 13)], 9, 3)
+    assert [result.passed for result in results] == [True] * 10 + [False] * 3
+    assert all(result.distance == 1 for result in results[:10])
+
+    # Fourteen candidates with the adapter at context base 0, on band 0
+    # alone, and a threshold of 0, so every other cell of a column exceeds
+    # it. They fill all twelve engines.
+    results = burst(84, 65, [(start, start - 8) for start in range(8, 22)], 0,
+                    adapter[-1])
+    assert len(results) == 14 and all(result.passed and result.distance == 0
+                                      for result in results)
+    run.check_counters()
 
 
 def forced_context(hits, adapter, threshold, base):
