@@ -218,3 +218,29 @@ Models                                   lane model at two wells without seed   
                                          writes; verify model without the           300 s limit; the prefetch buffer was not
                                          prefetch buffer                            modelled (Model checking, section 8)
 =======================================  =========================================  ==============================================
+
+7. After the release
+====================
+
+The commits after the release change documents, tests and proofs only. The
+read_edges case gained stimulus for the partitions' survivors, and ``make
+formal`` a proof on one verify engine (run record mutants02). The checks
+below were run on commit eab7991 from a fresh clone (runs m1, ``signoff run
+--only bench,coverage,mutants`` for each level, and ``make formal``).
+
+==========  ==============  ==============  ==================================
+Level       Mutants, all    Control         Other figures
+==========  ==============  ==============  ==================================
+asf_lane    30 of 30        20 of 20        bench 15 of 15, branches 98.5%
+asf_verify  29 of 30        19 of 20        bench 15 of 15, branches 99.0%,
+                                            survivors 0 (proved) and 102
+asf_top     28 of 30        19 of 20        bench 16 of 16, lines 100%,
+                                            branches 99.4%, survivors 11, 12
+                                            and 90
+==========  ==============  ==============  ==================================
+
+``make formal`` passed in 5 minutes 41 seconds: the proof that no early
+end is judged below column 16, its cover, and the wider property that
+must fail and did. The release sign-off itself was not repeated on these
+commits, so its figures stay those of so8.
+

@@ -97,7 +97,8 @@ asf_verify  26 of 30      19 of 20        0, 5, 13, 15 (all), 102 (control)
 The top's survivors are answered in mutants01 Surviving mutants of the top.
 The check itself proved two other mutants of the lane's draw and one of the
 top's equivalent. The partitions' survivors, which are listed below as the
-check names them, had no answer at the release.
+check names them, had no answer at the release. Run record mutants02
+answers them with a later bench case and a proof.
 
 ==========  ======  ==========================================================================
 Level       Number  Mutant
