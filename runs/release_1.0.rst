@@ -241,6 +241,7 @@ asf_top     28 of 30        19 of 20        bench 16 of 16, lines 100%,
 
 ``make formal`` passed in 5 minutes 41 seconds: the proof that no early
 end is judged below column 16, its cover, and the wider property that
-must fail and did. The release sign-off itself was not repeated on these
-commits, so its figures stay those of so8.
+must fail and did. The top's 19 of 20 counts the extra merge_wrap run, as
+every run without the release bars does. The release sign-off itself was
+not repeated on these commits, so its figures stay those of so8.
 
