@@ -14,15 +14,22 @@ $(FORMAL_DIR)/asf_verify_engine.v: rtl/verify/asf_verify_engine.v
 	test $$(grep -c 'always @(posedge clk) if' $@) -eq 2
 	! grep -q 'posedge [a-z_]*_clk' $@
 
+# One task and the exit status sby must give (0 pass, 2 fail). Any other
+# status, an unknown induction or a time-out among them, fails the target.
+formal_task = start=$$(date +%s); \
+	sby -f -d $(FORMAL_DIR)/$(1)_$(2) formal/$(1).sby $(2) > $(FORMAL_DIR)/$(1)_$(2).log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne $(3) ]; then \
+	    tail -5 $(FORMAL_DIR)/$(1)_$(2).log; \
+	    echo "FORMAL FAIL $(1) $(2): exit $$status, $(3) expected, $$seconds s"; exit 1; fi; \
+	echo "FORMAL PASS $(1) $(2): exit $$status as expected, $$seconds s"
+
 # The wide task checks columns up to 17, where row 0 has left the band, and
 # must fail.
 .PHONY: formal
 formal: $(FORMAL_DIR)/asf_verify_engine.v
-	sby -f -d $(FORMAL_DIR)/early_end_prove formal/engine_early_end.sby prove > $(FORMAL_DIR)/early_end_prove.log 2>&1 || \
-	    { tail -5 $(FORMAL_DIR)/early_end_prove.log; echo "FORMAL FAIL early_end prove"; exit 1; }
-	sby -f -d $(FORMAL_DIR)/early_end_reach formal/engine_early_end.sby reach > $(FORMAL_DIR)/early_end_reach.log 2>&1 || \
-	    { tail -5 $(FORMAL_DIR)/early_end_reach.log; echo "FORMAL FAIL early_end reach"; exit 1; }
-	if sby -f -d $(FORMAL_DIR)/early_end_wide formal/engine_early_end.sby wide > $(FORMAL_DIR)/early_end_wide.log 2>&1; then \
-	    echo "FORMAL FAIL early_end wide passed"; exit 1; fi
-	grep -q 'Assert failed' $(FORMAL_DIR)/early_end_wide.log
+	@$(call formal_task,engine_early_end,prove,0)
+	@$(call formal_task,engine_early_end,reach,0)
+	@$(call formal_task,engine_early_end,wide,2)
+	grep -q 'Assert failed' $(FORMAL_DIR)/engine_early_end_wide.log
 	@echo "FORMAL PASS early_end"
