@@ -71,13 +71,36 @@ can hold a different stale word after the reset. The lane reads
 ``beat_data`` only in a slot where ``beat_valid`` is high, and the next
 push overwrites it in both designs.
 
-A k-induction proof with SymbiYosys (Yices) covered the FIFO and its mutant
-in one module, on a copy outside the repository. Both copies start in any
-equal state, the clock toggles each step, every reset lasts at least four
-cycles and no push comes after the first reset cycle. It proves
-``beat_valid``, ``pop``, ``beat_data`` while valid, and the count after the
-first reset equal. With resets of two cycles allowed it fails at step 4, as
-it should.
+``make formal`` proves this by k-induction with SymbiYosys and Yices, in 5
+seconds on this machine at commit 826776a (depth 16 solver steps, two a
+clock cycle), and the whole target with the engine proof takes 5 minutes.
+The proof reads the FIFO's RTL as it is and a copy, made by a make rule, in
+which ``ring_count`` takes its next value also in reset, and drives both
+from the same inputs, which change at the falling edge only. Both start in
+any equal state, because the mutant has the same registers and therefore the
+same power-up states. Every reset lasts at least four cycles, and a push
+comes only out of reset or in the first reset cycle. The top was checked for
+the latter: ``u_ingress`` and ``u_fifo0`` both take ``core_rst_n``, and
+``lane_push`` needs the ingress head valid, which the first reset edge
+clears. The proof shows ``beat_valid``, ``pop``, ``beat_data`` while valid,
+and the count in every cycle out of reset equal, with the ring entries and
+pointers also asserted equal, which the induction needs. ``scan_en`` is left
+free, and the clock gates are the kit gate's simulation model.
+
+In the same run the cover task fills the FIFO after a reset at step 15 and
+sees the two counts apart during a reset at step 1, so the proof is seen not
+to pass vacuously and the mutant does differ inside a reset. With resets of
+two cycles allowed the short task fails on the count at step 4, as it must.
+
+.. code-block:: text
+
+   FORMAL PASS lane_fifo_count prove: exit 0 as expected, 5 s
+   FORMAL PASS lane_fifo_count reach: exit 0 as expected, 1 s
+   FORMAL PASS lane_fifo_count short: exit 2 as expected, 2 s
+
+Two probes on a copy outside the repository failed as expected and are not
+part of ``make formal``: resets of three cycles fail at step 6, and a push
+allowed in every reset cycle fails at step 3.
 
 3. Best distance without its qualifier
 ======================================
