@@ -99,7 +99,7 @@ Mutant 0 judges an early end also in the columns below 16. In those columns
 the band still holds row 0, whose value is 0, and no cell is negative, so
 the column's least value is 0 and never exceeds the threshold. ``make
 formal`` proves this on one engine with SymbiYosys and Yices by k-induction
-(4 minutes 34 seconds): with loads only into a free engine and out of reset,
+(274 to 343 s in the runs made): with loads only into a free engine and out of reset,
 and the configuration and load fields free in every cycle, no valid stage-4
 column below 16 has ``s4_exceeds`` set. The mutant changes ``early_end``
 only in such a cycle, so both designs keep the same state and outputs. The
