@@ -242,7 +242,9 @@ asf_top     28 of 30        19 of 20        bench 16 of 16, lines 100%,
 ``make formal`` passed in 5 minutes 41 seconds on eab7991: the proof that
 no early end is judged below column 16, its cover, and the wider property
 that must fail and did. The proof of the top's survivor 12, the lane FIFO
-count without its reset, was added to it later (mutants01, section 2). The top's 19 of 20 counts the extra merge_wrap run, as
+count without its reset, was added to it later (mutants01, section 2). In
+a fresh clone of commit b28f2dd ``make formal`` passed all six tasks in
+4 minutes 52 seconds, and ``.ci/run`` passed with an empty HOME. The top's 19 of 20 counts the extra merge_wrap run, as
 every run without the release bars does. The release sign-off itself was
 not repeated on these commits, so its figures stay those of so8.
 
