@@ -39,6 +39,7 @@ RESETS_asf_top      = rst_n hresetn
 # floorplan reads the slice's outline script and the lane's view.
 FLOORPLAN_INPUTS_asf_verify = flow/asf_top/outline.tcl $(BUILD)/asf_top/views/asf_lane.lef
 FLOORPLAN_INPUTS_asf_top    = flow/asf_top/outline.tcl $(VIEWS)
+PLACE_INPUTS_asf_top        = flow/asf_top/regions.tcl
 
 # ----------------------------------------------------------------------------
 #  Content hashes
@@ -109,7 +110,7 @@ $(BUILD)/$(1)/2_scan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON
 $(BUILD)/$(1)/3_power.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/2_scan.odb)
 	$$(call run_layout,$(1),flow/power.tcl,3_power)
 
-$(BUILD)/$(1)/4_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
+$(BUILD)/$(1)/4_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(PLACE_INPUTS_$(1)) $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
 	$$(call run_layout,$(1),flow/place.tcl,4_global)
 
 $(BUILD)/$(1)/5_placed.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/4_global.odb)

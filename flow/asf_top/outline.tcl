@@ -21,8 +21,10 @@ proc partition_size {name} {
 # ----------------------------------------------------------------------------
 #  Outline
 # ----------------------------------------------------------------------------
+set west_region 4.32
+
 proc slice_outline {} {
-    global channel row_height
+    global channel row_height west_region
     lassign [partition_size asf_lane] lane_width lane_height
     lassign [partition_size asf_verify] verify_width verify_height
 
@@ -42,10 +44,14 @@ proc slice_outline {} {
     if {$verify_height > $die_height - 2 * $channel} {
         error "verify is taller than the space between the north and south channels"
     }
+    # The spare width goes to the east region, which holds the merge table,
+    # except for a west strip that takes the base-call pins to the ingress.
+    set spare_width [expr {$die_width - 2 * $lane_width - $verify_width - 2 * $channel}]
     dict create \
         die_width    $die_width \
         die_height   $die_height \
-        region_width [expr {($die_width - 2 * $lane_width - $verify_width - 2 * $channel) / 2}] \
+        west_width   $west_region \
+        east_width   [expr {$spare_width - $west_region}] \
         edge_channel [expr {($die_height - 2 * $lane_height - $channel) / 2}]
 }
 
@@ -89,7 +95,7 @@ proc slice_places {} {
     lassign [partition_size asf_verify] verify_width verify_height
 
     set gap [expr {$channel - 0.1}]
-    set west_x [dict get $outline region_width]
+    set west_x [dict get $outline west_width]
     set verify_x [expr {$west_x + $lane_width + $gap}]
     set east_x [expr {$verify_x + $verify_width + $gap}]
     set south_y [dict get $outline edge_channel]
