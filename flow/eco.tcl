@@ -195,7 +195,7 @@ if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
     # meets hold narrowly, which took over 600 buffers on a lane where 18
     # mended its six failing endpoints.
     if {$hold_fails} {
-        repair_timing -hold -hold_margin -0.01
+        repair_hold -0.01
     }
 
     # --------------------------------------------------------------------

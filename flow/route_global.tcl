@@ -41,7 +41,7 @@ set_case_analysis 0 $case_ports
 repair_timing -setup -setup_margin 5
 # Hold is padded only a little beyond what the global routes show, and the
 # post-route stage repairs what still fails on extracted wires.
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

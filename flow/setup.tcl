@@ -96,6 +96,16 @@ proc read_constraints {{mode func}} {
 # Cells that repair may use; flops stay as scan insertion left them.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* SDFHx4*}
 
+# The kit's delay cells give hold repair several buffers' delay in one
+# cell. They are freed for that repair alone, since they fall under *xp*.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
+
 # Reset synchronizers stay off the scan chains
 set scan_exclude {*u_rst_sync.*}
 
