@@ -125,6 +125,14 @@ clock-branches: $(BUILD)/asf_top/final.def scripts/clock_branches.tcl
 	grep -v '^\[' $(BUILD)/asf_top/clock_branches.log
 	grep -q '^clock_branches: PASS' $(BUILD)/asf_top/clock_branches.log
 
+# Placed cells of every level by kind and hold buffers by path
+.PHONY: cell-kinds
+cell-kinds: scripts/cell_kinds.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v $(BUILD)/synth-$(level)/netlist.v)
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/cell_kinds.py --build $(BUILD) --detail $(BUILD)/checks/cell_kinds_hold.tsv > $(BUILD)/checks/cell_kinds.rpt || \
+	{ cat $(BUILD)/checks/cell_kinds.rpt; exit 1; }
+	@cat $(BUILD)/checks/cell_kinds.rpt
+
 # Pin table of the integration notes, from the slice's routed DEF
 PIN_TABLE_RUN ?= pd09
 .PHONY: pin-table

@@ -89,6 +89,54 @@ END COMPONENTS
 END DESIGN
 DEF
 
+# One lane level: a port buffer, a hold buffer and a register
+mkdir -p $work/kinds/asf_lane $work/kinds/synth-asf_lane
+cat > $work/kinds/asf_lane/final.v <<'VERILOG'
+module asf_lane (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  wire n1;
+  wire n2;
+  BUFx2_ASAP7_75t_R input1 (.A(a), .Y(n1));
+  BUFx2_ASAP7_75t_R hold1 (.A(n1), .Y(n2));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk), .D(n2), .QN(y));
+endmodule
+VERILOG
+
+cat > $work/kinds/synth-asf_lane/netlist.v <<'VERILOG'
+module asf_lane (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk), .D(a), .QN(y));
+endmodule
+VERILOG
+
+cat > $work/kinds/asf_lane/final.def <<'DEF'
+VERSION 5.8 ;
+DESIGN asf_lane ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2000 2000 ) ;
+COMPONENTS 4 ;
+- input1 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+- hold1 BUFx2_ASAP7_75t_R + PLACED ( 540 0 ) N ;
+- r1 DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 0 ) N ;
+- TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 0 270 ) FS ;
+END COMPONENTS
+END DESIGN
+DEF
+
+# A placed cell whose prefix belongs to no kind
+cp -r $work/kinds $work/kinds_prefix
+sed -i 's/^COMPONENTS 4/COMPONENTS 5/; s/^- r1 .*/&\n- spare1 BUFx2_ASAP7_75t_R + PLACED ( 1620 0 ) N ;/' \
+    $work/kinds_prefix/asf_lane/final.def
+sed -i 's/^  DFF.*/&\n  BUFx2_ASAP7_75t_R spare1 (.A(n2));/' $work/kinds_prefix/asf_lane/final.v
+
+# A netlist that stops inside its module
+cp -r $work/kinds $work/kinds_cut
+head -c 230 $work/kinds/asf_lane/final.v > $work/kinds_cut/asf_lane/final.v
+
 flat_env() {
     local folder=$1
     echo FLAT_LANE_NETLIST=$folder/asf_lane.v FLAT_VERIFY_NETLIST=$folder/asf_verify.v \
@@ -118,6 +166,10 @@ expect_fail cell_mix_utilization "limit 51 to 53" python3 scripts/cell_mix.py ut
 expect_fail cell_mix_missing "cannot read" python3 scripts/cell_mix.py utilization --def $work/none.def
 expect_fail cell_mix_channels "limit 12" \
     python3 scripts/cell_mix.py channels --def $work/wide.def --lef $work/blocks.lef
+expect_fail cell_kinds_prefix "no kind for the prefix" \
+    python3 scripts/cell_kinds.py --build $work/kinds_prefix --level asf_lane
+expect_fail cell_kinds_truncated "no module in" \
+    python3 scripts/cell_kinds.py --build $work/kinds_cut --level asf_lane
 expect_fail scan_shift_broken "matches no input\|problem" \
     python3 scripts/scan_shift.py --top asf_top $(netlists $work/broken) --build $work/scan_broken --threads 4
 expect_fail scan_shift_missing "cannot read" \
