@@ -212,7 +212,7 @@ once the input stops. Software closes the batch as follows:
 #. Write COMMAND.SNAPSHOT and read the counters.
 
 A flush taken while results are still in flight can split an adapter into
-two records (interface, section 8), which is why step 2 comes first.
+two records (interface, section 8.2), which is why step 2 comes first.
 
 7. Power
 ========

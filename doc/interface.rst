@@ -151,7 +151,8 @@ request/acknowledge handshake. A write of COMMAND.SNAPSHOT is held until the
 counter copies have reached the ``hclk`` domain. While a configuration resend
 is in progress after a reset (section 7), core accesses are held until the
 resend ends. The number of wait states depends on the phase of the two
-clocks.
+clocks. A reset that starts during the wait states ends the write as section
+8.2 gives.
 
 6. Registers
 ============
@@ -291,8 +292,10 @@ reads 1.
 8. Requests that meet
 =====================
 
-Requests that can meet on one address or resource have the outcomes listed
-below.
+8.1 Stream
+----------
+
+Requests that meet on the stream path have the outcomes listed below.
 
 =====================================  ==================================================
 Case                                   Outcome
@@ -302,12 +305,6 @@ two beats of one well                  The second beat's window read follows the
                                        back.
 beats of different wells               Order free. Each lane keeps the order of its
                                        own beats.
-SEED_DATA write against a lookup       The entry is written in one stalled cycle, and
-                                       every lookup after that cycle sees it. Each lookup
-                                       sees a whole entry, old or new. The k-mers of
-                                       beats in flight during the write may see either.
-SEED_DATA write during a lane stall    The write is accepted, and the stall lasts one
-                                       more cycle. No lookup is lost.
 full verify queue                      The holding buffers keep their candidates and
                                        ``candN_ready`` falls. The lanes stall, then
                                        ``bc_ready`` falls. Nothing is lost.
@@ -320,14 +317,96 @@ record back-pressure                   The merge stage holds verify, verify fill
                                        queue, the lanes stall and ``bc_ready`` falls.
                                        Boundaries do not age while no beat is accepted.
                                        Nothing is lost.
-flush while results are in flight      The boundaries open when the core takes the
-                                       flush are emitted. Results that retire later are
-                                       merged as usual and can open new boundaries, so
-                                       an adapter whose results straddle the flush can
-                                       give two records.
-snapshot while counting                Every counter is copied at one core cycle while
-                                       counting goes on. The copies form one consistent
-                                       set.
+=====================================  ==================================================
+
+8.2 Writes during operation
+---------------------------
+
+A core write acts in one core cycle, before the write completes. The
+handshake sets that cycle, so software cannot place a write against the
+candidates, results and boundaries in flight. Where a write meets such work,
+the outcome is listed below, and where the outcome depends on that cycle the
+table says which outcomes can occur (free).
+
+================================================  ==================================================
+Case                                              Outcome
+================================================  ==================================================
+SEED_DATA write against a lookup                  The entry is written in one stalled cycle, and
+                                                  every lookup after that cycle sees it. Each lookup
+                                                  sees a whole entry, old or new. The k-mers of
+                                                  beats in flight during the write may see either.
+SEED_DATA write during a lane stall               The write is accepted, and the stall lasts one
+                                                  more cycle. No lookup is lost.
+THRESHOLD write, candidates in verify             A candidate that reaches an engine after the
+                                                  write completes is judged against the new value.
+                                                  One in an engine during the write is judged
+                                                  against a value that THRESHOLD held while it was
+                                                  there, which is free, and its pass flag, distance
+                                                  and end are all those of that one value. Results
+                                                  already found keep theirs.
+ADAPTER0 to ADAPTER2 write, candidates in verify  A candidate that reaches an engine after the
+                                                  write completes uses the new word. One in an
+                                                  engine during the write takes the bases it reads
+                                                  after the write from the new word and the
+                                                  earlier ones from the old, so its result is not
+                                                  defined. Between the three writes the adapter is
+                                                  partly new.
+MERGE_AGE write, boundaries open                  Every open boundary is held to the new limit
+                                                  from the core cycle of the write, its age still
+                                                  counted from its opening. After a lower limit,
+                                                  the boundaries already that old are emitted
+                                                  next, oldest first. Whether a result that
+                                                  arrives during the write merges into such a
+                                                  boundary is free.
+CTRL write, beats in flight                       The four lanes take the new ENABLE in one core
+                                                  cycle. Each beat slot, with the tail group it
+                                                  scans, and each idle slot is scanned or
+                                                  suppressed as a whole. Beats accepted after the
+                                                  write completes take the new value, and beats in
+                                                  flight take either. Hits already found still
+                                                  become candidates.
+flush while results are in flight                 The boundaries open when the core takes the
+                                                  flush are emitted. Results that retire later are
+                                                  merged as usual and can open new boundaries, so
+                                                  an adapter whose results straddle the flush can
+                                                  give two records.
+flush while STATUS.FLUSH_BUSY is high             Joins the flush in progress, or starts another
+                                                  if that one has just ended. FLUSH_DONE sets when
+                                                  the last flush ends.
+FLUSH and SNAPSHOT in one write                   Both act in the same core cycle, so the counter
+                                                  copy precedes every record of the flush.
+snapshot while counting                           Every counter is copied at one core cycle while
+                                                  counting goes on. The copies form one consistent
+                                                  set.
+IRQ_STATUS clear against a new event              A new event in the same core cycle wins and the
+                                                  flag stays set.
+core reset during a core write                    The write ends with OKAY if the core
+                                                  acknowledged it first and with ERROR otherwise,
+                                                  which is free. The resend then carries the new
+                                                  configuration value after OKAY and the old one
+                                                  after ERROR. A SEED_DATA write may or may not
+                                                  have written its entry with either response, so
+                                                  software writes that bucket again.
+fabric reset during a core write                  The write may or may not have reached the core.
+                                                  The configuration returns to its defaults at the
+                                                  resend either way, while a command, an
+                                                  IRQ_STATUS clear or a SEED_DATA write may have
+                                                  acted.
+================================================  ==================================================
+
+Software that needs every candidate judged against one threshold and one
+adapter writes THRESHOLD and ADAPTER0 to ADAPTER2 only while CTRL.ENABLE is
+0 and the slice has drained, as the Viridian-ASF adapter finder integration,
+sections 6.1 and 6.2, gives.
+
+8.3 Accesses and resets
+-----------------------
+
+Accesses that meet a reset or a resend have the outcomes listed below.
+
+=====================================  ==================================================
+Case                                   Outcome
+=====================================  ==================================================
 core access during a core reset        ERROR, no effect.
 non-core access during a core reset    Served.
 core access during a resend            Held in wait states until the resend ends.

@@ -129,6 +129,26 @@ flight takes, so no case was written. The mutant is not equivalent at
 verify's ports and stays a survivor. The check still passes (95% in control
 logic against 70%).
 
+The Viridian-ASF adapter finder interface, section 8.2, now gives the
+outcome of a THRESHOLD write. A candidate in an engine during the write is
+judged against the old or the new value, which is free, and its pass flag,
+distance and end all come from that one value. The mutant's passing result
+with the end of a failing one matches neither value, but it cannot reach a
+slice output. Engine 2 waits only while engine 0 or 1 offers a result in the
+same cycle. Candidates are loaded at most one a cycle and every full
+candidate takes the same number of cycles, so one of those results must
+have ended early. No candidate ends early under a threshold of 31, because
+the top cell of the band in any column up to 44 is at most 28. The
+threshold must therefore be below 31 two or three cycles before engine 2's
+result, at 31 in the cycle before it and off 31 again while it waits, which
+takes two writes within four core cycles. Core writes reach the core at
+least six core cycles apart, because each waits for the acknowledge of the
+one before to cross to ``hclk`` and back through two-flop synchronizers.
+Under that outcome the mutant is equivalent at the slice's outputs, by
+argument only, and stays a survivor for that reason. Its other change, the
+end of a failing result, needs a single write and shows only at verify's
+ports, where the merge stage does not read it.
+
 6. Bench and other checks
 =========================
 
