@@ -21,7 +21,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_target 30
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 24 \
+clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 40 \
     -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
 
 # ----------------------------------------------------------------------------
@@ -30,83 +30,6 @@ clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 24 \
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-#  Memory clock taps
-# ----------------------------------------------------------------------------
-# The memories ask 50 ps of hold on every input at every corner, which took
-# a hold buffer or more on most of the lane's 420 memory inputs. The tree
-# builder gives each memory a leaf buffer of its own beside it. That buffer
-# is moved up the tree, one or two levels, to the first tap from which the
-# memory is clocked at least memory_lead ahead of the register mean at FF,
-# so that the launching registers' clock to output covers the hold. Setup
-# into the memories pays the lead, which the repair below checks. Moving
-# the memory pin itself up put its long wire on the trunk and made it late.
-set memory_lead 35
-
-proc clock_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 1 [get_pins $pin] }
-    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
-        error "no clock arrival at $pin"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc is_clock_buffer {inst} {
-    expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
-}
-
-set memories {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [lsearch -exact $::env(BLOCKS) [$master getName]] < 0} {
-        lappend memories $inst
-    }
-}
-
-set fast_mean [mean_clock_arrival clk fast]
-set memory_taps {}
-foreach inst $memories {
-    set name [$inst getName]
-    set leaf_net [[$inst findITerm clk] getNet]
-    set leaf [[$leaf_net getFirstOutput] getInst]
-    if {![is_clock_buffer $leaf] || [llength [$leaf_net getITerms]] != 2} {
-        error "$name has no leaf buffer of its own"
-    }
-    set local [expr {[clock_arrival $name/clk fast] - [clock_arrival [$leaf getName]/A fast]}]
-    set net [[$leaf findITerm A] getNet]
-    set tap ""
-    set levels 0
-    while {$levels < 2} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
-        set above [[[$driver getInst] findITerm A] getNet]
-        set predicted [expr {[clock_arrival [[$driver getInst] getName]/A fast] + $local}]
-        set tap $above
-        incr levels
-        if {$predicted <= $fast_mean - $memory_lead} break
-        set net $above
-    }
-    if {$tap eq ""} {
-        error "no tap above the leaf buffer of $name"
-    }
-    lappend memory_taps $inst $leaf $tap $levels [expr {[clock_arrival $name/clk fast] - $fast_mean}]
-}
-
-foreach {inst leaf tap levels before} $memory_taps {
-    set term [$leaf findITerm A]
-    set net [$term getNet]
-    $term disconnect
-    $term connect $tap
-    while {$net ne $tap && [llength [$net getITerms]] == 1} {
-        set buffer [[$net getFirstOutput] getInst]
-        set above [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $above
-    }
-}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -134,12 +57,6 @@ foreach inst [$block getInsts] {
     puts $memory_report [format "%-36s %-24s %9d %9.1f" [$inst getName] [[$term getNet] getName] $registers \
         [expr {($early + $late) / 2 - $register_mean}]]
 }
-puts $memory_report ""
-puts $memory_report [format "%-36s %6s %10s %10s" memory levels "FF before" "FF after"]
-foreach {inst leaf tap levels before} $memory_taps {
-    puts $memory_report [format "%-36s %6d %10.1f %10.1f" [$inst getName] $levels $before \
-        [expr {[clock_arrival [$inst getName]/clk fast] - $fast_mean}]]
-}
 close $memory_report
 
 # ----------------------------------------------------------------------------
@@ -152,7 +69,7 @@ set case_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $case_ports
 repair_design -slew_margin 20
 set_case_analysis 0 $case_ports
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 40
 repair_hold 0
 detailed_placement
 check_placement

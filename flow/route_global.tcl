@@ -38,10 +38,33 @@ set case_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $case_ports
 repair_design -slew_margin 15
 set_case_analysis 0 $case_ports
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 35
 # Hold is padded only a little beyond what the global routes show, and the
-# post-route stage repairs what still fails on extracted wires.
-repair_hold 5
+# post-route stage repairs what still fails on extracted wires. The top's
+# port registers take the slice's 0 ps minimum input delays and set the
+# flat hold slack, so the top pads further.
+if {$level eq "asf_top"} {
+    repair_hold 10
+} else {
+    repair_hold 5
+}
+
+# Flat timing measures the slice's input budgets from the mean register of
+# the whole slice, with the partitions' registers in it, and found the
+# top's input-port paths up to 7 ps short of hold at FF where the top alone
+# saw them met. Those paths are padded once more here, with their minimum
+# input delays taken input_hold_pad earlier for this repair alone.
+if {$level eq "asf_top"} {
+    set input_hold_pad 20
+    set core_inputs [get_ports {bc_valid bc_data[*] rec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+        scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
+    set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[13]}]
+    set_input_delay {*}[at_mean_arrival clk] -min -$input_hold_pad $core_inputs
+    set_input_delay {*}[at_mean_arrival hclk] -min -$input_hold_pad $fabric_inputs
+    repair_hold 0
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
