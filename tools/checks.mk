@@ -46,6 +46,7 @@ check-xprop:
 	python3 scripts/xprop.py --top asf_top $(SLICE_NETLISTS) --build $(CHECKS)/xprop --simulator "$(SIMULATOR)"
 
 check-selftest:
-	CHECK_TOOL=$(shell command -v $(CHECK_TOOL)) XPROP_SIMULATOR="$(SIMULATOR)" bash scripts/selftest.sh
+	CHECK_TOOL=$(shell command -v $(CHECK_TOOL)) PORT_TOOL=$(shell command -v $(STA)) XPROP_SIMULATOR="$(SIMULATOR)" \
+	bash scripts/selftest.sh
 
 checks: check-flat-timing check-clock-insertion check-cell-mix check-rebudget check-scan-shift check-xprop
