@@ -2,19 +2,33 @@
 #  clock_pins.tcl    Clock pins and arrivals of port registers
 # ============================================================================
 
-# Clock pins of the registers that launch to or capture from the given pins
+# Clock pins of the registers that capture from or launch to the given pins,
+# each once. The registers are found by walking the netlist through the arcs
+# that the timer uses, not by listing paths, because a path search keeps
+# only the worst paths up to its count and so picks registers by slack.
 proc register_clock_pins {pins direction} {
+    set registers [dict create]
     if {$direction eq "in"} {
-        set paths [find_timing_paths -through $pins -to [all_registers -data_pins] -path_delay max \
-                       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-        set ends [lmap path $paths {get_property $path endpoint}]
+        set data_pins [dict create]
+        foreach pin [all_registers -data_pins] {
+            dict set data_pins [get_full_name $pin] 1
+        }
+        foreach pin [get_fanout -from $pins -flat -endpoints_only] {
+            if {[dict exists $data_pins [get_full_name $pin]]} {
+                set cell [get_cells -of_objects $pin]
+                dict set registers [get_full_name $cell] $cell
+            }
+        }
     } else {
-        set paths [find_timing_paths -from [all_registers -clock_pins] -through $pins -path_delay max \
-                       -group_path_count 1000000 -endpoint_path_count 1000000]
-        set ends [lmap path $paths {get_property $path startpoint}]
+        foreach pin [get_fanin -to $pins -flat -startpoints_only] {
+            if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+                set cell [get_cells -of_objects $pin]
+                dict set registers [get_full_name $cell] $cell
+            }
+        }
     }
     set clock_pins {}
-    foreach cell [get_cells -quiet -of_objects $ends] {
+    foreach cell [dict values $registers] {
         foreach pin [get_pins -quiet -of_objects $cell] {
             if {[get_property $pin is_register_clock]} {
                 lappend clock_pins $pin

@@ -62,6 +62,10 @@ if {[info exists ::env(CHECK_MODE)]} {
     set_timing_derate -early 1.0 -cell_delay -net_delay
     set_timing_derate -late 1.0 -cell_delay -net_delay
 
+    set folder build/checks/port_insertion
+    if {[info exists ::env(CHECK_BUILD)]} {
+        set folder $::env(CHECK_BUILD)
+    }
     foreach {name group} $groups {
         lassign $group clock patterns
         set inputs {}
@@ -89,6 +93,9 @@ if {[info exists ::env(CHECK_MODE)]} {
         if {[dict size $unique] == 0} {
             check_fail $check "no $clock registers on the $name ports"
         }
+        set handle [open $folder/${name}_registers_$corner.txt w]
+        puts $handle [join [lsort [dict keys $unique]] \n]
+        close $handle
         set values [arrivals $check [dict values $unique]]
         puts "FIGURE ${name}_registers [llength $values]"
         puts "FIGURE ${name}_mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]"
@@ -107,6 +114,7 @@ if {[info exists ::env(CHECK_BUILD)]} {
     set folder $::env(CHECK_BUILD)
 }
 file mkdir $folder
+file delete {*}[glob -nocomplain $folder/*_registers_*.txt]
 set report {}
 lappend report [format "%-6s %-8s %9s %10s %10s %10s" ports corner registers "mean ps" "min ps" "max ps"]
 foreach corner {slow fast} {
@@ -122,7 +130,39 @@ foreach corner {slow fast} {
                             [dict get $figures ${name}_mean_ps] [dict get $figures ${name}_min_ps] [dict get $figures ${name}_max_ps]]
     }
 }
+
+# The registers are found from the netlist alone, so both corners must
+# name the same ones.
+set misses {}
+foreach {name group} $groups {
+    set lists {}
+    foreach corner {slow fast} {
+        set path $folder/${name}_registers_$corner.txt
+        if {![file readable $path]} {
+            check_fail $check "$corner left no register list for $name"
+        }
+        set handle [open $path r]
+        lappend lists [split [string trim [read $handle]] \n]
+        close $handle
+    }
+    lassign $lists slow fast
+    if {$slow ne $fast} {
+        set only_slow [lmap register $slow {expr {$register in $fast ? [continue] : $register}}]
+        set only_fast [lmap register $fast {expr {$register in $slow ? [continue] : $register}}]
+        lappend misses "$name registers differ, [llength $slow] at SS and [llength $fast] at FF\
+            ([llength $only_slow] at SS only, [llength $only_fast] at FF only)"
+        lappend report "" "$name registers at SS only: [join $only_slow { }]" "$name registers at FF only: [join $only_fast { }]"
+    }
+}
+
+set handle [open $folder/port_insertion.rpt w]
+puts $handle [join $report \n]
+close $handle
 puts ""
 puts [join $report \n]
-puts "$check: PASS mean insertion at the port registers at SS and FF"
+if {[llength $misses]} {
+    puts "$check: FAIL [join $misses {, }]"
+    exit 1
+}
+puts "$check: PASS mean insertion at the port registers at SS and FF, the same registers at both"
 exit 0

@@ -28,7 +28,7 @@ expect_fail() {
     fi
 }
 
-for variable in CHECK_TOOL XPROP_SIMULATOR; do
+for variable in CHECK_TOOL PORT_TOOL XPROP_SIMULATOR; do
     if [ -z "${!variable:-}" ]; then
         echo "selftest: FAIL $variable is not set"
         exit 1
@@ -42,6 +42,7 @@ python3 scripts/tiny_slice.py $work/broken --broken-chain
 python3 scripts/tiny_slice.py $work/unknown --unknown-output
 python3 scripts/tiny_slice.py $work/slow --slow-crossing
 python3 scripts/tiny_slice.py $work/late --late-lane
+python3 scripts/tiny_slice.py $work/bare --bare-fast-view
 
 cat > $work/slvt.v <<'VERILOG'
 module asf_lane (a, y);
@@ -113,6 +114,9 @@ expect_fail rebudget_pins "seed_" \
     env $(flat_env $work/slow) CHECK_BUILD=$work/rebudget_pins "$CHECK_TOOL" -no_init -exit scripts/rebudget.tcl
 expect_fail clock_insertion_late "cand3_ends_ps" \
     env $(flat_env $work/late) CHECK_BUILD=$work/clock_late "$CHECK_TOOL" -no_init -exit scripts/clock_insertion.tcl
+expect_fail port_insertion_corners "bc registers differ" \
+    env PORT_VIEWS=$work/bare PORT_TOP_NETLIST=$work/bare/asf_top.v PORT_TOP_SPEF=$work/bare/asf_top.spef \
+    CHECK_TOOL="$PORT_TOOL" CHECK_BUILD=$work/port_corners "$PORT_TOOL" -no_init -no_splash -exit scripts/port_insertion.tcl
 expect_fail cell_mix_slvt "SLVT" python3 scripts/cell_mix.py slvt --top asf_lane --netlist $work/slvt.v
 expect_fail cell_mix_utilization "limit 51 to 53" python3 scripts/cell_mix.py utilization --def $work/crowded.def
 expect_fail cell_mix_missing "cannot read" python3 scripts/cell_mix.py utilization --def $work/none.def

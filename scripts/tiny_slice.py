@@ -261,6 +261,46 @@ def block_pins(level):
     return {name: ("I" if direction == "input" else "O", width) for direction, name, width in level.ports}
 
 
+def view(level, corner, checks=True):
+    # Scalar setup, hold and clock-to-output arcs on the block's clk
+    lines = [f"library ({level.name}_{corner}) {{", "  delay_model : table_lookup;", "  time_unit : \"1ps\";",
+             "  capacitive_load_unit (1,fF);", "  voltage_unit : \"1V\";", "  current_unit : \"1mA\";",
+             "  pulling_resistance_unit : \"1kohm\";", "  nom_voltage : 0.7;"]
+    for direction, name, width in level.ports:
+        if width > 1:
+            lines += [f"  type (\"{name}\") {{", "    base_type : array;", "    data_type : bit;",
+                      f"    bit_width : {width};", f"    bit_from : {width - 1};", "    bit_to : 0;", "  }"]
+    lines += [f"  cell (\"{level.name}\") {{", "    area : 100;", "    interface_timing : true;"]
+
+    def scalar(group, value):
+        return [f"        {group}(scalar) {{ values(\"{value}\"); }}"]
+
+    def pin(direction, name):
+        body = [f"      direction : {direction};", "      capacitance : 1.0;"]
+        if name == "clk":
+            body.append("      clock : true;")
+        elif direction == "input" and checks:
+            for kind in ("setup_rising", "hold_rising"):
+                body += ["      timing() {", "        related_pin : \"clk\";", f"        timing_type : {kind};"]
+                body += scalar("rise_constraint", 10) + scalar("fall_constraint", 10) + ["      }"]
+        elif direction == "output":
+            body += ["      timing() {", "        related_pin : \"clk\";", "        timing_type : rising_edge;"]
+            body += scalar("cell_rise", 50) + scalar("cell_fall", 50)
+            body += scalar("rise_transition", 10) + scalar("fall_transition", 10) + ["      }"]
+        return body
+
+    for direction, name, width in level.ports:
+        if width > 1:
+            lines += [f"    bus(\"{name}\") {{", f"      bus_type : {name};", f"      direction : {direction};"]
+            for bit in range(width):
+                lines += [f"    pin(\"{name}[{bit}]\") {{"] + pin(direction, f"{name}[{bit}]") + ["    }"]
+            lines.append("    }")
+        else:
+            lines += [f"    pin(\"{name}\") {{"] + pin(direction, name) + ["    }"]
+    lines += ["  }", "}"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a small slice for check tests")
     parser.add_argument("folder")
@@ -270,6 +310,7 @@ def main():
     parser.add_argument("--late-lane", action="store_true")
     parser.add_argument("--slvt", action="store_true")
     parser.add_argument("--lane-depth", type=int, default=2)
+    parser.add_argument("--bare-fast-view", action="store_true")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     lane_level = lane(options)
@@ -281,6 +322,11 @@ def main():
             handle.write(level.verilog())
         with open(os.path.join(options.folder, f"{level.name}.spef"), "w") as handle:
             handle.write(level.spef(blocks))
+    for level in (lane_level, verify_level):
+        for corner in ("slow", "fast"):
+            checks = not (options.bare_fast_view and corner == "fast" and level is lane_level)
+            with open(os.path.join(options.folder, f"{level.name}_{corner}.lib"), "w") as handle:
+                handle.write(view(level, corner, checks))
 
 
 if __name__ == "__main__":
