@@ -11,8 +11,14 @@ set check clock_insertion
 # ----------------------------------------------------------------------------
 # The limits bound the tree itself, so arrivals are read without the OCV
 # derates that flat timing applies.
+set folder build/checks/clock_insertion
+if {[info exists ::env(CHECK_BUILD)]} {
+    set folder $::env(CHECK_BUILD)
+}
+
 if {[info exists ::env(CHECK_MODE)]} {
-    read_flat_slice $check $::env(CHECK_MODE) $::env(CHECK_CORNER)
+    set corner $::env(CHECK_CORNER)
+    read_flat_slice $check $::env(CHECK_MODE) $corner
     set_timing_derate -early 1.0 -cell_delay -net_delay
     set_timing_derate -late 1.0 -cell_delay -net_delay
     set period [get_property [get_clocks clk] period]
@@ -49,10 +55,10 @@ if {[info exists ::env(CHECK_MODE)]} {
 
     # Port registers of the slice on the neighbours' clk, and every hclk register
     set port_groups [list \
-        bc  [concat [register_clock_pins [get_ports {bc_valid bc_data[*]}] in] \
-                    [register_clock_pins [get_ports bc_ready] out]] \
-        rec [concat [register_clock_pins [get_ports rec_ready] in] \
-                    [register_clock_pins [get_ports {rec_valid rec_data[*]}] out]] \
+        bc  [unique_pins [concat [register_clock_pins [get_ports {bc_valid bc_data[*]}] in] \
+                                 [register_clock_pins [get_ports bc_ready] out]]] \
+        rec [unique_pins [concat [register_clock_pins [get_ports rec_ready] in] \
+                                 [register_clock_pins [get_ports {rec_valid rec_data[*]}] out]]] \
         hclk [all_registers -clock hclk -clock_pins]]
     foreach {group pins} $port_groups {
         if {[llength $pins] == 0} {
@@ -100,11 +106,15 @@ if {[info exists ::env(CHECK_MODE)]} {
                 lappend data_out $pin
             }
         }
-        set port_registers [concat [register_clock_pins $data_in in] [register_clock_pins $data_out out]]
+        set port_registers [unique_pins [concat [register_clock_pins $data_in in] [register_clock_pins $data_out out]]]
         set port_registers [lmap pin $port_registers {expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}}]
         if {[llength $port_registers] == 0} {
             check_fail $check "no port registers found in $instance"
         }
+        set names [lmap pin $port_registers {string range [get_full_name $pin] [string length $instance/] end}]
+        set handle [open $folder/${instance}_port_registers_$corner.txt w]
+        puts $handle [join [lsort $names] \n]
+        close $handle
         set values [arrivals $check $port_registers]
         set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
         set spread [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
@@ -134,11 +144,8 @@ if {[info exists ::env(CHECK_MODE)]} {
 # ----------------------------------------------------------------------------
 #  Both corners against the limits
 # ----------------------------------------------------------------------------
-set folder build/checks/clock_insertion
-if {[info exists ::env(CHECK_BUILD)]} {
-    set folder $::env(CHECK_BUILD)
-}
 file mkdir $folder
+file delete {*}[glob -nocomplain $folder/*_port_registers_*.txt]
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3 u_verify}
 set misses {}
 set worst [dict create]
@@ -146,7 +153,7 @@ foreach corner {slow fast} {
     set figures [run_session $check [file normalize [info script]] func $corner $folder]
     set names {period_ps sinks insertion_ps skew_ps cand0_ends_ps cand1_ends_ps cand2_ends_ps cand3_ends_ps}
     foreach instance $partitions {
-        lappend names ${instance}_insertion_ps ${instance}_port_spread_ps
+        lappend names ${instance}_insertion_ps ${instance}_port_spread_ps ${instance}_port_registers
         lappend names ${instance}_pin_ps ${instance}_min_ps ${instance}_mean_ps ${instance}_max_ps
     }
     lappend names top_min_ps top_mean_ps top_max_ps
@@ -182,6 +189,39 @@ foreach corner {slow fast} {
         }
     }
 }
+
+# The four lanes share one netlist, so each must name the same port
+# registers at each corner.
+puts ""
+puts "Port registers of each partition"
+puts [format "%-10s %10s %10s" instance SS FF]
+foreach instance $partitions {
+    set counts {}
+    foreach corner {slow fast} {
+        set path $folder/${instance}_port_registers_$corner.txt
+        if {![file readable $path]} {
+            check_fail $check "$corner left no port register list for $instance"
+        }
+        set handle [open $path r]
+        set registers($instance,$corner) [split [string trim [read $handle]] \n]
+        close $handle
+        lappend counts [llength $registers($instance,$corner)]
+    }
+    puts [format "%-10s %10d %10d" $instance {*}$counts]
+}
+foreach corner {slow fast} {
+    set reference $registers(u_lane0,$corner)
+    foreach instance {u_lane1 u_lane2 u_lane3} {
+        set own $registers($instance,$corner)
+        if {$own ne $reference} {
+            set extra [llength [lmap name $own {expr {$name in $reference ? [continue] : $name}}]]
+            set missing [llength [lmap name $reference {expr {$name in $own ? [continue] : $name}}]]
+            lappend misses "$instance port registers $corner [llength $own] against u_lane0's [llength $reference]\
+                ($extra of its own, $missing missing)"
+        }
+    }
+}
+
 dict for {name value} $worst {
     puts "FIGURE $name $value"
 }

@@ -38,6 +38,14 @@ proc register_clock_pins {pins direction} {
     return $clock_pins
 }
 
+proc unique_pins {pins} {
+    set unique [dict create]
+    foreach pin $pins {
+        dict set unique [get_full_name $pin] $pin
+    }
+    return [dict values $unique]
+}
+
 proc arrivals {check pins} {
     set values {}
     foreach pin $pins {

@@ -43,6 +43,7 @@ python3 scripts/tiny_slice.py $work/unknown --unknown-output
 python3 scripts/tiny_slice.py $work/slow --slow-crossing
 python3 scripts/tiny_slice.py $work/late --late-lane
 python3 scripts/tiny_slice.py $work/bare --bare-fast-view
+python3 scripts/tiny_slice.py $work/odd --odd-lane
 
 cat > $work/slvt.v <<'VERILOG'
 module asf_lane (a, y);
@@ -114,6 +115,8 @@ expect_fail rebudget_pins "seed_" \
     env $(flat_env $work/slow) CHECK_BUILD=$work/rebudget_pins "$CHECK_TOOL" -no_init -exit scripts/rebudget.tcl
 expect_fail clock_insertion_late "cand3_ends_ps" \
     env $(flat_env $work/late) CHECK_BUILD=$work/clock_late "$CHECK_TOOL" -no_init -exit scripts/clock_insertion.tcl
+expect_fail clock_insertion_odd_lane "u_lane3 port registers" \
+    env $(flat_env $work/odd) CHECK_BUILD=$work/clock_odd "$CHECK_TOOL" -no_init -exit scripts/clock_insertion.tcl
 expect_fail port_insertion_corners "bc registers differ" \
     env PORT_VIEWS=$work/bare PORT_TOP_NETLIST=$work/bare/asf_top.v PORT_TOP_SPEF=$work/bare/asf_top.spef \
     CHECK_TOOL="$PORT_TOOL" CHECK_BUILD=$work/port_corners "$PORT_TOOL" -no_init -no_splash -exit scripts/port_insertion.tcl

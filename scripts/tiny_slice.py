@@ -133,8 +133,8 @@ def flop(level, name, data, scan_in, clock, cell="SDFHx1_ASAP7_75t_R"):
     return out
 
 
-def lane(options):
-    level = Level("asf_lane")
+def lane(options, module="asf_lane"):
+    level = Level(module)
     for direction, name, width in [("input", "clk", 1), ("input", "rst_n", 1), ("input", "scan_en", 1),
                                    ("input", "scan_in", 2), ("output", "scan_out", 2), ("input", "beat_valid", 1),
                                    ("input", "beat_data", 4), ("output", "cand_valid", 1), ("input", "cand_ready", 1),
@@ -149,7 +149,7 @@ def lane(options):
         net = flop(level, f"beat_q{bit}", f"beat_data[{bit}]", net, "clk_gated", flavour)
         inputs.append(net)
     level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": "scan_out[0]"}, "scan_out0_buffer")
-    net = flop(level, "reset_q", "rst_n", "scan_in[1]", "clk_root")
+    net = flop(level, "reset_q", "scan_en" if module == "asf_lane_odd" else "rst_n", "scan_in[1]", "clk_root")
     for bit in range(4):
         level.cell("AND2x2_ASAP7_75t_R", {"A": inputs[bit], "B": inputs[(bit + 1) % 4], "Y": f"mix{bit}"})
         data = level.chain(options.lane_depth, f"mix{bit}")
@@ -216,7 +216,8 @@ def top(options):
             lane0_crossing = [level.chain(90, net) for net in data]
         elif lane_index == 0:
             lane0_crossing = data
-        level.cell("asf_lane", {
+        master = "asf_lane_odd" if options.odd_lane and lane_index == 3 else "asf_lane"
+        level.cell(master, {
             "clk": clock, "rst_n": "rst_n", "scan_en": "scan_en",
             "scan_in": [f"scan_in[{2 * lane_index + 1}]", f"scan_in[{2 * lane_index}]"],
             "scan_out": [f"scan_out[{2 * lane_index + 1}]", f"scan_out[{2 * lane_index}]"],
@@ -311,15 +312,20 @@ def main():
     parser.add_argument("--slvt", action="store_true")
     parser.add_argument("--lane-depth", type=int, default=2)
     parser.add_argument("--bare-fast-view", action="store_true")
+    parser.add_argument("--odd-lane", action="store_true")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     lane_level = lane(options)
     verify_level = verify(options)
     blocks = {"asf_lane": block_pins(lane_level), "asf_verify": block_pins(verify_level)}
+    blocks["asf_lane_odd"] = blocks["asf_lane"]
     top_level = top(options)
     for level in (lane_level, verify_level, top_level):
         with open(os.path.join(options.folder, f"{level.name}.v"), "w") as handle:
             handle.write(level.verilog())
+            # A lane of its own netlist, whose reset flop does not read rst_n
+            if options.odd_lane and level is lane_level:
+                handle.write(lane(options, "asf_lane_odd").verilog())
         with open(os.path.join(options.folder, f"{level.name}.spef"), "w") as handle:
             handle.write(level.spef(blocks))
     for level in (lane_level, verify_level):
