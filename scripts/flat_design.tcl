@@ -171,11 +171,62 @@ proc read_flat_slice {check mode corner} {
     }
 }
 
-# Nets whose drivers have no parasitics
-proc unannotated_count {check} {
-    set report [sta::with_output_to_variable text {report_parasitic_annotation}]
-    if {![regexp {Found\s+(\d+)\s+unannotated drivers} $text -> count]} {
+# Drivers without parasitics, each as name, cell, class and loads. The
+# class is tie, constant, unloaded (no net or no load), partial (some
+# loads without parasitics) or loaded.
+proc unannotated_drivers {check} {
+    sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found\s+(\d+)\s+unannotated drivers} $text -> count]
+        || ![regexp {Found\s+(\d+)\s+partially unannotated drivers} $text -> partial]} {
         check_fail $check "cannot read the parasitic annotation report"
     }
-    return $count
+    set drivers {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found\s+\d+\s+(unannotated|partially unannotated) drivers} $line -> section]} {
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {$section eq ""} {
+            check_fail $check "unreadable line in the parasitic annotation report: $line"
+        }
+        set pin [get_pins -quiet $name]
+        set cell port
+        if {[llength $pin] == 1} {
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            set logic_pin $pin
+        } else {
+            set pin [get_ports -quiet $name]
+            if {[llength $pin] != 1} {
+                check_fail $check "unannotated driver $name not found"
+            }
+            set logic_pin [sta::get_port_pin $pin]
+        }
+        set loads 0
+        if {[llength [get_nets -quiet -of_objects $pin]]} {
+            sta::with_output_to_variable net_report {report_net $name}
+            if {![regexp {Number of loads:\s+(\d+)} $net_report -> loads]} {
+                check_fail $check "cannot read the loads of $name"
+            }
+        }
+        if {$section eq "partially unannotated"} {
+            set class partial
+        } elseif {[regexp {^TIE(HI|LO)} $cell]} {
+            set class tie
+        } elseif {[sta::pin_sim_logic_value $logic_pin] in {0 1}} {
+            set class constant
+        } elseif {$loads == 0} {
+            set class unloaded
+        } else {
+            set class loaded
+        }
+        lappend drivers [list $name $cell $class $loads]
+    }
+    if {[llength $drivers] != $count + $partial} {
+        check_fail $check "[expr {$count + $partial}] drivers without parasitics, [llength $drivers] of them listed"
+    }
+    return $drivers
 }

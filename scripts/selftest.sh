@@ -44,6 +44,7 @@ python3 scripts/tiny_slice.py $work/slow --slow-crossing
 python3 scripts/tiny_slice.py $work/late --late-lane
 python3 scripts/tiny_slice.py $work/bare --bare-fast-view
 python3 scripts/tiny_slice.py $work/odd --odd-lane
+python3 scripts/tiny_slice.py $work/bare_net --unannotated-net mix0
 
 cat > $work/slvt.v <<'VERILOG'
 module asf_lane (a, y);
@@ -106,6 +107,8 @@ netlists() {
 # ----------------------------------------------------------------------------
 expect_fail flat_timing_slow "u_lane0 candidate bus" \
     env $(flat_env $work/slow) CHECK_BUILD=$work/flat_slow "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_fail flat_timing_unannotated "4 loaded drivers without parasitics" \
+    env $(flat_env $work/bare_net) CHECK_BUILD=$work/flat_unannotated "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
 expect_fail flat_timing_missing "FLAT_TOP_SPEF" \
     env $(flat_env $work/slow) FLAT_TOP_SPEF=$work/none.spef CHECK_BUILD=$work/flat_missing \
     "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl

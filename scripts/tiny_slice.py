@@ -74,7 +74,7 @@ class Level:
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
-    def spef(self, blocks):
+    def spef(self, blocks, dropped=()):
         # Lumped RC on every net: 1 fF a pin and 20 ohm a branch
         nets = {}
         for _, name, width in self.ports:
@@ -98,6 +98,8 @@ class Level:
                  '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
                  "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
         for net, nodes in sorted(nets.items()):
+            if net in dropped:
+                continue
             lines.append(f"*D_NET {net} {len(nodes):.3f}")
             lines.append("*CONN")
             driver = None
@@ -313,6 +315,7 @@ def main():
     parser.add_argument("--lane-depth", type=int, default=2)
     parser.add_argument("--bare-fast-view", action="store_true")
     parser.add_argument("--odd-lane", action="store_true")
+    parser.add_argument("--unannotated-net", action="append", default=[], help="net left out of every SPEF")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     lane_level = lane(options)
@@ -327,7 +330,7 @@ def main():
             if options.odd_lane and level is lane_level:
                 handle.write(lane(options, "asf_lane_odd").verilog())
         with open(os.path.join(options.folder, f"{level.name}.spef"), "w") as handle:
-            handle.write(level.spef(blocks))
+            handle.write(level.spef(blocks, options.unannotated_net))
     for level in (lane_level, verify_level):
         for corner in ("slow", "fast"):
             checks = not (options.bare_fast_view and corner == "fast" and level is lane_level)
