@@ -36,24 +36,61 @@ if {[info exists ::env(CHECK_MODE)]} {
     puts "FIGURE hold_wns_ps [worst_slack -min]"
     puts "FIGURE hold_tns_ps [total_negative_slack -min]"
 
-    # Candidate bus N runs from a u_laneN register to a u_verify register
-    set launch [all_registers -clock_pins]
-    set capture [all_registers -data_pins]
+    # Candidate bus N runs from a u_laneN register to a u_verify register,
+    # and every bit is timed on its own. A bit wired straight from the lane
+    # pin to the verify pin is named by the verify pin alone, because two
+    # -through lists that fall on one net can lose the path.
+    set registers [all_registers -clock_pins]
+    set capture [lmap pin [all_registers -data_pins] {expr {[string match u_verify/* [get_full_name $pin]] ? $pin : [continue]}}]
+    set bits [open $folder/candidate_bits_${mode}_$corner.txt w]
+    puts $bits [format "%-8s %-16s %-8s %10s %10s" lane bit wiring setup hold]
     foreach lane {0 1 2 3} {
+        set launch [lmap pin $registers {expr {[string match u_lane$lane/* [get_full_name $pin]] ? $pin : [continue]}}]
         set outputs [get_pins -quiet [list u_lane$lane/cand_valid u_lane$lane/cand_data*]]
         set inputs [get_pins -quiet [list u_verify/cand${lane}_valid u_verify/cand${lane}_data*]]
-        if {[llength $outputs] == 0 || [llength $inputs] == 0} {
-            check_fail $check "no pins of candidate bus $lane"
+        if {[llength $outputs] == 0 || [llength $launch] == 0 || [llength $capture] == 0} {
+            check_fail $check "no pins or registers of candidate bus $lane"
         }
-        foreach {delay name} {max setup min hold} {
-            set paths [find_timing_paths -from $launch -through $outputs -through $inputs -to $capture \
-                           -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-            if {[llength $paths] == 0} {
-                check_fail $check "no $name path on candidate bus $lane"
+        if {[llength $inputs] != [llength $outputs]} {
+            check_fail $check "candidate bus $lane has [llength $outputs] lane pins and [llength $inputs] verify pins"
+        }
+        set worst [dict create setup {} hold {}]
+        set direct 0
+        foreach output $outputs {
+            set bit [get_name $output]
+            set input [get_pins -quiet u_verify/[string map [list cand_ cand${lane}_] $bit]]
+            if {[llength $input] != 1} {
+                check_fail $check "candidate bus $lane bit $bit has no pin on u_verify"
             }
-            puts "FIGURE cand${lane}_${name}_ps [get_property [lindex $paths 0] slack]"
+            if {[get_full_name [get_nets -of_objects $output]] eq [get_full_name [get_nets -of_objects $input]]} {
+                set throughs [list -through $input]
+                set wiring direct
+                incr direct
+            } else {
+                set throughs [list -through $output -through $input]
+                set wiring top
+            }
+            set slacks {}
+            foreach {delay name} {max setup min hold} {
+                set paths [find_timing_paths -from $launch {*}$throughs -to $capture \
+                               -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $paths] == 0} {
+                    check_fail $check "no $name path on candidate bus $lane bit $bit"
+                }
+                set slack [get_property [lindex $paths 0] slack]
+                lappend slacks $slack
+                if {[dict get $worst $name] eq "" || $slack < [dict get $worst $name]} {
+                    dict set worst $name $slack
+                }
+            }
+            puts $bits [format "%-8s %-16s %-8s %10.1f %10.1f" u_lane$lane $bit $wiring {*}$slacks]
         }
+        puts "FIGURE cand${lane}_bits [llength $outputs]"
+        puts "FIGURE cand${lane}_direct $direct"
+        puts "FIGURE cand${lane}_setup_ps [dict get $worst setup]"
+        puts "FIGURE cand${lane}_hold_ps [dict get $worst hold]"
     }
+    close $bits
     puts "SESSION DONE"
     exit 0
 }
@@ -62,15 +99,16 @@ if {[info exists ::env(CHECK_MODE)]} {
 #  Every mode and corner
 # ----------------------------------------------------------------------------
 file mkdir $folder
-file delete {*}[glob -nocomplain $folder/unannotated_*.txt]
+file delete {*}[glob -nocomplain $folder/unannotated_*.txt $folder/candidate_bits_*.txt]
 set misses {}
 set results [dict create]
 foreach mode {func shift} {
     foreach corner {slow fast} {
         set figures [run_session $check [file normalize [info script]] $mode $corner $folder]
-        set names {unannotated setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
-                   cand0_setup_ps cand1_setup_ps cand2_setup_ps cand3_setup_ps
-                   cand0_hold_ps cand1_hold_ps cand2_hold_ps cand3_hold_ps}
+        set names {unannotated setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps}
+        foreach lane {0 1 2 3} {
+            lappend names cand${lane}_setup_ps cand${lane}_hold_ps cand${lane}_bits cand${lane}_direct
+        }
         foreach class $classes {
             lappend names unannotated_$class
         }
@@ -136,16 +174,19 @@ dict for {list sessions} $lists {
     }
 }
 
-lappend report "" "Flat slack of each candidate bus, ps"
-lappend report [format "%-8s %-6s %-6s %10s %10s" lane mode corner setup hold]
+lappend report "" "Worst flat slack over the bits of each candidate bus, ps"
+lappend report [format "%-8s %-6s %-6s %5s %7s %10s %10s" lane mode corner bits direct setup hold]
 foreach lane {0 1 2 3} {
     dict for {mode corners} $results {
         dict for {corner figures} $corners {
             set setup [dict get $figures cand${lane}_setup_ps]
             set hold [dict get $figures cand${lane}_hold_ps]
-            lappend report [format "%-8s %-6s %-6s %10.1f %10.1f" u_lane$lane $mode $corner $setup $hold]
+            set count [dict get $figures cand${lane}_bits]
+            set direct [dict get $figures cand${lane}_direct]
+            lappend report [format "%-8s %-6s %-6s %5d %7d %10.1f %10.1f" u_lane$lane $mode $corner $count $direct $setup $hold]
             puts "FIGURE cand${lane}_setup_ps_${mode}_${corner} $setup"
             puts "FIGURE cand${lane}_hold_ps_${mode}_${corner} $hold"
+            puts "FIGURE cand${lane}_bits_${mode}_${corner} $count"
             if {$setup < 0 || $hold < 0} {
                 lappend misses "u_lane$lane candidate bus $mode $corner"
             }
@@ -158,7 +199,8 @@ puts $handle [join [concat $report $listing] \n]
 close $handle
 puts [join $report \n]
 puts ""
-puts "The drivers without parasitics are listed in $folder/flat_timing.rpt."
+puts "The drivers without parasitics are listed in $folder/flat_timing.rpt, the slack of each"
+puts "candidate bit in $folder/candidate_bits_<mode>_<corner>.txt."
 
 set worst_setup [tcl::mathfunc::min {*}[lmap {mode corner} {func slow func fast shift slow shift fast} {dict get $results $mode $corner setup_wns_ps}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap {mode corner} {func slow func fast shift slow shift fast} {dict get $results $mode $corner hold_wns_ps}]]

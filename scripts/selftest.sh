@@ -45,6 +45,7 @@ python3 scripts/tiny_slice.py $work/late --late-lane
 python3 scripts/tiny_slice.py $work/bare --bare-fast-view
 python3 scripts/tiny_slice.py $work/odd --odd-lane
 python3 scripts/tiny_slice.py $work/bare_net --unannotated-net mix0
+python3 scripts/tiny_slice.py $work/open_bit --open-candidate-bit
 
 cat > $work/slvt.v <<'VERILOG'
 module asf_lane (a, y);
@@ -109,6 +110,8 @@ expect_fail flat_timing_slow "u_lane0 candidate bus" \
     env $(flat_env $work/slow) CHECK_BUILD=$work/flat_slow "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
 expect_fail flat_timing_unannotated "4 loaded drivers without parasitics" \
     env $(flat_env $work/bare_net) CHECK_BUILD=$work/flat_unannotated "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_fail flat_timing_open_bit "no setup path on candidate bus 2 bit cand_data\[1\]" \
+    env $(flat_env $work/open_bit) CHECK_BUILD=$work/flat_open_bit "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
 expect_fail flat_timing_missing "FLAT_TOP_SPEF" \
     env $(flat_env $work/slow) FLAT_TOP_SPEF=$work/none.spef CHECK_BUILD=$work/flat_missing \
     "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl

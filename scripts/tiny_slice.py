@@ -185,7 +185,10 @@ def verify(options):
     for lane_index in range(4):
         net = f"scan_in[{lane_index}]"
         for bit in range(4):
-            net = flop(level, f"hold{lane_index}_q{bit}", f"cand{lane_index}_data[{bit}]", net, "clk_root")
+            data = f"cand{lane_index}_data[{bit}]"
+            if options.open_candidate_bit and lane_index == 2 and bit == 1:
+                data = "rst_n"
+            net = flop(level, f"hold{lane_index}_q{bit}", data, net, "clk_root")
         level.cell("AND2x2_ASAP7_75t_R", {"A": f"cand{lane_index}_valid", "B": "rst_n", "Y": f"valid{lane_index}_d"})
         net = flop(level, f"hold{lane_index}_valid", f"valid{lane_index}_d", net, "clk_root")
         level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": f"cand{lane_index}_ready"})
@@ -315,6 +318,7 @@ def main():
     parser.add_argument("--lane-depth", type=int, default=2)
     parser.add_argument("--bare-fast-view", action="store_true")
     parser.add_argument("--odd-lane", action="store_true")
+    parser.add_argument("--open-candidate-bit", action="store_true")
     parser.add_argument("--unannotated-net", action="append", default=[], help="net left out of every SPEF")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
