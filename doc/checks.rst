@@ -13,11 +13,12 @@ The sign-off command judges each level of the slice on its own. The scripts
 in ``scripts/`` cover the targets of the specification that it does not
 measure: flat timing across both levels, clock insertion and skew through the
 hierarchy, the SLVT share, starting utilization and channel widths, a scan
-shift through every chain, and a four-state reset simulation. Each script
-prints one ``PASS`` or ``FAIL`` line with its main figure, writes every figure
-as a ``FIGURE name value`` line, and exits non-zero on a miss. A missing
-input, tool, report section or figure, an unreadable line, a crash or a time-out
-is a ``FAIL``. The make targets are in ``tools/checks.mk`` and write under
+shift through every chain, and a four-state reset simulation. A further
+script gives the clock insertion at the slice's port registers for the
+integration notes. Each script prints one ``PASS`` or ``FAIL`` line with its
+main figure, writes every figure as a ``FIGURE name value`` line, and exits
+non-zero on a miss. A missing input, tool, report section or figure, an
+unreadable line, a crash or a time-out is a ``FAIL``. The make targets are in ``tools/checks.mk`` and write under
 ``build/checks``.
 
 2. Checks
@@ -33,12 +34,18 @@ Script                     What it measures                                     
 flat_timing.tcl            setup and hold WNS and TNS of the whole slice, func    no negative slack
                            and shift at SS and FF, 5% derates, and the worst
                            slack of each lane's candidate bus
+flat_timing.tcl            paths through each candidate bit                       a setup and a hold path each
+flat_timing.tcl            drivers without parasitics                             none with a load, unless a tie
+                                                                                  or a constant
 clock_insertion.tcl        insertion from the slice's clk pin to every flop and   595 ps
                            macro clock pin
 clock_insertion.tcl        insertion inside each partition from its clk pin       350 ps
 clock_insertion.tcl        spread of clk arrivals across both levels              100 ps
 clock_insertion.tcl        port registers of each partition from their mean       5% of the period
+clock_insertion.tcl        port registers of each lane                            the same as u_lane0's
 clock_insertion.tcl        the two ends of each candidate bus                     50 ps
+port_insertion.tcl         mean insertion at the slice's port registers, SS       the same registers at SS
+                           and FF                                                 and FF
 cell_mix.py slvt           SLVT cells (``_SL``) among standard cells              25%
 cell_mix.py utilization    cell and macro area over the core of a partition       52%, within one point
 cell_mix.py channels       gap between facing partition outlines at the top       12 um
@@ -68,24 +75,54 @@ matching ``_SPEF`` variables, where ``%c`` in a SPEF path stands for the corner
 Flat timing applies derates of 0.95 early and 1.05 late to cells and nets.
 A candidate bus path starts at a ``u_laneN`` register, passes
 ``u_laneN/cand_valid`` or ``cand_data`` and ``u_verify/candN_*``, and ends at
-a ``u_verify`` register. The per-lane table of setup and hold slack is the
-input of the rebudget record. The count of drivers without parasitics is
-written as a figure and is not judged, because nets that cross a partition
-boundary are split between two SPEF files.
+a ``u_verify`` register. Every bit is timed on its own, for setup and for
+hold. A bit wired straight from the lane pin to the verify pin is given by
+its verify pin alone, because two ``-through`` lists that fall on one net
+can lose the path, and a bit with top cells between is given by both pins.
+A bit without a path is a ``FAIL``. The slack of every bit is written to
+``candidate_bits_MODE_CORNER.txt``, and the worst bit of each bus gives the
+per-lane table of setup and hold slack, which is the input of the rebudget
+record.
+
+A net that crosses a partition boundary is timed with its segments from
+each level's SPEF added up. Every driver that has no parasitics is looked
+up and classed as a tie cell's output, a constant (from a tie or the case
+analysis), an output with no load, a driver with parasitics for only part
+of its loads, or a loaded driver. The drivers are listed with their cell,
+class and loads in ``flat_timing.rpt``, beside the summary tables, and a
+partial or loaded driver is a ``FAIL``.
 
 Clock insertion reads arrivals at the rising edge without derates, because
 the limits bound the tree itself. A partition's clk pin is read at the first
-cells that its net reaches inside the partition. Port registers are those that
-launch to or capture from the partition's data ports (every port except
-``clk`` and the scan ports). The two ends of a candidate bus are compared as
-the largest difference between any launch and any capture register.
+cells that its net reaches inside the partition. Port registers are those
+whose data pins are reached from the partition's data input ports, or whose
+outputs reach its data output ports (every port except ``clk`` and the scan
+ports), through the arcs that the timer uses. They are found by walking the
+netlist, not by listing paths, and each is counted once, so the set follows
+from the partition's netlist. Each partition's port registers are written
+to ``INSTANCE_port_registers_CORNER.txt``, and a lane whose registers differ
+from u_lane0's is a ``FAIL``. The two ends of a candidate bus are compared
+as the largest difference between any launch and any capture register.
 The script also reports, without a limit, the earliest, mean and latest
 arrival from the slice pin at each partition's sinks and at the top's own,
 and the mean and spread at the slice's ``bc_`` and ``rec_`` port registers
 and at every ``hclk`` register. A group with no register found is a
 ``FAIL``.
 
-3.2 Cell mix
+3.2 Port insertion
+------------------
+
+``make port-insertion`` runs ``port_insertion.tcl`` in OpenSTA on the
+routed top with the partitions' timing views, once at SS and once at FF,
+in func mode and without derates. Its groups are the ``bc_`` ports and the
+``rec_`` ports on clk and the AHB ports on hclk. A group's registers are
+found as in the clock insertion check, through the top's own cells and the
+partitions' views, and only those on the group's clock are kept. The
+registers of each group are written at each corner, and a group whose
+registers differ between SS and FF is a ``FAIL``. The count, mean, earliest
+and latest arrival of each group go to ``port_insertion.rpt``.
+
+3.3 Cell mix
 ------------
 
 The SLVT share counts leaf cells through the hierarchy and leaves out taps,
@@ -97,7 +134,7 @@ repair. Channels are the gaps between two partition outlines that face each
 other with no third outline between them, sized from the partitions' LEF
 views.
 
-3.3 Scan shift
+3.4 Scan shift
 --------------
 
 The script writes a testbench into its build folder, holds ``scan_en`` and
@@ -112,7 +149,7 @@ and ``scripts/seq_cells.v``, which models the sequential cells without the
 kit's UDP tables. Copies for the L and SL flavours are made in the build
 folder.
 
-3.4 Four-state reset
+3.5 Four-state reset
 --------------------
 
 ``xprop.py`` writes a testbench that holds every input at 0, runs ``clk`` at
@@ -124,18 +161,27 @@ simulator named in ``tools/checks.mk``.
 4. Seen to fail
 ===============
 
-``make -f tools/checks.mk check-selftest`` runs ``scripts/selftest.sh``. It
-writes bad inputs under ``/tmp``, mostly with ``scripts/tiny_slice.py``, a
-generator of a small slice with the real port names, and requires every case
-below to end in ``FAIL`` for the stated reason.
+``make check-selftest`` runs ``scripts/selftest.sh``. It writes bad inputs
+under ``/tmp``, mostly with ``scripts/tiny_slice.py``, a generator of a small
+slice with the real port names and timing views of its partitions, and
+requires every case below to end in ``FAIL`` for the stated reason.
 
 =========================  ==========================================  ===============================
 Case                       Bad input                                   Expected reason
 =========================  ==========================================  ===============================
 flat_timing_slow           90 buffers on lane 0's candidate bus        u_lane0 candidate bus
+flat_timing_unannotated    the lanes' net ``mix0`` left out of every   4 loaded drivers without
+                           SPEF                                        parasitics
+flat_timing_open_bit       verify leaves lane 2's ``cand_data[1]``     no setup path on candidate bus
+                           unread                                      2 bit cand_data[1]
 flat_timing_missing        top SPEF missing                            FLAT_TOP_SPEF missing
 flat_timing_timeout        session limit of 0.05 s                     timed out
+rebudget_pins              lanes without the seed ports                no pin matches u_lane0/seed_*
 clock_insertion_late       40 buffers ahead of u_lane3's clk pin       cand3_ends_ps
+clock_insertion_odd_lane   u_lane3 from a netlist whose reset flop     u_lane3 port registers
+                           does not read ``rst_n``
+port_insertion_corners     lane timing view at FF without its input    bc registers differ
+                           checks
 cell_mix_slvt              two SLVT cells of three                     SLVT share
 cell_mix_utilization       DEF at 81% utilization                      outside 51 to 53%
 cell_mix_missing           DEF missing                                 cannot read
@@ -146,9 +192,13 @@ xprop_unknown              ``hresp`` from a flop with no reset         hresp
 xprop_no_simulator         simulator command not found                 cannot start
 =========================  ==========================================  ===============================
 
-In the last self-test run all twelve cases failed as expected. Separate runs
+In the last self-test run all 17 cases failed as expected. Separate runs
 of the unchanged small slice passed the scan shift (14 chains, 65 flops) and
-the four-state check, so each failure above comes from its fault.
+the four-state check, so each failure above comes from its fault. The
+unchanged small slice misses hold, skew and the candidate ends by design,
+but it has no loaded driver without parasitics, a path through every
+candidate bit, the same port registers in every lane and the same
+registers at SS and FF.
 
 5. Runs on the design
 =====================
@@ -163,3 +213,23 @@ pd06 and passed. Flat timing gave 15.9 ps of setup and 9.2 ps of hold slack
 over both modes at SS and FF, and the clock figures are given in the
 specification, section 10. The channel check and the four-state check have
 no recorded run on a layout.
+
+Flat timing, clock insertion and port insertion were run again on the
+routed release layout pd16, after the changes of run record checks01. Their
+main figures are listed below.
+
+==================================  =========================================
+Figure                              pd16
+==================================  =========================================
+flat setup and hold WNS             14.3 ps and 5.6 ps, func and shift
+drivers without parasitics          209, all with no load
+candidate bits timed                676 of 676, all wired straight
+port registers of each lane         1,405 at SS and FF, spread 11.1 and 7.8 ps
+port registers of u_verify          1,812 at SS and FF, spread 14.5 and 9.1 ps
+AHB port registers                  462 at SS and FF, mean 157.7 and 87.2 ps
+==================================  =========================================
+
+The 209 drivers are unused read bits of the lanes' window memories and of
+verify's third queue bank, and carry or sum outputs of full adders that
+drive nothing. The cell mix, scan shift, four-state and rebudget checks
+were not run on pd16.

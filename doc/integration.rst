@@ -117,11 +117,13 @@ port registers of u_lane0 to u_lane3   215.7 ps and 126.5 ps (pd16, so8)
 port registers of u_verify             236.9 ps and 141.3 ps (pd16, so8)
 ``bc_`` registers of the slice         349.4 ps and 204.0 ps, spread 22.6 ps (pd16)
 ``rec_`` registers of the slice        366.6 ps and 216.9 ps, spread 19.1 ps (pd16)
-``hclk`` registers of the slice        157.9 ps and 87.0 ps, spread 5.3 ps (pd16)
+AHB port registers of the slice, hclk  157.7 ps and 87.2 ps, spread 5.7 ps (pd16)
 =====================================  ================================================
 
 The slice figures come from ``make port-insertion`` on the routed slice of
-run pd16.
+run pd16. The AHB group holds 462 registers at SS and at FF, every register
+that captures from an AHB input or reaches ``hrdata``, ``hreadyout``,
+``hresp`` or ``irq`` (run record checks01).
 
 4. Resets
 =========

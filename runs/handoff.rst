@@ -146,8 +146,13 @@ given as the lane's, and, for the pin table, constraints without the
   estimates.
 * The slice's M9 obstruction covers the whole outline around the supply
   pins, so the chip can't route over the slice on M8 or M9.
-* ``make port-insertion`` takes about 7.5 minutes in OpenSTA and found 57
-  AHB port registers at SS against 56 at FF. The cause was not found.
+* ``make port-insertion`` took about 7.5 minutes in OpenSTA and found 57
+  AHB port registers at SS against 56 at FF. The cause was found later in
+  the check, not the design. Its search for the registers behind the
+  outputs kept only the worst 1,000,000 paths, and ``u_csr.adapter0[0]``
+  fell out at FF. The check now walks the netlist, and on pd16 it counts
+  462 AHB port registers at both corners in under a minute (run record
+  checks01).
 * No LVS was run on the LVS netlists, and the GDS read-back checks
   structure, not DRC.
 

@@ -248,3 +248,9 @@ a fresh clone of commit b28f2dd ``make formal`` passed all six tasks in
 every run without the release bars does. The release sign-off itself was
 not repeated on these commits, so its figures stay those of so8.
 
+The port insertion, flat timing and clock insertion checks were later
+corrected and run again on the pd16 build (run record checks01). The AHB
+port register item of the table above came from a cap on the check's path
+search, not from the design, and the check now counts 462 registers at SS
+and at FF.
+
