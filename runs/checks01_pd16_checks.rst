@@ -74,8 +74,9 @@ are listed below.
 ==========  =============================================  =====
 Level       Drivers                                        Count
 ==========  =============================================  =====
-each lane   read data bits 0 to 31 of the window memory    128
-each lane   carry outputs of two full adders               8
+the lanes   read data bits 0 to 31 of each lane's window   128
+            memory
+the lanes   carry outputs of two full adders in each lane  8
 u_verify    read data bits 29 to 33 and 42 to 63 of the    27
             third queue bank's memory
 u_verify    carry outputs of full adders with a net but    35
