@@ -79,7 +79,7 @@ the lanes   read data bits 0 to 31 of each lane's window   128
 the lanes   carry outputs of two full adders in each lane  8
 u_verify    read data bits 29 to 33 and 42 to 63 of the    27
             third queue bank's memory
-u_verify    carry outputs of full adders with a net but    35
+u_verify    carry outputs of full adders with a net but    36
             no load, and one sum output with no net
 top         carry outputs of full adders                   10
 ==========  =============================================  =====
