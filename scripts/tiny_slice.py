@@ -74,7 +74,7 @@ class Level:
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
-    def spef(self, blocks):
+    def spef(self, blocks, dropped=()):
         # Lumped RC on every net: 1 fF a pin and 20 ohm a branch
         nets = {}
         for _, name, width in self.ports:
@@ -98,6 +98,8 @@ class Level:
                  '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
                  "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
         for net, nodes in sorted(nets.items()):
+            if net in dropped:
+                continue
             lines.append(f"*D_NET {net} {len(nodes):.3f}")
             lines.append("*CONN")
             driver = None
@@ -133,8 +135,8 @@ def flop(level, name, data, scan_in, clock, cell="SDFHx1_ASAP7_75t_R"):
     return out
 
 
-def lane(options):
-    level = Level("asf_lane")
+def lane(options, module="asf_lane"):
+    level = Level(module)
     for direction, name, width in [("input", "clk", 1), ("input", "rst_n", 1), ("input", "scan_en", 1),
                                    ("input", "scan_in", 2), ("output", "scan_out", 2), ("input", "beat_valid", 1),
                                    ("input", "beat_data", 4), ("output", "cand_valid", 1), ("input", "cand_ready", 1),
@@ -149,7 +151,7 @@ def lane(options):
         net = flop(level, f"beat_q{bit}", f"beat_data[{bit}]", net, "clk_gated", flavour)
         inputs.append(net)
     level.cell("BUFx2_ASAP7_75t_R", {"A": net, "Y": "scan_out[0]"}, "scan_out0_buffer")
-    net = flop(level, "reset_q", "rst_n", "scan_in[1]", "clk_root")
+    net = flop(level, "reset_q", "scan_en" if module == "asf_lane_odd" else "rst_n", "scan_in[1]", "clk_root")
     for bit in range(4):
         level.cell("AND2x2_ASAP7_75t_R", {"A": inputs[bit], "B": inputs[(bit + 1) % 4], "Y": f"mix{bit}"})
         data = level.chain(options.lane_depth, f"mix{bit}")
@@ -183,7 +185,10 @@ def verify(options):
     for lane_index in range(4):
         net = f"scan_in[{lane_index}]"
         for bit in range(4):
-            net = flop(level, f"hold{lane_index}_q{bit}", f"cand{lane_index}_data[{bit}]", net, "clk_root")
+            data = f"cand{lane_index}_data[{bit}]"
+            if options.open_candidate_bit and lane_index == 2 and bit == 1:
+                data = "rst_n"
+            net = flop(level, f"hold{lane_index}_q{bit}", data, net, "clk_root")
         level.cell("AND2x2_ASAP7_75t_R", {"A": f"cand{lane_index}_valid", "B": "rst_n", "Y": f"valid{lane_index}_d"})
         net = flop(level, f"hold{lane_index}_valid", f"valid{lane_index}_d", net, "clk_root")
         level.cell("INVx1_ASAP7_75t_R", {"A": net, "Y": f"cand{lane_index}_ready"})
@@ -216,7 +221,8 @@ def top(options):
             lane0_crossing = [level.chain(90, net) for net in data]
         elif lane_index == 0:
             lane0_crossing = data
-        level.cell("asf_lane", {
+        master = "asf_lane_odd" if options.odd_lane and lane_index == 3 else "asf_lane"
+        level.cell(master, {
             "clk": clock, "rst_n": "rst_n", "scan_en": "scan_en",
             "scan_in": [f"scan_in[{2 * lane_index + 1}]", f"scan_in[{2 * lane_index}]"],
             "scan_out": [f"scan_out[{2 * lane_index + 1}]", f"scan_out[{2 * lane_index}]"],
@@ -261,6 +267,46 @@ def block_pins(level):
     return {name: ("I" if direction == "input" else "O", width) for direction, name, width in level.ports}
 
 
+def view(level, corner, checks=True):
+    # Scalar setup, hold and clock-to-output arcs on the block's clk
+    lines = [f"library ({level.name}_{corner}) {{", "  delay_model : table_lookup;", "  time_unit : \"1ps\";",
+             "  capacitive_load_unit (1,fF);", "  voltage_unit : \"1V\";", "  current_unit : \"1mA\";",
+             "  pulling_resistance_unit : \"1kohm\";", "  nom_voltage : 0.7;"]
+    for direction, name, width in level.ports:
+        if width > 1:
+            lines += [f"  type (\"{name}\") {{", "    base_type : array;", "    data_type : bit;",
+                      f"    bit_width : {width};", f"    bit_from : {width - 1};", "    bit_to : 0;", "  }"]
+    lines += [f"  cell (\"{level.name}\") {{", "    area : 100;", "    interface_timing : true;"]
+
+    def scalar(group, value):
+        return [f"        {group}(scalar) {{ values(\"{value}\"); }}"]
+
+    def pin(direction, name):
+        body = [f"      direction : {direction};", "      capacitance : 1.0;"]
+        if name == "clk":
+            body.append("      clock : true;")
+        elif direction == "input" and checks:
+            for kind in ("setup_rising", "hold_rising"):
+                body += ["      timing() {", "        related_pin : \"clk\";", f"        timing_type : {kind};"]
+                body += scalar("rise_constraint", 10) + scalar("fall_constraint", 10) + ["      }"]
+        elif direction == "output":
+            body += ["      timing() {", "        related_pin : \"clk\";", "        timing_type : rising_edge;"]
+            body += scalar("cell_rise", 50) + scalar("cell_fall", 50)
+            body += scalar("rise_transition", 10) + scalar("fall_transition", 10) + ["      }"]
+        return body
+
+    for direction, name, width in level.ports:
+        if width > 1:
+            lines += [f"    bus(\"{name}\") {{", f"      bus_type : {name};", f"      direction : {direction};"]
+            for bit in range(width):
+                lines += [f"    pin(\"{name}[{bit}]\") {{"] + pin(direction, f"{name}[{bit}]") + ["    }"]
+            lines.append("    }")
+        else:
+            lines += [f"    pin(\"{name}\") {{"] + pin(direction, name) + ["    }"]
+    lines += ["  }", "}"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a small slice for check tests")
     parser.add_argument("folder")
@@ -270,17 +316,30 @@ def main():
     parser.add_argument("--late-lane", action="store_true")
     parser.add_argument("--slvt", action="store_true")
     parser.add_argument("--lane-depth", type=int, default=2)
+    parser.add_argument("--bare-fast-view", action="store_true")
+    parser.add_argument("--odd-lane", action="store_true")
+    parser.add_argument("--open-candidate-bit", action="store_true")
+    parser.add_argument("--unannotated-net", action="append", default=[], help="net left out of every SPEF")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     lane_level = lane(options)
     verify_level = verify(options)
     blocks = {"asf_lane": block_pins(lane_level), "asf_verify": block_pins(verify_level)}
+    blocks["asf_lane_odd"] = blocks["asf_lane"]
     top_level = top(options)
     for level in (lane_level, verify_level, top_level):
         with open(os.path.join(options.folder, f"{level.name}.v"), "w") as handle:
             handle.write(level.verilog())
+            # A lane of its own netlist, whose reset flop does not read rst_n
+            if options.odd_lane and level is lane_level:
+                handle.write(lane(options, "asf_lane_odd").verilog())
         with open(os.path.join(options.folder, f"{level.name}.spef"), "w") as handle:
-            handle.write(level.spef(blocks))
+            handle.write(level.spef(blocks, options.unannotated_net))
+    for level in (lane_level, verify_level):
+        for corner in ("slow", "fast"):
+            checks = not (options.bare_fast_view and corner == "fast" and level is lane_level)
+            with open(os.path.join(options.folder, f"{level.name}_{corner}.lib"), "w") as handle:
+                handle.write(view(level, corner, checks))
 
 
 if __name__ == "__main__":
