@@ -287,13 +287,20 @@ ci-early: $(BUILD)/asf_lane/5_placed.odb $(BUILD)/synth-asf_verify/netlist.v $(B
 # ----------------------------------------------------------------------------
 #  Routed pictures for the documents
 # ----------------------------------------------------------------------------
-# The committed pictures are made here from each level's final DEF.
+# The committed pictures are made here, the partitions' from their final DEF.
 PICTURE_RESOLUTION_asf_lane   = 0.2
 PICTURE_RESOLUTION_asf_verify = 0.2
-PICTURE_RESOLUTION_asf_top    = 0.45
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+# The top's DEF holds the partitions only as abstracts, so its picture is
+# drawn from the merged GDS, without the grid on M7 to M9 that would hide
+# the partitions, their memories and the channels.
+doc/images/asf_top.png: $(BUILD)/asf_top/final.gds flow/picture_gds.py
+	@mkdir -p $(@D)
+	LEVEL=asf_top PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(PYTHON_EXE) flow/picture_gds.py $< $@ > $(BUILD)/asf_top/final_picture.log 2>&1 || (tail -20 $(BUILD)/asf_top/final_picture.log; exit 1)
 
 doc/images/%.png: $(BUILD)/%/final.gds flow/picture.tcl
 	@mkdir -p $(@D)
