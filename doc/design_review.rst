@@ -12,7 +12,7 @@ Viridian-ASF design review
 The plan of the slice was reviewed against its requirements before design
 work began, and the specification was reviewed again after the merge and
 reset rules had been written. Findings R1 to R12 come from the first review
-and S1 to S4 from the second. Findings L1 to L7 were found later, while the
+and S1 to S4 from the second. Findings L1 to L8 were found later, while the
 RTL was written, by model checking, on the testbench and in the layout runs,
 and V1 and V2 by the workload bench run at the rated spacing after RTL
 freeze.
@@ -242,6 +242,19 @@ other runs in the last column.
        pitch, and verify's candidate pins face the lanes' pins where the
        slice places the lanes (section 9).
      - layout run pd10d, floorplan check
+   * - L8
+     - The placer laid the 40-entry merge table in the 7.6 um of rows of the
+       channel between lanes 2 and 3 and sliced it by bit, so that every
+       entry's gated clocks and select lines crossed the channel. The top's
+       global route ran 5,787 tracks over the adjusted capacity, skew across
+       both levels was 83.9 ps and flat setup slack 14.3 ps (runs pd16 and
+       so8).
+     - serious
+     - The spare width of the outline goes to the east region, 20.3 um, but
+       for a 4.32 um west strip for the base-call pins, and global placement
+       keeps the merge table and its own logic in the east region (section
+       9). The outline is not changed.
+     - pd17 Margin and area recovery for release 1.1
    * - V1
      - At the rated spacing of 2,304 bases and MERGE_AGE 4,096 the input
        ran at 15,892 bases per kilocycle. The single-port queue served a
@@ -328,3 +341,9 @@ their result and where the figures are recorded.
      - 314 gcell edges over the adjusted capacity at the top before the
        fix of L7, 2 after it (pd10 Partition buses in bit order, section 3)
      - L7
+   * - layout runs pd17a to pd17n
+     - 5,787 tracks over the adjusted capacity at the top before the fix of
+       L8, none after it; skew across both levels 32.4 ps and flat setup
+       slack 55.6 ps (pd17 Margin and area recovery for release 1.1,
+       sections 1 to 3)
+     - L8

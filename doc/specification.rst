@@ -580,10 +580,13 @@ pd09. The outline is fixed from RTL freeze on.
 Channels between partitions are at most 12 um wide. The channel between the
 lane rows and the two channels beside verify are laid 0.1 um under 12 um,
 because each partition's origin is moved up onto the slice's M4 and M5
-tracks (11.93 um at most in runs pd09 and pd10d). The west region
-(ingress) and the east region (merge and egress) take the rounding and are
-about 12.3 um wide. The extra height goes to the north and south channels,
-between the lanes and the die edge, which are about 15.9 um.
+tracks (11.93 um at most in runs pd09 and pd10d). The rest of the width
+goes to the east region (merge and egress), 20.3 um wide, except for a
+4.32 um west strip that takes the base-call pins to the ingress in the
+channel between the lane rows (run pd17). The merge table is placed in the
+east region, beside the channel where verify's results arrive and at the
+edge where records leave. The extra height goes to the north and south
+channels, between the lanes and the die edge, which are about 15.9 um.
 
 The partitions' buses are placed in bit order at a fixed pitch, as listed
 below. In each partition's own frame bit 0 is lowest on a side edge and

@@ -72,9 +72,16 @@ pd15    asf_top     8_route_detail  -159.7     -2865.8   -27.1      15 (379)    
 pd16a   asf_top     7_route_global  -5.2       -5.2      11.1       1 (--)        --     --          bench02_queue_and_merge
 pd16    asf_verify  GDS             32.5       0.0       2.2        --            0      --          bench02_queue_and_merge
 pd16    asf_top     GDS             26.5       0.0       9.6        1 (4322)      0      --          bench02_queue_and_merge
+pd17c   asf_top     7_route_global  53.8       0.0       5.7        1 (7071)      --     --          pd17_margin_recovery
+pd17e   asf_top     GDS             42.3       0.0       9.5        1 (1)         0      --          pd17_margin_recovery
+pd17n   asf_lane    GDS             62.6       0.0       7.6        1 (0)         0      --          pd17_margin_recovery
+pd17n   asf_verify  GDS             61.3       0.0       10.8       3 (3)         0      --          pd17_margin_recovery
+pd17n   asf_top     GDS             72.0       0.0       10.5       1 (0)         0      --          pd17_margin_recovery
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
-Layout run pd16 is the layout of release 1.0. The release run so8 rebuilt
+Layout run pd16 is the layout of release 1.0, and pd17n that of release
+1.1. From pd17 on, overflow is the last overflow line of the first global
+route and the bracket the total of the router's final congestion report. The release run so8 rebuilt
 it from a clean checkout of commit 96efdd8 with an empty build folder, with
 the sign-off figures of run so7 (release record). The area of pd15 and
 pd16 was not taken in the form of the rows above.
