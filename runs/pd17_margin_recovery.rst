@@ -202,7 +202,25 @@ Power is the sign-off command's power check at its corner (TT, func), on
 the activity of the bench's workload run on each level's final netlist
 (Verilator, zero delay, 43,451 cycles at 0.909 ns), with the lanes taking
 the activity of ``u_lane0``. The pd16 figures are from a power run on the
-pd16 build, the pd17n figures from the sign-off of release 1.1.
+pd16 build, the pd17n figures from the sign-off run so9 on pd17n (``signoff
+run --record``). The slice sums four lanes, verify and the top's own cells,
+and memories are the 27 macros at their estimated power.
+
+======================  =========  =========  =========
+Slice power (mW)        pd16       pd17n      Change
+======================  =========  =========  =========
+Clock network           12.732     12.661     -0.071
+Registers               12.406     12.349     -0.057
+Combinational logic     4.332      4.129      -0.203
+Memories                123.390    123.389    0.000
+Total                   152.859    152.527    -0.332
+======================  =========  =========  =========
+
+Power fell by 0.33 mW, most of it in combinational logic, where the delay
+cells replaced chains of hold buffers. The clock network lost 0.031 mW in
+each lane and gained 0.036 mW at the top, whose tree is deeper to reach
+the east region. The removed cells gave about 0.2% of the slice's power,
+which the memories dominate.
 
 6. Trials
 =========
