@@ -7,15 +7,63 @@ Sign-off runs
 =============
 
 Each level was judged by the machine's sign-off command, partitions first
-and then the top. Run so7, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``
-from a clean checkout of commit 0167693 (layout run pd16), wrote the main
-figures to ``runs/signoff.csv``, which commit 96efdd8 holds. Run so8,
-``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-96efdd8 with an empty build folder, rebuilt every level and judged it
-against the release bars and that record. Both runs gave SIGNOFF PASS at
-every level, with the same figures. The earlier runs so4 and so5 passed on
-layout run pd09, and so6 on pd14 left the top's rate goal open, which the
-RTL change for findings V1 and V2 closed.
+and then the top. Release 1.1 was judged by run so9, ``make THREADS=8
+signoff SIGNOFF_FLAGS=--record`` on layout run pd17n, which wrote the main
+figures to ``runs/signoff.csv``, and run so10, ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 05da942 with an
+empty build folder. Both gave SIGNOFF PASS at every level, on the same
+final DEF. Section 0 gives so10. Sections 1 to 5 give release 1.0's runs
+so7 and so8 (layout run pd16), as they were.
+
+0. Release 1.1 (so10)
+=====================
+
+The closing lines of the lane's and the top's reports in so10 are listed
+below, with verify's verdict.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 453 s
+   PASS  mutants      2 of 2 items passed, 503 s
+   PASS  power        3 of 3 items passed, 509 s
+   PASS  ir           2 of 2 items passed, 561 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS asf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_verify: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  mutants      2 of 2 items passed, 645 s
+   PASS  drc          3 of 3 items passed, 860 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS asf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The main figures of so10 are listed below. Power is at TT on the workload
+run's activity; the top's figure holds the partitions' estimates, memories
+included.
+
+==========================  ===========  ===========  ===========
+Figure                      asf_lane     asf_verify   asf_top
+==========================  ===========  ===========  ===========
+Synthesized cells           19,285       21,790       14,982
+Placed cells                21,681       25,816       18,451
+Cell area (um2)             4,643        4,591        3,443
+Setup slack (ps)            68.8         75.5         77.2
+Hold slack (ps)             9.2          10.3         9.8
+Clock latency (ps)          210.6        242.9        422.2
+Clock skew (ps)             26.3         20.1         28.5
+Port register skew (ps)     13.0         11.6         11.5
+Power (mW)                  31.2         22.3         152.5
+Static drop (%)             0.356        0.192        1.408
+Lines, branches covered     100%, 98.5%  100%, 99.0%  100%, 99.4%
+Mutants caught              30 of 30     29 of 30     28 of 30
+Control mutants caught      20 of 20     19 of 20     18 of 20
+Router wire length (um)     208,093      193,231      263,542
+==========================  ===========  ===========  ===========
+
+The top's survivors are 11, 12, 90 and 106 as in so8 (mutants01), and
+verify's are 0, which ``make formal`` proves equivalent, and 102 (run
+record mutants02, section 5). The lane's draw has no survivor with the
+read_edges stimulus added after release 1.0.
 
 1. Lane partition
 =================
