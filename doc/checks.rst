@@ -210,26 +210,35 @@ share read 3.68% of 18,695 cells for the lane, and utilization read 52.91%
 for the lane and 52.41% for verify from their placed DEFs. Flat timing and
 clock insertion were later run on the final netlists and SPEF of layout run
 pd06 and passed. Flat timing gave 15.9 ps of setup and 9.2 ps of hold slack
-over both modes at SS and FF, and the clock figures are given in the
-specification, section 10. The channel check and the four-state check have
-no recorded run on a layout.
+over both modes at SS and FF. The channel check and the four-state check
+had no recorded run on a layout then.
 
 Flat timing, clock insertion and port insertion were run again on the
-routed release layout pd16, after the changes of run record checks01. Their
-main figures are listed below.
+routed release layout pd16, after the changes of run record checks01.
+``make signoff`` then ran every check of section 2 except port insertion
+on layout run pd17n, the layout of release 1.1, in the build of sign-off
+run so10, and ``make port-insertion`` ran after it in the same build. The
+main figures of both layouts are listed below.
 
-==================================  =========================================
-Figure                              pd16
-==================================  =========================================
-flat setup and hold WNS             14.3 ps and 5.6 ps, func and shift
-drivers without parasitics          209, all with no load
-candidate bits timed                676 of 676, all wired straight
-port registers of each lane         1,405 at SS and FF, spread 11.1 and 7.8 ps
-port registers of u_verify          1,812 at SS and FF, spread 14.5 and 9.1 ps
-AHB port registers                  462 at SS and FF, mean 157.7 and 87.2 ps
-==================================  =========================================
+==================================  ==================================  ==================================
+Figure                              pd16                                pd17n, so10
+==================================  ==================================  ==================================
+flat setup and hold WNS             14.3 ps and 5.6 ps, func and shift  55.6 ps and 10.5 ps, func and shift
+drivers without parasitics          209, all with no load               209, all with no load
+candidate bits timed                676 of 676, all wired straight      676 of 676, all wired straight
+port registers of each lane         1,405 at SS and FF, spread 11.1     1,405 at SS and FF, spread 11.4
+                                    and 7.8 ps                          and 9.4 ps
+port registers of u_verify          1,812 at SS and FF, spread 14.5     1,812 at SS and FF, spread 13.8
+                                    and 9.1 ps                          and 13.1 ps
+AHB port registers                  462 at SS and FF, mean 157.7 and    462 at SS and FF, mean 153.8 and
+                                    87.2 ps                             85.2 ps
+==================================  ==================================  ==================================
 
 The 209 drivers are unused read bits of the lanes' window memories and of
 verify's third queue bank, and carry or sum outputs of full adders that
-drive nothing. The cell mix, scan shift, four-state and rebudget checks
-were not run on pd16.
+drive nothing, on both layouts. The cell mix, scan shift, four-state and
+rebudget checks were not run again on pd16 after those changes. On pd17n
+they passed with 1.14% SLVT cells, utilization of 51.97% for the lane and
+51.90% for verify, a widest channel of 11.928 um, 46,760 of 46,760 scan
+flops shifted in 14 chains, the five control outputs known for 400 cycles
+after reset, and 16 budgets derived from 41 interfaces.

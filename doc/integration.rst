@@ -18,10 +18,11 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-Figures are of layout run pd16, built from a clean checkout of the release
-commit 96efdd8, whose whole release sign-off (run so8) passed at every
-level. The hand-off views were built from the same checkout and are
-described in the hand-off record in ``runs/``.
+Figures are of release 1.1, layout run pd17n, built from a clean clone of
+the release commit 05da942, whose whole release sign-off (run so10) passed
+at every level. The hand-off views were built in the same build and are
+described in the run record Hand-off views and their read-back, section
+Release 1.1.
 
 2. Hand-off views
 =================
@@ -35,15 +36,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd16, so8
-LEF         partitions            none                             pd16, so8
-LEF         slice                 none                             pd16, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd16, so8
+GDS         slice and partitions  none                             pd17n, so10
+LEF         partitions            none                             pd17n, so10
+LEF         slice                 none                             pd17n, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd17n, so10
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd16, read back
-netlist     slice and partitions  none                             pd16, so8
-SPEF        slice and partitions  none                             pd16, so8
-SDC         slice and partitions  func, shift                      rebudgeted once, pd16
+Liberty     slice                 SS, TT, FF                       pd17n, read back
+netlist     slice and partitions  none                             pd17n, so10
+SPEF        slice and partitions  none                             pd17n, so10
+SDC         slice and partitions  func, shift                      rebudgeted once, pd17n
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -55,10 +56,10 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd16
-signal routing              M1 to M7                              pd16
-power                       M8 and M9, bumps on M9                pd16, so8
-pin layers and positions    west, east and south edges            pd16
+outline                     specification, section 9              pd17n
+signal routing              M1 to M7                              pd17n
+power                       M8 and M9, bumps on M9                pd17n, so10
+pin layers and positions    west, east and south edges            pd17n
 ==========================  ====================================  ======================
 
 .. include:: pin_table.rst
@@ -69,28 +70,35 @@ pin layers and positions    west, east and south edges            pd16
 ``clk`` enters at the centre of the south edge. The tree builder builds the
 top's tree from there and balances the top's registers against the
 partitions' insertion, which it reads from their timing views. In layout
-runs pd11a, pd14 and pd16 the tree splits at the root into a west and an
-east branch, which run up the channels on either side of the verify
-partition to one leaf buffer between each pair of lane clock pins, with a
-short branch to verify's clock pin on its south edge. The west and east
-branches also feed the top's own registers. The buffers of pd16 down to
-the leaves, from ``make clock-branches`` on the routed DEF, are listed
-below, with their lower-left corners in um and the count of the top's
-registers and clock gates that each drives through the top's own tree. The
-leaves lie in the channels between the lanes of each pair.
+run pd17n the root buffer sits in the east channel beside the verify
+partition and splits the tree into a west and an east branch. The west
+branch runs under verify and up the west channel. From there it feeds one
+leaf buffer in the channel between lanes 0 and 1 for both their clock pins,
+a leaf below verify for verify's clock pin on its south edge, and a buffer
+for 862 of the top's own registers and clock gates. The east branch runs
+up the east channel into the channel between lanes 2 and 3, where one leaf
+buffer drives both their clock pins and a second buffer the remaining 672
+top registers and clock gates. The buffers of pd17n down to the leaves are listed below, with their
+lower-left corners in um and the count of the top's registers and clock
+gates that each drives through the top's own tree. They come from ``make
+clock-branches`` on the routed DEF, run with ``BRANCH_DEPTH=5`` because the
+two lane leaves lie one level below the default depth.
 
 =====================  ===========  ==============  =====  =============================
 Buffer                 Cell         Position        Sinks  Partition clock pins below
 =====================  ===========  ==============  =====  =============================
-root                   BUFx12f      236.6, 8.9      1,534  all five
-west, beside verify    BUFx12f      182.9, 35.4     991    u_lane0, u_lane1
-west, beside verify    BUFx12f      183.9, 85.3     991    u_lane0, u_lane1
-west leaf              BUFx12f      153.4, 111.0    0      u_lane0, u_lane1
-verify branch          BUFx12f      236.7, 13.0     0      u_verify
-verify leaf            BUFx4        224.3, 13.2     0      u_verify
-east, beside verify    BUFx12f      258.9, 48.1     543    u_lane2, u_lane3
-east, lanes 2 and 3    BUFx12f      278.9, 109.6    543    u_lane2, u_lane3
-east leaf              BUFx8        291.7, 111.2    0      u_lane2, u_lane3
+root, beside verify    BUFx12f      256.8, 44.8     1,534  all five
+west, below verify     BUFx12f      198.2, 11.6     862    u_lane0, u_lane1, u_verify
+west, beside verify    BUFx8        179.2, 54.8     862    u_lane0, u_lane1, u_verify
+west, lanes 0 and 1    BUFx12f      156.5, 108.8    0      u_lane0, u_lane1
+west leaf              BUFx8        146.1, 111.0    0      u_lane0, u_lane1
+west, top registers    BUFx12f      179.1, 89.6     862    none
+verify leaf            BUFx12f      215.5, 13.0     0      u_verify
+east, beside verify    BUFx8        250.9, 75.1     672    u_lane2, u_lane3
+east, lanes 2 and 3    BUFx12f      317.2, 113.1    672    u_lane2, u_lane3
+east, lanes 2 and 3    BUFx8        297.9, 110.2    0      u_lane2, u_lane3
+east leaf              BUFx4        284.4, 111.5    0      u_lane2, u_lane3
+east, top registers    BUFx12f      393.8, 115.0    672    none
 =====================  ===========  ==============  =====  =============================
 
 ``hclk`` has its own small tree in the south region and is asynchronous to
@@ -101,7 +109,7 @@ synchronizer sits between them and the ``bc_`` and ``rec_`` ports. The chip
 clock tree must therefore reach their registers with the latency that the
 slice's port registers see, which is the slice's mean insertion at those
 registers plus the chip's delay to the slice pin. The limits on insertion
-and skew, and the figures measured on run pd16, are given in the
+and skew, and the figures measured on run pd17n, are given in the
 specification, section 10.
 
 The mean insertion at the port registers is listed below. A partition's
@@ -113,15 +121,17 @@ group at SS.
 =====================================  ================================================
 Registers                              Mean insertion, SS and FF
 =====================================  ================================================
-port registers of u_lane0 to u_lane3   215.7 ps and 126.5 ps (pd16, so8)
-port registers of u_verify             236.9 ps and 141.3 ps (pd16, so8)
-``bc_`` registers of the slice         349.4 ps and 204.0 ps, spread 22.6 ps (pd16)
-``rec_`` registers of the slice        366.6 ps and 216.9 ps, spread 19.1 ps (pd16)
-AHB port registers of the slice, hclk  157.7 ps and 87.2 ps, spread 5.7 ps (pd16)
+port registers of u_lane0 to u_lane3   210.6 ps and 123.1 ps (pd17n, so10)
+port registers of u_verify             242.9 ps and 148.3 ps (pd17n, so10)
+``bc_`` registers of the slice         427.8 ps and 250.2 ps, spread 17.1 ps (pd17n)
+``rec_`` registers of the slice        418.9 ps and 244.9 ps, spread 9.5 ps (pd17n)
+AHB port registers of the slice, hclk  153.8 ps and 85.2 ps, spread 5.9 ps (pd17n)
 =====================================  ================================================
 
-The slice figures come from ``make port-insertion`` on the routed slice of
-run pd16. The AHB group holds 462 registers at SS and at FF, every register
+The partition figures are the mean clock arrival at the port registers in
+the sign-off reports of run so10. The slice figures come from ``make
+port-insertion`` on the routed slice of run pd17n, in the build of run
+so10. The AHB group holds 462 registers at SS and at FF, every register
 that captures from an AHB input or reaches ``hrdata``, ``hreadyout``,
 ``hresp`` or ``irq`` (run record checks01).
 
@@ -243,11 +253,11 @@ The figures that need a run are listed below.
 ================================  ======  ================================
 Item                              Limit   Figure
 ================================  ======  ================================
-static IR drop, top               2.0%    1.485%, run so8 (estimate)
-static IR drop, each partition    0.5%    lane 0.356%, verify 0.150%,
-                                          run so8 (estimate)
-slice power, sustained workload           152.9 mW top, 31.3 mW a lane,
-                                          22.3 mW verify, so8
+static IR drop, top               2.0%    1.408%, run so10 (estimate)
+static IR drop, each partition    0.5%    lane 0.356%, verify 0.192%,
+                                          run so10 (estimate)
+slice power, sustained workload           152.5 mW top, 31.2 mW a lane,
+                                          22.3 mW verify, so10
                                           (estimate)
 ================================  ======  ================================
 
@@ -272,5 +282,6 @@ Chains          Domain         Clock    Length
 ==============  =============  =======  ===========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-after placement, and the lengths above are those of layout run pd16, which
-the scan shift check shifted through in full (46,760 flops).
+after placement, and the lengths above are those of layout run pd17n, which
+the scan shift check shifted through in full (46,760 flops) in the build of
+run so10.

@@ -618,27 +618,32 @@ The tree inside each partition is planned at about 250 ps. The top's tree
 is built by the tree builder in one pass from ``clk`` at the centre of the
 south edge. It reads each partition's insertion from the clock tree path
 arcs of the partition's timing view and delays the top's own registers to
-about the same total. The tree it built in layout run pd11a splits near the root
-into a west and an east branch, which run up the channels on either side of
-verify to one leaf buffer between the clock pins of each pair of mirrored
-lanes, and a short branch reaches verify's clock pin on its south edge. The
-four lane pins are reached within 1.1 ps of each other at SS. Trunks laid
-by script (runs pd11b and pd11c) are not used. The better of them cut the
-skew across both levels to 44.1 ps, but its insertion was 5.8 ps longer and
-its hold slack smaller.
+about the same total. The tree it built in layout run pd17n, the layout of
+release 1.1, splits at the root in the east channel beside verify into a
+west and an east branch. The west branch runs under verify and up the west
+channel to one leaf buffer between the clock pins of lanes 0 and 1, and a
+branch from the west channel reaches verify's clock pin on its south edge.
+The east branch runs up the east channel to one leaf buffer between the
+clock pins of lanes 2 and 3. The four lane pins are reached within 1.2 ps
+of each other at SS. Trunks laid by script (runs pd11b and pd11c) are not
+used. The better of them cut the skew across both levels to 44.1 ps, but
+its insertion was 5.8 ps longer and its hold slack smaller than those of
+the tree builder's own tree in run pd11a.
 
 The limits and the figures of the project's clock insertion check on run
-pd11a are listed below. Arrivals are at the rising edge without derates,
-at SS and FF, and the worse corner is given.
+pd17n, in the build of the release sign-off run so10, are listed below.
+Arrivals are at the rising edge without derates, at SS and FF, and the
+worse corner is given.
 
 ==========================================  ==================  ===================
-Item                                        Limit               pd11a
+Item                                        Limit               pd17n
 ==========================================  ==================  ===================
-insertion, slice clock pin to any sink      595 ps              379.2 ps
-insertion inside a partition                350 ps              238.4 to 259.7 ps
-skew across both levels                     100 ps              53.0 ps
-port registers of a partition, from mean    5% of the period    14.6 ps
-two ends of each candidate bus              50 ps               24.8 ps
+insertion, slice clock pin to any sink      595 ps              432.8 ps (SS)
+insertion inside a partition                350 ps              228.0 to 255.2 ps
+                                                                (SS)
+skew across both levels                     100 ps              32.4 ps (FF)
+port registers of a partition, from mean    5% of the period    13.8 ps (SS)
+two ends of each candidate bus              50 ps               19.9 ps (FF)
 ==========================================  ==================  ===================
 
 A sink is any flop or macro clock pin. The partition figures run from the
@@ -649,12 +654,12 @@ instance are listed below (ps from the slice clock pin, at SS and FF).
 ==========  ==========  =====================  ==========  =====================
 Instance    Pin, SS     Sinks, SS              Pin, FF     Sinks, FF
 ==========  ==========  =====================  ==========  =====================
-u_lane0     125.7       337.4 to 364.1         79.4        199.3 to 221.3
-u_lane1     125.7       337.4 to 364.1         79.4        199.3 to 221.3
-u_lane2     124.7       336.3 to 363.1         79.4        199.2 to 221.3
-u_lane3     124.6       336.2 to 362.9         79.2        199.1 to 221.1
-u_verify    90.9        326.2 to 350.6         52.8        189.8 to 211.3
-top         --          341.5 to 379.2         --          204.2 to 232.7
+u_lane0     202.1       405.0 to 430.1         120.7       235.5 to 255.6
+u_lane1     202.0       404.9 to 430.0         120.5       235.4 to 255.5
+u_lane2     200.9       405.8 to 430.9         115.8       231.4 to 251.5
+u_lane3     200.9       405.8 to 430.8         115.8       231.4 to 251.5
+u_verify    173.3       406.1 to 428.5         102.9       243.5 to 263.8
+top         --          405.1 to 432.8         --          239.5 to 256.7
 ==========  ==========  =====================  ==========  =====================
 
 11. Static IR drop

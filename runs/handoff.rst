@@ -11,8 +11,11 @@ routed databases into ``build/handoff``, with a README and a SHA-256
 manifest. Run ho1 built the layouts of commit 2a17dd6 with
 ``make THREADS=3 gds`` and then the views and their read-back. At 3 threads
 the layouts are not those of pd09, which was built at 8, so the figures
-below are of ho1 only. The views were built again on the layouts of pd14
-and, for release 1.0, from the clean checkout of run so8 (last sections).
+below are of ho1 only. The views were built again on the layouts of pd14,
+for release 1.0 from the clean checkout of run so8, and for release 1.1
+from the clean clone of run so10 (last sections). Sections 1 and 4 hold
+for every build, and the figures of release 1.1's views are those of its
+own section.
 
 1. Views
 ========
@@ -252,3 +255,73 @@ timing at SS (``compare.rpt``) is listed below, in ps.
 The open items of section 4 stand for release 1.0 as well. The AHB
 register count of ``make port-insertion`` was again 57 at SS and 56 at FF
 on this build.
+
+Release 1.1
+===========
+
+``make THREADS=8 handoff`` was run in the build of the release run so10, a
+clean clone of commit 05da942 with an empty build folder, after ``make
+signoff``, on layout run pd17n. It built the 32 files of the manifest,
+which names that commit with a clean tree and is listed in the release
+record (Release 1.1, section 3), and every read-back passed. The timer's
+figures of the read-back are listed below, in ps, with the instance count
+of the netlist as linked.
+
+==========  =========  ====================  ====================  ====================  ====================
+Level       Instances  SS func setup, hold   TT func setup, hold   FF func setup, hold   SS shift setup, hold
+==========  =========  ====================  ====================  ====================  ====================
+asf_lane    21,687     66.4, 32.2            143.2, 19.9           184.8, 10.4           9,172.1, 41.8
+asf_verify  25,819     70.1, 34.9            154.8, 20.6           193.1, 9.9            9,188.4, 36.5
+asf_top     18,456     76.4, 27.6            205.0, 17.3           257.7, 10.5           618.5, 27.6
+==========  =========  ====================  ====================  ====================  ====================
+
+As in release 1.0, each comes from a session of its own with one corner
+loaded and the written SDC, and is not a sign-off figure. The abstracts and
+LVS netlists read back as listed below.
+
+==========  ==================  ======  ====================  =============  ============
+Level       Abstract (um)       Pins    Obstructions          Instances      Fill and tap
+==========  ==================  ======  ====================  =============  ============
+asf_lane    166.10 x 89.91      282     M1 to M6, implants    210,952        189,265
+asf_verify  66.31 x 191.70      862     M1 to M6, implants    188,724        162,905
+asf_top     447.12 x 223.56     255     M1 to M9, implants    596,737        578,281
+==========  ==================  ======  ====================  =============  ============
+
+Each GDS read in KLayout with one top cell inside the die, the slice's with
+four asf_lane and one asf_verify. The slice's Liberty against its own
+timing at SS (``compare.rpt``) is listed below, in ps.
+
+.. code-block:: text
+
+   figure                             own     model model-own     ideal   model-ideal
+   bc_valid setup                   -14.4     -14.4       0.0     383.8        -398.2
+   bc_valid hold                    136.9     137.3       0.4    -227.6         364.9
+   bc_data setup                    -33.0     -33.0       0.0     355.3        -388.3
+   bc_data hold                     224.4     224.4       0.0    -173.6         398.0
+   rec_ready setup                 -121.0    -121.1      -0.1     259.7        -380.8
+   rec_ready hold                   200.5     200.6       0.1    -188.7         389.3
+   bc_ready clock to out, max       598.2     598.9       0.7     203.6         395.3
+   bc_ready clock to out, min       563.3     563.4       0.1     184.7         378.7
+   rec_valid clock to out, max      612.3     613.1       0.8     218.7         394.4
+   rec_valid clock to out, min      569.2     568.8      -0.4     189.8         379.0
+   rec_data clock to out, max       677.7     678.4       0.7     282.6         395.8
+   rec_data clock to out, min       583.6     583.3      -0.3     204.5         378.8
+
+   largest difference between model and own timing: 0.8 ps
+
+The model agrees with the slice's own timing within 0.8 ps, against 0.5 ps
+in release 1.0. Its arcs carry 364.9 to 398.2 ps of clock insertion, the
+size of model minus ideal. ``make port-insertion`` on the same build gave
+the insertion at the port registers listed below, in ps at SS and FF,
+without derates. The same registers were found at both corners.
+
+=======================  ==========  ========  ============  ========
+Registers                Count       Mean, SS  Range, SS     Mean, FF
+=======================  ==========  ========  ============  ========
+``bc_`` ports, clk       138         427.8     415.7-432.8   250.2
+``rec_`` ports, clk      65          418.9     413.9-423.4   244.9
+AHB ports, hclk          462         153.8     149.8-155.7   85.2
+=======================  ==========  ========  ============  ========
+
+The open items of section 4 stand for release 1.1 as well, except the AHB
+register count, which the corrected check gives as 462 at both corners.
