@@ -154,15 +154,15 @@ Clock tree                  580       572       724       470       1,038     55
 Placed                      21,800    21,681    26,429    25,816    18,912    18,451    132,541    130,991
 ==========================  ========  ========  ========  ========  ========  ========  =========  =========
 
-==========================================  ======  ======  ====  ====  =====  =====
-Hold buffers by path                        Lane    Lane    Ver.  Ver.  Slice  Slice
-                                            pd16    pd17n   pd16  pd17n pd16   pd17n
-==========================================  ======  ======  ====  ====  =====  =====
-Into memory inputs                          608     429     236   201   2,668  1,917
-From partition or slice inputs              160     125     1,971 1,638 2,775  2,665
-Register to register, scan links aside      26      18      39    51    693    209
-Scan links                                  27      47      52    82    230    358
-==========================================  ======  ======  ====  ====  =====  =====
+==========================================  ======  ======  ======  ======  ======  ======
+Hold buffers by path                        Lane    Lane    Verify  Verify  Slice   Slice
+                                            pd16    pd17n   pd16    pd17n   pd16    pd17n
+==========================================  ======  ======  ======  ======  ======  ======
+Into memory inputs                          608     429     236     201     2,668   1,917
+From partition or slice inputs              160     125     1,971   1,638   2,775   2,665
+Register to register, scan links aside      26      18      39      51      693     209
+Scan links                                  27      47      52      82      230     358
+==========================================  ======  ======  ======  ======  ======  ======
 
 Three attempts were made at the target of 125,900 cells.
 
@@ -227,26 +227,27 @@ which the memories dominate.
 
 The trials after pd17e changed only the flow's repair and tree settings.
 
-======  ==========================================================  =========  =========  ========  ==========
-Trial   Change                                                      Cells      Flat WNS   Flat hold Skew
-======  ==========================================================  =========  =========  ========  ==========
-pd17e   merge table region                                          --         32.5       7.0       36.4
-pd17f   memory pins moved up the tree                               failed in the post-route repair (402 ends)
-pd17g   delay cells for hold                                        130,328    --         --        --
-pd17h   pd17g with memory leaf buffers moved up                     129,729    --         --        --
-pd17i   pd17h, sink clusters 40, slew margins 10, setup 50/45 ps    129,713    57.8       8.4       100.5
-pd17j   pd17i without memory taps, slew margins as before           130,412    60.4       1.9       36.6
-pd17k   top hold margin 10 at global route, setup margins 40/35     130,627    55.3       -0.6      32.8
-pd17l   top inputs padded for hold by 20 ps                         130,991    55.6       10.5      32.4
-pd17m   memory taps capped at 20 ps, setup margins by level         130,171    44.7       9.0       65.3
-pd17n   pd17l rebuilt from its commit                               130,991    55.6       10.5      32.4
-======  ==========================================================  =========  =========  ========  ==========
+======  ==========================================================  =========  =========  =========  ======
+Trial   Change                                                      Cells      Flat WNS   Flat hold  Skew
+======  ==========================================================  =========  =========  =========  ======
+pd17e   merge table region                                          --         32.5       7.0        36.4
+pd17f   memory pins moved up the tree                               --         --         --         --
+pd17g   delay cells for hold                                        130,328    --         --         --
+pd17h   pd17g with memory leaf buffers moved up                     129,729    --         --         --
+pd17i   pd17h, sink clusters 40, slew margins 10, setup 50/45 ps    129,713    57.8       8.4        100.5
+pd17j   pd17i without memory taps, slew margins as before           130,412    60.4       1.9        36.6
+pd17k   top hold margin 10 at global route, setup margins 40/35     130,627    55.3       -0.6       32.8
+pd17l   top inputs padded for hold by 20 ps                         130,991    55.6       10.5       32.4
+pd17m   memory taps capped at 20 ps, setup margins by level         130,171    44.7       9.0        65.3
+pd17n   pd17l rebuilt from its commit                               130,991    55.6       10.5       32.4
+======  ==========================================================  =========  =========  =========  ======
 
-pd17n gave the final DEF of pd17l at every level. Skew is the worse of SS
-and FF. Flat figures are from
-the project's flat timing and clock insertion checks (trials before pd17l
-with the checks of 1.0, whose selections were later corrected; the WNS
-and skew figures are unchanged by that correction). The top's router left
-no violation in any trial that reached detailed routing. Not run on the
-trials: the sign-off command, except where section 5 and the release record
-name it, and the scan, four-state and hand-off checks.
+pd17f stopped in the post-route repair with 402 ends left, and pd17n gave
+the final DEF of pd17l at every level. Skew is the worse of SS and FF.
+Flat figures are from the project's flat timing and clock insertion
+checks, before pd17l with the checks of 1.0, whose selections were later
+corrected (run record checks01); the correction changes neither the WNS
+nor the skew. The top's router left no violation in any trial that
+reached detailed routing. The sign-off command was not run on the trials,
+except where section 5 and the release record name it, nor were the scan,
+four-state and hand-off checks.
