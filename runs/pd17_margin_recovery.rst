@@ -110,7 +110,11 @@ the slice's ``scan_out[2]``, which the scan ports' func budget times against
 The lane's part of the path took 209.6 ps and the top's 150.6 ps, and the
 launching flop was clocked 63.4 ps after the reference register, at the end
 of a gated branch of lane 1. The cause is that clock offset together with
-the top's repair chain across the south channel. With the tree rebalanced
+the top's repair chain across the south channel. The budgets overlap on
+this path. The lane's constraints and the slice's both put 450 ps outside
+their scan outputs in func mode, so the lane alone may use what the slice
+leaves to the lane and the top together, and each level met its own
+budget while the flat path had 14.3 ps. The budgets were not set again. With the tree rebalanced
 around the merge table (section 2) the offset fell, and the worst flat
 paths of pd17e lay inside verify (engine 4's score, 32.5 ps, a path of verify's own
 whose slack the partition's repair left at 32.5 ps) and in the merge
@@ -246,8 +250,8 @@ pd17f stopped in the post-route repair with 402 ends left, and pd17n gave
 the final DEF of pd17l at every level. Skew is the worse of SS and FF.
 Flat figures are from the project's flat timing and clock insertion
 checks, before pd17l with the checks of 1.0, whose selections were later
-corrected (run record checks01); the correction changes neither the WNS
-nor the skew. The top's router left no violation in any trial that
+corrected (run record checks01), and the correction changes neither the
+WNS nor the skew. The top's router left no violation in any trial that
 reached detailed routing. The sign-off command was not run on the trials,
 except where section 5 and the release record name it, nor were the scan,
 four-state and hand-off checks.
