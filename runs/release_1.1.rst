@@ -198,10 +198,8 @@ survivor under that outcome, by an argument only.
   from a bench run without cell delays, so both are estimates. The lanes
   all take the activity of ``u_lane0``.
 * Memory arcs rest on the kit's typical-only memory views.
-* No second clean rebuild was made. The release build's final DEF equals
-  that of pd17n, which was built in a work tree from the same flow.
-* ``make model`` and ``make formal`` were not run on this commit. Neither
-  reads a file that changed since they last passed (commit b28f2dd).
+* ``make model`` was not run on this commit. It reads no file that
+  changed since it last passed (release 1.0).
 
 6. Listed misses and weaknesses
 ===============================
@@ -234,3 +232,22 @@ obstruction
 Flat check's parasitics by driver        a missing top segment of a boundary net    run record checks01
                                          still counts as annotated
 =======================================  =========================================  ==============================================
+
+7. After the release
+====================
+
+The commits after the release change documents only. The checks below were
+run on the release or on the documents' commit, each from a fresh clone.
+
+================================================  ==============================================
+Run                                               Result
+================================================  ==============================================
+``make THREADS=8 gds``, second clone of 05da942   final DEF, netlist and SPEF with the SHA-256 of
+                                                  the release build at every level, and each GDS
+                                                  identical in KLayout's comparison (190, 205
+                                                  and 279 cells), in 5 min 13 s
+``make formal`` on the release build              all six tasks gave their expected exit status
+``make check-selftest`` on 05da942                19 passed, 0 failed
+``.ci/run`` on 797b2cc with an empty HOME          CI PASS in 10 min 39 s
+================================================  ==============================================
+
