@@ -11,7 +11,8 @@ with MERGE_AGE 6,144 to the rated figures of twelve engines: adapters 2,304
 bases apart in the stream (2,313 on average over the run, 244 adapters in
 36,864 beats of 1,024 interleaved wells with read ends) and the default
 MERGE_AGE of 4,096. The run was made in Verilator at commit 1922764 and gave
-BENCH PASS in Verilator and in Poppy, with the records and counters below.
+BENCH PASS in Verilator and in the four-state simulator, with the records
+and counters below.
 
 .. code-block:: text
 
