@@ -380,13 +380,15 @@ snapshot while counting                           Every counter is copied at one
                                                   set.
 IRQ_STATUS clear against a new event              A new event in the same core cycle wins and the
                                                   flag stays set.
-core reset during a core write                    The write ends with OKAY if the core
-                                                  acknowledged it first and with ERROR otherwise,
-                                                  which is free. The resend then carries the new
-                                                  configuration value after OKAY and the old one
-                                                  after ERROR. A SEED_DATA write may or may not
-                                                  have written its entry with either response, so
-                                                  software writes that bucket again.
+core reset during a core write                    The write ends with OKAY if the core took it
+                                                  before the reset, and then has its full effect.
+                                                  Otherwise it ends with ERROR and has no effect.
+                                                  Which of the two occurs is free. The resend
+                                                  carries the new configuration value after OKAY
+                                                  and the old one after ERROR. A SEED_DATA write
+                                                  has written its entry in all four lanes after
+                                                  OKAY and has left the bucket unchanged after
+                                                  ERROR.
 fabric reset during a core write                  The write may or may not have reached the core.
                                                   The configuration returns to its defaults at the
                                                   resend either way, while a command, an
