@@ -48,13 +48,17 @@ module asf_top_cdc_request (
         .sync_out (request_core)
     );
 
-    always @(posedge clk) begin
-        if (!core_rst_n || !core_hresetn)
-            acknowledge <= 1'b0;
-        else
-            acknowledge <= request_core;
-    end
+    // No write is taken during a core reset. One taken just before it keeps
+    // its acknowledge until the request falls, so the fabric answers OKAY.
+    assign strobe = request_core & ~acknowledge & core_hresetn & core_rst_n;
 
-    assign strobe = request_core & ~acknowledge & core_hresetn;
+    always @(posedge clk) begin
+        if (!core_hresetn)
+            acknowledge <= 1'b0;
+        else if (strobe)
+            acknowledge <= 1'b1;
+        else if (!request_core)
+            acknowledge <= 1'b0;
+    end
 
 endmodule

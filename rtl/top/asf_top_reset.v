@@ -26,6 +26,7 @@ module asf_top_reset (
     reg        fabric_rst_n;
     wire       hresetn_sync;
     wire       core_rst_sync_n;
+    reg        core_rst_fabric_n;
 
     // core reset synchronizer
     asf_reset_sync u_rst_sync (
@@ -76,6 +77,13 @@ module asf_top_reset (
         .sync_out (core_rst_sync_n)
     );
 
-    assign core_in_reset = ~core_rst_sync_n;
+    // A write's acknowledge can rise in the same core cycle as the reset.
+    // Its synchronizer may resolve one hclk cycle late, so the reset's start
+    // takes one more flop and is never seen before that acknowledge. The
+    // release is seen as before.
+    always @(posedge hclk)
+        core_rst_fabric_n <= core_rst_sync_n;
+
+    assign core_in_reset = ~core_rst_sync_n & ~core_rst_fabric_n;
 
 endmodule
