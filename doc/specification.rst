@@ -442,7 +442,11 @@ hclk domain, because AHB-Lite releases it on an hclk edge and a slave
 cannot hold off an address phase. The core domain sees a synchronized copy
 of ``hresetn``, which returns the core side of both handshakes to idle.
 Only valid bits, state machines, pointers, counters and the configuration
-copies are reset. The memories are not.
+copies are reset. The memories are not, and neither are the two seed write
+enables (one in the top, one in each lane), so that a seed write that the
+core has taken reaches the memories even when a core reset starts behind it.
+The core takes no write while it is in reset, so these enables are low from
+the second cycle of any core reset.
 
 The minimum assertion of each reset covers the synchronizers, the reset
 pipelines and one handshake in flight. The resets are listed below.
@@ -470,6 +474,14 @@ has arrived.
 An access that needs the core domain while ``clk`` is in reset ends with an
 AHB ERROR response and has no effect. Reads of configuration copies, ID and
 the counter snapshots do not need the core domain.
+
+A write that the core takes just before a core reset keeps its acknowledge
+until the fabric drops the request, and the start of the core reset reaches
+the hclk domain through one flop more than the acknowledge does. The fabric
+so sees the acknowledge no later than the reset, and answers OKAY, and the
+write has its full effect. A write that the core did not take ends with
+ERROR and has no effect. The release of the core reset reaches the hclk
+domain through the two-flop synchronizer alone.
 
 7. Registers
 ============
