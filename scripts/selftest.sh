@@ -28,6 +28,25 @@ expect_fail() {
     fi
 }
 
+# $1 label, rest the command; an unchanged input must pass, so that a
+# failure of the same check on a bad input comes from its fault
+expect_pass() {
+    local label=$1
+    shift
+    local log=$work/$label.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(grep -E ": (PASS|FAIL)" "$log" | tail -1)
+    if [ $status -eq 0 ] && echo "$verdict" | grep -q "PASS"; then
+        echo "selftest $label: passes unchanged ($verdict)"
+        passes=$((passes + 1))
+    else
+        echo "selftest $label: NOT SEEN TO PASS (exit $status, '$verdict'), see $log"
+        failures=$((failures + 1))
+    fi
+}
+
 for variable in CHECK_TOOL PORT_TOOL XPROP_SIMULATOR; do
     if [ -z "${!variable:-}" ]; then
         echo "selftest: FAIL $variable is not set"
@@ -46,6 +65,16 @@ python3 scripts/tiny_slice.py $work/bare --bare-fast-view
 python3 scripts/tiny_slice.py $work/odd --odd-lane
 python3 scripts/tiny_slice.py $work/bare_net --unannotated-net mix0
 python3 scripts/tiny_slice.py $work/open_bit --open-candidate-bit
+
+# Minimum input delays 60 ps later, so that the small slice meets hold at
+# its inputs, and the same with the base-call inputs back at 0 ps in func
+sed '/set_input_delay/s/-min 0 /-min 60 /' constraints/asf_top.sdc > $work/late_inputs.sdc
+sed '/set_input_delay.*-min 60 \$base_inputs/s/-min 60 /-min 0 /' $work/late_inputs.sdc > $work/early_base.sdc
+for pad in 0 30; do
+    sed -E "s/^([[:space:]]*set input_hold_pad)[[:space:]]+[0-9.]+/\1 $pad/" flow/route_global.tcl > $work/route_pad$pad.tcl
+done
+grep -v input_hold_pad flow/route_global.tcl > $work/route_no_pad.tcl
+mkdir -p $work/no_views
 
 cat > $work/slvt.v <<'VERILOG'
 module asf_lane (a, y);
@@ -165,6 +194,21 @@ expect_fail flat_timing_missing "FLAT_TOP_SPEF" \
     "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
 expect_fail flat_timing_timeout "timed out" \
     env $(flat_env $work/slow) CHECK_TIMEOUT=0.05 CHECK_BUILD=$work/flat_timeout "$CHECK_TOOL" -no_init -exit scripts/flat_timing.tcl
+expect_pass input_hold_met \
+    env $(flat_env $work/slow) TOP_VIEWS=$work/slow FLAT_SDC=$work/late_inputs.sdc ROUTE_SCRIPT=$work/route_pad30.tcl \
+    CHECK_BUILD=$work/input_hold_met "$CHECK_TOOL" -no_init -exit scripts/input_hold.tcl
+expect_fail input_hold_pad "top alone over by" \
+    env $(flat_env $work/slow) TOP_VIEWS=$work/slow FLAT_SDC=$work/late_inputs.sdc ROUTE_SCRIPT=$work/route_pad0.tcl \
+    CHECK_BUILD=$work/input_hold_pad "$CHECK_TOOL" -no_init -exit scripts/input_hold.tcl
+expect_fail input_hold_budget "func bc_data\[0\] flat hold" \
+    env $(flat_env $work/slow) TOP_VIEWS=$work/slow FLAT_SDC=$work/early_base.sdc ROUTE_SCRIPT=$work/route_pad30.tcl \
+    CHECK_BUILD=$work/input_hold_budget "$CHECK_TOOL" -no_init -exit scripts/input_hold.tcl
+expect_fail input_hold_no_pad "no single input_hold_pad" \
+    env $(flat_env $work/slow) TOP_VIEWS=$work/slow ROUTE_SCRIPT=$work/route_no_pad.tcl \
+    CHECK_BUILD=$work/input_hold_no_pad "$CHECK_TOOL" -no_init -exit scripts/input_hold.tcl
+expect_fail input_hold_views "asf_lane.lef is missing" \
+    env $(flat_env $work/slow) TOP_VIEWS=$work/no_views FLAT_SDC=$work/late_inputs.sdc \
+    CHECK_BUILD=$work/input_hold_views "$CHECK_TOOL" -no_init -exit scripts/input_hold.tcl
 expect_fail rebudget_pins "seed_" \
     env $(flat_env $work/slow) CHECK_BUILD=$work/rebudget_pins "$CHECK_TOOL" -no_init -exit scripts/rebudget.tcl
 expect_fail clock_insertion_late "cand3_ends_ps" \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# tiny_slice.py : small slice netlists and SPEF for check tests
+# tiny_slice.py : small slice netlists, views and SPEF for check tests
 # ==========================================================================
 
 import argparse
@@ -307,6 +307,23 @@ def view(level, corner, checks=True):
     return "\n".join(lines) + "\n"
 
 
+def abstract(level):
+    # Pins on M4 along the bottom edge, 144 nm apart
+    lines = ["VERSION 5.8 ;", "BUSBITCHARS \"[]\" ;", "DIVIDERCHAR \"/\" ;", "UNITS", "  DATABASE MICRONS 1000 ;",
+             "END UNITS", "", f"MACRO {level.name}", "  CLASS BLOCK ;", f"  FOREIGN {level.name} 0 0 ;", "  ORIGIN 0 0 ;",
+             "  SIZE 20 BY 20 ;"]
+    position = 0.216
+    for direction, name, width in level.ports:
+        for bit in range(width):
+            pin = f"{name}[{bit}]" if width > 1 else name
+            lines += [f"  PIN {pin}", f"    DIRECTION {direction.upper()} ;",
+                      f"    USE {'CLOCK' if name == 'clk' else 'SIGNAL'} ;", "    PORT", "      LAYER M4 ;",
+                      f"        RECT {position:.3f} 0 {position + 0.024:.3f} 0.096 ;", "    END", f"  END {pin}"]
+            position += 0.144
+    lines += ["  OBS", "    LAYER M4 ;", "      RECT 0 0.2 20 20 ;", "  END", f"END {level.name}", "", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a small slice for check tests")
     parser.add_argument("folder")
@@ -336,6 +353,8 @@ def main():
         with open(os.path.join(options.folder, f"{level.name}.spef"), "w") as handle:
             handle.write(level.spef(blocks, options.unannotated_net))
     for level in (lane_level, verify_level):
+        with open(os.path.join(options.folder, f"{level.name}.lef"), "w") as handle:
+            handle.write(abstract(level))
         for corner in ("slow", "fast"):
             checks = not (options.bare_fast_view and corner == "fast" and level is lane_level)
             with open(os.path.join(options.folder, f"{level.name}_{corner}.lib"), "w") as handle:
