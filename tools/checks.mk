@@ -15,16 +15,20 @@ TOP_SPEF       ?= $(BUILD)/asf_top/final.spef
 LANE_DEF       ?= $(BUILD)/asf_lane/floorplan.def
 VERIFY_DEF     ?= $(BUILD)/asf_verify/floorplan.def
 TOP_DEF        ?= $(BUILD)/asf_top/final.def
+TOP_VIEWS      ?= $(BUILD)/asf_top/views
 SLICE_NETLISTS  = --netlist $(LANE_NETLIST) --netlist $(VERIFY_NETLIST) --netlist $(TOP_NETLIST)
 
 FLAT_ENV = FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_VERIFY_NETLIST=$(VERIFY_NETLIST) \
 	FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_VERIFY_SPEF=$(VERIFY_SPEF) \
 	FLAT_TOP_SPEF=$(TOP_SPEF) THREADS=4 CHECK_TOOL=$(shell command -v $(CHECK_TOOL))
 
-.PHONY: checks check-flat-timing check-rebudget check-clock-insertion check-cell-mix check-scan-shift check-xprop check-selftest
+.PHONY: checks check-flat-timing check-input-hold check-rebudget check-clock-insertion check-cell-mix check-scan-shift check-xprop check-selftest
 
 check-flat-timing:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/flat_timing $(CHECK_TOOL) -no_init -exit scripts/flat_timing.tcl
+
+check-input-hold:
+	$(FLAT_ENV) TOP_VIEWS=$(TOP_VIEWS) CHECK_BUILD=$(CHECKS)/input_hold $(CHECK_TOOL) -no_init -exit scripts/input_hold.tcl
 
 check-rebudget:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/rebudget $(CHECK_TOOL) -no_init -exit scripts/rebudget.tcl
@@ -49,4 +53,4 @@ check-selftest:
 	CHECK_TOOL=$(shell command -v $(CHECK_TOOL)) PORT_TOOL=$(shell command -v $(STA)) XPROP_SIMULATOR="$(SIMULATOR)" \
 	bash scripts/selftest.sh
 
-checks: check-flat-timing check-clock-insertion check-cell-mix check-rebudget check-scan-shift check-xprop
+checks: check-flat-timing check-input-hold check-clock-insertion check-cell-mix check-rebudget check-scan-shift check-xprop
