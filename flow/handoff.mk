@@ -138,3 +138,14 @@ PIN_TABLE_RUN ?= pd09
 .PHONY: pin-table
 pin-table: $(BUILD)/asf_top/final.def scripts/pin_table.tcl $(SDC_asf_top)
 	tclsh scripts/pin_table.tcl $(BUILD)/asf_top/final.def $(SDC_asf_top) $(PIN_TABLE_RUN) doc/pin_table.rst
+
+# Hand-off against a released one, for example BASE=<release build>/handoff.
+# Each level's core is read from the rows of final.def in the folder above
+# each hand-off.
+COMPARE_BOUND ?= 5
+NEW           ?= $(HANDOFF)
+.PHONY: compare-release
+compare-release: scripts/compare_release.py
+	@if [ -z "$(BASE)" ]; then echo "compare_release: FAIL no BASE hand-off given"; exit 1; fi
+	python3 scripts/compare_release.py --base $(BASE) --new $(NEW) --bound $(COMPARE_BOUND) \
+	    --report $(BUILD)/checks/compare_release/compare_release.rpt

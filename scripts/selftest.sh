@@ -65,6 +65,12 @@ python3 scripts/tiny_slice.py $work/bare --bare-fast-view
 python3 scripts/tiny_slice.py $work/odd --odd-lane
 python3 scripts/tiny_slice.py $work/bare_net --unannotated-net mix0
 python3 scripts/tiny_slice.py $work/open_bit --open-candidate-bit
+python3 scripts/tiny_slice.py $work/release --handoff
+python3 scripts/tiny_slice.py $work/release_same --handoff
+python3 scripts/tiny_slice.py $work/release_pin --handoff --moved-pin "beat_data[1]"
+python3 scripts/tiny_slice.py $work/release_arc --handoff --shifted-arc 8
+python3 scripts/tiny_slice.py $work/release_cut --handoff
+rm $work/release_cut/handoff/asf_top/asf_top_fast.lib
 
 # Minimum input delays 60 ps later, so that the small slice meets hold at
 # its inputs, and the same with the base-call inputs back at 0 ps in func
@@ -235,6 +241,15 @@ expect_fail xprop_unknown "hresp" \
     python3 scripts/xprop.py --top asf_top $(netlists $work/unknown) --build $work/xprop_unknown
 expect_fail xprop_no_simulator "cannot start" \
     python3 scripts/xprop.py --top asf_top $(netlists $work/unknown) --build $work/xprop_none --simulator missing_simulator
+
+expect_pass compare_release_same \
+    python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_same/handoff
+expect_fail compare_release_pin "asf_lane 1 pin" \
+    python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_pin/handoff
+expect_fail compare_release_arc "slow bc_data 8.00 ps" \
+    python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_arc/handoff
+expect_fail compare_release_missing "cannot read Liberty" \
+    python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_cut/handoff
 
 echo "selftest: $passes passed, $failures failed"
 if [ $failures -eq 0 ]; then

@@ -307,21 +307,96 @@ def view(level, corner, checks=True):
     return "\n".join(lines) + "\n"
 
 
-def abstract(level):
-    # Pins on M4 along the bottom edge, 144 nm apart
+def outline(level):
+    # Width in um for every pin bit 144 nm apart along the bottom edge
+    bits = sum(width for _, _, width in level.ports)
+    return max(20.0, round(0.432 + 0.144 * bits, 3)), 20.0
+
+
+def abstract(level, moved_pin=None):
+    width, height = outline(level)
     lines = ["VERSION 5.8 ;", "BUSBITCHARS \"[]\" ;", "DIVIDERCHAR \"/\" ;", "UNITS", "  DATABASE MICRONS 1000 ;",
              "END UNITS", "", f"MACRO {level.name}", "  CLASS BLOCK ;", f"  FOREIGN {level.name} 0 0 ;", "  ORIGIN 0 0 ;",
-             "  SIZE 20 BY 20 ;"]
+             f"  SIZE {width:g} BY {height:g} ;"]
     position = 0.216
-    for direction, name, width in level.ports:
-        for bit in range(width):
-            pin = f"{name}[{bit}]" if width > 1 else name
+    for direction, name, bits in level.ports:
+        for bit in range(bits):
+            pin = f"{name}[{bit}]" if bits > 1 else name
+            left = position + (0.144 if pin == moved_pin else 0.0)
             lines += [f"  PIN {pin}", f"    DIRECTION {direction.upper()} ;",
                       f"    USE {'CLOCK' if name == 'clk' else 'SIGNAL'} ;", "    PORT", "      LAYER M4 ;",
-                      f"        RECT {position:.3f} 0 {position + 0.024:.3f} 0.096 ;", "    END", f"  END {pin}"]
+                      f"        RECT {left:.3f} 0 {left + 0.024:.3f} 0.096 ;", "    END", f"  END {pin}"]
             position += 0.144
-    lines += ["  OBS", "    LAYER M4 ;", "      RECT 0 0.2 20 20 ;", "  END", f"END {level.name}", "", "END LIBRARY"]
+    lines += ["  OBS", "    LAYER M4 ;", f"      RECT 0 0.2 {width:g} {height:g} ;", "  END", f"END {level.name}", "",
+              "END LIBRARY"]
     return "\n".join(lines) + "\n"
+
+
+def floorplan(level):
+    # Header and rows of a routed DEF, 1.08 um inside the die
+    width, height = outline(level)
+    sites = int((width - 2.16) / 0.054)
+    lines = ["VERSION 5.8 ;", f"DESIGN {level.name} ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {round(width * 1000)} {round(height * 1000)} ) ;"]
+    for row in range(int((height - 2.16) / 0.27)):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 1080 {1080 + 270 * row} {'FS' if row % 2 else 'N'} "
+                     f"DO {sites} BY 1 STEP 54 0 ;")
+    lines += ["COMPONENTS 0 ;", "END COMPONENTS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def slice_model(level, corner, shifted_arc=0.0):
+    # Two-dimensional tables at the bc_ and rec_ ports; the hold arc of
+    # bc_data[2] at SS moves by shifted_arc
+    offset = {"slow": 40.0, "typical": 20.0, "fast": 0.0}[corner]
+    lines = [f"library (asf_top_{corner}) {{", "  delay_model : table_lookup;", "  time_unit : \"1ps\";",
+             "  capacitive_load_unit (1,fF);", "  lu_table_template(delay) {", "    variable_1 : input_net_transition;",
+             "    variable_2 : total_output_net_capacitance;", "    index_1(\"5,20,80\");", "    index_2(\"1,4,16\");",
+             "  }", "  lu_table_template(check) {", "    variable_1 : related_pin_transition;",
+             "    variable_2 : constrained_pin_transition;", "    index_1(\"5,20,80\");", "    index_2(\"5,20,80\");",
+             "  }", "  cell (\"asf_top\") {"]
+
+    def table(kind, template, base, step):
+        rows = [",".join(f"{base + step * (row + 2 * column):g}" for column in range(3)) for row in range(3)]
+        return [f"        {kind}({template}) {{", "          values(" + ", \\\n".join(f'"{row}"' for row in rows) + ");",
+                "        }"]
+
+    for direction, name, width in level.ports:
+        if not name.startswith(("bc_", "rec_")):
+            continue
+        for bit in range(width):
+            pin = f"{name}[{bit}]" if width > 1 else name
+            lines += [f"    pin(\"{pin}\") {{", f"      direction : {direction};", "      capacitance : 0.5;"]
+            if direction == "input":
+                for kind, base in (("setup_rising", 30.0), ("hold_rising", 10.0)):
+                    shift = shifted_arc if (pin == "bc_data[2]" and kind == "hold_rising" and corner == "slow") else 0.0
+                    lines += ["      timing() {", "        related_pin : \"clk\";", f"        timing_type : {kind};"]
+                    lines += table("rise_constraint", "check", base + offset + shift, 1.5)
+                    lines += table("fall_constraint", "check", base + offset + 4.0, 1.5) + ["      }"]
+            else:
+                lines += ["      timing() {", "        related_pin : \"clk\";", "        timing_type : rising_edge;"]
+                for kind, base in (("cell_rise", 300.0), ("cell_fall", 290.0), ("rise_transition", 12.0),
+                                   ("fall_transition", 11.0)):
+                    lines += table(kind, "delay", base + offset, 2.5)
+                lines.append("      }")
+            lines.append("    }")
+    lines += ["  }", "}"]
+    return "\n".join(lines) + "\n"
+
+
+def handoff(folder, levels, options):
+    for level in levels:
+        os.makedirs(os.path.join(folder, "handoff", level.name), exist_ok=True)
+        os.makedirs(os.path.join(folder, level.name), exist_ok=True)
+        moved = options.moved_pin if level.name == "asf_lane" else None
+        with open(os.path.join(folder, "handoff", level.name, f"{level.name}.lef"), "w") as handle:
+            handle.write(abstract(level, moved))
+        with open(os.path.join(folder, level.name, "final.def"), "w") as handle:
+            handle.write(floorplan(level))
+    top_level = levels[-1]
+    for corner in ("slow", "typical", "fast"):
+        with open(os.path.join(folder, "handoff", "asf_top", f"asf_top_{corner}.lib"), "w") as handle:
+            handle.write(slice_model(top_level, corner, options.shifted_arc))
 
 
 def main():
@@ -337,6 +412,9 @@ def main():
     parser.add_argument("--odd-lane", action="store_true")
     parser.add_argument("--open-candidate-bit", action="store_true")
     parser.add_argument("--unannotated-net", action="append", default=[], help="net left out of every SPEF")
+    parser.add_argument("--handoff", action="store_true", help="also write hand-off abstracts, rows and slice models")
+    parser.add_argument("--moved-pin", help="lane pin whose abstract shape moves by 144 nm")
+    parser.add_argument("--shifted-arc", type=float, default=0.0, help="ps added to one hold arc of the slice model")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     lane_level = lane(options)
@@ -359,6 +437,8 @@ def main():
             checks = not (options.bare_fast_view and corner == "fast" and level is lane_level)
             with open(os.path.join(options.folder, f"{level.name}_{corner}.lib"), "w") as handle:
                 handle.write(view(level, corner, checks))
+    if options.handoff:
+        handoff(options.folder, (lane_level, verify_level, top_level), options)
 
 
 if __name__ == "__main__":
