@@ -11,11 +11,13 @@ Project checks
 
 The sign-off command judges each level of the slice on its own. The scripts
 in ``scripts/`` cover the targets of the specification that it does not
-measure: flat timing across both levels, clock insertion and skew through the
+measure: flat timing across both levels, hold at the slice's inputs against
+the pad of the top's global-route stage, clock insertion and skew through the
 hierarchy, the SLVT share, starting utilization and channel widths, a scan
 shift through every chain, and a four-state reset simulation. A further
 script gives the clock insertion at the slice's port registers for the
-integration notes. Each script prints one ``PASS`` or ``FAIL`` line with its
+integration notes, and another compares a build's hand-off with a released
+one. Each script prints one ``PASS`` or ``FAIL`` line with its
 main figure, writes every figure as a ``FIGURE name value`` line, and exits
 non-zero on a miss. A missing input, tool, report section or figure, an
 unreadable line, a crash or a time-out is a ``FAIL``. The make targets are in ``tools/checks.mk`` and write under
@@ -26,7 +28,9 @@ unreadable line, a crash or a time-out is a ``FAIL``. The make targets are in ``
 
 The checks and their limits are listed below. Every limit is the
 specification's, from its targets and from sections 9 and 10 of the Viridian-ASF
-adapter finder specification.
+adapter finder specification, except two. The input hold check takes its
+limit from the top's global-route stage, and the release comparison takes
+its bound from the command line.
 
 =========================  =====================================================  ==============================
 Script                     What it measures                                       Limit
@@ -37,6 +41,10 @@ flat_timing.tcl            setup and hold WNS and TNS of the whole slice, func  
 flat_timing.tcl            paths through each candidate bit                       a setup and a hold path each
 flat_timing.tcl            drivers without parasitics                             none with a load, unless a tie
                                                                                   or a constant
+input_hold.tcl             hold at FF from every data input of the slice, flat    no negative flat slack
+                           and with the top alone, func and shift
+input_hold.tcl             top-alone hold slack less flat hold slack of each      at most ``input_hold_pad``
+                           input's worst path                                     (20 ps)
 clock_insertion.tcl        insertion from the slice's clk pin to every flop and   595 ps
                            macro clock pin
 clock_insertion.tcl        insertion inside each partition from its clk pin       350 ps
@@ -53,6 +61,12 @@ scan_shift.py              every chain carries a random pattern from its        
                            ``scan_in`` to one ``scan_out``                        flop on a chain
 xprop.py                   ``bc_ready``, ``rec_valid``, ``hreadyout``, ``hresp``  no unknown sample
                            and ``irq`` at every clk edge after reset
+compare_release.py         die, rows, pins, obstructions and LEF text of every    no difference; text that
+                           level against a released hand-off                      differs in comments only is
+                                                                                  listed
+compare_release.py         every table of every timing arc at the slice's         5 ps (``COMPARE_BOUND``), no
+                           ``bc_`` and ``rec_`` ports, SS, TT and FF, against     port, arc or table on one
+                           the released model                                     side only
 =========================  =====================================================  ==============================
 
 3. Methods
@@ -158,13 +172,86 @@ then samples the five control outputs at every falling clk edge for 400
 cycles. It runs the netlist with the kit's cell models from X in the four-state
 simulator named in ``tools/checks.mk``.
 
+3.6 Hold at the slice's inputs
+------------------------------
+
+The top's global-route stage repairs hold once more with the minimum input
+delays of every data input taken ``input_hold_pad`` earlier (20 ps in
+``flow/route_global.tcl``). The pad is needed because the input budgets
+count from the mean clock arrival of the registers in the session: the top
+alone has only its own registers, and flat timing has every register of
+the slice, so the two readings of one path differ by the gap between the
+two means.
+
+``make check-input-hold`` runs ``input_hold.tcl``, which reads the pad from
+``flow/route_global.tcl`` (``ROUTE_SCRIPT`` names another copy) and times
+the slice at FF in func and in shift twice. The flat reading is that of
+flat timing. The top-alone reading is the routed top netlist with the
+partitions' LEF and FF timing views from ``TOP_VIEWS`` and the top's SPEF, as
+the top's own layout stages time it. Both have the top SDC, propagated
+clocks and derates of 0.95 early and 1.05 late. For each input the worst
+hold path is taken in each reading, and the top alone over-reports that
+input by its slack less the flat slack.
+
+The pad covers the flat hold at the top's inputs when every data input
+meets hold in the flat slice and no input is over-reported by more than the
+pad, so that a repair which leaves exactly the pad in the top alone still
+meets hold flat. Both conditions are judged on every input in both modes,
+although the stage applies the pad in func only.
+
+The clock ports are left out. ``rst_n`` (hold false path), ``scan_en`` and
+``test_mode`` (case analysis) and ``htrans[0]``, which the bus interface
+does not read, have no hold path and are listed without a slack. An input
+that has a hold path in one reading and not in the other, a pad that is
+missing or not a number, and a missing view are each a ``FAIL``. The worst input of each port group goes to ``input_hold.rpt``,
+followed by every input with its two slacks and endpoints. The pad acts on
+global-route parasitics, while the check reads the extracted layout, so a
+change of the top-alone slack between global route and extraction is not
+part of the over-report. It shows in the flat slack, which is judged
+directly.
+
+3.7 Hand-off against a release
+------------------------------
+
+``make compare-release BASE=<folder>`` runs ``compare_release.py`` on this
+build's hand-off (``build/handoff``, or ``NEW``) against the released
+hand-off in ``BASE``. For every level it reads the LEF abstract: the die
+from ``SIZE`` and ``ORIGIN``, each pin's direction, use, layers and shapes,
+the obstructions and the other statements of the macro. The abstract holds
+no core, so the core is read as the rows of the level's routed DEF in the
+build folder above each hand-off (``final.def``), as their bounding box and
+the full set of rows. Rows are cut around memories, so in the lane the box
+starts right of its memories. A die that differs from its own DEF is a
+``FAIL``. A pin whose shapes all move by one offset is reported as moved.
+
+The SHA-256 of each LEF is printed. Where it differs, the lines removed and
+added are counted, with the sections they fall in (a pin, ``OBS`` or the
+header) and the first eight of them. A difference in comment lines alone,
+such as the writer's version line, is listed but passes.
+
+The slice's models ``asf_top_slow.lib``, ``asf_top_typical.lib`` and
+``asf_top_fast.lib`` are read at the ports ``bc_valid``, ``bc_data``,
+``bc_ready``, ``rec_valid``, ``rec_data`` and ``rec_ready``. Timing groups are
+matched by related pin, timing type, sense, ``sdf_cond`` and ``when``, and by
+their order among groups that agree in all of these. Every delay,
+transition and constraint table is compared at each point of the released
+table. A table with other index points is read at the released points by
+linear interpolation, extended linearly beyond its end points, and is
+counted in the report. The largest difference in each port group at each
+corner is printed, and one above the bound (``COMPARE_BOUND``, 5 ps by
+default), a port, arc or table on one side only, or a file that can't be
+read is a ``FAIL``. The report goes to
+``build/checks/compare_release/compare_release.rpt``.
+
 4. Seen to fail
 ===============
 
 ``make check-selftest`` runs ``scripts/selftest.sh``. It writes bad inputs
 under ``/tmp``, mostly with ``scripts/tiny_slice.py``, a generator of a small
-slice with the real port names and timing views of its partitions, and
-requires every case below to end in ``FAIL`` for the stated reason.
+slice with the real port names, timing views and abstracts of its
+partitions, and of a small hand-off. It requires every case below to end in
+``FAIL`` for the stated reason, and the two unchanged inputs of the last
+table to pass.
 
 =========================  ==========================================  ===============================
 Case                       Bad input                                   Expected reason
@@ -176,6 +263,12 @@ flat_timing_open_bit       verify leaves lane 2's ``cand_data[1]``     no setup 
                            unread                                      2 bit cand_data[1]
 flat_timing_missing        top SPEF missing                            FLAT_TOP_SPEF missing
 flat_timing_timeout        session limit of 0.05 s                     timed out
+input_hold_pad             minimum input delays 60 ps later, pad of    top alone over by
+                           0 ps
+input_hold_budget          as input_hold_pad with a pad of 30 ps, but  func bc_data[0] flat hold
+                           ``bc_`` inputs at 0 ps in func
+input_hold_no_pad          route script without ``input_hold_pad``     no single input_hold_pad
+input_hold_views           views folder empty                          asf_lane.lef is missing
 rebudget_pins              lanes without the seed ports                no pin matches u_lane0/seed_*
 clock_insertion_late       40 buffers ahead of u_lane3's clk pin       cand3_ends_ps
 clock_insertion_odd_lane   u_lane3 from a netlist whose reset flop     u_lane3 port registers
@@ -186,13 +279,32 @@ cell_mix_slvt              two SLVT cells of three                     SLVT shar
 cell_mix_utilization       DEF at 81% utilization                      outside 51 to 53%
 cell_mix_missing           DEF missing                                 cannot read
 cell_mix_channels          lanes 20 um apart                           over 12 um
+cell_kinds_prefix          a placed ``spare1`` cell                    no kind for the prefix
+cell_kinds_truncated       lane netlist cut inside its module          no module in
 scan_shift_broken          one scan input tied low in the lane         matches no input
 scan_shift_missing         netlist missing                             cannot read
 xprop_unknown              ``hresp`` from a flop with no reset         hresp
 xprop_no_simulator         simulator command not found                 cannot start
+compare_release_pin        lane pin ``beat_data[1]`` moved by 144 nm   asf_lane 1 pin
+compare_release_arc        hold arc of ``bc_data[2]`` 8 ps later at    slow bc_data 8.00 ps
+                           SS
+compare_release_missing    FF model missing                            cannot read Liberty
 =========================  ==========================================  ===============================
 
-In the last self-test run all 17 cases failed as expected. Separate runs
+The unchanged inputs that must pass are listed below.
+
+=========================  ============================================================================
+Case                       Input
+=========================  ============================================================================
+input_hold_met             minimum input delays 60 ps later, pad of 30 ps
+compare_release_same       a second small hand-off written alike
+=========================  ============================================================================
+
+In the last self-test run all 26 bad inputs failed as expected and both
+unchanged inputs passed. The small slice misses hold at its inputs with
+the top SDC, by 38.7 ps flat, so the input hold cases move the minimum
+input delays 60 ps later. The top alone then over-reports its inputs by up
+to 19.4 ps. Separate runs
 of the unchanged small slice passed the scan shift (14 chains, 65 flops) and
 the four-state check, so each failure above comes from its fault. The
 unchanged small slice misses hold, skew and the candidate ends by design,
@@ -215,7 +327,7 @@ had no recorded run on a layout then.
 
 Flat timing, clock insertion and port insertion were run again on the
 routed release layout pd16, after the changes of run record checks01.
-``make signoff`` then ran every check of section 2 except port insertion
+``make signoff`` then ran every check then in section 2 except port insertion
 on layout run pd17n, the layout of release 1.1, in the build of sign-off
 run so10, and ``make port-insertion`` ran after it in the same build. The
 main figures of both layouts are listed below.
@@ -242,3 +354,42 @@ they passed with 1.14% SLVT cells, utilization of 51.97% for the lane and
 51.90% for verify, a widest channel of 11.928 um, 46,760 of 46,760 scan
 flops shifted in 14 chains, the five control outputs known for 400 cycles
 after reset, and 16 budgets derived from 41 interfaces.
+
+The input hold check was first run on two builds: a rebuild of release 1.0,
+whose final DEFs have the SHA-256 of that release (layout pd16, made
+before the pad existed), with ``make check-input-hold``, and the build of
+sign-off run so10 (layout pd17n). Each run took about 13 s. Its figures
+are listed below, with ``input_hold_pad`` at 20 ps unless named.
+
+==================================  ==================================  ==================================
+Figure                              pd16 (release 1.0 rebuild)          pd17n, so10
+==================================  ==================================  ==================================
+data inputs with a hold path        132 of 136                          132 of 136
+least flat hold slack, FF           5.6 ps at ``bc_data[36]``           33.0 ps at ``scan_in[9]``
+top alone over flat, clk inputs     6.7 ps                              4.1 ps
+top alone over flat, hclk inputs    0.0 ps                              0.0 ps
+verdict                             PASS                                PASS
+verdict with a pad of 0 ps          not run                             FAIL, four groups 4.1 ps over
+==================================  ==================================  ==================================
+
+Func and shift gave the same figures. The over-report is within 0.1 ps
+of one figure on every clk input of a layout (6.63 to 6.70 ps on pd16, 4.00
+to 4.08 ps on pd17n), which is the gap between the two mean clock arrivals,
+and it is nil on the hclk inputs, whose registers are all at the top. On pd16 the pad was not applied, and the 5.6 ps is the flat hold WNS
+of the whole slice. Release 1.1's pad of 20 ps covers 4.1 ps with 15.9 ps
+to spare.
+
+``make compare-release`` was run with release 1.1's hand-off (the build of
+run so10) as ``BASE`` and as ``NEW``, and passed with no difference at any
+level or in any table (0.00 ps in every port group at SS, TT and FF). It was
+then run against a copy of that hand-off in which the lane's pin
+``beat_data[10]`` was moved by 144 nm and the SS hold table of
+``bc_data[17]`` was raised by 8 ps, and failed as below.
+
+.. code-block:: text
+
+   asf_lane pin beat_data[10] moved by (0.144, 0) um
+   asf_lane LEF: 1 line(s) removed and 1 added, in PIN beat_data[10]
+   compare_release: FAIL 3 difference(s): asf_lane 1 pin(s), asf_lane LEF text, slow bc_data 8.00 ps
+
+Neither check has yet been run on a layout made after release 1.1.
