@@ -436,8 +436,11 @@ uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
 
 ``rst_n`` is asserted asynchronously and released through a reset
 synchronizer (two flops, ``test_mode`` bypass). The core reset then runs
-through a two-stage registered pipeline into each partition's ``rst_n``,
-which adds a stage of its own. ``hresetn`` is the synchronous reset of the
+through three registered stages in the top, in one pipeline for each
+partition's ``rst_n`` and one for the top's own logic, so that lane, verify
+and the top enter and leave reset in the same core cycle. The partitions
+take ``rst_n`` straight to their registers, because synthesis maps a reset
+only from a port (run record pd18). ``hresetn`` is the synchronous reset of the
 hclk domain, because AHB-Lite releases it on an hclk edge and a slave
 cannot hold off an address phase. The core domain sees a synchronized copy
 of ``hresetn``, which returns the core side of both handshakes to idle.

@@ -23,17 +23,6 @@ module asf_lane (
     output wire         stat_tail_drop
 );
 
-    // ----------------------------------------------------------------------
-    // Reset stage
-    // ----------------------------------------------------------------------
-
-    // The top registers its own reset once more than it drives this port,
-    // so this stage makes the partition enter and leave reset with the top.
-    reg local_rst_n;
-
-    always @(posedge clk)
-        local_rst_n <= rst_n;
-
     // Chains are stitched after placement
     assign scan_out = 2'b00;
 
@@ -66,7 +55,7 @@ module asf_lane (
 
     asf_lane_slot u_slot (
         .clk           (clk),
-        .rst_n         (local_rst_n),
+        .rst_n         (rst_n),
         .beat_valid    (beat_valid),
         .beat_ready    (beat_ready),
         .beat_data     (beat_data),
@@ -162,7 +151,7 @@ module asf_lane (
 
     asf_lane_tail u_tail (
         .clk            (clk),
-        .rst_n          (local_rst_n),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .phase          (phase),
         .cfg_enable     (cfg_enable),
@@ -210,7 +199,7 @@ module asf_lane (
 
     asf_lane_kmer u_kmer (
         .clk            (clk),
-        .rst_n          (local_rst_n),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .stall          (stall),
         .job_load       (slot_job & (phase == 2'd2)),
@@ -311,7 +300,7 @@ module asf_lane (
 
     asf_lane_vring u_vring (
         .clk          (clk),
-        .rst_n        (local_rst_n),
+        .rst_n        (rst_n),
         .scan_en      (scan_en),
         .transfer     (transfer),
         .job_v        (job_v),
@@ -337,7 +326,7 @@ module asf_lane (
 
     asf_lane_hit_fifo u_hit_fifo (
         .clk            (clk),
-        .rst_n          (local_rst_n),
+        .rst_n          (rst_n),
         .insert_valid   (insert_valid),
         .insert_hit     (insert_hit),
         .insert_shift   (insert_shift),
@@ -363,7 +352,7 @@ module asf_lane (
 
     asf_lane_shifter u_shifter (
         .clk        (clk),
-        .rst_n      (local_rst_n),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .head_valid (head_valid),
         .head_shift (head_shift),
@@ -383,7 +372,7 @@ module asf_lane (
         .WIDTH (168)
     ) u_skid (
         .clk       (clk),
-        .rst_n     (local_rst_n),
+        .rst_n     (rst_n),
         .scan_en   (scan_en),
         .in_valid  (stage_valid),
         .in_ready  (stage_ready),
@@ -394,7 +383,7 @@ module asf_lane (
     );
 
     always @(posedge clk) begin
-        if (!local_rst_n)
+        if (!rst_n)
             stat_candidate <= 1'b0;
         else
             stat_candidate <= cand_valid & cand_ready;

@@ -18,8 +18,10 @@ module asf_top_reset (
     wire       rst_sync_n;
     reg  [3:0] lane_stage1;
     reg  [3:0] lane_stage2;
+    reg  [3:0] lane_stage3;
     reg        verify_stage1;
     reg        verify_stage2;
+    reg        verify_stage3;
     reg        top_stage1;
     reg        top_stage2;
     reg        top_stage3;
@@ -36,24 +38,27 @@ module asf_top_reset (
         .rst_out_n (rst_sync_n)
     );
 
-    // partition pipelines
+    // Partition pipelines, three stages like the top's own, so that lane,
+    // verify and the top enter and leave reset in the same core cycle. The
+    // last stage stays here, because synthesis maps a reset only from a
+    // port, and a stage inside the lane made its reset plain data.
     always @(posedge clk) begin
         lane_stage1   <= {4{rst_sync_n}};
         lane_stage2   <= lane_stage1;
+        lane_stage3   <= lane_stage2;
         verify_stage1 <= rst_sync_n;
         verify_stage2 <= verify_stage1;
+        verify_stage3 <= verify_stage2;
     end
 
-    // The top's own logic gets a third stage, so that it leaves reset in
-    // the same cycle as the partitions, which register rst_n once more.
     always @(posedge clk) begin
         top_stage1 <= rst_sync_n;
         top_stage2 <= top_stage1;
         top_stage3 <= top_stage2;
     end
 
-    assign lane_rst_n   = lane_stage2 | {4{test_mode}};
-    assign verify_rst_n = verify_stage2 | test_mode;
+    assign lane_rst_n   = lane_stage3 | {4{test_mode}};
+    assign verify_rst_n = verify_stage3 | test_mode;
     assign core_rst_n   = top_stage3 | test_mode;
 
     // fabric reset seen by the core

@@ -33,17 +33,6 @@ module asf_verify #(
     output wire [3:0]   engine_count
 );
 
-    // ----------------------------------------------------------------------
-    // Reset stage
-    // ----------------------------------------------------------------------
-
-    // The top registers its own reset once more than it drives this port,
-    // so this stage makes the partition enter and leave reset with the top.
-    reg local_rst_n;
-
-    always @(posedge clk)
-        local_rst_n <= rst_n;
-
     localparam SLOTS = 2 * ENGINES;
     localparam SLOT_BITS = (SLOTS > 16) ? 5 : (SLOTS > 8) ? 4 : 3;
     localparam RESULT_BITS = SLOT_BITS + 12;
@@ -74,7 +63,7 @@ module asf_verify #(
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
             asf_verify_holding u_holding (
                 .clk        (clk),
-                .rst_n      (local_rst_n),
+                .rst_n      (rst_n),
                 .scan_en    (scan_en),
                 .cand_valid (cand_valid[lane]),
                 .cand_ready (cand_ready[lane]),
@@ -101,7 +90,7 @@ module asf_verify #(
 
     asf_verify_queue u_queue (
         .clk                (clk),
-        .rst_n              (local_rst_n),
+        .rst_n              (rst_n),
         .scan_en            (scan_en),
         .hold_valid         (hold_valid),
         .hold_data          (hold_data),
@@ -140,7 +129,7 @@ module asf_verify #(
     endgenerate
 
     always @(posedge clk) begin
-        if (!local_rst_n) begin
+        if (!rst_n) begin
             target <= {ENGINES{1'b0}};
             target_any <= 1'b0;
         end else begin
@@ -165,7 +154,7 @@ module asf_verify #(
                 .SLOT_BITS (SLOT_BITS)
             ) u_engine (
                 .clk              (clk),
-                .rst_n            (local_rst_n),
+                .rst_n            (rst_n),
                 .scan_en          (scan_en),
                 .cfg_adapter      (cfg_adapter),
                 .cfg_threshold    (cfg_threshold),
@@ -193,7 +182,7 @@ module asf_verify #(
         .SLOT_BITS (SLOT_BITS)
     ) u_rob (
         .clk           (clk),
-        .rst_n         (local_rst_n),
+        .rst_n         (rst_n),
         .scan_en       (scan_en),
         .allocate      (buffer_take),
         .allocate_data ({buffer_first, buffer_position, buffer_well, buffer_lane}),
