@@ -445,11 +445,7 @@ hclk domain, because AHB-Lite releases it on an hclk edge and a slave
 cannot hold off an address phase. The core domain sees a synchronized copy
 of ``hresetn``, which returns the core side of both handshakes to idle.
 Only valid bits, state machines, pointers, counters and the configuration
-copies are reset. The memories are not, and neither are the two seed write
-enables (one in the top, one in each lane), so that a seed write that the
-core has taken reaches the memories even when a core reset starts behind it.
-The core takes no write while it is in reset, so these enables are low from
-the second cycle of any core reset.
+copies are reset. The memories are not.
 
 The minimum assertion of each reset covers the synchronizers, the reset
 pipelines and one handshake in flight. The resets are listed below.
@@ -478,13 +474,16 @@ An access that needs the core domain while ``clk`` is in reset ends with an
 AHB ERROR response and has no effect. Reads of configuration copies, ID and
 the counter snapshots do not need the core domain.
 
-A write that the core takes just before a core reset keeps its acknowledge
-until the fabric drops the request, and the start of the core reset reaches
-the hclk domain through one flop more than the acknowledge does. The fabric
-so sees the acknowledge no later than the reset, and answers OKAY, and the
-write has its full effect. A write that the core did not take ends with
-ERROR and has no effect. The release of the core reset reaches the hclk
-domain through the two-flop synchronizer alone.
+The core takes a write only while the first stage of the top's reset
+pipeline is high, so that no reset reaches the partitions within the two
+core cycles that a seed write needs to reach the lanes' memories. A write
+that the core has taken keeps its acknowledge until the fabric drops the
+request, and the start of a core reset reaches the hclk domain through one
+flop more than the acknowledge does. The fabric therefore sees the
+acknowledge no later than the reset, answers OKAY, and the write has its
+full effect. A write that the core did not take ends with ERROR and has no
+effect. The release of the core reset reaches the hclk domain through the
+two-flop synchronizer alone.
 
 7. Registers
 ============

@@ -236,6 +236,7 @@ module asf_lane (
 
     asf_lane_seed u_seed (
         .clk               (clk),
+        .rst_n             (rst_n),
         .seed_we           (seed_we),
         .seed_addr         (seed_addr),
         .seed_wdata        (seed_wdata),

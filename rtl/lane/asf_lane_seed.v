@@ -4,6 +4,7 @@
 
 module asf_lane_seed (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        seed_we,
     input  wire [5:0]  seed_addr,
     input  wire [27:0] seed_wdata,
@@ -19,10 +20,12 @@ module asf_lane_seed (
 
     // Seed writes are taken one cycle after the port, which is the stalled
     // cycle, so beat_ready and the lookup enables depend only on registers.
-    // Like the top's write enable, this one has no reset, so that a write
-    // taken before a core reset is not lost inside it.
-    always @(posedge clk)
-        seed_write <= seed_we;
+    always @(posedge clk) begin
+        if (!rst_n)
+            seed_write <= 1'b0;
+        else
+            seed_write <= seed_we;
+    end
 
     always @(posedge clk) begin
         if (seed_we) begin

@@ -34,6 +34,7 @@ module asf_top (
     wire [3:0]   lane_rst_n;
     wire         verify_rst_n;
     wire         core_rst_n;
+    wire         core_write_ok;
     wire         core_hresetn;
     wire         core_in_reset;
 
@@ -113,6 +114,7 @@ module asf_top (
         .lane_rst_n    (lane_rst_n),
         .verify_rst_n  (verify_rst_n),
         .core_rst_n    (core_rst_n),
+        .core_write_ok (core_write_ok),
         .core_hresetn  (core_hresetn),
         .core_in_reset (core_in_reset)
     );
@@ -387,16 +389,17 @@ module asf_top (
     // ----------------------------------------------------------------------
 
     asf_top_cdc_request u_cdc_request (
-        .hclk         (hclk),
-        .hresetn      (hresetn),
-        .start        (request_start),
-        .abort        (request_abort),
-        .idle         (request_idle),
-        .done         (request_done),
-        .clk          (clk),
-        .core_rst_n   (core_rst_n),
-        .core_hresetn (core_hresetn),
-        .strobe       (request_strobe)
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .start         (request_start),
+        .abort         (request_abort),
+        .idle          (request_idle),
+        .done          (request_done),
+        .clk           (clk),
+        .core_rst_n    (core_rst_n),
+        .core_write_ok (core_write_ok),
+        .core_hresetn  (core_hresetn),
+        .strobe        (request_strobe)
     );
 
     asf_top_cdc_snapshot u_cdc_snapshot (

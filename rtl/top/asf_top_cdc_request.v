@@ -11,6 +11,7 @@ module asf_top_cdc_request (
     output wire done,
     input  wire clk,
     input  wire core_rst_n,
+    input  wire core_write_ok,
     input  wire core_hresetn,
     output wire strobe
 );
@@ -48,9 +49,10 @@ module asf_top_cdc_request (
         .sync_out (request_core)
     );
 
-    // No write is taken during a core reset. One taken just before it keeps
-    // its acknowledge until the request falls, so the fabric answers OKAY.
-    assign strobe = request_core & ~acknowledge & core_hresetn & core_rst_n;
+    // No write is taken during a core reset or in the two cycles before it
+    // reaches the partitions. One taken earlier keeps its acknowledge until
+    // the request falls, so the fabric answers OKAY.
+    assign strobe = request_core & ~acknowledge & core_hresetn & core_rst_n & core_write_ok;
 
     always @(posedge clk) begin
         if (!core_hresetn)

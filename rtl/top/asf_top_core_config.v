@@ -81,10 +81,12 @@ module asf_top_core_config (
     end
 
     // seed write, one register set beside each lane
-    // The write enable has no reset, so that a write taken just before a
-    // core reset still reaches the memories. No write is taken during one.
-    always @(posedge clk)
-        seed_we <= {4{write_seed}};
+    always @(posedge clk) begin
+        if (!rst_n)
+            seed_we <= 4'd0;
+        else
+            seed_we <= {4{write_seed}};
+    end
 
     always @(posedge clk) begin
         if (write_seed) begin

@@ -11,6 +11,7 @@ module asf_top_reset (
     output wire [3:0] lane_rst_n,
     output wire       verify_rst_n,
     output wire       core_rst_n,
+    output wire       core_write_ok,
     output wire       core_hresetn,
     output wire       core_in_reset
 );
@@ -61,6 +62,11 @@ module asf_top_reset (
     assign verify_rst_n = verify_stage3 | test_mode;
     assign core_rst_n   = top_stage3 | test_mode;
 
+    // A seed write takes two core cycles to reach a lane's memories, and
+    // its registers are reset. The core therefore takes a write only while
+    // the first stage shows no reset, which the lanes see two cycles later.
+    assign core_write_ok = top_stage1 | test_mode;
+
     // fabric reset seen by the core
     // The pin arrives late in the hclk cycle, so the crossing starts from an
     // hclk flop to keep it inside the clk-side bound.
@@ -82,10 +88,10 @@ module asf_top_reset (
         .sync_out (core_rst_sync_n)
     );
 
-    // A write's acknowledge can rise in the same core cycle as the reset.
-    // Its synchronizer may resolve one hclk cycle late, so the reset's start
-    // takes one more flop and is never seen before that acknowledge. The
-    // release is seen as before.
+    // A write's acknowledge can rise two core cycles before the reset, less
+    // than an hclk cycle. Its synchronizer may resolve one hclk cycle late,
+    // so the reset's start takes one more flop and is never seen before
+    // that acknowledge. The release is seen as before.
     always @(posedge hclk)
         core_rst_fabric_n <= core_rst_sync_n;
 
