@@ -377,6 +377,62 @@ class Merge:
 
 
 # --------------------------------------------------------------------------
+# Configuration and resets
+# --------------------------------------------------------------------------
+
+CONFIG_REGISTERS = ("ctrl", "threshold", "merge_age", "adapter0", "adapter1",
+                    "adapter2")
+CONFIG_DEFAULTS = {"ctrl": 0, "threshold": 9, "merge_age": 4608,
+                   "adapter0": 0, "adapter1": 0, "adapter2": 0}
+CONFIG_MASKS = {"ctrl": 0x1, "threshold": 0x1F, "merge_age": 0xFFFF,
+                "adapter0": 0xFFFFFFFF, "adapter1": 0xFFFFFFFF,
+                "adapter2": 0x3FFFFFF}
+
+
+def config_adapter(config):
+    word = (config["adapter0"] | (config["adapter1"] << 32)
+            | (config["adapter2"] << 64))
+    return unpack_bases(word, ADAPTER_LENGTH)
+
+
+def write_effect(config, table, register, value, seed_index=0):
+    """Configuration and seed table after a write with its full effect."""
+    config = dict(config)
+    table = table.copy()
+    if register == "seed_data":
+        table.set(seed_index, (value >> 22) & 63, value & 0x3FFFFF)
+    elif register in CONFIG_REGISTERS:
+        config[register] = value & CONFIG_MASKS[register]
+    return config, table
+
+
+def core_reset_write(config, table, register, value, okay, seed_index=0):
+    """A core write met by a core reset: full effect after OKAY, none after
+    ERROR. The resend then carries the hclk copy to the core."""
+    if okay:
+        return write_effect(config, table, register, value, seed_index)
+    return dict(config), table.copy()
+
+
+def fabric_reset_write(config, table, register, value, seed_index=0):
+    """The states a core write met by a fabric reset can leave. The
+    configuration returns to its defaults either way, and a SEED_DATA write
+    may or may not have acted."""
+    states = [(dict(CONFIG_DEFAULTS), table.copy())]
+    if register == "seed_data":
+        acted = write_effect(config, table, register, value, seed_index)[1]
+        if acted.entries != table.entries:
+            states.append((dict(CONFIG_DEFAULTS), acted))
+    return states
+
+
+def config_slice(config, table, merge_entries=None):
+    return Slice(config_adapter(config), table, config["threshold"],
+                 bool(config["ctrl"] & 1), merge_entries,
+                 config["merge_age"])
+
+
+# --------------------------------------------------------------------------
 # Slice
 # --------------------------------------------------------------------------
 

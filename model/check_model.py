@@ -237,6 +237,35 @@ fields = record_fields(slice_model.merge.records[0])
 check((fields["well"], fields["start"], fields["end"], fields["distance"])
       == (5, 50, 94, 0), "one exact adapter gives one record")
 
+# ----------------------------------------------------------------------
+# Writes met by a reset
+# ----------------------------------------------------------------------
+
+config = dict(model.CONFIG_DEFAULTS, ctrl=1, threshold=12)
+table = SeedTable()
+entry = (7 << 22) | 0x12345
+after, seeds = model.core_reset_write(config, table, "threshold", 4, True)
+check(after["threshold"] == 4 and seeds.entries == table.entries,
+      "a core write that ended OKAY has its effect")
+after, seeds = model.core_reset_write(config, table, "threshold", 4, False)
+check(after == config, "a core write that ended in ERROR has none")
+after, seeds = model.core_reset_write(config, table, "seed_data", entry, True,
+                                      seed_index=5)
+check(seeds.entries[5] == (7, 0x12345) and table.entries[5][0] == 63,
+      "a seed write that ended OKAY is in the table")
+after, seeds = model.core_reset_write(config, table, "adapter2", 0xFFFFFFFF,
+                                      True)
+check(after["adapter2"] == 0x3FFFFFF, "ADAPTER2 keeps 26 bits")
+states = model.fabric_reset_write(config, table, "ctrl", 0)
+check(len(states) == 1 and states[0][0] == model.CONFIG_DEFAULTS,
+      "a fabric reset returns the configuration to its defaults")
+states = model.fabric_reset_write(config, table, "seed_data", entry, 5)
+check(len(states) == 2 and states[1][1].entries[5] == (7, 0x12345)
+      and states[0][1].entries[5][0] == 63,
+      "a seed write met by a fabric reset may or may not have acted")
+check(model.config_adapter(dict(model.CONFIG_DEFAULTS, adapter0=0xE4))[:4]
+      == [0, 1, 2, 3], "adapter base 0 in ADAPTER0 bits 1:0")
+
 if failures:
     print("%d model checks failed" % len(failures))
     sys.exit(1)
