@@ -24,7 +24,9 @@ module asf_tb;
     localparam logic [11:0] REG_SEED_INDEX  = 12'h030;
     localparam logic [11:0] REG_SEED_DATA   = 12'h034;
     localparam logic [11:0] REG_CNT_BEATS   = 12'h040;
+    localparam logic [11:0] REG_CNT_CANDIDATES = 12'h048;
     localparam logic [11:0] REG_CNT_RESULTS = 12'h04C;
+    localparam logic [11:0] REG_CNT_PASSED  = 12'h050;
     localparam logic [11:0] REG_CNT_STALLS  = 12'h060;
 
     localparam int STATUS_CORE_READY  = 0;
@@ -66,6 +68,9 @@ module asf_tb;
     localparam int HOOK_BOTH_RESETS  = 10;
     localparam int HOOK_REGISTERS    = 11;
     localparam int HOOK_RELEASE      = 12;
+    localparam int HOOK_WRITE_CORE_RESET   = 13;
+    localparam int HOOK_WRITE_FABRIC_RESET = 14;
+    localparam int HOOK_RESET_CYCLE        = 15;
 
     localparam int SCRIPT_DEPTH  = 65536;
     localparam int RECORD_DEPTH  = 4096;
@@ -246,6 +251,10 @@ module asf_tb;
                 "reset_both":   watchdog_us = 60.0;
                 "saturate":     watchdog_us = 80.0;
                 "merge_wrap":   watchdog_us = 120.0;
+                "reset_write_seed":   watchdog_us = 300.0;
+                "reset_write_core":   watchdog_us = 300.0;
+                "reset_write_fabric": watchdog_us = 400.0;
+                "reset_cycle":        watchdog_us = 100.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
@@ -1487,6 +1496,663 @@ module asf_tb;
     endtask
 
     // ======================================================================
+    // Core writes met by a reset
+    // ======================================================================
+
+    localparam int KINDS          = 9;
+    localparam int KIND_SEED_DATA = 0;
+    localparam int KIND_COMMAND   = 7;
+    localparam int KIND_IRQ       = 8;
+    localparam int OUTCOMES       = 10;
+    localparam int OUTCOME_BASE   = 0;
+    localparam int OUTCOME_OFF    = 2;
+    localparam int OUTCOME_FABRIC = 8;
+
+    localparam logic [63:0] ILL_FORMED_BEAT = {1'b1, 1'b0, 20'd16, 10'd1000, 32'd0};
+
+    logic [31:0] alternative_value [7];
+    logic [5:0]  test_bucket;
+    int          outcome_candidates [OUTCOMES];
+    int          outcome_passed [OUTCOMES];
+    int          outcome_early [OUTCOMES];
+    int          outcome_count [OUTCOMES];
+    logic [63:0] outcome_records [OUTCOMES][2];
+    int          write_probe_line;
+    int          write_probe_beats;
+    int          ageing_beats;
+    logic [8:0]  kinds_mask;
+    int          seed_phases;
+    int          other_phases;
+    int          first_offset;
+    int          offset_margin;
+    int          cycle_trials;
+    string       trial_name;
+
+    // The hook line gives the sweep, and the lines after it the alternative
+    // values, the outcome of each state and the probe beats.
+    task automatic parse_reset_block(input logic [63:0] data, inout int index);
+        int line;
+        logic [63:0] head;
+        kinds_mask = data[8:0];
+        seed_phases = int'(data[15:12]);
+        other_phases = int'(data[19:16]);
+        ageing_beats = int'(data[27:20]);
+        write_probe_beats = int'(data[39:28]);
+        first_offset = int'($signed(data[47:40]));
+        offset_margin = int'(data[55:48]);
+        cycle_trials = int'(data[63:56]);
+        line = index + 1;
+        for (int kind = 0; kind < 7; kind++) begin
+            alternative_value[kind] = script_memory[line][31:0];
+            test_bucket = script_memory[line][37:32];
+            line++;
+        end
+        for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+            head = script_memory[line][63:0];
+            line++;
+            outcome_candidates[outcome] = int'(head[31:0]);
+            outcome_passed[outcome] = int'(head[47:32]);
+            outcome_count[outcome] = int'(head[55:48]);
+            outcome_early[outcome] = int'(head[63:56]);
+            for (int record = 0; record < outcome_count[outcome]; record++) begin
+                outcome_records[outcome][record] = script_memory[line][63:0];
+                line++;
+            end
+        end
+        write_probe_line = line;
+        index = line + write_probe_beats - 1;
+    endtask
+
+    function automatic logic [11:0] kind_address(input int kind);
+        case (kind)
+            0:       return REG_SEED_DATA;
+            1:       return REG_CTRL;
+            2:       return REG_THRESHOLD;
+            3:       return REG_MERGE_AGE;
+            4:       return REG_ADAPTER0;
+            5:       return REG_ADAPTER1;
+            6:       return REG_ADAPTER2;
+            7:       return REG_COMMAND;
+            default: return REG_IRQ_STATUS;
+        endcase
+    endfunction
+
+    function automatic string kind_name(input int kind);
+        string names [KINDS];
+        names = '{"SEED_DATA", "CTRL", "THRESHOLD", "MERGE_AGE", "ADAPTER0", "ADAPTER1",
+                  "ADAPTER2", "COMMAND.SNAPSHOT", "IRQ_STATUS clear"};
+        return names[kind];
+    endfunction
+
+    // the value that the base configuration holds
+    function automatic logic [31:0] kind_base(input int kind);
+        case (kind)
+            0:       return config_memory[test_bucket];
+            1:       return config_memory[69];
+            2:       return config_memory[67];
+            3:       return config_memory[68];
+            4:       return config_memory[64];
+            5:       return config_memory[65];
+            6:       return config_memory[66];
+            default: return 32'h0;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] kind_value(input int kind);
+        if (kind < 7)
+            return alternative_value[kind];
+        return (kind == KIND_COMMAND) ? 32'h2 : 32'h1;
+    endfunction
+
+    // Probe beats, then the results drained, then ill-formed beats that age
+    // the open boundaries. Candidates, passing results and the records before
+    // and after the flush must be those of one allowed outcome.
+    task automatic reset_probe(input int outcome, input int other, output int took);
+        logic [31:0] candidates_mark;
+        logic [31:0] passed_mark;
+        logic [31:0] results_mark_here;
+        logic [31:0] candidates;
+        logic [31:0] results;
+        logic [31:0] passed;
+        logic [31:0] beats;
+        int seen_start;
+        int polls;
+
+        snapshot();
+        read_register(REG_CNT_CANDIDATES, candidates_mark);
+        read_register(REG_CNT_PASSED, passed_mark);
+        read_register(REG_CNT_RESULTS, results_mark_here);
+        for (int record = 0; record < outcome_count[outcome]; record++)
+            expect_record(outcome_records[outcome][record]);
+        seen_start = records_seen;
+        @(negedge clk);
+        for (int beat = 0; beat < write_probe_beats; beat++)
+            send_beat(script_memory[write_probe_line + beat][63:0], 0);
+
+        // every hit is a candidate well before this
+        repeat (150) @(negedge clk);
+        polls = 0;
+        do begin
+            if (polls > 0)
+                repeat (40) @(negedge clk);
+            snapshot();
+            read_register(REG_CNT_CANDIDATES, candidates);
+            read_register(REG_CNT_RESULTS, results);
+            polls++;
+        end while (results - results_mark_here != candidates - candidates_mark && polls < 100);
+        if (polls >= 100)
+            fatal($sformatf("%s: results stopped at %0d of %0d candidates", trial_name,
+                            results - results_mark_here, candidates - candidates_mark));
+        read_register(REG_CNT_PASSED, passed);
+        candidates = candidates - candidates_mark;
+        passed = passed - passed_mark;
+        took = outcome;
+        if (other >= 0 && candidates == outcome_candidates[other])
+            took = other;
+        if (candidates != outcome_candidates[took])
+            fail($sformatf("%s: %0d candidates, the model gives %0d%s", trial_name, candidates,
+                           outcome_candidates[outcome],
+                           other >= 0 ? $sformatf(" or %0d", outcome_candidates[other]) : ""));
+        if (passed != outcome_passed[took])
+            fail($sformatf("%s: %0d passing results, the model gives %0d", trial_name, passed,
+                           outcome_passed[took]));
+
+        // boundaries age out before the flush only under the base MERGE_AGE
+        if (outcome_candidates[took] != 0) begin
+            for (int beat = 0; beat < ageing_beats; beat++)
+                send_beat(ILL_FORMED_BEAT, 0);
+            repeat (120) @(negedge clk);
+            if (records_seen - seen_start != outcome_early[took])
+                fail($sformatf("%s: %0d records before the flush, the model gives %0d",
+                               trial_name, records_seen - seen_start, outcome_early[took]));
+            flush();
+        end
+        wait_records(20000);
+        read_counter(REG_CNT_BEATS, beats);
+        if (beats !== beats_since_reset)
+            fail($sformatf("%s: CNT_BEATS %0d, the bench sent %0d since the core reset",
+                           trial_name, beats, beats_since_reset));
+        write_register(REG_IRQ_STATUS, 32'h1);
+    endtask
+
+    // What the trial's write needs in place, and the interrupt flags then.
+    task automatic prepare_kind(input int kind, output logic [31:0] flags,
+                                output logic [31:0] snapshot_beats);
+        int polls;
+        snapshot_beats = 0;
+        if (kind == KIND_SEED_DATA)
+            write_register(REG_SEED_INDEX, {26'd0, test_bucket});
+        if (kind == KIND_COMMAND) begin
+            read_counter(REG_CNT_BEATS, snapshot_beats);
+            for (int beat = 0; beat < 3; beat++)
+                send_beat(ILL_FORMED_BEAT, 0);
+        end
+        if (kind == KIND_IRQ) begin
+            send_beat(ILL_FORMED_BEAT, 0);
+            write_register(REG_COMMAND, 32'h1);
+            polls = 0;
+            do begin
+                read_register(REG_IRQ_STATUS, flags);
+                polls++;
+            end while (flags[2:0] != 3'b101 && polls < 50);
+            if (flags[2:0] != 3'b101)
+                fail($sformatf("%s: IRQ_STATUS %h before the clear", trial_name, flags[3:0]));
+        end
+        repeat (20) @(negedge hclk);
+        read_register(REG_IRQ_STATUS, flags);
+    endtask
+
+    // Core cycles from the address phase to the end of an undisturbed write.
+    task automatic write_span(input int kind, output int span);
+        logic [31:0] unused;
+        logic error;
+        logic aborted;
+        int waits;
+        span = 0;
+        if (kind == KIND_SEED_DATA)
+            write_register(REG_SEED_INDEX, {26'd0, test_bucket});
+        for (int trial = 0; trial < 4; trial++) begin
+            ahb_lock();
+            ahb_transfer(1'b1, kind_address(kind), 3'd2, kind < 7 ? kind_base(kind) : 32'h0,
+                         unused, error, waits, aborted);
+            ahb_unlock();
+            if (error)
+                fail($sformatf("undisturbed %s write ended in ERROR", kind_name(kind)));
+            span = ($rtoi((waits + 1) * 2.0 * HCLK_HALF_NS / period_ns) + 1 > span)
+                 ? $rtoi((waits + 1) * 2.0 * HCLK_HALF_NS / period_ns) + 1 : span;
+            repeat (trial + 1) @(negedge clk);
+        end
+        if (kind == KIND_SEED_DATA)
+            write_register(REG_SEED_INDEX, 32'h0);
+    endtask
+
+    task automatic restore_base(input int kind);
+        if (kind == KIND_SEED_DATA) begin
+            write_register(REG_SEED_INDEX, {26'd0, test_bucket});
+            write_register(REG_SEED_DATA, kind_base(KIND_SEED_DATA));
+            write_register(REG_SEED_INDEX, 32'h0);
+        end else if (kind < 7) begin
+            write_register(kind_address(kind), kind_base(kind));
+        end
+    endtask
+
+    // The reset is asserted offset core cycles and a phase after the clk
+    // edge of the write's address phase.
+    task automatic core_write_trial(input int kind, input int offset, input real phase,
+                                    output logic error);
+        logic [31:0] value;
+        logic [31:0] unused;
+        logic [31:0] flags;
+        logic [31:0] snapshot_count;
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [31:0] masks [7];
+        logic aborted;
+        int waits;
+        int took;
+
+        masks = '{32'h0FFF_FFFF, 32'h1, 32'h1F, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                  32'h03FF_FFFF};
+        prepare_kind(kind, flags, snapshot_count);
+        value = kind_value(kind);
+        error = 1'b0;
+        aborted = 1'b0;
+        fork
+            begin
+                @(negedge hclk);
+                ahb_lock();
+                ahb_transfer(1'b1, kind_address(kind), 3'd2, value, unused, error, waits,
+                             aborted);
+                ahb_unlock();
+            end
+            begin
+                @(negedge hclk);
+                #(3.0 * HCLK_HALF_NS + (offset + phase) * period_ns);
+                rst_n = 1'b0;
+                #(RST_N_MINIMUM_NS);
+                rst_n = 1'b1;
+                beats_since_reset = 0;
+            end
+        join
+        if (aborted || $isunknown(error))
+            fail($sformatf("%s: no valid response", trial_name));
+        wait_core_ready(trial_name);
+
+        // hclk copies: the new value after OKAY, the old one after ERROR
+        for (int config_kind = 1; config_kind < 7; config_kind++) begin
+            expected = (config_kind == kind && !error) ? value & masks[config_kind]
+                                                       : kind_base(config_kind);
+            check_register(kind_address(config_kind), expected, trial_name);
+        end
+        check_register(REG_SEED_INDEX, kind == KIND_SEED_DATA ? {26'd0, test_bucket} : 32'h0,
+                       trial_name);
+        check_register(REG_IRQ_STATUS, 32'h0, trial_name);
+        if (kind == KIND_COMMAND) begin
+            read_register(REG_CNT_BEATS, data);
+            expected = error ? snapshot_count : snapshot_count + 3;
+            if (data !== expected && error)
+                fail($sformatf("%s: the CNT_BEATS snapshot reads %0d after ERROR, expected %0d",
+                               trial_name, data, expected));
+            else if (data !== expected)
+                fail($sformatf("%s: the CNT_BEATS snapshot reads %0d after OKAY, expected %0d",
+                               trial_name, data, expected));
+        end
+
+        // core copies and the seed bucket through their function
+        reset_probe((!error && kind < 7) ? kind + 1 : OUTCOME_BASE, -1, took);
+        if (!error)
+            restore_base(kind);
+    endtask
+
+    task automatic write_core_sweep();
+        int span;
+        int phases;
+        int okay_count;
+        int error_count;
+        int trials;
+        real phase;
+        logic error;
+        write_register(REG_SEED_INDEX, 32'h0);
+        for (int kind = 0; kind < KINDS; kind++) begin
+            if (!kinds_mask[kind])
+                continue;
+            write_span(kind, span);
+            phases = (kind == KIND_SEED_DATA) ? seed_phases : other_phases;
+            okay_count = 0;
+            error_count = 0;
+            trials = 0;
+            for (int offset = first_offset; offset <= span + offset_margin; offset++) begin
+                for (int step = 0; step < phases; step++) begin
+                    phase = (step + 0.5) / phases;
+                    trial_name = $sformatf("%s, rst_n at %0.2f cycles", kind_name(kind),
+                                           offset + phase);
+                    core_write_trial(kind, offset, phase, error);
+                    if (error) begin
+                        $display("%s: ERROR", trial_name);
+                        error_count++;
+                    end else begin
+                        $display("%s: OKAY", trial_name);
+                        okay_count++;
+                    end
+                    trials++;
+                end
+            end
+            $display("%s against rst_n: %0d trials from %0d to %0d cycles, %0d OKAY, %0d ERROR",
+                     kind_name(kind), trials, first_offset, span + offset_margin, okay_count,
+                     error_count);
+            if (okay_count == 0 || error_count == 0)
+                fail($sformatf("the %s sweep did not reach both outcomes", kind_name(kind)));
+        end
+    endtask
+
+    // ======================================================================
+    // Core writes met by a fabric reset
+    // ======================================================================
+
+    // hresetn falls offset hclk cycles after the write's address phase.
+    task automatic fabric_write_trial(input int kind, input int offset, output logic completed,
+                                      output logic acted);
+        logic [31:0] value;
+        logic [31:0] unused;
+        logic [31:0] flags;
+        logic [31:0] snapshot_count;
+        logic [31:0] data;
+        logic error;
+        logic aborted;
+        int waits;
+        int took;
+
+        prepare_kind(kind, flags, snapshot_count);
+        value = kind_value(kind);
+        error = 1'b0;
+        aborted = 1'b0;
+        fork
+            begin
+                @(negedge hclk);
+                ahb_lock();
+                ahb_transfer(1'b1, kind_address(kind), 3'd2, value, unused, error, waits,
+                             aborted);
+                hsel = 1'b0;
+                htrans = 2'b00;
+                ahb_unlock();
+            end
+            begin
+                @(negedge hclk);
+                repeat (offset + 1) @(negedge hclk);
+                hresetn = 1'b0;
+                repeat (HRESETN_MINIMUM) @(negedge hclk);
+                hresetn = 1'b1;
+            end
+        join
+        completed = !aborted;
+        if (!aborted && error !== 1'b0)
+            fail($sformatf("%s: ERROR before the fabric reset, with the core running", trial_name));
+        wait_core_ready(trial_name);
+
+        // hclk copies, SEED_INDEX and the snapshots at their reset values
+        check_register(REG_CTRL, 32'd0, trial_name);
+        check_register(REG_THRESHOLD, 32'd9, trial_name);
+        check_register(REG_MERGE_AGE, MERGE_AGE_DEFAULT, trial_name);
+        check_register(REG_ADAPTER0, 32'd0, trial_name);
+        check_register(REG_ADAPTER1, 32'd0, trial_name);
+        check_register(REG_ADAPTER2, 32'd0, trial_name);
+        check_register(REG_IRQ_ENABLE, 32'd0, trial_name);
+        check_register(REG_SEED_INDEX, 32'd0, trial_name);
+        check_register(REG_CNT_BEATS, 32'd0, {trial_name, ", snapshot before any COMMAND.SNAPSHOT"});
+
+        // the core keeps its interrupt flags, but for the one being cleared
+        read_register(REG_IRQ_STATUS, data);
+        if (kind == KIND_IRQ ? (data[3:1] !== flags[3:1]) : (data !== flags))
+            fail($sformatf("%s: IRQ_STATUS %h after the fabric reset, %h before", trial_name,
+                           data[3:0], flags[3:0]));
+        write_register(REG_IRQ_STATUS, 32'hF);
+
+        // core copies: ENABLE at 0, then the defaults with the adapter and CTRL written
+        reset_probe(OUTCOME_OFF, -1, took);
+        write_register(REG_ADAPTER0, config_memory[64]);
+        write_register(REG_ADAPTER1, config_memory[65]);
+        write_register(REG_ADAPTER2, config_memory[66]);
+        write_register(REG_CTRL, config_memory[69]);
+        reset_probe(OUTCOME_FABRIC, kind == KIND_SEED_DATA ? OUTCOME_FABRIC + 1 : -1, took);
+        acted = (took == OUTCOME_FABRIC + 1);
+
+        // back to the base configuration
+        write_register(REG_THRESHOLD, config_memory[67]);
+        write_register(REG_MERGE_AGE, config_memory[68]);
+        if (kind == KIND_SEED_DATA)
+            restore_base(kind);
+    endtask
+
+    task automatic write_fabric_sweep();
+        int span;
+        int hclk_span;
+        int completed_count;
+        int acted_count;
+        int trials;
+        logic completed;
+        logic acted;
+        string outcome_text;
+        write_register(REG_SEED_INDEX, 32'h0);
+        for (int kind = 0; kind < KINDS; kind++) begin
+            if (!kinds_mask[kind])
+                continue;
+            write_span(kind, span);
+            hclk_span = $rtoi(span * period_ns / (2.0 * HCLK_HALF_NS)) + 1;
+            completed_count = 0;
+            acted_count = 0;
+            trials = 0;
+            for (int offset = first_offset; offset <= hclk_span + offset_margin; offset++) begin
+                trial_name = $sformatf("%s, hresetn at %0d hclk cycles", kind_name(kind), offset);
+                fabric_write_trial(kind, offset, completed, acted);
+                outcome_text = "cut off";
+                if (completed)
+                    outcome_text = "completed";
+                if (kind == KIND_SEED_DATA && acted)
+                    outcome_text = {outcome_text, ", entry written"};
+                else if (kind == KIND_SEED_DATA)
+                    outcome_text = {outcome_text, ", entry unchanged"};
+                $display("%s: %s", trial_name, outcome_text);
+                completed_count += completed;
+                acted_count += acted;
+                trials++;
+            end
+            $display("%s against hresetn: %0d trials from %0d to %0d hclk cycles, %0d completed, %0d cut off%s",
+                     kind_name(kind), trials, first_offset, hclk_span + offset_margin,
+                     completed_count, trials - completed_count,
+                     kind == KIND_SEED_DATA ? $sformatf(", %0d wrote the entry", acted_count) : "");
+            if (completed_count == 0 || completed_count == trials)
+                fail($sformatf("the %s sweep against hresetn did not reach both ends", kind_name(kind)));
+        end
+    endtask
+
+    // ======================================================================
+    // Reset entry and release cycles
+    // ======================================================================
+
+`ifdef ASF_RESET_NETS
+`ifndef ASF_PARTITION_RESET
+`define ASF_PARTITION_RESET local_rst_n
+`endif
+    // The partitions' reset nets are reached by name, so this stays out of
+    // the sign-off bench, which runs on netlists too.
+    logic reset_nets_armed = 1'b0;
+    int   reset_net_faults = 0;
+    wire [4:0] partition_reset = {dut.u_verify.`ASF_PARTITION_RESET,
+                                  dut.u_lane3.`ASF_PARTITION_RESET,
+                                  dut.u_lane2.`ASF_PARTITION_RESET,
+                                  dut.u_lane1.`ASF_PARTITION_RESET,
+                                  dut.u_lane0.`ASF_PARTITION_RESET};
+
+    always @(negedge clk) begin
+        if (reset_nets_armed) begin
+            assert (partition_reset === {5{dut.core_rst_n}})
+            else begin
+                reset_net_faults++;
+                if (reset_net_faults <= 6)
+                    fail($sformatf("partition resets %b (verify, lanes 3 to 0), the top's %b",
+                                   partition_reset, dut.core_rst_n));
+                else
+                    errors++;
+            end
+        end
+    end
+
+    // rising clk edges until the top's reset net takes the level
+    task automatic top_reset_edges(input logic level, output int edges);
+        edges = 0;
+        do begin
+            @(posedge clk);
+            edges++;
+            #(SETTLE_NS);
+        end while (dut.core_rst_n !== level && edges < 12);
+    endtask
+`endif
+
+    // rst_n falls at a phase that moves across the clk cycle. The reset nets
+    // of the partitions and the top fall at the third rising edge (two
+    // pipeline stages and the partitions' own), the synchronous resets act
+    // at the fourth, so bc_ready is low from there on, and STATUS.CORE_READY
+    // falls two hclk edges after the third.
+    task automatic reset_cycle_sweep();
+        realtime fall_time;
+        real     fall_phase;
+        realtime clk_edges [7];
+        realtime hclk_edges [2];
+        realtime expected;
+        realtime seen;
+        logic [6:1] ready_after;
+        int low_edge;
+        int skipped;
+        int edges_in;
+        int edges_out;
+        int took;
+        longint released;
+        longint ready_cycle;
+`ifdef ASF_RESET_NETS
+        reset_nets_armed = 1'b1;
+`endif
+        skipped = 0;
+        for (int trial = 0; trial < cycle_trials; trial++) begin
+            ahb_lock();
+            @(negedge clk);
+            bc_valid = 1'b1;
+            bc_data = {1'b1, 1'b0, 20'd0, 10'd1023, noise};
+            #(period_ns * (0.04 + 0.92 * (((trial * 5) % cycle_trials) + 0.5) / cycle_trials));
+            rst_n = 1'b0;
+            fall_time = $realtime;
+            fall_phase = period_ns * (0.04 + 0.92 * (((trial * 5) % cycle_trials) + 0.5) / cycle_trials);
+            seen = 0.0;
+            edges_in = 0;
+            fork
+                begin
+                    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+                        @(posedge clk);
+                        clk_edges[edge_index] = $realtime;
+                        #(SETTLE_NS);
+                        ready_after[edge_index] = bc_ready;
+                    end
+                end
+                begin
+                    @(posedge clk);
+                    @(posedge clk);
+                    @(posedge clk);
+                    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+                        @(posedge hclk);
+                        hclk_edges[edge_index] = $realtime;
+                    end
+                end
+                begin
+                    @(negedge hclk);
+                    hsel = 1'b1;
+                    haddr = REG_STATUS;
+                    htrans = 2'b10;
+                    hwrite = 1'b0;
+                    hsize = 3'd2;
+                    for (int cycle_index = 0; cycle_index < 20 && seen == 0.0; cycle_index++) begin
+                        @(negedge hclk);
+                        #(SETTLE_NS);
+                        if (hreadyout === 1'b1 && hrdata[STATUS_CORE_READY] === 1'b0)
+                            seen = $realtime - SETTLE_NS;
+                    end
+                    hsel = 1'b0;
+                    htrans = 2'b00;
+                    @(negedge hclk);
+                end
+`ifdef ASF_RESET_NETS
+                top_reset_edges(1'b0, edges_in);
+`endif
+            join
+            ahb_unlock();
+            bc_valid = 1'b0;
+
+            low_edge = 0;
+            for (int edge_index = 6; edge_index >= 1; edge_index--)
+                if (ready_after[edge_index] === 1'b0)
+                    low_edge = edge_index;
+                else
+                    break;
+            if (ready_after[6:4] !== 3'b000)
+                fail($sformatf("reset entry %0d: bc_ready after clk edges 1 to 6 is %b, low from edge 4 expected",
+                               trial, {ready_after[1], ready_after[2], ready_after[3],
+                                       ready_after[4], ready_after[5], ready_after[6]}));
+            expected = hclk_edges[1] + HCLK_HALF_NS;
+            if (hclk_edges[0] - clk_edges[3] < 0.05
+                    || clk_edges[3] - (hclk_edges[0] - 2.0 * HCLK_HALF_NS) < 0.05)
+                skipped++;
+            else if (seen < expected - 0.01 || seen > expected + 0.01)
+                fail($sformatf("reset entry %0d: CORE_READY seen low at %0.3f ns, expected %0.3f ns (rst_n fell at %0.3f ns)",
+                               trial, seen, expected, fall_time));
+`ifdef ASF_RESET_NETS
+            if (edges_in != 3)
+                fail($sformatf("reset entry %0d: the top's reset net fell at clk edge %0d after rst_n, expected 3",
+                               trial, edges_in));
+`endif
+
+            // release at a phase of its own
+            while ($realtime - fall_time < RST_N_MINIMUM_NS + 0.173 * trial)
+                @(negedge clk);
+            #(period_ns * (0.04 + 0.92 * (((trial * 7) % cycle_trials) + 0.5) / cycle_trials));
+            rst_n = 1'b1;
+            released = cycle;
+            beats_since_reset = 0;
+            edges_out = 0;
+            ready_cycle = 0;
+            fork
+                begin
+                    while (bc_ready !== 1'b1)
+                        @(negedge clk);
+                    ready_cycle = cycle;
+                end
+`ifdef ASF_RESET_NETS
+                top_reset_edges(1'b1, edges_out);
+`endif
+                wait_core_ready("reset cycle");
+            join
+`ifdef ASF_RESET_NETS
+            if (edges_out != 5)
+                fail($sformatf("reset release %0d: the top's reset net rose at clk edge %0d after rst_n, expected 5",
+                               trial, edges_out));
+`endif
+            $display("reset %0d: rst_n fell %0.3f ns after a falling clk edge, bc_ready low after clk edge %0d, CORE_READY low at %0.3f ns; bc_ready high %0d cycles after the release",
+                     trial, fall_phase,
+                     low_edge, seen - fall_time, ready_cycle - released);
+            if (ready_cycle - released < 6)
+                fail($sformatf("reset release %0d: bc_ready high %0d cycles after rst_n", trial,
+                               ready_cycle - released));
+
+            // the first records after the reset
+            trial_name = $sformatf("first records after reset %0d", trial);
+            reset_probe(OUTCOME_BASE, -1, took);
+        end
+        $display("reset entry sweep: %0d resets, %0d skipped for CORE_READY timing", cycle_trials,
+                 skipped);
+        release_sweep(cycle_trials);
+`ifdef ASF_RESET_NETS
+        $display("partition and top reset nets differed in %0d clk cycles", reset_net_faults);
+`endif
+    endtask
+
+    // ======================================================================
     // Main
     // ======================================================================
 
@@ -1537,6 +2203,18 @@ module asf_tb;
                 register_checks();
             HOOK_RELEASE:
                 release_sweep(int'(data[31:0]));
+            HOOK_WRITE_CORE_RESET: begin
+                parse_reset_block(data, index);
+                write_core_sweep();
+            end
+            HOOK_WRITE_FABRIC_RESET: begin
+                parse_reset_block(data, index);
+                write_fabric_sweep();
+            end
+            HOOK_RESET_CYCLE: begin
+                parse_reset_block(data, index);
+                reset_cycle_sweep();
+            end
             default:
                 fail($sformatf("unknown hook %0d", number));
         endcase
