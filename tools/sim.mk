@@ -9,22 +9,39 @@ BENCH_SOURCES  := $(shell grep -v '^//' $(BENCH_FILES)) tb/asf_tb.sv
 BENCH_PERIOD   ?= 0.909
 BENCH_RUNS     := workload saturate reset_core reset_fabric reset_both seed_writes \
                   backpressure read_edges merge registers flag_order seed_race \
-                  merge_wrap
+                  merge_wrap reset_write_seed reset_write_core reset_write_fabric \
+                  reset_cycle
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_THREADS  ?= 4
 POPPY_SEED     ?= 1
 
+# The reset-net assertion reaches into the partitions by name, so it is only
+# compiled here, never in the sign-off bench, which also runs on netlists.
+# BENCH_PARTITION_RESET names the partitions' reset net where it is not
+# local_rst_n (rst_n for release 1.1).
+BENCH_PARTITION_RESET ?=
+BENCH_DEFINES  := +define+ASF_RESET_NETS \
+                  $(if $(BENCH_PARTITION_RESET),+define+ASF_PARTITION_RESET=$(BENCH_PARTITION_RESET))
+
 VERILATOR_BIN  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+BENCH_STAMP    := $(BENCH_DIR)/defines
 
 # --------------------------------------------------------------------------
 # Verilator, as the sign-off bench check builds it
 # --------------------------------------------------------------------------
 
-$(VERILATOR_BIN): $(BENCH_SOURCES) $(BENCH_FILES)
+.PHONY: bench-stamp-check
+bench-stamp-check:
+
+$(BENCH_STAMP): bench-stamp-check
+	@mkdir -p $(@D)
+	@echo "$(BENCH_DEFINES)" | cmp -s - $@ || echo "$(BENCH_DEFINES)" > $@
+
+$(VERILATOR_BIN): $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_STAMP)
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator \
-	    -j $(BENCH_THREADS) -f $(BENCH_FILES) tb/asf_tb.sv \
+	    -j $(BENCH_THREADS) $(BENCH_DEFINES) -f $(BENCH_FILES) tb/asf_tb.sv \
 	    > $(BENCH_DIR)/verilator/build.log 2>&1 || \
 	    { tail -40 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
@@ -67,7 +84,7 @@ bench-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    poppy sim -f $(BENCH_FILES) tb/asf_tb.sv --top $(BENCH_TOP) \
+	    poppy sim $(BENCH_DEFINES) -f $(BENCH_FILES) tb/asf_tb.sv --top $(BENCH_TOP) \
 	        --seed $(POPPY_SEED) --two-state=random:$(POPPY_SEED) --two-state-module asf_top \
 	        +test=$$run +period_ns=$(BENCH_PERIOD) \
 	        > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
