@@ -1,0 +1,161 @@
+.. ==========================================================================
+.. bench03_reset_boundaries.rst : Core writes and resets at their boundaries
+.. ==========================================================================
+
+===============================================
+bench03 Core writes and resets at the boundary
+===============================================
+
+Release 1.1 lists two faults of the core reset that were found by reading
+the RTL. The lane and verify partitions enter and leave reset one core
+cycle before the top's own logic, and a SEED_DATA write acknowledged in the
+top's last cycle before a core reset can end OKAY without being written.
+Four bench cases were written from the specification (sections 6.2 and
+6.3) and the interface (sections 5, 7, 8.2 and 8.3) to show them, and were
+run on the RTL of release 1.1 before any fix.
+
+1. Cases
+========
+
+The four cases are listed below. Each is generated with its expected
+outcomes by the reference model (``make cases``).
+
+==================  ======  ===========================================================
+Case                Trials  Sweep
+==================  ======  ===========================================================
+reset_write_seed    120     SEED_DATA write, ``rst_n`` asserted at every core-cycle
+                            offset from 3 cycles before the write's address phase to
+                            2 cycles after its undisturbed end, at six phases of the
+                            clk cycle
+reset_write_core    160     CTRL, THRESHOLD, MERGE_AGE, ADAPTER0 to ADAPTER2,
+                            COMMAND.SNAPSHOT and an IRQ_STATUS clear, the same offsets
+                            at one phase
+reset_write_fabric  90      the nine writes above, ``hresetn`` asserted at every hclk
+                            cycle from the address phase to 2 cycles after the end
+reset_cycle         12      ``rst_n`` asserted and released at twelve phases of the
+                            clk cycle, then the release sweep of the reset_core case
+==================  ======  ===========================================================
+
+Both clocks run at their rated periods, 909 ps and 2000 ps, and are
+asynchronous, so the phase between them also moves from trial to trial. The
+core reset is held for its minimum of 40 ns and the fabric reset for 16 hclk
+cycles. The span of each write is measured on four undisturbed writes at
+the start of its sweep (14 core cycles at most in these runs).
+
+After each core reset the bench checks the AHB response of the swept
+write, reads back every hclk configuration copy, SEED_INDEX and IRQ_STATUS
+over AHB, and then reads the core copies and the seed table through their
+function. The written register must hold the new value after OKAY and the
+old one after ERROR, and for COMMAND.SNAPSHOT the counter snapshot must
+hold the counters before the reset after OKAY and the previous snapshot
+after ERROR. After each fabric reset every hclk copy, IRQ_ENABLE, SEED_INDEX
+and the counter snapshots must read their reset values, the interrupt flags
+must keep their values (except the bit being cleared), the core copies must
+be the defaults, and a SEED_DATA write may show either entry.
+
+The seed table is read through its function rather than from the memory
+models, so that the check holds for any implementation and needs no name
+inside the design. A probe of 100 beats is sent after every reset. The
+bucket under test holds an old entry whose k-mer lies twice in each lane at
+each k-mer slot modulo 4, so in each of the four seed copies, and the new
+entry's k-mer once. The old entry gives 32 candidates and the new one 16,
+and any other count shows a write that reached only some lanes or copies.
+Two adapter reads at distances of 10 to 12 and of 5 to 9 tell THRESHOLD (12,
+4 or the default 9) and each adapter word apart, and 100 ill-formed beats
+after the results emit their boundaries before the flush only under the
+base MERGE_AGE of 80. CTRL.ENABLE at 0 gives no candidate. CNT_CANDIDATES,
+CNT_PASSED, CNT_BEATS and the records are compared with the model's outcome
+for the state the response allows.
+
+The reset_cycle case samples ``bc_ready`` after each of the six rising clk
+edges that follow the assertion and reads STATUS back to back. Its first
+records after each reset are those of the probe. An assertion compares the
+partitions' reset nets with the top's ``core_rst_n`` in every clk cycle, and
+the bench counts the rising edges from each ``rst_n`` edge to the change of
+``core_rst_n``, which must be 3 at entry and 5 at release (the two
+synchronizer flops at release, the two pipeline stages and the partitions'
+own stage). The assertion names nets inside the design, so it is compiled
+only with the define ``ASF_RESET_NETS``, which the simulator make include
+sets and the sign-off bench, which also runs on netlists, does not. The
+partitions' net is the macro ``ASF_PARTITION_RESET``, ``local_rst_n`` by
+default and ``rst_n`` for the RTL of release 1.1
+(``make bench BENCH_PARTITION_RESET=rst_n``).
+
+2. Results on release 1.1
+=========================
+
+The RTL under ``rtl/`` was that of tag v1.1, unchanged, with the bench and
+cases of commit 5f4e1d3, in Verilator. All thirteen earlier runs passed.
+The new runs gave the results below.
+
+==================  =======  ==================================================================
+Case                Verdict  Failures
+==================  =======  ==================================================================
+reset_write_seed    FAIL     4 of 120: SEED_DATA ended OKAY and the bucket kept its old entry
+                             in every lane and copy (rst_n 3.25 to 3.75 cycles after the
+                             address phase)
+reset_write_core    FAIL     4 of 160: COMMAND.SNAPSHOT ended OKAY and the counter snapshot
+                             read 0 (rst_n 3.5 to 6.5 cycles after the address phase)
+reset_write_fabric  PASS     none
+reset_cycle         FAIL     the assertion, in 48 clk cycles (one at each entry and release
+                             of 24 resets)
+==================  =======  ==================================================================
+
+The SEED_DATA trials around the boundary gave the lines below. A count of
+53 is the old entry everywhere (32 seed candidates and 21 from the adapter
+reads), against 37 for the new one.
+
+.. code-block:: text
+
+   SEED_DATA, rst_n at 3.08 cycles: ERROR
+   ERROR 40802.370 ns cycle 44887: SEED_DATA, rst_n at 3.25 cycles: 53 candidates, the model gives 37
+   SEED_DATA, rst_n at 3.25 cycles: OKAY
+   ERROR 43978.370 ns cycle 48381: SEED_DATA, rst_n at 3.75 cycles: 53 candidates, the model gives 37
+   SEED_DATA, rst_n at 3.75 cycles: OKAY
+   SEED_DATA, rst_n at 3.92 cycles: OKAY
+   SEED_DATA against rst_n: 120 trials from -3 to 16 cycles, 83 OKAY, 37 ERROR
+
+The reset_cycle run gave the lines below. The top's net fell at the third
+edge and rose at the fifth in every trial, and ``bc_ready`` was low after
+the fourth edge, where the top's synchronous resets act. The partitions'
+nets changed one cycle earlier at every entry and release.
+
+.. code-block:: text
+
+   ERROR 1581.660 ns cycle 1740: partition resets 00000 (verify, lanes 3 to 0), the top's 1
+   ERROR 1624.383 ns cycle 1787: partition resets 11111 (verify, lanes 3 to 0), the top's 0
+   reset 0: rst_n fell 0.071 ns after a falling clk edge, bc_ready low after clk edge 4, CORE_READY low at 6.457 ns; bc_ready high 95 cycles after the release
+   partition and top reset nets differed in 48 clk cycles
+
+The ports did not show the partitions' early cycle. ``bc_ready``,
+STATUS.CORE_READY at entry, STATUS.RESEND_BUSY at release and the first
+records after every reset were as expected, because the top holds
+``bc_ready`` low until CTRL has been resent, long after the partitions have
+left reset. Only the assertion shows that fault, and the SEED_DATA case
+shows its effect on a write.
+
+The COMMAND.SNAPSHOT failures are a third fault at the same boundary, not
+listed in release 1.1. The write ended OKAY at four offsets, about four core
+cycles wide, but the counter copies that reached the hclk domain were those
+of the cleared counters. Under the interface (section 8.2) the copy after
+OKAY must be that of the counters before the reset. The first and last of
+them are below.
+
+.. code-block:: text
+
+   ERROR 128786.370 ns cycle 141679: COMMAND.SNAPSHOT, rst_n at 3.50 cycles: the CNT_BEATS snapshot reads 0 after OKAY, expected 203
+   ERROR 131974.370 ns cycle 145186: COMMAND.SNAPSHOT, rst_n at 6.50 cycles: the CNT_BEATS snapshot reads 0 after OKAY, expected 203
+   COMMAND.SNAPSHOT, rst_n at 7.50 cycles: OKAY
+
+3. Not run
+==========
+
+The new cases were not run in the four-state simulator, on netlists or
+under the sign-off command. They are not in the design's bench list, which
+holds twelve runs, the most that the sign-off bench takes. The assertion
+compares the partitions' nets with the top's and counts its edges, but is
+not run on the other cases. A COMMAND.FLUSH met by a core reset is not
+swept, because the reset clears the boundaries and the FLUSH_DONE flag that
+a flush acts on, so its effect cannot be read back. For the same reason the
+effect of an IRQ_STATUS clear met by a core reset is not checked, only its
+response.
