@@ -436,8 +436,11 @@ uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
 
 ``rst_n`` is asserted asynchronously and released through a reset
 synchronizer (two flops, ``test_mode`` bypass). The core reset then runs
-through a two-stage registered pipeline into each partition's ``rst_n``,
-which adds a stage of its own. ``hresetn`` is the synchronous reset of the
+through three registered stages in the top, in one pipeline for each
+partition's ``rst_n`` and one for the top's own logic, so that lane, verify
+and the top enter and leave reset in the same core cycle. The partitions
+take ``rst_n`` straight to their registers, because synthesis maps a reset
+only from a port (run record pd18). ``hresetn`` is the synchronous reset of the
 hclk domain, because AHB-Lite releases it on an hclk edge and a slave
 cannot hold off an address phase. The core domain sees a synchronized copy
 of ``hresetn``, which returns the core side of both handshakes to idle.
@@ -470,6 +473,17 @@ has arrived.
 An access that needs the core domain while ``clk`` is in reset ends with an
 AHB ERROR response and has no effect. Reads of configuration copies, ID and
 the counter snapshots do not need the core domain.
+
+The core takes a write only while the first stage of the top's reset
+pipeline is high, so that no reset reaches the partitions within the two
+core cycles that a seed write needs to reach the lanes' memories. A write
+that the core has taken keeps its acknowledge until the fabric drops the
+request, and the start of a core reset reaches the hclk domain through one
+flop more than the acknowledge does. The fabric therefore sees the
+acknowledge no later than the reset, answers OKAY, and the write has its
+full effect. A write that the core did not take ends with ERROR and has no
+effect. The release of the core reset reaches the hclk domain through the
+two-flop synchronizer alone.
 
 7. Registers
 ============

@@ -11,6 +11,7 @@ module asf_top_reset (
     output wire [3:0] lane_rst_n,
     output wire       verify_rst_n,
     output wire       core_rst_n,
+    output wire       core_write_ok,
     output wire       core_hresetn,
     output wire       core_in_reset
 );
@@ -18,14 +19,17 @@ module asf_top_reset (
     wire       rst_sync_n;
     reg  [3:0] lane_stage1;
     reg  [3:0] lane_stage2;
+    reg  [3:0] lane_stage3;
     reg        verify_stage1;
     reg        verify_stage2;
+    reg        verify_stage3;
     reg        top_stage1;
     reg        top_stage2;
     reg        top_stage3;
     reg        fabric_rst_n;
     wire       hresetn_sync;
     wire       core_rst_sync_n;
+    reg        core_rst_fabric_n;
 
     // core reset synchronizer
     asf_reset_sync u_rst_sync (
@@ -35,25 +39,33 @@ module asf_top_reset (
         .rst_out_n (rst_sync_n)
     );
 
-    // partition pipelines
+    // Partition pipelines, three stages like the top's own, so that lane,
+    // verify and the top enter and leave reset in the same core cycle. The
+    // last stage stays here, because synthesis maps a reset only from a
+    // port, and a stage inside the lane made its reset plain data.
     always @(posedge clk) begin
         lane_stage1   <= {4{rst_sync_n}};
         lane_stage2   <= lane_stage1;
+        lane_stage3   <= lane_stage2;
         verify_stage1 <= rst_sync_n;
         verify_stage2 <= verify_stage1;
+        verify_stage3 <= verify_stage2;
     end
 
-    // The top's own logic gets a third stage, so that it leaves reset in
-    // the same cycle as the partitions, which register rst_n once more.
     always @(posedge clk) begin
         top_stage1 <= rst_sync_n;
         top_stage2 <= top_stage1;
         top_stage3 <= top_stage2;
     end
 
-    assign lane_rst_n   = lane_stage2 | {4{test_mode}};
-    assign verify_rst_n = verify_stage2 | test_mode;
+    assign lane_rst_n   = lane_stage3 | {4{test_mode}};
+    assign verify_rst_n = verify_stage3 | test_mode;
     assign core_rst_n   = top_stage3 | test_mode;
+
+    // A seed write takes two core cycles to reach a lane's memories, and
+    // its registers are reset. The core therefore takes a write only while
+    // the first stage shows no reset, which the lanes see two cycles later.
+    assign core_write_ok = top_stage1 | test_mode;
 
     // fabric reset seen by the core
     // The pin arrives late in the hclk cycle, so the crossing starts from an
@@ -76,6 +88,13 @@ module asf_top_reset (
         .sync_out (core_rst_sync_n)
     );
 
-    assign core_in_reset = ~core_rst_sync_n;
+    // A write's acknowledge can rise two core cycles before the reset, less
+    // than an hclk cycle. Its synchronizer may resolve one hclk cycle late,
+    // so the reset's start takes one more flop and is never seen before
+    // that acknowledge. The release is seen as before.
+    always @(posedge hclk)
+        core_rst_fabric_n <= core_rst_sync_n;
+
+    assign core_in_reset = ~core_rst_sync_n & ~core_rst_fabric_n;
 
 endmodule
