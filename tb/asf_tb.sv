@@ -1971,10 +1971,11 @@ module asf_tb;
 
 `ifdef ASF_RESET_NETS
 `ifndef ASF_PARTITION_RESET
-`define ASF_PARTITION_RESET local_rst_n
+`define ASF_PARTITION_RESET rst_n
 `endif
     // The partitions' reset nets are reached by name, so this stays out of
-    // the sign-off bench, which runs on netlists too.
+    // the sign-off bench, which runs on netlists too. A partition that
+    // registers its reset once more names that register here.
     logic reset_nets_armed = 1'b0;
     int   reset_net_faults = 0;
     wire [4:0] partition_reset = {dut.u_verify.`ASF_PARTITION_RESET,
@@ -2009,15 +2010,16 @@ module asf_tb;
 `endif
 
     // rst_n falls at a phase that moves across the clk cycle. The reset nets
-    // of the partitions and the top fall at the third rising edge (two
-    // pipeline stages and the partitions' own), the synchronous resets act
-    // at the fourth, so bc_ready is low from there on, and STATUS.CORE_READY
-    // falls two hclk edges after the third.
+    // of the partitions and the top fall at the third rising edge, the
+    // synchronous resets act at the fourth, so bc_ready is low from there
+    // on. The start of the reset takes one hclk flop more than a write's
+    // acknowledge, so STATUS.CORE_READY falls three hclk edges after the
+    // third clk edge.
     task automatic reset_cycle_sweep();
         realtime fall_time;
         real     fall_phase;
         realtime clk_edges [7];
-        realtime hclk_edges [2];
+        realtime hclk_edges [3];
         realtime expected;
         realtime seen;
         logic [6:1] ready_after;
@@ -2056,7 +2058,7 @@ module asf_tb;
                     @(posedge clk);
                     @(posedge clk);
                     @(posedge clk);
-                    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+                    for (int edge_index = 0; edge_index < 3; edge_index++) begin
                         @(posedge hclk);
                         hclk_edges[edge_index] = $realtime;
                     end
@@ -2095,7 +2097,7 @@ module asf_tb;
                 fail($sformatf("reset entry %0d: bc_ready after clk edges 1 to 6 is %b, low from edge 4 expected",
                                trial, {ready_after[1], ready_after[2], ready_after[3],
                                        ready_after[4], ready_after[5], ready_after[6]}));
-            expected = hclk_edges[1] + HCLK_HALF_NS;
+            expected = hclk_edges[2] + HCLK_HALF_NS;
             if (hclk_edges[0] - clk_edges[3] < 0.05
                     || clk_edges[3] - (hclk_edges[0] - 2.0 * HCLK_HALF_NS) < 0.05)
                 skipped++;
