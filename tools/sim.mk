@@ -18,7 +18,7 @@ POPPY_SEED     ?= 1
 # The reset-net assertion reaches into the partitions by name, so it is only
 # compiled here, never in the sign-off bench, which also runs on netlists.
 # BENCH_PARTITION_RESET names the partitions' reset net where it is not
-# local_rst_n (rst_n for release 1.1).
+# their rst_n port.
 BENCH_PARTITION_RESET ?=
 BENCH_DEFINES  := +define+ASF_RESET_NETS \
                   $(if $(BENCH_PARTITION_RESET),+define+ASF_PARTITION_RESET=$(BENCH_PARTITION_RESET))
