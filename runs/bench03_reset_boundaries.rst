@@ -11,8 +11,9 @@ the RTL. The lane and verify partitions enter and leave reset one core
 cycle before the top's own logic, and a SEED_DATA write acknowledged in the
 top's last cycle before a core reset can end OKAY without being written.
 Four bench cases were written from the specification (sections 6.2 and
-6.3) and the interface (sections 5, 7, 8.2 and 8.3) to show them, and were
-run on the RTL of release 1.1 before any fix.
+6.3) and the interface (sections 5, 7, 8.2 and 8.3) to show them. They were
+run on the RTL of release 1.1 before any fix, and again on the fixed RTL of
+run record pd18 (run pd18c).
 
 1. Cases
 ========
@@ -74,19 +75,26 @@ partitions' reset nets with the top's ``core_rst_n`` in every clk cycle, and
 the bench counts the rising edges from each ``rst_n`` edge to the change of
 ``core_rst_n``, which must be 3 at entry and 5 at release (the two
 synchronizer flops at release, the two pipeline stages and the partitions'
-own stage). The assertion names nets inside the design, so it is compiled
-only with the define ``ASF_RESET_NETS``, which the simulator make include
-sets and the sign-off bench, which also runs on netlists, does not. The
-partitions' net is the macro ``ASF_PARTITION_RESET``, ``local_rst_n`` by
-default and ``rst_n`` for the RTL of release 1.1
-(``make bench BENCH_PARTITION_RESET=rst_n``).
+own stage, which the fix moved into the top). ``bc_ready`` must be low from
+the fourth edge on, where the synchronous resets act, and STATUS.CORE_READY
+must read 0 three hclk edges after the third, because the start of a core
+reset reaches the hclk domain through one flop more than an acknowledge
+(specification, section 6.3, as revised with the fix). The assertion names
+nets inside the design, so it is compiled only with the define
+``ASF_RESET_NETS``, which the simulator make include sets and the sign-off
+bench, which also runs on netlists, does not. The partitions' net is the
+macro ``ASF_PARTITION_RESET``, which is their ``rst_n`` port unless
+``make bench BENCH_PARTITION_RESET=NAME`` names another (a register inside
+the partition, had the stage been placed there).
 
 2. Results on release 1.1
 =========================
 
 The RTL under ``rtl/`` was that of tag v1.1, unchanged, with the bench and
 cases of commit 5f4e1d3, in Verilator. All thirteen earlier runs passed.
-The new runs gave the results below.
+The new runs gave the results below. At that commit the reset_cycle case
+expected STATUS.CORE_READY to fall two hclk edges after the top's reset,
+which release 1.1 met.
 
 ==================  =======  ==================================================================
 Case                Verdict  Failures
@@ -147,14 +155,59 @@ them are below.
    ERROR 131974.370 ns cycle 145186: COMMAND.SNAPSHOT, rst_n at 6.50 cycles: the CNT_BEATS snapshot reads 0 after OKAY, expected 203
    COMMAND.SNAPSHOT, rst_n at 7.50 cycles: OKAY
 
-3. Not run
+3. Results on the fixed RTL
+===========================
+
+The fix (run record pd18, run pd18c) gives lane and verify three reset
+stages in the top, like the top's own logic, lets the core take a write
+only while the first stage of the top's pipeline is high, keeps a taken
+write's acknowledge until the request falls, and passes the start of a
+core reset to the hclk domain through one more flop. The branch was merged
+at commit 997d1f6, and the whole bench was run at commit 853d4ae. Release
+1.1's RTL was run again with the same bench and cases. The results are
+below.
+
+==================  ===================================  ============
+Case                Release 1.1                          Fixed RTL
+==================  ===================================  ============
+13 earlier cases    PASS                                 PASS
+reset_write_seed    FAIL, 4 of 120                       PASS
+reset_write_core    FAIL, 4 of 160 (COMMAND.SNAPSHOT)    PASS
+reset_write_fabric  PASS                                 PASS
+reset_cycle         FAIL, assertion in 48 cycles and     PASS
+                    CORE_READY one hclk edge early in
+                    11 of 12 entries (1 skipped)
+==================  ===================================  ============
+
+On the fixed RTL the swept writes ended as listed below. Every SEED_DATA
+write that ended OKAY had written the new entry in all four lanes and all
+four copies, and every one that ended in ERROR had left the old one.
+
+.. code-block:: text
+
+   SEED_DATA against rst_n: 120 trials from -3 to 16 cycles, 79 OKAY, 41 ERROR
+   COMMAND.SNAPSHOT against rst_n: 20 trials from -3 to 16 cycles, 13 OKAY, 7 ERROR
+   SEED_DATA against hresetn: 10 trials from 0 to 9 hclk cycles, 2 completed, 8 cut off, 8 wrote the entry
+   reset 0: rst_n fell 0.071 ns after a falling clk edge, bc_ready low after clk edge 4, CORE_READY low at 8.457 ns; bc_ready high 95 cycles after the release
+   partition and top reset nets differed in 0 clk cycles
+
+Each of the other six configuration writes ended OKAY in 13 trials and in
+ERROR in 7. Near the boundary the two outcomes alternate from one offset to
+the next (ERROR at 3.42 and 3.75 cycles, OKAY at 3.58 and 3.92 for
+SEED_DATA), because the phase between the clocks moves from trial to trial.
+The interface leaves the outcome free, and each was consistent.
+
+4. Not run
 ==========
 
 The new cases were not run in the four-state simulator, on netlists or
 under the sign-off command. They are not in the design's bench list, which
-holds twelve runs, the most that the sign-off bench takes. The assertion
-compares the partitions' nets with the top's and counts its edges, but is
-not run on the other cases. A COMMAND.FLUSH met by a core reset is not
+holds twelve runs, the most that the sign-off bench takes, so they count
+for neither coverage nor mutants. The reset-net assertion is armed only in
+the reset_cycle case. After a fabric reset the core copies of the adapter
+words are read only through their hclk copies, because the bench writes
+them again before the probe that reads the function, and the seed table
+is read at one bucket. A COMMAND.FLUSH met by a core reset is not
 swept, because the reset clears the boundaries and the FLUSH_DONE flag that
 a flush acts on, so its effect cannot be read back. For the same reason the
 effect of an IRQ_STATUS clear met by a core reset is not checked, only its
