@@ -75,6 +75,30 @@ top = "asf_tb"
 files = ["tb/asf_tb.sv"]
 plusargs = ["+test=merge_wrap"]
 
+# The design's bench holds its maximum of twelve runs, so the sweeps of core
+# writes against either reset, and of the reset's entry and release cycles,
+# stand apart too. Their assertion on the reset nets is left out here,
+# because it names nets inside the design.
+[[extra_bench]]
+top = "asf_tb"
+files = ["tb/asf_tb.sv"]
+plusargs = ["+test=reset_write_seed"]
+
+[[extra_bench]]
+top = "asf_tb"
+files = ["tb/asf_tb.sv"]
+plusargs = ["+test=reset_write_core"]
+
+[[extra_bench]]
+top = "asf_tb"
+files = ["tb/asf_tb.sv"]
+plusargs = ["+test=reset_write_fabric"]
+
+[[extra_bench]]
+top = "asf_tb"
+files = ["tb/asf_tb.sv"]
+plusargs = ["+test=reset_cycle"]
+
 # ----------------------------------------------------------------------------
 #  Structure
 # ----------------------------------------------------------------------------
