@@ -41,6 +41,10 @@ FLOORPLAN_INPUTS_asf_verify = flow/asf_top/outline.tcl $(BUILD)/asf_top/views/as
 FLOORPLAN_INPUTS_asf_top    = flow/asf_top/outline.tcl $(VIEWS)
 PLACE_INPUTS_asf_top        = flow/asf_top/regions.tcl
 
+# Spare cells are placed with global placement, from the shared script and a
+# level's own settings where it has them.
+$(foreach level,$(LEVELS),$(eval SPARE_INPUTS_$(level) = flow/spares.tcl $(wildcard flow/$(level)/spares.tcl)))
+
 # ----------------------------------------------------------------------------
 #  Content hashes
 # ----------------------------------------------------------------------------
@@ -110,7 +114,7 @@ $(BUILD)/$(1)/2_scan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON
 $(BUILD)/$(1)/3_power.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/power.tcl $(if $(filter asf_top,$(1)),flow/asf_top/grid.tcl,flow/partition_grid.tcl) $(BUILD)/$(1)/2_scan.odb)
 	$$(call run_layout,$(1),flow/power.tcl,3_power)
 
-$(BUILD)/$(1)/4_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(PLACE_INPUTS_$(1)) $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
+$(BUILD)/$(1)/4_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/place.tcl $(SPARE_INPUTS_$(1)) $(PLACE_INPUTS_$(1)) $(SDC_$(1)) $(BUILD)/$(1)/3_power.odb)
 	$$(call run_layout,$(1),flow/place.tcl,4_global)
 
 $(BUILD)/$(1)/5_placed.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/stitch.tcl $(SDC_$(1)) $(BUILD)/$(1)/4_global.odb)

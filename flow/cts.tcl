@@ -76,4 +76,5 @@ check_placement
 estimate_parasitics -placement
 
 report_stage 6_cts
+check_spares 6_cts
 write_db $build/6_cts.odb

@@ -162,6 +162,7 @@ if {$step eq "repair"} {
 
 # With nothing to repair, the database and its parasitics go on unchanged.
 if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
+    check_spares eco_$mode
     puts $changes "unchanged $mode"
     close $changes
     file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
@@ -291,6 +292,7 @@ if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
         error "the router left violations after the repair, see $drc_report"
     }
 
+    check_spares eco_$mode
     extract_parasitics -ext_model_file $rules
     write_spef $::env(ECO_OUTPUT_SPEF)
     write_db $::env(ECO_OUTPUT)

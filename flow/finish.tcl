@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+check_spares 9_final
 drt::check_drc -output_file $build/final_drc.rpt
 
 # The database and DEF are written ahead of extraction, which drops the

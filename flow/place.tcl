@@ -12,6 +12,11 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 
 # ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/spares.tcl
+
+# ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
 set regions_file $::env(FLOW_DIR)/$level/regions.tcl
@@ -31,4 +36,5 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+check_spares 4_global
 write_db $build/4_global.odb

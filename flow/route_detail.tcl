@@ -15,4 +15,5 @@ detailed_route -output_drc $build/route_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
     -droute_end_iter 64 -verbose 1
 
+check_spares 8_route_detail
 write_db $build/8_route_detail.odb

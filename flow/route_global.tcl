@@ -80,4 +80,5 @@ if {$antenna_nets > 0} {
 }
 
 report_stage 7_route_global
+check_spares 7_route_global
 write_db $build/7_route_global.odb

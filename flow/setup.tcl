@@ -123,6 +123,80 @@ if {$level eq "asf_top"} {
 }
 
 # ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+# Each stage from global placement on counts the spare cells against the
+# number placed and fails if one was lost, moved, resized, freed or tied to
+# another net. An output of a spare gate stays open, and a tie net feeds its
+# own group only.
+proc check_spares {stage} {
+    global build
+    set block [ord::get_db_block]
+    set recorded [odb::dbIntProperty_find $block spare_cells]
+    if {$recorded eq "NULL"} {
+        error "no spare cells recorded in the database"
+    }
+    set expected [$recorded getValue]
+    set found 0
+    set problems {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(spare_g\d{3})_(\w+)$} $name -> group kind]} continue
+        incr found
+        set place [odb::dbStringProperty_find $inst spare_place]
+        if {$place eq "NULL"} {
+            lappend problems "$name has no recorded place"
+            continue
+        }
+        lassign [$place getValue] master x y orient
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend problems "$name resized to [[$inst getMaster] getName]"
+        }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            lappend problems "$name moved"
+        }
+        if {[$inst getPlacementStatus] ne "LOCKED" || ![$inst isDoNotTouch]} {
+            lappend problems "$name freed"
+        }
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$term getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            set pin [[$term getMTerm] getName]
+            if {[$term isInputSignal] && $net_name ni [list ${group}_lo ${group}_hi]} {
+                lappend problems "$name/$pin is not on a tie net of its group"
+            } elseif {[$term isOutputSignal] && $kind in {tielo tiehi}} {
+                if {$net_name ne "${group}_[string range $kind 3 end]"} {
+                    lappend problems "$name/$pin does not drive ${group}_[string range $kind 3 end]"
+                }
+            } elseif {[$term isOutputSignal] && $net_name ne ""} {
+                lappend problems "$name/$pin drives $net_name"
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![regexp {^(spare_g\d{3})_(lo|hi)$} [$net getName] -> group]} continue
+        foreach term [$net getITerms] {
+            if {![string match ${group}_* [[$term getInst] getName]]} {
+                lappend problems "[$net getName] reaches [[$term getInst] getName]"
+            }
+        }
+    }
+    if {$found != $expected} {
+        lappend problems "[expr {$expected - $found}] of $expected spare cells missing"
+    }
+    set channel [open $build/spares_$stage.rpt w]
+    puts $channel [format "%-16s %6d of %6d spare cells, %d problems" $stage $found $expected [llength $problems]]
+    foreach problem $problems {
+        puts $channel "  $problem"
+    }
+    close $channel
+    if {[llength $problems]} {
+        error "spare cells changed in $stage: [lindex $problems 0], see $build/spares_$stage.rpt"
+    }
+}
+
+# ----------------------------------------------------------------------------
 #  Stage report
 # ----------------------------------------------------------------------------
 proc report_stage {name} {

@@ -108,8 +108,11 @@ proc gated_serpentine {insts band} {
 # ----------------------------------------------------------------------------
 # Each chain is a list of port index and flops; the top keeps its clk and
 # hclk flops apart.
+# Spare flops are plain flops off every chain; the name test keeps any scan
+# flop among them off too.
 set scan_flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lappend scan_flops $inst
     }
@@ -196,6 +199,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+check_spares 5_placed
 write_db $build/5_placed.odb
 write_def $build/placed.def
 write_verilog $build/placed.v
