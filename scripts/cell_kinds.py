@@ -33,7 +33,8 @@ SLEW = "Slew and length repair"
 HOLD = "Hold repair"
 PORTS = "Port buffers"
 CLOCK = "Clock tree"
-KINDS = [SYNTHESIZED, SETUP, SLEW, HOLD, PORTS, CLOCK]
+SPARE = "Spare cells"
+KINDS = [SYNTHESIZED, SETUP, SLEW, HOLD, PORTS, CLOCK, SPARE]
 
 # Names that the layout steps give to the cells they insert. A name that is
 # in the synthesized netlist is taken as synthesized before these apply.
@@ -44,6 +45,7 @@ PREFIXES = [
     (re.compile(r"^(input|output)\d+$"), PORTS),
     (re.compile(r"^clkbuf_\w+$"), CLOCK),
     (re.compile(r"^clkload\d+$"), CLOCK),
+    (re.compile(r"^spare_g\d{3}_[a-z0-9]+(_\d+)?$"), SPARE),
 ]
 
 MEMORY_INPUTS = "Into memory inputs"
@@ -557,7 +559,9 @@ def main():
         rows.append([kind] + [number(counts[name]) for name in levels] + [number(slice_sum(counts))])
     placed = {name: results[name]["placed"] for name in levels}
     synthesized = {name: results[name]["synthesized"] for name in levels}
+    without = {name: placed[name] - results[name]["kinds"][SPARE] for name in levels}
     rows.append(["Placed"] + [number(placed[name]) for name in levels] + [number(slice_sum(placed))])
+    rows.append(["Placed without spare cells"] + [number(without[name]) for name in levels] + [number(slice_sum(without))])
     rows.append(["Synthesized"] + [number(synthesized[name]) for name in levels] + [number(slice_sum(synthesized))])
     print(table("Table 1  Placed cells by kind", rows, header))
     print()
@@ -589,10 +593,13 @@ def main():
     print()
 
     print(f"FIGURE placed_slice {slice_sum(placed)}")
+    print(f"FIGURE placed_slice_without_spares {slice_sum(without)}")
+    print(f"FIGURE spare_slice {slice_sum(placed) - slice_sum(without)}")
     print(f"FIGURE synthesized_slice {slice_sum(synthesized)}")
     print(f"FIGURE hold_slice {slice_sum(totals)}")
     for name in levels:
         print(f"FIGURE placed_{name} {placed[name]}")
+        print(f"FIGURE spare_{name} {placed[name] - without[name]}")
     print(f"cell_kinds: PASS {slice_sum(placed)} placed cells in the slice, every prefix known, "
           f"{slice_sum(totals)} hold buffers traced")
 
