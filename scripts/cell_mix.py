@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_g\d{3}_\w+$")
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
@@ -164,15 +165,39 @@ def utilization(arguments):
             cell_area += width * height
         else:
             macro_area += width * height
+    if any(SPARE.match(name) for name, _, _ in components):
+        fail("utilization", f"{arguments.def_file} holds spare cells; the bar is on the floorplan without them")
     value = 100.0 * (cell_area + macro_area) / core_area
     print(f"core              {core[2] - core[0]:9.3f} x {core[3] - core[1]:.3f} um")
     print(f"cell area         {cell_area:9.1f} um2")
     print(f"macro area        {macro_area:9.1f} um2")
     print(f"FIGURE utilization_pct {value:.2f}")
+
+    # Spare cells come after the floorplan, so they are taken from a later
+    # DEF of the level and reported beside the figure that the bar judges.
+    if arguments.spares:
+        try:
+            spare_die, spare_components, _ = read_def(arguments.spares)
+        except ValueError as error:
+            fail("utilization", str(error))
+        if spare_die != die:
+            fail("utilization", f"{arguments.spares} has another die than {arguments.def_file}")
+        spares = [master for name, master, _ in spare_components if SPARE.match(name)]
+        if not spares:
+            fail("utilization", f"no spare cells in {arguments.spares}")
+        missing = sorted({master for master in spares if master not in sizes})
+        if missing:
+            fail("utilization", f"no LEF size for {' '.join(missing[:8])}")
+        spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
+        with_spares = 100.0 * (cell_area + spare_area + macro_area) / core_area
+        print(f"spare cells       {len(spares):9d}")
+        print(f"spare cell area   {spare_area:9.1f} um2")
+        print(f"FIGURE utilization_spares_pct {with_spares:.2f}")
+        print(f"utilization       {value:.2f}% without spare cells, {with_spares:.2f}% with them")
     low = arguments.target - arguments.tolerance
     high = arguments.target + arguments.tolerance
     verdict = "PASS" if low <= value <= high else "FAIL"
-    print(f"cell_mix utilization: {verdict} {value:.2f}% (limit {low:g} to {high:g}%)")
+    print(f"cell_mix utilization: {verdict} {value:.2f}% without spare cells (limit {low:g} to {high:g}%)")
     return verdict == "PASS"
 
 
@@ -250,6 +275,7 @@ def main():
     fill.add_argument("--lef", action="append", default=[])
     fill.add_argument("--target", type=float, default=52.0)
     fill.add_argument("--tolerance", type=float, default=1.0)
+    fill.add_argument("--spares", help="later DEF of the level, whose spare cells are added to a second figure")
     gaps = checks.add_parser("channels")
     gaps.add_argument("--def", dest="def_file", required=True)
     gaps.add_argument("--lef", action="append", default=[])
