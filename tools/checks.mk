@@ -15,6 +15,8 @@ TOP_SPEF       ?= $(BUILD)/asf_top/final.spef
 LANE_DEF       ?= $(BUILD)/asf_lane/floorplan.def
 VERIFY_DEF     ?= $(BUILD)/asf_verify/floorplan.def
 TOP_DEF        ?= $(BUILD)/asf_top/final.def
+LANE_FINAL_DEF   ?= $(BUILD)/asf_lane/final.def
+VERIFY_FINAL_DEF ?= $(BUILD)/asf_verify/final.def
 SLICE_NETLISTS  = --netlist $(LANE_NETLIST) --netlist $(VERIFY_NETLIST) --netlist $(TOP_NETLIST)
 
 FLAT_ENV = FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_VERIFY_NETLIST=$(VERIFY_NETLIST) \
@@ -32,10 +34,12 @@ check-rebudget:
 check-clock-insertion:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/clock_insertion $(CHECK_TOOL) -no_init -exit scripts/clock_insertion.tcl
 
+# Utilization is judged on the floorplan, before the spare cells, and given
+# with them from the routed DEF beside it.
 check-cell-mix: $(LANE_DEF) $(VERIFY_DEF)
 	python3 scripts/cell_mix.py slvt --top asf_top $(SLICE_NETLISTS)
-	python3 scripts/cell_mix.py utilization --def $(LANE_DEF)
-	python3 scripts/cell_mix.py utilization --def $(VERIFY_DEF)
+	python3 scripts/cell_mix.py utilization --def $(LANE_DEF) --spares $(LANE_FINAL_DEF)
+	python3 scripts/cell_mix.py utilization --def $(VERIFY_DEF) --spares $(VERIFY_FINAL_DEF)
 	python3 scripts/cell_mix.py channels --def $(TOP_DEF) --lef $(BUILD)/asf_top/views/asf_lane.lef \
 	    --lef $(BUILD)/asf_top/views/asf_verify.lef
 
