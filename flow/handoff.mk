@@ -8,8 +8,10 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 STA            ?= sta
 
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _spares.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
@@ -29,6 +31,10 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
 $(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_spares.tsv: flow/handoff_spares.py $(BUILD)/$(1)/final.def
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/handoff_spares.py --def $(BUILD)/$(1)/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) --out $$@
 
 $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc $(if $(filter asf_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: \
 	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef $(if $(filter asf_top,$(1)),$(VIEWS))
@@ -74,7 +80,7 @@ HANDOFF_SESSIONS = slow-func typical-func fast-func slow-shift
 # $(1) level
 define handoff_check_rules
 $(HANDOFF_CHECK)/$(1).ok: $(call handoff_files,$(1)) $(if $(filter asf_top,$(1)),$(foreach block,$(PARTITIONS),$(call handoff_files,$(block)))) \
-	    flow/handoff_check.tcl flow/handoff_layout.tcl flow/handoff_gds.py
+	    flow/handoff_check.tcl flow/handoff_layout.tcl flow/handoff_gds.py flow/handoff_spares.py
 	@mkdir -p $(HANDOFF_CHECK)
 	@rm -f $$@
 	@for session in $(HANDOFF_SESSIONS); do \
@@ -91,6 +97,9 @@ $(HANDOFF_CHECK)/$(1).ok: $(call handoff_files,$(1)) $(if $(filter asf_top,$(1))
 	@$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds $(1) $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def \
 	    > $(HANDOFF_CHECK)/$(1)_gds.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_gds.log; exit 1; }
 	@tail -1 $(HANDOFF_CHECK)/$(1)_gds.log
+	@$(PYTHON_EXE) flow/handoff_spares.py --def $(BUILD)/$(1)/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) \
+	    --check $(HANDOFF)/$(1)/$(1)_spares.tsv > $(HANDOFF_CHECK)/$(1)_spares.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_spares.log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/$(1)_spares.log
 	@touch $$@
 endef
 

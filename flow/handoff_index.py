@@ -35,6 +35,9 @@ Views of each level
   LEVEL.spef         extracted parasitics
   LEVEL_func.sdc     constraints in functional mode
   LEVEL_shift.sdc    constraints in scan shift mode
+  LEVEL_spares.tsv   spare cells: instance, kind, master, lower-left
+                     corner, orientation, the tie nets on its inputs and
+                     its open outputs
 
 compare.rpt compares the slice's SS model with the slice's own timing at
 its base-call and record ports.
@@ -66,6 +69,21 @@ models are therefore estimates. The model writer leaves out path exceptions
 with -through or -to, so paths that the constraints bound by set_max_delay
 (the clk and hclk crossings and rst_n) are timed in the model as ordinary
 paths, which can only make the model tighter.
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells for metal-only changes, placed on
+a grid before global placement and locked there, so that each point of the
+level's standard-cell area lies within 25 um of a group. Groups are
+numbered row-major from the lower left. A group's cells are named
+spare_gNNN_KIND, with _0, _1 where it holds several of a kind, its tie
+cells spare_gNNN_tielo and spare_gNNN_tiehi (the slice's groups have the
+first alone), and their nets spare_gNNN_lo and spare_gNNN_hi. Every input
+is on a tie net and every output is open. The flops are plain DFFHQN flops
+off the scan chains, and the clock pins of the flops and clock gates are
+tied low, so none is a clock sink. A clock gate that an ECO takes into use
+needs its SE pin on scan_en, as every other clock gate has.
 
 Parasitics
 ----------
