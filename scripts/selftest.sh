@@ -141,6 +141,23 @@ sed -i 's/^  DFF.*/&\n  BUFx2_ASAP7_75t_R spare1 (.A(n2));/' $work/kinds_prefix/
 cp -r $work/kinds $work/kinds_cut
 head -c 230 $work/kinds/asf_lane/final.v > $work/kinds_cut/asf_lane/final.v
 
+# An empty 28 um square of rows for the spare cells
+python3 - $work/small.def <<'PYTHON'
+import sys
+rows = [f"ROW ROW_{index} asap7sc7p5t 1080 {1080 + 270 * index} {'FS' if index % 2 else 'N'} DO 520 BY 1 STEP 54 0 ;"
+        for index in range(104)]
+with open(sys.argv[1], "w") as handle:
+    handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN asf_lane ;\n"
+                 "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 30240 30240 ) ;\n"
+                 + "\n".join(rows) + "\nCOMPONENTS 0 ;\nEND COMPONENTS\nEND DESIGN\n")
+PYTHON
+mkdir -p $work/spares
+
+spares_env() {
+    echo LEVEL=asf_lane BUILD_DIR=$work/spares FLOW_DIR=flow PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7} \
+        THREADS=1 SDC_FILE=constraints/asf_lane.sdc MACROS= BLOCKS= SPARES_DEF=$work/small.def SPARES_FAULT=$1
+}
+
 flat_env() {
     local folder=$1
     echo FLAT_LANE_NETLIST=$folder/asf_lane.v FLAT_VERIFY_NETLIST=$folder/asf_verify.v \
@@ -191,6 +208,22 @@ expect_fail xprop_unknown "hresp" \
     python3 scripts/xprop.py --top asf_top $(netlists $work/unknown) --build $work/xprop_unknown
 expect_fail xprop_no_simulator "cannot start" \
     python3 scripts/xprop.py --top asf_top $(netlists $work/unknown) --build $work/xprop_none --simulator missing_simulator
+
+expect_fail spares_moved "spare_g000_inv_0 moved" \
+    env $(spares_env moved) "$CHECK_TOOL" -no_init -exit scripts/spares_fault.tcl
+expect_fail spares_removed "1 of 20 spare cells missing" \
+    env $(spares_env removed) "$CHECK_TOOL" -no_init -exit scripts/spares_fault.tcl
+expect_fail spares_loaded "spare_g000_lo reaches other_load" \
+    env $(spares_env loaded) "$CHECK_TOOL" -no_init -exit scripts/spares_fault.tcl
+
+# The last run left the inserted group's DEF; one of its cells is renamed
+# into another group, off that group's tie nets.
+sed 's/spare_g000_inv_0 /spare_g001_inv_0 /' $work/spares/spares.def > $work/spares/renamed.def
+expect_fail handoff_spares_tie "not a tie net of spare_g001" \
+    python3 flow/handoff_spares.py --def $work/spares/renamed.def --level asf_lane \
+    --lef ${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lef/asap7sc7p5t_28_R_1x_220121a.lef --out $work/spares/renamed.tsv
+expect_fail cell_mix_no_spares "no spare cells in" \
+    python3 scripts/cell_mix.py utilization --def $work/crowded.def --spares $work/crowded.def
 
 echo "selftest: $passes passed, $failures failed"
 if [ $failures -eq 0 ]; then
