@@ -70,6 +70,11 @@ proc mean_arrival {check level} {
         if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
             continue
         }
+        # A spare flop's clock pin is tied and carries no clock, and its
+        # infinite arrivals would turn the mean into NaN.
+        if {![llength [get_property $pin clocks]]} {
+            continue
+        }
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {![string is double -strict $late] || ![string is double -strict $early]} {
