@@ -47,7 +47,8 @@ clock_insertion.tcl        the two ends of each candidate bus                   
 port_insertion.tcl         mean insertion at the slice's port registers, SS       the same registers at SS
                            and FF                                                 and FF
 cell_mix.py slvt           SLVT cells (``_SL``) among standard cells              25%
-cell_mix.py utilization    cell and macro area over the core of a partition       52%, within one point
+cell_mix.py utilization    cell and macro area over the core of a partition,      52%, within one point, without
+                           without and with the spare cells                       the spare cells
 cell_mix.py channels       gap between facing partition outlines at the top       12 um
 scan_shift.py              every chain carries a random pattern from its          no broken chain, every scan
                            ``scan_in`` to one ``scan_out``                        flop on a chain
@@ -130,7 +131,10 @@ fillers, decaps and macros. Utilization is read from a partition's DEF as the
 area of standard cells and macros over the core, taken as the bounding box of
 the rows and macros, because rows are cut around macros. The specification
 gives a starting value, so the DEF must be the placed partition before timing
-repair. Channels are the gaps between two partition outlines that face each
+repair. The spare cells are placed after that DEF is written, so the check
+reads them from the partition's routed DEF (``--spares``) and prints a second
+figure with their area added. The limit applies to the figure without them,
+and a first DEF that already holds spare cells is a ``FAIL``. Channels are the gaps between two partition outlines that face each
 other with no third outline between them, sized from the partitions' LEF
 views.
 
@@ -190,9 +194,18 @@ scan_shift_broken          one scan input tied low in the lane         matches n
 scan_shift_missing         netlist missing                             cannot read
 xprop_unknown              ``hresp`` from a flop with no reset         hresp
 xprop_no_simulator         simulator command not found                 cannot start
+spares_moved               one spare cell moved by a site              spare_g000_inv_0 moved
+spares_removed             one spare cell removed                      1 of 20 spare cells missing
+spares_loaded              a cell outside the group on its low tie     spare_g000_lo reaches other_load
+                           net
+handoff_spares_tie         a spare renamed into another group          not a tie net of spare_g001
+cell_mix_no_spares         ``--spares`` DEF without spare cells        no spare cells in
 =========================  ==========================================  ===============================
 
-In the last self-test run all 17 cases failed as expected. Separate runs
+The spare cases run ``flow/spares.tcl`` and the flow's stage check on an
+empty 28 um floorplan through ``scripts/spares_fault.tcl``, which places one
+group, checks it, writes its DEF for the hand-off case and then plants the
+fault. In the last self-test run all 24 cases failed as expected. Separate runs
 of the unchanged small slice passed the scan shift (14 chains, 65 flops) and
 the four-state check, so each failure above comes from its fault. The
 unchanged small slice misses hold, skew and the candidate ends by design,
