@@ -138,10 +138,13 @@ puts "FIGURE clocks [join $clocks ,]"
 # mode the case analysis cuts the functional paths, so the endpoints they
 # leave unconstrained are counted but pass.
 if {$mode eq "func"} {
-    with_output_to_variable setup_problems {check_setup -verbose}
+    with_output_to_variable setup_problems {
+        check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -loops \
+            -generated_clocks
+    }
 } else {
     with_output_to_variable setup_problems {
-        check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+        check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
     }
     with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
     if {[string trim $unconstrained] eq ""} {
@@ -151,6 +154,35 @@ if {$mode eq "func"} {
     }
     puts "FIGURE unconstrained_endpoints $count"
 }
+# The spare flops' clock pins are tied to their group's low net, so they
+# are the only unclocked register pins that pass.
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+set spare_clocks 0
+set listed 0
+set count 0
+foreach line [split $unclocked \n] {
+    if {[regexp {There are (\d+) unclocked register} $line -> count]} {
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    incr listed
+    if {[regexp {^(spare_g\d{3})_\w+/CLK$} $name -> group]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $net] == 1 && [get_name $net] eq "${group}_lo"} {
+            incr spare_clocks
+            continue
+        }
+    }
+    append setup_problems "\nunclocked register pin $name"
+}
+if {$listed != $count} {
+    fail "unreadable check_setup report: $unclocked"
+}
+puts "FIGURE spare_clock_pins $spare_clocks"
+
 set setup_problems [string trim $setup_problems]
 if {$setup_problems ne ""} {
     puts $setup_problems
