@@ -82,8 +82,10 @@ cells spare_gNNN_tielo and spare_gNNN_tiehi (the slice's groups have the
 first alone), and their nets spare_gNNN_lo and spare_gNNN_hi. Every input
 is on a tie net and every output is open. The flops are plain DFFHQN flops
 off the scan chains, and the clock pins of the flops and clock gates are
-tied low, so none is a clock sink. A clock gate that an ECO takes into use
-needs its SE pin on scan_en, as every other clock gate has.
+tied low, so none is a clock sink, and a timer's check_setup lists the
+flops' clock pins as unclocked. The hand-off check passes those pins and
+no other unclocked register. A clock gate that an ECO takes into use needs
+its SE pin on scan_en, as every other clock gate has.
 
 Parasitics
 ----------
