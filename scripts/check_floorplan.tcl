@@ -390,14 +390,26 @@ if {$level ne "asf_top"} {
 # Each own chain runs from its scan_in port through SI pins to the scan_out
 # port of the same index.
 set wanted_chains [dict get {asf_lane {0 1} asf_verify {0 1 2 3} asf_top {12 13}} $level]
+# Spare flops are plain flops off the chains, with the clock on their
+# group's low tie net.
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
+set loose_spares {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} { incr scan_flops }
-    if {[string match DFFHQN* $master]} { lappend plain_flops [$inst getName] }
+    if {![string match DFFHQN* $master]} continue
+    if {[regexp {^(spare_g\d{3})_} [$inst getName] -> group]} {
+        incr spare_flops
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || [$clock getName] ne "${group}_lo"} { lappend loose_spares [$inst getName] }
+    } else {
+        lappend plain_flops [$inst getName]
+    }
 }
 verdict [expr {$scan_flops > 0}] "$scan_flops scan flops"
+verdict [expr {![llength $loose_spares]}] "$spare_flops spare flops off the chains, clocks tied low [lrange $loose_spares 0 3]"
 set unexpected {}
 foreach name $plain_flops {
     set excluded 0
