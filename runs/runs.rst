@@ -77,9 +77,9 @@ pd17e   asf_top     GDS             42.3       0.0       9.5        1 (1)       
 pd17n   asf_lane    GDS             62.6       0.0       7.6        1 (0)         0      --          pd17_margin_recovery
 pd17n   asf_verify  GDS             61.3       0.0       10.8       3 (3)         0      --          pd17_margin_recovery
 pd17n   asf_top     GDS             72.0       0.0       10.5       1 (0)         0      --          pd17_margin_recovery
-pd18    asf_lane    GDS             68.9       0.0       8.3        5 (0)         0      7,903       pd18_spare_cells
-pd18    asf_verify  GDS             51.3       0.0       11.1       3 (3)         0      6,844       pd18_spare_cells
-pd18    asf_top     GDS             88.4       0.0       9.7        1 (1)         0      76,170      pd18_spare_cells
+pd19    asf_lane    GDS             68.9       0.0       8.3        5 (0)         0      7,903       pd19_spare_cells
+pd19    asf_verify  GDS             51.3       0.0       11.1       3 (3)         0      6,844       pd19_spare_cells
+pd19    asf_top     GDS             88.4       0.0       9.7        1 (1)         0      76,170      pd19_spare_cells
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 Layout run pd16 is the layout of release 1.0, and pd17n that of release

@@ -1,18 +1,18 @@
 .. ==========================================================================
-.. pd18_spare_cells.rst : Spare cells at every level
+.. pd19_spare_cells.rst : Spare cells at every level
 .. ==========================================================================
 
 ===============================
-pd18 Spare cells at every level
+pd19 Spare cells at every level
 ===============================
 
-Run pd18 places groups of spare cells in the lane, verify and the top for
+Run pd19 places groups of spare cells in the lane, verify and the top for
 metal-only changes after a base tape-out. The groups are inserted by
 ``flow/spares.tcl`` in the global placement stage, before the placer runs,
 and are locked there. Synthesis, the outline and the floorplan are those of
 release 1.1. The figures before are of the same commit's main line without
 spare cells, rebuilt at 4 threads in a build of its own, which placed
-130,991 cells as release 1.1 did. pd18 was built with ``make THREADS=4 gds``
+130,991 cells as release 1.1 did. pd19 was built with ``make THREADS=4 gds``
 from commit 3b90e1a, whose layout scripts the later commits of the run
 leave unchanged.
 
@@ -110,7 +110,7 @@ the routed slice, the cell count is ``make cell-kinds``, and the leakage
 is sign-off's power check at TT.
 
 =====================================  ================  ==================  ==================
-Item                                   Target            Main line           pd18
+Item                                   Target            Main line           pd19
 =====================================  ================  ==================  ==================
 Flat setup WNS, SS, func               at least 45 ps    55.6 ps             51.3 ps
 Flat hold WNS, FF                      at least 5.6 ps   10.5 ps             9.7 ps
@@ -133,7 +133,7 @@ in each lane, 280 in verify and 143 fewer at the top. Most are hold
 buffers, 91 more on the lane's window memory inputs, whose pins face the
 gap that three of the lane's groups share, and 296 more on verify's
 inputs. A trial with lane groups of five rows instead of three placed 83
-more lane cells than pd18, so the count moves by tens of cells a level
+more lane cells than pd19, so the count moves by tens of cells a level
 with the groups' shape alone. The target of 130,991 plus the reset fix's
 own cells is therefore missed by about 430 cells in this run.
 
@@ -159,6 +159,6 @@ sign-off passed after the fixes below.
   as unclocked. It now passes those pins alone.
 
 The bench, coverage, mutants, gate-level simulation and the whole
-sign-off with ``record`` were not run on pd18. The DRC deck ran on the
+sign-off with ``record`` were not run on pd19. The DRC deck ran on the
 windows that sign-off draws, which need not hold a spare group; the
 router's own check after fill found no violation at any level.
