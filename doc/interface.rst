@@ -247,8 +247,11 @@ the first cycle after the release.
 
 A core reset clears the lane FIFOs, the lanes' pipelines and tail states, the
 verify queue and engines, the merge table, the counters and the interrupt
-flags. Candidates, results and open boundaries in flight are lost and give no
-record. ``rec_valid`` is low during the reset. The seed table and the windows
+flags. The lanes, verify and the top's own logic enter and leave reset in the
+same core cycle, which comes within four core cycles after ``rst_n`` falls.
+Beats accepted at ``bc_`` before that cycle, candidates, results and open
+boundaries in flight are lost and give no record. ``rec_valid`` is low during
+the reset. The seed table and the windows
 keep their contents, so the seeds need not be loaded again.
 
 After the release, the CSR block sends every configuration word to the core
@@ -388,7 +391,11 @@ core reset during a core write                    The write ends with OKAY if th
                                                   and the old one after ERROR. A SEED_DATA write
                                                   has written its entry in all four lanes after
                                                   OKAY and has left the bucket unchanged after
-                                                  ERROR.
+                                                  ERROR. After OKAY a COMMAND.SNAPSHOT has copied
+                                                  the counters from before the reset, and a
+                                                  COMMAND.FLUSH or an IRQ_STATUS clear has acted
+                                                  before the reset cleared the merge table and
+                                                  the flags.
 fabric reset during a core write                  The write may or may not have reached the core.
                                                   The configuration returns to its defaults at the
                                                   resend either way, while a command, an
