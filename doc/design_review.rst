@@ -15,7 +15,8 @@ reset rules had been written. Findings R1 to R12 come from the first review
 and S1 to S4 from the second. Findings L1 to L8 were found later, while the
 RTL was written, by model checking, on the testbench and in the layout runs,
 and V1 and V2 by the workload bench run at the rated spacing after RTL
-freeze.
+freeze. V3 and V4 were found by reading the RTL after release 1.1, and V5
+by the reset boundary cases written to show them.
 Each is listed below with its failing case, its severity, its fix and the
 run that must show the fix. Section numbers refer to the Viridian-ASF
 adapter finder specification. The runs made so far that bear on the
@@ -277,6 +278,35 @@ other runs in the last column.
        which hold the 37 boundaries open at the rated spacing. A table of
        48 entries crowded the top's routing and missed setup.
      - bench02 Queue priority and merge table size
+   * - V3
+     - Lane and verify took the second stage of the top's core reset
+       pipeline and added none of their own, so they entered and left reset
+       one core cycle before the top's own logic (release 1.1).
+     - minor
+     - Closed. The top drives each partition's ``rst_n`` from a third stage,
+       as it does its own logic (section 6.2). A stage inside the
+       partitions cost the lane 934 synthesized cells.
+     - pd18 Third reset stage of the partitions, bench03 Core writes and
+       resets at the boundary
+   * - V4
+     - A SEED_DATA write acknowledged just before a core reset ended with
+       OKAY while the lanes' write register, already in reset, dropped it
+       (4 of 120 trials on release 1.1's RTL).
+     - serious
+     - Closed. The core takes a write only while the first reset stage is
+       high, keeps the acknowledge until the request falls, and the fabric
+       sees the start of a core reset one hclk flop after the acknowledge
+       (sections 6.2 and 6.3).
+     - bench03 Core writes and resets at the boundary
+   * - V5
+     - A COMMAND.SNAPSHOT acknowledged just before a core reset ended with
+       OKAY but the counter copies read 0, because the core took the
+       pending request again during the reset, with its acknowledge held
+       low, and copied the cleared counters (4 of 160 trials on release
+       1.1's RTL).
+     - serious
+     - Closed by the fix of V4: no write is taken during a core reset.
+     - bench03 Core writes and resets at the boundary
 
 2. Runs made
 ============
@@ -347,3 +377,15 @@ their result and where the figures are recorded.
        slack 55.6 ps (pd17 Margin and area recovery for release 1.1,
        sections 1 to 3)
      - L8
+   * - layout runs pd18a to pd18c
+     - lane and verify in reset with the top; the lane's and verify's final
+       DEFs those of release 1.1, 62 more placed cells at the top (pd18
+       Third reset stage of the partitions, section 3)
+     - V3
+   * - bench03, reset boundary cases
+     - on release 1.1's RTL SEED_DATA and COMMAND.SNAPSHOT ended OKAY
+       without their effect in 4 trials each and the partitions' reset nets
+       differed from the top's at every entry and release; on the fixed RTL
+       all four cases passed (bench03 Core writes and resets at the
+       boundary, sections 2 and 3)
+     - V3, V4, V5
