@@ -285,3 +285,39 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
 after placement, and the lengths above are those of layout run pd17n, which
 the scan shift check shifted through in full (46,760 flops) in the build of
 run so10.
+
+9. Spare cells and metal-only changes
+=====================================
+
+Every level holds locked groups of spare cells (specification, section 13),
+so that a fix found after the base layers are taped out can be made in metal
+alone. The hand-off lists them per level in ``LEVEL_spares.tsv``: instance,
+cell, location and orientation, and the tie nets of its inputs. A spare is
+free while its outputs are open and its inputs lie on its group's tie nets.
+Spare flops have only a QN output, and their clock pins are tied low. A
+spare clock gate taken into use needs its SE pin on ``scan_en``. The top's
+groups have a low tie cell only, so an ECO that needs a high takes an
+inverter of the group.
+
+A change in a lane lands in all four lane instances, which share one
+partition database, and needs no change at the top unless a port changes.
+The project's own procedure is ``make eco-drill`` (run record eco01), which
+does the following for each changed level:
+
+1. The change is described in gate terms beside its RTL patch
+   (``tests/eco/LEVEL.toml``): the nets that are cut and the gates, by kind,
+   that join them. ``scripts/eco_map.py`` gives each gate the nearest free
+   spare of its kind and writes the ECO netlist and the connection edits.
+2. On the routed database, the edits reconnect the spare pins, the wires of
+   each touched net alone are destroyed, and an incremental global route and
+   the detailed router route them again. No instance is added, moved,
+   resized or flipped.
+3. The GDS is streamed as in the flow. The instances are compared with the
+   base from the DEFs, and the base layers with a KLayout XOR of the GDS.
+   The ECO netlist is proved equivalent to the patched RTL, and the drilled
+   layout is judged by the sign-off command's timing, DRC and LVS.
+
+A lane change also gives new partition views for the top, whose abstract
+equals the base's because the pins and obstructions do not change. The
+drilled layouts of the drill are not released; the released layout is the
+base.

@@ -735,3 +735,37 @@ k, ``scan_in[11:8]`` to verify, ``scan_in[12]`` to the top's clk flops and
 ``scan_in[13]`` to its hclk flops, with ``scan_out`` alike. The clock gates'
 test enable is ``scan_en``. ``test_mode`` bypasses the reset synchronizer and
 holds the reset pipelines released.
+
+13. Spare cells
+===============
+
+Every level holds groups of spare cells for metal-only changes after a base
+tape-out. The groups are placed on a grid before global placement and are
+locked, so that every point of a level's standard-cell area (its rows less
+the macros and partitions with their halos) lies within 25 um of a group.
+Inputs are tied to the group's tie cells and outputs are left open. The
+spare flops are plain flops outside the scan chains, and every spare clock
+pin is tied low, so no spare is a clock sink. Every spare cell has the
+regular threshold, as most of each level's logic has. The kit has no
+two-input multiplexer, and an AO22 with an inverter of its group on the
+select serves as one. The groups are listed below (run record pd19).
+
+==========  ======  =====  ===========  ===============================================
+Level       Groups  Cells  Pitch (um)   Cells of a group
+==========  ======  =====  ===========  ===============================================
+asf_lane    15      300    29.0 x 29.3  3 INVx2, 2 BUFx4, 2 each of NAND2x1, NOR2x1,
+                                        AOI21x1 and OAI21x1, AO22x1, XOR2x2,
+                                        2 DFFHQNx1, ICGx1, TIELOx1, TIEHIx1
+asf_verify  12      300    32.1 x 31.6  the lane's, with a third NAND2x1, NOR2x1 and
+                                        DFFHQNx1, and a second AO22x1 and XOR2x2
+asf_top     48      386    40.5 x 36.9  INVx2, BUFx4, NAND2x1, NOR2x1, TIELOx1, and
+                                        AOI21x1, AO22x1 and DFFHQNx1 (even groups)
+                                        or OAI21x1, XOR2x2 and ICGx1 (odd groups)
+==========  ======  =====  ===========  ===============================================
+
+Instances are named ``spare_gNNN_KIND`` (a suffix ``_0``, ``_1`` where a
+group holds two of a kind), and the tie nets ``spare_gNNN_lo`` and
+``spare_gNNN_hi``. The spare cells are 1.2 to 2.1% of each level's placed
+cells. Synthesis does not change, so the starting utilization of 52% in
+each partition is given without them. A metal-only change is described in
+the integration notes, section 9.
