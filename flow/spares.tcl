@@ -12,6 +12,11 @@ set spare_pitch 34.0
 set spare_reach 25.0
 set spare_rows  3
 
+# Depth in um of the band along each die edge that holds input pins, kept
+# free of groups. Hold repair pads the input paths there, and a group in
+# that band pushes the input logic inward. Zero keeps no band.
+set spare_input_band 0.0
+
 # Kind, master and the tie net of its inputs. NAND2, AOI21 and AO22 take the
 # high net and the others the low one, so both tie cells of a group have
 # loads and an ECO finds either constant in every group. The kit has no
@@ -171,6 +176,39 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     rows_cut free [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Input pin bands, each spanning its edge's input pins
+set band [expr {round($spare_input_band * $dbu)}]
+if {$band > 0} {
+    set die [$block getDieArea]
+    set spans [dict create]
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+        set found [$term getFirstPinLocation]
+        if {![lindex $found 0]} continue
+        lassign $found placed x y
+        set edges [dict create W [expr {$x - [$die xMin]}] E [expr {[$die xMax] - $x}] \
+            S [expr {$y - [$die yMin]}] N [expr {[$die yMax] - $y}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+        set along [expr {$edge in {W E} ? $y : $x}]
+        if {[dict exists $spans $edge]} {
+            lassign [dict get $spans $edge] low high
+            dict set spans $edge [list [expr {min($low, $along)}] [expr {max($high, $along)}]]
+        } else {
+            dict set spans $edge [list $along $along]
+        }
+    }
+    dict for {edge span} $spans {
+        lassign $span low high
+        switch $edge {
+            W { set box [list [$die xMin] $low [expr {[$die xMin] + $band}] $high] }
+            E { set box [list [expr {[$die xMax] - $band}] $low [$die xMax] $high] }
+            S { set box [list $low [$die yMin] $high [expr {[$die yMin] + $band}]] }
+            N { set box [list $low [expr {[$die yMax] - $band}] $high [$die yMax]] }
+        }
+        rows_cut free $box
+    }
 }
 
 set row_ys [lsort -integer [dict keys $area]]
