@@ -17,6 +17,10 @@ set spare_rows  3
 # that band pushes the input logic inward. Zero keeps no band.
 set spare_input_band 0.0
 
+# Depth in um, beyond the halo, of the strip in front of each macro's pin
+# edge that is kept free of groups. Zero keeps no strip.
+set spare_pin_strip 0.0
+
 # Kind, master and the tie net of its inputs. NAND2, AOI21 and AO22 take the
 # high net and the others the low one, so both tie cells of a group have
 # loads and an ECO finds either constant in every group. The kit has no
@@ -176,6 +180,38 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     rows_cut free [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Strips in front of the macros' pin edges, each spanning the pins
+set strip [expr {round($spare_pin_strip * $dbu)}]
+if {$strip > 0} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set sides [dict create W 0 E 0 S 0 N 0]
+        set pin_x0 Inf; set pin_y0 Inf; set pin_x1 -Inf; set pin_y1 -Inf
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set edges [dict create W [expr {$cx - [$box xMin]}] E [expr {[$box xMax] - $cx}] \
+                S [expr {$cy - [$box yMin]}] N [expr {[$box yMax] - $cy}]]
+            dict incr sides [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+            set pin_x0 [expr {min($pin_x0, $cx)}]; set pin_x1 [expr {max($pin_x1, $cx)}]
+            set pin_y0 [expr {min($pin_y0, $cy)}]; set pin_y1 [expr {max($pin_y1, $cy)}]
+        }
+        if {$pin_x0 == Inf} continue
+        set edge [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+        set reach_out [expr {$halo_x + $strip}]
+        switch $edge {
+            W { set cut [list [expr {[$box xMin] - $reach_out}] $pin_y0 [$box xMin] $pin_y1] }
+            E { set cut [list [$box xMax] $pin_y0 [expr {[$box xMax] + $reach_out}] $pin_y1] }
+            S { set cut [list $pin_x0 [expr {[$box yMin] - $reach_out}] $pin_x1 [$box yMin]] }
+            N { set cut [list $pin_x0 [$box yMax] $pin_x1 [expr {[$box yMax] + $reach_out}]] }
+        }
+        rows_cut free $cut
+    }
 }
 
 # Input pin bands, each spanning its edge's input pins
