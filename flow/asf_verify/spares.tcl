@@ -29,3 +29,9 @@ set spare_kinds {
     dff_2    DFFHQNx1_ASAP7_75t_R  lo
     icg      ICGx1_ASAP7_75t_R     lo
 }
+
+# Hold repair pads verify's inputs from the lanes in the side strips beside
+# the queue column, where four groups stood among the pads. The band keeps
+# the side groups against the queue halo, from which every point of the
+# side strips is still within the reach.
+set spare_input_band 18.0
