@@ -71,6 +71,7 @@ HOOK_RELEASE = 12
 HOOK_WRITE_CORE_RESET = 13
 HOOK_WRITE_FABRIC_RESET = 14
 HOOK_RESET_CYCLE = 15
+HOOK_WRITE_PAIR_RESET = 16
 
 # core writes in the order of the testbench's kinds
 WRITE_KINDS = ["seed_data", "ctrl", "threshold", "merge_age", "adapter0",
@@ -1742,6 +1743,30 @@ def reset_write_fabric(seed=25):
     return run
 
 
+def reset_write_pair(seed=28):
+    """Two SEED_DATA writes to the bucket under test back to back, the new
+    entry and then the old, with rst_n at every core-cycle offset of the
+    second write, at three phases of the clk cycle."""
+    probe = ResetProbe(seed)
+    run = probe.run("reset_write_pair")
+
+    # A second OKAY leaves the old entry (outcome 0). A second ERROR leaves
+    # the first write's new entry (outcome 1), or the old one if the first
+    # also ended in ERROR.
+    old = probe.table.word(probe.index)
+    for first, second, outcome in ((True, True, 0), (True, False, 1),
+                                   (False, True, 0), (False, False, 0)):
+        config, seeds = core_reset_write(probe.base, probe.table, "seed_data",
+                                         probe.new_entry, first, probe.index)
+        config, seeds = core_reset_write(config, seeds, "seed_data", old,
+                                         second, probe.index)
+        assert probe.outcome(config, seeds) == probe.outcomes[outcome]
+
+    probe.emit(run, HOOK_WRITE_PAIR_RESET, 1, seed_phases=3, first=-2,
+               margin=2)
+    return run
+
+
 def reset_cycle(seed=26):
     """The core cycle in which the partitions and the top enter and leave
     reset, and the first records after it."""
@@ -1773,6 +1798,7 @@ RUNS = {
     "reset_write_core": reset_write_core,
     "reset_write_fabric": reset_write_fabric,
     "reset_cycle": reset_cycle,
+    "reset_write_pair": reset_write_pair,
 }
 
 
