@@ -71,6 +71,7 @@ module asf_tb;
     localparam int HOOK_WRITE_CORE_RESET   = 13;
     localparam int HOOK_WRITE_FABRIC_RESET = 14;
     localparam int HOOK_RESET_CYCLE        = 15;
+    localparam int HOOK_WRITE_PAIR_RESET   = 16;
 
     localparam int SCRIPT_DEPTH  = 65536;
     localparam int RECORD_DEPTH  = 4096;
@@ -255,6 +256,7 @@ module asf_tb;
                 "reset_write_core":   watchdog_us = 300.0;
                 "reset_write_fabric": watchdog_us = 400.0;
                 "reset_cycle":        watchdog_us = 100.0;
+                "reset_write_pair":   watchdog_us = 200.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
@@ -1846,6 +1848,179 @@ module asf_tb;
     endtask
 
     // ======================================================================
+    // Back-to-back core writes met by a core reset
+    // ======================================================================
+
+    // Waits out one data phase, with the two-cycle form of an ERROR checked.
+    task automatic ahb_data_phase(input logic [11:0] address, output logic error,
+                                  output int waits, inout int guard);
+        logic ready;
+        logic previous_error;
+        error = 1'b0;
+        waits = 0;
+        previous_error = 1'b0;
+        do begin
+            #(SETTLE_NS);
+            ready = hreadyout;
+            if (ready === 1'b1)
+                error = hresp;
+            else begin
+                previous_error = hresp;
+                waits++;
+            end
+            @(negedge hclk);
+            guard++;
+        end while (ready !== 1'b1 && guard < 4000);
+        if (guard >= 4000)
+            fatal($sformatf("AHB write to %03h never completed", address));
+        if (error && (waits == 0 || !previous_error))
+            fail($sformatf("AHB error response to %03h is not two cycles", address));
+    endtask
+
+    // The second address phase is held on the bus through the first write's
+    // wait states, so it is taken in the first write's last data cycle, the
+    // earliest cycle that AHB-Lite allows.
+    task automatic ahb_write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                                  input logic [11:0] second_address,
+                                  input logic [31:0] second_data, output logic first_error,
+                                  output logic second_error, output int second_waits);
+        logic ready;
+        int   first_waits;
+        int   guard;
+        ahb_lock();
+        @(negedge hclk);
+        hsel = 1'b1;
+        haddr = first_address;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        guard = 0;
+        do begin
+            #(SETTLE_NS);
+            ready = hreadyout;
+            @(negedge hclk);
+            guard++;
+        end while (ready !== 1'b1 && guard < 4000);
+
+        haddr = second_address;
+        hwdata = first_data;
+        ahb_data_phase(first_address, first_error, first_waits, guard);
+
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = second_data;
+        ahb_data_phase(second_address, second_error, second_waits, guard);
+        ahb_unlock();
+    endtask
+
+    // Core cycles from the second write's address phase to its end.
+    task automatic pair_span(output int span);
+        logic first_error;
+        logic second_error;
+        int   waits;
+        int   cycles;
+        span = 0;
+        write_register(REG_SEED_INDEX, {26'd0, test_bucket});
+        for (int trial = 0; trial < 4; trial++) begin
+            ahb_write_pair(REG_SEED_DATA, kind_value(KIND_SEED_DATA), REG_SEED_DATA,
+                           kind_base(KIND_SEED_DATA), first_error, second_error, waits);
+            if (first_error || second_error)
+                fail("undisturbed SEED_DATA pair ended in ERROR");
+            cycles = $rtoi((waits + 1) * 2.0 * HCLK_HALF_NS / period_ns) + 1;
+            if (cycles > span)
+                span = cycles;
+            repeat (trial + 1) @(negedge clk);
+        end
+        write_register(REG_SEED_INDEX, 32'h0);
+    endtask
+
+    // The first write takes the new entry to the bucket and the second the
+    // old one back. The reset is asserted offset core cycles and a phase
+    // after the clk edge of the second address phase, one hclk cycle after
+    // hreadyout rises to end the first write's wait states.
+    task automatic pair_write_trial(input int offset, input real phase,
+                                    output logic first_error, output logic second_error);
+        logic [31:0] flags;
+        logic [31:0] unused;
+        int waits;
+        int outcome;
+        int took;
+
+        prepare_kind(KIND_SEED_DATA, flags, unused);
+        first_error = 1'b0;
+        second_error = 1'b0;
+        fork
+            begin
+                @(negedge hclk);
+                ahb_write_pair(REG_SEED_DATA, kind_value(KIND_SEED_DATA), REG_SEED_DATA,
+                               kind_base(KIND_SEED_DATA), first_error, second_error, waits);
+            end
+            begin
+                @(negedge hclk);
+                @(negedge hreadyout);
+                @(posedge hreadyout);
+                #(2.0 * HCLK_HALF_NS + (offset + phase) * period_ns);
+                rst_n = 1'b0;
+                #(RST_N_MINIMUM_NS);
+                rst_n = 1'b1;
+                beats_since_reset = 0;
+            end
+        join
+        if ($isunknown({first_error, second_error}))
+            fail($sformatf("%s: no valid response", trial_name));
+        wait_core_ready(trial_name);
+
+        // no hclk copy changes, and SEED_INDEX stays on the bucket
+        for (int config_kind = 1; config_kind < 7; config_kind++)
+            check_register(kind_address(config_kind), kind_base(config_kind), trial_name);
+        check_register(REG_SEED_INDEX, {26'd0, test_bucket}, trial_name);
+        check_register(REG_IRQ_STATUS, 32'h0, trial_name);
+
+        // the new entry stays only after OKAY and then ERROR
+        outcome = (!first_error && second_error) ? KIND_SEED_DATA + 1 : OUTCOME_BASE;
+        reset_probe(outcome, -1, took);
+        restore_base(KIND_SEED_DATA);
+    endtask
+
+    function automatic string response_name(input logic error);
+        return error ? "ERROR" : "OKAY";
+    endfunction
+
+    task automatic write_pair_sweep();
+        int  span;
+        int  okay_count;
+        int  error_count;
+        int  first_errors;
+        int  trials;
+        real phase;
+        logic first_error;
+        logic second_error;
+        pair_span(span);
+        okay_count = 0;
+        error_count = 0;
+        first_errors = 0;
+        trials = 0;
+        for (int offset = first_offset; offset <= span + offset_margin; offset++) begin
+            for (int step = 0; step < seed_phases; step++) begin
+                phase = (step + 0.5) / seed_phases;
+                trial_name = $sformatf("SEED_DATA pair, rst_n at %0.2f cycles", offset + phase);
+                pair_write_trial(offset, phase, first_error, second_error);
+                $display("%s: %s, %s", trial_name, response_name(first_error),
+                         response_name(second_error));
+                first_errors += first_error;
+                error_count += second_error;
+                okay_count += !second_error;
+                trials++;
+            end
+        end
+        $display("SEED_DATA pair against rst_n: %0d trials from %0d to %0d cycles, second write %0d OKAY, %0d ERROR, first write %0d ERROR",
+                 trials, first_offset, span + offset_margin, okay_count, error_count,
+                 first_errors);
+        if (okay_count == 0 || error_count == 0)
+            fail("the SEED_DATA pair sweep did not reach both outcomes of the second write");
+    endtask
+
+    // ======================================================================
     // Core writes met by a fabric reset
     // ======================================================================
 
@@ -2216,6 +2391,10 @@ module asf_tb;
             HOOK_RESET_CYCLE: begin
                 parse_reset_block(data, index);
                 reset_cycle_sweep();
+            end
+            HOOK_WRITE_PAIR_RESET: begin
+                parse_reset_block(data, index);
+                write_pair_sweep();
             end
             default:
                 fail($sformatf("unknown hook %0d", number));
