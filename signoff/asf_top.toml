@@ -99,6 +99,15 @@ top = "asf_tb"
 files = ["tb/asf_tb.sv"]
 plusargs = ["+test=reset_cycle"]
 
+# Back-to-back SEED_DATA writes with rst_n swept across the second, which
+# shows a second write ended OKAY by the first one's acknowledge. Like the
+# runs above, it counts for mutants while working but not at a release,
+# where the design's own bench alone binds.
+[[extra_bench]]
+top = "asf_tb"
+files = ["tb/asf_tb.sv"]
+plusargs = ["+test=reset_write_pair"]
+
 # ----------------------------------------------------------------------------
 #  Structure
 # ----------------------------------------------------------------------------
