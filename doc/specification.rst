@@ -474,9 +474,11 @@ An access that needs the core domain while ``clk`` is in reset ends with an
 AHB ERROR response and has no effect. Reads of configuration copies, ID and
 the counter snapshots do not need the core domain.
 
-The core takes a write only while the first stage of the top's reset
-pipeline is high, so that no reset reaches the partitions within the two
-core cycles that a seed write needs to reach the lanes' memories. A write
+The core takes a write only while the second stage of the top's reset
+pipeline is high. No reset then reaches the partitions before a seed write
+has passed the lanes' write registers, two core cycles after the core took
+it, and the memories take it in the cycle after. The first stage feeds
+only the second, as the first stage of a synchronizer must. A write
 that the core has taken keeps its acknowledge until the fabric drops the
 request, and the start of a core reset reaches the hclk domain through one
 flop more than the acknowledge does. The fabric therefore sees the

@@ -49,7 +49,7 @@ module asf_top_cdc_request (
         .sync_out (request_core)
     );
 
-    // No write is taken during a core reset or in the two cycles before it
+    // No write is taken during a core reset or in the cycle before it
     // reaches the partitions. One taken earlier keeps its acknowledge until
     // the request falls, so the fabric answers OKAY.
     assign strobe = request_core & ~acknowledge & core_hresetn & core_rst_n & core_write_ok;

@@ -64,8 +64,10 @@ module asf_top_reset (
 
     // A seed write takes two core cycles to reach a lane's memories, and
     // its registers are reset. The core therefore takes a write only while
-    // the first stage shows no reset, which the lanes see two cycles later.
-    assign core_write_ok = top_stage1 | test_mode;
+    // the second stage shows no reset, which the lanes see a cycle later.
+    // The first stage feeds nothing but the second, as a synchronizer's
+    // stage must.
+    assign core_write_ok = top_stage2 | test_mode;
 
     // fabric reset seen by the core
     // The pin arrives late in the hclk cycle, so the crossing starts from an
