@@ -197,6 +197,15 @@ the next (ERROR at 3.42 and 3.75 cycles, OKAY at 3.58 and 3.92 for
 SEED_DATA), because the phase between the clocks moves from trial to trial.
 The interface leaves the outcome free, and each was consistent.
 
+The sign-off's crossing check then failed on the write gate, because the
+first stage of the top's pipeline is also the first stage of the reset
+synchronizer and may feed only the next flop. The gate was moved to the
+second stage, which still holds every reset away from the lanes until a
+taken seed write has passed their write registers (commit 44907e7). All
+eighteen runs of ``make bench``, the four cases above and the back-to-back
+case of run record mutants03 among them, passed again on that RTL in the
+simulator.
+
 4. Not run
 ==========
 

@@ -93,3 +93,10 @@ pd18c  55.1        10.1       412.8      34.8  131,053
 Times are in ps, flat setup at SS and flat hold at FF in func and shift,
 insertion from the slice's clock pin to any sink, and skew across both
 levels at SS and FF. Every project check passed in each run.
+
+The sign-off's crossing check later failed on pd18c's write gate, because
+the first stage of the top's pipeline is also the first stage of the reset
+synchronizer and may feed only the next flop. Release 1.2 gates writes on
+the second stage instead (commit 44907e7), which is exactly what a seed
+write needs: with it high, no reset reaches the lanes before the write has
+passed their write registers. Only the top's RTL changed.
