@@ -293,7 +293,7 @@ other runs in the last column.
        OKAY while the lanes' write register, already in reset, dropped it
        (4 of 120 trials on release 1.1's RTL).
      - serious
-     - Closed. The core takes a write only while the first reset stage is
+     - Closed. The core takes a write only while the second reset stage is
        high, keeps the acknowledge until the request falls, and the fabric
        sees the start of a core reset one hclk flop after the acknowledge
        (sections 6.2 and 6.3).
