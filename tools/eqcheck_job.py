@@ -2,13 +2,20 @@
 # ==========================================================================
 # eqcheck_job.py : equivalence job and scan-free netlist copy
 # ==========================================================================
-"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES LIB [LIB ...]"""
+"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES LIB [LIB ...] [--clock NAME ...]"""
 
 import re
 import sys
 
-level, netlist, folder, stages = sys.argv[1:5]
-libraries = sys.argv[5:]
+arguments = sys.argv[1:]
+clocks = []
+while "--clock" in arguments:
+    index = arguments.index("--clock")
+    clocks.append(arguments[index + 1])
+    del arguments[index:index + 2]
+level, netlist, folder, stages = arguments[0:4]
+libraries = arguments[4:]
+clocks = clocks or ["clk"]
 
 # Netlist copy without the scan outputs
 with open(netlist) as handle:
@@ -16,6 +23,8 @@ with open(netlist) as handle:
 header_end = text.index(");")
 header = text[:header_end]
 cleaned = re.sub(r"\n\s*scan_out,", "", header)
+if cleaned == header:
+    cleaned = re.sub(r",\s*scan_out\s*$", "", header)
 if cleaned == header:
     sys.exit(f"eqcheck_job: no scan_out port in the header of {netlist}")
 text = cleaned + text[header_end:]
@@ -36,7 +45,7 @@ liberty_files: [{quoted}]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: [clk]
+clock: [{", ".join(clocks)}]
 constants: {{scan_en: 0}}
 hints: ['{stages}']
 report_json: report.json
@@ -44,5 +53,8 @@ log_file: eqcheck.log
 budget_wall_s: 1200
 threads: 4
 """
+# Several clocks need the control rule off; crossings are then unchecked.
+if len(clocks) > 1:
+    job += "control_rule: off\n"
 with open(f"{folder}/job.yaml", "w") as handle:
     handle.write(job)

@@ -31,6 +31,13 @@ run_layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLA
 	BLOCK_VIEWS=$(BUILD)/asf_top/views NETLIST=$(BUILD)/synth-$(1)/netlist.v \
 	$(LAYPNR) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(3).log; exit 1)
 
+# The same in a build folder of its own, $(4), with the partitions' views
+# from $(5) where given
+run_layout_at = LEVEL=$(1) BUILD_DIR=$(4) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
+	BLOCK_VIEWS=$(or $(5),$(BUILD)/asf_top/views) NETLIST=$(BUILD)/synth-$(1)/netlist.v \
+	$(LAYPNR) -exit $(2) > $(4)/$(3).log 2>&1 || (tail -20 $(4)/$(3).log; exit 1)
+
 tool_versions:
 	@$(GATESYN) --version
 	@$(LAYPNR) --version

@@ -1,0 +1,39 @@
+# ============================================================================
+#  eco_equivalence.mk    Drilled netlists against the patched RTL
+# ============================================================================
+
+EQ_CLOCKS_asf_lane = --clock clk
+EQ_CLOCKS_asf_top  = --clock clk --clock hclk
+
+# Reference, job and run in $(4), which the checker needs as a real folder
+# with its inputs one folder below.
+# $(1) level, $(2) sources, $(3) netlist, $(4) folder
+eco_equivalence = rm -rf $(4) && mkdir -p $(4)/in && ( \
+	cd $$$$(realpath $(4)) && \
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib),--lib $(lib)) \
+	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out -o in/ref.v --findings in/findings.txt \
+	    $(addprefix $(CURDIR)/,$(2)) > ref.log 2>&1 && cd $(CURDIR) && \
+	python3 tools/eqcheck_job.py $(1) $(3) $$$$(realpath $(4)) $$$$(realpath $(BUILD))/synth-$(1)/stages \
+	    $(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(EQ_CLOCKS_$(1)) && \
+	cd $$$$(realpath $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1 )
+
+# $(1) level
+define eco_equivalence_rules
+$(ECO)/$(1)/equivalence.rpt: $(ECO)/$(1)/final.v $(ECO)/rtl/patched tools/eqcheck_job.py
+	status=0; $(call eco_equivalence,$(1),$(patsubst rtl/%,$(ECO)/rtl/rtl/%,$(SOURCES_$(1))),$(ECO)/$(1)/final.v,$(ECO)/equivalence-$(1)) || status=$$$$?; \
+	grep -h "Verdict" $(ECO)/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' > $(ECO)/$(1)/equivalence.txt; \
+	if [ $$$$status -eq 0 ]; then echo "EQUIVALENCE PASS $(1)" >> $(ECO)/$(1)/equivalence.txt; mv $(ECO)/$(1)/equivalence.txt $$@; \
+	else echo "EQUIVALENCE FAIL $(1) (exit $$$$status)" >> $(ECO)/$(1)/equivalence.txt; fi; \
+	cat $(ECO)/$(1)/equivalence.txt $$@ 2>/dev/null | tail -2 | cut -c1-160; test $$$$status -eq 0
+
+# The drilled netlist against the RTL without the patch must end in a
+# difference (exit 1), not in no answer.
+.PHONY: eco-equivalence-selftest-$(1)
+eco-equivalence-selftest-$(1): $(ECO)/$(1)/final.v
+	status=0; $(call eco_equivalence,$(1),$(SOURCES_$(1)),$(ECO)/$(1)/final.v,$(ECO)/selftest/equivalence-$(1)) || status=$$$$?; \
+	grep -h "Verdict" $(ECO)/selftest/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
+	if [ $$$$status -eq 1 ]; then echo "selftest equivalence-$(1): seen to fail"; \
+	else echo "selftest equivalence-$(1): NOT SEEN TO FAIL (exit $$$$status)"; exit 1; fi
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence_rules,$(level))))
