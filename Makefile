@@ -239,6 +239,7 @@ include model/cases.mk
 include murphi/model.mk
 include formal/formal.mk
 include flow/handoff.mk
+include flow/eco_drill.mk
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

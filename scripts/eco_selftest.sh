@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# ============================================================================
+#  eco_selftest.sh    Drill checks on a placed and a moved cell
+# ============================================================================
+
+set -u
+work=$ECO/selftest
+mkdir -p $work
+failures=0
+
+# $1 label, $2 the verdict line it must print, rest the command
+expect_fail() {
+    local label=$1 verdict=$2
+    shift 2
+    "$@" > $work/$label.log 2>&1
+    local status=$?
+    if [ $status -eq 1 ] && grep -qx "$verdict" $work/$label.log; then
+        echo "selftest $label: seen to fail ($(grep -v '^ ' $work/$label.log | sed -n 2p))"
+    else
+        echo "selftest $label: NOT SEEN TO FAIL (exit $status), see $work/$label.log"
+        failures=$((failures + 1))
+    fi
+}
+
+for kind in added moved; do
+    python3 scripts/eco_bad_def.py $kind $ECO/asf_lane/final.def $work/$kind.def || exit 1
+    LEVEL=asf_lane PLATFORM_DIR=$PLATFORM_DIR MACROS="$MACROS" BLOCK_VIEWS=$BUILD/asf_top/views BLOCKS= BLOCK_GDS= \
+        $PYTHON_EXE flow/gds.py $work/$kind.def $work/$kind.gds > $work/$kind.gds.log 2>&1 || exit 1
+    expect_fail placement-$kind "PLACEMENT FAIL" python3 scripts/eco_placement.py $BUILD/asf_lane/final.def $work/$kind.def
+    expect_fail xor-$kind "BASE LAYERS FAIL" $PYTHON_EXE scripts/eco_xor.py $BUILD/asf_lane/final.gds $work/$kind.gds
+done
+
+if [ $failures -ne 0 ]; then
+    echo "ECO SELFTEST FAIL: $failures checks not seen to fail"
+    exit 1
+fi
+echo "ECO SELFTEST PASS"
