@@ -16,6 +16,9 @@ ECO_BLOCK_VIEWS_asf_top = $(ECO_VIEWS)
 
 ECO_TIMING = func_slow func_fast shift_slow shift_fast
 
+# Sign-off judges the drilled layout's timing, decks and frozen layers.
+ECO_SIGNOFF_CHECKS ?= timing,drc,lvs,frozen
+
 # ----------------------------------------------------------------------------
 #  Patched RTL, for the equivalence check only
 # ----------------------------------------------------------------------------
@@ -97,9 +100,6 @@ $(ECO_VIEWS)/asf_lane.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/asf_la
 # ----------------------------------------------------------------------------
 #  The drill
 # ----------------------------------------------------------------------------
-# Sign-off judges the drilled layout's timing, decks and frozen layers.
-ECO_SIGNOFF_CHECKS ?= timing,drc,lvs,frozen
-
 .PHONY: eco-drill eco-drill-checks eco-drill-selftest
 eco-drill-checks: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/placement.rpt $(ECO)/$(level)/xor.rpt \
 	$(ECO)/$(level)/equivalence.rpt $(ECO)/$(level)/timing.rpt)

@@ -42,7 +42,16 @@ proc eco_connect {inst_name pin_name net_name} {
     if {$term eq "NULL" || $net eq "NULL"} {
         error "no pin $inst_name/$pin_name or no net $net_name"
     }
+    # The database refuses to change a dont_touch cell or net, as spare
+    # cells and their tie nets are, so each is freed for the edit alone.
     set old [$term getNet]
+    set held {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] [wire_length $old]
         $term disconnect
@@ -51,6 +60,9 @@ proc eco_connect {inst_name pin_name net_name} {
         dict set ::touched $net_name [wire_length $net]
     }
     $term connect $net
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
     puts "eco: $inst_name/$pin_name [expr {$old eq "NULL" ? "-" : [$old getName]}] -> $net_name"
 }
 

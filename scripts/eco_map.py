@@ -211,9 +211,18 @@ class Design:
             not master.endswith(("_R", "_L", "_SL"))
 
 
-def resolve(design, text, new_nets):
+def resolve(design, text, new_nets, reads=None):
     """Net name and anchor points of a reference."""
     kind, _, value = text.partition(":")
+    if kind == "read":
+        nets = (reads or {}).get(value)
+        if nets is None or len(nets) != 1:
+            fail(f"move {value} does not take its pins from exactly one net")
+        net = next(iter(nets))
+        source = design.driver(net)
+        if source is None or source[0] == "PIN":
+            fail(f"the net {net} that move {value} reads has no driving cell")
+        return net, [design.center(source[0])]
     if kind == "pin":
         inst, pin = design.pin_ref(value)
         return design.cells[inst]["pins"][pin], [design.center(inst)]
@@ -248,14 +257,30 @@ def resolve(design, text, new_nets):
     fail(f"unknown reference {text}")
 
 
+def buffered(design, net):
+    """The net and every net that buffers repeat it into."""
+    nets = {net}
+    pending = [net]
+    while pending:
+        for inst, _ in design.loads(pending.pop()):
+            if not design.cells[inst]["master"].startswith("BUF"):
+                continue
+            for out_pin, out_net in design.cells[inst]["pins"].items():
+                if design.direction(inst, out_pin) == "OUTPUT" and out_net not in nets:
+                    nets.add(out_net)
+                    pending.append(out_net)
+    return nets
+
+
 def cone_moves(design, target, source_net):
     """Pins in the combinational fan-in of target that read source_net."""
     inst, pin = target
+    sources = buffered(design, source_net)
     moves = []
     cone = set()
     seen = set()
     pending = [design.cells[inst]["pins"][pin]]
-    if pending[0] == source_net:
+    if pending[0] in sources:
         return [target], cone
     while pending:
         net = pending.pop()
@@ -269,7 +294,7 @@ def cone_moves(design, target, source_net):
         for input_pin, input_net in design.cells[source[0]]["pins"].items():
             if design.direction(source[0], input_pin) != "INPUT":
                 continue
-            if input_net == source_net:
+            if input_net in sources:
                 moves.append((source[0], input_pin))
             else:
                 pending.append(input_net)
@@ -329,14 +354,10 @@ def main():
     # ------------------------------------------------------------------------
     #  References
     # ------------------------------------------------------------------------
+    # Moves first, since a gate may take the net that a move's pins read.
     new_nets = set()
-    gates = []
-    for gate in change.get("gate", []):
-        pins = {}
-        for pin, text in gate["pins"].items():
-            pins[pin] = resolve(design, text, new_nets)
-        gates.append({"name": gate["name"], "kind": gate["kind"], "pins": pins, "spare": None})
     moves = []
+    reads = {}
     for move in change.get("move", []):
         to_net, _ = resolve(design, move["to"], new_nets)
         if "pin" in move:
@@ -344,8 +365,16 @@ def main():
         else:
             from_net, _ = resolve(design, move["from"], new_nets)
             targets, _ = cone_moves(design, design.pin_ref(move["cone"]), from_net)
-        for inst, pin in targets:
-            moves.append((inst, pin, design.cells[inst]["pins"][pin], to_net))
+        entries = [(inst, pin, design.cells[inst]["pins"][pin], to_net) for inst, pin in targets]
+        moves += entries
+        if "name" in move:
+            reads[move["name"]] = {old for _, _, old, _ in entries}
+    gates = []
+    for gate in change.get("gate", []):
+        pins = {}
+        for pin, text in gate["pins"].items():
+            pins[pin] = resolve(design, text, new_nets, reads)
+        gates.append({"name": gate["name"], "kind": gate["kind"], "pins": pins, "spare": None})
     if not gates:
         fail(f"{change_path} names no gate")
 

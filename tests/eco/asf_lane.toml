@@ -6,7 +6,9 @@ level = "asf_lane"
 patch = "asf_lane.patch"
 
 # The offer reaches the new register from the input port with no hold
-# buffer, so a buffer and an XOR with one input held low delay it.
+# buffer, so two buffers delay it. The kit's fast Liberty has no arc
+# through an XOR's A pin, so an XOR held as a buffer would leave the hold
+# path untimed there.
 [[gate]]
 name = "offer_delay"
 kind = "buf"
@@ -14,8 +16,8 @@ pins = { A = "port:beat_valid", Y = "new:offer_delayed" }
 
 [[gate]]
 name = "offer_hold"
-kind = "xor2"
-pins = { A = "new:offer_delayed", B = "tie:lo", Y = "new:offer_held" }
+kind = "buf"
+pins = { A = "new:offer_delayed", Y = "new:offer_held" }
 
 # Registered offer on the clock leaf of the stall register
 [[gate]]
