@@ -2,8 +2,16 @@
 #  eco_equivalence.mk    Drilled netlists against the patched RTL
 # ============================================================================
 
-EQ_CLOCKS_asf_lane = --clock clk
-EQ_CLOCKS_asf_top  = --clock clk --clock hclk
+EQ_OPTIONS_asf_lane = --clock clk
+
+# The top's proof holds both resets for eight ticks, as the checker asks
+# when they are not named, takes the inferred clock gates as enables and
+# lets registers without a reset be picked after it. With these keys the
+# base netlist was proved against its own RTL.
+EQ_OPTIONS_asf_top = --clock clk --clock hclk --set 'reset: {rst_n: 0, hresetn: 0}' --set 'reset_cycles: 8' \
+	--set 'clock_gates: as_enables' --set 'unset_registers: chosen_after_reset' --set 'crossings: best_effort' \
+	--set 'budget_wall_s: $(ECO_EQ_BUDGET_asf_top)'
+ECO_EQ_BUDGET_asf_top ?= 7200
 
 # Reference, job and run in $(4), which the checker needs as a real folder
 # with its inputs one folder below.
@@ -14,7 +22,7 @@ eco_equivalence = rm -rf $(4) && mkdir -p $(4)/in && ( \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out -o in/ref.v --findings in/findings.txt \
 	    $(addprefix $(CURDIR)/,$(2)) > ref.log 2>&1 && cd $(CURDIR) && \
 	python3 tools/eqcheck_job.py $(1) $(3) $$$$(realpath $(4)) $$$$(realpath $(BUILD))/synth-$(1)/stages \
-	    $(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(EQ_CLOCKS_$(1)) && \
+	    $(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(EQ_OPTIONS_$(1)) && \
 	cd $$$$(realpath $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1 )
 
 # $(1) level

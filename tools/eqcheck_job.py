@@ -2,17 +2,19 @@
 # ==========================================================================
 # eqcheck_job.py : equivalence job and scan-free netlist copy
 # ==========================================================================
-"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES LIB [LIB ...] [--clock NAME ...]"""
+"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES LIB [LIB ...] [--clock NAME ...] [--set 'KEY: VALUE' ...]"""
 
 import re
 import sys
 
 arguments = sys.argv[1:]
-clocks = []
-while "--clock" in arguments:
-    index = arguments.index("--clock")
-    clocks.append(arguments[index + 1])
-    del arguments[index:index + 2]
+options = {"--clock": [], "--set": []}
+for flag, values in options.items():
+    while flag in arguments:
+        index = arguments.index(flag)
+        values.append(arguments[index + 1])
+        del arguments[index:index + 2]
+clocks = options["--clock"]
 level, netlist, folder, stages = arguments[0:4]
 libraries = arguments[4:]
 clocks = clocks or ["clk"]
@@ -56,5 +58,11 @@ threads: 4
 # Several clocks need the control rule off; crossings are then unchecked.
 if len(clocks) > 1:
     job += "control_rule: off\n"
+# A key given with --set replaces the one above.
+for line in options["--set"]:
+    key = line.split(":")[0].strip()
+    job, count = re.subn(rf"^{re.escape(key)}:.*$", lambda match: line, job, flags=re.M)
+    if count == 0:
+        job += line + "\n"
 with open(f"{folder}/job.yaml", "w") as handle:
     handle.write(job)
