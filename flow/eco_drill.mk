@@ -6,9 +6,9 @@ ECO        = $(BUILD)/eco
 ECO_LEVELS = asf_lane asf_top
 ECO_VIEWS  = $(ECO)/asf_top/views
 
-CELL_LEFS        = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-ECO_LEFS_asf_lane = $(CELL_LEFS) $(foreach macro,$(MACROS_asf_lane),$(PLATFORM_DIR)/lef/$(macro).lef)
-ECO_LEFS_asf_top  = $(CELL_LEFS) $(foreach block,$(BLOCKS_asf_top),$(BUILD)/asf_top/views/$(block).lef)
+ECO_CELL_LEFS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_LEFS_asf_lane = $(ECO_CELL_LEFS) $(foreach macro,$(MACROS_asf_lane),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_LEFS_asf_top  = $(ECO_CELL_LEFS) $(foreach block,$(BLOCKS_asf_top),$(BUILD)/asf_top/views/$(block).lef)
 
 # The drilled top holds the drilled lane and the base verify partition.
 ECO_BLOCK_GDS_asf_top   = $(ECO)/asf_lane/final.gds $(BUILD)/asf_verify/final.gds

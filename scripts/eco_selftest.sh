@@ -15,7 +15,7 @@ expect_fail() {
     "$@" > $work/$label.log 2>&1
     local status=$?
     if [ $status -eq 1 ] && grep -qx "$verdict" $work/$label.log; then
-        echo "selftest $label: seen to fail ($(grep -v '^ ' $work/$label.log | sed -n 2p))"
+        echo "selftest $label: seen to fail ($(grep -E '^(added [0-9]|[0-9]+ base layers)' $work/$label.log))"
     else
         echo "selftest $label: NOT SEEN TO FAIL (exit $status), see $work/$label.log"
         failures=$((failures + 1))
