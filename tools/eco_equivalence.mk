@@ -7,11 +7,13 @@ EQ_OPTIONS_asf_lane = --clock clk
 # The top's proof holds both resets for eight ticks, as the checker asks
 # when they are not named, takes the inferred clock gates as enables and
 # lets registers without a reset be picked after it. With these keys the
-# base netlist was proved against its own RTL.
+# base netlist was proved against its own RTL. On four threads the
+# drilled top stayed undecided: three runs ran out at about 1,650 s of a
+# 2,400 s budget, and a fourth was stopped at 1,860 s of 7,200. On six it
+# was proved in two to four minutes, twice, so it gets six.
 EQ_OPTIONS_asf_top = --clock clk --clock hclk --set 'reset: {rst_n: 0, hresetn: 0}' --set 'reset_cycles: 8' \
 	--set 'clock_gates: as_enables' --set 'unset_registers: chosen_after_reset' --set 'crossings: best_effort' \
-	--set 'budget_wall_s: $(ECO_EQ_BUDGET_asf_top)'
-ECO_EQ_BUDGET_asf_top ?= 7200
+	--set 'budget_wall_s: 7200' --set 'threads: 6'
 
 # Reference, job and run in $(4), which the checker needs as a real folder
 # with its inputs one folder below.
