@@ -40,7 +40,7 @@ $(ECO)/$(1)/equivalence.rpt: $(ECO)/$(1)/final.v $(ECO)/rtl/patched tools/eqchec
 # difference (exit 1), not in no answer.
 .PHONY: eco-equivalence-selftest-$(1)
 eco-equivalence-selftest-$(1): $(ECO)/$(1)/final.v
-	status=0; $(call eco_equivalence,$(1),$(SOURCES_$(1)),$(ECO)/$(1)/final.v,$(ECO)/selftest/equivalence-$(1)) || status=$$$$?; \
+	status=0; $(call eco_equivalence,$(1),$(call eco_sources,$(1)),$(ECO)/$(1)/final.v,$(ECO)/selftest/equivalence-$(1)) || status=$$$$?; \
 	grep -h "Verdict" $(ECO)/selftest/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
 	if [ $$$$status -eq 1 ]; then echo "selftest equivalence-$(1): seen to fail"; \
 	else echo "selftest equivalence-$(1): NOT SEEN TO FAIL (exit $$$$status)"; exit 1; fi
