@@ -22,9 +22,19 @@ ECO_SIGNOFF_CHECKS ?= timing,drc,lvs,frozen
 # ----------------------------------------------------------------------------
 #  Patched RTL, for the equivalence check only
 # ----------------------------------------------------------------------------
-$(ECO)/rtl/patched: tests/eco/asf_lane.patch tests/eco/asf_top.patch $(SOURCES_asf_top)
-	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
-	cp -r rtl $(ECO)/rtl/
+# The RTL that the base layouts were built from. A drill on layouts older
+# than rtl/ takes that commit's RTL, for example from git archive, or the
+# proof fails on every change in between.
+ECO_RTL ?= rtl
+eco_sources = $(patsubst rtl/%,$(ECO_RTL)/%,$(SOURCES_$(1)))
+
+$(ECO)/rtl.source: FORCE
+	@mkdir -p $(ECO)
+	@echo "$(ECO_RTL)" | cmp -s - $@ || echo "$(ECO_RTL)" > $@
+
+$(ECO)/rtl/patched: tests/eco/asf_lane.patch tests/eco/asf_top.patch $(call eco_sources,asf_top) $(ECO)/rtl.source
+	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl/rtl
+	cp -r $(ECO_RTL)/. $(ECO)/rtl/rtl/
 	for patch in tests/eco/asf_lane.patch tests/eco/asf_top.patch; do \
 	    patch -d $(ECO)/rtl -p1 --forward --quiet < $$patch || exit 1; \
 	done
