@@ -23,7 +23,7 @@ eco_equivalence = rm -rf $(4) && mkdir -p $(4)/in && ( \
 	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib),--lib $(lib)) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out -o in/ref.v --findings in/findings.txt \
 	    $(addprefix $(CURDIR)/,$(2)) > ref.log 2>&1 && cd $(CURDIR) && \
-	python3 tools/eqcheck_job.py $(1) $(3) $$$$(realpath $(4)) $$$$(realpath $(BUILD))/synth-$(1)/stages \
+	python3 tools/eqcheck_job.py $(1) $(3) $$$$(realpath $(4)) $$$$(realpath $(ECO_BASE_BUILD))/synth-$(1)/stages \
 	    $(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(EQ_OPTIONS_$(1)) && \
 	cd $$$$(realpath $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1 )
 
