@@ -24,10 +24,10 @@ expect_fail() {
 
 for kind in added moved; do
     python3 scripts/eco_bad_def.py $kind $ECO/asf_lane/final.def $work/$kind.def || exit 1
-    LEVEL=asf_lane PLATFORM_DIR=$PLATFORM_DIR MACROS="$MACROS" BLOCK_VIEWS=$BUILD/asf_top/views BLOCKS= BLOCK_GDS= \
+    LEVEL=asf_lane PLATFORM_DIR=$PLATFORM_DIR MACROS="$MACROS" BLOCK_VIEWS=$BASE/asf_top/views BLOCKS= BLOCK_GDS= \
         $PYTHON_EXE flow/gds.py $work/$kind.def $work/$kind.gds > $work/$kind.gds.log 2>&1 || exit 1
-    expect_fail placement-$kind "PLACEMENT FAIL" python3 scripts/eco_placement.py $BUILD/asf_lane/final.def $work/$kind.def
-    expect_fail xor-$kind "BASE LAYERS FAIL" $PYTHON_EXE scripts/eco_xor.py $BUILD/asf_lane/final.gds $work/$kind.gds
+    expect_fail placement-$kind "PLACEMENT FAIL" python3 scripts/eco_placement.py $BASE/asf_lane/final.def $work/$kind.def
+    expect_fail xor-$kind "BASE LAYERS FAIL" $PYTHON_EXE scripts/eco_xor.py $BASE/asf_lane/final.gds $work/$kind.gds
 done
 
 if [ $failures -ne 0 ]; then

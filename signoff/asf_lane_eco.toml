@@ -3,6 +3,10 @@ include = "signoff/asf_lane.limits.toml"
 name = "asf_lane-eco"
 design = "designs/asf_lane.json"
 
+# The build folder of the base layouts (make eco-drill passes it)
+[vars]
+base = "build"
+
 # The drilled netlist is compared with the mapping's own ECO netlist.
 [files]
 synth = "build/eco/asf_lane/map/eco.v"
@@ -10,7 +14,7 @@ def = "build/eco/asf_lane/final.def"
 gds = "build/eco/asf_lane/final.gds"
 
 [frozen]
-start = "build/asf_lane/final.def"
+start = "$base/asf_lane/final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 reason = "a metal-only change reconnects spare cells and reroutes their nets alone"
 

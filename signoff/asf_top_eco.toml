@@ -4,6 +4,10 @@ include = "signoff/asf_top.limits.toml"
 name = "asf_top-eco"
 design = "designs/asf_top.json"
 
+# The build folder of the base layouts (make eco-drill passes it)
+[vars]
+base = "build"
+
 # The drilled netlist is compared with the mapping's own ECO netlist.
 [files]
 synth = "build/eco/asf_top/map/eco.v"
@@ -11,7 +15,7 @@ def = "build/eco/asf_top/final.def"
 gds = "build/eco/asf_top/final.gds"
 
 [frozen]
-start = "build/asf_top/final.def"
+start = "$base/asf_top/final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 reason = "a metal-only change reconnects spare cells and reroutes their nets alone"
 
@@ -23,9 +27,9 @@ lib = { slow = "build/eco/asf_top/views/asf_lane_slow.lib", typical = "build/eco
 
 [[macro]]
 name = "asf_verify"
-lef = "build/asf_top/views/asf_verify.lef"
-gds = "build/asf_verify/final.gds"
-lib = { slow = "build/asf_top/views/asf_verify_slow.lib", typical = "build/asf_top/views/asf_verify_typical.lib", fast = "build/asf_top/views/asf_verify_fast.lib" }
+lef = "$base/asf_top/views/asf_verify.lef"
+gds = "$base/asf_verify/final.gds"
+lib = { slow = "$base/asf_top/views/asf_verify_slow.lib", typical = "$base/asf_top/views/asf_verify_typical.lib", fast = "$base/asf_top/views/asf_verify_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
