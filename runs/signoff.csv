@@ -2,47 +2,47 @@ name,figure,value
 asf_lane,bench_bases_per_kcycle,16000
 asf_lane,bench_engines,12
 asf_lane,bench_verified_per_kcycle,193
-asf_lane,cell_area_um2,4643.09
+asf_lane,cell_area_um2,4674.22
 asf_lane,core_area_um2,12727.6
 asf_lane,die_area_um2,14934.4
 asf_lane,excepted_endpoints,0
 asf_lane,exceptions,2
-asf_lane,hold_slack_ns,0.009203
+asf_lane,hold_slack_ns,0.005585
 asf_lane,period_ns,0.909
-asf_lane,power_mw,31.2
-asf_lane,setup_slack_ns,0.068844
+asf_lane,power_mw,31.2151
+asf_lane,setup_slack_ns,0.077298
 asf_lane,synth_cells,19285
 asf_lane,timed_endpoints,35098
-asf_lane,wire_length_um,208093
+asf_lane,wire_length_um,209011
 asf_top,bench_bases_per_kcycle,16000
 asf_top,bench_engines,12
 asf_top,bench_verified_per_kcycle,193
-asf_top,cell_area_um2,3442.73
+asf_top,cell_area_um2,3532.68
 asf_top,core_area_um2,98514.1
 asf_top,die_area_um2,99958.1
 asf_top,excepted_endpoints,2278
 asf_top,exceptions,10
-asf_top,hold_slack_ns,0.009849
+asf_top,hold_slack_ns,0.008903
 asf_top,max_delays_ns,0.909
 asf_top,period_ns,0.909
-asf_top,power_mw,152.527
-asf_top,setup_slack_ns,0.077182
-asf_top,synth_cells,14982
-asf_top,timed_endpoints,26440
+asf_top,power_mw,152.401
+asf_top,setup_slack_ns,0.10426
+asf_top,synth_cells,15002
+asf_top,timed_endpoints,26464
 asf_top,verify_engine_permille,1029.33
-asf_top,wire_length_um,263542
+asf_top,wire_length_um,272363
 asf_verify,bench_bases_per_kcycle,16000
 asf_verify,bench_engines,12
 asf_verify,bench_verified_per_kcycle,193
-asf_verify,cell_area_um2,4590.53
+asf_verify,cell_area_um2,4642.24
 asf_verify,core_area_um2,12159.4
 asf_verify,die_area_um2,12712
 asf_verify,excepted_endpoints,0
 asf_verify,exceptions,2
-asf_verify,hold_slack_ns,0.010318
+asf_verify,hold_slack_ns,0.010818
 asf_verify,period_ns,0.909
-asf_verify,power_mw,22.2599
-asf_verify,setup_slack_ns,0.075463
+asf_verify,power_mw,22.1005
+asf_verify,setup_slack_ns,0.060426
 asf_verify,synth_cells,21790
 asf_verify,timed_endpoints,31632
-asf_verify,wire_length_um,193231
+asf_verify,wire_length_um,190954
