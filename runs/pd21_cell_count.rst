@@ -12,8 +12,9 @@ the top (run record pd18, run pd18c). Layout run pd20, the main line with
 the reset fix and the spare cells at 8 threads, placed 131,383: lane
 21,756, verify 26,096 and top 18,263, against 21,681, 25,816 and 18,513 in
 pd18c. Runs pd21a to pd21c tried three changes of the spare-group placement,
-each from a cause found in pd20's paths. None met the figure, and pd20 is
-the release layout.
+each from a cause found in pd20's paths. None met the figure. The release
+layout, pd22, is pd20 with the top's write gate moved to the second reset
+stage (run record pd18), and places 131,617.
 
 1. Cause
 ========
@@ -70,6 +71,8 @@ The top's count moves by 250 to 620 cells whenever the partitions' views
 change, because its tree and repairs balance to their clock insertion, and
 that swing is larger than the 330 cells missed. Spare placement in the
 partitions alone therefore does not decide the slice's count. The best
-figure that keeps every margin is pd20's 131,383, 0.3% over the aim. Sign-
+figure that keeps every margin is pd20's 131,383, 0.3% over the aim. The
+top's gate change alone moved the top from 18,263 to 18,497 cells in pd22,
+with the partitions unchanged, which is the same spread. Sign-
 off, the project checks other than flat timing and clock insertion, and
 the hand-off were not run on pd21a to pd21c.

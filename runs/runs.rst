@@ -80,6 +80,9 @@ pd17n   asf_top     GDS             72.0       0.0       10.5       1 (0)       
 pd19    asf_lane    GDS             68.9       0.0       8.3        5 (0)         0      7,903       pd19_spare_cells
 pd19    asf_verify  GDS             51.3       0.0       11.1       3 (3)         0      6,844       pd19_spare_cells
 pd19    asf_top     GDS             88.4       0.0       9.7        1 (1)         0      76,170      pd19_spare_cells
+pd22    asf_lane    GDS             68.9       0.0       8.3        5 (0)         0      7,903       pd21_cell_count
+pd22    asf_verify  GDS             51.3       0.0       11.1       3 (3)         0      6,844       pd21_cell_count
+pd22    asf_top     GDS             96.5       0.0       9.3        1 (0)         0      76,192      pd21_cell_count
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 Layout run pd16 is the layout of release 1.0, and pd17n that of release
