@@ -18,11 +18,11 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-Figures are of release 1.1, layout run pd17n, built from a clean clone of
-the release commit 05da942, whose whole release sign-off (run so10) passed
+Figures are of release 1.2, layout run pd22, built from a clean clone of
+the release commit 3a2cf94, whose whole release sign-off (run so12) passed
 at every level. The hand-off views were built in the same build and are
-described in the run record Hand-off views and their read-back, section
-Release 1.1.
+described in the release record of 1.2, section 3. What changed at the
+ports against release 1.1 is given in section 10.
 
 2. Hand-off views
 =================
@@ -36,15 +36,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd17n, so10
-LEF         partitions            none                             pd17n, so10
-LEF         slice                 none                             pd17n, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd17n, so10
+GDS         slice and partitions  none                             pd22, so12
+LEF         partitions            none                             pd22, so12
+LEF         slice                 none                             pd22, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd22, so12
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd17n, read back
-netlist     slice and partitions  none                             pd17n, so10
-SPEF        slice and partitions  none                             pd17n, so10
-SDC         slice and partitions  func, shift                      rebudgeted once, pd17n
+Liberty     slice                 SS, TT, FF                       pd22, read back
+netlist     slice and partitions  none                             pd22, so12
+SPEF        slice and partitions  none                             pd22, so12
+SDC         slice and partitions  func, shift                      rebudgeted once, pd22
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -56,10 +56,10 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd17n
-signal routing              M1 to M7                              pd17n
-power                       M8 and M9, bumps on M9                pd17n, so10
-pin layers and positions    west, east and south edges            pd17n
+outline                     specification, section 9              pd22
+signal routing              M1 to M7                              pd22
+power                       M8 and M9, bumps on M9                pd22, so12
+pin layers and positions    west, east and south edges            pd22
 ==========================  ====================================  ======================
 
 .. include:: pin_table.rst
@@ -121,8 +121,8 @@ group at SS.
 =====================================  ================================================
 Registers                              Mean insertion, SS and FF
 =====================================  ================================================
-port registers of u_lane0 to u_lane3   210.6 ps and 123.1 ps (pd17n, so10)
-port registers of u_verify             242.9 ps and 148.3 ps (pd17n, so10)
+port registers of u_lane0 to u_lane3   210.6 ps and 123.1 ps (pd22, so12)
+port registers of u_verify             242.9 ps and 148.3 ps (pd22, so12)
 ``bc_`` registers of the slice         427.8 ps and 250.2 ps, spread 17.1 ps (pd17n)
 ``rec_`` registers of the slice        418.9 ps and 244.9 ps, spread 9.5 ps (pd17n)
 AHB port registers of the slice, hclk  153.8 ps and 85.2 ps, spread 5.9 ps (pd17n)
@@ -277,14 +277,14 @@ Chains          Domain         Clock    Length
 4, 5            u_lane2        clk      4,148 each
 6, 7            u_lane3        clk      4,148 each
 8 to 11         u_verify       clk      1,925 (11: 1,922)
-12              top            clk      5,392
-13              top            hclk     487
+12              top            clk      5,397
+13              top            hclk     488
 ==============  =============  =======  ===========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-after placement, and the lengths above are those of layout run pd17n, which
-the scan shift check shifted through in full (46,760 flops) in the build of
-run so10.
+after placement, and the lengths above are those of layout run pd22, which
+the scan shift check shifted through in full (46,766 flops) in the build of
+run so12. The spare flops are in no chain.
 
 9. Spare cells and metal-only changes
 =====================================
@@ -321,3 +321,36 @@ A lane change also gives new partition views for the top, whose abstract
 equals the base's because the pins and obstructions do not change. The
 drilled layouts of the drill are not released; the released layout is the
 base.
+
+10. Changes at the ports in release 1.2
+=======================================
+
+Release 1.2 changes no port, register or protocol of the slice. A core
+write met by a core reset now ends with OKAY and its full effect or with
+ERROR and none (interface, section 8.2), and the lanes, verify and the top
+enter and leave reset in the same core cycle (interface, section 7.2).
+Software that wrote a SEED_DATA bucket again after any core reset, as
+release 1.1 advised, may keep doing so.
+
+The physical views differ from release 1.1 as listed below (``make
+compare-release`` against release 1.1's hand-off, run so12).
+
+===========================  ==================================================
+View                         Difference
+===========================  ==================================================
+partition LEFs               none, the same checksums
+partition Liberty            rewritten from the 1.2 layouts, which hold the
+                             spare cells (not compared)
+slice outline and core       none
+slice pins                   219 of 255 moved along their edges, by 1.2 um at
+                             the median and 11.9 um at most, because the pin
+                             placer follows the top's netlist, which the reset
+                             fix changed; names, layers and edges are the same
+slice Liberty at the ports  constraint and clock-to-output arcs within 80 ps
+                             at SS at the ``bc_`` and ``rec_`` ports, with the
+                             mean clock insertion at their registers 24.1 and
+                             26.8 ps lower (403.7 and 392.1 ps at SS)
+===========================  ==================================================
+
+The chip must therefore route to the slice's pins of release 1.2 and time
+it with its 1.2 views.
