@@ -16,7 +16,12 @@ patched RTL. The drilled layouts are not released. The released layout is
 the base.
 
 The drill ran on the spare-cell layouts of layout run pd19 (commit 3b90e1a,
-built with ``THREADS=4``), through ``make eco-drill`` at commit COMMIT. The base DEFs had these checksums
+built with ``THREADS=4``), copied into a folder of their own, through
+``make THREADS=4 eco-drill ECO_BASE_BUILD=build/sp
+ECO_RTL=build/rtl-3b90e1a/rtl`` at commit b9e96c3. The RTL folder is
+``git archive 3b90e1a rtl`` unpacked, since pd19 predates the reset-stage
+fix in ``rtl/``. In a release build both variables keep their defaults,
+the build folder itself and ``rtl/``. The base DEFs had these checksums
 (sha256, first 12 digits): lane ``36606dee68bd``, top ``be55d2ebbdfc``,
 verify ``b70bd7b17e00``.
 
@@ -135,9 +140,11 @@ in either database.
 4. Checks
 =========
 
-Each check is a committed script, and each was seen to fail on a bad input
-(``make eco-drill-selftest``). The results on the drilled layouts are given
-below.
+Each check is a committed script, and each was seen to fail on a bad input:
+the layout checks and the lane's proof by ``make eco-drill-selftest``, the
+top's proof by ``make eco-equivalence-selftest-asf_top``, and the timing
+table on the first mapping of section 5. The results on the drilled layouts
+are given below.
 
 ==================================  =====================================  ===========================================
 Check                               Drilled lane and top                   Bad input, result
@@ -147,9 +154,11 @@ Placement, ``eco_placement.py``     PASS: 0 added, removed, moved,         lane 
                                                                            spare flop moved four sites: FAIL (1 moved)
 Base layers, ``eco_xor.py``         PASS: 19 layers, 0 differ, at both     the same two layouts: FAIL, 13 of 19
                                     levels                                 layers differ in each
-Equivalence with the patched RTL    lane EQUIVALENT, top EQUIVALENT        drilled lane against the RTL without the
-                                                                           patch: NOT-EQUIVALENT at ``stat_stall``
-Timing before and after             PASS at both levels (section 5)        not provoked
+Equivalence with the patched RTL    lane EQUIVALENT, top EQUIVALENT        drilled netlists against the RTL without
+                                                                           the patch: NOT-EQUIVALENT at ``stat_stall``
+                                                                           (lane, 1 minute) and ``hrdata[2]``, the
+                                                                           FLUSH_DONE bit (top, 51 minutes)
+Timing before and after             PASS at both levels (section 5)        first lane mapping, hold -22.9 ps: FAIL
 ==================================  =====================================  ===========================================
 
 The layers compared are every layer of either GDS except V1 and M2 to M9
@@ -162,6 +171,12 @@ connection adds a V1 cut. The router's V1 landings also add M1 enclosures,
 so M1 holds five more shapes in the drilled lane (911,797 against 911,792)
 and 22 more at the top, all inside the pins' own M1, and the XOR of M1 is
 empty.
+
+The equivalence check also failed once on a real mismatch. The first full
+run patched the current ``rtl/``, which holds the reset-stage fix that
+layout run pd19 predates, and the drilled top was found not equivalent, at
+``bc_ready`` and the AHB read data. The make include now patches the RTL
+that the base layouts were built from (``ECO_RTL``), ``rtl/`` by default.
 
 The two bad layouts are the drilled lane's DEF edited by
 ``scripts/eco_bad_def.py`` and streamed as the flow does. They stand for an
@@ -176,9 +191,9 @@ proved equal to the RTL without the patch, the synthesis stages serving
 as hints. On four threads the drilled top stayed undecided: three
 runs ran out at about 1,650 s of a 2,400 s budget (no relation found, 712
 registers of the golden unknown), and a fourth was stopped at 1,860 s of
-7,200. On six threads it was proved equal in two to four minutes in three
-runs, so the top's job takes six threads. The lane's proof took the
-project's usual job and passed in about 80 s.
+7,200. On six threads it was proved equal in two to four minutes in each
+of four runs, so the top's job takes six threads. The lane's proof took the
+project's usual job and passed in 73 s.
 
 5. Timing before and after
 ==========================
@@ -253,6 +268,11 @@ removed, resized or moved, and 10 nets rerouted in the lane and 6 at the
 top. The verdict is partial by design, because the other checks do not
 judge a drilled layout against the base.
 
+The whole stage took about 50 minutes on the shared machine: mapping and
+routing 10 s a level, the GDS and XOR 1 to 3 minutes a level, the proofs
+73 s (lane, four threads) and 127 s (top, six threads), and sign-off 7
+minutes (lane) and 25 minutes (top), most of it DRC.
+
 7. What was not run
 ===================
 
@@ -262,8 +282,8 @@ judge a drilled layout against the base.
   there will differ.
 * Sign-off's DRC samples windows of 10 um: 36 of the lane's 153 and 207 of
   the top's 1,035. Whether the sampled windows cover the changed nets was
-  not checked. The router's ``check_drc``
-  covered both whole databases and found nothing.
+  not checked. The router's ``check_drc`` covered both whole databases and
+  found nothing.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and at the top it checked the
   partitions at their pins only.
@@ -272,7 +292,5 @@ judge a drilled layout against the base.
   netlist does what its patch says.
 * The bad layouts of the self-test are edited DEFs, not the output of an
   ECO run, since the stage itself refuses to write such a layout.
-* The top's equivalence self-test (the drilled top against the RTL without
-  the patch) was not run. Only the lane's was.
 * Sign-off's lock, function, logic, layout and project groups were not run
   on the drilled layouts.
