@@ -35,9 +35,6 @@ BLOCKS_asf_top      = asf_lane asf_verify
 SDC_asf_top         = constraints/asf_top.sdc
 RESETS_asf_top      = rst_n hresetn
 
-# Verify's candidate pins face the lanes' as the slice places them, so its
-# floorplan reads the slice's outline script and the lane's view.
-FLOORPLAN_INPUTS_asf_verify = flow/asf_top/outline.tcl $(BUILD)/asf_top/views/asf_lane.lef
 FLOORPLAN_INPUTS_asf_top    = flow/asf_top/outline.tcl $(VIEWS)
 PLACE_INPUTS_asf_top        = flow/asf_top/regions.tcl
 
@@ -104,7 +101,7 @@ eco_checks = $(foreach check,$(ECO_CHECKS),ECO_STEP=check MODE=$(word 1,$(subst 
 
 # $(1) level
 define layout_rules
-$(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(FLOORPLAN_INPUTS_$(1)))
+$(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pin_plan.tsv $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(FLOORPLAN_INPUTS_$(1)))
 	@mkdir -p $$(@D)
 	$$(call run_layout,$(1),flow/floorplan.tcl,1_floorplan)
 
@@ -244,6 +241,31 @@ include murphi/model.mk
 include formal/formal.mk
 include flow/handoff.mk
 include flow/eco_drill.mk
+
+# Every level's pins against its committed plan join the own checks.
+.PHONY: check-pins
+check-pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    python3 scripts/pin_plan.py check --plan flow/$$level/pin_plan.tsv --level $$level \
+	        --def $(BUILD)/$$level/final.def --report $(BUILD)/checks/pin_plan/$$level.rpt || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pin check failed:$$failed"; exit 1; fi
+
+checks: check-pins
+
+# The plans are made from a released hand-off, given as the folder that
+# holds each level's abstract, and committed with it.
+.PHONY: pin-plans
+pin-plans:
+	@if [ -z "$(SLICE_HANDOFF)" ] || [ -z "$(PARTITION_HANDOFF)" ]; then \
+	    echo "pin_plan: FAIL give SLICE_HANDOFF and PARTITION_HANDOFF"; exit 1; fi
+	python3 scripts/pin_plan.py plan --lef $(SLICE_HANDOFF)/asf_top/asf_top.lef --level asf_top \
+	    --source "$(SLICE_SOURCE)" --output flow/asf_top/pin_plan.tsv
+	for level in $(PARTITIONS); do \
+	    python3 scripts/pin_plan.py plan --lef $(PARTITION_HANDOFF)/$$level/$$level.lef --level $$level \
+	        --source "$(PARTITION_SOURCE)" --output flow/$$level/pin_plan.tsv || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

@@ -91,64 +91,47 @@ puts $outline [format "%-16s %10.3f" "utilization" \
 close $outline
 
 # ----------------------------------------------------------------------------
-#  Pins by script
+#  Pins from the plan
 # ----------------------------------------------------------------------------
-# Ports of a bus from bit 0 up, then the ports given
-proc bus_ports {name width args} {
-    set ports {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend ports "$name\[$bit\]"
-    }
-    concat $ports $args
-}
-
-# Places one pin on an edge of the die, its centre on the track of the layer
-# nearest to position (um along the edge)
-proc place_edge_pin {port layer edge position} {
+# Every signal pin is placed from the level's committed plan, so that its
+# abstract stays that of the released hand-off; the pin placer decides none.
+proc place_planned_pins {path} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    if {$edge in {left right}} {
-        lassign [$grid getGridPatternY 0] origin count step
-    } else {
-        lassign [$grid getGridPatternX 0] origin count step
+    set planned {}
+    set handle [open $path r]
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[string match #* $line] || [lindex $fields 0] in {die pin} || $line eq ""} continue
+        if {[llength $fields] != 8} {
+            error "unparsed line in $path: $line"
+        }
+        lassign $fields name direction edge layer x_min y_min x_max y_max
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "planned pin $name is no port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+            -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+        lappend planned $name
     }
-    set along [expr {($origin + round(($position * $dbu - $origin) / double($step)) * $step) / double($dbu)}]
-    set location [dict get [list \
-        left   [list 0 $along] \
-        right  [list [expr {[$die xMax] / double($dbu)}] $along] \
-        bottom [list $along 0] \
-        top    [list $along [expr {[$die yMax] / double($dbu)}]]] $edge]
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-}
-
-# Places ports in the order given along an edge from start (um), a pitch
-# apart; the pitch must be a whole number of tracks.
-proc place_bus {ports layer edge start pitch} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    if {$edge in {left right}} {
-        lassign [$grid getGridPatternY 0] origin count step
-    } else {
-        lassign [$grid getGridPatternX 0] origin count step
+    close $handle
+    set unplanned {}
+    foreach term [$block getBTerms] {
+        if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+        if {[$term getName] ni $planned} {
+            lappend unplanned [$term getName]
+        }
     }
-    set pitch_dbu [expr {round($pitch * $dbu)}]
-    if {$pitch_dbu % $step} {
-        error "pitch $pitch um is no whole number of $layer tracks"
+    if {[llength $unplanned]} {
+        error "ports without a planned pin: [join $unplanned { }]"
     }
-    set position [expr {$origin + round(($start * $dbu - $origin) / double($step)) * $step}]
-    foreach port $ports {
-        place_edge_pin $port $layer $edge [expr {$position / double($dbu)}]
-        incr position $pitch_dbu
-    }
+    return [llength $planned]
 }
 
 # ----------------------------------------------------------------------------
 #  Macros and pins
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/$level/macros.tcl
-source $::env(FLOW_DIR)/$level/pins.tcl
+puts "placed [place_planned_pins $::env(FLOW_DIR)/$level/pin_plan.tsv] pins from the plan"
 
 write_db $build/1_floorplan.odb

@@ -268,6 +268,34 @@ expect_fail compare_release_arc "slow bc_data 8.00 ps" \
 expect_fail compare_release_missing "cannot read Liberty" \
     python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_cut/handoff
 
+# A level of two pins: the plan made from it, then one pin moved in the
+# plan, and an abstract that has lost a pin
+cat > $work/pins.lef <<'LEF'
+MACRO tiny
+  SIZE 10 BY 10 ;
+  PIN a
+    DIRECTION INPUT ;
+    PORT
+      LAYER M4 ;
+        RECT 0 4.488 0.084 4.512 ;
+    END
+  END a
+  PIN b
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M5 ;
+        RECT 5.004 0 5.028 0.084 ;
+    END
+  END b
+END tiny
+LEF
+sed '/^  PIN b/,/^  END b/d' $work/pins.lef > $work/pins_lost.lef
+python3 scripts/pin_plan.py plan --lef $work/pins.lef --level tiny --source "self-test" --output $work/pins.tsv > /dev/null
+sed 's/\t4.488\t0.084\t4.512$/\t4.536\t0.084\t4.560/' $work/pins.tsv > $work/pins_moved.tsv
+expect_pass pin_plan_same python3 scripts/pin_plan.py check --plan $work/pins.tsv --level tiny --lef $work/pins.lef
+expect_fail pin_plan_moved "1 differences" python3 scripts/pin_plan.py check --plan $work/pins_moved.tsv --level tiny --lef $work/pins.lef
+expect_fail pin_plan_missing "1 differences" python3 scripts/pin_plan.py check --plan $work/pins.tsv --level tiny --lef $work/pins_lost.lef
+
 expect_fail spares_moved "spare_g000_inv_0 moved" \
     env $(spares_env moved) "$CHECK_TOOL" -no_init -exit scripts/spares_fault.tcl
 expect_fail spares_removed "1 of 20 spare cells missing" \
