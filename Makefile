@@ -99,6 +99,12 @@ eco_checks = $(foreach check,$(ECO_CHECKS),ECO_STEP=check MODE=$(word 1,$(subst 
 	CORNER=$(word 2,$(subst _, ,$(check))) ECO_INPUT=$(BUILD)/$(1)/$(3).odb ECO_SPEF=$(BUILD)/$(1)/eco_$(2).spef \
 	ECO_RESULT=$(BUILD)/$(1)/eco_$(2)_$(check).txt $(call run_layout,$(1),flow/eco.tcl,eco_$(2)_$(check)) &&) true
 
+# The top's tree is trimmed to the port-register insertion that the
+# specification states before the ECO; the partitions go straight on.
+ECO_BASE_asf_lane   = 8_route_detail
+ECO_BASE_asf_verify = 8_route_detail
+ECO_BASE_asf_top    = 8_latency
+
 # $(1) level
 define layout_rules
 $(BUILD)/$(1)/1_floorplan.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pin_plan.tsv $(SDC_$(1)) $(BUILD)/synth-$(1)/netlist.v $(FLOORPLAN_INPUTS_$(1)))
@@ -126,14 +132,18 @@ $(BUILD)/$(1)/7_route_global.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),
 $(BUILD)/$(1)/8_route_detail.odb: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/route_detail.tcl $(SDC_$(1)) $(BUILD)/$(1)/7_route_global.odb)
 	$$(call run_layout,$(1),flow/route_detail.tcl,8_route_detail)
 
+$(BUILD)/$(1)/8_latency.odb $(BUILD)/$(1)/latency.rpt &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/latency.tcl flow/asf_top/port_latency.tcl scripts/clock_pins.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
+	$$(call run_layout,$(1),flow/latency.tcl,8_latency)
+	@cat $(BUILD)/$(1)/latency.rpt
+
 # The database takes its name only when the report finds nothing left, so
 # a failed ECO is never taken up by the next make.
-$(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/eco.rpt &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/eco.tcl $(SDC_$(1)) $(BUILD)/$(1)/8_route_detail.odb)
+$(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/eco.rpt &: $(call layout_inputs,$(1)) $(call hashed,$(1),$(COMMON_FLOW) flow/eco.tcl $(SDC_$(1)) $(BUILD)/$(1)/$(ECO_BASE_$(1)).odb)
 	rm -f $(BUILD)/$(1)/eco_* $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/8_eco.odb
-	ECO_STEP=extract ECO_INPUT=$(BUILD)/$(1)/8_route_detail.odb ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
+	ECO_STEP=extract ECO_INPUT=$(BUILD)/$(1)/$(ECO_BASE_$(1)).odb ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
 	$$(call run_layout,$(1),flow/eco.tcl,eco_extract)
-	$$(call eco_checks,$(1),before,8_route_detail)
-	ECO_STEP=repair MODE=func ECO_INPUT=$(BUILD)/$(1)/8_route_detail.odb ECO_INPUT_SPEF=$(BUILD)/$(1)/eco_before.spef \
+	$$(call eco_checks,$(1),before,$(ECO_BASE_$(1)))
+	ECO_STEP=repair MODE=func ECO_INPUT=$(BUILD)/$(1)/$(ECO_BASE_$(1)).odb ECO_INPUT_SPEF=$(BUILD)/$(1)/eco_before.spef \
 	ECO_OUTPUT=$(BUILD)/$(1)/eco_func.odb ECO_OUTPUT_SPEF=$(BUILD)/$(1)/eco_func.spef ECO_CHANGES=$(BUILD)/$(1)/eco_changes_func.txt \
 	$$(call run_layout,$(1),flow/eco.tcl,eco_repair_func)
 	ECO_STEP=repair MODE=shift ECO_INPUT=$(BUILD)/$(1)/eco_func.odb ECO_INPUT_SPEF=$(BUILD)/$(1)/eco_func.spef \
@@ -178,6 +188,7 @@ $(1)-place:        $(BUILD)/$(1)/5_placed.odb
 $(1)-cts:          $(BUILD)/$(1)/6_cts.odb
 $(1)-route-global: $(BUILD)/$(1)/7_route_global.odb
 $(1)-route-detail: $(BUILD)/$(1)/8_route_detail.odb
+$(1)-latency:      $(BUILD)/$(1)/8_latency.odb
 $(1)-eco:          $(BUILD)/$(1)/8_eco.odb
 $(1)-final:        $(BUILD)/$(1)/9_final.odb
 $(1)-gds:          $(BUILD)/$(1)/final.gds
@@ -242,7 +253,8 @@ include formal/formal.mk
 include flow/handoff.mk
 include flow/eco_drill.mk
 
-# Every level's pins against its committed plan join the own checks.
+# Every level's pins against its committed plan, and the port-register
+# insertion against the specified figures, join the own checks.
 .PHONY: check-pins
 check-pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 	@failed=""; \
@@ -252,7 +264,7 @@ check-pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 	done; \
 	if [ -n "$$failed" ]; then echo "pin check failed:$$failed"; exit 1; fi
 
-checks: check-pins
+checks: check-pins port-insertion
 
 # The plans are made from a released hand-off, given as the folder that
 # holds each level's abstract, and committed with it.

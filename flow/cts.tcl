@@ -25,6 +25,40 @@ clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 40 \
     -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
 
 # ----------------------------------------------------------------------------
+#  Single-gate buffers on the fabric clock
+# ----------------------------------------------------------------------------
+# Nearly all of the slice's AHB port registers sit behind one clock gate.
+# The tree builder put a buffer in front of that gate that drives it alone,
+# which added about 21 ps at SS and took the AHB insertion 13.7 ps over its
+# specified figure (run record pd23). Such a buffer is removed and the gate
+# hangs on the net above it.
+if {$level eq "asf_top"} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_hclk [$inst getName]]} continue
+        set input ""
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} { set input $term }
+            if {[$term isOutputSignal]} { set output $term }
+        }
+        if {$input eq "" || $output eq ""} continue
+        set loads {}
+        foreach term [[$output getNet] getITerms] {
+            if {$term ne $output} { lappend loads $term }
+        }
+        if {[llength $loads] != 1 || ![string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set gate_pin [lindex $loads 0]
+        set upper [$input getNet]
+        set lower [$output getNet]
+        puts "removed [$inst getName] in front of [[$gate_pin getInst] getName]"
+        $gate_pin disconnect
+        $gate_pin connect $upper
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $lower
+    }
+}
+
+# ----------------------------------------------------------------------------
 #  Port budgets from the tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1

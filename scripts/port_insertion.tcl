@@ -6,12 +6,17 @@ source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_pins.tcl]
 set check port_insertion
 
-# Port groups and the clock of their registers
-set groups {
-    bc   {clk  {bc_valid bc_ready bc_data[*]}}
-    rec  {clk  {rec_valid rec_ready rec_data[*]}}
-    ahb  {hclk {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp irq}}
+# Port groups, their clocks and the specified insertion
+set latency_file [file join [file dirname [file normalize [info script]]] .. flow asf_top port_latency.tcl]
+if {[info exists ::env(PORT_LATENCY)]} {
+    set latency_file $::env(PORT_LATENCY)
 }
+if {![file readable $latency_file]} {
+    puts "$check: FAIL no port latency figures in $latency_file"
+    exit 1
+}
+source $latency_file
+set groups $port_groups
 
 # ----------------------------------------------------------------------------
 #  One corner
@@ -119,6 +124,7 @@ set report {}
 lappend report [format "%-6s %-8s %9s %10s %10s %10s" ports corner registers "mean ps" "min ps" "max ps"]
 foreach corner {slow fast} {
     set figures [run_session $check [file normalize [info script]] func $corner $folder]
+    dict set all_figures $corner $figures
     foreach {name group} $groups {
         foreach figure {registers mean_ps min_ps max_ps} {
             if {![dict exists $figures ${name}_$figure]} {
@@ -155,6 +161,31 @@ foreach {name group} $groups {
     }
 }
 
+# Each group's mean within the tolerance of its specified figure, and its
+# spread within the limit, at both corners
+lappend report "" [format "%-6s %-8s %10s %10s %10s %10s  %s" ports corner "target ps" "mean ps" "error ps" "spread ps" verdict]
+foreach corner {slow fast} {
+    foreach {name group} $groups {
+        if {![dict exists $port_latency $name $corner]} {
+            check_fail $check "no specified insertion for $name at $corner"
+        }
+        set target [dict get $port_latency $name $corner]
+        set mean [dict get $all_figures $corner ${name}_mean_ps]
+        set spread [expr {[dict get $all_figures $corner ${name}_max_ps] - [dict get $all_figures $corner ${name}_min_ps]}]
+        set error [expr {$mean - $target}]
+        set verdict within
+        if {abs($error) > $port_latency_tolerance} {
+            set verdict "OUTSIDE"
+            lappend misses [format "%s mean %.1f ps at %s, %.1f ps from %.1f" $name $mean $corner $error $target]
+        }
+        if {$spread > $port_latency_spread} {
+            set verdict "OUTSIDE"
+            lappend misses [format "%s spread %.1f ps at %s over %.1f" $name $spread $corner $port_latency_spread]
+        }
+        lappend report [format "%-6s %-8s %10.1f %10.1f %10.1f %10.1f  %s" $name $corner $target $mean $error $spread $verdict]
+    }
+}
+
 set handle [open $folder/port_insertion.rpt w]
 puts $handle [join $report \n]
 close $handle
@@ -164,5 +195,5 @@ if {[llength $misses]} {
     puts "$check: FAIL [join $misses {, }]"
     exit 1
 }
-puts "$check: PASS mean insertion at the port registers at SS and FF, the same registers at both"
+puts "$check: PASS mean insertion at the port registers within $port_latency_tolerance ps of the specified figures and spread within $port_latency_spread ps at SS and FF, the same registers at both"
 exit 0

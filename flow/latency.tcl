@@ -1,0 +1,262 @@
+# ============================================================================
+#  latency.tcl    Port-register clock insertion trimmed on the routed top
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/asf_top/port_latency.tcl
+source [file normalize $::env(FLOW_DIR)/../scripts/clock_pins.tcl]
+set ::clock_tree_built 1
+set rules $platform/rcx_patterns.rules
+set report [open $build/latency.rpt w]
+
+read_physical
+read_corners
+read_db $build/8_route_detail.odb
+read_constraints func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+#  Port registers and their mean insertion
+# ----------------------------------------------------------------------------
+# As in the interface figure, the tree alone is measured, without the OCV
+# derates that the constraints set.
+proc without_derates {} {
+    set_timing_derate -early 1.0 -cell_delay -net_delay
+    set_timing_derate -late 1.0 -cell_delay -net_delay
+}
+without_derates
+
+set group_pins {}
+foreach {name group} $port_groups {
+    lassign $group clock patterns
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set pins [concat [register_clock_pins $inputs in] [register_clock_pins $outputs out]]
+    set unique {}
+    foreach pin $pins {
+        if {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+            dict set unique [get_full_name $pin] $pin
+        }
+    }
+    if {[dict size $unique] == 0} {
+        error "no $clock registers on the $name ports"
+    }
+    dict set group_pins $name [dict values $unique]
+}
+
+proc group_means {} {
+    global group_pins
+    set means {}
+    dict for {name pins} $group_pins {
+        foreach scene {slow fast} {
+            set total 0.0
+            foreach pin $pins {
+                with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
+                if {![regexp {\((?:clk|hclk) \^\) r (\S+):(\S+)} $text -> early late]} {
+                    error "no clock arrival at [get_full_name $pin] at $scene"
+                }
+                set total [expr {$total + $late}]
+            }
+            dict set means $name $scene [expr {$total / [llength $pins]}]
+        }
+    }
+    return $means
+}
+
+# Largest distance from a target over both corners of the groups on a clock
+proc target_error {means clock} {
+    global port_groups port_latency
+    set worst 0.0
+    foreach {name group} $port_groups {
+        if {[lindex $group 0] ne $clock} continue
+        foreach scene {slow fast} {
+            set miss [expr {abs([dict get $means $name $scene] - [dict get $port_latency $name $scene])}]
+            set worst [expr {max($worst, $miss)}]
+        }
+    }
+    return $worst
+}
+
+extract_parasitics -ext_model_file $rules
+write_spef $build/latency_before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/latency_before.spef
+}
+set routed [group_means]
+
+# ----------------------------------------------------------------------------
+#  Root delay for each clock short of its figures
+# ----------------------------------------------------------------------------
+# The tree builder balances every sink of a clock and sets no absolute
+# insertion, so a clock whose port registers come early gets one buffer
+# between its pin and the tree. It delays every sink alike, so skew and the
+# port budgets, which follow the mean arrival, stay as they are. Each cell
+# of the list is tried at the placed estimate, and its delay there is added
+# to the routed figure; the one nearest to every target is kept.
+set candidates {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+    foreach vt {R L} {
+        lappend candidates ${size}_ASAP7_75t_$vt
+    }
+}
+
+puts $report [format "%-5s %-6s %10s %10s" group corner "target" "routed"]
+dict for {name group} $port_latency {
+    foreach scene {slow fast} {
+        puts $report [format "%-5s %-6s %10.1f %10.1f" $name $scene [dict get $group $scene] [dict get $routed $name $scene]]
+    }
+}
+puts $report ""
+
+global_route -start_incremental
+set inserted {}
+foreach clock {clk hclk} {
+    set short 0
+    foreach {name group} $port_groups {
+        if {[lindex $group 0] ne $clock} continue
+        foreach scene {slow fast} {
+            if {[dict get $port_latency $name $scene] - [dict get $routed $name $scene] > 0.3 * $port_latency_tolerance} {
+                set short 1
+            }
+        }
+    }
+    if {!$short} {
+        puts $report "$clock: no root delay, routed error [format %.1f [target_error $routed $clock]] ps"
+        continue
+    }
+
+    set term [$block findBTerm $clock]
+    set box [$term getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set location [list $x 3.0]
+
+    estimate_parasitics -placement
+    set placed [group_means]
+    set buffer [insert_buffer -net [[$term getNet] getName] -buffer_cell [lindex $candidates 0] \
+                    -location $location -buffer_name ${clock}_latency -net_name ${clock}_latency]
+    set best ""
+    set best_error 1e9
+    foreach cell $candidates {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set trial [group_means]
+        set predicted {}
+        dict for {name corners} $routed {
+            dict for {scene value} $corners {
+                dict set predicted $name $scene \
+                    [expr {$value + [dict get $trial $name $scene] - [dict get $placed $name $scene]}]
+            }
+        }
+        set error [target_error $predicted $clock]
+        puts $report [format "%-5s %-22s predicted error %6.1f ps" $clock $cell $error]
+        if {$error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    # Without the delay the clock may still be nearer its figures, and the
+    # buffer is then taken out again.
+    set unbuffered [target_error $routed $clock]
+    if {$best_error >= $unbuffered} {
+        set inst [$block findInst [get_full_name $buffer]]
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} { set upper [$term getNet] }
+            if {[$term isOutputSignal]} { set lower [$term getNet] }
+        }
+        foreach term [$lower getITerms] {
+            if {[$term getInst] ne $inst} {
+                $term disconnect
+                $term connect $upper
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $lower
+        puts $report "$clock: no root delay, [format %.1f $best_error] ps with $best against [format %.1f $unbuffered] ps without"
+        continue
+    }
+    replace_cell $buffer $best
+    puts $report "$clock: root delay $best, predicted error [format %.1f $best_error] ps"
+    lappend inserted [get_full_name $buffer]
+}
+
+# ----------------------------------------------------------------------------
+#  Place and route the root delays
+# ----------------------------------------------------------------------------
+if {[llength $inserted]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $inserted} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    foreach name $inserted {
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts $report "rerouted [$net getName]"
+        }
+    }
+    set_global_routing_layer_adjustment M2-M3 0.30
+    set_global_routing_layer_adjustment M4-$top_routing_layer 0.20
+    global_route -end_incremental
+    set antenna_nets [check_antennas -report_file $build/latency_antenna.rpt]
+    if {$antenna_nets > 0} {
+        error "$antenna_nets nets break antenna rules after the root delays"
+    }
+    set drc_report $build/latency_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report \
+        -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+        -droute_end_iter 64 -verbose 1
+    if {![file exists $drc_report] || [file size $drc_report] > 0} {
+        error "the router left violations after the root delays, see $drc_report"
+    }
+} else {
+    global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
+#  Routed result
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rules
+write_spef $build/latency_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/latency_after.spef
+}
+without_derates
+set final [group_means]
+puts $report ""
+puts $report [format "%-5s %-6s %10s %10s %10s" group corner target routed error]
+dict for {name group} $port_latency {
+    foreach scene {slow fast} {
+        set value [dict get $final $name $scene]
+        puts $report [format "%-5s %-6s %10.1f %10.1f %10.1f" $name $scene [dict get $group $scene] $value \
+            [expr {$value - [dict get $group $scene]}]]
+    }
+}
+close $report
+
+check_spares 8_latency
+write_db $build/8_latency.odb
