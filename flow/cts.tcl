@@ -56,6 +56,39 @@ if {$level eq "asf_top"} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $lower
     }
+
+    # The fabric tree's small buffers drove clock gates with 42 ps of slew,
+    # so that the gated AHB registers came up to 20 ps after the others.
+    # Every buffer of that tree that drives a clock gate takes the largest
+    # size; sizing up the others too took small ungated leaves 40 ps early
+    # (run record pd23).
+    set nets [list [[$block findBTerm hclk] getNet]]
+    set resized 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match ICG* $master]} continue
+            set drives_gate 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    foreach load [[$output getNet] getITerms] {
+                        if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+                            set drives_gate 1
+                        }
+                    }
+                }
+            }
+            if {$drives_gate && [string match BUF* $master] && $master ne [lindex $clock_buffers end]} {
+                replace_cell [$inst getName] [lindex $clock_buffers end]
+                incr resized
+            }
+        }
+    }
+    puts "resized $resized buffers of the hclk tree that drive clock gates"
 }
 
 # ----------------------------------------------------------------------------

@@ -135,36 +135,61 @@ foreach clock {clk hclk} {
         continue
     }
 
+    # The buffer is tried beside the clock pin, where it drives the wire to
+    # the tree, and beside the tree's first cells, where the pin still
+    # drives that wire and the buffer only a short one.
     set term [$block findBTerm $clock]
     set box [$term getBBox]
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set location [list $x 3.0]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [[$term getNet] getITerms] {
+        lassign [[$load getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        incr count
+    }
+    set places [list pin $location]
+    if {$count} {
+        lappend places tree [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    }
 
     estimate_parasitics -placement
     set placed [group_means]
     set buffer [insert_buffer -net [[$term getNet] getName] -buffer_cell [lindex $candidates 0] \
                     -location $location -buffer_name ${clock}_latency -net_name ${clock}_latency]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
     set best ""
+    set best_place ""
     set best_error 1e9
-    foreach cell $candidates {
-        replace_cell $buffer $cell
-        estimate_parasitics -placement
-        set trial [group_means]
-        set predicted {}
-        dict for {name corners} $routed {
-            dict for {scene value} $corners {
-                dict set predicted $name $scene \
-                    [expr {$value + [dict get $trial $name $scene] - [dict get $placed $name $scene]}]
+    foreach {place point} $places {
+        lassign $point point_x point_y
+        $buffer_inst setLocation [expr {round($point_x * $dbu)}] [expr {round($point_y * $dbu)}]
+        foreach cell $candidates {
+            replace_cell $buffer $cell
+            estimate_parasitics -placement
+            set trial [group_means]
+            set predicted {}
+            dict for {name corners} $routed {
+                dict for {scene value} $corners {
+                    dict set predicted $name $scene \
+                        [expr {$value + [dict get $trial $name $scene] - [dict get $placed $name $scene]}]
+                }
+            }
+            set error [target_error $predicted $clock]
+            puts $report [format "%-5s %-22s %-5s predicted error %6.1f ps" $clock $cell $place $error]
+            if {$error < $best_error} {
+                set best $cell
+                set best_place $place
+                set best_error $error
             }
         }
-        set error [target_error $predicted $clock]
-        puts $report [format "%-5s %-22s predicted error %6.1f ps" $clock $cell $error]
-        if {$error < $best_error} {
-            set best $cell
-            set best_error $error
-        }
     }
+    lassign [dict get $places $best_place] point_x point_y
+    $buffer_inst setLocation [expr {round($point_x * $dbu)}] [expr {round($point_y * $dbu)}]
     # Without the delay the clock may still be nearer its figures, and the
     # buffer is then taken out again.
     set unbuffered [target_error $routed $clock]
@@ -186,7 +211,7 @@ foreach clock {clk hclk} {
         continue
     }
     replace_cell $buffer $best
-    puts $report "$clock: root delay $best, predicted error [format %.1f $best_error] ps"
+    puts $report "$clock: root delay $best beside the $best_place, predicted error [format %.1f $best_error] ps"
     lappend inserted [get_full_name $buffer]
 }
 
