@@ -678,6 +678,37 @@ u_verify    173.3       406.1 to 428.5         102.9       243.5 to 263.8
 top         --          405.1 to 432.8         --          239.5 to 256.7
 ==========  ==========  =====================  ==========  =====================
 
+The base-caller and DMA neighbours share ``clk`` with the slice without
+synchronizers, and the chip's tree is balanced to the slice's port
+registers. The mean insertion from the slice's clock pin to the registers
+of each port group is therefore an interface figure, fixed at release
+1.1's values. Each mean must lie within 10 ps of its figure, and the
+spread between the earliest and latest register of a group must not
+exceed 20 ps, at SS and at FF. Arrivals are at the rising edge without
+derates, with the parasitics of the routed slice.
+
+=====================================  ===========  ===========  =========
+Registers                              SS           FF           Registers
+=====================================  ===========  ===========  =========
+``bc_`` port registers, ``clk``        427.8 ps     250.2 ps     138
+``rec_`` port registers, ``clk``       418.9 ps     244.9 ps     65
+AHB port registers, ``hclk``           153.8 ps     85.2 ps      463
+=====================================  ===========  ===========  =========
+
+The tree builder sets no absolute insertion, so the top's flow trims it
+on the routed top. A clock whose port registers come early gets one
+buffer between its pin and the tree, chosen from a list by its delay at
+the placed estimate and placed beside the pin or beside the tree's root.
+It delays every sink of the clock alike, so the skew and the port
+budgets, which follow the clock's mean arrival, do not change. On
+``hclk``, the buffer that the tree builder put in front of the snapshot
+counters' clock gate alone is removed, and the buffers that drive clock
+gates take the largest clock buffer, because slow edges into the gates
+held the gated AHB registers late (run record pd23). ``make
+port-insertion`` measures the figures on the routed slice at SS and FF and
+fails outside the band. It is one of the project's own checks in ``make
+signoff``.
+
 11. Static IR drop
 ==================
 
