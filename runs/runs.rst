@@ -83,10 +83,12 @@ pd19    asf_top     GDS             88.4       0.0       9.7        1 (1)       
 pd22    asf_lane    GDS             68.9       0.0       8.3        5 (0)         0      7,903       pd21_cell_count
 pd22    asf_verify  GDS             51.3       0.0       11.1       3 (3)         0      6,844       pd21_cell_count
 pd22    asf_top     GDS             96.5       0.0       9.3        1 (0)         0      76,192      pd21_cell_count
+pd23d   asf_top     GDS             75.6       0.0       8.7        2 (0)         0      76,182      pd23_pins_and_latency
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
-Layout run pd16 is the layout of release 1.0, and pd17n that of release
-1.1. From pd17 on, overflow is the last overflow line of the first global
+Layout run pd16 is the layout of release 1.0, pd17n that of release
+1.1, pd22 that of release 1.2, and pd23d (with pd22's partitions, their
+pins now fixed) that of release 1.3. From pd17 on, overflow is the last overflow line of the first global
 route and the bracket the total of the router's final congestion report. The release run so8 rebuilt
 it from a clean checkout of commit 96efdd8 with an empty build folder, with
 the sign-off figures of run so7 (release record). The area of pd15 and

@@ -17,7 +17,7 @@ asf_lane,wire_length_um,209011
 asf_top,bench_bases_per_kcycle,16000
 asf_top,bench_engines,12
 asf_top,bench_verified_per_kcycle,193
-asf_top,cell_area_um2,3532.68
+asf_top,cell_area_um2,3521.73
 asf_top,core_area_um2,98514.1
 asf_top,die_area_um2,99958.1
 asf_top,excepted_endpoints,2278
@@ -30,7 +30,7 @@ asf_top,setup_slack_ns,0.10426
 asf_top,synth_cells,15002
 asf_top,timed_endpoints,26464
 asf_top,verify_engine_permille,1029.33
-asf_top,wire_length_um,272363
+asf_top,wire_length_um,273809
 asf_verify,bench_bases_per_kcycle,16000
 asf_verify,bench_engines,12
 asf_verify,bench_verified_per_kcycle,193
