@@ -22,11 +22,11 @@ asf_top,core_area_um2,98514.1
 asf_top,die_area_um2,99958.1
 asf_top,excepted_endpoints,2278
 asf_top,exceptions,10
-asf_top,hold_slack_ns,0.008903
+asf_top,hold_slack_ns,0.009881
 asf_top,max_delays_ns,0.909
 asf_top,period_ns,0.909
 asf_top,power_mw,152.401
-asf_top,setup_slack_ns,0.10426
+asf_top,setup_slack_ns,0.083036
 asf_top,synth_cells,15002
 asf_top,timed_endpoints,26464
 asf_top,verify_engine_permille,1029.33
