@@ -53,7 +53,11 @@ clock_insertion.tcl        port registers of each partition from their mean     
 clock_insertion.tcl        port registers of each lane                            the same as u_lane0's
 clock_insertion.tcl        the two ends of each candidate bus                     50 ps
 port_insertion.tcl         mean insertion at the slice's port registers, SS       the same registers at SS
-                           and FF                                                 and FF
+                           and FF, and the spread inside each group               and FF, each mean within 10 ps
+                                                                                  of its figure, spread 20 ps
+pin_plan.py check          every signal pin of each routed level against its      no difference
+                           committed plan: name, direction, edge, layer,
+                           position and size
 cell_mix.py slvt           SLVT cells (``_SL``) among standard cells              25%
 cell_mix.py utilization    cell and macro area over the core of a partition,      52%, within one point, without
                            without and with the spare cells                       the spare cells
@@ -135,7 +139,20 @@ found as in the clock insertion check, through the top's own cells and the
 partitions' views, and only those on the group's clock are kept. The
 registers of each group are written at each corner, and a group whose
 registers differ between SS and FF is a ``FAIL``. The count, mean, earliest
-and latest arrival of each group go to ``port_insertion.rpt``.
+and latest arrival of each group go to ``port_insertion.rpt``. Each mean is
+compared with its figure in ``flow/asf_top/port_latency.tcl``, the
+specification's values of section 10, which the flow's trim stage reads
+too, and a mean more than 10 ps off or a spread over 20 ps at SS or FF is a
+``FAIL``. The check is part of ``make checks``. On release 1.2's routed
+slice (run so12's build) it failed as it should, with ``bc_`` 24.2 ps and
+``rec_`` 26.8 ps early at SS and a ``rec_`` spread of 21.6 ps, and on
+release 1.1's (so10) it passed with every mean within 0.1 ps of its figure.
+
+``make check-pins`` runs ``pin_plan.py check`` on each level's routed DEF
+against ``flow/LEVEL/pin_plan.tsv``. Supply pins are left to the grid. A
+pin missing from either side, or one that differs in direction, layer,
+edge, position or size, is a difference, and any difference is a
+``FAIL``. On release 1.2's top DEF it gave 219 differences.
 
 3.3 Cell mix
 ------------
@@ -254,7 +271,7 @@ read is a ``FAIL``. The report goes to
 under ``/tmp``, mostly with ``scripts/tiny_slice.py``, a generator of a small
 slice with the real port names, timing views and abstracts of its
 partitions, and of a small hand-off. It requires every case below to end in
-``FAIL`` for the stated reason, and the two unchanged inputs of the last
+``FAIL`` for the stated reason, and the three unchanged inputs of the last
 table to pass.
 
 =========================  ==========================================  ===============================
@@ -298,6 +315,9 @@ spares_removed             one spare cell removed                      1 of 20 s
 spares_loaded              a cell outside the group on its low tie     spare_g000_lo reaches other_load
                            net
 handoff_spares_tie         a spare renamed into another group          not a tie net of spare_g001
+pin_plan_moved             one pin of a two-pin plan 48 nm off its     1 differences
+                           abstract
+pin_plan_missing           an abstract that has lost one planned pin   1 differences
 cell_mix_no_spares         ``--spares`` DEF without spare cells        no spare cells in
 =========================  ==========================================  ===============================
 
@@ -308,10 +328,11 @@ Case                       Input
 =========================  ============================================================================
 input_hold_met             minimum input delays 60 ps later, pad of 30 ps
 compare_release_same       a second small hand-off written alike
+pin_plan_same              a two-pin abstract against the plan made from it
 =========================  ============================================================================
 
-In the last self-test run all 31 bad inputs failed as expected and
-both unchanged inputs passed. The small slice misses hold at its inputs with
+In the last self-test run, on the tree of release 1.3, all 33 bad inputs
+failed as expected and the three unchanged inputs passed. The small slice misses hold at its inputs with
 the top SDC, by 38.7 ps flat, so the input hold cases move the minimum
 input delays 60 ps later. The top alone then over-reports its inputs by up
 to 19.4 ps.

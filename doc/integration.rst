@@ -18,11 +18,11 @@ slice and has no pins. The pins, their budgets and the registers are given
 in the Viridian-ASF adapter finder interface, cited below as the interface.
 The function is given in the Viridian-ASF adapter finder specification.
 
-Figures are of release 1.2, layout run pd22, built from a clean clone of
-the release commit 3a2cf94, whose whole release sign-off (run so12) passed
+Figures are of release 1.3, layout run pd23d, built from a clean clone of
+the release commit 28c6210, whose whole release sign-off (run so14) passed
 at every level. The hand-off views were built in the same build and are
-described in the release record of 1.2, section 3. What changed at the
-ports against release 1.1 is given in section 10.
+described in the release record of 1.3. What changed at the ports against
+releases 1.1 and 1.2 is given in sections 10 and 11.
 
 2. Hand-off views
 =================
@@ -36,15 +36,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd22, so12
-LEF         partitions            none                             pd22, so12
-LEF         slice                 none                             pd22, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd22, so12
+GDS         slice and partitions  none                             pd23d, so14
+LEF         partitions            none                             pd23d, so14
+LEF         slice                 none                             pd23d, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd23d, so14
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd22, read back
-netlist     slice and partitions  none                             pd22, so12
-SPEF        slice and partitions  none                             pd22, so12
-SDC         slice and partitions  func, shift                      rebudgeted once, pd22
+Liberty     slice                 SS, TT, FF                       pd23d, read back
+netlist     slice and partitions  none                             pd23d, so14
+SPEF        slice and partitions  none                             pd23d, so14
+SDC         slice and partitions  func, shift                      rebudgeted once, pd23d
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -56,10 +56,10 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd22
-signal routing              M1 to M7                              pd22
-power                       M8 and M9, bumps on M9                pd22, so12
-pin layers and positions    west, east and south edges            pd22
+outline                     specification, section 9              pd23d
+signal routing              M1 to M7                              pd23d
+power                       M8 and M9, bumps on M9                pd23d, so14
+pin layers and positions    west, east and south edges            pin plans
 ==========================  ====================================  ======================
 
 .. include:: pin_table.rst
@@ -101,6 +101,14 @@ east leaf              BUFx4        284.4, 111.5    0      u_lane2, u_lane3
 east, top registers    BUFx12f      393.8, 115.0    672    none
 =====================  ===========  ==============  =====  =============================
 
+From release 1.3 the tree builder's trees are trimmed on the routed top to
+the port-register figures given below. ``clk`` gets one root delay buffer
+(a BUFx6f in layout run pd23d, placed beside the tree's root buffer) that
+delays every sink alike, and on ``hclk`` the buffer in front of the
+snapshot counters' clock gate is removed and the buffers that drive clock
+gates take the largest clock buffer (run record pd23). The buffer list
+above is that of run pd17n and was not drawn again for pd23d.
+
 ``hclk`` has its own small tree in the south region and is asynchronous to
 ``clk``.
 
@@ -114,24 +122,26 @@ specification, section 10.
 
 The mean insertion at the port registers is listed below. A partition's
 figure runs from its own clock pin and is the reference of its port budgets
-in hierarchical timing. The slice's figures run from the slice's clock pin,
-and the spread is that between the earliest and latest register of the
-group at SS.
+in hierarchical timing. The slice's figures run from the slice's clock pin
+and are interface figures with a band (specification, section 10): each
+mean lies within 10 ps of release 1.1's value, and the spread between the
+earliest and latest register of the group at SS and FF is at most 20 ps.
 
-=====================================  ================================================
-Registers                              Mean insertion, SS and FF
-=====================================  ================================================
-port registers of u_lane0 to u_lane3   210.6 ps and 123.1 ps (pd22, so12)
-port registers of u_verify             242.9 ps and 148.3 ps (pd22, so12)
-``bc_`` registers of the slice         427.8 ps and 250.2 ps, spread 17.1 ps (pd17n)
-``rec_`` registers of the slice        418.9 ps and 244.9 ps, spread 9.5 ps (pd17n)
-AHB port registers of the slice, hclk  153.8 ps and 85.2 ps, spread 5.9 ps (pd17n)
-=====================================  ================================================
+=====================================  ====================  ====================  ==========
+Registers                              Specified, SS and FF  Release 1.3, SS, FF   Spread, SS
+=====================================  ====================  ====================  ==========
+port registers of u_lane0 to u_lane3   --                    215.1 and 125.9 ps    --
+port registers of u_verify             --                    244.4 and 147.3 ps    --
+``bc_`` registers of the slice         427.8 and 250.2 ps    430.8 and 251.9 ps    11.8 ps
+``rec_`` registers of the slice        418.9 and 244.9 ps    425.7 and 253.4 ps    11.6 ps
+AHB port registers of the slice, hclk  153.8 and 85.2 ps     153.6 and 84.2 ps     13.3 ps
+=====================================  ====================  ====================  ==========
 
-The partition figures are the mean clock arrival at the port registers in
-the sign-off reports of run so10. The slice figures come from ``make
-port-insertion`` on the routed slice of run pd17n, in the build of run
-so10. The AHB group holds 462 registers at SS and at FF, every register
+Every figure comes from release 1.3's build (layout run pd23d, sign-off run
+so14). The partition figures are the mean clock arrival at the port
+registers in the sign-off reports, and the slice figures come from ``make
+port-insertion``, which ``make signoff`` runs and which fails outside the
+band. The AHB group holds 463 registers at SS and at FF, every register
 that captures from an AHB input or reaches ``hrdata``, ``hreadyout``,
 ``hresp`` or ``irq`` (run record checks01).
 
@@ -282,9 +292,9 @@ Chains          Domain         Clock    Length
 ==============  =============  =======  ===========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-after placement, and the lengths above are those of layout run pd22, which
+after placement, and the lengths above are those of layout run pd23d, which
 the scan shift check shifted through in full (46,766 flops) in the build of
-run so12. The spare flops are in no chain.
+run so14. The spare flops are in no chain.
 
 9. Spare cells and metal-only changes
 =====================================
@@ -352,5 +362,55 @@ slice Liberty at the ports  constraint and clock-to-output arcs within 80 ps
                              26.8 ps lower (403.7 and 392.1 ps at SS)
 ===========================  ==================================================
 
-The chip must therefore route to the slice's pins of release 1.2 and time
-it with its 1.2 views.
+A chip that took release 1.2's hand-off routed to those pins and timed the
+slice with its 1.2 views. Release 1.3 takes both back (section 11).
+
+11. Changes at the ports in release 1.3
+=======================================
+
+Release 1.3 changes no function, port, register or protocol; its RTL is
+that of release 1.2. It restores the slice's physical interface of release
+1.1, which release 1.2 had moved, as listed below against both releases
+(``make compare-release`` in the build of run so14).
+
+===========================  ========================  =====================================
+View                         Against release 1.1       Against release 1.2
+===========================  ========================  =====================================
+slice pins                   none                      219 of 255 back at 1.1's places
+slice LEF                    the same checksum         1.1's checksum again
+port-register insertion      within 8.5 ps             ``bc_`` and ``rec_`` 27.2 and 33.6
+                                                       ps later at SS, AHB 9.7 ps earlier
+slice Liberty at the ports   up to 377 ps, from the    up to 369 ps
+                             port paths (see below)
+partition LEFs               the same checksums        the same checksums
+===========================  ========================  =====================================
+
+Every pin of every level is now placed from a committed pin plan, made
+from the released hand-off's abstract (the slice's from release 1.1's,
+SHA-256 ``e8902fbf0aa0e717``), and ``make check-pins`` fails when a built
+level differs from its plan. The port-register insertion is an interface
+figure with a band (section 3).
+
+A chip that took release 1.2's hand-off must change back the following:
+
+* route the slice's pins to release 1.1's places again, which are those
+  of release 1.3 (219 of the 255 pins move back along their edges, by up
+  to 11.9 um);
+* balance the neighbours' clock tree to the port-register insertion of
+  section 3 again, which is 27.2 and 33.6 ps later at SS at the ``bc_``
+  and ``rec_`` registers than release 1.2's, and 9.7 ps earlier on
+  ``hclk``;
+* replace the slice's LEF, Liberty, netlist, SPEF and GDS by release 1.3's.
+
+A chip still on release 1.1's views needs new Liberty, netlist, SPEF and
+GDS only, for the function of release 1.2, and keeps its routing to the
+pins.
+
+The slice's Liberty is not restored to release 1.1's. The paths between
+the port registers and the ``bc_`` and ``rec_`` pins differ from 1.1's
+beyond the clock: 1.1 drove each ``rec_data`` output through one to three
+delay cells and 1.3 through one buffer, so clock-to-output is shorter by
+up to 114 ps at SS, and the ``bc_data`` input paths carry fewer hold delay
+cells (release record 1.3, section 3). The chip must time the slice with
+release 1.3's views and check hold at the DMA neighbour's ``rec_`` inputs
+again.

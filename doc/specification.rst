@@ -610,7 +610,11 @@ westmost on the lane's outer edge, except on verify's buses of lanes 1 and
 3, which run downwards because MX and R180 flip the lane's edge. Each
 candidate pin of verify lies on the M4 track of its lane's pin, so every bit
 crosses its channel straight. Clock, reset, scan and verify's configuration
-and status pins are placed by the pin placer.
+and status pins were first placed by the pin placer. From release 1.3
+every pin of every level is placed from a committed pin plan, made from
+the released hand-off's abstract, so that the pins stay where the chip has
+routed to them: the slice's at release 1.1's places and each partition's
+at its places of release 1.2, which are 1.1's (run record pd23).
 
 ============================  ==============  =====  =========  ====================================
 Bus                           Edge            Layer  Pitch      Place

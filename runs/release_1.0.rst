@@ -6,8 +6,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 96efdd8e629049095a1fc96bdd7eefdfdd29a60a, tagged
-``v1.0``. It holds layout run pd16 at every level. Its RTL differs from the
+Release 1.0 is commit 96efdd8e629049095a1fc96bdd7eefdfdd29a60a (tag
+``v1.0``, which a fresh clone does not hold). It builds with ``git checkout
+96efdd8`` and ``make THREADS=8 signoff``. It holds layout run pd16 at every level. Its RTL differs from the
 freeze at 6531446 by the changes for findings V1 and V2 of the design
 review (enqueue priority in the verify queue, a 40-entry merge table and
 MERGE_AGE 4,608 after reset). The commits after it change documents and

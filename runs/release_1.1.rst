@@ -6,8 +6,9 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 05da9426176bb7ac742cf37641ca206b4a13c663, tagged
-``v1.1``. It holds layout run pd17n at every level. Its RTL, bench, cases,
+Release 1.1 is commit 05da9426176bb7ac742cf37641ca206b4a13c663 (tag
+``v1.1``, which a fresh clone does not hold). It builds with ``git checkout
+05da942`` and ``make THREADS=8 signoff``. It holds layout run pd17n at every level. Its RTL, bench, cases,
 synthesis and outline are those of release 1.0 (commit 96efdd8, tag
 ``v1.0``). The layout flow places the merge table in a widened east
 region, lets hold repair use the kit's delay cells, builds the clock tree

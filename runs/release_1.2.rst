@@ -6,7 +6,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 3a2cf945d9fe, tagged ``v1.2``. It holds layout run
+Release 1.2 is commit 3a2cf945d9fe (tag ``v1.2``, which a fresh clone does
+not hold). It builds with ``git checkout 3a2cf94`` and ``make THREADS=8
+signoff``. It holds layout run
 pd22 at every level. Against release 1.1 it changes the core reset at the
 top (the partitions' third reset stage, and core writes kept whole across
 a core reset), adds spare cells at every level and the metal-only ECO
