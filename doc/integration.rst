@@ -64,6 +64,56 @@ pin layers and positions    west, east and south edges            pd22
 
 .. include:: pin_table.rst
 
+2.1 Table points of the slice model
+-----------------------------------
+
+From release 1.3 on, every table of the slice's Liberty views holds the
+fixed points listed below, at SS, TT and FF, so that the views of two
+releases can be compared point for point.
+
+==========================================  ====================================
+Axis                                        Points
+==========================================  ====================================
+transition at an input, clock and related   0, 5, 10, 20, 40, 80, 160, 300 ps
+pins included
+load at an output                           1.44, 2.88, 5.76, 11.52, 23.04 fF
+==========================================  ====================================
+
+The timer's model writer chooses the points of each table itself, and no
+option of the writer sets them. A transition axis starts at 0 ps, takes the
+kit's points from 5 to 160 ps and ends at the 320 ps transition limit less
+the slew that the port's own net adds, so its end moves with the routing
+(``clk`` at SS: 304.0 ps in release 1.1, 305.4 ps in 1.2). A load axis
+starts at the port's own capacitance and takes the load points of the cell
+that drives the port, up to that cell's maximum capacitance (23.04 fF for
+HB1xp67, 92.16 fF for BUFx2). The writer then drops, arc by arc, the points
+that it can interpolate. The hand-off step therefore writes each model as
+the writer gives it and puts every table on the fixed points.
+
+The fixed points are the kit's table points that lie inside every table
+written for releases 1.1 and 1.2 at all three corners. The last transition
+is 300 ps because the lowest end written was 302.95 ps (``clk`` at FF,
+release 1.1). The loads start above the largest port capacitance (1.01 fF)
+and end at the smallest maximum capacitance of an output driver
+(23.04 fF). The 4 fF output load and the BUFx4 input drivers of the
+interface, section 2, lie well inside them.
+
+A value at a fixed point is read from the written table by linear
+interpolation along each axis inside that table, as a timer reads the table
+itself. A written table is never read beyond its first or last point. If a
+fixed point lies outside a written table, the step fails and writes no view.
+Every point that the writer keeps inside the fixed ranges is a fixed point,
+so the tables are unchanged there. The step checks this at each such written
+point and fails on a change over 1 ps. The maximum transition of each input
+and the maximum capacitance of each output are lowered to the last fixed
+point, 300 ps and 23.04 fF, so that a timer never has to read a table beyond
+its points within the limits. The written models are kept in the build.
+
+``make compare-release`` compares two views at the points both hold. Where
+a released view has other points, as those of releases 1.1 and 1.2 do, both
+tables are read at the points of either that lie inside both ranges, by the
+same interpolation, and the report names the ranges that were left out.
+
 3. Clocking
 ===========
 

@@ -61,12 +61,21 @@ $(foreach block,$(PARTITIONS),$(eval $(call handoff_partition_rules,$(block))))
 #  Slice timing models
 # ----------------------------------------------------------------------------
 # The slow session also writes an ideal-clock model beside the checks, which
-# the comparison reads to show the insertion in the port arcs.
-$(HANDOFF)/asf_top/asf_top_%.lib: flow/handoff_views.tcl $(COMMON_FLOW) $(SDC_asf_top) $(BUILD)/asf_top/9_final.odb \
-	    $(BUILD)/asf_top/final.spef $(VIEWS)
+# the comparison reads to show the insertion in the port arcs. The models as
+# written stay in the level's build folder, and the hand-off gets them with
+# every table on the fixed points of the integration notes.
+$(HANDOFF)/asf_top/asf_top_%.lib: flow/handoff_views.tcl flow/handoff_points.py $(COMMON_FLOW) $(SDC_asf_top) \
+	    $(BUILD)/asf_top/9_final.odb $(BUILD)/asf_top/final.spef $(VIEWS)
 	@mkdir -p $(@D) $(HANDOFF_CHECK)
-	CORNER=$* HANDOFF_DIR=$(HANDOFF)/asf_top $(if $(filter slow,$*),IDEAL_MODEL=$(HANDOFF_CHECK)/asf_top_slow_ideal.lib) \
+	CORNER=$* MODEL=$(BUILD)/asf_top/asf_top_$*_written.lib \
+	$(if $(filter slow,$*),IDEAL_MODEL=$(BUILD)/asf_top/asf_top_slow_ideal_written.lib) \
 	$(call run_layout,asf_top,flow/handoff_views.tcl,handoff_views_$*)
+	$(PYTHON_EXE) flow/handoff_points.py --written $(BUILD)/asf_top/asf_top_$*_written.lib --out $@ \
+	    > $(HANDOFF_CHECK)/asf_top_$*_points.log 2>&1 || { tail -1 $(HANDOFF_CHECK)/asf_top_$*_points.log; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/asf_top_$*_points.log
+	$(if $(filter slow,$*),$(PYTHON_EXE) flow/handoff_points.py --written $(BUILD)/asf_top/asf_top_slow_ideal_written.lib \
+	    --out $(HANDOFF_CHECK)/asf_top_slow_ideal.lib > $(HANDOFF_CHECK)/asf_top_slow_ideal_points.log 2>&1 || \
+	    { tail -1 $(HANDOFF_CHECK)/asf_top_slow_ideal_points.log; rm -f $@; exit 1; })
 
 $(HANDOFF_CHECK)/asf_top_slow_ideal.lib: $(HANDOFF)/asf_top/asf_top_slow.lib
 

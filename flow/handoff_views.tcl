@@ -5,7 +5,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 set corner $::env(CORNER)
-set handoff $::env(HANDOFF_DIR)
 read_physical
 read_timing $corner
 read_db $build/9_final.odb
@@ -23,7 +22,9 @@ read_spef $build/final.spef
 # the model is written without them.
 set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay
-write_timing_model -library_name ${level}_$corner $handoff/${level}_$corner.lib
+# The writer picks each table's points itself. flow/handoff_points.py then
+# puts every table on the fixed points of the hand-off.
+write_timing_model -library_name ${level}_$corner $::env(MODEL)
 
 # Ideal-clock copy, kept only to show what the insertion adds to the arcs
 if {[info exists ::env(IDEAL_MODEL)]} {
