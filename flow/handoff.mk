@@ -166,4 +166,5 @@ NEW           ?= $(HANDOFF)
 compare-release: scripts/compare_release.py
 	@if [ -z "$(BASE)" ]; then echo "compare_release: FAIL no BASE hand-off given"; exit 1; fi
 	python3 scripts/compare_release.py --base $(BASE) --new $(NEW) --bound $(COMPARE_BOUND) \
-	    --report $(BUILD)/checks/compare_release/compare_release.rpt
+	    --report $(BUILD)/checks/compare_release/compare_release.rpt \
+	    --detail $(BUILD)/checks/compare_release/compare_release_tables.tsv

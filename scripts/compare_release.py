@@ -17,6 +17,13 @@ CORNERS = ("slow", "typical", "fast")
 PORT_GROUPS = ("bc_valid", "bc_data", "bc_ready", "rec_valid", "rec_data", "rec_ready")
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0, "10ps": 10.0, "100ps": 100.0}
+LOAD_UNITS = {"ff": 1.0, "pf": 1000.0}
+TRANSITION_VARIABLES = ("input_net_transition", "related_pin_transition", "constrained_pin_transition")
+LOAD_VARIABLES = ("total_output_net_capacitance",)
+SORTS = ("setup", "hold", "delay", "transition")
+
+# Written points carry two or three decimals; closer points are one point.
+TOLERANCE = 1e-6
 
 
 class CheckError(Exception):
@@ -352,26 +359,47 @@ def numbers(text, path):
         raise CheckError(f"{path}: unreadable numbers '{text[:40]}'")
 
 
-def read_table(group, templates, scale, path):
-    template = templates.get(group.args[0] if group.args else "scalar", {})
+def read_table(group, templates, scale, capacitance, path, where):
+    name = group.args[0] if group.args else ""
+    if name == "scalar":
+        template = {}
+    elif name in templates:
+        template = templates[name]
+    else:
+        raise CheckError(f"{path}: {where} {group.kind} names no known template ('{name}')")
+    for key, _ in group.attributes:
+        if key not in ("values", "index_1", "index_2"):
+            raise CheckError(f"{path}: {where} {group.kind} holds '{key}', which is not read")
     variables = [template.get("variable_1"), template.get("variable_2")]
     indices = [template.get("index_1"), template.get("index_2")]
     for number, key in enumerate(("index_1", "index_2")):
         value = group.attribute(key)
         if value is not None:
             indices[number] = numbers(value[0], path)
-    indices = [[point * scale for point in index] if index and variable and "transition" in variable else index
-               for variable, index in zip(variables, indices)]
+    axes = []
+    for variable, index in zip(variables, indices):
+        if variable is None:
+            continue
+        if not index:
+            raise CheckError(f"{path}: {where} {group.kind} has {variable} without points")
+        if variable in TRANSITION_VARIABLES:
+            index = [point * scale for point in index]
+        elif variable in LOAD_VARIABLES:
+            index = [point * capacitance for point in index]
+        else:
+            raise CheckError(f"{path}: {where} {group.kind} has the variable {variable}, which is not read")
+        if any(high <= low for low, high in zip(index, index[1:])):
+            raise CheckError(f"{path}: {where} {group.kind} has points that do not rise")
+        axes.append((variable, index))
     values = group.attribute("values")
     if values is None:
-        raise CheckError(f"{path}: table {group.kind} without values")
+        raise CheckError(f"{path}: {where} {group.kind} without values")
     rows = [[value * scale for value in numbers(row, path)] for row in values]
-    axes = [(variable, index) for variable, index in zip(variables, indices) if variable is not None and index]
     count = 1
     for _, index in axes:
         count *= len(index)
     if sum(len(row) for row in rows) != count:
-        raise CheckError(f"{path}: table {group.kind} has {sum(len(row) for row in rows)} values for {count} points")
+        raise CheckError(f"{path}: {where} {group.kind} has {sum(len(row) for row in rows)} values for {count} points")
     if len(axes) == 2:
         width = len(axes[1][1])
         flat = [value for row in rows for value in row]
@@ -381,14 +409,20 @@ def read_table(group, templates, scale, path):
     return {"axes": axes, "values": rows}
 
 
+class Outside(Exception):
+    pass
+
+
 def interpolate(index, values, point):
-    # Piecewise linear, extended linearly beyond the end points
+    # Piecewise linear inside the index; a point beyond either end is refused
+    if point < index[0] - TOLERANCE or point > index[-1] + TOLERANCE:
+        raise Outside(f"{point:g} beyond {index[0]:g} to {index[-1]:g}")
     if len(index) == 1:
         return values[0]
-    slot = min(max(bisect.bisect_right(index, point) - 1, 0), len(index) - 2)
+    point = min(max(point, index[0]), index[-1])
+    slot = min(bisect.bisect_right(index, point) - 1, len(index) - 2)
     low, high = index[slot], index[slot + 1]
-    fraction = (point - low) / (high - low) if high != low else 0.0
-    return values[slot] + fraction * (values[slot + 1] - values[slot])
+    return values[slot] + (point - low) / (high - low) * (values[slot + 1] - values[slot])
 
 
 def table_value(table, point):
@@ -401,32 +435,71 @@ def table_value(table, point):
     return interpolate(axes[0][1], column, point[0])
 
 
+def common_points(base_index, new_index):
+    # Points of either index inside both ranges, and the base's range left out
+    low = max(base_index[0], new_index[0])
+    high = min(base_index[-1], new_index[-1])
+    if low > high + TOLERANCE:
+        return None, []
+    points = []
+    for point in sorted(base_index + new_index):
+        if low - TOLERANCE <= point <= high + TOLERANCE and (not points or point - points[-1] > TOLERANCE):
+            points.append(point)
+    left_out = []
+    if base_index[0] < low - TOLERANCE:
+        left_out.append(("below", base_index[0], low))
+    if base_index[-1] > high + TOLERANCE:
+        left_out.append(("above", high, base_index[-1]))
+    return points, left_out
+
+
 def table_difference(base, new):
-    # Largest difference at the base table's points, the new table read there
+    # Largest difference at the points both tables hold. Where the points
+    # differ, both tables are read at the points of either inside both
+    # ranges. Between those points each table is linear along each axis, so
+    # the largest difference over the common range falls on one of them.
     base_variables = [variable for variable, _ in base["axes"]]
     new_variables = [variable for variable, _ in new["axes"]]
+    result = {"worst": 0.0, "points": 0, "same_points": True, "left_out": {}, "fault": None}
     if sorted(base_variables) != sorted(new_variables):
-        return None, "other table axes"
-    order = [base_variables.index(variable) for variable in new_variables]
-    note = ""
-    if [index for _, index in base["axes"]] != [index for _, index in new["axes"]]:
-        note = "other index points"
-    worst = 0.0
-    if not note and base_variables == new_variables:
-        for base_row, new_row in zip(base["values"], new["values"]):
-            worst = max([worst] + [abs(b - a) for a, b in zip(base_row, new_row)])
-        return worst, note
+        result["fault"] = f"other table axes ({', '.join(base_variables) or 'scalar'} now " \
+                          f"{', '.join(new_variables) or 'scalar'})"
+        return result
     if not base["axes"]:
-        return abs(new["values"][0][0] - base["values"][0][0]), note
-    if len(base["axes"]) == 1:
-        points = [((x,), value) for x, value in zip(base["axes"][0][1], base["values"][0])]
-    else:
-        points = [((x, y), base["values"][row][column])
-                  for row, x in enumerate(base["axes"][0][1]) for column, y in enumerate(base["axes"][1][1])]
-    for point, value in points:
+        result["worst"] = abs(new["values"][0][0] - base["values"][0][0])
+        result["points"] = 1
+        return result
+    new_axes = dict(new["axes"])
+    if base["axes"] == new["axes"]:
+        for base_row, new_row in zip(base["values"], new["values"]):
+            for a, b in zip(base_row, new_row):
+                result["worst"] = max(result["worst"], abs(b - a))
+                result["points"] += 1
+        return result
+    result["same_points"] = False
+    axes_points = []
+    for variable, base_index in base["axes"]:
+        points, left_out = common_points(base_index, new_axes[variable])
+        if points is None:
+            result["fault"] = (f"no common range of {variable} ({base_index[0]:g} to {base_index[-1]:g} "
+                               f"now {new_axes[variable][0]:g} to {new_axes[variable][-1]:g})")
+            return result
+        axes_points.append(points)
+        if left_out:
+            result["left_out"][variable] = left_out
+    order = [base_variables.index(variable) for variable in new_variables]
+    grid = [(x,) for x in axes_points[0]] if len(axes_points) == 1 else \
+        [(x, y) for x in axes_points[0] for y in axes_points[1]]
+    for point in grid:
         moved = tuple(point[number] for number in order)
-        worst = max(worst, abs(table_value(new, moved) - value))
-    return worst, note
+        try:
+            difference = abs(table_value(new, moved) - table_value(base, point))
+        except Outside as error:
+            result["fault"] = f"read beyond a table's points, {error}"
+            return result
+        result["worst"] = max(result["worst"], difference)
+        result["points"] += 1
+    return result
 
 
 def port_group(name):
@@ -440,13 +513,22 @@ def read_model(path):
     if unit is None or unit.replace(" ", "") not in TIME_UNITS:
         raise CheckError(f"{path}: time_unit {unit!r} is not read")
     scale = TIME_UNITS[unit.replace(" ", "")]
-    templates = {"scalar": {}}
+    load_unit = library.attribute("capacitive_load_unit")
+    if not load_unit or len(load_unit) != 2 or load_unit[1].strip().lower() not in LOAD_UNITS:
+        raise CheckError(f"{path}: capacitive_load_unit {load_unit!r} is not read")
+    try:
+        capacitance = float(load_unit[0]) * LOAD_UNITS[load_unit[1].strip().lower()]
+    except ValueError:
+        raise CheckError(f"{path}: capacitive_load_unit {load_unit!r} is not read")
+    templates = {}
     for group in library.groups:
         if group.kind in ("lu_table_template", "power_lut_template") and group.args:
             template = {}
-            for key in ("variable_1", "variable_2"):
+            for key in ("variable_1", "variable_2", "variable_3"):
                 if group.attribute(key) is not None:
                     template[key] = group.attribute(key)
+            if "variable_3" in template:
+                raise CheckError(f"{path}: template {group.args[0]} has three variables, which are not read")
             for key in ("index_1", "index_2"):
                 if group.attribute(key) is not None:
                     template[key] = numbers(group.attribute(key)[0], path)
@@ -467,16 +549,22 @@ def read_model(path):
                 arcs = {}
                 for timing in inner.groups:
                     if timing.kind != "timing":
+                        if timing.attribute("values") is not None or timing.groups:
+                            raise CheckError(f"{path}: {name} holds a {timing.kind} group, which is not read")
                         continue
                     key = tuple(timing.attribute(name, "") for name in
                                 ("related_pin", "timing_type", "timing_sense", "sdf_cond", "when", "mode"))
                     number = 0
                     while key + (number,) in arcs:
                         number += 1
+                    where = f"{name} {arc_label(key + (number,))}"
                     tables = {}
                     for table in timing.groups:
-                        if table.kind in TABLES:
-                            tables[table.kind] = read_table(table, templates, scale, path)
+                        if table.kind not in TABLES:
+                            raise CheckError(f"{path}: {where} holds a {table.kind} group, which is not read")
+                        tables[table.kind] = read_table(table, templates, scale, capacitance, path, where)
+                    if not tables:
+                        raise CheckError(f"{path}: {where} has no table")
                     arcs[key + (number,)] = tables
                 pins[name] = {"direction": inner.attribute("direction"), "arcs": arcs}
 
@@ -494,6 +582,18 @@ def arc_label(key):
     if when:
         label += f" when {when}"
     return label + (f" #{number + 1}" if number else "")
+
+
+def table_sort(key, table):
+    # Setup, hold, clock-to-output delay or output transition
+    kind = key[1]
+    if table.endswith("_constraint"):
+        if kind.startswith(("setup", "recovery")):
+            return "setup"
+        if kind.startswith(("hold", "removal")):
+            return "hold"
+        return "other"
+    return "transition" if table.endswith("_transition") else "delay"
 
 
 # --------------------------------------------------------------------------
@@ -592,14 +692,23 @@ def compare_level(level, options, rows, notes, misses):
         misses.append(f"{level} LEF text")
 
 
-def compare_models(options, rows, notes, misses):
+def span_text(variable, spans):
+    unit = "ps" if variable in TRANSITION_VARIABLES else "fF"
+    return f"{variable} " + " and ".join(f"{low:g} to {high:g}" for low, high in spans) + f" {unit}"
+
+
+def compare_models(options, rows, sort_rows, notes, misses, detail):
     for corner in CORNERS:
         base = read_model(os.path.join(options.base, "asf_top", f"asf_top_{corner}.lib"))
         new = read_model(os.path.join(options.new, "asf_top", f"asf_top_{corner}.lib"))
         groups = {}
+        other_points = 0
+        compared = 0
+        left_out = {}
         for name in sorted(set(base) | set(new)):
             group = groups.setdefault(port_group(name), {"ports": 0, "arcs": 0, "tables": 0, "worst": 0.0,
-                                                         "at": "-", "faults": 0, "reindexed": 0})
+                                                         "at": "-", "faults": 0, "other": 0,
+                                                         "sorts": {sort: None for sort in SORTS}})
             group["ports"] += 1
             if name not in new or name not in base:
                 group["faults"] += 1
@@ -622,34 +731,56 @@ def compare_models(options, rows, notes, misses):
                                      f"{'missing' if table not in new_arcs[key] else 'added'}")
                         continue
                     group["tables"] += 1
-                    difference, note = table_difference(base_arcs[key][table], new_arcs[key][table])
-                    if difference is None:
+                    compared += 1
+                    result = table_difference(base_arcs[key][table], new_arcs[key][table])
+                    if result["fault"]:
                         group["faults"] += 1
-                        notes.append(f"{corner} {name} {arc_label(key)} {table}: {note}")
+                        notes.append(f"{corner} {name} {arc_label(key)} {table}: {result['fault']}")
                         continue
-                    if note:
-                        group["reindexed"] += 1
-                    if difference > group["worst"]:
-                        group["worst"] = difference
+                    if not result["same_points"]:
+                        group["other"] += 1
+                        other_points += 1
+                    for variable, spans in result["left_out"].items():
+                        for side, low, high in spans:
+                            known = left_out.setdefault((variable, side), [low, high])
+                            known[0], known[1] = min(known[0], low), max(known[1], high)
+                    sort = table_sort(key, table)
+                    worst = result["worst"]
+                    if group["sorts"].get(sort) is None or worst > group["sorts"][sort][0]:
+                        group["sorts"][sort] = (worst, f"{name} {table}, {arc_label(key)}")
+                    if worst > group["worst"]:
+                        group["worst"] = worst
                         group["at"] = f"{name} {table}, {arc_label(key)}"
+                    detail.append((corner, port_group(name), name, arc_label(key), table, sort, worst,
+                                   result["points"], "same" if result["same_points"] else "interpolated"))
         for name in PORT_GROUPS:
             if name not in groups:
                 raise CheckError(f"{corner}: no {name} port in either model")
             group = groups[name]
             if group["tables"] == 0:
                 raise CheckError(f"{corner}: no table compared at {name}")
-            if group["reindexed"]:
-                notes.append(f"{corner} {name}: {group['reindexed']} table(s) with other index points, "
-                             "read at the base's points")
             verdict = "same" if group["worst"] == 0 else "within"
             if group["worst"] > options.bound:
                 verdict = "OVER"
                 misses.append(f"{corner} {name} {group['worst']:.2f} ps")
             if group["faults"]:
                 verdict = f"{group['faults']} FAULT(S)"
-                misses.append(f"{corner} {name} {group['faults']} missing or added")
-            rows.append((corner, name, group["ports"], group["arcs"], group["tables"], group["worst"], group["at"], verdict))
+                misses.append(f"{corner} {name} {group['faults']} missing, added or not comparable")
+            points = "same" if group["other"] == 0 else f"other {group['other']}"
+            rows.append((corner, name, group["ports"], group["arcs"], group["tables"], points, group["worst"],
+                         group["at"], verdict))
+            sort_rows.append((corner, name, [group["sorts"][sort] for sort in SORTS]))
             print(f"FIGURE {corner}_{name}_ps {group['worst']:.3f}")
+        if other_points:
+            spans = {}
+            for (variable, _), span in sorted(left_out.items(), key=lambda item: (item[0][0], item[0][1] != "below")):
+                spans.setdefault(variable, []).append(tuple(span))
+            outside = "; ".join(span_text(variable, sorted(found)) for variable, found in spans.items())
+            notes.append(f"{corner}: {other_points} of {compared} tables hold other points than the base's. They were "
+                         "compared at the points of either table inside both ranges, by linear interpolation inside "
+                         "each table, never beyond a table's last point. "
+                         + (f"The base's tables reach further, and were not compared there: {outside}."
+                            if outside else "The base's tables reach no further."))
 
 
 def main():
@@ -660,17 +791,18 @@ def main():
     parser.add_argument("--new-build", help="build folder of this hand-off; default its parent")
     parser.add_argument("--bound", type=float, default=5.0, help="largest Liberty difference, ps")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--detail", help="file for every compared table, tab-separated")
     options = parser.parse_args()
     for side in ("base", "new"):
         folder = getattr(options, side)
         if getattr(options, f"{side}_build") is None:
             setattr(options, f"{side}_build", os.path.dirname(os.path.abspath(folder)))
 
-    layout_rows, model_rows, notes, misses = [], [], [], []
+    layout_rows, model_rows, sort_rows, notes, misses, detail = [], [], [], [], [], []
     try:
         for level in LEVELS:
             compare_level(level, options, layout_rows, notes, misses)
-        compare_models(options, model_rows, notes, misses)
+        compare_models(options, model_rows, sort_rows, notes, misses, detail)
     except CheckError as error:
         print(f"{CHECK}: FAIL {error}")
         return 1
@@ -680,9 +812,14 @@ def main():
              f"{'level':<11} {'item':<13} {'base':<44} {'new':<44} verdict"]
     lines += [f"{level:<11} {item:<13} {base:<44} {new:<44} {verdict}" for level, item, base, new, verdict in layout_rows]
     lines += ["", f"Slice model at the bc_ and rec_ ports, largest difference of any table point, ps (bound {options.bound:g})", "",
-              f"{'corner':<8} {'group':<10} {'ports':>5} {'arcs':>5} {'tables':>6} {'largest':>8}  {'verdict':<10} at"]
-    lines += [f"{corner:<8} {name:<10} {ports:>5} {arcs:>5} {tables:>6} {worst:>8.2f}  {verdict:<10} {at}"
-              for corner, name, ports, arcs, tables, worst, at, verdict in model_rows]
+              f"{'corner':<8} {'group':<10} {'ports':>5} {'arcs':>5} {'tables':>6} {'points':<10} {'largest':>8}  {'verdict':<10} at"]
+    lines += [f"{corner:<8} {name:<10} {ports:>5} {arcs:>5} {tables:>6} {points:<10} {worst:>8.2f}  {verdict:<10} {at}"
+              for corner, name, ports, arcs, tables, points, worst, at, verdict in model_rows]
+    lines += ["", "Largest difference by kind of table, ps", "",
+              f"{'corner':<8} {'group':<10} " + " ".join(f"{sort:>10}" for sort in SORTS)]
+    for corner, name, sorts in sort_rows:
+        lines.append(f"{corner:<8} {name:<10} " + " ".join(f"{'-':>10}" if entry is None else f"{entry[0]:>10.2f}"
+                                                           for entry in sorts))
     if notes:
         lines += ["", "Differences", ""] + notes
     report = "\n".join(lines) + "\n"
@@ -691,7 +828,13 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
         with open(options.report, "w") as handle:
             handle.write(report)
-    worst = max(row[5] for row in model_rows)
+    if options.detail:
+        os.makedirs(os.path.dirname(os.path.abspath(options.detail)), exist_ok=True)
+        with open(options.detail, "w") as handle:
+            handle.write("corner\tgroup\tport\tarc\ttable\tkind\tlargest_ps\tpoints\tcompared\n")
+            for row in detail:
+                handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row) + "\n")
+    worst = max(row[6] for row in model_rows)
     print(f"FIGURE largest_model_ps {worst:.3f}")
     if misses:
         print(f"{CHECK}: FAIL {len(misses)} difference(s): {', '.join(misses)}")

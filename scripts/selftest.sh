@@ -71,6 +71,10 @@ python3 scripts/tiny_slice.py $work/release_pin --handoff --moved-pin "beat_data
 python3 scripts/tiny_slice.py $work/release_arc --handoff --shifted-arc 8
 python3 scripts/tiny_slice.py $work/release_cut --handoff
 rm $work/release_cut/handoff/asf_top/asf_top_fast.lib
+python3 scripts/tiny_slice.py $work/release_wide --handoff --wide-model
+python3 scripts/tiny_slice.py $work/release_dropped --handoff --dropped-arc
+python3 scripts/tiny_slice.py $work/release_garbled --handoff --garbled-table
+mkdir -p $work/points
 
 # Minimum input delays 60 ps later, so that the small slice meets hold at
 # its inputs, and the same with the base-call inputs back at 0 ps in func
@@ -267,6 +271,19 @@ expect_fail compare_release_arc "slow bc_data 8.00 ps" \
     python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_arc/handoff
 expect_fail compare_release_missing "cannot read Liberty" \
     python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_cut/handoff
+expect_pass compare_release_points \
+    python3 scripts/compare_release.py --base $work/release_wide/handoff --new $work/release/handoff
+expect_fail compare_release_dropped "typical bc_data 1 missing" \
+    python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_dropped/handoff
+expect_fail compare_release_garbled "unreadable numbers" \
+    python3 scripts/compare_release.py --base $work/release/handoff --new $work/release_garbled/handoff
+
+expect_pass handoff_points_wide \
+    python3 flow/handoff_points.py --written $work/release_wide/handoff/asf_top/asf_top_slow.lib --out $work/points/wide.lib
+expect_fail handoff_points_range "do not reach every fixed point" \
+    python3 flow/handoff_points.py --written $work/release/handoff/asf_top/asf_top_slow.lib --out $work/points/narrow.lib
+expect_fail handoff_points_garbled "unreadable numbers" \
+    python3 flow/handoff_points.py --written $work/release_garbled/handoff/asf_top/asf_top_fast.lib --out $work/points/garbled.lib
 
 expect_fail spares_moved "spare_g000_inv_0 moved" \
     env $(spares_env moved) "$CHECK_TOOL" -no_init -exit scripts/spares_fault.tcl

@@ -345,19 +345,35 @@ def floorplan(level):
     return "\n".join(lines) + "\n"
 
 
-def slice_model(level, corner, shifted_arc=0.0):
-    # Two-dimensional tables at the bc_ and rec_ ports; the hold arc of
-    # bc_data[2] at SS moves by shifted_arc
+def slice_model(level, corner, options):
+    # Tables at the bc_ and rec_ ports, bilinear in their points, so that
+    # any other points inside the same ranges give the same values. The
+    # hold arc of bc_data[2] at SS moves by --shifted-arc.
     offset = {"slow": 40.0, "typical": 20.0, "fast": 0.0}[corner]
+    if options.wide_model:
+        # Further points, with a bend beyond 80 ps and 23.04 fF
+        slews, loads = (0, 10, 40, 80, 320), (0.5, 2.88, 23.04, 32)
+    else:
+        slews, loads = (5, 20, 80), (1, 4, 16)
+    axis = ",".join(f"{point:g}" for point in slews)
     lines = [f"library (asf_top_{corner}) {{", "  delay_model : table_lookup;", "  time_unit : \"1ps\";",
              "  capacitive_load_unit (1,fF);", "  lu_table_template(delay) {", "    variable_1 : input_net_transition;",
-             "    variable_2 : total_output_net_capacitance;", "    index_1(\"5,20,80\");", "    index_2(\"1,4,16\");",
+             "    variable_2 : total_output_net_capacitance;", f"    index_1(\"{axis}\");",
+             f"    index_2(\"{','.join(f'{point:g}' for point in loads)}\");",
              "  }", "  lu_table_template(check) {", "    variable_1 : related_pin_transition;",
-             "    variable_2 : constrained_pin_transition;", "    index_1(\"5,20,80\");", "    index_2(\"5,20,80\");",
+             "    variable_2 : constrained_pin_transition;", f"    index_1(\"{axis}\");", f"    index_2(\"{axis}\");",
              "  }", "  cell (\"asf_top\") {"]
 
-    def table(kind, template, base, step):
-        rows = [",".join(f"{base + step * (row + 2 * column):g}" for column in range(3)) for row in range(3)]
+    def value(base, x, y, limit):
+        bend = 30.0 * (x > 80.0) + 30.0 * (y > limit)
+        return base + 0.1 * x + 2.0 * y + 0.01 * x * y + bend
+
+    def table(kind, template, base, garbled=False):
+        columns = loads if template == "delay" else slews
+        limit = 23.04 if template == "delay" else 80.0
+        rows = [",".join(f"{value(base, x, y, limit):g}" for y in columns) for x in slews]
+        if garbled:
+            rows[0] = rows[0].replace(",", ",x", 1)
         return [f"        {kind}({template}) {{", "          values(" + ", \\\n".join(f'"{row}"' for row in rows) + ");",
                 "        }"]
 
@@ -369,15 +385,19 @@ def slice_model(level, corner, shifted_arc=0.0):
             lines += [f"    pin(\"{pin}\") {{", f"      direction : {direction};", "      capacitance : 0.5;"]
             if direction == "input":
                 for kind, base in (("setup_rising", 30.0), ("hold_rising", 10.0)):
-                    shift = shifted_arc if (pin == "bc_data[2]" and kind == "hold_rising" and corner == "slow") else 0.0
+                    chosen = pin == "bc_data[2]" and kind == "hold_rising"
+                    if chosen and options.dropped_arc and corner == "typical":
+                        continue
+                    shift = options.shifted_arc if chosen and corner == "slow" else 0.0
+                    garbled = chosen and options.garbled_table and corner == "fast"
                     lines += ["      timing() {", "        related_pin : \"clk\";", f"        timing_type : {kind};"]
-                    lines += table("rise_constraint", "check", base + offset + shift, 1.5)
-                    lines += table("fall_constraint", "check", base + offset + 4.0, 1.5) + ["      }"]
+                    lines += table("rise_constraint", "check", base + offset + shift, garbled)
+                    lines += table("fall_constraint", "check", base + offset + 4.0) + ["      }"]
             else:
                 lines += ["      timing() {", "        related_pin : \"clk\";", "        timing_type : rising_edge;"]
                 for kind, base in (("cell_rise", 300.0), ("cell_fall", 290.0), ("rise_transition", 12.0),
                                    ("fall_transition", 11.0)):
-                    lines += table(kind, "delay", base + offset, 2.5)
+                    lines += table(kind, "delay", base + offset)
                 lines.append("      }")
             lines.append("    }")
     lines += ["  }", "}"]
@@ -396,7 +416,7 @@ def handoff(folder, levels, options):
     top_level = levels[-1]
     for corner in ("slow", "typical", "fast"):
         with open(os.path.join(folder, "handoff", "asf_top", f"asf_top_{corner}.lib"), "w") as handle:
-            handle.write(slice_model(top_level, corner, options.shifted_arc))
+            handle.write(slice_model(top_level, corner, options))
 
 
 def main():
@@ -415,6 +435,9 @@ def main():
     parser.add_argument("--handoff", action="store_true", help="also write hand-off abstracts, rows and slice models")
     parser.add_argument("--moved-pin", help="lane pin whose abstract shape moves by 144 nm")
     parser.add_argument("--shifted-arc", type=float, default=0.0, help="ps added to one hold arc of the slice model")
+    parser.add_argument("--wide-model", action="store_true", help="slice model tables on wider ranges of other points")
+    parser.add_argument("--dropped-arc", action="store_true", help="slice model at TT without one hold arc")
+    parser.add_argument("--garbled-table", action="store_true", help="slice model at FF with one unreadable table")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     lane_level = lane(options)
