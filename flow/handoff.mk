@@ -133,6 +133,17 @@ port-insertion: $(BUILD)/asf_top/final.v $(BUILD)/asf_top/final.spef $(VIEWS)
 	CHECK_TOOL=$(shell command -v $(STA)) CHECK_BUILD=$(BUILD)/checks/port_insertion \
 	$(STA) -no_init -no_splash -exit scripts/port_insertion.tcl
 
+# Port arcs against another build of the slice, for example
+# BASE_BUILD=<release build>, each split into its clock and the rest
+.PHONY: port-paths
+port-paths: $(BUILD)/asf_top/final.v $(BUILD)/asf_top/final.spef $(VIEWS)
+	@if [ -z "$(BASE_BUILD)" ]; then echo "port_paths: FAIL no BASE_BUILD given"; exit 1; fi
+	PATHS_BASE_NETLIST=$(BASE_BUILD)/asf_top/final.v PATHS_BASE_SPEF=$(BASE_BUILD)/asf_top/final.spef \
+	PATHS_BASE_VIEWS=$(BASE_BUILD)/asf_top/views PATHS_NEW_NETLIST=$(BUILD)/asf_top/final.v \
+	PATHS_NEW_SPEF=$(BUILD)/asf_top/final.spef PATHS_NEW_VIEWS=$(BUILD)/asf_top/views \
+	CHECK_TOOL=$(shell command -v $(STA)) CHECK_BUILD=$(BUILD)/checks/port_paths \
+	$(STA) -no_init -no_splash -exit scripts/port_paths.tcl
+
 # Branches of the top's clock tree, from the slice's routed DEF
 .PHONY: clock-branches
 clock-branches: $(BUILD)/asf_top/final.def scripts/clock_branches.tcl

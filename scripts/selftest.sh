@@ -74,7 +74,7 @@ rm $work/release_cut/handoff/asf_top/asf_top_fast.lib
 python3 scripts/tiny_slice.py $work/release_wide --handoff --wide-model
 python3 scripts/tiny_slice.py $work/release_dropped --handoff --dropped-arc
 python3 scripts/tiny_slice.py $work/release_garbled --handoff --garbled-table
-mkdir -p $work/points
+mkdir -p $work/points $work/port_paths
 
 # Minimum input delays 60 ps later, so that the small slice meets hold at
 # its inputs, and the same with the base-call inputs back at 0 ps in func
@@ -284,6 +284,15 @@ expect_fail handoff_points_range "do not reach every fixed point" \
     python3 flow/handoff_points.py --written $work/release/handoff/asf_top/asf_top_slow.lib --out $work/points/narrow.lib
 expect_fail handoff_points_garbled "unreadable numbers" \
     python3 flow/handoff_points.py --written $work/release_garbled/handoff/asf_top/asf_top_fast.lib --out $work/points/garbled.lib
+
+expect_fail port_paths_no_path "no setup path from bc_data" \
+    env CHECK_CORNERS=slow PATHS_BASE_NETLIST=$work/slow/asf_top.v PATHS_BASE_SPEF=$work/slow/asf_top.spef \
+    PATHS_BASE_VIEWS=$work/slow PATHS_NEW_NETLIST=$work/slow/asf_top.v PATHS_NEW_SPEF=$work/slow/asf_top.spef \
+    PATHS_NEW_VIEWS=$work/slow CHECK_BUILD=$work/port_paths "$PORT_TOOL" -no_init -no_splash -exit scripts/port_paths.tcl
+expect_fail port_paths_missing "PATHS_NEW_SPEF" \
+    env CHECK_CORNERS=slow PATHS_BASE_NETLIST=$work/slow/asf_top.v PATHS_BASE_SPEF=$work/slow/asf_top.spef \
+    PATHS_BASE_VIEWS=$work/slow PATHS_NEW_NETLIST=$work/slow/asf_top.v PATHS_NEW_SPEF=$work/none.spef \
+    PATHS_NEW_VIEWS=$work/slow CHECK_BUILD=$work/port_paths "$PORT_TOOL" -no_init -no_splash -exit scripts/port_paths.tcl
 
 expect_fail spares_moved "spare_g000_inv_0 moved" \
     env $(spares_env moved) "$CHECK_TOOL" -no_init -exit scripts/spares_fault.tcl
