@@ -99,7 +99,7 @@ if {[info exists ::env(CHECK_MODE)]} {
         foreach kind {setup hold} delay {max min} {
             set path [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
             if {[llength $path] != 1} {
-                check_fail $check "$side $corner: no $kind path from $name"
+                check_fail $check "no $kind path from $name"
             }
             # A pin's arrival query can free the path, so the path is read first.
             set slack [get_property $path slack]
@@ -107,7 +107,7 @@ if {[info exists ::env(CHECK_MODE)]} {
             set cell [get_cells -of_objects [get_property $path endpoint]]
             set pin [clock_pin $cell]
             if {$pin eq ""} {
-                check_fail $check "$side $corner: $name ends at [get_full_name $cell], which has no clock pin"
+                check_fail $check "$name ends at [get_full_name $cell], which has no clock pin"
             }
             set clock [get_property $pin arrival_${delay}_rise]
             set arc [expr {$kind eq "setup" ? $period - $slack : -$slack}]
@@ -126,12 +126,12 @@ if {[info exists ::env(CHECK_MODE)]} {
             set cells [path_cells $path]
             set start [get_property $path startpoint]
             if {[get_property $start is_port]} {
-                check_fail $check "$side $corner: the $kind path to $name starts at the port [get_full_name $start]"
+                check_fail $check "the $kind path to $name starts at the port [get_full_name $start]"
             }
             set cell [get_cells -of_objects $start]
             set pin [clock_pin $cell]
             if {$pin eq ""} {
-                check_fail $check "$side $corner: the $kind path to $name starts at [get_full_name $start], not at a register"
+                check_fail $check "the $kind path to $name starts at [get_full_name $start], not at a register"
             }
             set clock [get_property $pin arrival_${delay}_rise]
             set arc [expr {$kind eq "late" ? $period - $slack : $slack}]
@@ -143,7 +143,7 @@ if {[info exists ::env(CHECK_MODE)]} {
     foreach row $rows {
         lassign $row name kind arc clock register cells
         if {![string is double -strict $arc] || ![string is double -strict $clock]} {
-            check_fail $check "$side $corner: $name $kind has no timing ($arc, $clock)"
+            check_fail $check "$name $kind has no timing ($arc, $clock)"
         }
         puts $handle [join [list $name $kind [format %.2f $arc] [format %.2f $clock] $register $cells] \t]
     }

@@ -289,9 +289,9 @@ expect_fail port_paths_no_path "no setup path from bc_data" \
     env CHECK_CORNERS=slow PATHS_BASE_NETLIST=$work/slow/asf_top.v PATHS_BASE_SPEF=$work/slow/asf_top.spef \
     PATHS_BASE_VIEWS=$work/slow PATHS_NEW_NETLIST=$work/slow/asf_top.v PATHS_NEW_SPEF=$work/slow/asf_top.spef \
     PATHS_NEW_VIEWS=$work/slow CHECK_BUILD=$work/port_paths "$PORT_TOOL" -no_init -no_splash -exit scripts/port_paths.tcl
-expect_fail port_paths_missing "PATHS_NEW_SPEF" \
-    env CHECK_CORNERS=slow PATHS_BASE_NETLIST=$work/slow/asf_top.v PATHS_BASE_SPEF=$work/slow/asf_top.spef \
-    PATHS_BASE_VIEWS=$work/slow PATHS_NEW_NETLIST=$work/slow/asf_top.v PATHS_NEW_SPEF=$work/none.spef \
+expect_fail port_paths_missing "PATHS_BASE_SPEF" \
+    env CHECK_CORNERS=slow PATHS_BASE_NETLIST=$work/slow/asf_top.v PATHS_BASE_SPEF=$work/none.spef \
+    PATHS_BASE_VIEWS=$work/slow PATHS_NEW_NETLIST=$work/slow/asf_top.v PATHS_NEW_SPEF=$work/slow/asf_top.spef \
     PATHS_NEW_VIEWS=$work/slow CHECK_BUILD=$work/port_paths "$PORT_TOOL" -no_init -no_splash -exit scripts/port_paths.tcl
 
 expect_fail spares_moved "spare_g000_inv_0 moved" \
