@@ -396,7 +396,7 @@ slice pins                   219 of 255 moved along their edges, by 1.2 um at
                              the median and 11.9 um at most, because the pin
                              placer follows the top's netlist, which the reset
                              fix changed; names, layers and edges are the same
-slice Liberty at the ports  constraint and clock-to-output arcs within 80 ps
+slice Liberty at the ports   constraint and clock-to-output arcs within 80 ps
                              at SS at the ``bc_`` and ``rec_`` ports, with the
                              mean clock insertion at their registers 24.1 and
                              26.8 ps lower (403.7 and 392.1 ps at SS)
