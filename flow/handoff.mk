@@ -61,12 +61,21 @@ $(foreach block,$(PARTITIONS),$(eval $(call handoff_partition_rules,$(block))))
 #  Slice timing models
 # ----------------------------------------------------------------------------
 # The slow session also writes an ideal-clock model beside the checks, which
-# the comparison reads to show the insertion in the port arcs.
-$(HANDOFF)/asf_top/asf_top_%.lib: flow/handoff_views.tcl $(COMMON_FLOW) $(SDC_asf_top) $(BUILD)/asf_top/9_final.odb \
-	    $(BUILD)/asf_top/final.spef $(VIEWS)
+# the comparison reads to show the insertion in the port arcs. The models as
+# written stay in the level's build folder, and the hand-off gets them with
+# every table on the fixed points of the integration notes.
+$(HANDOFF)/asf_top/asf_top_%.lib: flow/handoff_views.tcl flow/handoff_points.py $(COMMON_FLOW) $(SDC_asf_top) \
+	    $(BUILD)/asf_top/9_final.odb $(BUILD)/asf_top/final.spef $(VIEWS)
 	@mkdir -p $(@D) $(HANDOFF_CHECK)
-	CORNER=$* HANDOFF_DIR=$(HANDOFF)/asf_top $(if $(filter slow,$*),IDEAL_MODEL=$(HANDOFF_CHECK)/asf_top_slow_ideal.lib) \
+	CORNER=$* MODEL=$(BUILD)/asf_top/asf_top_$*_written.lib \
+	$(if $(filter slow,$*),IDEAL_MODEL=$(BUILD)/asf_top/asf_top_slow_ideal_written.lib) \
 	$(call run_layout,asf_top,flow/handoff_views.tcl,handoff_views_$*)
+	$(PYTHON_EXE) flow/handoff_points.py --written $(BUILD)/asf_top/asf_top_$*_written.lib --out $@ \
+	    > $(HANDOFF_CHECK)/asf_top_$*_points.log 2>&1 || { tail -1 $(HANDOFF_CHECK)/asf_top_$*_points.log; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/asf_top_$*_points.log
+	$(if $(filter slow,$*),$(PYTHON_EXE) flow/handoff_points.py --written $(BUILD)/asf_top/asf_top_slow_ideal_written.lib \
+	    --out $(HANDOFF_CHECK)/asf_top_slow_ideal.lib > $(HANDOFF_CHECK)/asf_top_slow_ideal_points.log 2>&1 || \
+	    { tail -1 $(HANDOFF_CHECK)/asf_top_slow_ideal_points.log; rm -f $@; exit 1; })
 
 $(HANDOFF_CHECK)/asf_top_slow_ideal.lib: $(HANDOFF)/asf_top/asf_top_slow.lib
 
@@ -124,6 +133,17 @@ port-insertion: $(BUILD)/asf_top/final.v $(BUILD)/asf_top/final.spef $(VIEWS)
 	CHECK_TOOL=$(shell command -v $(STA)) CHECK_BUILD=$(BUILD)/checks/port_insertion \
 	$(STA) -no_init -no_splash -exit scripts/port_insertion.tcl
 
+# Port arcs against another build of the slice, for example
+# BASE_BUILD=<release build>, each split into its clock and the rest
+.PHONY: port-paths
+port-paths: $(BUILD)/asf_top/final.v $(BUILD)/asf_top/final.spef $(VIEWS)
+	@if [ -z "$(BASE_BUILD)" ]; then echo "port_paths: FAIL no BASE_BUILD given"; exit 1; fi
+	PATHS_BASE_NETLIST=$(BASE_BUILD)/asf_top/final.v PATHS_BASE_SPEF=$(BASE_BUILD)/asf_top/final.spef \
+	PATHS_BASE_VIEWS=$(BASE_BUILD)/asf_top/views PATHS_NEW_NETLIST=$(BUILD)/asf_top/final.v \
+	PATHS_NEW_SPEF=$(BUILD)/asf_top/final.spef PATHS_NEW_VIEWS=$(BUILD)/asf_top/views \
+	CHECK_TOOL=$(shell command -v $(STA)) CHECK_BUILD=$(BUILD)/checks/port_paths \
+	$(STA) -no_init -no_splash -exit scripts/port_paths.tcl
+
 # Branches of the top's clock tree, from the slice's routed DEF
 .PHONY: clock-branches
 clock-branches: $(BUILD)/asf_top/final.def scripts/clock_branches.tcl
@@ -157,4 +177,5 @@ NEW           ?= $(HANDOFF)
 compare-release: scripts/compare_release.py
 	@if [ -z "$(BASE)" ]; then echo "compare_release: FAIL no BASE hand-off given"; exit 1; fi
 	python3 scripts/compare_release.py --base $(BASE) --new $(NEW) --bound $(COMPARE_BOUND) \
-	    --report $(BUILD)/checks/compare_release/compare_release.rpt
+	    --report $(BUILD)/checks/compare_release/compare_release.rpt \
+	    --detail $(BUILD)/checks/compare_release/compare_release_tables.tsv
