@@ -67,9 +67,11 @@ pin layers and positions    west, east and south edges            pin plans
 2.1 Table points of the slice model
 -----------------------------------
 
-From release 1.3 on, every table of the slice's Liberty views holds the
+After release 1.3, every table of the slice's Liberty views holds the
 fixed points listed below, at SS, TT and FF, so that the views of two
-releases can be compared point for point.
+releases can be compared point for point. Release 1.3's own hand-off
+(commit 28c6210) was written before this step and keeps the writer's
+points (run record model01).
 
 ==========================================  ====================================
 Axis                                        Points
