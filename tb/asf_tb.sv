@@ -95,6 +95,13 @@ module asf_tb;
     logic clk;
     logic hclk;
 
+    // Between the scenarios of one run both clocks stop low and start
+    // again as at time 0, so each scenario meets the same phases of clk
+    // against hclk as when it runs alone.
+    logic clocks_held = 1'b0;
+    logic clk_parked = 1'b0;
+    logic hclk_parked = 1'b0;
+
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 0.909;
@@ -102,19 +109,39 @@ module asf_tb;
         clk_low_ns = period_ns - clk_high_ns;
         clk = 1'b0;
         forever begin
-            #(clk_low_ns) clk = 1'b1;
-            #(clk_high_ns) clk = 1'b0;
+            while (!clocks_held) begin
+                #(clk_low_ns) clk = 1'b1;
+                #(clk_high_ns) clk = 1'b0;
+            end
+            clk_parked = 1'b1;
+            wait (!clocks_held);
+            clk_parked = 1'b0;
         end
     end
 
     initial begin
         hclk = 1'b0;
-        #0.37;
         forever begin
-            #(HCLK_HALF_NS) hclk = 1'b1;
-            #(HCLK_HALF_NS) hclk = 1'b0;
+            #0.37;
+            while (!clocks_held) begin
+                #(HCLK_HALF_NS) hclk = 1'b1;
+                #(HCLK_HALF_NS) hclk = 1'b0;
+            end
+            hclk_parked = 1'b1;
+            wait (!clocks_held);
+            hclk_parked = 1'b0;
         end
     end
+
+    // Wait 1 ns after parking. The always blocks of the last falling edges
+    // would otherwise step the noise and back-pressure LFSRs once more after
+    // they are seeded for the next scenario.
+    task automatic restart_clocks();
+        clocks_held = 1'b1;
+        wait (clk_parked && hclk_parked);
+        #1.0;
+        clocks_held = 1'b0;
+    endtask
 
     // ======================================================================
     // Design
@@ -216,6 +243,7 @@ module asf_tb;
     logic [31:0] rec_lfsr;
 
     logic  fabric_hook_busy;
+    logic  rate_busy;
     logic  ahb_busy;
     int    engines;
 
@@ -241,10 +269,11 @@ module asf_tb;
     // Watchdog
     // ======================================================================
 
-    real watchdog_us;
+    real     watchdog_us;
+    realtime watchdog_end = 0.0;
 
-    initial begin
-        #1;
+    // armed again at the start of every scenario
+    task automatic arm_watchdog();
         if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
             case (test_name)
                 "workload":     watchdog_us = 100.0;
@@ -260,10 +289,21 @@ module asf_tb;
                 default:        watchdog_us = 30.0;
             endcase
         end
-        #(watchdog_us * 1000.0);
-        fail("watchdog expired");
-        $display("BENCH FAIL");
-        $finish;
+        watchdog_end = $realtime + 1.0 + watchdog_us * 1000.0;
+    endtask
+
+    initial begin
+        forever begin
+            if (watchdog_end > 0.0 && $realtime >= watchdog_end) begin
+                fail($sformatf("watchdog expired in run %s", test_name));
+                $display("BENCH FAIL");
+                $finish;
+            end
+            if (watchdog_end > $realtime && watchdog_end - $realtime < 1000.0)
+                #(watchdog_end - $realtime);
+            else
+                #1000.0;
+        end
     end
 
     // ======================================================================
@@ -2357,8 +2397,15 @@ module asf_tb;
                         @(negedge clk);
                     $display("%0d seed writes during traffic", seed_writes);
                 end
-            HOOK_SATURATE:
-                fork verify_rate(int'(data[63:32]), int'(data[31:0])); join_none
+            HOOK_SATURATE: begin
+                rate_busy = 1'b1;
+                fork
+                    begin
+                        verify_rate(int'(data[63:32]), int'(data[31:0]));
+                        rate_busy = 1'b0;
+                    end
+                join_none
+            end
             HOOK_IRQ:
                 check_irq(data[3:0]);
             HOOK_SWEEP_CORE: begin
@@ -2401,9 +2448,10 @@ module asf_tb;
         endcase
     endtask
 
-    initial begin
+    // Bench state as at time 0, with the case's vectors loaded
+    task automatic start_scenario(input string name);
         string folder;
-        errors = 0;
+        test_name = name;
         cycle = 0;
         checks_armed = 1'b0;
         outstanding = 0;
@@ -2424,14 +2472,25 @@ module asf_tb;
         seed_writer_on = 1'b0;
         seed_writer_busy = 1'b0;
         seed_writes = 0;
+        seed_async.delete();
         seed_async_busy = 1'b0;
         fabric_hook_busy = 1'b0;
+        rate_busy = 1'b0;
         ahb_busy = 1'b0;
         engines = 0;
         measure_cycle = 0;
         measure_held = 0;
         held_cycles = 0;
         measure_beats = 0;
+        trial_name = "";
+        for (int well = 0; well < 1024; well++) begin
+            expected[well].delete();
+            alternative[well].delete();
+        end
+`ifdef ASF_RESET_NETS
+        reset_nets_armed = 1'b0;
+        reset_net_faults = 0;
+`endif
 
         rst_n = 1'b0;
         hresetn = 1'b0;
@@ -2448,13 +2507,16 @@ module asf_tb;
         test_mode = 1'b0;
         scan_in = '0;
 
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
+        arm_watchdog();
         folder = {"tests/cases/", test_name, "/"};
         for (int index = 0; index < SCRIPT_DEPTH; index++)
             script_memory[index] = {8'hFF, 88'd0};
         for (int index = 0; index < RECORD_DEPTH; index++)
             record_memory[index] = {16'hFFFF, 64'd0};
+        for (int index = 0; index < CONFIG_WORDS; index++)
+            config_memory[index] = 'x;
+        for (int index = 0; index < COUNTER_CHECKS * 11; index++)
+            counter_memory[index] = 'x;
         $readmemh({folder, "script.hex"}, script_memory);
         $readmemh({folder, "records.hex"}, record_memory);
         $readmemh({folder, "config.hex"}, config_memory);
@@ -2465,7 +2527,9 @@ module asf_tb;
             $finish;
         end
         $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    endtask
 
+    task automatic run_scenario();
         // both resets together, at their minimum lengths for reset_both
         if (test_name == "reset_both")
             apply_resets(RST_N_MINIMUM_NS, HRESETN_MINIMUM);
@@ -2503,7 +2567,7 @@ module asf_tb;
             end
         end
 
-        // end of run
+        // end of scenario
         repeat (200) @(negedge clk);
         if (outstanding != 0)
             fail($sformatf("%0d expected records never arrived", outstanding));
@@ -2512,6 +2576,51 @@ module asf_tb;
         if (either_records > 0)
             $display("%0d records could take either of two values, %0d took the second",
                      either_records, alternative_records);
+    endtask
+
+    // Work left running in the background ends before the clocks stop.
+    task automatic settle_scenario();
+        seed_writer_on = 1'b0;
+        while (seed_writer_busy || seed_async_busy || fabric_hook_busy || rate_busy || ahb_busy)
+            @(negedge clk);
+    endtask
+
+    // +test takes one case or a list (+test=merge,merge_wrap), run in order
+    // in one simulation, each from time 0 of its own as when run alone. The
+    // slice keeps its memories and the registers that have no reset from
+    // the scenario before, as it would across a reset in service.
+    initial begin
+        string list;
+        string names [$];
+        int    first;
+        int    number;
+        errors = 0;
+        if (!$value$plusargs("test=%s", list))
+            list = "workload";
+        first = 0;
+        for (int position = 0; position <= list.len(); position++)
+            if (position == list.len() || list[position] == ",") begin
+                names.push_back(list.substr(first, position - 1));
+                first = position + 1;
+            end
+
+        // A break out of this loop made the simulator drop the check of
+        // errors below and print BENCH PASS after failures, so the loop
+        // stops on its own condition.
+        number = 0;
+        while (number < names.size() && errors == 0) begin
+            if (number > 0) begin
+                settle_scenario();
+                restart_clocks();
+            end
+            start_scenario(names[number]);
+            run_scenario();
+            if (names.size() > 1)
+                $display("run %s: %s, %0d errors", test_name, errors == 0 ? "pass" : "fail",
+                         errors);
+            number++;
+        end
+
         if (errors == 0)
             $display("BENCH PASS");
         else
