@@ -70,16 +70,16 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_core,reset_cycle",
+      "+test=reset_fabric,reset_write_fabric",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=seed_writes",
+      "+test=seed_writes,reset_write_seed",
       "+test=backpressure",
       "+test=read_edges",
-      "+test=merge",
-      "+test=registers",
+      "+test=merge,merge_wrap",
+      "+test=registers,reset_write_core",
       "+test=flag_order",
-      "+test=seed_race"
+      "+test=seed_race,reset_write_pair"
     ],
     "files": [
       "tb/asf_tb.sv"

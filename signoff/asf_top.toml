@@ -66,49 +66,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
-#  Bench runs beyond the design's twelve
-# ----------------------------------------------------------------------------
-# A boundary open past the 16-bit age count needs 65,536 accepted beats, so
-# this run is long and stands apart from the design's bench.
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=merge_wrap"]
-
-# The design's bench holds its maximum of twelve runs, so the sweeps of core
-# writes against either reset, and of the reset's entry and release cycles,
-# stand apart too. Their assertion on the reset nets is left out here,
-# because it names nets inside the design.
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=reset_write_seed"]
-
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=reset_write_core"]
-
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=reset_write_fabric"]
-
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=reset_cycle"]
-
-# Back-to-back SEED_DATA writes with rst_n swept across the second, which
-# shows a second write ended OKAY by the first one's acknowledge. Like the
-# runs above, it counts for mutants while working but not at a release,
-# where the design's own bench alone binds.
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=reset_write_pair"]
-
-# ----------------------------------------------------------------------------
 #  Structure
 # ----------------------------------------------------------------------------
 [[allow]]

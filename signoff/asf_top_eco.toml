@@ -79,16 +79,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
-#  Bench runs beyond the design's twelve
-# ----------------------------------------------------------------------------
-# A boundary open past the 16-bit age count needs 65,536 accepted beats, so
-# this run is long and stands apart from the design's bench.
-[[extra_bench]]
-top = "asf_tb"
-files = ["tb/asf_tb.sv"]
-plusargs = ["+test=merge_wrap"]
-
-# ----------------------------------------------------------------------------
 #  Structure
 # ----------------------------------------------------------------------------
 [[allow]]
