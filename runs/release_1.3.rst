@@ -26,14 +26,13 @@ every level except the top's record check: the top's setup slack of 83.0
 ps lay 21.2 ps from the 104.3 ps recorded on pd22, more than 2% of the
 period. The record was renewed on pd23d with ``--record --only timing``
 (commit 28c6210) and the release was run again. The hand-off, ECO drill
-and comparisons below were made in so13's build, whose layout is so14's
-(the same DEF checksums); they were run again in so14's build where
-section 3 says so.
+and comparisons were made first in so13's build and then again in so14's,
+with the same results; the figures below are so14's unless named.
 
 .. code-block:: text
 
    make THREADS=8 signoff SIGNOFF_FLAGS=--release          TIME_SIGNOFF
-   make THREADS=8 handoff                                  14:55 to 15:01 UTC
+   make THREADS=8 handoff                                  16:21 to 16:28 UTC
    make THREADS=8 eco-drill                                15:01 to 15:52 UTC
    make compare-release BASE=<release 1.1 hand-off>        after the hand-off
    make compare-release BASE=<release 1.2 hand-off>        after the hand-off
@@ -111,8 +110,7 @@ figures are listed below (ps, mean and spread of each group).
 
 ``make handoff`` built 35 files and read every view back in its consumer
 without error. The slice's Liberty agrees with the slice's own timing at
-the ``bc_`` and ``rec_`` ports within 0.6 ps. The manifest of so13's hand-off names commit d6714d5e976f with a clean
-tree. Every LEF has release 1.1's SHA-256:
+the ``bc_`` and ``rec_`` ports within 0.6 ps. The manifest names commit 28c621061de8 with a clean tree. Every LEF has release 1.1's SHA-256:
 
 .. code-block:: text
 
