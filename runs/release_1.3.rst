@@ -31,11 +31,17 @@ with the same results; the figures below are so14's unless named.
 
 .. code-block:: text
 
-   make THREADS=8 signoff SIGNOFF_FLAGS=--release          TIME_SIGNOFF
+   make THREADS=8 signoff SIGNOFF_FLAGS=--release          16:14 to 17:38 UTC
    make THREADS=8 handoff                                  16:21 to 16:28 UTC
-   make THREADS=8 eco-drill                                15:01 to 15:52 UTC
+   make THREADS=8 eco-drill                                16:28 to 17:11 UTC
    make compare-release BASE=<release 1.1 hand-off>        after the hand-off
    make compare-release BASE=<release 1.2 hand-off>        after the hand-off
+
+``.ci/run`` ran to its end on a second fresh clone of the release commit,
+with an empty HOME folder, from 16:14 to 16:53 UTC, beside the release run,
+and printed CI PASS (exit 0). It ran again on commit eb10df6, after the two
+changes that followed the release, from 16:59 to 17:24 UTC, and printed
+CI PASS.
 
 Hand-off and ECO drill were started in the same build once every level's
 GDS was written and the sign-off command was running, and they write only
@@ -248,12 +254,12 @@ more than its pad better (doc/checks.rst, section 3.6).
 6. What was not run
 ===================
 
-* The design's bench was not changed: merge_wrap and the five reset
+* The design's bench was not changed in this release: merge_wrap and the five reset
   sweeps still run as extra bench runs, which count for the bench but not
-  for the release's coverage and mutant figures. Folding them into the
-  design's twelve runs was tried in a work tree (16 of 16 bench items
-  passed, the runs took 73 s against the bench's 40 s) and its mutant run
-  was not finished before the release; it is not in this release.
+  for the release's coverage and mutant figures. Their folding into the
+  design's twelve runs was finished after the release commit (run record
+  mutants04: top survivors 11, 12 and 90, with the runs over the bench's
+  40 s) and is not in this release.
 * The slice's Liberty was written as in release 1.2, with the model
   writer's own table points, and ``compare-release`` of this commit
   compares at the base's points. A post-step onto fixed table points and a
