@@ -29,6 +29,12 @@ FLAT_ENV = FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_VERIFY_NETLIST=$(VERIFY_NETLIS
 check-flat-timing:
 	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/flat_timing $(CHECK_TOOL) -no_init -exit scripts/flat_timing.tcl
 
+# The worst flat paths and those of the memories and engine stages, for a
+# run record; ASF_GRADE picks the period, PATHS_COUNT the number of paths.
+.PHONY: worst-paths
+worst-paths:
+	$(FLAT_ENV) CHECK_BUILD=$(CHECKS)/worst_paths $(CHECK_TOOL) -no_init -exit scripts/worst_paths.tcl
+
 check-input-hold:
 	$(FLAT_ENV) TOP_VIEWS=$(TOP_VIEWS) CHECK_BUILD=$(CHECKS)/input_hold $(CHECK_TOOL) -no_init -exit scripts/input_hold.tcl
 
