@@ -14,6 +14,12 @@ PYTHON_EXE   ?= python3
 LEVELS     = asf_lane asf_verify asf_top
 PARTITIONS = asf_lane asf_verify
 
+# Speed grades: 1100 (909 ps) as specified and 1200 (833 ps). One layout
+# serves both: synthesis and layout read the constraints at GRADE, the
+# faster one, and sign-off judges the layout at each.
+GRADE  ?= 1200
+GRADES  = 1100 1200
+
 # ----------------------------------------------------------------------------
 #  Levels
 # ----------------------------------------------------------------------------
@@ -65,8 +71,8 @@ $(foreach folder,$(LEVELS) $(addprefix synth-,$(LEVELS)),$(eval $(call hash_rule
 define settings_rule
 $(BUILD)/synth-$(1)/hash/settings: FORCE
 	@mkdir -p $$(@D)
-	@echo "$(PLATFORM_DIR) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(RESETS_$(1))" | cmp -s - $$@ || \
-	    echo "$(PLATFORM_DIR) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(RESETS_$(1))" > $$@
+	@echo "$(PLATFORM_DIR) $(GRADE) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(RESETS_$(1))" | cmp -s - $$@ || \
+	    echo "$(PLATFORM_DIR) $(GRADE) $(MACROS_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(RESETS_$(1))" > $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call settings_rule,$(level))))
@@ -77,8 +83,8 @@ $(foreach level,$(LEVELS),$(eval $(call settings_rule,$(level))))
 define layout_settings_rule
 $(BUILD)/$(1)/hash/settings: FORCE
 	@mkdir -p $$(@D)
-	@echo "$(PLATFORM_DIR) $(THREADS) $(MACROS_$(1)) $(BLOCKS_$(1))" | cmp -s - $$@ || \
-	    echo "$(PLATFORM_DIR) $(THREADS) $(MACROS_$(1)) $(BLOCKS_$(1))" > $$@
+	@echo "$(PLATFORM_DIR) $(THREADS) $(GRADE) $(MACROS_$(1)) $(BLOCKS_$(1))" | cmp -s - $$@ || \
+	    echo "$(PLATFORM_DIR) $(THREADS) $(GRADE) $(MACROS_$(1)) $(BLOCKS_$(1))" > $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_settings_rule,$(level))))
@@ -228,15 +234,18 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 GDS      = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-# Partitions go first, because the top's check of its levels reads their
-# reports. Every level is run even when an earlier one fails.
+# Each grade in turn, partitions first, because the top's check of its
+# levels reads their reports. Every run is made even when an earlier one
+# fails.
+SIGNOFF_CONFIGS = $(PARTITIONS) asf_top $(addsuffix -1200,$(PARTITIONS) asf_top)
+
 .PHONY: gds signoff
 gds: $(GDS)
 
 signoff: $(GDS)
 	@failed=""; \
-	for level in $(PARTITIONS) asf_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
@@ -264,7 +273,20 @@ check-pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 	done; \
 	if [ -n "$$failed" ]; then echo "pin check failed:$$failed"; exit 1; fi
 
-checks: check-pins port-insertion
+checks: check-pins port-insertion grade-checks
+
+# The grades' design descriptions against their base, and the flat timing
+# and budgets across both levels at each grade's period, each grade in a
+# folder of its own.
+.PHONY: grade-checks
+grade-checks:
+	@failed=""; \
+	python3 scripts/grade_design.py check $(LEVELS) || failed="$$failed descriptions"; \
+	for grade in $(GRADES); do \
+	    ASF_GRADE=$$grade $(MAKE) --no-print-directory check-flat-timing check-rebudget CHECKS=$(BUILD)/checks/grade-$$grade \
+	        || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi
 
 # The plans are made from a released hand-off, given as the folder that
 # holds each level's abstract, and committed with it.

@@ -10,12 +10,33 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+#  Speed grade
+# ----------------------------------------------------------------------------
+# The slice is specified at 1.1 GHz (909 ps), and the same layout is also
+# signed off as a 1.2 GHz grade (833 ps). ASF_GRADE, from the environment
+# or as a Tcl variable, picks the grade, 1100 when it is not given. The
+# grade changes the clock period and the port budgets that follow from it,
+# and nothing else.
+if {[info exists ::env(ASF_GRADE)]} {
+    set grade $::env(ASF_GRADE)
+} elseif {[info exists ::ASF_GRADE]} {
+    set grade $::ASF_GRADE
+} else {
+    set grade 1100
+}
+switch -- $grade {
+    1100 { set grade_period 909 }
+    1200 { set grade_period 833 }
+    default { error "ASF_GRADE is $grade: give 1100 or 1200" }
+}
+
+# ----------------------------------------------------------------------------
 #  Clock
 # ----------------------------------------------------------------------------
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 909
+    set period $grade_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -58,16 +79,33 @@ if {$mode eq "func"} {
     # time through the port, a partition's with its own setup uncertainty,
     # plus an equal share of what is left of the cycle; each delay is
     # rounded up to 10 ps, so the rounding goes to the top.
-    set budgets {
-        beat_valid     460
-        beat_data      590
-        seed           480
-        cfg_enable     410
-        rst_n          320
-        beat_ready     590
-        cand           610
-        cand_ready     440
-        stat           600
+    # The 1.2 GHz grade's budgets come from flat timing at 833 ps by the same
+    # rule; none leaves the partition a wider window (period less budget)
+    # than the 1.1 GHz budget does, so that one layout meets both.
+    if {$grade eq "1200"} {
+        set budgets {
+            beat_valid     400
+            beat_data      540
+            seed           460
+            cfg_enable     380
+            rst_n          310
+            beat_ready     580
+            cand           540
+            cand_ready     420
+            stat           530
+        }
+    } else {
+        set budgets {
+            beat_valid     460
+            beat_data      590
+            seed           480
+            cfg_enable     410
+            rst_n          320
+            beat_ready     590
+            cand           610
+            cand_ready     440
+            stat           600
+        }
     }
 
     # Beats, seed writes, configuration and reset come from the top's lane

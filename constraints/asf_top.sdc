@@ -10,13 +10,33 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+#  Speed grade
+# ----------------------------------------------------------------------------
+# The slice is specified at 1.1 GHz (909 ps), and the same layout is also
+# signed off as a 1.2 GHz grade (833 ps). ASF_GRADE, from the environment
+# or as a Tcl variable, picks the grade, 1100 when it is not given. The
+# grade changes the clock period and nothing else.
+if {[info exists ::env(ASF_GRADE)]} {
+    set grade $::env(ASF_GRADE)
+} elseif {[info exists ::ASF_GRADE]} {
+    set grade $::ASF_GRADE
+} else {
+    set grade 1100
+}
+switch -- $grade {
+    1100 { set grade_period 909 }
+    1200 { set grade_period 833 }
+    default { error "ASF_GRADE is $grade: give 1100 or 1200" }
+}
+
+# ----------------------------------------------------------------------------
 #  Clocks
 # ----------------------------------------------------------------------------
 if {$mode eq "shift"} {
     set core_period 10000
     set fabric_period 10000
 } else {
-    set core_period 909
+    set core_period $grade_period
     set fabric_period 2000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -113,8 +133,8 @@ set_output_delay {*}$fabric_outside -min 0 $bus_outputs
 #  Asynchronous reset
 # ----------------------------------------------------------------------------
 # rst_n asserts asynchronously into the reset synchronizer; its deassertion
-# is retimed there, so only a bound of one core period is kept and hold is
-# not checked.
+# is retimed there, so only a bound of one 1.1 GHz core period (909 ps, in
+# both grades) is kept and hold is not checked.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is meaningless for an input with no clock; the bound above stays.
@@ -125,7 +145,8 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Configuration, seed writes and counter snapshots cross by a four-phase
 # handshake into two-flop synchronizers, with the data held stable, so each
-# crossing keeps a bound of one core period instead of a clock relation.
+# crossing keeps a bound of one 1.1 GHz core period (909 ps, in both
+# grades) instead of a clock relation.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The same handshake covers the fabric-to-core direction.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

@@ -10,12 +10,33 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+#  Speed grade
+# ----------------------------------------------------------------------------
+# The slice is specified at 1.1 GHz (909 ps), and the same layout is also
+# signed off as a 1.2 GHz grade (833 ps). ASF_GRADE, from the environment
+# or as a Tcl variable, picks the grade, 1100 when it is not given. The
+# grade changes the clock period and the port budgets that follow from it,
+# and nothing else.
+if {[info exists ::env(ASF_GRADE)]} {
+    set grade $::env(ASF_GRADE)
+} elseif {[info exists ::ASF_GRADE]} {
+    set grade $::ASF_GRADE
+} else {
+    set grade 1100
+}
+switch -- $grade {
+    1100 { set grade_period 909 }
+    1200 { set grade_period 833 }
+    default { error "ASF_GRADE is $grade: give 1100 or 1200" }
+}
+
+# ----------------------------------------------------------------------------
 #  Clock
 # ----------------------------------------------------------------------------
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 909
+    set period $grade_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -61,14 +82,29 @@ if {$mode eq "func"} {
     # time through the port, a partition's with its own setup uncertainty,
     # plus an equal share of what is left of the cycle; each delay is
     # rounded up to 10 ps, so the rounding goes to the top.
-    set budgets {
-        cand           450
-        cand_ready     580
-        res            590
-        res_ready      380
-        cfg            260
-        rst_n          300
-        stat           400
+    # The 1.2 GHz grade's budgets come from flat timing at 833 ps by the same
+    # rule; none leaves the partition a wider window (period less budget)
+    # than the 1.1 GHz budget does, so that one layout meets both.
+    if {$grade eq "1200"} {
+        set budgets {
+            cand           400
+            cand_ready     510
+            res            520
+            res_ready      340
+            cfg            240
+            rst_n          270
+            stat           350
+        }
+    } else {
+        set budgets {
+            cand           450
+            cand_ready     580
+            res            590
+            res_ready      380
+            cfg            260
+            rst_n          300
+            stat           400
+        }
     }
 
     # Candidate buses run from a lane register through the top to a verify

@@ -1,26 +1,16 @@
-include = "signoff/asf_lane.limits.toml"
+# The lane at 1.1 GHz (909 ps), as specified.
+include = ["signoff/asf_lane.limits.toml", "signoff/asf_lane.common.toml"]
 design = "designs/asf_lane.json"
-
-[files]
-synth = "build/synth-asf_lane/netlist.v"
-def = "build/asf_lane/final.def"
-gds = "build/asf_lane/final.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.v"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/asf_lane.sdc"]
+vars = { ASF_GRADE = "1100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/asf_lane.sdc"]
+vars = { ASF_GRADE = "1100" }
 
 # ----------------------------------------------------------------------------
 #  Port budgets
@@ -90,52 +80,3 @@ modes = ["func"]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-# Scan ports carry no data while scan_en is low.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# The clock pin is held to the same driver as the data pins.
-[[timing.port]]
-name = "clk"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# ----------------------------------------------------------------------------
-#  Scan and structure
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["beat_data[40]", "beat_data[41]", "beat_data[42]", "beat_data[43]"]
-reason = "position[3:0] of a lane beat is always zero, because the top drops any beat whose position is not a multiple of 16"
-
-# The bench simulates the whole slice, so it needs every memory's model.
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]

@@ -1,0 +1,68 @@
+# Settings that both speed grades of the verify partition share: the
+# layout's files, memories, scan, clock and shift-mode ports, and structure.
+# Each grade's configuration includes the locked limits and this file.
+
+[files]
+synth = "build/synth-asf_verify/netlist.v"
+def = "build/asf_verify/final.def"
+gds = "build/asf_verify/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The bench simulates the whole slice, so it needs every memory's model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+# ----------------------------------------------------------------------------
+#  Ports alike in both grades
+# ----------------------------------------------------------------------------
+# Scan ports carry no data while scan_en is low.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# The clock pin is held to the same driver as the data pins.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["engine_count"]
+reason = "the engine count is a constant, so the top reads ENGINES from the partition instead of a second copy of the parameter"
