@@ -15,6 +15,8 @@ set corners {slow fast}
 # Sign-off also times the typical corner, so the checks take it too,
 # though repair works on the slow and fast ones.
 set check_corners {slow typical fast}
+# Hold margin of the top's repair, as at its global route
+set top_hold_margin 10.0
 
 # ----------------------------------------------------------------------------
 #  Figures of one mode at one corner
@@ -156,6 +158,16 @@ if {$step eq "repair"} {
     }
     set setup_fails [expr {[sta::endpoint_violation_count max] > 0}]
     set hold_fails [expr {[sta::endpoint_violation_count min] > 0}]
+    # The top's port registers whose clocks the latency stage delays lose
+    # hold on their input paths, which set the slice's flat hold slack; the
+    # top is therefore held to its global-route margin of 10 ps here too.
+    if {$level eq "asf_top"} {
+        foreach scene [sta::scenes] {
+            if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $top_hold_margin} {
+                set hold_fails 1
+            }
+        }
+    }
     set limit_fails [expr {[limit_violations $mode] > 0}]
     puts $changes "failing setup $setup_fails hold $hold_fails limits $limit_fails"
 }
@@ -196,7 +208,7 @@ if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
     # meets hold narrowly, which took over 600 buffers on a lane where 18
     # mended its six failing endpoints.
     if {$hold_fails} {
-        repair_hold -0.01
+        repair_hold [expr {$level eq "asf_top" ? $top_hold_margin : -0.01}]
     }
 
     # --------------------------------------------------------------------

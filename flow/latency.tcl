@@ -94,6 +94,24 @@ foreach corner {slow fast} {
 }
 set routed [group_means]
 
+# Each port register's routed insertion at both corners
+proc pin_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
+    if {![regexp {\((?:clk|hclk) \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin] at $scene"
+    }
+    return $late
+}
+set routed_pins {}
+dict for {name pins} $group_pins {
+    foreach pin $pins {
+        foreach scene {slow fast} {
+            dict set routed_pins $name [get_full_name $pin] $scene [pin_arrival $pin $scene]
+            set pin_object([get_full_name $pin]) $pin
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 #  Root delay for each clock short of its figures
 # ----------------------------------------------------------------------------
@@ -213,6 +231,100 @@ foreach clock {clk hclk} {
     replace_cell $buffer $best
     puts $report "$clock: root delay $best beside the $best_place, predicted error [format %.1f $best_error] ps"
     lappend inserted [get_full_name $buffer]
+}
+
+# ----------------------------------------------------------------------------
+#  Early port registers
+# ----------------------------------------------------------------------------
+# The tree builder balances a clock's sinks only to within its skew, and a
+# few port registers can hang on leaves that come early. A group's spread
+# is held to port_latency_spread less a margin of 4 ps: each register that
+# comes earlier than that before the group's latest, at SS or FF, gets a
+# delay in front of its clock pin, one buffer for the early registers of a
+# leaf net, placed among them. Each cell of the list is tried at the placed
+# estimate, and its delay there is added to the routed figures; the one that
+# brings every register it drives inside the window at both corners, with
+# the least distance from the window's middle at SS, is kept. A root delay
+# moves every sink alike, so it leaves the windows as they are.
+set spread_window [expr {$port_latency_spread - 4.0}]
+set delay_cells {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
+    foreach vt {R L} {
+        lappend delay_cells ${size}_ASAP7_75t_$vt
+    }
+}
+set trims 0
+dict for {name registers} $routed_pins {
+    set latest {}
+    foreach scene {slow fast} {
+        dict set latest $scene [tcl::mathfunc::max {*}[lmap {pin corners} $registers {dict get $corners $scene}]]
+    }
+    set early {}
+    dict for {pin corners} $registers {
+        foreach scene {slow fast} {
+            if {[dict get $corners $scene] < [dict get $latest $scene] - $spread_window} {
+                set net [get_full_name [get_nets -of_objects $pin_object($pin)]]
+                dict lappend early $net $pin
+                break
+            }
+        }
+    }
+    if {[dict size $early] == 0} {
+        puts $report [format "%-5s spread %.1f ps at SS, %.1f ps at FF: no early register" $name \
+            [expr {[dict get $latest slow] - [tcl::mathfunc::min {*}[lmap {pin corners} $registers {dict get $corners slow}]]}] \
+            [expr {[dict get $latest fast] - [tcl::mathfunc::min {*}[lmap {pin corners} $registers {dict get $corners fast}]]}]]
+        continue
+    }
+    dict for {net pins} $early {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[$block findInst [get_full_name [get_cells -of_objects $pin_object($pin)]]] getLocation] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+        estimate_parasitics -placement
+        set before {}
+        foreach pin $pins {
+            foreach scene {slow fast} {
+                dict set before $pin $scene [pin_arrival $pin_object($pin) $scene]
+            }
+        }
+        incr trims
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [lmap pin $pins {set pin_object($pin)}] \
+                        -location $location -buffer_name ${name}_early -net_name ${name}_early]
+        set best ""
+        set best_score 1e9
+        foreach cell $delay_cells {
+            replace_cell $buffer $cell
+            estimate_parasitics -placement
+            set outside 0.0
+            set distance 0.0
+            foreach pin $pins {
+                foreach scene {slow fast} {
+                    set predicted [expr {[dict get $registers $pin $scene] + [pin_arrival $pin_object($pin) $scene] \
+                                         - [dict get $before $pin $scene]}]
+                    set high [expr {[dict get $latest $scene] - 1.0}]
+                    set low [expr {[dict get $latest $scene] - $spread_window}]
+                    set outside [expr {$outside + max(0.0, $predicted - $high) + max(0.0, $low - $predicted)}]
+                    if {$scene eq "slow"} {
+                        set distance [expr {max($distance, abs($predicted - ($high + $low) / 2.0))}]
+                    }
+                }
+            }
+            set score [expr {1000.0 * $outside + $distance}]
+            puts $report [format "%-5s %-40s %-22s outside %6.1f ps, from the middle %6.1f ps" $name $net $cell $outside $distance]
+            if {$score < $best_score} {
+                set best $cell
+                set best_score $score
+            }
+        }
+        replace_cell $buffer $best
+        puts $report [format "%-5s %-40s %d early registers: delay %s" $name $net [llength $pins] $best]
+        lappend inserted [get_full_name $buffer]
+    }
 }
 
 # ----------------------------------------------------------------------------

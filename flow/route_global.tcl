@@ -39,15 +39,13 @@ unset_case_analysis $case_ports
 repair_design -slew_margin 15
 set_case_analysis 0 $case_ports
 repair_timing -setup -setup_margin 35
-# Hold is padded only a little beyond what the global routes show, and the
+# Hold is padded a little beyond what the global routes show, and the
 # post-route stage repairs what still fails on extracted wires. The top's
 # port registers take the slice's 0 ps minimum input delays and set the
-# flat hold slack, so the top pads further.
-if {$level eq "asf_top"} {
-    repair_hold 10
-} else {
-    repair_hold 5
-}
+# flat hold slack, so the top pads 10 ps. The partitions pad 10 ps too:
+# at 5 ps, the layout closed at 833 ps left verify's scan links at 8.0 ps
+# at FF, under release 1.3's flat 8.7 ps (run record pd24, run pd24a).
+repair_hold 10
 
 # Flat timing measures the slice's input budgets from the mean register of
 # the whole slice, with the partitions' registers in it, and found the

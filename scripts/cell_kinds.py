@@ -46,6 +46,7 @@ PREFIXES = [
     (re.compile(r"^clkbuf_\w+$"), CLOCK),
     (re.compile(r"^clkload\d+$"), CLOCK),
     (re.compile(r"^(clk|hclk)_latency\d*$"), CLOCK),
+    (re.compile(r"^(bc|rec|ahb)_early\d*$"), CLOCK),
     (re.compile(r"^spare_g\d{3}_[a-z0-9]+(_\d+)?$"), SPARE),
 ]
 

@@ -102,6 +102,11 @@ if {[info exists ::env(CHECK_MODE)]} {
         puts $handle [join [lsort [dict keys $unique]] \n]
         close $handle
         set values [arrivals $check [dict values $unique]]
+        # Each register's insertion, for reading, in a file of its own
+        set lines [lmap pin [dict keys $unique] value $values {format "%-64s %8.1f" $pin $value}]
+        set handle [open $folder/${name}_insertion_$corner.txt w]
+        puts $handle [join [lsort $lines] \n]
+        close $handle
         puts "FIGURE ${name}_registers [llength $values]"
         puts "FIGURE ${name}_mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]"
         puts "FIGURE ${name}_min_ps [tcl::mathfunc::min {*}$values]"
@@ -119,7 +124,7 @@ if {[info exists ::env(CHECK_BUILD)]} {
     set folder $::env(CHECK_BUILD)
 }
 file mkdir $folder
-file delete {*}[glob -nocomplain $folder/*_registers_*.txt]
+file delete {*}[glob -nocomplain $folder/*_registers_*.txt $folder/*_insertion_*.txt]
 set report {}
 lappend report [format "%-6s %-8s %9s %10s %10s %10s" ports corner registers "mean ps" "min ps" "max ps"]
 foreach corner {slow fast} {
