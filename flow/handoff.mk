@@ -9,7 +9,7 @@ HANDOFF_MODES   = func shift
 STA            ?= sta
 
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _lvs.v .spef _spares.tsv \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc -1200_$(mode).sdc))
 
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -36,11 +36,21 @@ $(HANDOFF)/$(1)/$(1)_spares.tsv: flow/handoff_spares.py $(BUILD)/$(1)/final.def
 	@mkdir -p $$(@D)
 	$(PYTHON_EXE) flow/handoff_spares.py --def $(BUILD)/$(1)/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) --out $$@
 
+# The constraints of each grade: LEVEL_MODE.sdc at 1.1 GHz, as delivered
+# before, and LEVEL-1200_MODE.sdc at 1.2 GHz, from the same layout.
+$(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc $(if $(filter asf_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: GRADE = 1100
 $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc $(if $(filter asf_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: \
 	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef $(if $(filter asf_top,$(1)),$(VIEWS))
 	@mkdir -p $(HANDOFF)/$(1)
 	MODE=func HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_func)
 	MODE=shift HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_shift)
+
+$(HANDOFF)/$(1)/$(1)-1200_func.sdc $(HANDOFF)/$(1)/$(1)-1200_shift.sdc &: GRADE = 1200
+$(HANDOFF)/$(1)/$(1)-1200_func.sdc $(HANDOFF)/$(1)/$(1)-1200_shift.sdc &: \
+	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef $(if $(filter asf_top,$(1)),$(VIEWS))
+	@mkdir -p $(HANDOFF)/$(1)
+	MODE=func HANDOFF_GRADE=1200 HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_func_1200)
+	MODE=shift HANDOFF_GRADE=1200 HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_shift_1200)
 endef
 
 # $(1) partition
@@ -84,7 +94,7 @@ $(HANDOFF_CHECK)/asf_top_slow_ideal.lib: $(HANDOFF)/asf_top/asf_top_slow.lib
 # ----------------------------------------------------------------------------
 # Each level's timing views are read in OpenSTA, one session per corner and
 # mode, its LEF and LVS netlist in OpenROAD, and its GDS in KLayout.
-HANDOFF_SESSIONS = slow-func typical-func fast-func slow-shift
+HANDOFF_SESSIONS = slow-func typical-func fast-func slow-shift slow-func:1200 fast-func:1200
 
 # $(1) level
 define handoff_check_rules

@@ -6,6 +6,15 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
+# A mode of MODE:1200 reads the 1.2 GHz grade's constraints, whose core
+# clock must have that grade's period, as the base ones must have 909 ps.
+set grade ""
+set period 909.0
+if {[regexp {^(func|shift):1200$} $mode -> base_mode]} {
+    set grade -1200
+    set period 833.0
+    set mode $base_mode
+}
 set platform $::env(PLATFORM_DIR)
 
 proc fail {message} {
@@ -65,7 +74,16 @@ puts "FIGURE instances $instances"
 #  Parasitics and constraints
 # ----------------------------------------------------------------------------
 must "SPEF" {read_spef [required $handoff/$level/$level.spef]}
-must "SDC" {read_sdc [required $handoff/$level/${level}_$mode.sdc]}
+must "SDC" {read_sdc [required $handoff/$level/${level}${grade}_$mode.sdc]}
+if {$mode eq "func"} {
+    set core [get_clocks -quiet clk]
+    if {[llength $core] != 1} {
+        fail "no clock clk in ${level}${grade}_$mode.sdc"
+    }
+    if {abs([get_property $core period] - $period) > 0.01} {
+        fail "clk has a period of [get_property $core period] ps in ${level}${grade}_$mode.sdc, not $period"
+    }
+}
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -201,5 +219,5 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
 }
 puts [format "FIGURE setup_slack_ps %.1f" $setup]
 puts [format "FIGURE hold_slack_ps %.1f" $hold]
-puts [format "handoff_check: PASS %s %s %s: %d instances, setup %.1f ps, hold %.1f ps, clocks %s" \
-          $level $corner $mode $instances $setup $hold [join $clocks ,]]
+puts [format "handoff_check: PASS %s %s %s%s: %d instances, setup %.1f ps, hold %.1f ps, clocks %s" \
+          $level $corner $mode $grade $instances $setup $hold [join $clocks ,]]

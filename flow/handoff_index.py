@@ -33,8 +33,11 @@ Views of each level
   LEVEL_lvs.v        routed netlist with fill and tap cells and the supply
                      connections, for LVS
   LEVEL.spef         extracted parasitics
-  LEVEL_func.sdc     constraints in functional mode
-  LEVEL_shift.sdc    constraints in scan shift mode
+  LEVEL_func.sdc     constraints in functional mode, 1.1 GHz grade
+  LEVEL_shift.sdc    constraints in scan shift mode, 1.1 GHz grade
+  LEVEL-1200_func.sdc   the same at the 1.2 GHz grade: clk at 833 ps and,
+  LEVEL-1200_shift.sdc  for a partition, the grade's port budgets; the
+                     views, netlists and layouts serve both grades
   LEVEL_spares.tsv   spare cells: instance, kind, master, lower-left
                      corner, orientation, the tie nets on its inputs and
                      its open outputs
