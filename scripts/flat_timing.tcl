@@ -121,6 +121,26 @@ foreach mode {func shift} {
     }
 }
 
+# Bars of the speed grade that the top's constraints were read at: at
+# 833 ps setup and hold at least 0 and 5.6 ps; at 909 ps at least release
+# 1.3's 51.3 and 8.7 ps. FLAT_SETUP_MIN_PS and FLAT_HOLD_MIN_PS replace them.
+set grade 1100
+if {[info exists ::env(ASF_GRADE)]} {
+    set grade $::env(ASF_GRADE)
+}
+switch -- $grade {
+    1100 { lassign {51.3 8.7} setup_bar hold_bar }
+    1200 { lassign {0.0 5.6} setup_bar hold_bar }
+    default { check_fail $check "ASF_GRADE is $grade: give 1100 or 1200" }
+}
+if {[info exists ::env(FLAT_SETUP_MIN_PS)]} {
+    set setup_bar $::env(FLAT_SETUP_MIN_PS)
+}
+if {[info exists ::env(FLAT_HOLD_MIN_PS)]} {
+    set hold_bar $::env(FLAT_HOLD_MIN_PS)
+}
+puts "FIGURE grade $grade"
+
 set report {}
 lappend report [format "%-6s %-6s %10s %12s %10s %12s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 dict for {mode corners} $results {
@@ -131,9 +151,9 @@ dict for {mode corners} $results {
         foreach name {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} {
             puts "FIGURE ${name}_${mode}_${corner} [dict get $figures $name]"
         }
-        foreach name {setup_wns_ps hold_wns_ps} {
-            if {[dict get $figures $name] < 0} {
-                lappend misses "$name $mode $corner"
+        foreach name {setup_wns_ps hold_wns_ps} bar [list $setup_bar $hold_bar] {
+            if {[dict get $figures $name] < $bar} {
+                lappend misses "$name $mode $corner below $bar"
             }
         }
     }
@@ -210,5 +230,5 @@ if {[llength $misses]} {
     puts "$check: FAIL setup WNS [format %.1f $worst_setup] ps, hold WNS [format %.1f $worst_hold] ps, [llength $misses] miss(es): [join $misses {, }]"
     exit 1
 }
-puts "$check: PASS setup WNS [format %.1f $worst_setup] ps, hold WNS [format %.1f $worst_hold] ps in func and shift at SS and FF"
+puts "$check: PASS setup WNS [format %.1f $worst_setup] ps (at least $setup_bar), hold WNS [format %.1f $worst_hold] ps (at least $hold_bar) in func and shift at SS and FF, grade $grade"
 exit 0

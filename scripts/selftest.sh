@@ -338,6 +338,14 @@ expect_fail handoff_spares_tie "not a tie net of spare_g001" \
 expect_fail cell_mix_no_spares "no spare cells in" \
     python3 scripts/cell_mix.py utilization --def $work/crowded.def --spares $work/crowded.def
 
+# A grade's design description that no longer follows its base
+mkdir -p $work/grade/designs
+cp designs/asf_lane.json designs/asf_lane-1200.json $work/grade/designs/
+expect_pass grade_same bash -c "cd $work/grade && python3 $here/grade_design.py check asf_lane"
+sed -i 's/0\.833/0.909/' $work/grade/designs/asf_lane-1200.json
+expect_fail grade_stale "differs from what asf_lane.json gives" \
+    bash -c "cd $work/grade && python3 $here/grade_design.py check asf_lane"
+
 echo "selftest: $passes passed, $failures failed"
 if [ $failures -eq 0 ]; then
     rm -rf "$work"
