@@ -8,9 +8,9 @@ set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
 # The 1.2 GHz grade's constraints take a name of their own, and are all
 # that such a session writes.
-set grade ""
+set handoff_suffix ""
 if {[info exists ::env(HANDOFF_GRADE)]} {
-    set grade -$::env(HANDOFF_GRADE)
+    set handoff_suffix -$::env(HANDOFF_GRADE)
 }
 read_physical
 read_corners
@@ -22,19 +22,19 @@ read_spef $build/final.spef
 read_constraints $mode
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef
-write_sdc -digits 4 $handoff/${level}${grade}_$mode.sdc
+write_sdc -digits 4 $handoff/${level}${handoff_suffix}_$mode.sdc
 
 # The writer names the slow corner's library on every driving cell, which no
 # other corner has, so the cell is left to be found in whichever is loaded.
-set channel [open $handoff/${level}${grade}_$mode.sdc r]
+set channel [open $handoff/${level}${handoff_suffix}_$mode.sdc r]
 set text [read $channel]
 close $channel
 regsub -all -- {(set_driving_cell) -library \S+} $text {\1} text
-set channel [open $handoff/${level}${grade}_$mode.sdc w]
+set channel [open $handoff/${level}${handoff_suffix}_$mode.sdc w]
 puts -nonewline $channel $text
 close $channel
 
-if {$mode ne "func" || $grade ne ""} {
+if {$mode ne "func" || $handoff_suffix ne ""} {
     exit 0
 }
 

@@ -100,10 +100,34 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* SDFH
 # cell. They are freed for that repair alone, since they fall under *xp*.
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
+# At the top, the buffers at the slice's ports keep their cells through
+# hold repair, which pads in front of them instead: the slice's timing model
+# takes its output tables from those cells, and a delay cell's tables do
+# not reach the fixed points of the integration notes (layout run pd24d).
+proc port_buffers {} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            lappend buffers [get_cells [$inst getName]]
+        }
+    }
+    return $buffers
+}
+
 proc repair_hold {margin} {
+    set held {}
+    if {$::level eq "asf_top"} {
+        set held [port_buffers]
+        if {[llength $held]} {
+            set_dont_touch $held
+        }
+    }
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $margin
     set_dont_use $::hold_cells
+    if {[llength $held]} {
+        unset_dont_touch $held
+    }
 }
 
 # Reset synchronizers stay off the scan chains
