@@ -309,10 +309,14 @@ pin-plans:
 # check, and the early sign-off of each level.
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-grades
 
-ci: ci-function ci-flow ci-early
+ci: ci-grades ci-function ci-flow ci-early
 	@echo "CI PASS"
+
+# The 1.2 GHz grade's design descriptions follow their base ones.
+ci-grades:
+	python3 scripts/grade_design.py check $(LEVELS)
 
 # The top's mutants are drawn over every module of the slice, so the
 # partitions run their bench alone.

@@ -224,27 +224,47 @@ def read_table(group, templates, path):
     return axes, values
 
 
-def segment(index, point):
-    # Slot and fraction of a point inside the index; never beyond its ends
-    if point < index[0] - TOLERANCE or point > index[-1] + TOLERANCE:
+# An output's load index starts at the pin's own capacitance, its wire to
+# the driver, and a long wire puts that above the first fixed load. A
+# total load below the pin's own capacitance cannot occur, so there the
+# first segment is extended linearly, as a timer extends it, and only
+# where the index starts at the pin's own capacitance.
+EXTENDED = ("total_output_net_capacitance",)
+
+
+def segment(index, point, floor=None):
+    # Slot and fraction of a point inside the index, or below it down to
+    # floor where floor is given
+    low_end = index[0] if floor is None else floor
+    if point < low_end - TOLERANCE or point > index[-1] + TOLERANCE:
         raise PointError(f"{point:g} lies outside {index[0]:g} to {index[-1]:g}")
     if len(index) == 1:
         return 0, 0.0
+    if floor is not None and point < index[0]:
+        return 0, (point - index[0]) / (index[1] - index[0])
     point = min(max(point, index[0]), index[-1])
     slot = min(bisect.bisect_right(index, point) - 1, len(index) - 2)
     return slot, (point - index[slot]) / (index[slot + 1] - index[slot])
 
 
-def value_at(axes, values, point):
+def floor_of(variable, index, own):
+    # Where the load index starts at the pin's own capacitance, no total
+    # load lies below it, and the table may be extended down to zero.
+    if variable in EXTENDED and own is not None and len(index) > 1 and abs(index[0] - own) <= 1e-3:
+        return 0.0
+    return None
+
+
+def value_at(axes, values, point, own=None):
     if len(axes) == 1:
-        slot, fraction = segment(axes[0][1], point[0])
+        slot, fraction = segment(axes[0][1], point[0], floor_of(axes[0][0], axes[0][1], own))
         if len(axes[0][1]) == 1:
             return values[0]
         return values[slot] + fraction * (values[slot + 1] - values[slot])
     rows, columns = axes[0][1], axes[1][1]
     width = len(columns)
-    row, row_fraction = segment(rows, point[0])
-    column, column_fraction = segment(columns, point[1])
+    row, row_fraction = segment(rows, point[0], floor_of(axes[0][0], rows, own))
+    column, column_fraction = segment(columns, point[1], floor_of(axes[1][0], columns, own))
 
     def at(r, c):
         return values[min(r, len(rows) - 1) * width + min(c, width - 1)]
@@ -355,6 +375,18 @@ def rewrite(text, path):
     worst = (0.0, "none")
     compared = 0
     outside = {"input": 0, "related": 0, "constrained": 0, "load": 0}
+    # Each table's pin capacitance, for outputs whose wire sets the first load
+    own_capacitance = {}
+    for pin in walk(cells[0]):
+        if pin.kind != "pin" or pin.attribute("capacitance") is None:
+            continue
+        try:
+            value = pin.attribute("capacitance")
+            capacitance = float(value[0] if isinstance(value, list) else value)
+        except ValueError:
+            raise PointError(f"{path}: {label(pin)} has an unreadable capacitance")
+        for table in walk(pin):
+            own_capacitance[id(table)] = capacitance
     for group in walk(cells[0]):
         if group.attribute("values") is None:
             continue
@@ -366,7 +398,8 @@ def rewrite(text, path):
             raise PointError(f"{path}: {label(group)} has a template without variables")
         new_axes = fixed_axes(axes)
         try:
-            new_values = [value_at(axes, values, point) for point in grid(new_axes)]
+            own = own_capacitance.get(id(group))
+            new_values = [value_at(axes, values, point, own) for point in grid(new_axes)]
         except PointError as error:
             ranges = "; ".join(f"{variable} {index[0]:g} to {index[-1]:g}" for variable, index in axes)
             faults.append(f"{label(group)}: a fixed point {error} ({ranges})")
