@@ -91,7 +91,7 @@ if {$delay eq "min"} {
 # ----------------------------------------------------------------------------
 # The memories and verify's engine stages, each with its worst setup path,
 # whatever limits it: from a memory (its read), into a memory (address,
-# data and enables), or into a group of registers.
+# data and enables), or into the data pins of a group of registers.
 set groups {
     "lane window SRAMs, read"                  from {^u_lane[0-3]/u_window_(lo|hi)\.u_macro$}
     "lane window SRAMs, address and write"     to   {^u_lane[0-3]/u_window_(lo|hi)\.u_macro$}
@@ -117,7 +117,23 @@ foreach {group side pattern} $groups {
     if {[llength $cells] == 0} {
         check_fail $check "no cell for $group"
     }
-    set found [find_timing_paths -path_delay max -$side $cells -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    # A register group is reached at its data pins alone: in functional
+    # mode the scan inputs carry no data.
+    set ends $cells
+    if {$pool ne $macros} {
+        set ends {}
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "D"} {
+                    lappend ends $pin
+                }
+            }
+        }
+        if {[llength $ends] == 0} {
+            check_fail $check "no data pin for $group"
+        }
+    }
+    set found [find_timing_paths -path_delay max -$side $ends -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $found] == 0} {
         check_fail $check "no setup path for $group"
     }
