@@ -102,8 +102,13 @@ interface, section 2, lie well inside them.
 
 A value at a fixed point is read from the written table by linear
 interpolation along each axis inside that table, as a timer reads the table
-itself. A written table is never read beyond its first or last point. If a
-fixed point lies outside a written table, the step fails and writes no view.
+itself. A written table is never read beyond its first or last point, with
+one exception from release 1.4 on: where an output's load axis starts at
+that pin's own capacitance, no total load can lie below it, and the first
+segment is extended linearly down to the first fixed load, as a timer
+extends it. In release 1.4's build ``rec_data[61]`` at SS starts at 2.18 fF
+(layout run pd24d). If any other fixed point lies outside a written table,
+the step fails and writes no view.
 Every point that the writer keeps inside the fixed ranges is a fixed point,
 so the tables are unchanged there. The step checks this at each such written
 point and fails on a change over 1 ps. The maximum transition of each input
@@ -466,3 +471,50 @@ up to 114 ps at SS, and the ``bc_data`` input paths carry fewer hold delay
 cells (release record 1.3, section 3). The chip must time the slice with
 release 1.3's views and check hold at the DMA neighbour's ``rec_`` inputs
 again.
+
+12. The 1.2 GHz grade
+=====================
+
+From release 1.4 the slice has a second speed grade: the same layout and
+views, closed and signed off with ``clk`` at 833 ps as well as at 909 ps
+(specification, section 14). A chip that runs its stream processor at 1.2
+GHz takes the same GDS, LEF, Liberty, netlists and SPEF as one at 1.1 GHz,
+routes to the same pins, and balances its clock tree to the same
+port-register insertion (section 3); what changes is its constraints.
+
+==============================  ==================================  ==================================
+View                            1.1 GHz                             1.2 GHz
+==============================  ==================================  ==================================
+slice and partition layouts,    the same files                      the same files
+LEF, Liberty, netlists, SPEF
+slice constraints               ``asf_top_func.sdc``,               ``asf_top-1200_func.sdc``,
+                                ``asf_top_shift.sdc``               ``asf_top-1200_shift.sdc``
+partition constraints           ``LEVEL_func.sdc``, 1.1 GHz         ``LEVEL-1200_func.sdc``, the
+                                budgets (run record rebudget)       grade's budgets (rebudget02)
+sign-off configurations         ``asf_lane``, ``asf_verify``,       ``asf_lane-1200``,
+                                ``asf_top``                         ``asf_verify-1200``,
+                                                                    ``asf_top-1200``
+==============================  ==================================  ==================================
+
+In the grade's constraints only the period of ``clk`` and, in the
+partitions, the port budgets differ. The slice's own port budgets stay
+the specification's absolute ones (360 ps in on ``bc_``, 450 ps out on
+``rec_``, 900 ps on the AHB ports), so at 1.2 GHz the base caller and the
+DMA neighbour keep the same share of their paths as at 1.1 GHz, and the
+slice's side of each is 76 ps shorter, which the grade's sign-off holds.
+``hclk`` and the scan shift clock are unchanged. The crossings between
+``clk`` and ``hclk`` keep their bound of 909 ps in both grades, which the
+four-phase handshakes do not depend on.
+
+The partitions' budgets at 1.2 GHz (ps, the 1.1 GHz ones in brackets):
+lane ``beat_valid`` 400 (460), ``beat_data`` 540 (590), ``seed_`` 460
+(480), ``cfg_enable`` 380 (410), ``rst_n`` 310 (320), ``beat_ready`` 580
+(590), ``cand_`` 540 (610), ``cand_ready`` 420 (440), ``stat_`` 530 (600);
+verify ``cand`` 400 (450), ``cand_ready`` 510 (580), ``res_`` 520 (590),
+``res_ready`` 340 (380), ``cfg_`` 240 (260), ``rst_n`` 270 (300), ``stat_``
+350 (400). Scan ports keep 450 ps in functional mode.
+
+Power at 1.2 GHz rises with the clock and with the memories' access rate;
+the memories' estimates are scaled by 1.2/1.1 (specification, section 14).
+Flat figures across both levels and the grade's power are given in the
+release record of 1.4.

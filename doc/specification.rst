@@ -806,3 +806,46 @@ group holds two of a kind), and the tie nets ``spare_gNNN_lo`` and
 cells. Synthesis does not change, so the starting utilization of 52% in
 each partition is given without them. A metal-only change is described in
 the integration notes, section 9.
+
+14. Speed grades
+================
+
+The slice is specified at 1.1 GHz: ``clk`` at 909 ps. The same layout,
+with the same GDS, netlists, abstracts and timing views, is also closed and
+signed off as a 1.2 GHz grade, ``clk`` at 833 ps, so that one set of views
+serves a chip at either rate (run record pd24). The grades differ in these
+alone:
+
+==========================================  ====================  ====================
+Item                                        1.1 GHz               1.2 GHz
+==========================================  ====================  ====================
+``clk`` period and target                   909 ps                833 ps
+Partition port budgets                      run record rebudget   rebudget02, none    
+                                                                  leaving a partition
+                                                                  a wider window than
+                                                                  its 1.1 GHz budget
+Memory power estimates, per memory          3.0, 2.0 and 0.6 mW   3.27, 2.18 and
+(256x128, 256x64, 64x28)                                          0.65 mW
+Flat slack across both levels, at least     51.3 ps setup at SS,  0 ps setup at SS,
+                                            8.7 ps hold at FF     5.6 ps hold at FF
+==========================================  ====================  ====================
+
+Everything else is the specification's in both grades: setup and hold
+uncertainty (27 and 8 ps), 5% OCV, the slice's port budgets (360 ps in on
+``bc_``, 450 ps out on ``rec_``, 900 ps on the AHB ports), ``hclk`` at 500
+MHz, scan shift at 100 MHz, the clock-domain crossings' bound of 909 ps,
+and the port-register insertion of section 10. Throughput counts in
+cycles, so the figures of section 4.3 hold at either rate.
+
+A memory's dynamic power grows with its access rate, so its estimate is
+scaled by 1.2/1.1 and rounded to 10 uW. The constraints pick the grade by
+``ASF_GRADE`` (1100 or 1200, 1100 when not given). Synthesis and layout
+run at the 1.2 GHz grade, and the sign-off configurations ``asf_lane``,
+``asf_verify`` and ``asf_top`` judge the layout at 1.1 GHz, while
+``asf_lane-1200``, ``asf_verify-1200`` and ``asf_top-1200`` judge it at 1.2
+GHz. Each includes its level's limits, whose memory estimates are the 1.1
+GHz ones; sign-off's power figure of the 1.2 GHz grade therefore holds the
+memories at their 1.1 GHz estimates, and the grade's power is that figure
+plus the scaled memories' difference, 3.50 mW for the slice's 27 memories
+(eight 256x128 at 0.27 mW, sixteen 64x28 at 0.05 mW and three 256x64 at
+0.18 mW).

@@ -84,11 +84,21 @@ pd22    asf_lane    GDS             68.9       0.0       8.3        5 (0)       
 pd22    asf_verify  GDS             51.3       0.0       11.1       3 (3)         0      6,844       pd21_cell_count
 pd22    asf_top     GDS             96.5       0.0       9.3        1 (0)         0      76,192      pd21_cell_count
 pd23d   asf_top     GDS             75.6       0.0       8.7        2 (0)         0      76,182      pd23_pins_and_latency
+pd24a   asf_lane    GDS             53.2       0.0       3.6        1 (0)         0      7,914       pd24_grade_1200
+pd24a   asf_verify  GDS             65.5       0.0       8.0        4 (4)         0      6,852       pd24_grade_1200
+pd24a   asf_top     GDS             27.2       0.0       12.1       1 (0)         0      76,107      pd24_grade_1200
+pd24b   asf_lane    GDS             53.9       0.0       4.9        1 (0)         0      7,914       pd24_grade_1200
+pd24b   asf_verify  GDS             62.7       0.0       8.9        4 (4)         0      6,852       pd24_grade_1200
+pd24b   asf_top     GDS             37.8       0.0       11.1       1 (0)         0      --          pd24_grade_1200
+pd24c   asf_top     GDS             37.8       0.0       14.7       1 (0)         0      76,111      pd24_grade_1200
+pd24d   asf_top     GDS             37.4       0.0       14.7       1 (0)         0      76,118      pd24_grade_1200
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 Layout run pd16 is the layout of release 1.0, pd17n that of release
 1.1, pd22 that of release 1.2, and pd23d (with pd22's partitions, their
-pins now fixed) that of release 1.3. From pd17 on, overflow is the last overflow line of the first global
+pins now fixed) that of release 1.3. The pd24 runs are built at the 1.2
+GHz grade, and their slack is at 833 ps; pd24d (with pd24b's partitions)
+is the layout of release 1.4. From pd17 on, overflow is the last overflow line of the first global
 route and the bracket the total of the router's final congestion report. The release run so8 rebuilt
 it from a clean checkout of commit 96efdd8 with an empty build folder, with
 the sign-off figures of run so7 (release record). The area of pd15 and
