@@ -273,7 +273,17 @@ check-pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 	done; \
 	if [ -n "$$failed" ]; then echo "pin check failed:$$failed"; exit 1; fi
 
-checks: check-pins port-insertion grade-checks
+checks: check-pins port-insertion grade-checks slvt-levels
+
+# The SLVT share of each level's own cells, beside the slice's
+.PHONY: slvt-levels
+slvt-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    python3 scripts/cell_mix.py slvt --top $$level --netlist $(BUILD)/$$level/final.v \
+	        $(addprefix --macro ,$(PARTITIONS)) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SLVT share failed:$$failed"; exit 1; fi
 
 # The grades' design descriptions against their base, and the flat timing
 # and budgets across both levels at each grade's period, each grade in a
