@@ -35,9 +35,10 @@ its bound from the command line.
 =========================  =====================================================  ==============================
 Script                     What it measures                                       Limit
 =========================  =====================================================  ==============================
-flat_timing.tcl            setup and hold WNS and TNS of the whole slice, func    no negative slack
-                           and shift at SS and FF, 5% derates, and the worst
-                           slack of each lane's candidate bus
+flat_timing.tcl            setup and hold WNS and TNS of the whole slice, func    at 909 ps: 51.3 ps setup,
+                           and shift at SS and FF, 5% derates, and the worst      8.7 ps hold (release 1.3's);
+                           slack of each lane's candidate bus, at the period      at 833 ps: 0 and 5.6 ps;
+                           of ``ASF_GRADE``                                       candidate bits not negative
 flat_timing.tcl            paths through each candidate bit                       a setup and a hold path each
 flat_timing.tcl            drivers without parasitics                             none with a load, unless a tie
                                                                                   or a constant
@@ -58,7 +59,10 @@ port_insertion.tcl         mean insertion at the slice's port registers, SS     
 pin_plan.py check          every signal pin of each routed level against its      no difference
                            committed plan: name, direction, edge, layer,
                            position and size
-cell_mix.py slvt           SLVT cells (``_SL``) among standard cells              25%
+cell_mix.py slvt           SLVT cells (``_SL``) among standard cells, of the      25%
+                           slice and of each level (``make slvt-levels``)
+grade_design.py check      each 1.2 GHz design description against the one        no difference
+                           made from its base
 cell_mix.py utilization    cell and macro area over the core of a partition,      52%, within one point, without
                            without and with the spare cells                       the spare cells
 cell_mix.py channels       gap between facing partition outlines at the top       12 um
@@ -267,6 +271,12 @@ read is a ``FAIL``. The report goes to
 4. Seen to fail
 ===============
 
+``make grade-checks`` (in ``make checks``) runs the flat timing and
+rebudget checks once at each grade, in folders of their own, and the
+grade descriptions' check. ``make worst-paths`` writes the worst flat paths
+and those of the memories and engine stages for the run records; it
+judges nothing.
+
 ``make check-selftest`` runs ``scripts/selftest.sh``. It writes bad inputs
 under ``/tmp``, mostly with ``scripts/tiny_slice.py``, a generator of a small
 slice with the real port names, timing views and abstracts of its
@@ -319,7 +329,17 @@ pin_plan_moved             one pin of a two-pin plan 48 nm off its     1 differe
                            abstract
 pin_plan_missing           an abstract that has lost one planned pin   1 differences
 cell_mix_no_spares         ``--spares`` DEF without spare cells        no spare cells in
+grade_stale                the lane's 1.2 GHz description at 909 ps    differs from what
+                                                                       asf_lane.json gives
 =========================  ==========================================  ===============================
+
+The grade bars of the flat check were seen to fail on the design itself:
+on layout run pd24a at 909 ps it reported hold 8.0 ps at FF against the
+bar of 8.7 ps (run record pd24). The hand-off's table-point step extends an
+output's first load segment only where the index starts at the pin's own
+capacitance (integration notes, section 2.1); no bad input was planted for
+that extension, and a table outside its range otherwise still fails as
+before.
 
 The unchanged inputs that must pass are listed below.
 
@@ -329,6 +349,7 @@ Case                       Input
 input_hold_met             minimum input delays 60 ps later, pad of 30 ps
 compare_release_same       a second small hand-off written alike
 pin_plan_same              a two-pin abstract against the plan made from it
+grade_same                 the lane's committed 1.2 GHz description against its base
 =========================  ============================================================================
 
 In the last self-test run, on the tree of release 1.3, all 33 bad inputs

@@ -181,5 +181,18 @@ score stages 1 and 4 (76.8 and 75.9 ps) its tightest engine stages.
 4. pd24d figures
 ================
 
-See the release record of 1.4 for pd24d as built from a clean checkout;
-the figures of pd24d's own build are in runs.rst.
+From ``make checks`` and ``make worst-paths`` on pd24d's own build, which
+the release run rebuilt from a clean checkout (release record 1.4):
+
+====================================================  ===================================
+Figure                                                pd24d
+====================================================  ===================================
+Flat setup and hold, 833 ps                           35.4 ps at SS, 8.9 ps at FF
+Flat setup and hold, 909 ps                           111.4 ps at SS, 8.9 ps at FF
+Lane instances, flat setup at 833 ps                  every one at least 35.4 ps
+Candidate buses, flat setup at 833 ps, every bit      at least 299.5 ps at SS
+Insertion, skew across both levels                    435.7 ps, 34.8 ps at SS and FF
+Port-register spread at SS, ``bc_``, ``rec_``, AHB    within 20 ps (check passes)
+Placed cells without spare cells                      131,433
+SLVT share, lane, verify, top                         1.18%, 2.82%, 4.76% (slice 2.00%)
+====================================================  ===================================
