@@ -36,15 +36,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd23d, so14
-LEF         partitions            none                             pd23d, so14
-LEF         slice                 none                             pd23d, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd23d, so14
+GDS         slice and partitions  none                             pd24d, so15
+LEF         partitions            none                             pd24d, so15
+LEF         slice                 none                             pd24d, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd24d, so15
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd23d, read back
-netlist     slice and partitions  none                             pd23d, so14
-SPEF        slice and partitions  none                             pd23d, so14
-SDC         slice and partitions  func, shift                      rebudgeted once, pd23d
+Liberty     slice                 SS, TT, FF                       pd24d, read back
+netlist     slice and partitions  none                             pd24d, so15
+SPEF        slice and partitions  none                             pd24d, so15
+SDC         slice and partitions  func, shift, at 909 and 833 ps   both grades, pd24d
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -56,9 +56,9 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd23d
-signal routing              M1 to M7                              pd23d
-power                       M8 and M9, bumps on M9                pd23d, so14
+outline                     specification, section 9              pd24d
+signal routing              M1 to M7                              pd24d
+power                       M8 and M9, bumps on M9                pd24d, so15
 pin layers and positions    west, east and south edges            pin plans
 ==========================  ====================================  ======================
 

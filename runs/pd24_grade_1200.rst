@@ -34,7 +34,7 @@ Slack ps  Launch          Capture     Depth  Path
 -20.1     verify          verify      22     engine 10, ``match`` to ``pv`` (the bit-vector step)
 -11.4     verify          verify      17     reorder buffer ``head`` to ``res_data``
 -2.0      lane 1          top         6      ``u_tail`` well length to the top's ``scan_out[2]``
-           (functional mode, 450 ps output budget)
+                                             (functional mode, 450 ps output budget)
 6.1       top             top         9      ``bc_data[61]`` to the ingress ``spare_formed`` register
 15.9      lane            lane        17     hit FIFO ``head_vidx`` to shifter ``stage_ahead``
 ========  ==============  ==========  =====  ================================================================

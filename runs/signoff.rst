@@ -7,13 +7,34 @@ Sign-off runs
 =============
 
 Each level was judged by the machine's sign-off command, partitions first
-and then the top. Release 1.1 was judged by run so9, ``make THREADS=8
+and then the top; from release 1.4 on, in both speed grades. Release 1.1 was judged by run so9, ``make THREADS=8
 signoff SIGNOFF_FLAGS=--record`` on layout run pd17n, which wrote the main
 figures to ``runs/signoff.csv``, and run so10, ``make THREADS=8 signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of commit 05da942 with an
 empty build folder. Both gave SIGNOFF PASS at every level, on the same
 final DEF. Section 0 gives so10. Sections 1 to 5 give release 1.0's runs
 so7 and so8 (layout run pd16), as they were.
+
+Release 1.4 (so15)
+==================
+
+Release 1.4 (commit 1f35fea, layout run pd24d) was judged in both speed
+grades by run so15, ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout with an empty build folder, 22:22 to 00:31 UTC on
+2026-12-24: the 1.1 GHz configurations first, then the 1.2 GHz ones, each
+grade's partitions before its top. The record it compared with was written
+on pd24d's own build (release record 1.4). The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS asf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_verify: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS asf_lane-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_verify-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of so15 are in ``runs/release_1.4.rst`` and in the README.
 
 0. Release 1.1 (so10)
 =====================
