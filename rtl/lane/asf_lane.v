@@ -119,21 +119,23 @@ module asf_lane (
     );
 
     asf_sram_256x128 u_window_lo (
-        .clk        (clk),
-        .enable     (window_enable),
-        .write      (window_write),
-        .address    (window_address),
-        .write_data (window_lo_write),
-        .read_data  (window_lo_read)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (window_enable),
+        .write       (window_write),
+        .address     (window_address),
+        .write_data  (window_lo_write),
+        .read_data   (window_lo_read)
     );
 
     asf_sram_256x128 u_window_hi (
-        .clk        (clk),
-        .enable     (window_enable),
-        .write      (window_write),
-        .address    (window_address),
-        .write_data (window_hi_write),
-        .read_data  (window_hi_read)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (window_enable),
+        .write       (window_write),
+        .address     (window_address),
+        .write_data  (window_hi_write),
+        .read_data   (window_hi_read)
     );
 
     // ----------------------------------------------------------------------
@@ -249,39 +251,43 @@ module asf_lane (
     );
 
     asf_sram_64x28 u_seed0 (
-        .clk        (clk),
-        .enable     (seed_enable[0]),
-        .write      (seed_write),
-        .address    (seed_address[5:0]),
-        .write_data (seed_write_data),
-        .read_data  (seed_read_data[27:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (seed_enable[0]),
+        .write       (seed_write),
+        .address     (seed_address[5:0]),
+        .write_data  (seed_write_data),
+        .read_data   (seed_read_data[27:0])
     );
 
     asf_sram_64x28 u_seed1 (
-        .clk        (clk),
-        .enable     (seed_enable[1]),
-        .write      (seed_write),
-        .address    (seed_address[11:6]),
-        .write_data (seed_write_data),
-        .read_data  (seed_read_data[55:28])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (seed_enable[1]),
+        .write       (seed_write),
+        .address     (seed_address[11:6]),
+        .write_data  (seed_write_data),
+        .read_data   (seed_read_data[55:28])
     );
 
     asf_sram_64x28 u_seed2 (
-        .clk        (clk),
-        .enable     (seed_enable[2]),
-        .write      (seed_write),
-        .address    (seed_address[17:12]),
-        .write_data (seed_write_data),
-        .read_data  (seed_read_data[83:56])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (seed_enable[2]),
+        .write       (seed_write),
+        .address     (seed_address[17:12]),
+        .write_data  (seed_write_data),
+        .read_data   (seed_read_data[83:56])
     );
 
     asf_sram_64x28 u_seed3 (
-        .clk        (clk),
-        .enable     (seed_enable[3]),
-        .write      (seed_write),
-        .address    (seed_address[23:18]),
-        .write_data (seed_write_data),
-        .read_data  (seed_read_data[111:84])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (seed_enable[3]),
+        .write       (seed_write),
+        .address     (seed_address[23:18]),
+        .write_data  (seed_write_data),
+        .read_data   (seed_read_data[111:84])
     );
 
     // ----------------------------------------------------------------------

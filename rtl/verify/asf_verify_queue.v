@@ -108,12 +108,13 @@ module asf_verify_queue (
     generate
         for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank
             asf_sram_256x64 u_sram (
-                .clk        (clk),
-                .enable     (sram_enable),
-                .write      (enqueue),
-                .address    (sram_address),
-                .write_data (write_word[64 * bank +: 64]),
-                .read_data  (read_word[64 * bank +: 64])
+                .clk         (clk),
+                .test_enable (scan_en),
+                .enable      (sram_enable),
+                .write       (enqueue),
+                .address     (sram_address),
+                .write_data  (write_word[64 * bank +: 64]),
+                .read_data   (read_word[64 * bank +: 64])
             );
         end
     endgenerate
