@@ -285,6 +285,16 @@ slvt-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 	done; \
 	if [ -n "$$failed" ]; then echo "SLVT share failed:$$failed"; exit 1; fi
 
+# The power of each sign-off run by component, unit, clock gate and kind
+CONFIGS ?= $(SIGNOFF_CONFIGS)
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/power_breakdown.py --build $(BUILD) $(addprefix --config ,$(CONFIGS)) \
+	    > $(BUILD)/checks/power_breakdown.rst.tmp
+	mv $(BUILD)/checks/power_breakdown.rst.tmp $(BUILD)/checks/power_breakdown.rst
+
 # The grades' design descriptions against their base, and the flat timing
 # and budgets across both levels at each grade's period, each grade in a
 # folder of its own.

@@ -180,6 +180,38 @@ sed -i 's/^  DFF.*/&\n  BUFx2_ASAP7_75t_R spare1 (.A(n2));/' $work/kinds_prefix/
 cp -r $work/kinds $work/kinds_cut
 head -c 230 $work/kinds/asf_lane/final.v > $work/kinds_cut/asf_lane/final.v
 
+# The same lane level with a power run, and that run with an activity
+# line cut short
+cp -r $work/kinds $work/power
+mkdir -p $work/power/signoff/asf_lane/power $work/power/signoff/asf_lane/activity
+cat > $work/power/signoff/asf_lane/report.json <<'JSON'
+{"checks": {"power": {"status": "pass", "figures": {
+  "power_mw": {"value": 0.00904}, "internal_power_mw": {"value": 0.006}, "switching_power_mw": {"value": 0.003},
+  "leakage_power_mw": {"value": 0.00004}, "clock_power_mw": {"value": 0.004}, "sequential_power_mw": {"value": 0.00102},
+  "combinational_power_mw": {"value": 0.00402}, "macro_power_mw": {"value": 0.0}}}}}
+JSON
+{
+    printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n'
+    printf 'input1\tBUFx2_ASAP7_75t_R\t1e-6\t1e-6\t1e-8\t2.01e-6\n'
+    printf 'hold1\tBUFx2_ASAP7_75t_R\t1e-6\t1e-6\t1e-8\t2.01e-6\n'
+    printf 'r1\tDFFHQNx1_ASAP7_75t_R\t4e-6\t1e-6\t2e-8\t5.02e-6\n'
+    printf 'TAP_1\tTAPCELL_ASAP7_75t_R\t0.0\t0.0\t0.0\t0.0\n'
+} > $work/power/signoff/asf_lane/power/instances.tsv
+cat > $work/power/signoff/asf_lane/activity/activity.tcl <<'TCL'
+set "::so::activity(clk)" {2.20022e+09 0.49945}
+set "::so::activity(a)" {1.2e+07 0.5}
+set "::so::activity(r1.CLK)" {2.20022e+09 0.49945}
+set "::so::activity(r1.D)" {1.2e+07 0.5}
+foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {
+    foreach object $objects {
+        set name [string map {\\ {} / .} [get_full_name $object]]
+        if {[info exists ::so::activity($name)]} { $setter $object {*}$::so::activity($name) }
+    }
+}
+TCL
+cp -r $work/power $work/power_cut
+sed -i 's/^\(set "::so::activity(r1.D)" {1.2e+07\).*/\1/' $work/power_cut/signoff/asf_lane/activity/activity.tcl
+
 # An empty 28 um square of rows for the spare cells
 python3 - $work/small.def <<'PYTHON'
 import sys
@@ -254,6 +286,9 @@ expect_fail cell_kinds_prefix "no kind for the prefix" \
     python3 scripts/cell_kinds.py --build $work/kinds_prefix --level asf_lane
 expect_fail cell_kinds_truncated "no module in" \
     python3 scripts/cell_kinds.py --build $work/kinds_cut --level asf_lane
+expect_pass power_breakdown_same python3 scripts/power_breakdown.py --build $work/power --config asf_lane
+expect_fail power_breakdown_activity "activity.tcl line 4: cannot parse" \
+    python3 scripts/power_breakdown.py --build $work/power_cut --config asf_lane
 expect_fail scan_shift_broken "matches no input\|problem" \
     python3 scripts/scan_shift.py --top asf_top $(netlists $work/broken) --build $work/scan_broken --threads 4
 expect_fail scan_shift_missing "cannot read" \
