@@ -20,8 +20,18 @@ set block [ord::get_db_block]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_target 30
 
+# The lane's 256 well gates each clock 20 registers spread over up to 58 um.
+# At the libraries' slew aim of 37.5 ps a quarter of them took a second
+# buffer level, which ones varying with small placement changes, and every
+# other branch was then delayed to match (64 ps more insertion in run
+# pd25a). At 45 ps each takes one buffer.
+set leaf_slew {}
+if {$level eq "asf_lane"} {
+    set leaf_slew {-max_slew 45}
+}
+
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 40 \
+clock_tree_synthesis -max_skew $clock_skew_target -sink_clustering_size 40 {*}$leaf_slew \
     -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
 
 # ----------------------------------------------------------------------------
@@ -89,6 +99,46 @@ if {$level eq "asf_top"} {
         }
     }
     puts "resized $resized buffers of the hclk tree that drive clock gates"
+}
+
+# ----------------------------------------------------------------------------
+#  Memory clocks straight from their gates
+# ----------------------------------------------------------------------------
+# Each memory's clock gate is placed beside the memory's clock pin, and the
+# tree builder put a buffer behind the gate that drives the memory alone.
+# That buffer goes, and the gate takes a size that drives the pin itself,
+# so that the memory takes its edge earlier than the registers' mean, which
+# the 50 ps hold of its inputs calls for, and its read paths gain as much.
+# The gate of the wrappers' size drove the pin 122 ps late (run pd25d).
+set memory_gate ICGx4_ASAP7_75t_L
+set memory_buffers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch -exact $::env(BLOCKS) [$master getName]] >= 0} continue
+    set clock_pin [$inst findITerm clk]
+    set lower [$clock_pin getNet]
+    set buffer ""
+    foreach term [$lower getITerms] {
+        if {[$term isOutputSignal]} { set buffer [$term getInst] }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$lower getITerms]] != 2} continue
+    set upper [[$buffer findITerm A] getNet]
+    set gate ""
+    foreach term [$upper getITerms] {
+        if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} { set gate [$term getInst] }
+    }
+    if {$gate eq "" || [llength [$upper getITerms]] != 2} continue
+    lappend memory_buffers [list $clock_pin $buffer $upper $gate]
+}
+foreach entry $memory_buffers {
+    lassign $entry clock_pin buffer upper gate
+    set lower [$clock_pin getNet]
+    puts "removed [$buffer getName] in front of [[$clock_pin getInst] getName]"
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lower
+    replace_cell [$gate getName] $memory_gate
 }
 
 # ----------------------------------------------------------------------------

@@ -15,8 +15,68 @@ set corners {slow fast}
 # Sign-off also times the typical corner, so the checks take it too,
 # though repair works on the slow and fast ones.
 set check_corners {slow typical fast}
-# Hold margin of the top's repair, as at its global route
-set top_hold_margin 10.0
+# Hold margin of the repair, as at global route
+set hold_margin 10.0
+
+# The top's port registers whose clocks the latency stage delays lose hold
+# after routing and set the slice's flat hold slack, so the top is held to
+# the global-route margin here too. In a partition, failing endpoints are
+# mended alone: padded to the margin, input paths of the lane lost 24 ps of
+# functional setup in shift mode and 84 buffers went in a lane in functional
+# mode (run pd25c). The lane's memory inputs, whose gated clocks come about
+# 35 ps after their launching registers and which set the flat hold slack
+# (7.6 ps at FF in run pd25b), get a hold cell each where they lie under
+# the margin.
+set mode_hold_margin -0.01
+if {$level eq "asf_top"} {
+    set mode_hold_margin $hold_margin
+}
+
+proc short_memory_inputs {margin} {
+    set short {}
+    set memories [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+    if {[llength $memories]} {
+        foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "clk"} continue
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && $slack < $margin} {
+                lappend short [get_full_name $pin]
+            }
+        }
+    }
+    return $short
+}
+
+proc pad_memory_inputs {margin} {
+    set short [short_memory_inputs $margin]
+    unset_dont_use $::hold_cells
+    foreach pin $short {
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+            -buffer_name hold -net_name hold_net
+    }
+    set_dont_use $::hold_cells
+    return [llength $short]
+}
+
+# The slice's flat setup must keep 20 ps at 833 ps on paths into and out of
+# the lanes, which the top's own timing reads within a few ps. The top's
+# functional repair therefore keeps 25 ps of setup (scan ports at 7.1 ps in
+# run pd25c without it); elsewhere failing endpoints are mended, to 5 ps.
+set mode_setup_margin -0.01
+set setup_target 5.0
+if {$level eq "asf_top" && [info exists ::env(MODE)] && $::env(MODE) eq "func"} {
+    set mode_setup_margin 25.0
+    set setup_target 25.0
+}
+
+proc slack_short {side margin} {
+    foreach scene [sta::scenes] {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene $side]] < $margin} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # ----------------------------------------------------------------------------
 #  Figures of one mode at one corner
@@ -156,17 +216,10 @@ if {$step eq "repair"} {
         }
         puts $changes "timed $mode [$scene name] $figures"
     }
-    set setup_fails [expr {[sta::endpoint_violation_count max] > 0}]
-    set hold_fails [expr {[sta::endpoint_violation_count min] > 0}]
-    # The top's port registers whose clocks the latency stage delays lose
-    # hold on their input paths, which set the slice's flat hold slack; the
-    # top is therefore held to its global-route margin of 10 ps here too.
-    if {$level eq "asf_top"} {
-        foreach scene [sta::scenes] {
-            if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $top_hold_margin} {
-                set hold_fails 1
-            }
-        }
+    set setup_fails [slack_short max $mode_setup_margin]
+    set hold_fails [slack_short min $mode_hold_margin]
+    if {[llength [short_memory_inputs $hold_margin]]} {
+        set hold_fails 1
     }
     set limit_fails [expr {[limit_violations $mode] > 0}]
     puts $changes "failing setup $setup_fails hold $hold_fails limits $limit_fails"
@@ -198,17 +251,18 @@ if {$step eq "repair" && !($setup_fails || $hold_fails || $limit_fails)} {
         set_case_analysis [expr {$mode eq "shift"}] $case_ports
     }
     if {$setup_fails} {
-        repair_timing -setup -setup_margin 5 -skip_buffering
-        if {[sta::endpoint_violation_count max] > 0} {
-            repair_timing -setup -setup_margin 5
+        repair_timing -setup -setup_margin $setup_target -skip_buffering
+        if {[slack_short max $mode_setup_margin]} {
+            repair_timing -setup -setup_margin $setup_target
         }
     }
-    # A hold margin just under zero gives buffers to the failing endpoints
-    # alone. At zero or above, the repair also pads every endpoint that
-    # meets hold narrowly, which took over 600 buffers on a lane where 18
-    # mended its six failing endpoints.
-    if {$hold_fails} {
-        repair_hold [expr {$level eq "asf_top" ? $top_hold_margin : -0.01}]
+    # Sizing and buffers for setup and limits can take hold under the
+    # margin, so it is judged again before the hold repair.
+    if {$hold_fails || [slack_short min $mode_hold_margin]} {
+        repair_hold $mode_hold_margin
+    }
+    if {$level ne "asf_top"} {
+        puts $changes "memory inputs padded [pad_memory_inputs $hold_margin]"
     }
 
     # --------------------------------------------------------------------

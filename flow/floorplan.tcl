@@ -74,6 +74,31 @@ if {$level ne "asf_top"} {
     set die_height [expr {$core_height + 2 * $margin}]
 }
 
+# Released outline
+# A partition keeps the outline of its released abstract, which the pin plan
+# records, so that a few cells more or less do not move its edge by a site
+# step. The outline from the area above is reported beside it.
+set sized_width $die_width
+set sized_height $die_height
+if {$level ne "asf_top"} {
+    set handle [open $::env(FLOW_DIR)/$level/pin_plan.tsv r]
+    set released {}
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "die"} {
+            set released [lrange $fields 1 2]
+        }
+    }
+    close $handle
+    if {[llength $released] != 2} {
+        error "no die line in the pin plan of $level"
+    }
+    lassign $released die_width die_height
+    if {abs($die_height - $sized_height) > 0.001} {
+        error "released die height $die_height differs from the rows' $sized_height"
+    }
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -86,6 +111,7 @@ puts $outline [format "%-16s %10.1f um2" "macro area" $macro_area]
 puts $outline [format "%-16s %10d" "flops" $flop_count]
 puts $outline [format "%-16s %10.3f x %.3f um" "core" [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]
 puts $outline [format "%-16s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $outline [format "%-16s %10.3f x %.3f um" "die from area" $sized_width $sized_height]
 puts $outline [format "%-16s %10.3f" "utilization" \
     [expr {($cell_area + $scan_growth + $macro_area) / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]]
 close $outline

@@ -420,14 +420,15 @@ foreach name $plain_flops {
 }
 verdict [expr {![llength $unexpected]}] "every flop but the reset synchronizers is a scan flop [lrange $unexpected 0 3]"
 
-# Nets reached from a net through repair buffers and inverters.
+# Nets reached from a net through repair buffers and inverters, the
+# clock-class inverters (CKINVDC) that timing repair can also pick among them.
 proc buffered {net} {
     set found [list $net]
     for {set index 0} {$index < [llength $found]} {incr index} {
         foreach term [[lindex $found $index] getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found [$out getNet] }
             }
