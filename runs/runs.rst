@@ -92,13 +92,20 @@ pd24b   asf_verify  GDS             62.7       0.0       8.9        4 (4)       
 pd24b   asf_top     GDS             37.8       0.0       11.1       1 (0)         0      --          pd24_grade_1200
 pd24c   asf_top     GDS             37.8       0.0       14.7       1 (0)         0      76,111      pd24_grade_1200
 pd24d   asf_top     GDS             37.4       0.0       14.7       1 (0)         0      76,118      pd24_grade_1200
+pd25a   asf_lane    GDS             38.2       0.0       10.1       2 (0)         0      7,962       pd25_memory_clock_gates
+pd25a   asf_top     8_eco           -5.1       -5.1      10.0       --            --     76,168      pd25_memory_clock_gates
+pd25c   asf_top     GDS             7.1        0.0       10.6       --            0      --          pd25_memory_clock_gates
+pd25e   asf_lane    GDS             51.6       0.0       9.5        3 (0)         0      7,909       pd25_memory_clock_gates
+pd25e   asf_verify  GDS             58.9       0.0       10.3       7 (7)         0      6,846       pd25_memory_clock_gates
+pd25e   asf_top     GDS             38.6       0.0       12.0       2 (0)         0      76,103      pd25_memory_clock_gates
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 Layout run pd16 is the layout of release 1.0, pd17n that of release
 1.1, pd22 that of release 1.2, and pd23d (with pd22's partitions, their
 pins now fixed) that of release 1.3. The pd24 runs are built at the 1.2
 GHz grade, and their slack is at 833 ps; pd24d (with pd24b's partitions)
-is the layout of release 1.4. From pd17 on, overflow is the last overflow line of the first global
+is the layout of release 1.4, and pd25e that of release 1.5, also built
+at the 1.2 GHz grade. From pd17 on, overflow is the last overflow line of the first global
 route and the bracket the total of the router's final congestion report. The release run so8 rebuilt
 it from a clean checkout of commit 96efdd8 with an empty build folder, with
 the sign-off figures of run so7 (release record). The area of pd15 and
