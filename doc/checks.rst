@@ -76,6 +76,11 @@ compare_release.py         die, rows, pins, obstructions and LEF text of every  
 compare_release.py         every table of every timing arc at the slice's         5 ps (``COMPARE_BOUND``), no
                            ``bc_`` and ``rec_`` ports, SS, TT and FF, against     port, arc or table on one
                            the released model                                     side only
+power_breakdown.py         a sign-off power run by component, instance group,     groups add up to the
+                           clock gate and cell kind (``make power-breakdown``),   instances' total within 0.1%,
+                           reported for run records                               the split to the report's
+                                                                                  figures; every activity line
+                                                                                  read
 =========================  =====================================================  ==============================
 
 3. Methods
@@ -331,6 +336,8 @@ pin_plan_missing           an abstract that has lost one planned pin   1 differe
 cell_mix_no_spares         ``--spares`` DEF without spare cells        no spare cells in
 grade_stale                the lane's 1.2 GHz description at 909 ps    differs from what
                                                                        asf_lane.json gives
+power_breakdown_activity   one activity line of a lane power run cut   activity.tcl line 4: cannot
+                           short                                       parse
 =========================  ==========================================  ===============================
 
 The grade bars of the flat check were seen to fail on the design itself:

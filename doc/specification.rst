@@ -33,7 +33,9 @@ top                     asf_top                               none
 Every memory, clock gate and synchronizer is instantiated through a project
 wrapper (asf_sram_256x128, asf_sram_256x64, asf_sram_64x28, asf_clock_gate,
 asf_sync, asf_reset_sync). The kit macro inside each memory wrapper is named
-u_macro.
+u_macro, and from release 1.5 it is clocked through a clock gate
+(u_clock_gate) that its chip enable opens, with the scan enable as test
+enable (section 15).
 
 2. Data formats
 ===============
@@ -629,7 +631,10 @@ lane ``seed_*``, ``beat_*``   outer           M5     0.432 um   seeds over the s
 
 Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
 Starting utilization is 52% in each partition (51.97% in both after the
-scan swap in run pd09).
+scan swap in run pd09). Each partition keeps the outline of its released
+abstract, which its pin plan records; from release 1.5 the lane's area
+alone would round to one four-site step wider, and its starting
+utilization is 52.00% in the released outline (run pd25e).
 
 10. Clock insertion
 ===================
@@ -849,3 +854,58 @@ memories at their 1.1 GHz estimates, and the grade's power is that figure
 plus the scaled memories' difference, 3.50 mW for the slice's 27 memories
 (eight 256x128 at 0.27 mW, sixteen 64x28 at 0.05 mW and three 256x64 at
 0.18 mW).
+
+15. Power
+=========
+
+Power is specified at TT (0.7 V, 25 C) on the workload run of the
+testbench (``+test=workload``, the rated input spacing), over the whole
+run and in the functional mode, as the sign-off measures it. A memory's
+power is its Liberty model's, whose clock pin draws 1.345 pJ on each
+clock edge and 0.129 mW of leakage, plus the estimate below, which the
+sign-off adds. The estimates are those of the 1.1 GHz grade; at 1.2 GHz
+they scale by 1.2/1.1 (section 14), which the project adds to the
+sign-off's figure.
+
+=================  =====  ================  ================
+Memory             Count  Estimate, 1.1     Estimate, 1.2
+                          GHz (mW)          GHz (mW)
+=================  =====  ================  ================
+fakeram_256x128    8      3.0               3.27
+fakeram_256x64     3      2.0               2.18
+fakeram7_64x28     16     0.6               0.65
+=================  =====  ================  ================
+
+Each memory is clocked through a clock gate that its chip enable opens
+(section 1), so it takes a clock edge only on the cycles in which it is
+accessed: on the workload, 42.4% of cycles for the window memories, 75%
+for the seed copies and 22.1% for the verify queue (run record power01).
+Every register group that holds for whole cycles is gated as well (92.8%
+of the lane's flops, 80.1% of verify's, 75.6% of the top's). The
+budgets and the measured power of each level are listed below (mW).
+
+================  ===============  =========  ===============  =========
+Level             Budget, 1.1 GHz  Measured   Budget, 1.2 GHz  Measured
+================  ===============  =========  ===============  =========
+lane, each        31.26            24.85      33.27            26.22
+verify            22.17            15.22      23.60            16.00
+slice             137.2            119.86     146.2            126.60
+================  ===============  =========  ===============  =========
+
+The measured figures are those of the record runs on layout run pd25e
+(release 1.5); at 1.2 GHz the slice's figure is the sign-off's, with the
+memories at their 1.1 GHz estimates, and 130.10 mW with the scaled
+estimates added. The breakdown of each level is listed below (mW, 1.1
+GHz, then 1.2 GHz); the logic is the power less the macro figure, and at
+the slice the macro figure is the partitions' power.
+
+=========================  ==============  ==============  ==============
+Component                  Lane            Verify          Slice's own
+=========================  ==============  ==============  ==============
+Internal                   13.94, 15.16    6.72, 7.31      3.42, 3.72
+Switching                  1.72, 1.88      2.10, 2.29      1.82, 1.98
+Leakage                    0.78, 0.78      0.40, 0.40      0.02, 0.02
+Memories' Liberty power    12.30, 13.30    2.36, 2.53      --
+Memory estimates           8.40, 8.40      6.00, 6.00      --
+Logic                      4.15, 4.52      6.86, 7.47      5.26, 5.71
+=========================  ==============  ==============  ==============
