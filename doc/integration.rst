@@ -36,15 +36,15 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd24d, so15
-LEF         partitions            none                             pd24d, so15
-LEF         slice                 none                             pd24d, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd24d, so15
+GDS         slice and partitions  none                             pd25e, so16
+LEF         partitions            none                             pd25e, so16
+LEF         slice                 none                             pd25e, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd25e, so16
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd24d, read back
-netlist     slice and partitions  none                             pd24d, so15
-SPEF        slice and partitions  none                             pd24d, so15
-SDC         slice and partitions  func, shift, at 909 and 833 ps   both grades, pd24d
+Liberty     slice                 SS, TT, FF                       pd25e, read back
+netlist     slice and partitions  none                             pd25e, so16
+SPEF        slice and partitions  none                             pd25e, so16
+SDC         slice and partitions  func, shift, at 909 and 833 ps   both grades, pd25e
 ==========  ====================  ===============================  ==============================
 
 The memory timing in the kit is characterized at the typical corner only
@@ -56,9 +56,9 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd24d
-signal routing              M1 to M7                              pd24d
-power                       M8 and M9, bumps on M9                pd24d, so15
+outline                     specification, section 9              pd25e
+signal routing              M1 to M7                              pd25e
+power                       M8 and M9, bumps on M9                pd25e, so16
 pin layers and positions    west, east and south edges            pin plans
 ==========================  ====================================  ======================
 
@@ -315,17 +315,24 @@ fakeram7_64x28     16     0.6          9.6
 all                27                  39.6
 =================  =====  ===========  ==========
 
-The figures that need a run are listed below.
+The figures that need a run are listed below. For the chip's power plan,
+a slice draws the figures below on the workload at TT; at 1.2 GHz both
+the sign-off's figure and the figure with the memories at their scaled
+estimates are given (specification, section 15).
 
 ================================  ======  ================================
 Item                              Limit   Figure
 ================================  ======  ================================
-static IR drop, top               2.0%    1.408%, run so10 (estimate)
-static IR drop, each partition    0.5%    lane 0.356%, verify 0.192%,
-                                          run so10 (estimate)
-slice power, sustained workload           152.5 mW top, 31.2 mW a lane,
-                                          22.3 mW verify, so10
-                                          (estimate)
+static IR drop, top               2.0%    1.122% at 1.1 GHz, 1.184% at 1.2
+                                          GHz, run so16 (estimate)
+static IR drop, each partition    0.5%    lane 0.287%, verify 0.223% at 1.1
+                                          GHz, run so16 (estimate)
+slice power, 1.1 GHz              137.2   119.86 mW (24.85 mW a lane,
+                                  mW      15.22 mW verify), record runs
+                                          on pd25e (estimate)
+slice power, 1.2 GHz              146.2   126.60 mW by sign-off, 130.10 mW
+                                  mW      with the scaled memory
+                                          estimates (estimate)
 ================================  ======  ================================
 
 8. Scan
@@ -517,4 +524,33 @@ verify ``cand`` 400 (450), ``cand_ready`` 510 (580), ``res_`` 520 (590),
 Power at 1.2 GHz rises with the clock and with the memories' access rate;
 the memories' estimates are scaled by 1.2/1.1 (specification, section 14).
 Flat figures across both levels and the grade's power are given in the
-release record of 1.4.
+release record of each release, and the power of both grades in section
+7.
+
+13. Changes in release 1.5
+==========================
+
+Release 1.5 has release 1.4's function, outline, pins and abstracts, and
+both speed grades. Each memory is now clocked through a clock gate that
+its chip enable opens (specification, section 15), which cuts the slice's
+power at 1.1 GHz from 152.5 to 119.9 mW. The gates' test enable is the
+scan enable, so in shift mode every memory is clocked on every edge, as
+before. The views that changed are listed below.
+
+=====================  ==========================================================
+View                   Change against release 1.4
+=====================  ==========================================================
+GDS, netlists, SPEF    new layout (run pd25e); 27 more clock gates (ICGx4, one
+                       beside each memory's clock pin), other cells placed anew
+LEF                    none: every abstract has release 1.1's SHA-256
+partition Liberty      port arcs moved with the new layout
+slice Liberty          port arcs moved by up to 96.7 ps at SS, 26 ps at FF:
+                       the top's port paths took other hold and delay cells
+                       (release record 1.5, section 3)
+constraints            none
+=====================  ==========================================================
+
+The ``rec_`` outputs' clock-to-output arcs are up to 71 ps shorter at SS
+and 23 ps at FF than in release 1.4, where hold cells left the output
+paths, so a chip that takes release 1.5 must check hold at its
+neighbours' ``rec_`` inputs again with the new views.

@@ -2,9 +2,9 @@
 .. power01_slice_power.rst : Slice power measured and cut at its cause
 .. ==========================================================================
 
-=================================================
+==================================================
 power01 Slice power, measured and cut at its cause
-=================================================
+==================================================
 
 The slice's power is the sign-off's figure at TT on the workload run
 (``+test=workload``, the whole run, functional mode), with the memories'
