@@ -164,7 +164,7 @@ domain. No read needs the core domain.
 ======  ==============  ==========  ==========  =============================================
 Offset  Name            Access      Reset       Fields
 ======  ==============  ==========  ==========  =============================================
-0x000   ID              R           0xA5F0010C  [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
+0x000   ID              R           0xA5F0020C  [7:0] ENGINES, [15:8] version 2, [31:16] 0xA5F0
 0x004   CTRL            RW, C       0x00000000  [0] ENABLE, the lanes scan
 0x008   STATUS          R           0x00000000  [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
 0x00C   IRQ_STATUS      R/W1C, C    0x00000000  [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE,
@@ -186,10 +186,19 @@ Offset  Name            Access      Reset       Fields
 0x054   CNT_RECORDS     R           0x00000000  records sent
 0x058   CNT_SPLITS      R           0x00000000  records with ``split`` set
 0x05C   CNT_TAIL_DROPS  R           0x00000000  tail losses (``stat_tail_drop`` pulses)
-0x060   CNT_STALLS      R           0x00000000  lane stall cycles, all lanes
+0x060   CNT_STALLS      R           0x00000000  stalled cycles of enabled lanes, all lanes
 ======  ==============  ==========  ==========  =============================================
 
 The low byte of ID is the number of verify engines, twelve in this slice.
+The version field [15:8] tells the releases apart: version 2 (ID =
+0xA5F0020C) from release 1.6, version 1 (ID = 0xA5F0010C) in release 1.5 and
+earlier. CNT_STALLS adds, for each of the four lanes, the stalled cycles in
+which that lane is enabled (the core copy of CTRL.ENABLE is high). A stall of
+a disabled lane, such as a SEED_DATA write while the table is loaded, is not
+counted: loading all 64 buckets with ENABLE clear leaves CNT_STALLS at 0, and
+one SEED_DATA write with ENABLE set and the lanes idle adds 4, one lost lookup
+cycle a lane. Version 1 counts every stalled cycle, enabled or not, so the
+same load adds 256 there.
 Offsets 0x02C, 0x038, 0x03C and 0x064 to 0xFFC are unmapped. Adapter base i
 lies in bits 2i+1:2i of the 90-bit value {ADAPTER2[25:0], ADAPTER1,
 ADAPTER0}, with A = 0, C = 1, G = 2 and T = 3.

@@ -263,7 +263,11 @@ lane-wide stall freezes hashing, seed reads, compares and the V copy, and
 blocks the next beat. It is raised in the cycle of a seed write, and while
 fewer than eight hit FIFO entries or no V copy are free. The window path
 always finishes its current beat. The seed memories' outputs are captured, so
-a frozen compare keeps its data. ``stat_stall`` pulses in each stalled cycle.
+a frozen compare keeps its data. From release 1.6, ``stat_stall`` pulses in
+each stalled cycle in which the lane is enabled (``cfg_enable``, the core copy
+of CTRL.ENABLE, is high), so a stall of a disabled lane, such as a seed write
+while the table is loaded, is not counted. In release 1.5 and earlier it
+pulses in every stalled cycle, enabled or not.
 A free hit FIFO entry is one that is neither filled nor reserved by a lookup
 in flight. A beat slot also stays empty while the previous slot's job has not
 yet entered the k-mer path, which happens only after stalls.
@@ -499,7 +503,7 @@ ERROR response. Core accesses are the writes marked C in the table below.
 =======  ==============  ========  ===========  ==============================================
 Offset   Name            Access    Reset        Fields
 =======  ==============  ========  ===========  ==============================================
-0x000    ID              R         0xA5F0010C   [7:0] ENGINES, [15:8] version 1, [31:16] 0xA5F0
+0x000    ID              R         0xA5F0020C   [7:0] ENGINES, [15:8] version 2, [31:16] 0xA5F0
 0x004    CTRL            RW, C     0            [0] ENABLE, lanes scan
 0x008    STATUS          R         0            [0] CORE_READY, [1] FLUSH_BUSY, [2] RESEND_BUSY
 0x00C    IRQ_STATUS      R/W1C,C   0            [0] FRAMING, [1] SPLIT, [2] FLUSH_DONE, [3] TAIL_DROP
@@ -525,8 +529,13 @@ Offset   Name            Access    Reset        Fields
 
 The counters count in the core domain, wrap at 2^32 and are cleared by a core
 reset. CNT_BEATS and the merge age count every accepted beat, dropped ones
-included. CNT_STALLS adds the stalled cycles of the four lanes, so one seed
-write adds 4. Records and splits are counted at the ``rec_valid`` and
+included. CNT_STALLS adds the stalled cycles of the four lanes in which each
+lane is enabled (CTRL.ENABLE high in the core), so one seed write adds 4 with
+ENABLE set and 0 with ENABLE clear. ID's version field [15:8] tells the
+releases apart: version 2 (ID = 0xA5F0020C) from release 1.6, version 1
+(ID = 0xA5F0010C) in release 1.5 and earlier. In version 1, CNT_STALLS counts
+every stalled cycle, enabled or not, so loading all 64 buckets with ENABLE
+clear adds 256. Records and splits are counted at the ``rec_valid`` and
 ``rec_ready`` handshake. The hclk snapshots read 0 after ``hresetn`` until the
 next COMMAND.SNAPSHOT. Writes to read-only registers are ignored with an OKAY
 response, COMMAND and SEED_DATA read 0, and a misaligned address or one with
@@ -748,7 +757,7 @@ cand_valid         out    1      candidate valid, from a register
 cand_ready         in     1      verify's holding buffer can take it
 cand_data          out    168    candidate (section 2.2), from a register
 stat_candidate     out    1      a candidate left
-stat_stall         out    1      stalled cycle
+stat_stall         out    1      stalled cycle with ``cfg_enable`` high (1.5: any stalled cycle)
 stat_tail_drop     out    1      a tail group was lost
 =================  =====  =====  ===============================================
 
