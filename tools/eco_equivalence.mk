@@ -16,34 +16,34 @@ EQ_OPTIONS_asf_top = --clock clk --clock hclk --set 'reset: {rst_n: 0, hresetn: 
 	--set 'budget_wall_s: 7200' --set 'threads: 6'
 
 # Reference, job and run in $(4), which the checker needs as a real folder
-# with its inputs one folder below.
-# $(1) level, $(2) sources, $(3) netlist, $(4) folder
+# with its inputs one folder below; $(5) holds the synthesis stages that
+# serve as hints.
+# $(1) level, $(2) sources, $(3) netlist, $(4) folder, $(5) stages
 eco_equivalence = rm -rf $(4) && mkdir -p $(4)/in && ( \
 	cd $$$$(realpath $(4)) && \
 	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib),--lib $(lib)) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out -o in/ref.v --findings in/findings.txt \
 	    $(addprefix $(CURDIR)/,$(2)) > ref.log 2>&1 && cd $(CURDIR) && \
-	python3 tools/eqcheck_job.py $(1) $(3) $$$$(realpath $(4)) $$$$(realpath $(ECO_BASE_BUILD))/synth-$(1)/stages \
+	python3 tools/eqcheck_job.py $(1) $(3) $$$$(realpath $(4)) $$$$(realpath $(5)) \
 	    $(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(EQ_OPTIONS_$(1)) && \
 	cd $$$$(realpath $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1 )
 
-# $(1) level
+# $(1) level, $(2) ECO folder, $(3) patched sources, $(4) unpatched sources,
+# $(5) stages, $(6) files that make them ready
 define eco_equivalence_rules
-$(ECO)/$(1)/equivalence.rpt: $(ECO)/$(1)/final.v $(ECO)/rtl/patched tools/eqcheck_job.py
-	status=0; $(call eco_equivalence,$(1),$(patsubst rtl/%,$(ECO)/rtl/rtl/%,$(SOURCES_$(1))),$(ECO)/$(1)/final.v,$(ECO)/equivalence-$(1)) || status=$$$$?; \
-	grep -h "Verdict" $(ECO)/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' > $(ECO)/$(1)/equivalence.txt; \
-	if [ $$$$status -eq 0 ]; then echo "EQUIVALENCE PASS $(1)" >> $(ECO)/$(1)/equivalence.txt; mv $(ECO)/$(1)/equivalence.txt $$@; \
-	else echo "EQUIVALENCE FAIL $(1) (exit $$$$status)" >> $(ECO)/$(1)/equivalence.txt; fi; \
-	cat $(ECO)/$(1)/equivalence.txt $$@ 2>/dev/null | tail -2 | cut -c1-160; test $$$$status -eq 0
+$(2)/$(1)/equivalence.rpt: $(2)/$(1)/final.v $(6) tools/eqcheck_job.py
+	status=0; $(call eco_equivalence,$(1),$(3),$(2)/$(1)/final.v,$(2)/equivalence-$(1),$(5)) || status=$$$$?; \
+	grep -h "Verdict" $(2)/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' > $(2)/$(1)/equivalence.txt; \
+	if [ $$$$status -eq 0 ]; then echo "EQUIVALENCE PASS $(1)" >> $(2)/$(1)/equivalence.txt; mv $(2)/$(1)/equivalence.txt $$@; \
+	else echo "EQUIVALENCE FAIL $(1) (exit $$$$status)" >> $(2)/$(1)/equivalence.txt; fi; \
+	cat $(2)/$(1)/equivalence.txt $$@ 2>/dev/null | tail -2 | cut -c1-160; test $$$$status -eq 0
 
-# The drilled netlist against the RTL without the patch must end in a
+# The changed netlist against the RTL without the patch must end in a
 # difference (exit 1), not in no answer.
-.PHONY: eco-equivalence-selftest-$(1)
-eco-equivalence-selftest-$(1): $(ECO)/$(1)/final.v
-	status=0; $(call eco_equivalence,$(1),$(call eco_sources,$(1)),$(ECO)/$(1)/final.v,$(ECO)/selftest/equivalence-$(1)) || status=$$$$?; \
-	grep -h "Verdict" $(ECO)/selftest/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
+.PHONY: $(notdir $(2))-equivalence-selftest-$(1)
+$(notdir $(2))-equivalence-selftest-$(1): $(2)/$(1)/final.v
+	status=0; $(call eco_equivalence,$(1),$(4),$(2)/$(1)/final.v,$(2)/selftest/equivalence-$(1),$(5)) || status=$$$$?; \
+	grep -h "Verdict" $(2)/selftest/equivalence-$(1)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
 	if [ $$$$status -eq 1 ]; then echo "selftest equivalence-$(1): seen to fail"; \
 	else echo "selftest equivalence-$(1): NOT SEEN TO FAIL (exit $$$$status)"; exit 1; fi
 endef
-
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence_rules,$(level))))

@@ -19,6 +19,18 @@ $(BUILD)/synth-$(1)/netlist.v: $(call hashed,synth-$(1),tools/synth.tcl $(SDC_$(
 	    > $(BUILD)/synth-$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/synth-$(1)/synth.log; exit 1)
 endef
 
+# The same for other sources, such as an ECO's patched copy, in folder $(2)
+# $(1) level, $(2) folder, $(3) sources, $(4) a file that marks them ready
+define synthesis_rule_at
+$(2)/synth-$(1)/netlist.v: tools/synth.tcl $(SDC_$(1)) $(4)
+	@mkdir -p $$(@D)
+	printf '%s\n' $(3) > $(2)/synth-$(1)/sources.f
+	ASF_GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS="$(MACROS_$(1))" \
+	BLACKBOXES="$(BLACKBOXES_$(1))" PARAMETERS="$(PARAMETERS_$(1))" RESETS="$(RESETS_$(1))" \
+	$(GATESYN) tools/synth.tcl $(1) $(2)/synth-$(1)/sources.f $(SDC_$(1)) $(2)/synth-$(1) \
+	    > $(2)/synth-$(1)/synth.log 2>&1 || (tail -20 $(2)/synth-$(1)/synth.log; exit 1)
+endef
+
 # ----------------------------------------------------------------------------
 #  Layout
 # ----------------------------------------------------------------------------
