@@ -237,17 +237,23 @@ GDS      = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 # Each grade in turn, partitions first, because the top's check of its
 # levels reads their reports. Every run is made even when an earlier one
 # fails.
+# The metal-only ECO of the lane and the top follows, on the base's databases,
+# with verify's base runs as its partner at each grade.
 SIGNOFF_CONFIGS = $(PARTITIONS) asf_top $(addsuffix -1200,$(PARTITIONS) asf_top)
+ECO_CONFIGS     = asf_lane-eco asf_top-eco asf_lane-eco-1200 asf_top-eco-1200
 
 .PHONY: gds signoff
 gds: $(GDS)
 
 signoff: $(GDS)
+	@$(MAKE) --no-print-directory eco-base
+	@$(MAKE) eco
 	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(ECO_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
@@ -260,7 +266,9 @@ include model/cases.mk
 include murphi/model.mk
 include formal/formal.mk
 include flow/handoff.mk
+include flow/eco_stage.mk
 include flow/eco_drill.mk
+include flow/release_eco.mk
 
 # Every level's pins against its committed plan, and the port-register
 # insertion against the specified figures, join the own checks.
@@ -303,7 +311,7 @@ grade-checks:
 	@failed=""; \
 	python3 scripts/grade_design.py check $(LEVELS) || failed="$$failed descriptions"; \
 	for grade in $(GRADES); do \
-	    ASF_GRADE=$$grade $(MAKE) --no-print-directory check-flat-timing check-rebudget CHECKS=$(BUILD)/checks/grade-$$grade \
+	    ASF_GRADE=$$grade $(MAKE) --no-print-directory check-flat-timing check-rebudget CHECKS=$(CHECKS)/grade-$$grade \
 	        || failed="$$failed $$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi

@@ -15,51 +15,62 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 
 HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
+# The released layout of each level: from release 1.6 the lane and the top
+# are the metal-only ECO's, and verify is the base's.
+HANDOFF_FROM_asf_lane   ?= $(BUILD)/eco/asf_lane
+HANDOFF_FROM_asf_verify ?= $(BUILD)/asf_verify
+HANDOFF_FROM_asf_top    ?= $(BUILD)/eco/asf_top
+HANDOFF_VIEWS           ?= $(BUILD)/eco/asf_top/views
+HANDOFF_VIEW_FILES = $(foreach block,$(PARTITIONS),$(HANDOFF_VIEWS)/$(block).lef $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/$(block)_$(corner).lib))
+
+# $(1) level, $(2) script, $(3) log name
+handoff_layout = $(call run_layout_at,$(1),$(2),$(3),$(HANDOFF_FROM_$(1)),$(HANDOFF_VIEWS))
+
 # ----------------------------------------------------------------------------
 #  Copies of the flow's own views
 # ----------------------------------------------------------------------------
 # $(1) level
 define handoff_copy_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_FROM_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM_$(1))/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_FROM_$(1))/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_spares.tsv: flow/handoff_spares.py $(BUILD)/$(1)/final.def
+$(HANDOFF)/$(1)/$(1)_spares.tsv: flow/handoff_spares.py $(HANDOFF_FROM_$(1))/final.def
 	@mkdir -p $$(@D)
-	$(PYTHON_EXE) flow/handoff_spares.py --def $(BUILD)/$(1)/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) --out $$@
+	$(PYTHON_EXE) flow/handoff_spares.py --def $(HANDOFF_FROM_$(1))/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) --out $$@
 
 # The constraints of each grade: LEVEL_MODE.sdc at 1.1 GHz, as delivered
 # before, and LEVEL-1200_MODE.sdc at 1.2 GHz, from the same layout.
 $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc $(if $(filter asf_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: GRADE = 1100
 $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc $(if $(filter asf_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: \
-	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef $(if $(filter asf_top,$(1)),$(VIEWS))
+	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(HANDOFF_FROM_$(1))/9_final.odb $(HANDOFF_FROM_$(1))/final.spef $(if $(filter asf_top,$(1)),$(HANDOFF_VIEW_FILES))
 	@mkdir -p $(HANDOFF)/$(1)
-	MODE=func HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_func)
-	MODE=shift HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_shift)
+	MODE=func HANDOFF_DIR=$(HANDOFF)/$(1) $$(call handoff_layout,$(1),flow/handoff_level.tcl,handoff_func)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/$(1) $$(call handoff_layout,$(1),flow/handoff_level.tcl,handoff_shift)
 
 $(HANDOFF)/$(1)/$(1)-1200_func.sdc $(HANDOFF)/$(1)/$(1)-1200_shift.sdc &: GRADE = 1200
 $(HANDOFF)/$(1)/$(1)-1200_func.sdc $(HANDOFF)/$(1)/$(1)-1200_shift.sdc &: \
-	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.spef $(if $(filter asf_top,$(1)),$(VIEWS))
+	    flow/handoff_level.tcl $(COMMON_FLOW) $(SDC_$(1)) $(HANDOFF_FROM_$(1))/9_final.odb $(HANDOFF_FROM_$(1))/final.spef $(if $(filter asf_top,$(1)),$(HANDOFF_VIEW_FILES))
 	@mkdir -p $(HANDOFF)/$(1)
-	MODE=func HANDOFF_GRADE=1200 HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_func_1200)
-	MODE=shift HANDOFF_GRADE=1200 HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_layout,$(1),flow/handoff_level.tcl,handoff_shift_1200)
+	MODE=func HANDOFF_GRADE=1200 HANDOFF_DIR=$(HANDOFF)/$(1) $$(call handoff_layout,$(1),flow/handoff_level.tcl,handoff_func_1200)
+	MODE=shift HANDOFF_GRADE=1200 HANDOFF_DIR=$(HANDOFF)/$(1) $$(call handoff_layout,$(1),flow/handoff_level.tcl,handoff_shift_1200)
 endef
 
 # $(1) partition
 define handoff_partition_rules
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/asf_top/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_VIEWS)/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/asf_top/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_VIEWS)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -75,15 +86,15 @@ $(foreach block,$(PARTITIONS),$(eval $(call handoff_partition_rules,$(block))))
 # written stay in the level's build folder, and the hand-off gets them with
 # every table on the fixed points of the integration notes.
 $(HANDOFF)/asf_top/asf_top_%.lib: flow/handoff_views.tcl flow/handoff_points.py $(COMMON_FLOW) $(SDC_asf_top) \
-	    $(BUILD)/asf_top/9_final.odb $(BUILD)/asf_top/final.spef $(VIEWS)
+	    $(HANDOFF_FROM_asf_top)/9_final.odb $(HANDOFF_FROM_asf_top)/final.spef $(HANDOFF_VIEW_FILES)
 	@mkdir -p $(@D) $(HANDOFF_CHECK)
-	CORNER=$* MODEL=$(BUILD)/asf_top/asf_top_$*_written.lib \
-	$(if $(filter slow,$*),IDEAL_MODEL=$(BUILD)/asf_top/asf_top_slow_ideal_written.lib) \
-	$(call run_layout,asf_top,flow/handoff_views.tcl,handoff_views_$*)
-	$(PYTHON_EXE) flow/handoff_points.py --written $(BUILD)/asf_top/asf_top_$*_written.lib --out $@ \
+	CORNER=$* MODEL=$(HANDOFF_FROM_asf_top)/asf_top_$*_written.lib \
+	$(if $(filter slow,$*),IDEAL_MODEL=$(HANDOFF_FROM_asf_top)/asf_top_slow_ideal_written.lib) \
+	$(call handoff_layout,asf_top,flow/handoff_views.tcl,handoff_views_$*)
+	$(PYTHON_EXE) flow/handoff_points.py --written $(HANDOFF_FROM_asf_top)/asf_top_$*_written.lib --out $@ \
 	    > $(HANDOFF_CHECK)/asf_top_$*_points.log 2>&1 || { tail -1 $(HANDOFF_CHECK)/asf_top_$*_points.log; rm -f $@; exit 1; }
 	@tail -1 $(HANDOFF_CHECK)/asf_top_$*_points.log
-	$(if $(filter slow,$*),$(PYTHON_EXE) flow/handoff_points.py --written $(BUILD)/asf_top/asf_top_slow_ideal_written.lib \
+	$(if $(filter slow,$*),$(PYTHON_EXE) flow/handoff_points.py --written $(HANDOFF_FROM_asf_top)/asf_top_slow_ideal_written.lib \
 	    --out $(HANDOFF_CHECK)/asf_top_slow_ideal.lib > $(HANDOFF_CHECK)/asf_top_slow_ideal_points.log 2>&1 || \
 	    { tail -1 $(HANDOFF_CHECK)/asf_top_slow_ideal_points.log; rm -f $@; exit 1; })
 
@@ -110,13 +121,13 @@ $(HANDOFF_CHECK)/$(1).ok: $(call handoff_files,$(1)) $(if $(filter asf_top,$(1))
 	    tail -1 $(HANDOFF_CHECK)/$(1)_$$$$session.log; \
 	done
 	@LEVEL=$(1) HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
-	    DEF_FILE=$(BUILD)/$(1)/final.def $(OPENROAD) -no_init -exit flow/handoff_layout.tcl \
+	    DEF_FILE=$(HANDOFF_FROM_$(1))/final.def $(OPENROAD) -no_init -exit flow/handoff_layout.tcl \
 	    > $(HANDOFF_CHECK)/$(1)_layout.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_layout.log; exit 1; }
 	@tail -1 $(HANDOFF_CHECK)/$(1)_layout.log
-	@$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds $(1) $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def \
+	@$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds $(1) $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_FROM_$(1))/final.def \
 	    > $(HANDOFF_CHECK)/$(1)_gds.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_gds.log; exit 1; }
 	@tail -1 $(HANDOFF_CHECK)/$(1)_gds.log
-	@$(PYTHON_EXE) flow/handoff_spares.py --def $(BUILD)/$(1)/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) \
+	@$(PYTHON_EXE) flow/handoff_spares.py --def $(HANDOFF_FROM_$(1))/final.def --level $(1) $(addprefix --lef ,$(CELL_LEFS)) \
 	    --check $(HANDOFF)/$(1)/$(1)_spares.tsv > $(HANDOFF_CHECK)/$(1)_spares.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/$(1)_spares.log; exit 1; }
 	@tail -1 $(HANDOFF_CHECK)/$(1)_spares.log
 	@touch $$@

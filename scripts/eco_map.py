@@ -230,11 +230,12 @@ def resolve(design, text, new_nets, reads=None):
         if value not in design.ports:
             fail(f"no port {value}")
         net = design.ports[value]["net"]
-        # Follow the input buffer, so that the new load hangs on the net that
-        # the core's own loads share.
+        # Follow the input buffer, and any hold cell ahead of it, so that the
+        # new load hangs on the net that the core's own loads share and gets
+        # the hold delay that they get.
         while True:
             loads = design.loads(net)
-            if len(loads) != 1 or not design.cells[loads[0][0]]["master"].startswith("BUF"):
+            if len(loads) != 1 or not design.cells[loads[0][0]]["master"].startswith(("BUF", "HB")):
                 break
             buffer = loads[0][0]
             outputs = [n for p, n in design.cells[buffer]["pins"].items() if design.direction(buffer, p) == "OUTPUT"]

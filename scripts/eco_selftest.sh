@@ -15,7 +15,7 @@ expect_fail() {
     "$@" > $work/$label.log 2>&1
     local status=$?
     if [ $status -eq 1 ] && grep -qx "$verdict" $work/$label.log; then
-        echo "selftest $label: seen to fail ($(grep -E '^(added [0-9]|[0-9]+ base layers)' $work/$label.log))"
+        echo "selftest $label: seen to fail ($(grep -E '^(added [0-9]|[0-9]+ base layers|base layers that differ)' $work/$label.log))"
     else
         echo "selftest $label: NOT SEEN TO FAIL (exit $status), see $work/$label.log"
         failures=$((failures + 1))
@@ -28,6 +28,7 @@ for kind in added moved; do
         $PYTHON_EXE flow/gds.py $work/$kind.def $work/$kind.gds > $work/$kind.gds.log 2>&1 || exit 1
     expect_fail placement-$kind "PLACEMENT FAIL" python3 scripts/eco_placement.py $BASE/asf_lane/final.def $work/$kind.def
     expect_fail xor-$kind "BASE LAYERS FAIL" $PYTHON_EXE scripts/eco_xor.py $BASE/asf_lane/final.gds $work/$kind.gds
+    expect_fail masks-$kind "MASKS FAIL" $PYTHON_EXE scripts/eco_masks.py $BASE/asf_lane/final.gds $work/$kind.gds
 done
 
 if [ $failures -ne 0 ]; then
