@@ -1,6 +1,6 @@
 # Drilled lane of the metal-only ECO drill, against the released base
 include = "signoff/asf_lane.limits.toml"
-name = "asf_lane-eco"
+name = "asf_lane-drill"
 design = "designs/asf_lane.json"
 
 # The build folder of the base layouts (make eco-drill passes it)
@@ -9,9 +9,9 @@ base = "build"
 
 # The drilled netlist is compared with the mapping's own ECO netlist.
 [files]
-synth = "build/eco/asf_lane/map/eco.v"
-def = "build/eco/asf_lane/final.def"
-gds = "build/eco/asf_lane/final.gds"
+synth = "build/drill/asf_lane/map/eco.v"
+def = "build/drill/asf_lane/final.def"
+gds = "build/drill/asf_lane/final.gds"
 
 [frozen]
 start = "$base/asf_lane/final.def"

@@ -1,7 +1,7 @@
 # Drilled top of the metal-only ECO drill, with the drilled lane, against
 # the released base
 include = "signoff/asf_top.limits.toml"
-name = "asf_top-eco"
+name = "asf_top-drill"
 design = "designs/asf_top.json"
 
 # The build folder of the base layouts (make eco-drill passes it)
@@ -10,9 +10,9 @@ base = "build"
 
 # The drilled netlist is compared with the mapping's own ECO netlist.
 [files]
-synth = "build/eco/asf_top/map/eco.v"
-def = "build/eco/asf_top/final.def"
-gds = "build/eco/asf_top/final.gds"
+synth = "build/drill/asf_top/map/eco.v"
+def = "build/drill/asf_top/final.def"
+gds = "build/drill/asf_top/final.gds"
 
 [frozen]
 start = "$base/asf_top/final.def"
@@ -21,9 +21,9 @@ reason = "a metal-only change reconnects spare cells and reroutes their nets alo
 
 [[macro]]
 name = "asf_lane"
-lef = "build/eco/asf_top/views/asf_lane.lef"
-gds = "build/eco/asf_lane/final.gds"
-lib = { slow = "build/eco/asf_top/views/asf_lane_slow.lib", typical = "build/eco/asf_top/views/asf_lane_typical.lib", fast = "build/eco/asf_top/views/asf_lane_fast.lib" }
+lef = "build/drill/asf_top/views/asf_lane.lef"
+gds = "build/drill/asf_lane/final.gds"
+lib = { slow = "build/drill/asf_top/views/asf_lane_slow.lib", typical = "build/drill/asf_top/views/asf_lane_typical.lib", fast = "build/drill/asf_top/views/asf_lane_fast.lib" }
 
 [[macro]]
 name = "asf_verify"
