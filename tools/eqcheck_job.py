@@ -2,7 +2,7 @@
 # ==========================================================================
 # eqcheck_job.py : equivalence job and scan-free netlist copy
 # ==========================================================================
-"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES LIB [LIB ...] [--clock NAME ...] [--set 'KEY: VALUE' ...]"""
+"""Usage: eqcheck_job.py LEVEL NETLIST FOLDER STAGES|none LIB [LIB ...] [--clock NAME ...] [--set 'KEY: VALUE' ...]"""
 
 import re
 import sys
@@ -36,7 +36,9 @@ if count != 1:
 with open(f"{folder}/in/net.v", "w") as handle:
     handle.write(text)
 
-# Job
+# Job. A changed netlist that no synthesis wrote has no stages that lead
+# to it, and stale ones misguide the search, so 'none' gives no hints.
+hints = "[]" if stages == "none" else f"['{stages}']"
 quoted = ", ".join(f"'{library}'" for library in libraries)
 job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -49,7 +51,7 @@ golden_x: free
 coarse_cells: true
 clock: [{", ".join(clocks)}]
 constants: {{scan_en: 0}}
-hints: ['{stages}']
+hints: {hints}
 report_json: report.json
 log_file: eqcheck.log
 budget_wall_s: 1200
