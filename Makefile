@@ -342,9 +342,10 @@ CI_OUT = $(BUILD)/ci
 ci: ci-grades ci-function ci-flow ci-early
 	@echo "CI PASS"
 
-# The 1.2 GHz grade's design descriptions follow their base ones.
+# The 1.2 GHz grade's and the ECO's design descriptions follow their base ones.
 ci-grades:
 	python3 scripts/grade_design.py check $(LEVELS)
+	python3 scripts/eco_design.py check asf_lane asf_top asf_lane-1200 asf_top-1200
 
 # The top's mutants are drawn over every module of the slice, so the
 # partitions run their bench alone.

@@ -73,9 +73,5 @@ eco-drill-selftest: $(DRILL)/asf_lane/final.def $(ECO_BASE_BUILD)/asf_lane/final
 
 include tools/eco_equivalence.mk
 
-# The drilled netlists are proved against the patched RTL with the stages
-# of that RTL's own synthesis as hints. The base synthesis's stages lack the
-# drill's new registers.
 drill_sources = $(patsubst rtl/%,$(DRILL)/rtl/rtl/%,$(SOURCES_$(1)))
-$(foreach level,$(ECO_LEVELS),$(eval $(call synthesis_rule_at,$(level),$(DRILL),$(call drill_sources,$(level)),$(DRILL)/rtl/patched)))
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence_rules,$(level),$(DRILL),$(call drill_sources,$(level)),$(call eco_sources,$(level)),$(DRILL)/synth-$(level)/stages,$(DRILL)/rtl/patched $(DRILL)/synth-$(level)/netlist.v)))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence_rules,$(level),$(DRILL),$(call drill_sources,$(level)),$(call eco_sources,$(level)),$(DRILL)/rtl/patched)))

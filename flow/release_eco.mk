@@ -54,10 +54,10 @@ $(eval $(call eco_views_rules,$(ECO),$(BUILD)))
 # ----------------------------------------------------------------------------
 #  Synthesis of the patched RTL and proofs
 # ----------------------------------------------------------------------------
-# The changed netlists are proved against the patched RTL, with the stages
-# of its own synthesis as hints; sign-off's equivalence takes that netlist.
+# Sign-off's equivalence compares the changed netlists with the patched
+# RTL's synthesis, and the project's proof with the patched RTL itself.
 $(foreach level,$(ECO_LEVELS),$(eval $(call synthesis_rule_at,$(level),$(ECO),$(call eco_patched_sources,$(level)),$(ECO_SOURCE)/patched)))
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence_rules,$(level),$(ECO),$(call eco_patched_sources,$(level)),$(SOURCES_$(level)),$(ECO)/synth-$(level)/stages,$(ECO_SOURCE)/patched $(ECO)/synth-$(level)/netlist.v)))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence_rules,$(level),$(ECO),$(call eco_patched_sources,$(level)),$(SOURCES_$(level)),$(ECO_SOURCE)/patched)))
 
 # Masks of the changed levels against their base: base layers equal and
 # the changed metal listed
