@@ -8,6 +8,28 @@ ECO_TIMING    = func_slow func_fast shift_slow shift_fast
 # $(1) level, $(2) base build folder
 eco_lefs = $(ECO_CELL_LEFS) $(if $(filter asf_top,$(1)),$(foreach block,$(BLOCKS_asf_top),$(2)/asf_top/views/$(block).lef),$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef))
 
+# Timing before and after at one grade, one mode and corner a session
+# $(1) level, $(2) ECO folder, $(3) base build folder, $(4) report name,
+# $(5) grade
+define eco_timing_rules
+$(2)/$(1)/$(4).rpt: private GRADE = $(5)
+$(2)/$(1)/$(4).rpt: $(2)/$(1)/9_final.odb $(2)/$(1)/final.spef flow/eco.tcl flow/eco_paths.tcl scripts/eco_timing.py \
+	    $(if $(filter asf_top,$(1)),$(2)/asf_top/views/asf_lane.lef)
+	@mkdir -p $(2)/$(1)/$(4)
+	$(foreach check,$(ECO_TIMING),ECO_STEP=check MODE=$(word 1,$(subst _, ,$(check))) CORNER=$(word 2,$(subst _, ,$(check))) \
+	    ECO_INPUT=$(3)/$(1)/9_final.odb ECO_SPEF=$(3)/$(1)/final.spef ECO_RESULT=$(2)/$(1)/$(4)/before_$(check).txt \
+	    $$(call run_layout_at,$(1),flow/eco.tcl,$(4)/before_$(check),$(2)/$(1),$(3)/asf_top/views) &&) true
+	$(foreach check,$(ECO_TIMING),ECO_STEP=check MODE=$(word 1,$(subst _, ,$(check))) CORNER=$(word 2,$(subst _, ,$(check))) \
+	    ECO_INPUT=$(2)/$(1)/9_final.odb ECO_SPEF=$(2)/$(1)/final.spef ECO_RESULT=$(2)/$(1)/$(4)/after_$(check).txt \
+	    $$(call run_layout_at,$(1),flow/eco.tcl,$(4)/after_$(check),$(2)/$(1),$(2)/asf_top/views) &&) true
+	$(foreach corner,slow fast,CORNER=$(corner) ECO_INPUT=$(2)/$(1)/9_final.odb ECO_SPEF=$(2)/$(1)/final.spef \
+	    ECO_EDITS=$(2)/$(1)/map/edits.tcl ECO_PATHS=$(2)/$(1)/$(4)/paths_$(corner).rpt \
+	    $$(call run_layout_at,$(1),flow/eco_paths.tcl,$(4)/paths_$(corner),$(2)/$(1),$(2)/asf_top/views) &&) true
+	python3 scripts/eco_timing.py $(2)/$(1)/$(4) $(ECO_TIMING) > $(2)/$(1)/$(4).txt
+	mv $(2)/$(1)/$(4).txt $$@
+	@cat $$@
+endef
+
 # ----------------------------------------------------------------------------
 #  One level
 # ----------------------------------------------------------------------------
@@ -40,22 +62,8 @@ $(2)/$(1)/xor.rpt: scripts/eco_xor.py $(4)/$(1)/final.gds $(2)/$(1)/final.gds
 	$(PYTHON_EXE) scripts/eco_xor.py $(4)/$(1)/final.gds $(2)/$(1)/final.gds $(2)/$(1)/xor.txt | tail -2
 	mv $(2)/$(1)/xor.txt $$@
 
-# Timing before and after, one mode and corner a session
-$(2)/$(1)/timing.rpt: $(2)/$(1)/9_final.odb $(2)/$(1)/final.spef flow/eco.tcl flow/eco_paths.tcl scripts/eco_timing.py \
-	    $(if $(filter asf_top,$(1)),$(2)/asf_top/views/asf_lane.lef)
-	@mkdir -p $(2)/$(1)/timing
-	$(foreach check,$(ECO_TIMING),ECO_STEP=check MODE=$(word 1,$(subst _, ,$(check))) CORNER=$(word 2,$(subst _, ,$(check))) \
-	    ECO_INPUT=$(4)/$(1)/9_final.odb ECO_SPEF=$(4)/$(1)/final.spef ECO_RESULT=$(2)/$(1)/timing/before_$(check).txt \
-	    $$(call run_layout_at,$(1),flow/eco.tcl,timing/before_$(check),$(2)/$(1),$(4)/asf_top/views) &&) true
-	$(foreach check,$(ECO_TIMING),ECO_STEP=check MODE=$(word 1,$(subst _, ,$(check))) CORNER=$(word 2,$(subst _, ,$(check))) \
-	    ECO_INPUT=$(2)/$(1)/9_final.odb ECO_SPEF=$(2)/$(1)/final.spef ECO_RESULT=$(2)/$(1)/timing/after_$(check).txt \
-	    $$(call run_layout_at,$(1),flow/eco.tcl,timing/after_$(check),$(2)/$(1),$(2)/asf_top/views) &&) true
-	$(foreach corner,slow fast,CORNER=$(corner) ECO_INPUT=$(2)/$(1)/9_final.odb ECO_SPEF=$(2)/$(1)/final.spef \
-	    ECO_EDITS=$(2)/$(1)/map/edits.tcl ECO_PATHS=$(2)/$(1)/timing/paths_$(corner).rpt \
-	    $$(call run_layout_at,$(1),flow/eco_paths.tcl,timing/paths_$(corner),$(2)/$(1),$(2)/asf_top/views) &&) true
-	python3 scripts/eco_timing.py $(2)/$(1)/timing $(ECO_TIMING) > $(2)/$(1)/timing.txt
-	mv $(2)/$(1)/timing.txt $$@
-	@cat $$@
+$(call eco_timing_rules,$(1),$(2),$(4),timing,$(GRADE))
+$(call eco_timing_rules,$(1),$(2),$(4),timing-1100,1100)
 endef
 
 # ----------------------------------------------------------------------------

@@ -95,7 +95,7 @@ eco-own-checks: eco
 	    check-scan-shift check-xprop grade-checks $(ECO_NETLISTS) CHECKS=$(ECO)/checks
 
 eco-checks: eco $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/placement.rpt $(ECO)/$(level)/xor.rpt \
-	    $(ECO)/$(level)/equivalence.rpt $(ECO)/$(level)/timing.rpt) $(ECO)/masks.rpt
+	    $(ECO)/$(level)/equivalence.rpt $(ECO)/$(level)/timing.rpt $(ECO)/$(level)/timing-1100.rpt) $(ECO)/masks.rpt
 	$(MAKE) --no-print-directory eco-own-checks
 	python3 scripts/eco_design.py check asf_lane asf_top asf_lane-1200 asf_top-1200
 	@echo "ECO CHECKS PASS"
