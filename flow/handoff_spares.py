@@ -10,7 +10,7 @@ import sys
 NAME = re.compile(r"^(spare_g(\d{3}))_(\w+)$")
 TIE_NET = re.compile(r"^(spare_g\d{3})_(lo|hi)$")
 TIE_KIND = re.compile(r"^tie(lo|hi)$")
-HEADER = ["instance", "kind", "master", "x_um", "y_um", "orient", "tied", "open"]
+HEADER = ["instance", "kind", "master", "x_um", "y_um", "orient", "state", "tied", "open"]
 
 
 class ListError(Exception):
@@ -99,6 +99,20 @@ def rows_of(cells, outputs):
         master_outputs = outputs.get(cell["master"])
         if master_outputs is None:
             raise ListError(f"{name}: no output pins known for {cell['master']}")
+        # A spare that a metal-only change took into use is listed with its
+        # nets, and the rules below hold for the free ones.
+        open_pins = sorted(pin for pin in master_outputs if pin not in cell["pins"])
+        used = not TIE_KIND.match(kind) and (len(open_pins) != len(master_outputs) or any(
+            not TIE_NET.match(net) for net in cell["pins"].values()))
+        if used:
+            for pin, net in sorted(cell["pins"].items()):
+                tie = TIE_NET.match(net)
+                if tie and tie.group(1) != group:
+                    raise ListError(f"{name}/{pin} is on {net}, not a tie net of {group}")
+            rows.append([name, kind, cell["master"], f"{cell['x']:.3f}", f"{cell['y']:.3f}", cell["orient"], "used",
+                         " ".join(f"{pin}={net}" for pin, net in sorted(cell["pins"].items())) or "-",
+                         " ".join(open_pins) or "-"])
+            continue
         tied = []
         for pin, net in sorted(cell["pins"].items()):
             tie = TIE_NET.match(net)
@@ -109,7 +123,6 @@ def rows_of(cells, outputs):
                 if not value or tie.group(2) != value.group(1):
                     raise ListError(f"{name}/{pin} drives {net}")
             tied.append(f"{pin}={net}")
-        open_pins = sorted(pin for pin in master_outputs if pin not in cell["pins"])
         if TIE_KIND.match(kind):
             if open_pins:
                 raise ListError(f"tie cell {name} drives no net")
@@ -119,7 +132,7 @@ def rows_of(cells, outputs):
                 raise ListError(f"{name} has no tied input")
             if len(open_pins) != len(master_outputs):
                 raise ListError(f"{name} has an output connected")
-        rows.append([name, kind, cell["master"], f"{cell['x']:.3f}", f"{cell['y']:.3f}", cell["orient"],
+        rows.append([name, kind, cell["master"], f"{cell['x']:.3f}", f"{cell['y']:.3f}", cell["orient"], "free",
                      " ".join(tied) or "-", " ".join(open_pins) or "-"])
     missing = sorted(set(range(max(groups) + 1)) - groups)
     if missing:
@@ -143,7 +156,8 @@ def lef_outputs(paths):
 
 def render(rows, level, source):
     lines = [f"# Spare cells of {level}, written by flow/handoff_spares.py from {source}",
-             "# Location is the lower-left corner in um; tied lists pin=net, open the unconnected outputs.",
+             "# Location is the lower-left corner in um; state is free or used by a metal-only change;",
+             "# tied lists pin=net, open the unconnected outputs.",
              "\t".join(HEADER)]
     lines += ["\t".join(row) for row in rows]
     return "\n".join(lines) + "\n"
@@ -167,7 +181,8 @@ def main():
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text)
-        print(f"handoff_spares: PASS {len(rows)} spare cells in {groups} groups of {arguments.level}")
+        used = sum(1 for row in rows if row[6] == "used")
+        print(f"handoff_spares: PASS {len(rows)} spare cells in {groups} groups of {arguments.level}, {used} used")
         return
     try:
         with open(arguments.check) as handle:
