@@ -63,6 +63,16 @@ cell_mix.py slvt           SLVT cells (``_SL``) among standard cells, of the    
                            slice and of each level (``make slvt-levels``)
 grade_design.py check      each 1.2 GHz design description against the one        no difference
                            made from its base
+eco_design.py check        each ECO design description against the one made       no difference
+                           from its base
+eco_placement.py           every instance of a changed level against the base     none added, removed, moved,
+                           DEF: master, place, orientation, status, pins          resized or flipped
+eco_xor.py                 the base layers of a changed GDS against the base      no difference
+eco_masks.py               every layer of a changed GDS against the base or a     no base layer differs (verify:
+                           released hand-off; the changed metal is listed         no layer differs)
+eco_timing.py              worst slack of each level before and after an ECO,     no failing endpoint after, no
+                           and of every path through the changed nets, at SS      negative slack through the
+                           and FF, at each grade                                  change
 cell_mix.py utilization    cell and macro area over the core of a partition,      52%, within one point, without
                            without and with the spare cells                       the spare cells
 cell_mix.py channels       gap between facing partition outlines at the top       12 um

@@ -31,6 +31,14 @@ for kind in added moved; do
     expect_fail masks-$kind "MASKS FAIL" $PYTHON_EXE scripts/eco_masks.py $BASE/asf_lane/final.gds $work/$kind.gds
 done
 
+# An ECO design description whose bench no longer runs the new case
+root=$PWD
+mkdir -p $work/design/designs
+cp designs/asf_lane.json $work/design/designs/
+sed 's/,stall_enable//' designs/asf_lane-eco.json > $work/design/designs/asf_lane-eco.json
+expect_fail design-stale "eco_design: FAIL designs/asf_lane-eco.json differs from what asf_lane.json gives" \
+    bash -c "cd $work/design && python3 $root/scripts/eco_design.py check asf_lane"
+
 if [ $failures -ne 0 ]; then
     echo "ECO SELFTEST FAIL: $failures checks not seen to fail"
     exit 1
