@@ -29,6 +29,36 @@ asf_lane-1200,setup_slack_ns,0.053414
 asf_lane-1200,synth_cells,19484
 asf_lane-1200,timed_endpoints,35110
 asf_lane-1200,wire_length_um,220878
+asf_lane-eco,bench_bases_per_kcycle,16000
+asf_lane-eco,bench_engines,12
+asf_lane-eco,bench_verified_per_kcycle,193
+asf_lane-eco,cell_area_um2,4680.34
+asf_lane-eco,core_area_um2,12727.6
+asf_lane-eco,die_area_um2,14934.4
+asf_lane-eco,excepted_endpoints,0
+asf_lane-eco,exceptions,2
+asf_lane-eco,hold_slack_ns,0.009297
+asf_lane-eco,period_ns,0.909
+asf_lane-eco,power_mw,24.8463
+asf_lane-eco,setup_slack_ns,0.077599
+asf_lane-eco,synth_cells,19491
+asf_lane-eco,timed_endpoints,35110
+asf_lane-eco,wire_length_um,220916
+asf_lane-eco-1200,bench_bases_per_kcycle,16000
+asf_lane-eco-1200,bench_engines,12
+asf_lane-eco-1200,bench_verified_per_kcycle,193
+asf_lane-eco-1200,cell_area_um2,4680.34
+asf_lane-eco-1200,core_area_um2,12727.6
+asf_lane-eco-1200,die_area_um2,14934.4
+asf_lane-eco-1200,excepted_endpoints,0
+asf_lane-eco-1200,exceptions,2
+asf_lane-eco-1200,hold_slack_ns,0.009297
+asf_lane-eco-1200,period_ns,0.833
+asf_lane-eco-1200,power_mw,26.2209
+asf_lane-eco-1200,setup_slack_ns,0.051599
+asf_lane-eco-1200,synth_cells,19491
+asf_lane-eco-1200,timed_endpoints,35110
+asf_lane-eco-1200,wire_length_um,220916
 asf_top,bench_bases_per_kcycle,16000
 asf_top,bench_engines,12
 asf_top,bench_verified_per_kcycle,193
@@ -63,6 +93,40 @@ asf_top-1200,synth_cells,14895
 asf_top-1200,timed_endpoints,26464
 asf_top-1200,verify_engine_permille,1029.33
 asf_top-1200,wire_length_um,258867
+asf_top-eco,bench_bases_per_kcycle,16000
+asf_top-eco,bench_engines,12
+asf_top-eco,bench_verified_per_kcycle,193
+asf_top-eco,cell_area_um2,3442.85
+asf_top-eco,core_area_um2,98514.1
+asf_top-eco,die_area_um2,99958.1
+asf_top-eco,excepted_endpoints,2278
+asf_top-eco,exceptions,10
+asf_top-eco,hold_slack_ns,0.011724
+asf_top-eco,max_delays_ns,0.909
+asf_top-eco,period_ns,0.909
+asf_top-eco,power_mw,119.861
+asf_top-eco,setup_slack_ns,0.109291
+asf_top-eco,synth_cells,14931
+asf_top-eco,timed_endpoints,26464
+asf_top-eco,verify_engine_permille,1029.33
+asf_top-eco,wire_length_um,259037
+asf_top-eco-1200,bench_bases_per_kcycle,16000
+asf_top-eco-1200,bench_engines,12
+asf_top-eco-1200,bench_verified_per_kcycle,193
+asf_top-eco-1200,cell_area_um2,3442.85
+asf_top-eco-1200,core_area_um2,98514.1
+asf_top-eco-1200,die_area_um2,99958.1
+asf_top-eco-1200,excepted_endpoints,2278
+asf_top-eco-1200,exceptions,10
+asf_top-eco-1200,hold_slack_ns,0.011724
+asf_top-eco-1200,max_delays_ns,0.909
+asf_top-eco-1200,period_ns,0.833
+asf_top-eco-1200,power_mw,126.596
+asf_top-eco-1200,setup_slack_ns,0.033291
+asf_top-eco-1200,synth_cells,14931
+asf_top-eco-1200,timed_endpoints,26464
+asf_top-eco-1200,verify_engine_permille,1029.33
+asf_top-eco-1200,wire_length_um,259037
 asf_verify,bench_bases_per_kcycle,16000
 asf_verify,bench_engines,12
 asf_verify,bench_verified_per_kcycle,193
