@@ -554,3 +554,45 @@ The ``rec_`` outputs' clock-to-output arcs are up to 71 ps shorter at SS
 and 23 ps at FF than in release 1.4, where hold cells left the output
 paths, so a chip that takes release 1.5 must check hold at its
 neighbours' ``rec_`` inputs again with the new views.
+
+14. Changes in release 1.6
+==========================
+
+Release 1.6 is release 1.5's layout with two changes in metal alone, made
+on spare cells that the base layers already hold (run record eco02). No
+cell is added, removed, moved or resized, and the clock tree, pins and
+outline are 1.5's. What the chip sees change is listed below.
+
+===============  ====================================================  ==========================
+Item             Release 1.6                                           Release 1.5
+===============  ====================================================  ==========================
+ID               0xA5F0020C, version field [15:8] reads 2              0xA5F0010C, version 1
+CNT_STALLS       stalled cycles of each lane while it is enabled;      every stalled cycle of
+                 a table load with ENABLE clear adds 0                 each lane; the same load
+                                                                       adds 256
+===============  ====================================================  ==========================
+
+Software tells the two apart by ID's version field (interface, section 6).
+A SEED_DATA write with ENABLE set still adds 4, one lost lookup cycle a
+lane. The views of the hand-off that changed are listed below.
+
+=====================  ==========================================================
+View                   Change against release 1.5
+=====================  ==========================================================
+GDS                    lane and top: metal and vias V1 to M6 (lane) and V1 to M7
+                       (top, which holds the lanes); every base layer equal;
+                       verify equal on every layer
+netlists, SPEF         lane: one spare AO22 connected; top: two spare AO22
+                       cells connected; verify unchanged
+spare list             the three spares listed as used, with their nets
+LEF                    none: every abstract has release 1.1's SHA-256
+partition Liberty      lane: written from the changed layout; verify unchanged
+slice Liberty          equal to 1.5's at every ``bc_`` and ``rec_`` arc at SS,
+                       TT and FF (largest difference 0.00 ps)
+constraints            none
+=====================  ==========================================================
+
+The masks that a chip already taped out with release 1.5 must renew are
+the lane's and the top's metal and via layers listed above. The changed
+paths hold by more than 46 ps and meet setup by more than 90 ps at both
+grades (run record eco02, section 5).

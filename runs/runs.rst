@@ -98,6 +98,8 @@ pd25c   asf_top     GDS             7.1        0.0       10.6       --          
 pd25e   asf_lane    GDS             51.6       0.0       9.5        3 (0)         0      7,909       pd25_memory_clock_gates
 pd25e   asf_verify  GDS             58.9       0.0       10.3       7 (7)         0      6,846       pd25_memory_clock_gates
 pd25e   asf_top     GDS             38.6       0.0       12.0       2 (0)         0      76,103      pd25_memory_clock_gates
+eco02   asf_lane    ECO GDS         42.6       0.0       9.7        --            0      7,909       eco02_metal_release
+eco02   asf_top     ECO GDS         36.2       0.0       12.0       --            0      76,103      eco02_metal_release
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 Layout run pd16 is the layout of release 1.0, pd17n that of release
@@ -105,7 +107,8 @@ Layout run pd16 is the layout of release 1.0, pd17n that of release
 pins now fixed) that of release 1.3. The pd24 runs are built at the 1.2
 GHz grade, and their slack is at 833 ps; pd24d (with pd24b's partitions)
 is the layout of release 1.4, and pd25e that of release 1.5, also built
-at the 1.2 GHz grade. From pd17 on, overflow is the last overflow line of the first global
+at the 1.2 GHz grade. Release 1.6 is pd25e with the metal-only ECO of run
+eco02, whose slack is from the ECO stage's own timing at 833 ps. From pd17 on, overflow is the last overflow line of the first global
 route and the bracket the total of the router's final congestion report. The release run so8 rebuilt
 it from a clean checkout of commit 96efdd8 with an empty build folder, with
 the sign-off figures of run so7 (release record). The area of pd15 and
