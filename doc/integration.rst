@@ -595,4 +595,4 @@ constraints            none
 The masks that a chip already taped out with release 1.5 must renew are
 the lane's and the top's metal and via layers listed above. The changed
 paths hold by more than 46 ps and meet setup by more than 90 ps at both
-grades (run record eco02, section 5).
+grades (run record eco02, section 6).

@@ -2,9 +2,9 @@
 .. eco02_metal_release.rst : Metal-only ECO of release 1.6
 .. ==========================================================================
 
-==================================
+===================================
 eco02 Metal-only ECO of release 1.6
-==================================
+===================================
 
 Release 1.6 changes two things as a metal-only ECO on release 1.5's routed
 databases (layout run pd25e). The lane's CNT_STALLS contribution counts only
@@ -94,7 +94,40 @@ counted exactly 5 in ``asf_lane-eco`` and no cell added, removed, moved or
 resized. The router left no violation and no antenna fault, and its
 ``check_drc`` found none in either database.
 
-3. Proofs
+3. Bench
+========
+
+The bench's change is a patch too (``eco/bench.patch``, ``eco/model.patch``).
+The patched bench reads ID as 0xA5F0020C and takes its cases from the
+patched copy, whose reference model counts a lane's stalls only while it is
+enabled. The 18 released cases come out of the patched model byte for byte
+as committed, and one case is new. ``stall_enable`` loads all 64 buckets
+with ENABLE clear, reads CNT_STALLS after COMMAND.SNAPSHOT, sets ENABLE and
+writes one bucket with the lanes idle, and then runs a 128-beat stream with
+ENABLE set and three SEED_DATA writes in the traffic. The bench allows
+twelve runs, so the case runs after ``read_edges`` in that run. The readings
+are listed below.
+
+================================  ==========  ==========  =================
+CNT_STALLS after                  1.5 RTL     ECO RTL     Expected (model)
+================================  ==========  ==========  =================
+the load with ENABLE clear        256         0           0
+one bucket written, lanes idle    260         4           4
+the stream                        272         16          16
+================================  ==========  ==========  =================
+
+The stream adds 12 under both RTLs, as the model gives for 1.5's count and
+1.6's alike, since the change removes only disabled cycles. On 1.5's RTL the
+run fails (``CNT_STALLS is 256, expected 0``) and every other run passes; on
+the patched RTL every run passes, and the locked bench still passes on 1.5's
+RTL. These runs were made with the sign-off's bench on scratch
+configurations. The fault ``eco/faults/stall_ungated.patch`` puts the 1.5
+gating back in the patched copy, and sign-off's faults check saw the new
+case catch it in ``asf_lane-eco`` and ``asf_top-eco``. Every existing case
+reads 256 fewer stalls on the patched RTL than on 1.5's, where the counter
+was not cleared after the table load, and still meets its lower bound.
+
+4. Proofs
 =========
 
 The ECO's netlists were proved equal to the patched RTL by the project's own
@@ -104,7 +137,7 @@ configurations. The changed lane against the RTL without the patch ends in a
 difference (``make eco-equivalence-selftest-asf_lane``: NOT-EQUIVALENT,
 exit 1).
 
-4. Causes of release 1.5's drill misses
+5. Causes of release 1.5's drill misses
 =======================================
 
 The drill of release 1.5 missed two of its checks. Both were found at their
@@ -160,7 +193,7 @@ with the delay that the port's other loads get. Hold through the drilled
 change is then 28.8 ps at FF and 81.4 ps at SS, with setup 294.6 and 101.2
 ps.
 
-5. Timing of the changed paths
+6. Timing of the changed paths
 ==============================
 
 The stage times the base and the changed databases one mode and corner a
@@ -202,7 +235,7 @@ by the same 1.8 ps. The stall register now reads the input port
 ``cfg_enable``, and the sign-off's port budgets count from the clock
 arrival at the registers that the ports reach, which that register joins.
 
-6. Masks
+7. Masks
 ========
 
 ``scripts/eco_masks.py`` compares every layer of a changed GDS with the
@@ -224,7 +257,7 @@ hand-off's GDS of every level with release 1.5's hand-off
 fail on the changed lane's DEF with one cell moved four sites, and with one
 cell added, each streamed as the flow does (``make eco-selftest``).
 
-7. Sign-off
+8. Sign-off
 ===========
 
 The ECO has its own sign-off configurations, ``asf_lane-eco``,
@@ -236,7 +269,7 @@ placement, base layers, clock tree, pins and outline against release 1.5's
 final DEF, and holds the ECO targets as goals. The record runs of section 8
 wrote their rows of ``runs/signoff.csv``.
 
-8. What was not run, and weaknesses
+9. What was not run, and weaknesses
 ===================================
 
 * The changed masks span V1 to M6 in the lane and up to M7 at the top. The
