@@ -137,6 +137,16 @@ configurations. The changed lane against the RTL without the patch ends in a
 difference (``make eco-equivalence-selftest-asf_lane``: NOT-EQUIVALENT,
 exit 1).
 
+The project's proof compares the whole netlist with the RTL, registers free
+to pair by name or behaviour, with ``scan_en`` held at 0 and the scan
+outputs left out, the memories and partitions compared at their pins, no
+synthesis hints, four threads and a 1,200 s budget. The top's proof also
+names both resets (held for eight cycles), takes the inferred clock gates
+as enables, lets registers without a reset take any value after it, and
+runs on six threads with a 7,200 s budget, as in the drill. Only exit 0
+passes. Sign-off's equiv checked every point of both ECO'd netlists in the
+record runs (6 of 6 items, ``points.txt`` empty).
+
 5. Causes of release 1.5's drill misses
 =======================================
 
