@@ -241,9 +241,31 @@ No hold repair was needed: every path through the change holds by more
 than 46 ps. Sign-off of the changed lane at 909 ps gave setup 77.6 ps
 against 1.5's 79.4 ps, on the same path (``beat_data[59]`` to
 ``u_slot.slot_index[15]``), while the output hold at ``cand_data[52]`` rose
-by the same 1.8 ps. The stall register now reads the input port
-``cfg_enable``, and the sign-off's port budgets count from the clock
-arrival at the registers that the ports reach, which that register joins.
+by the same 1.8 ps. The cause was read from the sign-off's own constraints
+and path reports (``timing/func/SS/effective.sdc`` and ``setup.rpt``) of
+the base's ``asf_lane`` run in release run so18 and of an ``asf_lane-eco``
+run with ``--only timing`` on the same build: the sign-off gives every
+port's delay against one register's clock pin, and that pin is another one
+in the changed lane.
+
+.. code-block:: text
+
+   run            reference pin of every port delay          its clock arrival
+   asf_lane       u_vring.g_copy[0].data[168]$_DFF_P_/CLK    0.2386 ns
+   asf_lane-eco   u_tail.g_well[215].entry_length[3]$_DFF_P_/CLK  0.2404 ns
+
+   path beat_data[59] -> u_slot.slot_index[15]     asf_lane   asf_lane-eco
+   input external delay ends at                     0.8286     0.8304 ns
+   data arrival at D                                0.9565     0.9583 ns
+   data required                                    1.0359     1.0359 ns
+   slack                                            0.0794     0.0776 ns
+
+The path's own delay (127.9 ps from the port to the register) and its
+required time are the same in both runs; only the reference's clock
+arrival, and with it every input and output budget, is 1.8 ps later. No
+path inside the lane changed. Why the sign-off takes another register as
+the reference for the changed netlist was not looked into, since its
+checks are the sign-off's own.
 
 7. Masks
 ========
