@@ -68,6 +68,21 @@ $(ECO)/masks.rpt: scripts/eco_masks.py $(foreach level,$(ECO_LEVELS),$(BUILD)/$(
 	cat $(foreach level,$(ECO_LEVELS),$(ECO)/masks/$(level).rpt) > $@.tmp
 	mv $@.tmp $@
 
+# Pictures of the change for the documents: each changed level with the
+# shapes that differ from its base, whole and around the changes. The
+# top's picture takes its own shapes only; the lanes' are the lane's.
+PICTURE_OWN_asf_lane = 0
+PICTURE_OWN_asf_top  = 1
+
+.PHONY: eco-pictures
+eco-pictures: $(foreach level,$(ECO_LEVELS),doc/images/$(level)_eco.png)
+
+doc/images/%_eco.png doc/images/%_eco_zoom.png &: scripts/eco_picture.py $(BUILD)/%/final.gds $(ECO)/%/final.gds
+	@mkdir -p $(@D)
+	PICTURE_OWN_SHAPES=$(PICTURE_OWN_$*) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(PYTHON_EXE) scripts/eco_picture.py $* $(BUILD)/$*/final.gds $(ECO)/$*/final.gds \
+	    doc/images/$*_eco.png doc/images/$*_eco_zoom.png
+
 # The hand-off's GDS of every level against a released hand-off, for
 # example MASKS_RELEASE=<release 1.5 build>/handoff: verify equal on every
 # layer, the lane and the top with base layers equal.

@@ -289,6 +289,36 @@ hand-off's GDS of every level with release 1.5's hand-off
 fail on the changed lane's DEF with one cell moved four sites, and with one
 cell added, each streamed as the flow does (``make eco-selftest``).
 
+The pictures below draw the shapes that differ, made by the recipe of
+``make eco-pictures`` (``scripts/eco_picture.py``) on the GDS files of the
+build of release run so18: metal M2 blue, M3 green, M4 orange, M5 violet, M6 red and M7 teal,
+vias black, over the placed cells (grey) and memories (pink). The lane's
+changes lie within 15.6 x 29.3 um at (83.1, 55.1) um around its spare
+AO22. The top's picture takes the top's own shapes only (the lanes' are
+the lane's): they lie within 82.4 x 6.5 um along the south edge, at (141.7,
+0.8) um, where ``hrdata[8]`` and ``hrdata[9]`` leave the slice (x 175.5
+and 175.9 um), on M2 to M7. No V1 shape of the top's own differs (the
+top's V1 in the table above comes from its lanes); why was not looked
+into. The script
+stops with exit 2 when no shape differs (seen on the lane's base GDS
+against itself) or when a base layer differs.
+
+.. image:: ../doc/images/asf_lane_eco.png
+   :width: 640
+   :alt: The lane with the shapes that the ECO changed
+
+.. image:: ../doc/images/asf_lane_eco_zoom.png
+   :width: 320
+   :alt: The lane's changes, 3 um around them
+
+.. image:: ../doc/images/asf_top_eco.png
+   :width: 640
+   :alt: The slice with the top's own shapes that the ECO changed
+
+.. image:: ../doc/images/asf_top_eco_zoom.png
+   :width: 640
+   :alt: The top's own changes, 3 um around them
+
 8. Sign-off
 ===========
 
