@@ -15,6 +15,49 @@ empty build folder. Both gave SIGNOFF PASS at every level, on the same
 final DEF. Section 0 gives so10. Sections 1 to 5 give release 1.0's runs
 so7 and so8 (layout run pd16), as they were.
 
+Release 1.6 (so18)
+==================
+
+Release 1.6 (commit 848f6f5; layout run pd25e with the metal-only ECO of
+run record eco02) was judged in both speed grades by run so18, ``make
+THREADS=8 signoff SIGNOFF_FLAGS=--release`` from a clean checkout with an
+empty build folder, 12:01 to 17:34 UTC on 2026-12-25: the base's six
+configurations (each grade's partitions before its top), then the ECO's
+four, whose [frozen] tables start from release 1.5's final DEFs and whose
+goals hold the ECO's targets. The records it compared with were written on
+the same layouts (c46a228 for the ECO's configurations). The verdict
+lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS asf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_verify: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS asf_lane-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_verify-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS asf_top-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS asf_lane-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS asf_top-eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS asf_lane-eco-1200: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS asf_top-eco-1200: 32 passed; not applicable: antenna, rebuilt
+
+The ECO'd lane's and top's frozen check, from the 909 ps runs:
+
+.. code-block:: text
+
+   asf_lane-eco       PASS  frozen   5 of 5 items passed: placement, base_layers, clock_tree, pins, outline 0 changes
+   asf_lane-eco       figures: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 5
+   asf_lane-eco       PASS  goals    5 of 5 items passed
+   asf_lane-eco       PASS  faults   1 of 1 items passed
+   asf_lane-eco       PASS  equiv    6 of 6 items passed
+   asf_top-eco        PASS  frozen   5 of 5 items passed: placement, base_layers, clock_tree, pins, outline 0 changes
+   asf_top-eco        figures: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 7
+   asf_top-eco        PASS  goals    9 of 9 items passed
+   asf_top-eco        PASS  faults   1 of 1 items passed
+   asf_top-eco        PASS  equiv    6 of 6 items passed
+
+The figures of so18 are in ``runs/release_1.6.rst`` and in the README.
+
 Release 1.4 (so15)
 ==================
 
