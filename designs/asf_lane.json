@@ -46,7 +46,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes",
       "+test=backpressure",
-      "+test=read_edges",
+      "+test=read_edges,stall_enable",
       "+test=merge",
       "+test=registers",
       "+test=flag_order",

@@ -75,7 +75,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes,reset_write_seed",
       "+test=backpressure",
-      "+test=read_edges",
+      "+test=read_edges,stall_enable",
       "+test=merge,merge_wrap",
       "+test=registers,reset_write_core",
       "+test=flag_order",

@@ -451,6 +451,17 @@ class Slice:
         self.results = []
         self.beats = 0
         self.dropped = 0
+        self.stalls = 0
+        self.stalled_cycles = 0
+
+    # Release 1.6 counts a lane's stalled cycles only while it is enabled,
+    # release 1.5 counts them all (stalled_cycles).
+    def seed_write(self, index, offset, seed):
+        """A SEED_DATA write, one stalled cycle in each lane."""
+        self.table.set(index, offset, seed)
+        self.stalled_cycles += LANES
+        if self.enabled:
+            self.stalls += LANES
 
     def beat(self, word, stamp=0):
         self.beats += 1
@@ -497,6 +508,7 @@ class Slice:
             "records": len(self.merge.records),
             "splits": self.merge.splits,
             "tail_drops": sum(lane.tail_drops for lane in self.lanes),
+            "stalls": self.stalls,
         }
 
     def records_by_well(self):

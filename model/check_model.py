@@ -238,6 +238,21 @@ check((fields["well"], fields["start"], fields["end"], fields["distance"])
       == (5, 50, 94, 0), "one exact adapter gives one record")
 
 # ----------------------------------------------------------------------
+# Stall count
+# ----------------------------------------------------------------------
+
+stall_model = Slice(adapter, SeedTable(), enabled=False)
+for index in range(64):
+    stall_model.seed_write(index, 63, index)
+check(stall_model.stalls == 0 and stall_model.stalled_cycles == 256,
+      "a table load with the lanes disabled counts no stall")
+stall_model.enabled = True
+stall_model.seed_write(5, 7, 0x12345)
+check(stall_model.stalls == 4 and stall_model.counters()["stalls"] == 4
+      and stall_model.table.entries[5] == (7, 0x12345),
+      "a seed write with the lanes enabled counts one stall a lane")
+
+# ----------------------------------------------------------------------
 # Writes met by a reset
 # ----------------------------------------------------------------------
 
