@@ -8,7 +8,7 @@ BENCH_TOP      := asf_tb
 BENCH_SOURCES  := $(shell grep -v '^//' $(BENCH_FILES)) tb/asf_tb.sv
 BENCH_PERIOD   ?= 0.909
 BENCH_RUNS     := workload saturate reset_core reset_fabric reset_both seed_writes \
-                  backpressure read_edges merge registers flag_order seed_race \
+                  backpressure read_edges stall_enable merge registers flag_order seed_race \
                   merge_wrap reset_write_seed reset_write_core reset_write_fabric \
                   reset_cycle reset_write_pair
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
