@@ -237,23 +237,17 @@ GDS      = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 # Each grade in turn, partitions first, because the top's check of its
 # levels reads their reports. Every run is made even when an earlier one
 # fails.
-# The metal-only ECO of the lane and the top follows, on the base's databases,
-# with verify's base runs as its partner at each grade.
 SIGNOFF_CONFIGS = $(PARTITIONS) asf_top $(addsuffix -1200,$(PARTITIONS) asf_top)
-ECO_CONFIGS     = asf_lane-eco asf_top-eco asf_lane-eco-1200 asf_top-eco-1200
 
 .PHONY: gds signoff
 gds: $(GDS)
 
 signoff: $(GDS)
-	@$(MAKE) --no-print-directory eco-base
-	@$(MAKE) eco
 	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS) $(ECO_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) checks || failed="$$failed checks"; \
-	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
@@ -268,7 +262,6 @@ include formal/formal.mk
 include flow/handoff.mk
 include flow/eco_stage.mk
 include flow/eco_drill.mk
-include flow/release_eco.mk
 
 # Every level's pins against its committed plan, and the port-register
 # insertion against the specified figures, join the own checks.
@@ -342,10 +335,9 @@ CI_OUT = $(BUILD)/ci
 ci: ci-grades ci-function ci-flow ci-early
 	@echo "CI PASS"
 
-# The 1.2 GHz grade's and the ECO's design descriptions follow their base ones.
+# The 1.2 GHz grade's design descriptions follow their base ones.
 ci-grades:
 	python3 scripts/grade_design.py check $(LEVELS)
-	python3 scripts/eco_design.py check asf_lane asf_top asf_lane-1200 asf_top-1200
 
 # The top's mutants are drawn over every module of the slice, so the
 # partitions run their bench alone.
