@@ -22,8 +22,10 @@ proc required {path} {
 #  One view in one session
 # ----------------------------------------------------------------------------
 # Both views get the same plain constraints: ports timed from the clock edge
-# at the slice's clk pin, no uncertainty, no derates, ideal input slews and
-# the sign-off load, so that only the views differ.
+# at the slice's clk pin, no uncertainty, ideal input slews and the sign-off
+# load, so that only the views differ. The models hold the 5% OCV derates,
+# so the own timing takes them on the top's cells and wires, and not again
+# on the partitions, whose views hold their own.
 if {[info exists ::env(COMPARE_PART)]} {
     set part $::env(COMPARE_PART)
     foreach vt {RVT LVT SLVT} {
@@ -39,6 +41,12 @@ if {[info exists ::env(COMPARE_PART)]} {
         read_verilog [required $handoff/asf_top/asf_top.v]
         link_design asf_top
         read_spef [required $handoff/asf_top/asf_top.spef]
+        set_timing_derate -early 0.95 -cell_delay -net_delay
+        set_timing_derate -late 1.05 -cell_delay -net_delay
+        foreach block {asf_lane asf_verify} {
+            set_timing_derate -early 1.0 -cell_delay [get_lib_cells ${block}_slow/$block]
+            set_timing_derate -late 1.0 -cell_delay [get_lib_cells ${block}_slow/$block]
+        }
         set prefix ""
     } else {
         if {$part eq "model"} {
@@ -158,7 +166,7 @@ set rows {
 set report [open $handoff/compare.rpt w]
 puts $report "Slice Liberty (asf_top_slow.lib) against the slice's own timing at SS 0.63 V 100 C"
 puts $report "Own: routed top netlist, partitions' slow Liberty, top SPEF. Model: the slice Liberty in a wrapper."
-puts $report "Both: clk 909 ps propagated from the slice pin, port delays 0, no uncertainty, no derates, 4 fF loads."
+puts $report "Both: clk 909 ps propagated from the slice pin, port delays 0, no uncertainty, 5% OCV derates, 4 fF loads."
 puts $report "Ideal: the same model written with ideal clocks; model minus ideal is the insertion the arcs carry."
 puts $report "Setup and hold are the worst bit's requirement at the pin, clock to out its delay, all in ps."
 puts $report ""

@@ -17,11 +17,8 @@ read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
-# The model writer folds the constraints' 5% OCV derates into the setup and
-# hold arcs but not into the output arcs, and the chip applies its own, so
-# the model is written without them.
-set_timing_derate -early 1.0 -cell_delay -net_delay
-set_timing_derate -late 1.0 -cell_delay -net_delay
+# The constraints' 5% OCV derates stay in place, as for the partitions'
+# views, so that the slice's own variation is in its arcs.
 # The writer picks each table's points itself. flow/handoff_points.py then
 # puts every table on the fixed points of the hand-off.
 write_timing_model -library_name ${level}_$corner $::env(MODEL)
