@@ -203,7 +203,8 @@ next group to scan, and 3 means nothing is pending), the ended read's last
 beat number n (``position[19:4]`` of its last beat, 16 bits, so that
 ``L = 16 x (n + 1)``), the count b of the next read's beats written since
 that end (0 to 3), a read-first bit and a tail-first bit. Reset sets
-every tail state to 3 and clears the read-first and tail-first bits.
+every tail state to 3 and every b to 0, and clears the read-first and
+tail-first bits.
 
 * The last beat of a read sets the tail state to 0, stores its beat number
   and copies the read-first bit into the tail-first bit.
@@ -235,6 +236,11 @@ more entries than the stall threshold plus the entries that a frozen
 compare holds, and more V copies than the frozen k-mer path holds,
 or the lane deadlocks. The 32 entries, threshold of 8 and four copies meet
 both rules.
+
+A beat other than a first beat that finds b at 0 belongs to a read that was
+in progress at a reset. It scans no slots and leaves b at 0, and when it is
+the read's last beat it leaves the tail state at 3, so the read's tail is
+neither scanned nor counted as lost. The window is updated as for any beat.
 
 While the lane is disabled, every slot is suppressed, and the window, the tail
 states and the ended reads' beat numbers are updated as if the slots had been

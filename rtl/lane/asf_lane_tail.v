@@ -41,7 +41,7 @@ module asf_lane_tail (
     wire [WELLS-1:0]     pending;
 
     // Per-well arrays: tail state, ended read length in beats less one, and
-    // beats of the next read written since that read ended.
+    // beats of the next read written since that read ended or the reset.
     genvar w;
     generate
         for (w = 0; w < WELLS; w = w + 1) begin : g_well
@@ -80,7 +80,8 @@ module asf_lane_tail (
     // Entry read in cycle 1 at the slot's well. The entry is written at the
     // end of cycle 2, so the next slot reads the new value. Every entry is
     // clocked during reset and takes its length and count from this copy,
-    // so the copy is reset to leave no entry unknown after two reset cycles.
+    // so the copy is reset. After two reset cycles no entry is unknown, and
+    // every count is 0, which marks each well's read in progress as cut.
     reg [1:0]  state;
     reg [15:0] length;
     reg [1:0]  since;
@@ -107,19 +108,24 @@ module asf_lane_tail (
     wire [1:0]  beat_state = scan_tail ? state_step : lose_beat ? 2'd3 : state;
     wire [1:0]  since_step = (since == 2'd3) ? 2'd3 : since + 2'd1;
 
+    // A beat that is not a first beat and finds no beat counted belongs to a
+    // read cut by the reset. Its count stays 0, it scans nothing, and its
+    // last beat leaves no tail pending.
+    wire        started    = slot_first | (since != 2'd0);
+
     // Idle rule. A well whose next read has already written more beats than
     // the pending group allows has lost that group.
     wire        behind     = since > state;
     wire [1:0]  idle_state = behind ? 2'd3 : state_step;
 
     assign idle_shift  = state - since;
-    assign next_state  = !slot_beat ? idle_state :
-                         slot_last  ? 2'd0       :
+    assign next_state  = !slot_beat ? idle_state           :
+                         slot_last  ? {~started, ~started} :
                                       beat_state;
     assign next_length = (slot_beat & slot_last) ? index : length;
-    assign next_since  = !slot_beat ? since :
-                         slot_last  ? 2'd0  :
-                                      since_step;
+    assign next_since  = !slot_beat             ? since :
+                         (slot_last | ~started) ? 2'd0  :
+                                                  since_step;
 
     wire drop = slot_beat ? (lose_beat | (slot_last & (beat_state != 2'd3))) : behind;
 
@@ -142,6 +148,7 @@ module asf_lane_tail (
 
     wire [15:0] mask = !cfg_enable ? 16'd0        :
                        !slot_beat  ? (behind ? 16'd0 : tail_mask) :
+                       !started    ? 16'd0        :
                        scan_tail   ? tail_mask    :
                        early       ? 16'd0        :
                                      current_mask;
