@@ -26,6 +26,7 @@ module asf_lane_shifter (
     reg [19:0]  stage_position;
     reg [5:0]   stage_ahead;
     reg [5:0]   stage_after;
+    reg         stage_before;
     reg         stage_first;
     reg [7:0]   stage_well;
     wire        stage_clk;
@@ -59,7 +60,8 @@ module asf_lane_shifter (
         .gated_clk   (stage_clk)
     );
 
-    // Bases before the read's start, from the position (-34 to 7 gives 42 to 1)
+    // Bases before the read's start, from the position (-34 to 7 gives 42 to 1).
+    // The sign, bit 20, leaves as before_start.
     wire [20:0] position    = copy_base + {15'd0, head_shift};
     wire        early_read  = position[20] | (position[19:3] == 17'd0);
     wire [5:0]  ahead_count = early_read ? (6'd8 - position[5:0]) : 6'd0;
@@ -70,6 +72,7 @@ module asf_lane_shifter (
         stage_position <= position[19:0];
         stage_ahead    <= ahead_count;
         stage_after    <= behind_count;
+        stage_before   <= position[20];
         stage_first    <= head_first;
         stage_well     <= copy_well;
     end
@@ -90,6 +93,6 @@ module asf_lane_shifter (
         end
     endgenerate
 
-    assign out_data = {stage_after, 5'd0, stage_first, stage_well, stage_position, context_bases};
+    assign out_data = {stage_after, 4'd0, stage_before, stage_first, stage_well, stage_position, context_bases};
 
 endmodule
