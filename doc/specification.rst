@@ -240,10 +240,11 @@ compare holds, and more V copies than the frozen k-mer path holds,
 or the lane deadlocks. The 32 entries, threshold of 8 and four copies meet
 both rules.
 
-A beat other than a first beat that finds b at 0 belongs to a read that was
-in progress at a reset. It scans no slots and leaves b at 0, and when it is
-the read's last beat it leaves the tail state at 3, so the read's tail is
-neither scanned nor counted as lost. The window is updated as for any beat.
+A beat other than a first beat that finds the tail state at 3 and b at 0
+belongs to a read that was in progress at a reset. It scans no slots and
+leaves b at 0, and when it is the read's last beat it leaves the tail state
+at 3, so the read's tail is neither scanned nor counted as lost. The window
+is updated as for any beat.
 
 While the lane is disabled, every slot is suppressed, and the window, the tail
 states and the ended reads' beat numbers are updated as if the slots had been

@@ -108,10 +108,10 @@ module asf_lane_tail (
     wire [1:0]  beat_state = scan_tail ? state_step : lose_beat ? 2'd3 : state;
     wire [1:0]  since_step = (since == 2'd3) ? 2'd3 : since + 2'd1;
 
-    // A beat that is not a first beat and finds no beat counted belongs to a
-    // read cut by the reset. Its count stays 0, it scans nothing, and its
-    // last beat leaves no tail pending.
-    wire        started    = slot_first | (since != 2'd0);
+    // A beat that is not a first beat and finds neither a tail pending nor a
+    // beat counted belongs to a read cut by the reset. Its count stays 0, it
+    // scans nothing, and its last beat leaves no tail pending.
+    wire        started    = slot_first | (since != 2'd0) | (state != 2'd3);
 
     // Idle rule. A well whose next read has already written more beats than
     // the pending group allows has lost that group.
