@@ -75,25 +75,28 @@ bases[31:0]}``.
 A candidate is a hit with its context, sent from a lane to verify on
 ``candN_data[167:0]``.
 
-==========  ===========  ===========================================================
-Bits        Field        Meaning
-==========  ===========  ===========================================================
-127:0       context      64 bases, base k in bits 2k+1:2k, base 0 oldest
-147:128     position     read position of context base 8 (signed, two's complement)
-155:148     well         local well
-156         read_first   first candidate of the current read of this well
-161:157     reserved     zero
-167:162     after        count of context bases after the end of the hit's read
-==========  ===========  ===========================================================
+==========  ============  ===========================================================
+Bits        Field         Meaning
+==========  ============  ===========================================================
+127:0       context       64 bases, base k in bits 2k+1:2k, base 0 oldest
+147:128     position      read position of context base 8, modulo 2^20
+155:148     well          local well
+156         read_first    first candidate of the current read of this well
+157         before_start  context base 8 lies before the start of the hit's read
+161:158     reserved      zero
+167:162     after         count of context bases after the end of the hit's read
+==========  ============  ===========================================================
 
 Context base 8 is the adapter's expected start, so the seed offset is not
 carried. The position is counted from the start of the read that holds the
 hit's k-mer, which is the current read or, for a tail hit, the read that
-ended before it. It is negative (modulo 2^20) only when the read starts
-inside an adapter, down to -34. The count of context bases before the
-read's start is implied by the position, ``before = max(0, 8 - position)``,
-at most 42. ``after`` is at most 45. Context bases before the read's start
-or after its end are zero.
+ended before it. ``before_start`` is set only when that read starts inside
+an adapter, and the position is then -34 to -1 as a 20-bit two's complement
+value. Otherwise the position is a read position from 0 to 2^20 - 1. The
+count of context bases before the read's start is
+``before = 8 + 2^20 - position`` (9 to 42) when ``before_start`` is set, and
+``max(0, 8 - position)`` otherwise. ``after`` is at most 45. Context bases
+before the read's start or after its end are zero.
 
 2.3 Result
 ----------
@@ -203,7 +206,8 @@ next group to scan, and 3 means nothing is pending), the ended read's last
 beat number n (``position[19:4]`` of its last beat, 16 bits, so that
 ``L = 16 x (n + 1)``), the count b of the next read's beats written since
 that end (0 to 3), a read-first bit and a tail-first bit. Reset sets
-every tail state to 3 and clears the read-first and tail-first bits.
+every tail state to 3 and every b to 0, and clears the read-first and
+tail-first bits.
 
 * The last beat of a read sets the tail state to 0, stores its beat number
   and copies the read-first bit into the tail-first bit.
@@ -235,6 +239,12 @@ more entries than the stall threshold plus the entries that a frozen
 compare holds, and more V copies than the frozen k-mer path holds,
 or the lane deadlocks. The 32 entries, threshold of 8 and four copies meet
 both rules.
+
+A beat other than a first beat that finds the tail state at 3 and b at 0
+belongs to a read that was in progress at a reset. It scans no slots and
+leaves b at 0, and when it is the read's last beat it leaves the tail state
+at 3, so the read's tail is neither scanned nor counted as lost. The window
+is updated as for any beat.
 
 While the lane is disabled, every slot is suppressed, and the window, the tail
 states and the ended reads' beat numbers are updated as if the slots had been
