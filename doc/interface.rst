@@ -189,6 +189,8 @@ Offset  Name            Access      Reset       Fields
 0x060   CNT_STALLS      R           0x00000000  stalled cycles of enabled lanes, all lanes
 ======  ==============  ==========  ==========  =============================================
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 The low byte of ID is the number of verify engines, twelve in this slice.
 The version field [15:8] tells the releases apart: version 2 (ID =
 0xA5F0020C) from release 1.6, version 1 (ID = 0xA5F0010C) in release 1.5 and
