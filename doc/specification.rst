@@ -334,8 +334,8 @@ plus or minus 8 around the expected start at context base 8.
 * Distances above 31 saturate at 31. The result passes when the saturated
   distance is at most ``cfg_threshold``, and a failing result reports
   distance 31. A threshold of 31 therefore passes every result, with the end
-  column of the first saturated cell. A passing result has ``end - start``
-  between 36 and 52.
+  column of the least ``D[45][j]`` before saturation. A passing result has
+  ``end - start`` between 36 and 52.
 
 The engine processes one context column a cycle as a 17-bit bit-parallel
 column update, so one candidate takes 62 cycles including its load,
