@@ -289,7 +289,8 @@ After the release, the CSR block sends every configuration word to the core,
 CTRL last, so the core configuration returns to its defaults when the resend
 ends. CTRL.ENABLE is then 0, and the lanes stop scanning until software
 writes the configuration again. Beats are still accepted during and after a
-fabric reset, and they update the windows without giving candidates.
+fabric reset, and they update the windows without giving candidates, except
+that the tail of a read that ends then is scanned once ENABLE is set again.
 
 A transfer in the first cycle after the release is taken. A transfer that
 does not need the core is served, and a core access is held until the resend

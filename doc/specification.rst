@@ -236,9 +236,13 @@ compare holds, and more V copies than the frozen k-mer path holds,
 or the lane deadlocks. The 32 entries, threshold of 8 and four copies meet
 both rules.
 
-While the lane is disabled, every slot is suppressed, and the window, the tail
+While the lane is disabled, every slot is suppressed. The window, the tail
 states and the ended reads' beat numbers are updated as if the slots had been
-scanned.
+scanned, and a tail group lost meanwhile is counted as usual.
+
+The tail of a read that ended while the lane was disabled stays pending and is
+scanned once the lane is enabled, except for the groups that beats of the
+well's next read reached while the lane was still disabled.
 
 3.4 Hits and candidates
 -----------------------
