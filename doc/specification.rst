@@ -405,6 +405,8 @@ A boundary is also emitted when it has been open for MERGE_AGE accepted
 beats (default 4,608), oldest first, and every open boundary is emitted
 when software writes COMMAND.FLUSH. Results wait while the oldest boundary
 appears due, so a steady stream of results cannot hold off the age check.
+The number of core cycles between the beat that makes a boundary due and its
+record is free.
 Records leave from a register at the east edge. When ``rec_ready`` is low the
 merge stage holds ``res_ready`` low.
 
