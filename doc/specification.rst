@@ -787,6 +787,10 @@ stat_queue_level   out    9      candidates in the queue memories
 engine_count       out    4      ENGINES, constant
 =================  =====  =====  ===============================================
 
+``candN_ready`` and ``res_valid`` are low from the second edge of the
+partition reset. A candidate taken at the first edge is lost, as the lanes
+enter reset in the same cycle.
+
 The slice's scan chains are allocated as follows: ``scan_in[2k+1:2k]`` to lane
 k, ``scan_in[11:8]`` to verify, ``scan_in[12]`` to the top's clk flops and
 ``scan_in[13]`` to its hclk flops, with ``scan_out`` alike. The clock gates'
