@@ -189,6 +189,8 @@ Offset  Name            Access      Reset       Fields
 0x060   CNT_STALLS      R           0x00000000  stalled cycles of enabled lanes, all lanes
 ======  ==============  ==========  ==========  =============================================
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 The low byte of ID is the number of verify engines, twelve in this slice.
 The version field [15:8] tells the releases apart: version 2 (ID =
 0xA5F0020C) from release 1.6, version 1 (ID = 0xA5F0010C) in release 1.5 and
@@ -287,7 +289,8 @@ After the release, the CSR block sends every configuration word to the core,
 CTRL last, so the core configuration returns to its defaults when the resend
 ends. CTRL.ENABLE is then 0, and the lanes stop scanning until software
 writes the configuration again. Beats are still accepted during and after a
-fabric reset, and they update the windows without giving candidates.
+fabric reset, and they update the windows without giving candidates, except
+that the tail of a read that ends then is scanned once ENABLE is set again.
 
 A transfer in the first cycle after the release is taken. A transfer that
 does not need the core is served, and a core access is held until the resend

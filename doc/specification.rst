@@ -246,9 +246,13 @@ leaves b at 0, and when it is the read's last beat it leaves the tail state
 at 3, so the read's tail is neither scanned nor counted as lost. The window
 is updated as for any beat.
 
-While the lane is disabled, every slot is suppressed, and the window, the tail
+While the lane is disabled, every slot is suppressed. The window, the tail
 states and the ended reads' beat numbers are updated as if the slots had been
-scanned.
+scanned, and a tail group lost meanwhile is counted as usual.
+
+The tail of a read that ended while the lane was disabled stays pending and is
+scanned once the lane is enabled, except for the groups that beats of the
+well's next read reached while the lane was still disabled.
 
 3.4 Hits and candidates
 -----------------------
@@ -344,8 +348,8 @@ plus or minus 8 around the expected start at context base 8.
 * Distances above 31 saturate at 31. The result passes when the saturated
   distance is at most ``cfg_threshold``, and a failing result reports
   distance 31. A threshold of 31 therefore passes every result, with the end
-  column of the first saturated cell. A passing result has ``end - start``
-  between 36 and 52.
+  column of the least ``D[45][j]`` before saturation. A passing result has
+  ``end - start`` between 36 and 52.
 
 The engine processes one context column a cycle as a 17-bit bit-parallel
 column update, so one candidate takes 62 cycles including its load,
@@ -411,6 +415,8 @@ A boundary is also emitted when it has been open for MERGE_AGE accepted
 beats (default 4,608), oldest first, and every open boundary is emitted
 when software writes COMMAND.FLUSH. Results wait while the oldest boundary
 appears due, so a steady stream of results cannot hold off the age check.
+The number of core cycles between the beat that makes a boundary due and its
+record is free.
 Records leave from a register at the east edge. When ``rec_ready`` is low the
 merge stage holds ``res_ready`` low.
 
@@ -790,6 +796,10 @@ stat_pass          out    1      a passing result retired
 stat_queue_level   out    9      candidates in the queue memories
 engine_count       out    4      ENGINES, constant
 =================  =====  =====  ===============================================
+
+``candN_ready`` and ``res_valid`` are low from the second edge of the
+partition reset. A candidate taken at the first edge is lost, as the lanes
+enter reset in the same cycle.
 
 The slice's scan chains are allocated as follows: ``scan_in[2k+1:2k]`` to lane
 k, ``scan_in[11:8]`` to verify, ``scan_in[12]`` to the top's clk flops and
