@@ -365,6 +365,11 @@ class Merge:
         self.open.append(boundary)
         self.peak = max(self.peak, len(self.open))
 
+        # At MERGE_AGE 0 a boundary is due as it opens, so it takes no later
+        # result, even one of the same beat
+        if self.age_limit == 0:
+            self._emit(boundary)
+
     def advance(self, stamp):
         if self.age_limit is None:
             return

@@ -222,6 +222,13 @@ check(merge.records == [], "a boundary younger than the age stays open")
 merge.advance(10)
 check(len(merge.records) == 1, "a boundary of the age limit leaves")
 
+merge = Merge(age_limit=0)
+merge.result(result(6, 40, 84, 0, read_first=True))
+merge.result(result(6, 40, 84, 0))
+check(len(merge.records) == 2 and not merge.open
+      and record_fields(merge.records[1])["merged"] == 1,
+      "MERGE_AGE 0 emits each boundary as it opens")
+
 # ----------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------
