@@ -1526,6 +1526,41 @@ def merge_wrap(seed=23):
     return run
 
 
+# --------------------------------------------------------------------------
+# Merge age 0
+# --------------------------------------------------------------------------
+
+def merge_age_zero(seed=30):
+    """MERGE_AGE 0 with one exact adapter, whose passing results leave
+    verify back to back. Each result gives a record of its own, merged 1."""
+    rng = Random(seed)
+    while True:
+        adapter = make_adapter(rng)
+        buckets = {bucket(kmer_value(adapter, offset))
+                   for offset in range(MAX_OFFSET + 1)}
+        if len(buckets) == 29:
+            break
+    table = adapter_table(adapter)
+    decoy_table(rng, table)
+    run = Run("merge_age_zero", adapter, table, threshold=9, merge_age=0,
+              age_limit=0)
+    read = Read(160, rng)
+    read.place(40, adapter)
+    run.mark()
+    run.beats(read.beats(5, last=True))
+    run.idle(400)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    fields = [record_fields(word) for word in run.phases[0]]
+    assert len(fields) == 29, len(fields)
+    assert all((item["start"], item["end"], item["distance"], item["merged"])
+               == (40, 84, 0, 1) for item in fields)
+    return run
+
+
 def registers(seed=17):
     rng, adapter, table, decoys = base_setup(seed)
     run = Run("registers", adapter, table, threshold=9, merge_age=6144)
@@ -1861,6 +1896,7 @@ RUNS = {
     "reset_write_fabric": reset_write_fabric,
     "reset_cycle": reset_cycle,
     "reset_write_pair": reset_write_pair,
+    "merge_age_zero": merge_age_zero,
 }
 
 
