@@ -1527,7 +1527,7 @@ def merge_wrap(seed=23):
 
 
 # --------------------------------------------------------------------------
-# Merge age 0
+# Merge age 0 and the end of a batch
 # --------------------------------------------------------------------------
 
 def merge_age_zero(seed=30):
@@ -1558,6 +1558,75 @@ def merge_age_zero(seed=30):
     assert len(fields) == 29, len(fields)
     assert all((item["start"], item["end"], item["distance"], item["merged"])
                == (40, 84, 0, 1) for item in fields)
+    return run
+
+
+def batch_end(seed=31):
+    """The rated workload, ended as a batch is: last beats with last set,
+    the tails scanned and every result drained, then a flush."""
+    # Reads of 3 to 22 beats fill 24 beats a well, and exact adapters lie
+    # 144 beats (2,304 bases) apart in the stream. Once the input stops the
+    # boundaries of the last MERGE_AGE beats stay open, and the results of
+    # the last reads' tails open more. The expected records come from a
+    # table of one entry a well, so a split record or a nonzero CNT_SPLITS
+    # fails the run whatever the table size.
+    rng, adapter, table, decoys = base_setup(seed)
+    wells = 1024
+    rounds = 24
+    run = Run("batch_end", adapter, table, threshold=9,
+              merge_age=MERGE_AGE_DEFAULT, merge_entries=wells,
+              age_limit=MERGE_AGE_DEFAULT)
+
+    # reads of every well, each ending with last set
+    plans = {}
+    for well in range(wells):
+        reads = []
+        used = 0
+        while used < rounds:
+            count = min(rng.between(3, 22), rounds - used)
+            reads.append([used, count])
+            used += count
+        if len(reads) > 1 and reads[-1][1] < 3:
+            reads[-2][1] += reads[-1][1]
+            reads.pop()
+        plans[well] = reads
+    bases = {well: [Read(16 * count, rng) for _, count in plans[well]]
+             for well in range(wells)}
+
+    # one adapter a well at most, as in the workload run
+    stream_index = 600
+    taken = set()
+    while True:
+        stream_index += 144
+        while stream_index % wells in taken:
+            stream_index += 1
+        if stream_index >= wells * (rounds - 1):
+            break
+        well = stream_index % wells
+        beat = stream_index // wells
+        taken.add(well)
+        for index, (start, count) in enumerate(plans[well]):
+            if start <= beat < start + count:
+                bases[well][index].place(16 * (beat - start) + rng.below(16),
+                                         adapter)
+
+    reads = {well: [(read, True) for read in bases[well]]
+             for well in range(wells)}
+    words = interleaved(reads, round_robin(list(range(wells)), rounds))
+    run.mark()
+    run.beats(words)
+
+    # drained twice, 4,096 cycles apart, before the flush
+    run.idle(4096)
+    run.drain()
+    run.idle(4096)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    check_ages(run, words, adapter, table, MERGE_AGE_DEFAULT, 3100)
+    assert run.slice.merge.splits == 0
     return run
 
 
@@ -1897,6 +1966,7 @@ RUNS = {
     "reset_cycle": reset_cycle,
     "reset_write_pair": reset_write_pair,
     "merge_age_zero": merge_age_zero,
+    "batch_end": batch_end,
 }
 
 

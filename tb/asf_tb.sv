@@ -286,6 +286,7 @@ module asf_tb;
                 "reset_write_fabric": watchdog_us = 400.0;
                 "reset_cycle":        watchdog_us = 100.0;
                 "reset_write_pair":   watchdog_us = 200.0;
+                "batch_end":          watchdog_us = 100.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
