@@ -41,6 +41,10 @@ OP_DISCARD = 0x11
 OP_DROPPED = 0x12
 OP_SEED_ASYNC = 0x13
 
+# verify rate check, least candidates held and shortest window judged
+BACKLOG_LEAST = 48
+BACKLOG_WINDOW = 4096
+
 # MERGE_AGE after reset
 MERGE_AGE_DEFAULT = 4608
 
@@ -1527,7 +1531,7 @@ def merge_wrap(seed=23):
 
 
 # --------------------------------------------------------------------------
-# Merge age 0 and the end of a batch
+# Merge age 0, end of a batch and verify bursts
 # --------------------------------------------------------------------------
 
 def merge_age_zero(seed=30):
@@ -1627,6 +1631,65 @@ def batch_end(seed=31):
     run.check_counters()
     check_ages(run, words, adapter, table, MERGE_AGE_DEFAULT, 3100)
     assert run.slice.merge.splits == 0
+    return run
+
+
+def verify_burst(seed=32):
+    """Verify's rate while it holds work, with hits in bursts of 16 on the
+    candidate bus of lane 0."""
+    # The adapter's first 16 k-mers fall in 16 buckets and all 35 in 27.
+    # Each copy lies at bases 9 to 53 of a beat in a lane-0 well, so the
+    # well's fourth beat after it gives 16 hits at once. Copies are 144
+    # beats apart in the stream, the rated spacing, after ten 48 beats
+    # apart, which leave verify a backlog that engines at the ENGINES / 64
+    # rate still hold for several thousand cycles. The bench judges every
+    # window in which CNT_CANDIDATES - CNT_RESULTS stays at 48 or more.
+    rng = Random(seed)
+    while True:
+        adapter = make_adapter(rng)
+        buckets = [bucket(kmer_value(adapter, offset))
+                   for offset in range(MAX_OFFSET + 1)]
+        if len(set(buckets)) == 27 and len(set(buckets[:16])) == 16:
+            break
+    table = adapter_table(adapter)
+    decoy_table(rng, table)
+    run = Run("verify_burst", adapter, table, threshold=9,
+              merge_age=MERGE_AGE_DEFAULT, age_limit=MERGE_AGE_DEFAULT)
+    wells = 1024
+    rounds = 14
+    reads = {well: Read(16 * rounds, rng) for well in range(wells)}
+    stream_index = 0
+    taken = set()
+    placed = 0
+    while True:
+        stream_index += 48 if placed < 10 else 144
+        while stream_index % wells in taken:
+            stream_index += 4
+        beat = stream_index // wells
+        if beat + 7 > rounds:
+            break
+        taken.add(stream_index % wells)
+        reads[stream_index % wells].place(16 * beat + 9, adapter)
+        placed += 1
+    words = interleaved({well: [(reads[well], False)] for well in range(wells)},
+                        round_robin(list(range(wells)), rounds))
+
+    run.mark()
+    run.op(OP_MEASURE_START, BACKLOG_LEAST, BACKLOG_WINDOW)
+    run.beats(words)
+    run.op(OP_MEASURE_END)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    check_ages(run, words, adapter, table, MERGE_AGE_DEFAULT, 3100)
+    bursts = {}
+    for hit in run.slice.hits:
+        bursts[hit.stamp] = bursts.get(hit.stamp, 0) + 1
+    assert max(bursts.values()) == 16
+    assert sum(1 for count in bursts.values() if count == 16) == placed
+    assert all(hit.well % 4 == 0 for hit in run.slice.hits)
     return run
 
 
@@ -1967,6 +2030,7 @@ RUNS = {
     "reset_write_pair": reset_write_pair,
     "merge_age_zero": merge_age_zero,
     "batch_end": batch_end,
+    "verify_burst": verify_burst,
 }
 
 

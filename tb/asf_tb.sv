@@ -287,6 +287,7 @@ module asf_tb;
                 "reset_cycle":        watchdog_us = 100.0;
                 "reset_write_pair":   watchdog_us = 200.0;
                 "batch_end":          watchdog_us = 100.0;
+                "verify_burst":       watchdog_us = 60.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
@@ -825,6 +826,104 @@ module asf_tb;
         $display("FIGURE verified_per_kcycle %0d",
                  (longint'(second - first) * 1000) / (second_cycle - first_cycle));
         $display("FIGURE engines %0d", id[7:0]);
+    endtask
+
+    // ======================================================================
+    // Verify rate while it holds work
+    // ======================================================================
+
+    logic   backlog_sampling = 1'b0;
+    logic   backlog_sampler_busy = 1'b0;
+    int     backlog_least;
+    int     backlog_window;
+    int     backlog_judged;
+    int     backlog_peak;
+
+    // Samples run back to back from OP_MEASURE_START with a nonzero
+    // argument until OP_MEASURE_END. A window spans consecutive samples that
+    // each show at least backlog_least candidates in verify (CNT_CANDIDATES
+    // less CNT_RESULTS, from one snapshot). Windows shorter than
+    // backlog_window cycles are not judged, because the engines' completions
+    // come in steps that a short window does not average out.
+    task automatic judge_backlog_window(input longint first_cycle, input longint last_cycle,
+                                        input logic [31:0] results);
+        longint cycles;
+        longint tenths;
+        cycles = last_cycle - first_cycle;
+        if (cycles < backlog_window) begin
+            $display("backlog of %0d or more for %0d cycles, too short to judge",
+                     backlog_least, cycles);
+            return;
+        end
+        backlog_judged++;
+        tenths = (longint'(results) * 10000) / cycles;
+        $display("backlog of %0d or more for %0d cycles from cycle %0d: %0d results, %0d.%0d per kilocycle",
+                 backlog_least, cycles, first_cycle, results, tenths / 10, tenths % 10);
+        if (longint'(results) * 64 < longint'(engines) * cycles)
+            fail($sformatf("verify gave %0d.%0d results per kilocycle while it held work, below ENGINES / 64 (%0d engines)",
+                           tenths / 10, tenths % 10, engines));
+    endtask
+
+    task automatic backlog_sampler();
+        logic [31:0] candidates;
+        logic [31:0] results;
+        logic [31:0] first_results;
+        longint first_cycle;
+        longint last_cycle;
+        logic [31:0] last_results;
+        longint sample_cycle;
+        logic   counting;
+        int     held;
+        counting = 1'b0;
+        while (backlog_sampling) begin
+            snapshot();
+            sample_cycle = cycle;
+            read_register(REG_CNT_CANDIDATES, candidates);
+            read_register(REG_CNT_RESULTS, results);
+            held = int'(candidates - results);
+            if (held > backlog_peak)
+                backlog_peak = held;
+            if (held >= backlog_least) begin
+                if (!counting) begin
+                    first_cycle = sample_cycle;
+                    first_results = results;
+                    counting = 1'b1;
+                end
+                last_cycle = sample_cycle;
+                last_results = results;
+            end else if (counting) begin
+                judge_backlog_window(first_cycle, last_cycle, last_results - first_results);
+                counting = 1'b0;
+            end
+        end
+        if (counting)
+            judge_backlog_window(first_cycle, last_cycle, last_results - first_results);
+        backlog_sampler_busy = 1'b0;
+    endtask
+
+    task automatic start_backlog_rate(input int least, input int window);
+        backlog_least = least;
+        backlog_window = window;
+        backlog_judged = 0;
+        backlog_peak = 0;
+        backlog_sampling = 1'b1;
+        backlog_sampler_busy = 1'b1;
+        fork backlog_sampler(); join_none
+    endtask
+
+    // A run whose backlog never lasted a whole window fails, because its
+    // rate was never judged.
+    task automatic end_backlog_rate();
+        backlog_sampling = 1'b0;
+        while (backlog_sampler_busy)
+            @(negedge clk);
+        $display("peak backlog in verify %0d candidates, %0d windows judged", backlog_peak,
+                 backlog_judged);
+        if (engines == 0)
+            fail("ENGINES not read from ID, so the verify rate has no bar");
+        if (backlog_judged == 0)
+            fail($sformatf("verify never held %0d candidates for %0d cycles, so its rate was not judged",
+                           backlog_least, backlog_window));
     endtask
 
     // ======================================================================
@@ -2665,8 +2764,13 @@ module asf_tb;
                 measure_cycle = cycle;
                 measure_held = held_cycles;
                 measure_beats = beats_total;
+                if (arg != 0)
+                    start_backlog_rate(int'(arg), int'(data[31:0]));
             end
             OP_MEASURE_END:
+                if (backlog_sampling)
+                    end_backlog_rate();
+                else
                 begin
                 $display("input held back in %0d of %0d cycles", held_cycles - measure_held, cycle - measure_cycle);
                 $display("FIGURE bases_per_kcycle %0d",
