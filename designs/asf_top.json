@@ -69,16 +69,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturate",
+      "+test=saturate,verify_burst",
       "+test=reset_core,reset_cycle",
       "+test=reset_fabric,reset_write_fabric",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes,reset_write_seed",
       "+test=backpressure",
       "+test=read_edges,stall_enable",
-      "+test=merge,merge_wrap",
+      "+test=merge,merge_wrap,merge_age_zero",
       "+test=registers,reset_write_core",
-      "+test=flag_order",
+      "+test=flag_order,batch_end",
       "+test=seed_race,reset_write_pair"
     ],
     "files": [

@@ -35,16 +35,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturate",
+      "+test=saturate,verify_burst",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes",
       "+test=backpressure",
       "+test=read_edges,stall_enable",
-      "+test=merge",
+      "+test=merge,merge_age_zero",
       "+test=registers",
-      "+test=flag_order",
+      "+test=flag_order,batch_end",
       "+test=seed_race"
     ],
     "files": [
