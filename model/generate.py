@@ -41,6 +41,10 @@ OP_DISCARD = 0x11
 OP_DROPPED = 0x12
 OP_SEED_ASYNC = 0x13
 
+# verify rate check, least candidates held and shortest window judged
+BACKLOG_LEAST = 48
+BACKLOG_WINDOW = 4096
+
 # MERGE_AGE after reset
 MERGE_AGE_DEFAULT = 4608
 
@@ -1526,6 +1530,169 @@ def merge_wrap(seed=23):
     return run
 
 
+# --------------------------------------------------------------------------
+# Merge age 0, end of a batch and verify bursts
+# --------------------------------------------------------------------------
+
+def merge_age_zero(seed=30):
+    """MERGE_AGE 0 with one exact adapter, whose passing results leave
+    verify back to back. Each result gives a record of its own, merged 1."""
+    rng = Random(seed)
+    while True:
+        adapter = make_adapter(rng)
+        buckets = {bucket(kmer_value(adapter, offset))
+                   for offset in range(MAX_OFFSET + 1)}
+        if len(buckets) == 29:
+            break
+    table = adapter_table(adapter)
+    decoy_table(rng, table)
+    run = Run("merge_age_zero", adapter, table, threshold=9, merge_age=0,
+              age_limit=0)
+    read = Read(160, rng)
+    read.place(40, adapter)
+    run.mark()
+    run.beats(read.beats(5, last=True))
+    run.idle(400)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    fields = [record_fields(word) for word in run.phases[0]]
+    assert len(fields) == 29, len(fields)
+    assert all((item["start"], item["end"], item["distance"], item["merged"])
+               == (40, 84, 0, 1) for item in fields)
+    return run
+
+
+def batch_end(seed=31):
+    """The rated workload, ended as a batch is: last beats with last set,
+    the tails scanned and every result drained, then a flush."""
+    # Reads of 3 to 22 beats fill 24 beats a well, and exact adapters lie
+    # 144 beats (2,304 bases) apart in the stream. Once the input stops the
+    # boundaries of the last MERGE_AGE beats stay open, and the results of
+    # the last reads' tails open more. The expected records come from a
+    # table of one entry a well, so a split record or a nonzero CNT_SPLITS
+    # fails the run whatever the table size.
+    rng, adapter, table, decoys = base_setup(seed)
+    wells = 1024
+    rounds = 24
+    run = Run("batch_end", adapter, table, threshold=9,
+              merge_age=MERGE_AGE_DEFAULT, merge_entries=wells,
+              age_limit=MERGE_AGE_DEFAULT)
+
+    # reads of every well, each ending with last set
+    plans = {}
+    for well in range(wells):
+        reads = []
+        used = 0
+        while used < rounds:
+            count = min(rng.between(3, 22), rounds - used)
+            reads.append([used, count])
+            used += count
+        if len(reads) > 1 and reads[-1][1] < 3:
+            reads[-2][1] += reads[-1][1]
+            reads.pop()
+        plans[well] = reads
+    bases = {well: [Read(16 * count, rng) for _, count in plans[well]]
+             for well in range(wells)}
+
+    # one adapter a well at most, as in the workload run
+    stream_index = 600
+    taken = set()
+    while True:
+        stream_index += 144
+        while stream_index % wells in taken:
+            stream_index += 1
+        if stream_index >= wells * (rounds - 1):
+            break
+        well = stream_index % wells
+        beat = stream_index // wells
+        taken.add(well)
+        for index, (start, count) in enumerate(plans[well]):
+            if start <= beat < start + count:
+                bases[well][index].place(16 * (beat - start) + rng.below(16),
+                                         adapter)
+
+    reads = {well: [(read, True) for read in bases[well]]
+             for well in range(wells)}
+    words = interleaved(reads, round_robin(list(range(wells)), rounds))
+    run.mark()
+    run.beats(words)
+
+    # drained twice, 4,096 cycles apart, before the flush
+    run.idle(4096)
+    run.drain()
+    run.idle(4096)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    check_ages(run, words, adapter, table, MERGE_AGE_DEFAULT, 3100)
+    assert run.slice.merge.splits == 0
+    return run
+
+
+def verify_burst(seed=32):
+    """Verify's rate while it holds work, with hits in bursts of 16 on the
+    candidate bus of lane 0."""
+    # The adapter's first 16 k-mers fall in 16 buckets and all 35 in 27.
+    # Each copy lies at bases 9 to 53 of a beat in a lane-0 well, so the
+    # well's fourth beat after it gives 16 hits at once. Copies are 144
+    # beats apart in the stream, the rated spacing, after ten 48 beats
+    # apart, which leave verify a backlog that engines at the ENGINES / 64
+    # rate still hold for several thousand cycles. The bench judges every
+    # window in which CNT_CANDIDATES - CNT_RESULTS stays at 48 or more.
+    rng = Random(seed)
+    while True:
+        adapter = make_adapter(rng)
+        buckets = [bucket(kmer_value(adapter, offset))
+                   for offset in range(MAX_OFFSET + 1)]
+        if len(set(buckets)) == 27 and len(set(buckets[:16])) == 16:
+            break
+    table = adapter_table(adapter)
+    decoy_table(rng, table)
+    run = Run("verify_burst", adapter, table, threshold=9,
+              merge_age=MERGE_AGE_DEFAULT, age_limit=MERGE_AGE_DEFAULT)
+    wells = 1024
+    rounds = 14
+    reads = {well: Read(16 * rounds, rng) for well in range(wells)}
+    stream_index = 0
+    taken = set()
+    placed = 0
+    while True:
+        stream_index += 48 if placed < 10 else 144
+        while stream_index % wells in taken:
+            stream_index += 4
+        beat = stream_index // wells
+        if beat + 7 > rounds:
+            break
+        taken.add(stream_index % wells)
+        reads[stream_index % wells].place(16 * beat + 9, adapter)
+        placed += 1
+    words = interleaved({well: [(reads[well], False)] for well in range(wells)},
+                        round_robin(list(range(wells)), rounds))
+
+    run.mark()
+    run.op(OP_MEASURE_START, BACKLOG_LEAST, BACKLOG_WINDOW)
+    run.beats(words)
+    run.op(OP_MEASURE_END)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    check_ages(run, words, adapter, table, MERGE_AGE_DEFAULT, 3100)
+    bursts = {}
+    for hit in run.slice.hits:
+        bursts[hit.stamp] = bursts.get(hit.stamp, 0) + 1
+    assert max(bursts.values()) == 16
+    assert sum(1 for count in bursts.values() if count == 16) == placed
+    assert all(hit.well % 4 == 0 for hit in run.slice.hits)
+    return run
+
+
 def registers(seed=17):
     rng, adapter, table, decoys = base_setup(seed)
     run = Run("registers", adapter, table, threshold=9, merge_age=6144)
@@ -1861,6 +2028,9 @@ RUNS = {
     "reset_write_fabric": reset_write_fabric,
     "reset_cycle": reset_cycle,
     "reset_write_pair": reset_write_pair,
+    "merge_age_zero": merge_age_zero,
+    "batch_end": batch_end,
+    "verify_burst": verify_burst,
 }
 
 
