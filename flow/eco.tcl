@@ -402,7 +402,7 @@ if {$step eq "report"} {
         foreach line [split [string trim $text] \n] {
             set kind [lindex $line 0]
             switch -- $kind {
-                timed - failing {}
+                timed - failing - memory {}
                 added - resized - removed - moved - rerouted {
                     dict incr counts $kind
                     lappend lines [list $mode {*}$line]
