@@ -15,12 +15,12 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 
 HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
-# The released layout of each level: from release 1.6 the lane and the top
-# are the metal-only ECO's, and verify is the base's.
-HANDOFF_FROM_asf_lane   ?= $(BUILD)/eco/asf_lane
+# The layout of each level that the hand-off takes, and the partitions'
+# views that the top was timed with
+HANDOFF_FROM_asf_lane   ?= $(BUILD)/asf_lane
 HANDOFF_FROM_asf_verify ?= $(BUILD)/asf_verify
-HANDOFF_FROM_asf_top    ?= $(BUILD)/eco/asf_top
-HANDOFF_VIEWS           ?= $(BUILD)/eco/asf_top/views
+HANDOFF_FROM_asf_top    ?= $(BUILD)/asf_top
+HANDOFF_VIEWS           ?= $(BUILD)/asf_top/views
 HANDOFF_VIEW_FILES = $(foreach block,$(PARTITIONS),$(HANDOFF_VIEWS)/$(block).lef $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/$(block)_$(corner).lib))
 
 # $(1) level, $(2) script, $(3) log name
