@@ -130,10 +130,13 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -min 0 $status_outputs
 
     # Scan ports carry no data while scan_en is low; they get a plain budget
-    # so that no endpoint is left untimed.
+    # so that no endpoint is left untimed. The slice's scan outputs keep
+    # 450 ps outside it, and the top adds about 110 ps to a lane's (its
+    # buffers to the slice pin and its later clock at the lane), so the
+    # lane's scan outputs keep 560 ps.
     set_input_delay {*}$outside -max 450 $scan_inputs
     set_input_delay {*}$outside -min 0 $scan_inputs
-    set_output_delay {*}$outside -max 450 $scan_outputs
+    set_output_delay {*}$outside -max 560 $scan_outputs
     set_output_delay {*}$outside -min 0 $scan_outputs
 } else {
     set_input_delay {*}$outside -max 2500 $scan_inputs
