@@ -369,7 +369,9 @@ MERGE_AGE write, boundaries open                  Every open boundary is held to
                                                   the boundaries already that old are emitted
                                                   next, oldest first. Whether a result that
                                                   arrives during the write merges into such a
-                                                  boundary is free.
+                                                  boundary is free. A boundary opened while
+                                                  MERGE_AGE was 0 stays due under any new limit
+                                                  and takes no later result.
 CTRL write, beats in flight                       The four lanes take the new ENABLE in one core
                                                   cycle. Each beat slot, with the tail group it
                                                   scans, and each idle slot is scanned or

@@ -401,6 +401,9 @@ A boundary is also emitted when it has been open for MERGE_AGE accepted
 beats (default 4,608), oldest first, and every open boundary is emitted
 when software writes COMMAND.FLUSH. Results wait while the oldest boundary
 appears due, so a steady stream of results cannot hold off the age check.
+A boundary opened while MERGE_AGE is 0 is due at once and takes no later
+result, so at that setting every passing result leaves in a record of its
+own with ``merged`` = 1.
 Records leave from a register at the east edge. When ``rec_ready`` is low the
 merge stage holds ``res_ready`` low.
 

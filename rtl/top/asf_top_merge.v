@@ -81,6 +81,7 @@ module asf_top_merge (
     reg  [4:0]            read_distance_next;
     reg  [5:0]            read_merged_next;
     reg  [RANK_BITS-1:0]  read_rank_next;
+    reg                   read_aged_next;
     reg  [15:0]           oldest_stamp_next;
     reg  [1:0]            oldest_epoch_next;
 
@@ -93,6 +94,7 @@ module asf_top_merge (
     reg  [4:0]            read_distance;
     reg  [5:0]            read_merged;
     reg  [RANK_BITS-1:0]  read_rank;
+    reg                   read_aged;
 
     // stage 3: decide
     // Positions wrap at 2^20, so the ranges are compared by the sign of
@@ -101,11 +103,12 @@ module asf_top_merge (
     // the decision.
     wire   overlap = ($signed(read_start - result_start + {14'd0, read_span}) >= 20'sd0)
                          & ($signed(result_end - read_start) >= 20'sd0);
+    wire                joins = overlap & ~read_aged;
     wire                better = result_distance < read_distance;
-    wire                update = ~drain & hit_q & ~result_read_first & result_pass & overlap;
+    wire                update = ~drain & hit_q & ~result_read_first & result_pass & joins;
     wire                open_new = ~drain & result_pass & ~update;
     wire                split = open_new & ~hit_q & full_q;
-    wire                emit = drain | (hit_q & (result_read_first | (result_pass & ~overlap))) | split;
+    wire                emit = drain | (hit_q & (result_read_first | (result_pass & ~joins))) | split;
     wire [ENTRIES-1:0]  write_select = (drain | hit_q | full_q) ? select_q : free_q;
     reg  [ENTRIES-1:0]  decrement;
 
@@ -137,6 +140,7 @@ module asf_top_merge (
     reg          due_q;
     reg  [1:0]   settle;
     wire         due = due_q & (settle == 2'd0);
+    wire         age_zero = (merge_age == 16'd0);
 
     // ----------------------------------------------------------------------
     // Entry storage
@@ -211,10 +215,14 @@ module asf_top_merge (
 
     // The epoch counts wraps of the timebase since the boundary opened, so
     // an age past 65,535 beats is still seen when the record is held up.
+    // Epoch 2 is due at any MERGE_AGE, so a boundary opened at MERGE_AGE 0
+    // starts there, and stage 3 emits such a boundary instead of merging a
+    // later result into it. The age check sees the boundary three cycles
+    // after the write, too late to hold off a result taken meanwhile.
     always @(posedge clk) begin
         for (i = 0; i < ENTRIES; i = i + 1) begin
             if (open_enable[i])
-                entry_epoch[i*2 +: 2] <= {1'b0, wrap};
+                entry_epoch[i*2 +: 2] <= {age_zero, wrap & ~age_zero};
             else if (wrap && entry_epoch[i*2 +: 2] != 2'd2)
                 entry_epoch[i*2 +: 2] <= entry_epoch[i*2 +: 2] + 2'd1;
         end
@@ -311,6 +319,7 @@ module asf_top_merge (
         read_distance_next = 5'd0;
         read_merged_next   = 6'd0;
         read_rank_next     = {RANK_BITS{1'b0}};
+        read_aged_next     = 1'b0;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             read_well_next     = read_well_next     | ({10{select[i]}} & entry_well[i*10 +: 10]);
             read_start_next    = read_start_next    | ({20{select[i]}} & entry_start[i*20 +: 20]);
@@ -318,6 +327,7 @@ module asf_top_merge (
             read_distance_next = read_distance_next | ({5{select[i]}} & entry_distance[i*5 +: 5]);
             read_merged_next   = read_merged_next   | ({6{select[i]}} & entry_merged[i*6 +: 6]);
             read_rank_next     = read_rank_next     | ({RANK_BITS{select[i]}} & entry_rank[i*RANK_BITS +: RANK_BITS]);
+            read_aged_next     = read_aged_next     | (select[i] & entry_epoch[i*2 + 1]);
         end
     end
 
@@ -331,6 +341,7 @@ module asf_top_merge (
             read_distance <= read_distance_next;
             read_merged   <= read_merged_next;
             read_rank     <= read_rank_next;
+            read_aged     <= read_aged_next;
         end
     end
 
