@@ -283,11 +283,13 @@ which returns the core side of the configuration and snapshot handshakes to
 idle. The core keeps
 counting, and its interrupt flags keep their values.
 
-After the release, the CSR block sends every configuration word to the core,
-CTRL last, so the core configuration returns to its defaults when the resend
-ends. CTRL.ENABLE is then 0, and the lanes stop scanning until software
-writes the configuration again. Beats are still accepted during and after a
-fabric reset, and they update the windows without giving candidates.
+The core clears its copy of CTRL.ENABLE as soon as its synchronized copy of
+``hresetn`` is low, and the lanes stop scanning then. After the release, the
+CSR block sends every configuration word to the core, CTRL last, so the core
+configuration returns to its defaults when the resend ends. CTRL.ENABLE stays
+0 until software writes the configuration again. Beats are still accepted
+during and after a fabric reset, and they update the windows without giving
+candidates.
 
 A transfer in the first cycle after the release is taken. A transfer that
 does not need the core is served, and a core access is held until the resend

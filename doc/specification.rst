@@ -452,7 +452,8 @@ take ``rst_n`` straight to their registers, because synthesis maps a reset
 only from a port (run record pd18). ``hresetn`` is the synchronous reset of the
 hclk domain, because AHB-Lite releases it on an hclk edge and a slave
 cannot hold off an address phase. The core domain sees a synchronized copy
-of ``hresetn``, which returns the core side of both handshakes to idle.
+of ``hresetn``, which returns the core side of both handshakes to idle and
+clears the core's copy of CTRL.ENABLE.
 Only valid bits, state machines, pointers, counters and the configuration
 copies are reset. The memories are not.
 

@@ -346,6 +346,7 @@ module asf_top (
     asf_top_core_config u_core_config (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .core_hresetn     (core_hresetn),
         .strobe           (request_strobe),
         .request_kind     (request_kind),
         .request_data     (request_data),

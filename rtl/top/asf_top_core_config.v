@@ -5,6 +5,7 @@
 module asf_top_core_config (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         core_hresetn,
     input  wire         strobe,
     input  wire [3:0]   request_kind,
     input  wire [31:0]  request_data,
@@ -49,11 +50,15 @@ module asf_top_core_config (
     wire [3:0] irq_set;
     wire [3:0] irq_clear;
 
-    // control copies, one enable register beside each lane
+    // Control copies, one enable register beside each lane. A fabric reset
+    // clears ENABLE once the core sees it, so that beats taken during the
+    // reset and the resend that follows it give no candidates.
     always @(posedge clk) begin
         if (!rst_n) begin
             lane_enable  <= 4'd0;
             ctrl_arrived <= 1'b0;
+        end else if (!core_hresetn) begin
+            lane_enable  <= 4'd0;
         end else if (write_ctrl) begin
             lane_enable  <= {4{request_data[0]}};
             ctrl_arrived <= 1'b1;
