@@ -445,9 +445,10 @@ uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
 
 ``rst_n`` is asserted asynchronously and released through a reset
 synchronizer (two flops, ``test_mode`` bypass). The core reset then runs
-through three registered stages in the top, in one pipeline for each
-partition's ``rst_n`` and one for the top's own logic, so that lane, verify
-and the top enter and leave reset in the same core cycle. The partitions
+through three registered stages in the top. The first two synchronize its
+asynchronous assertion once for every pipeline, and the third is a register
+for each partition's ``rst_n`` and one for the top's own logic, so that lane,
+verify and the top enter and leave reset in the same core cycle. The partitions
 take ``rst_n`` straight to their registers, because synthesis maps a reset
 only from a port (run record pd18). ``hresetn`` is the synchronous reset of the
 hclk domain, because AHB-Lite releases it on an hclk edge and a slave
@@ -484,8 +485,8 @@ An access that needs the core domain while ``clk`` is in reset ends with an
 AHB ERROR response and has no effect. Reads of configuration copies, ID and
 the counter snapshots do not need the core domain.
 
-The core takes a write only while the second stage of the top's reset
-pipeline is high. No reset then reaches the partitions before a seed write
+The core takes a write only while the second, shared stage of the reset
+pipelines is high. No reset then reaches the partitions before a seed write
 has passed the lanes' write registers, two core cycles after the core took
 it, and the memories take it in the cycle after. The first stage feeds
 only the second, as the first stage of a synchronizer must. A write

@@ -86,9 +86,9 @@ reason = "the slice reset asserts asynchronously and is released through the res
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.lane_stage1", "u_reset.top_stage1", "u_reset.verify_stage1"]
+to = ["u_reset.assert_stage1"]
 modes = ["func"]
-reason = "the raw reset also clears the first stage of each reset pipeline at once, which the synchronizer then releases"
+reason = "the synchronizer's output falls with the raw reset at any point of the cycle, and one two-flop stage pair, assert_stage1 then assert_stage2, samples that assertion for every reset pipeline"
 
 [[crossing]]
 scheme = "reset"

@@ -17,14 +17,10 @@ module asf_top_reset (
 );
 
     wire       rst_sync_n;
-    reg  [3:0] lane_stage1;
-    reg  [3:0] lane_stage2;
+    reg        assert_stage1;
+    reg        assert_stage2;
     reg  [3:0] lane_stage3;
-    reg        verify_stage1;
-    reg        verify_stage2;
     reg        verify_stage3;
-    reg        top_stage1;
-    reg        top_stage2;
     reg        top_stage3;
     reg        fabric_rst_n;
     wire       hresetn_sync;
@@ -39,23 +35,22 @@ module asf_top_reset (
         .rst_out_n (rst_sync_n)
     );
 
-    // Partition pipelines, three stages like the top's own, so that lane,
-    // verify and the top enter and leave reset in the same core cycle. The
-    // last stage stays here, because synthesis maps a reset only from a
-    // port, and a stage inside the lane made its reset plain data.
+    // rst_sync_n falls at any point of the cycle, so one two-flop stage
+    // pair samples it for every pipeline. Separate first stages could
+    // resolve on different edges and reset one partition a cycle early.
     always @(posedge clk) begin
-        lane_stage1   <= {4{rst_sync_n}};
-        lane_stage2   <= lane_stage1;
-        lane_stage3   <= lane_stage2;
-        verify_stage1 <= rst_sync_n;
-        verify_stage2 <= verify_stage1;
-        verify_stage3 <= verify_stage2;
+        assert_stage1 <= rst_sync_n;
+        assert_stage2 <= assert_stage1;
     end
 
+    // Partition and top registers, so that lane, verify and the top enter
+    // and leave reset in the same core cycle. The lanes' and verify's stay
+    // here, because synthesis maps a reset only from a port, and a stage
+    // inside the lane made its reset plain data.
     always @(posedge clk) begin
-        top_stage1 <= rst_sync_n;
-        top_stage2 <= top_stage1;
-        top_stage3 <= top_stage2;
+        lane_stage3   <= {4{assert_stage2}};
+        verify_stage3 <= assert_stage2;
+        top_stage3    <= assert_stage2;
     end
 
     assign lane_rst_n   = lane_stage3 | {4{test_mode}};
@@ -67,7 +62,7 @@ module asf_top_reset (
     // the second stage shows no reset, which the lanes see a cycle later.
     // The first stage feeds nothing but the second, as a synchronizer's
     // stage must.
-    assign core_write_ok = top_stage2 | test_mode;
+    assign core_write_ok = assert_stage2 | test_mode;
 
     // fabric reset seen by the core
     // The pin arrives late in the hclk cycle, so the crossing starts from an
