@@ -248,7 +248,7 @@ saturate    32 wells, adapters 75 to 105 bases apart    193 results per kilocycl
 
 Verify clears slightly more than ENGINES / 64 candidates a cycle, because an
 engine takes 62 cycles a candidate. At the rated spacing at most 37 merge
-boundaries were open at once in the workload run, against 40 entries, so
+boundaries were open at once in the workload run, against 80 entries, so
 closer adapters can split records, each flagged by ``split`` (bench02 Queue
 priority and merge table size).
 

@@ -110,7 +110,7 @@ one of the following occurs:
 * a result of the well with ``read_first`` set arrives, passing or failing
   (specification, section 3.3)
 * a passing result of the well does not overlap its open boundary
-* a boundary must be opened while all 40 entries are in use, and the oldest
+* a boundary must be opened while all 80 entries are in use, and the oldest
   boundary is then emitted with ``split`` set
 * the boundary has been open for MERGE_AGE accepted beats, ill-formed beats
   included

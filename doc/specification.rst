@@ -381,7 +381,7 @@ the configuration has been sent again after a core reset (section 6.3).
 5.2 Merge
 ---------
 
-The merge stage turns results into records. It holds up to 40 open
+The merge stage turns results into records. It holds up to 80 open
 boundaries, at most one for each well, ordered by the time they were opened.
 For each result of well w, in order:
 
@@ -417,10 +417,21 @@ beats. The table then holds the boundaries opened in the last MERGE_AGE
 beats, on average ``MERGE_AGE x 16 / spacing`` for adapters ``spacing``
 bases apart in the input, and more where adapters across read ends open two
 boundaries. At the rated spacing of section 4.3 (2,304 bases at 12
-engines) and the default age, at most 37 boundaries were open in the
-reference model of the workload run, so the 40 entries hold for adapters
-at least 2,304 bases apart. With 32 entries the same run split 59 of its
-221 records (run bench02).
+engines) and the default age, that is 32 on average, and at most 37
+boundaries were open in the reference model of the workload run. With 32
+entries the same run split 59 of its 221 records (run bench02).
+
+At the end of a batch (integration notes, section 6.2) no beat is accepted,
+so those boundaries stay open, and more open behind them. The last 55 bases
+of each well's last read are scanned by tail slots only after the input
+stops, and with all 1,024 wells ending together they hold up to
+``1,024 x 55 / 2,304``, about 24.4 adapters at the rated spacing. The
+candidates still between the lanes and the merge stage open theirs too. The
+hit FIFOs, holding buffers, queue and reorder buffer hold at most
+``4 x 32 + 4 x 2 + 256 + 24 = 416`` of them, about 15.4 adapters of 27 hits.
+The table is sized for the sum, ``37 + 24.4 + 15.4 = 76.8``, rounded up to
+80 entries, so no record is split at a batch end for adapters at least
+2,304 bases apart.
 
 6. Clocks and resets
 ====================

@@ -10,7 +10,7 @@ EMPTY_OFFSET = 63
 BUCKETS = 64
 WELLS = 1024
 LANES = 4
-MERGE_ENTRIES = 40
+MERGE_ENTRIES = 80
 MASK20 = (1 << 20) - 1
 
 # The first candidate of a read carries read_first even when it is a tail

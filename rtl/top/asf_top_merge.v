@@ -19,8 +19,12 @@ module asf_top_merge (
     output wire [61:0] record_data
 );
 
-    localparam ENTRIES = 40;
-    localparam RANK_BITS = 6;
+    // The table holds a batch end at the rated spacing: the boundaries of
+    // the last MERGE_AGE beats stay open while the last reads' tails and
+    // the candidates still in flight open more.
+    localparam ENTRIES = 80;
+    localparam RANK_BITS = 7;
+    localparam COUNT_BITS = 7;
 
     integer i;
     genvar  g;
@@ -37,7 +41,7 @@ module asf_top_merge (
     wire [ENTRIES*5-1:0]          entry_distance;
     wire [ENTRIES*6-1:0]          entry_merged;
     wire [ENTRIES*16-1:0]         entry_stamp;
-    reg  [5:0]                    count;
+    reg  [COUNT_BITS-1:0]         count;
 
     // age timebase in accepted beats
     reg          beat;
@@ -196,11 +200,11 @@ module asf_top_merge (
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= {ENTRIES{1'b0}};
-            count       <= 6'd0;
+            count       <= {COUNT_BITS{1'b0}};
         end else begin
             entry_valid <= (entry_valid | open_enable) & ~close_enable;
             if (stage4)
-                count <= count - {5'd0, emit_q} + {5'd0, open_q};
+                count <= count - {{(COUNT_BITS-1){1'b0}}, emit_q} + {{(COUNT_BITS-1){1'b0}}, open_q};
         end
     end
 
@@ -248,7 +252,7 @@ module asf_top_merge (
     // Scheduling: flush first, then an aged boundary, then a result
     // ----------------------------------------------------------------------
 
-    assign drain_start = ~accept & ~inflight & (((count != 6'd0) & flush_busy) | due);
+    assign drain_start = ~accept & ~inflight & (((count != {COUNT_BITS{1'b0}}) & flush_busy) | due);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -282,7 +286,7 @@ module asf_top_merge (
             flush_done <= 1'b0;
             if (flush_request) begin
                 flush_busy <= 1'b1;
-            end else if (flush_busy && count == 6'd0 && !inflight && !egress_full) begin
+            end else if (flush_busy && count == {COUNT_BITS{1'b0}} && !inflight && !egress_full) begin
                 flush_busy <= 1'b0;
                 flush_done <= 1'b1;
             end
