@@ -110,7 +110,7 @@ one of the following occurs:
 * a result of the well with ``read_first`` set arrives, passing or failing
   (specification, section 3.3)
 * a passing result of the well does not overlap its open boundary
-* a boundary must be opened while all 40 entries are in use, and the oldest
+* a boundary must be opened while all 80 entries are in use, and the oldest
   boundary is then emitted with ``split`` set
 * the boundary has been open for MERGE_AGE accepted beats, ill-formed beats
   included
@@ -285,12 +285,14 @@ which returns the core side of the configuration and snapshot handshakes to
 idle. The core keeps
 counting, and its interrupt flags keep their values.
 
-After the release, the CSR block sends every configuration word to the core,
-CTRL last, so the core configuration returns to its defaults when the resend
-ends. CTRL.ENABLE is then 0, and the lanes stop scanning until software
-writes the configuration again. Beats are still accepted during and after a
-fabric reset, and they update the windows without giving candidates, except
-that the tail of a read that ends then is scanned once ENABLE is set again.
+The core clears its copy of CTRL.ENABLE as soon as its synchronized copy of
+``hresetn`` is low, and the lanes stop scanning then. After the release, the
+CSR block sends every configuration word to the core, CTRL last, so the core
+configuration returns to its defaults when the resend ends. CTRL.ENABLE stays
+0 until software writes the configuration again. Beats are still accepted
+during and after a fabric reset, and they update the windows without giving
+candidates, except that the tail of a read that ends then is scanned once
+ENABLE is set again.
 
 A transfer in the first cycle after the release is taken. A transfer that
 does not need the core is served, and a core access is held until the resend
@@ -372,7 +374,9 @@ MERGE_AGE write, boundaries open                  Every open boundary is held to
                                                   the boundaries already that old are emitted
                                                   next, oldest first. Whether a result that
                                                   arrives during the write merges into such a
-                                                  boundary is free.
+                                                  boundary is free. A boundary opened while
+                                                  MERGE_AGE was 0 stays due under any new limit
+                                                  and takes no later result.
 CTRL write, beats in flight                       The four lanes take the new ENABLE in one core
                                                   cycle. Each beat slot, with the tail group it
                                                   scans, and each idle slot is scanned or

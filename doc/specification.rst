@@ -395,7 +395,7 @@ the configuration has been sent again after a core reset (section 6.3).
 5.2 Merge
 ---------
 
-The merge stage turns results into records. It holds up to 40 open
+The merge stage turns results into records. It holds up to 80 open
 boundaries, at most one for each well, ordered by the time they were opened.
 For each result of well w, in order:
 
@@ -415,6 +415,9 @@ A boundary is also emitted when it has been open for MERGE_AGE accepted
 beats (default 4,608), oldest first, and every open boundary is emitted
 when software writes COMMAND.FLUSH. Results wait while the oldest boundary
 appears due, so a steady stream of results cannot hold off the age check.
+A boundary opened while MERGE_AGE is 0 is due at once and takes no later
+result, so at that setting every passing result leaves in a record of its
+own with ``merged`` = 1.
 The number of core cycles between the beat that makes a boundary due and its
 record is free.
 Records leave from a register at the east edge. When ``rec_ready`` is low the
@@ -430,10 +433,21 @@ beats. The table then holds the boundaries opened in the last MERGE_AGE
 beats, on average ``MERGE_AGE x 16 / spacing`` for adapters ``spacing``
 bases apart in the input, and more where adapters across read ends open two
 boundaries. At the rated spacing of section 4.3 (2,304 bases at 12
-engines) and the default age, at most 37 boundaries were open in the
-reference model of the workload run, so the 40 entries hold for adapters
-at least 2,304 bases apart. With 32 entries the same run split 59 of its
-221 records (run bench02).
+engines) and the default age, that is 32 on average, and at most 37
+boundaries were open in the reference model of the workload run. With 32
+entries the same run split 59 of its 221 records (run bench02).
+
+At the end of a batch (integration notes, section 6.2) no beat is accepted,
+so those boundaries stay open, and more open behind them. The last 55 bases
+of each well's last read are scanned by tail slots only after the input
+stops, and with all 1,024 wells ending together they hold up to
+``1,024 x 55 / 2,304``, about 24.4 adapters at the rated spacing. The
+candidates still between the lanes and the merge stage open theirs too. The
+hit FIFOs, holding buffers, queue and reorder buffer hold at most
+``4 x 32 + 4 x 2 + 256 + 24 = 416`` of them, about 15.4 adapters of 27 hits.
+The table is sized for the sum, ``37 + 24.4 + 15.4 = 76.8``, rounded up to
+80 entries, so no record is split at a batch end for adapters at least
+2,304 bases apart.
 
 6. Clocks and resets
 ====================
@@ -458,14 +472,16 @@ uncertainty is 27 ps and hold uncertainty 8 ps in every mode.
 
 ``rst_n`` is asserted asynchronously and released through a reset
 synchronizer (two flops, ``test_mode`` bypass). The core reset then runs
-through three registered stages in the top, in one pipeline for each
-partition's ``rst_n`` and one for the top's own logic, so that lane, verify
-and the top enter and leave reset in the same core cycle. The partitions
+through three registered stages in the top. The first two synchronize its
+asynchronous assertion once for every pipeline, and the third is a register
+for each partition's ``rst_n`` and one for the top's own logic, so that lane,
+verify and the top enter and leave reset in the same core cycle. The partitions
 take ``rst_n`` straight to their registers, because synthesis maps a reset
 only from a port (run record pd18). ``hresetn`` is the synchronous reset of the
 hclk domain, because AHB-Lite releases it on an hclk edge and a slave
 cannot hold off an address phase. The core domain sees a synchronized copy
-of ``hresetn``, which returns the core side of both handshakes to idle.
+of ``hresetn``, which returns the core side of both handshakes to idle and
+clears the core's copy of CTRL.ENABLE.
 Only valid bits, state machines, pointers, counters and the configuration
 copies are reset. The memories are not.
 
@@ -496,8 +512,8 @@ An access that needs the core domain while ``clk`` is in reset ends with an
 AHB ERROR response and has no effect. Reads of configuration copies, ID and
 the counter snapshots do not need the core domain.
 
-The core takes a write only while the second stage of the top's reset
-pipeline is high. No reset then reaches the partitions before a seed write
+The core takes a write only while the second, shared stage of the reset
+pipelines is high. No reset then reaches the partitions before a seed write
 has passed the lanes' write registers, two core cycles after the core took
 it, and the memories take it in the cycle after. The first stage feeds
 only the second, as the first stage of a synchronizer must. A write
