@@ -130,11 +130,14 @@ class Hit:
         self.tail = tail
         self.stamp = stamp
 
+    # Bit 157 tells a hit before its read's start from one near the end of
+    # a read of 2^20 bases, whose 20-bit positions look alike.
     def candidate_word(self):
         word = pack_bases(self.context)
         word |= (self.position & MASK20) << 128
         word |= ((self.well >> 2) & 255) << 148
         word |= int(self.read_first) << 156
+        word |= int(self.position < 0) << 157
         word |= self.after << 162
         return word
 
@@ -150,6 +153,7 @@ class WellLane:
         self.tail_read = None
         self.tail_first = False
         self.tail_drops = 0
+        self.started = False
 
     def _scan(self, read, positions, table, tail, stamp, hits):
         for kmer_position in positions:
@@ -178,6 +182,13 @@ class WellLane:
         if first:
             self.read = []
             self.read_first = True
+            self.started = True
+
+        # The rest of a read cut by a core reset gives no hit, from its slots
+        # or its tail, until the well's next first beat.
+        if not self.started:
+            return hits
+
         # A read that lost a beat to the ingress is out of step with its
         # window, so it is taken only while the lane is disabled, and it must
         # not end there. The tail rules still apply to its beats.
@@ -453,6 +464,15 @@ class Slice:
         self.dropped = 0
         self.stalls = 0
         self.stalled_cycles = 0
+
+    def fabric_reset(self):
+        """ENABLE clears once the core sees hresetn, and the resend returns
+        the other core copies to their defaults. Pending tails wait."""
+        self.enabled = False
+        self.adapter = config_adapter(CONFIG_DEFAULTS)
+        self.threshold = CONFIG_DEFAULTS["threshold"]
+        if self.merge.age_limit is not None:
+            self.merge.age_limit = CONFIG_DEFAULTS["merge_age"]
 
     # Release 1.6 counts a lane's stalled cycles only while it is enabled,
     # release 1.5 counts them all (stalled_cycles).

@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import asf_model as model  # noqa: E402
 from asf_model import (Merge, Result, SeedTable, Slice, WellLane,  # noqa: E402
                        adapter_table, beat_word, bucket, edit_distance,
-                       kmer_value, record_fields, signed20, well_formed)
+                       kmer_value, record_fields, signed20, verify,
+                       well_formed)
 
 failures = []
 
@@ -180,6 +181,46 @@ disabled = WellLane(0)
 hits = disabled.beat(0, bases[:16], True, False, full, enabled=False)
 check(hits == [], "a disabled lane scans nothing")
 
+# read cut by a core reset: nothing until the well's next first beat
+lane = WellLane(0)
+bases = [rng.getrandbits(2) for _ in range(192)]
+bases[60:105] = adapter
+bases[140:185] = adapter
+hits = []
+for index in range(3, 12):
+    hits += lane.beat(16 * index, bases[16 * index:16 * index + 16], False,
+                      index == 11, full)
+hits += lane.idle(full)
+check(hits == [] and lane.tail_state == 3,
+      "the rest of a read cut by a reset and its tail are not scanned")
+lane, hits = read_hits(bases)
+check(len(hits) > 0, "scanning starts at the next first beat")
+
+# the last bases of a read of 2^20 bases are read positions
+lane = WellLane(0)
+length = 1 << 20
+filler = [0, 1, 2, 3] * 4
+bases = [rng.getrandbits(2) for _ in range(64)]
+bases[35:64] = adapter[:29]
+empty = SeedTable()
+for index in range(length // 16 - 4):
+    lane.beat(16 * index, filler, index == 0, False, empty)
+for index in range(4):
+    lane.beat(length - 64 + 16 * index, bases[16 * index:16 * index + 16],
+              False, index == 3, empty)
+tail_hits = lane.idle(full)
+check(any(hit.position == length - 29 and hit.before == 0 and hit.after == 27
+          for hit in tail_hits)
+      and all((hit.candidate_word() >> 157) & 1 == 0 for hit in tail_hits),
+      "an adapter at 2^20 - 29 is not before its read's start")
+check(all(verify(hit, adapter, 9).end & model.MASK20 == 15
+          for hit in tail_hits if hit.position == length - 29),
+      "its end is start + 44 modulo 2^20")
+bases = adapter[15:] + [rng.getrandbits(2) for _ in range(98)]
+lane, hits = read_hits(bases)
+check(any(hit.position < 0 and (hit.candidate_word() >> 157) & 1
+          for hit in hits), "a hit before its read's start sets bit 157")
+
 # ----------------------------------------------------------------------
 # Merge
 # ----------------------------------------------------------------------
@@ -280,6 +321,27 @@ check(len(states) == 2 and states[1][1].entries[5] == (7, 0x12345)
       "a seed write met by a fabric reset may or may not have acted")
 check(model.config_adapter(dict(model.CONFIG_DEFAULTS, adapter0=0xE4))[:4]
       == [0, 1, 2, 3], "adapter base 0 in ADAPTER0 bits 1:0")
+
+# fabric reset: no candidate until ENABLE is written, pending tails wait
+fabric_model = Slice(adapter, full, threshold=12)
+fabric_model.fabric_reset()
+check(not fabric_model.enabled and fabric_model.threshold == 9
+      and fabric_model.adapter == [0] * 45,
+      "a fabric reset clears ENABLE and returns the core copies to defaults")
+bases = [rng.getrandbits(2) for _ in range(128)]
+bases[10:55] = adapter
+bases[80:125] = adapter
+hits = []
+for index in range(8):
+    hits += fabric_model.beat(beat_word(6, 16 * index,
+                                        bases[16 * index:16 * index + 16],
+                                        index == 0, index == 7))
+hits += fabric_model.idle()
+check(hits == [] and fabric_model.tail_pending() == [6],
+      "beats after a fabric reset give no candidate, and the tail waits")
+fabric_model.enabled = True
+fabric_model.adapter = list(adapter)
+check(len(fabric_model.idle()) > 0, "the tail is scanned once ENABLE is set")
 
 if failures:
     print("%d model checks failed" % len(failures))
