@@ -40,6 +40,7 @@ OP_PROBE = 0x10
 OP_DISCARD = 0x11
 OP_DROPPED = 0x12
 OP_SEED_ASYNC = 0x13
+OP_FILL = 0x18
 
 # MERGE_AGE after reset
 MERGE_AGE_DEFAULT = 4608
@@ -72,6 +73,9 @@ HOOK_WRITE_CORE_RESET = 13
 HOOK_WRITE_FABRIC_RESET = 14
 HOOK_RESET_CYCLE = 15
 HOOK_WRITE_PAIR_RESET = 16
+HOOK_CUT_READ = 20
+HOOK_FABRIC_SCAN = 21
+HOOK_SKEW_SEED = 22
 
 # core writes in the order of the testbench's kinds
 WRITE_KINDS = ["seed_data", "ctrl", "threshold", "merge_age", "adapter0",
@@ -1838,6 +1842,173 @@ def reset_cycle(seed=26):
 
 
 # --------------------------------------------------------------------------
+# Resets against reads, and the longest read
+# --------------------------------------------------------------------------
+
+def reset_cut_read(seed=30):
+    """A read cut by a core reset, then the well's next read."""
+    rng, adapter, table, decoys = base_setup(seed)
+    run = Run("reset_cut_read", adapter, table, threshold=9, merge_age=6144)
+    well = 12
+
+    # One adapter in the read's slots after the lost beat, one in its tail.
+    # Without the reset both would give candidates.
+    while True:
+        cut = Read(640, rng)
+        cut.place(200, adapter)
+        cut.place(600, adapter)
+        following = Read(160, rng)
+        following.place(40, adapter)
+        trial = Slice(adapter, table, run.slice.threshold)
+        for word in cut.beats(well):
+            trial.beat(word)
+        trial.idle()
+        early = [hit for hit in trial.hits if hit.kmer_position < 16 * 13 - 40]
+        current = [hit for hit in trial.hits if not hit.tail]
+        tail = [hit for hit in trial.hits if hit.tail]
+        if not early and current and tail:
+            break
+    words = cut.beats(well)
+
+    # beats 0 to 11, beat 12 lost with the reset, then beats 13 to 39
+    run.beats(words[:12])
+    assert not run.slice.hits
+    run.op(OP_HOOK, HOOK_CUT_READ, words[12])
+    run.slice = Slice(adapter, table, run.slice.threshold)
+    run.stamp = 0
+    run.beats(words[13:])
+    run.idle(400)
+    assert not run.slice.hits and not run.slice.tail_pending()
+    run.check_counters()
+
+    # the well's next first beat starts scanning again
+    run.mark()
+    run.beats(following.beats(well, last=False))
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    assert len(run.slice.merge.records) == 1
+    return run
+
+
+def reset_fabric_scan(seed=31):
+    """Reads taken during a fabric reset alone and its resend."""
+    rng, adapter, table, decoys = base_setup(seed)
+    threshold = 6
+    run = Run("reset_fabric_scan", adapter, table, threshold=threshold,
+              merge_age=65535)
+
+    # eight reads of 96 to 144 bases in four lanes, an adapter near each start
+    wells = [32, 33, 34, 35, 52, 53, 54, 55]
+    reads = {}
+    for well in wells:
+        read = Read(16 * rng.between(6, 9), rng)
+        read.place(rng.between(2, 12), adapter)
+        reads[well] = [(read, True)]
+    words = interleaved(reads, round_robin(wells, 9))
+    trial = Slice(adapter, table, threshold)
+    for word in words:
+        trial.beat(word)
+    assert len(trial.hits) > 100
+
+    # hresetn low for 20 hclk cycles, the beats from three cycles after it fell
+    run.op(OP_HOOK, HOOK_FABRIC_SCAN, (len(words) << 8) | 20)
+    run.slice.fabric_reset()
+    run.beats(words)
+    assert not run.slice.hits
+    run.check_counters()
+
+    # ENABLE and the configuration written again, pending tails scanned
+    run.op(OP_HOOK, HOOK_RECONFIGURE)
+    run.slice.adapter = list(adapter)
+    run.slice.threshold = threshold
+    run.slice.enabled = True
+    run.mark()
+    run.idle(400)
+    probe = Read(160, rng)
+    probe.place(60, adapter)
+    run.beats(probe.beats(40, last=False))
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    assert len(run.slice.merge.records) >= 1
+    return run
+
+
+def fill(run, well, unit, count):
+    """A read's first beats, each holding the same bases, sent by the
+    testbench from one script line."""
+    for index in range(count):
+        run.slice.beat(beat_word(well, 16 * index, unit, index == 0, False),
+                       run.stamp)
+        run.stamp += 1
+    run.op(OP_FILL, count, beat_word(well, 0, unit, True, False))
+
+
+def read_wrap(seed=32):
+    """An exact adapter 29 bases before the end of a read of 2^20 bases."""
+    rng, adapter, table, decoys = base_setup(seed)
+    run = Run("read_wrap", adapter, table, threshold=9, merge_age=65535)
+    well = 8
+    length = 1 << 20
+    start = length - 29
+
+    # filler bases whose k-mers miss the table
+    while True:
+        unit = rng.bases(16)
+        repeated = unit * 3
+        if all(table.lookup(kmer_value(repeated, position)) is None
+               for position in range(16)):
+            break
+
+    # the last eight beats at random, with the adapter's first 29 bases
+    end_beats = 8
+    end = Read(16 * end_beats, rng)
+    end.place(start - (length - 16 * end_beats), adapter)
+    run.mark()
+    fill(run, well, unit, length // 16 - end_beats)
+    for index in range(end_beats):
+        position = length - 16 * (end_beats - index)
+        run.beat(beat_word(well, position,
+                           end.bases[16 * index:16 * index + 16], False,
+                           index == end_beats - 1))
+    assert not run.slice.hits
+
+    # the next read, whose first beats scan the long read's tail
+    following = Read(160, rng)
+    run.beats(following.beats(well, last=False))
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    fields = [(word >> 10) & 0xFFFFF for word in run.slice.merge.records]
+    assert start in fields, "read_wrap: no record at the adapter"
+    record = run.slice.merge.records[fields.index(start)]
+    assert (record >> 30) & 0xFFFFF == 0x0000F
+    assert (record >> 50) & 31 == 0
+    return run
+
+
+def reset_skew_seed(seed=33):
+    """A SEED_DATA write met by rst_n while lane 0 takes the reset one core
+    edge early. The testbench reads the seed copies by name."""
+    rng, adapter, table, decoys = base_setup(seed)
+    run = Run("reset_skew_seed", adapter, table, threshold=9,
+              merge_age=65535)
+    index = 5
+    old_entry = 0x0ABCDEF
+    new_entry = 0x5A5A5A5
+    run.op(OP_HOOK, HOOK_SKEW_SEED, (index << 56) | (old_entry << 28)
+           | new_entry)
+    return run
+
+
+# --------------------------------------------------------------------------
 # Output
 # --------------------------------------------------------------------------
 
@@ -1861,6 +2032,10 @@ RUNS = {
     "reset_write_fabric": reset_write_fabric,
     "reset_cycle": reset_cycle,
     "reset_write_pair": reset_write_pair,
+    "reset_cut_read": reset_cut_read,
+    "reset_fabric_scan": reset_fabric_scan,
+    "read_wrap": read_wrap,
+    "reset_skew_seed": reset_skew_seed,
 }
 
 

@@ -53,6 +53,7 @@ module asf_tb;
     localparam logic [7:0] OP_DISCARD       = 8'h11;
     localparam logic [7:0] OP_DROPPED       = 8'h12;
     localparam logic [7:0] OP_SEED_ASYNC    = 8'h13;
+    localparam logic [7:0] OP_FILL          = 8'h18;
 
     // reserved bits set: no record can match it
     localparam logic [63:0] NO_ALTERNATIVE  = 64'hC000_0000_0000_0000;
@@ -72,6 +73,9 @@ module asf_tb;
     localparam int HOOK_WRITE_FABRIC_RESET = 14;
     localparam int HOOK_RESET_CYCLE        = 15;
     localparam int HOOK_WRITE_PAIR_RESET   = 16;
+    localparam int HOOK_CUT_READ           = 20;
+    localparam int HOOK_FABRIC_SCAN        = 21;
+    localparam int HOOK_SKEW_SEED          = 22;
 
     localparam int SCRIPT_DEPTH  = 65536;
     localparam int RECORD_DEPTH  = 4096;
@@ -286,6 +290,8 @@ module asf_tb;
                 "reset_write_fabric": watchdog_us = 400.0;
                 "reset_cycle":        watchdog_us = 100.0;
                 "reset_write_pair":   watchdog_us = 200.0;
+                "read_wrap":          watchdog_us = 400.0;
+                "reset_skew_seed":    watchdog_us = 200.0;
                 default:        watchdog_us = 30.0;
             endcase
         end
@@ -2370,6 +2376,229 @@ module asf_tb;
     endtask
 
     // ======================================================================
+    // Reads cut by resets, and the longest read
+    // ======================================================================
+
+    // The beat is taken at the rising clk edge before rst_n falls, so it is
+    // lost with the reset. The rest of its read follows in the script.
+    task automatic cut_read_reset(input logic [63:0] word);
+        @(negedge clk);
+        send_beat(word, 0);
+        rst_n = 1'b0;
+        #(50.0);
+        rst_n = 1'b1;
+        beats_since_reset = 0;
+        $display("rst_n low for 50 ns from half a cycle after beat %0d of well %0d was taken",
+                 word[61:42] / 16, word[41:32]);
+        wait_core_ready("cut read");
+    endtask
+
+    // hresetn falls at an hclk edge and is held for hclk_cycles. The count
+    // beats after the hook line are sent back to back from three hclk
+    // cycles after the fall, and must meet both the reset and the resend.
+    task automatic fabric_reset_scan(input int hclk_cycles, input int count,
+                                     inout int index);
+        logic [31:0] status;
+        logic error;
+        logic aborted;
+        logic released;
+        logic resend_seen;
+        logic resend_done;
+        int waits;
+        int polls;
+        int during_reset;
+        int during_resend;
+        int after_resend;
+
+        released = 1'b0;
+        resend_seen = 1'b0;
+        resend_done = 1'b0;
+        during_reset = 0;
+        during_resend = 0;
+        after_resend = 0;
+        fork
+            begin
+                ahb_lock();
+                @(negedge hclk);
+                hresetn = 1'b0;
+                repeat (hclk_cycles) @(negedge hclk);
+                hresetn = 1'b1;
+                released = 1'b1;
+                polls = 0;
+                do begin
+                    ahb_transfer(1'b0, REG_STATUS, 3'd2, '0, status, error, waits, aborted);
+                    resend_seen |= status[STATUS_RESEND_BUSY];
+                    polls++;
+                end while ((!resend_seen || status[STATUS_RESEND_BUSY] || !status[STATUS_CORE_READY])
+                           && polls < 400);
+                resend_done = 1'b1;
+                ahb_unlock();
+                if (!resend_seen)
+                    fail("STATUS.RESEND_BUSY never seen after hresetn");
+                else if (polls >= 400)
+                    fatal("the resend after hresetn never ended");
+            end
+            begin
+                wait (hresetn === 1'b0);
+                repeat (3) @(negedge hclk);
+                for (int beat = 0; beat < count; beat++) begin
+                    send_beat(script_memory[index + 1 + beat][63:0], 0);
+                    if (!released)
+                        during_reset++;
+                    else if (!resend_done)
+                        during_resend++;
+                    else
+                        after_resend++;
+                end
+            end
+        join
+        index = index + count;
+        $display("fabric reset of %0d hclk cycles: %0d beats taken during it, %0d during the resend, %0d after",
+                 hclk_cycles, during_reset, during_resend, after_resend);
+        if (during_reset == 0 || during_resend == 0)
+            fail("the beats did not meet both the fabric reset and the resend");
+        check_register(REG_CTRL, 32'd0, "after hresetn");
+        check_register(REG_THRESHOLD, 32'd9, "after hresetn");
+        check_register(REG_ADAPTER0, 32'd0, "after hresetn");
+    endtask
+
+    // Beats 0 to count - 1 of one read, each holding the bases of the first
+    task automatic fill_beats(input logic [63:0] word, input int count);
+        logic [63:0] beat_word;
+        for (int beat = 0; beat < count; beat++) begin
+            beat_word = word;
+            beat_word[63] = (beat == 0);
+            beat_word[61:42] = 20'(16 * beat);
+            send_beat(beat_word, 0);
+        end
+    endtask
+
+    // ======================================================================
+    // SEED_DATA write against a skewed reset entry
+    // ======================================================================
+
+`ifdef ASF_RESET_SKEW
+`ifndef ASF_LANE0_RESET_SAMPLE
+`define ASF_LANE0_RESET_SAMPLE dut.u_reset.assert_stage1
+`endif
+    // The register that first samples the reset assertion on lane 0's path
+    // is forced low one clk edge before it would sample it. The force
+    // reaches into the hierarchy, so this stays out of the sign-off bench.
+    function automatic logic [27:0] seed_copy(input int lane, input int copy,
+                                              input logic [5:0] index);
+        case (4 * lane + copy)
+            0:  return dut.u_lane0.u_seed0.u_macro.memory[index];
+            1:  return dut.u_lane0.u_seed1.u_macro.memory[index];
+            2:  return dut.u_lane0.u_seed2.u_macro.memory[index];
+            3:  return dut.u_lane0.u_seed3.u_macro.memory[index];
+            4:  return dut.u_lane1.u_seed0.u_macro.memory[index];
+            5:  return dut.u_lane1.u_seed1.u_macro.memory[index];
+            6:  return dut.u_lane1.u_seed2.u_macro.memory[index];
+            7:  return dut.u_lane1.u_seed3.u_macro.memory[index];
+            8:  return dut.u_lane2.u_seed0.u_macro.memory[index];
+            9:  return dut.u_lane2.u_seed1.u_macro.memory[index];
+            10: return dut.u_lane2.u_seed2.u_macro.memory[index];
+            11: return dut.u_lane2.u_seed3.u_macro.memory[index];
+            12: return dut.u_lane3.u_seed0.u_macro.memory[index];
+            13: return dut.u_lane3.u_seed1.u_macro.memory[index];
+            14: return dut.u_lane3.u_seed2.u_macro.memory[index];
+            default: return dut.u_lane3.u_seed3.u_macro.memory[index];
+        endcase
+    endfunction
+
+    // Copies of one bucket that differ from the entry, one bit a lane
+    function automatic logic [3:0] seed_lanes_missing(input logic [5:0] index,
+                                                      input logic [27:0] entry);
+        logic [3:0] missing;
+        missing = 4'b0000;
+        for (int lane = 0; lane < 4; lane++)
+            for (int copy = 0; copy < 4; copy++)
+                if (seed_copy(lane, copy, index) !== entry)
+                    missing[lane] = 1'b1;
+        return missing;
+    endfunction
+
+    task automatic skew_seed_trial(input int offset, input logic [5:0] index,
+                                   input logic [27:0] old_entry, input logic [27:0] new_entry,
+                                   output logic error);
+        logic [31:0] unused;
+        logic [3:0] missing;
+        logic aborted;
+        int waits;
+        write_register(REG_SEED_INDEX, {26'd0, index});
+        write_register(REG_SEED_DATA, {4'd0, old_entry});
+        missing = seed_lanes_missing(index, old_entry);
+        if (missing != 4'b0000)
+            fail($sformatf("SEED_DATA %07h without a reset is missing in lanes 3 to 0 %b", old_entry,
+                           missing));
+        error = 1'b0;
+        fork
+            begin
+                @(negedge hclk);
+                ahb_lock();
+                ahb_transfer(1'b1, REG_SEED_DATA, 3'd2, {4'd0, new_entry}, unused, error, waits,
+                             aborted);
+                ahb_unlock();
+            end
+            begin
+                @(negedge hclk);
+                #(3.0 * HCLK_HALF_NS + offset * period_ns);
+                @(posedge clk);
+                #(SETTLE_NS);
+                force `ASF_LANE0_RESET_SAMPLE = 1'b0;
+                #(0.5 * period_ns);
+                rst_n = 1'b0;
+                @(posedge clk);
+                #(SETTLE_NS);
+                release `ASF_LANE0_RESET_SAMPLE;
+                #(RST_N_MINIMUM_NS);
+                rst_n = 1'b1;
+                beats_since_reset = 0;
+            end
+        join
+        wait_core_ready("skewed reset");
+        missing = seed_lanes_missing(index, error ? old_entry : new_entry);
+        $display("SEED_DATA %07h, rst_n %0d cycles after the address phase: %s, lanes 3 to 0 %b hold %s",
+                 new_entry, offset, error ? "ERROR" : "OKAY", ~missing,
+                 error ? "the old entry" : "the new entry");
+        if (missing != 4'b0000 && !error)
+            fail($sformatf("SEED_DATA %07h ended OKAY, lanes 3 to 0 %b kept another entry", new_entry,
+                           missing));
+        else if (missing != 4'b0000)
+            fail($sformatf("SEED_DATA %07h ended in ERROR, lanes 3 to 0 %b took it", new_entry,
+                           missing));
+    endtask
+
+    task automatic skew_seed_sweep(input logic [5:0] index, input logic [27:0] old_entry,
+                                   input logic [27:0] new_entry);
+        int span;
+        int okay_count;
+        int error_count;
+        logic error;
+        test_bucket = index;
+        write_span(KIND_SEED_DATA, span);
+        okay_count = 0;
+        error_count = 0;
+        for (int offset = -3; offset <= span + 2; offset++) begin
+            skew_seed_trial(offset, index, old_entry, new_entry, error);
+            if (error)
+                error_count++;
+            else
+                okay_count++;
+        end
+        $display("SEED_DATA against a skewed rst_n: %0d OKAY, %0d ERROR", okay_count,
+                 error_count);
+        if (okay_count == 0 || error_count == 0)
+            fail("the skewed SEED_DATA sweep did not reach both outcomes");
+    endtask
+`else
+    task automatic skew_seed_sweep(input logic [5:0] index, input logic [27:0] old_entry,
+                                   input logic [27:0] new_entry);
+        fail("run reset_skew_seed needs the bench built with ASF_RESET_SKEW");
+    endtask
+`endif
+
+    // ======================================================================
     // Main
     // ======================================================================
 
@@ -2443,6 +2672,12 @@ module asf_tb;
                 parse_reset_block(data, index);
                 write_pair_sweep();
             end
+            HOOK_CUT_READ:
+                cut_read_reset(data);
+            HOOK_FABRIC_SCAN:
+                fabric_reset_scan(int'(data[7:0]), int'(data[23:8]), index);
+            HOOK_SKEW_SEED:
+                skew_seed_sweep(data[61:56], data[55:28], data[27:0]);
             default:
                 fail($sformatf("unknown hook %0d", number));
         endcase
@@ -2694,6 +2929,8 @@ module asf_tb;
             OP_DROPPED:
                 for (int count = 0; count < int'(arg); count++)
                     send_beat({1'b1, 1'b0, 20'd16, 10'd1000, 32'd0}, 0);
+            OP_FILL:
+                fill_beats(data, int'(arg));
             OP_SEED_ASYNC: begin
                 seed_async.push_back({data[37:32], data[27:0]});
                 if (!seed_async_busy) begin
