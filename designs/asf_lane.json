@@ -41,12 +41,13 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_core,reset_cut_read",
+      "+test=reset_fabric,reset_fabric_scan",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes",
       "+test=backpressure",
       "+test=read_edges,stall_enable",
+      "+test=read_wrap",
       "+test=merge",
       "+test=registers",
       "+test=flag_order",

@@ -70,12 +70,13 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
-      "+test=reset_core,reset_cycle",
-      "+test=reset_fabric,reset_write_fabric",
+      "+test=reset_core,reset_cycle,reset_cut_read",
+      "+test=reset_fabric,reset_write_fabric,reset_fabric_scan",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes,reset_write_seed",
       "+test=backpressure",
       "+test=read_edges,stall_enable",
+      "+test=read_wrap",
       "+test=merge,merge_wrap",
       "+test=registers,reset_write_core",
       "+test=flag_order",
