@@ -41,8 +41,8 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate,verify_burst",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_core,reset_cut_read",
+      "+test=reset_fabric,reset_fabric_scan",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=seed_writes",
       "+test=backpressure",
