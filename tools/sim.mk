@@ -10,7 +10,8 @@ BENCH_PERIOD   ?= 0.909
 BENCH_RUNS     := workload saturate reset_core reset_fabric reset_both seed_writes \
                   backpressure read_edges stall_enable merge registers flag_order seed_race \
                   merge_wrap reset_write_seed reset_write_core reset_write_fabric \
-                  reset_cycle reset_write_pair merge_age_zero batch_end verify_burst
+                  reset_cycle reset_write_pair merge_age_zero batch_end verify_burst \
+                  reset_cut_read reset_fabric_scan read_wrap
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_THREADS  ?= 4
 POPPY_SEED     ?= 1
@@ -25,6 +26,16 @@ BENCH_DEFINES  := +define+ASF_RESET_NETS \
 
 VERILATOR_BIN  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 BENCH_STAMP    := $(BENCH_DIR)/defines
+
+# The skewed reset runs force lane 0's first reset register by name, so they
+# have a build of their own. BENCH_LANE0_RESET_SAMPLE names that register
+# where it is not the bench's default.
+BENCH_SKEW_RUNS := reset_skew_seed
+BENCH_LANE0_RESET_SAMPLE ?=
+BENCH_SKEW_DEFINES := $(BENCH_DEFINES) +define+ASF_RESET_SKEW \
+                      $(if $(BENCH_LANE0_RESET_SAMPLE),'+define+ASF_LANE0_RESET_SAMPLE=$(BENCH_LANE0_RESET_SAMPLE)')
+VERILATOR_SKEW_BIN := $(BENCH_DIR)/verilator-skew/V$(BENCH_TOP)
+BENCH_SKEW_STAMP   := $(BENCH_DIR)/defines-skew
 
 # --------------------------------------------------------------------------
 # Verilator, as the sign-off bench check builds it
@@ -45,7 +56,19 @@ $(VERILATOR_BIN): $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_STAMP)
 	    > $(BENCH_DIR)/verilator/build.log 2>&1 || \
 	    { tail -40 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
-.PHONY: bench bench-build bench-poppy $(addprefix bench-,$(BENCH_RUNS))
+$(BENCH_SKEW_STAMP): bench-stamp-check
+	@mkdir -p $(@D)
+	@echo "$(BENCH_SKEW_DEFINES)" | cmp -s - $@ || echo "$(BENCH_SKEW_DEFINES)" > $@
+
+$(VERILATOR_SKEW_BIN): $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_SKEW_STAMP)
+	mkdir -p $(BENCH_DIR)/verilator-skew
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator-skew \
+	    -j $(BENCH_THREADS) $(BENCH_SKEW_DEFINES) -f $(BENCH_FILES) tb/asf_tb.sv \
+	    > $(BENCH_DIR)/verilator-skew/build.log 2>&1 || \
+	    { tail -40 $(BENCH_DIR)/verilator-skew/build.log; exit 1; }
+
+.PHONY: bench bench-build bench-poppy $(addprefix bench-,$(BENCH_RUNS) $(BENCH_SKEW_RUNS))
 
 bench-build: $(VERILATOR_BIN)
 
@@ -71,9 +94,16 @@ endef
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(VERILATOR_BIN)
 	@$(call bench_run,$*)
 
+$(addprefix bench-,$(BENCH_SKEW_RUNS)): VERILATOR_BIN = $(VERILATOR_SKEW_BIN)
+$(addprefix bench-,$(BENCH_SKEW_RUNS)): bench-%: $(VERILATOR_SKEW_BIN)
+	@$(call bench_run,$*)
+
+# The skewed build fails where the forced register does not exist, which
+# must not stop the other runs.
 bench: $(VERILATOR_BIN)
 	@failed=0; \
 	$(foreach run,$(BENCH_RUNS),{ $(call bench_run,$(run)); } || failed=1;) \
+	$(foreach run,$(BENCH_SKEW_RUNS),$(MAKE) --no-print-directory bench-$(run) || failed=1;) \
 	exit $$failed
 
 # --------------------------------------------------------------------------
