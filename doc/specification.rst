@@ -75,25 +75,31 @@ bases[31:0]}``.
 A candidate is a hit with its context, sent from a lane to verify on
 ``candN_data[167:0]``.
 
-==========  ===========  ===========================================================
-Bits        Field        Meaning
-==========  ===========  ===========================================================
-127:0       context      64 bases, base k in bits 2k+1:2k, base 0 oldest
-147:128     position     read position of context base 8 (signed, two's complement)
-155:148     well         local well
-156         read_first   first candidate of the current read of this well
-161:157     reserved     zero
-167:162     after        count of context bases after the end of the hit's read
-==========  ===========  ===========================================================
+==========  ============  ===========================================================
+Bits        Field         Meaning
+==========  ============  ===========================================================
+127:0       context       64 bases, base k in bits 2k+1:2k, base 0 oldest
+147:128     position      read position of context base 8 (see ``before_start``)
+155:148     well          local well
+156         read_first    first candidate of the current read of this well
+157         before_start  context base 8 lies before the start of the hit's read
+161:158     reserved      zero
+167:162     after         count of context bases after the end of the hit's read
+==========  ============  ===========================================================
 
 Context base 8 is the adapter's expected start, so the seed offset is not
 carried. The position is counted from the start of the read that holds the
 hit's k-mer, which is the current read or, for a tail hit, the read that
-ended before it. It is negative (modulo 2^20) only when the read starts
-inside an adapter, down to -34. The count of context bases before the
-read's start is implied by the position, ``before = max(0, 8 - position)``,
-at most 42. ``after`` is at most 45. Context bases before the read's start
-or after its end are zero.
+ended before it. ``before_start`` is 1 when context base 8 lies before the
+start of that read, which happens only when the read started inside an
+adapter. The position is then -34 to -1 as a 20-bit two's complement value.
+Otherwise ``before_start`` is 0 and the position is an ordinary read
+position from 0 to 2^20 - 1, counted modulo 2^20, so a position from 2^19
+up is never taken as negative. The count of context bases before the read's
+start follows from both fields. It is ``8 + (2^20 - position)`` when
+``before_start`` is 1, ``8 - position`` when ``before_start`` is 0 and the
+position is less than 8, and 0 otherwise, at most 42. ``after`` is at most
+45. Context bases before the read's start or after its end are zero.
 
 2.3 Result
 ----------

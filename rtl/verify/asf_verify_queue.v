@@ -120,11 +120,13 @@ module asf_verify_queue (
     endgenerate
 
     // bases outside the read, from the read data so that dispatch only copies registers
+    // A hit before its read's start comes with before_start set. The position
+    // alone cannot tell it, because a read of 2^20 bases ends at 0xFFFFF.
     wire [19:0] read_position = read_word[147:128];
+    wire        read_before_start = read_word[157];
     wire [5:0]  read_after = read_word[167:162];
-    wire        position_low = ~read_position[19] & (read_position[18:3] == 16'd0);
-    wire        position_negative = read_position[19] & (&read_position[18:6]) & (read_position[5:0] >= 6'd30);
-    wire [5:0]  read_before = (position_low | position_negative) ? (6'd8 - read_position[5:0]) : 6'd0;
+    wire        position_low = (read_position[19:3] == 17'd0);
+    wire [5:0]  read_before = (read_before_start | position_low) ? (6'd8 - read_position[5:0]) : 6'd0;
 
     // prefetch buffer, captured the cycle after the read
     wire buffer_clk;
@@ -147,6 +149,6 @@ module asf_verify_queue (
         buffer_mask_second <= (read_before > 6'd1) | (read_after == 6'd63);
     end
 
-    wire [27:0] unused_read_word = {read_word[191:170], read_word[161:157], read_word[162]};
+    wire [26:0] unused_read_word = {read_word[191:170], read_word[161:158], read_word[162]};
 
 endmodule
