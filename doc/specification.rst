@@ -295,18 +295,24 @@ Each candidate bus ends in a two-entry holding buffer with a registered
 arbiter moves one candidate a cycle from the holding buffers into the queue,
 three single-port 256x64 SRAMs at one address (192 bits, 170 used with the
 lane number), 256 candidates deep. The memories have one port, so the
-queue takes one enqueue or one dequeue a cycle, and an enqueue goes first.
-A dequeue is followed by a cycle without one, so with dequeues first the
-port would read every second cycle while engines are free, the pick would
-slow to one candidate in two cycles, and a burst of hits would back up into
-the lanes. With enqueues first an engine waits for a dequeue at most until
-the holding buffers are empty or the queue is full, and a full queue again
-reads every second cycle. Candidates of one lane keep their order through
-the queue.
+queue takes one enqueue or one dequeue a cycle. A dequeue fills a one-entry
+prefetch buffer, from which the candidate is dispatched, and is followed by
+a cycle without one, so the queue reads at most every second cycle.
+Candidates of one lane keep their order through the queue.
 
-At the rated spacing of section 4.3 the workload bench run gave 15,892
-bases per kilocycle with dequeues first and 16,000 with enqueues first,
-and the saturate run 193 results per kilocycle with either (run bench02).
+An enqueue goes first, so that a burst of hits moves into the queue at one
+candidate a cycle and does not back up into the lanes. The exception is a
+prefetch buffer that is empty, with no read under way, while 16 or more
+candidates are queued. The dequeue then goes first and refills the buffer,
+which costs the burst at most one cycle for each candidate dispatched
+during it. Without this rule every engine that comes free during a burst
+waits for the burst's end, and a burst of 16 hits on one bus leaves about
+three engines idle. The hits of one beat (16 at most) still enter an empty
+queue at full rate. A full queue takes no enqueue and reads every second
+cycle.
+
+At the rated spacing of section 4.3 the workload bench run gives 16,000
+bases per kilocycle, and the saturate bench run 193 results per kilocycle.
 
 ``ENGINES`` engines (parameter, 4 to 12) verify candidates. The first
 synthesis gave about 2,000 cells plus 1,540 for each engine (14,229 cells at
@@ -354,8 +360,11 @@ only the timing, never a result.
 4.3 Throughput
 --------------
 
-Each engine verifies one candidate in 62 cycles at most, so verify clears
-at least ``ENGINES / 64`` candidates a cycle. Each adapter occurrence gives about 27
+Each engine verifies one candidate in 62 cycles at most. While 16 or more
+candidates are queued, the prefetch buffer is refilled within three cycles
+of a dispatch, also during a burst (section 4.1), so verify clears at least
+``ENGINES / 64`` candidates a cycle, 187.5 a kilocycle with 12 engines.
+Each adapter occurrence gives about 27
 hits (its 35 k-mers into 64 buckets). The slice therefore sustains 16 bases a
 cycle while adapters lie at least ``16 x 64 x 27 / ENGINES`` bases apart in
 its input, as the table below gives.

@@ -27,6 +27,7 @@ module asf_verify_queue (
     reg  [7:0] read_pointer;
     reg        read_pending;
     reg        queue_empty;
+    reg        queue_deep;
 
     // round-robin pick, first_lane has the highest priority
     wire [1:0] second_lane = first_lane + 2'd1;
@@ -49,12 +50,15 @@ module asf_verify_queue (
     wire [1:0] pick_lane = first_lane + pick_offset;
     wire [3:0] pick_onehot = 4'b0001 << pick_lane;
 
-    // The memories have one port. An enqueue goes first, because a dequeue
-    // blocks the port every second cycle while engines are free, and the
-    // holding buffers then back up into the lanes. Engines wait at most
-    // until the queue is full, when dequeues take every second cycle again.
+    // The memories have one port. An enqueue goes first, so that a burst of
+    // hits moves into the queue at one a cycle, except when the prefetch
+    // buffer has run dry with 16 or more queued. That dequeue refills the
+    // buffer for the next engine to come free, which would otherwise wait for
+    // the end of the burst. One beat's hits (16 at most) into an empty queue
+    // still pass at full rate.
+    wire refill = queue_deep & ~buffer_valid & ~read_pending;
     wire buffer_take = buffer_valid & dispatch_ready;
-    wire enqueue = (|hold_valid) & ~level[8];
+    wire enqueue = (|hold_valid) & ~level[8] & ~refill;
     wire dequeue = ~queue_empty & ~read_pending & (~buffer_valid | dispatch_ready) & ~enqueue;
 
     assign hold_take = enqueue ? pick_onehot : 4'b0000;
@@ -87,6 +91,7 @@ module asf_verify_queue (
             read_pointer <= 8'd0;
             level <= 9'd0;
             queue_empty <= 1'b1;
+            queue_deep <= 1'b0;
             read_pending <= 1'b0;
             buffer_valid <= 1'b0;
         end else begin
@@ -98,6 +103,7 @@ module asf_verify_queue (
                 read_pointer <= read_pointer + 8'd1;
             level <= level_next;
             queue_empty <= (level_next == 9'd0);
+            queue_deep <= (level_next[8:4] != 5'd0);
             read_pending <= dequeue;
             buffer_valid <= read_pending | (buffer_valid & ~buffer_take);
         end
