@@ -16,7 +16,9 @@ and S1 to S4 from the second. Findings L1 to L8 were found later, while the
 RTL was written, by model checking, on the testbench and in the layout runs,
 and V1 and V2 by the workload bench run at the rated spacing after RTL
 freeze. V3 and V4 were found by reading the RTL after release 1.1, and V5
-by the reset boundary cases written to show them.
+by the reset boundary cases written to show them. V6 to V13 were found by
+reading release 1.6's RTL and flow against the specification, and each was
+shown on a case that failed before its fix.
 Each is listed below with its failing case, its severity, its fix and the
 run that must show the fix. Section numbers refer to the Viridian-ASF
 adapter finder specification. The runs made so far that bear on the
@@ -307,6 +309,73 @@ other runs in the last column.
      - serious
      - Closed by the fix of V4: no write is taken during a core reset.
      - bench03 Core writes and resets at the boundary
+   * - V6
+     - At MERGE_AGE 0 a read with one exact adapter gave 10 records merged
+       3 in place of 29 records merged 1: the age check saw a new boundary
+       three cycles after it was written, and results taken meanwhile
+       merged into it.
+     - moderate
+     - A boundary opened while MERGE_AGE is 0 is due at once and takes no
+       later result (section 5.2). The merge stage's acceptance of results
+       is unchanged.
+     - case merge_age_zero (bench04 Release 1.7 repairs)
+   * - V7
+     - The rest of a read cut by a core reset was scanned against a window
+       that still held the lost beat's bases: 22 candidates and a record
+       of distance 5 for an exact adapter, and up to 45 more from its tail.
+     - serious
+     - A beat that is not a first beat and finds its well's count b at 0
+       with no tail pending belongs to a cut read. It scans nothing, and
+       its last beat leaves no tail (section 3.3). The reset clears b.
+     - case reset_cut_read (bench04)
+   * - V8
+     - A fabric reset alone left the lanes enabled, so beats taken during
+       the reset and the resend gave 214 candidates.
+     - moderate
+     - The core clears ENABLE once it sees the fabric reset (interface,
+       section 7.3).
+     - case reset_fabric_scan (bench04)
+   * - V9
+     - The six first stages of the reset pipelines each sampled the
+       asynchronous reset, so one partition could enter reset a cycle
+       before the others. A SEED_DATA write then ended OKAY with lane 0
+       keeping the old entry.
+     - serious
+     - One two-flop stage pair samples the reset for every pipeline, whose
+       last registers enter and leave reset in the same cycle (section
+       6.2).
+     - bench run reset_skew_seed (bench04)
+   * - V10
+     - An adapter 29 bases before the end of a read of 2^20 bases was
+       verified as if its read had started inside it: every cell matched,
+       and the end was 0x00007 in place of 0x0000F.
+     - moderate
+     - The lane sends ``before_start`` (candidate bit 157), and verify no
+       longer infers a negative position from the value (section 2.2).
+     - bench run read_wrap (bench04)
+   * - V11
+     - At the end of every batch of the rated workload the 40-entry merge
+       table overflowed, and 5 to 14 records left with split set.
+     - moderate
+     - 80 entries, sized from the boundaries open at the rated spacing, the
+       tails scanned after the input stops and the candidates still in
+       flight (section 5.2).
+     - case batch_end (bench04)
+   * - V12
+     - Bursts of 16 hits on one bus held the queue's port for enqueues
+       while engines stood free: 173.4 to 175.7 results per kilocycle with
+       verify holding work, against 187.5 (ENGINES / 64 at 12 engines).
+     - serious
+     - With 16 or more candidates queued, a dequeue takes the port when the
+       prefetch buffer is empty (section 4.1).
+     - case verify_burst (bench04)
+   * - V13
+     - The slice's hand-off timing model was written with the derates at
+       1.0, so the slice's own 5% OCV was missing at its ports.
+     - moderate
+     - The model is written with the constraints' derates in place, as the
+       partitions' views are (integration notes, section 2).
+     - hand-off comparison (pd26 Release 1.7 layout)
 
 2. Runs made
 ============

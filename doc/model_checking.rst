@@ -49,6 +49,12 @@ slot, and the engine is free from the next cycle. The head slot retires into
 the result register when that register is empty or is taken in the same cycle.
 ``res_ready`` is an input of every cycle.
 
+The RTL gives the port to a dequeue in one more case: when the prefetch
+buffer behind the queue is empty and 16 or more candidates are queued
+(Viridian-ASF adapter finder specification, section 4.1). The model does not
+have that rule and was not run again for it, so its results hold for the
+enqueue-first order only.
+
 A candidate carries its well and its rank, the number of older open
 candidates of the same well. When a result is taken, its rank must be 0,
 and every open candidate of that well then moves up one rank.
