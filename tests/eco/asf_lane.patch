@@ -1,6 +1,6 @@
 --- a/rtl/lane/asf_lane_slot.v
 +++ b/rtl/lane/asf_lane_slot.v
-@@ -99,11 +99,18 @@
+@@ -99,13 +99,20 @@
              slot_well <= read_well;
      end
  
@@ -11,12 +11,14 @@
 +    always @(posedge clk)
 +        beat_waiting <= beat_valid;
 +
+     // A disabled lane's stall, such as a seed write during the table load,
+     // costs no lookup and is not counted.
      always @(posedge clk) begin
          if (!rst_n)
              stat_stall <= 1'b0;
          else
--            stat_stall <= stall;
-+            stat_stall <= stall & beat_waiting;
+-            stat_stall <= stall & cfg_enable;
++            stat_stall <= stall & cfg_enable & beat_waiting;
      end
  
  endmodule
