@@ -138,6 +138,172 @@ puts $report ""
 
 global_route -start_incremental
 set inserted {}
+
+# ----------------------------------------------------------------------------
+#  Late port groups
+# ----------------------------------------------------------------------------
+# A branch of the tree that carries more registers is deeper, and it can
+# leave a group's registers later than its figures, which a root delay
+# cannot mend. Every gate in front of such a group's registers then takes
+# its clock from the net above its leaf buffer, which saves that buffer's
+# delay. All of a group's gates move together, because moving some of them
+# would spread the group by a buffer's delay. The move is kept where it
+# brings the group's predicted distance from its figures down, and a group
+# still late then tries stronger leaf buffers in front of its gates and
+# registers, one leaf at a time. Each change is judged at the placed
+# estimate, added to the routed figures, and those predictions stand in for
+# the routed figures in the steps below.
+proc clock_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc group_error {means name} {
+    global port_latency
+    set worst 0.0
+    foreach scene {slow fast} {
+        set miss [expr {abs([dict get $means $name $scene] - [dict get $port_latency $name $scene])}]
+        set worst [expr {max($worst, $miss)}]
+    }
+    return $worst
+}
+
+proc predicted_means {} {
+    global routed late_placed
+    estimate_parasitics -placement
+    set trial [group_means]
+    set predicted {}
+    dict for {group_name corners} $routed {
+        dict for {scene value} $corners {
+            dict set predicted $group_name $scene \
+                [expr {$value + [dict get $trial $group_name $scene] - [dict get $late_placed $group_name $scene]}]
+        }
+    }
+    return $predicted
+}
+
+estimate_parasitics -placement
+set late_placed [group_means]
+set late_pins_before {}
+dict for {name registers} $routed_pins {
+    dict for {pin corners} $registers {
+        foreach scene {slow fast} {
+            dict set late_pins_before $pin $scene [pin_arrival $pin_object($pin) $scene]
+        }
+    }
+}
+set retapped_nets {}
+set stronger_leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach {name group} $port_groups {
+    set late 0
+    foreach scene {slow fast} {
+        if {[dict get $routed $name $scene] - [dict get $port_latency $name $scene] > 0.3 * $port_latency_tolerance} {
+            set late 1
+        }
+    }
+    if {!$late} continue
+
+    # Gates in front of the group's registers, directly or through one
+    # buffer, and the leaf buffers that clock the gates and the others
+    set gates {}
+    set leaves {}
+    foreach pin [dict keys [dict get $routed_pins $name]] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin_object($pin)]]]
+        set driver [clock_driver [[$inst findITerm CLK] getNet]]
+        if {$driver eq ""} continue
+        set gate [$driver getInst]
+        if {[string match BUF* [[$gate getMaster] getName]]} {
+            set upper [clock_driver [[$gate findITerm A] getNet]]
+            if {$upper ne "" && [string match ICG* [[[$upper getInst] getMaster] getName]]} {
+                set gate [$upper getInst]
+            }
+        }
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            dict set gates [$gate getName] $gate
+            set driver [clock_driver [[$gate findITerm CLK] getNet]]
+        }
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            dict set leaves [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+
+    set error [group_error $routed $name]
+    set moves {}
+    foreach gate_name [lsort [dict keys $gates]] {
+        set clock_pin [[dict get $gates $gate_name] findITerm CLK]
+        set leaf_net [$clock_pin getNet]
+        set leaf [clock_driver $leaf_net]
+        if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+        set upper_net [[[$leaf getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper_net
+        lappend moves [list $clock_pin $leaf_net $upper_net $gate_name]
+    }
+    if {[llength $moves]} {
+        set trial_error [group_error [predicted_means] $name]
+        if {$trial_error < $error - 0.1} {
+            foreach move $moves {
+                lassign $move clock_pin leaf_net upper_net gate_name
+                puts $report [format "%-5s %-24s clock from %s" $name $gate_name [$upper_net getName]]
+                lappend retapped_nets $leaf_net $upper_net
+                dict unset leaves [[[clock_driver $leaf_net] getInst] getName]
+            }
+            puts $report [format "%-5s %d gates moved up a level, predicted error %.1f ps" $name [llength $moves] $trial_error]
+            set error $trial_error
+        } else {
+            foreach move $moves {
+                lassign $move clock_pin leaf_net upper_net gate_name
+                $clock_pin disconnect
+                $clock_pin connect $leaf_net
+            }
+            puts $report [format "%-5s gates kept, predicted error %.1f ps with %d moved" $name $trial_error [llength $moves]]
+        }
+    }
+
+    foreach leaf_name [lsort [dict keys $leaves]] {
+        if {$error <= 0.3 * $port_latency_tolerance} break
+        set leaf [dict get $leaves $leaf_name]
+        set original [[$leaf getMaster] getName]
+        set best $original
+        foreach cell $stronger_leaves {
+            replace_cell $leaf_name $cell
+            set trial_error [group_error [predicted_means] $name]
+            if {$trial_error < $error - 0.1} {
+                set best $cell
+                set error $trial_error
+            }
+        }
+        replace_cell $leaf_name $best
+        if {$best ne $original} {
+            puts $report [format "%-5s %-24s %s for %s, predicted error %.1f ps" $name $leaf_name $best $original $error]
+            lappend inserted $leaf_name
+        }
+    }
+    puts $report [format "%-5s late group, predicted error %.1f ps" $name $error]
+}
+if {[llength $retapped_nets] || [llength $inserted]} {
+    estimate_parasitics -placement
+    set late_after [group_means]
+    dict for {name corners} $routed {
+        dict for {scene value} $corners {
+            dict set routed $name $scene \
+                [expr {$value + [dict get $late_after $name $scene] - [dict get $late_placed $name $scene]}]
+        }
+    }
+    dict for {name registers} $routed_pins {
+        dict for {pin corners} $registers {
+            foreach scene {slow fast} {
+                dict set routed_pins $name $pin $scene [expr {[dict get $corners $scene] \
+                    + [pin_arrival $pin_object($pin) $scene] - [dict get $late_pins_before $pin $scene]}]
+            }
+        }
+    }
+    puts $report ""
+}
 foreach clock {clk hclk} {
     set short 0
     foreach {name group} $port_groups {
@@ -245,7 +411,11 @@ foreach clock {clk hclk} {
 # estimate, and its delay there is added to the routed figures; the one that
 # brings every register it drives inside the window at both corners, with
 # the least distance from the window's middle at SS, is kept. A root delay
-# moves every sink alike, so it leaves the windows as they are.
+# moves every sink alike, so it leaves the windows as they are. Where a few
+# registers lie more than half a window above the group's mean, as the
+# ungated ones of a group whose gates were moved up, the window ends half a
+# window above the mean, so that those few do not pull the rest away from
+# the group's figure.
 set spread_window [expr {$port_latency_spread - 4.0}]
 set delay_cells {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
@@ -257,7 +427,8 @@ set trims 0
 dict for {name registers} $routed_pins {
     set latest {}
     foreach scene {slow fast} {
-        dict set latest $scene [tcl::mathfunc::max {*}[lmap {pin corners} $registers {dict get $corners $scene}]]
+        set last [tcl::mathfunc::max {*}[lmap {pin corners} $registers {dict get $corners $scene}]]
+        dict set latest $scene [expr {min($last, [dict get $routed $name $scene] + $spread_window / 2.0)}]
     }
     set early {}
     dict for {pin corners} $registers {
@@ -330,7 +501,7 @@ dict for {name registers} $routed_pins {
 # ----------------------------------------------------------------------------
 #  Place and route the root delays
 # ----------------------------------------------------------------------------
-if {[llength $inserted]} {
+if {[llength $inserted] || [llength $retapped_nets]} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $inserted} {
@@ -354,6 +525,13 @@ if {[llength $inserted]} {
             }
             puts $report "rerouted [$net getName]"
         }
+    }
+    foreach net [lsort -unique $retapped_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts $report "rerouted [$net getName]"
     }
     set_global_routing_layer_adjustment M2-M3 0.30
     set_global_routing_layer_adjustment M4-$top_routing_layer 0.20
