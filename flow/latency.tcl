@@ -144,13 +144,14 @@ set inserted {}
 # ----------------------------------------------------------------------------
 # A branch of the tree that carries more registers is deeper, and it can
 # leave a group's registers later than its figures, which a root delay
-# cannot mend. Every gate in front of such a group's registers then takes
-# its clock from the net above its leaf buffer, which saves that buffer's
-# delay. All of a group's gates move together, because moving some of them
-# would spread the group by a buffer's delay. The move is kept where it
-# brings the group's predicted distance from its figures down, and a group
-# still late then tries stronger leaf buffers in front of its gates and
-# registers, one leaf at a time. Each change is judged at the placed
+# cannot mend. Every gate in front of such a group's registers, and every
+# register of the group that no gate clocks, then takes its clock from the
+# net above its leaf buffer, which saves that buffer's delay. The whole
+# group moves together, because moving a part of it would spread the group
+# by a buffer's delay. The move is kept where it brings the group's
+# predicted distance from its figures down by a third of the tolerance at
+# least, and a group still late then tries stronger leaf buffers in front
+# of its gates and registers, one leaf at a time. Each change is judged at the placed
 # estimate, added to the routed figures, and those predictions stand in for
 # the routed figures in the steps below.
 proc clock_driver {net} {
@@ -225,43 +226,58 @@ foreach {name group} $port_groups {
         if {[string match ICG* [[$gate getMaster] getName]]} {
             dict set gates [$gate getName] $gate
             set driver [clock_driver [[$gate findITerm CLK] getNet]]
+        } else {
+            dict set gates [$inst getName] $inst
         }
         if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             dict set leaves [[$driver getInst] getName] [$driver getInst]
         }
     }
 
+    # The whole group first, then its gates alone, whose registers the
+    # early-register step below can then bring back inside the group's
+    # window with a delay of another cell
     set error [group_error $routed $name]
-    set moves {}
-    foreach gate_name [lsort [dict keys $gates]] {
-        set clock_pin [[dict get $gates $gate_name] findITerm CLK]
-        set leaf_net [$clock_pin getNet]
-        set leaf [clock_driver $leaf_net]
-        if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
-        set upper_net [[[$leaf getInst] findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper_net
-        lappend moves [list $clock_pin $leaf_net $upper_net $gate_name]
+    set gated {}
+    dict for {gate_name gate} $gates {
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            dict set gated $gate_name $gate
+        }
     }
-    if {[llength $moves]} {
+    foreach {kind members needed} [list "gates and registers" $gates [expr {$port_latency_tolerance / 3.0}] \
+                                        "gates" $gated 0.1] {
+        set moves {}
+        foreach gate_name [lsort [dict keys $members]] {
+            set clock_pin [[dict get $members $gate_name] findITerm CLK]
+            set leaf_net [$clock_pin getNet]
+            set leaf [clock_driver $leaf_net]
+            if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+            set upper_net [[[$leaf getInst] findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $upper_net
+            lappend moves [list $clock_pin $leaf_net $upper_net $gate_name]
+        }
+        if {[llength $moves] == 0} continue
         set trial_error [group_error [predicted_means] $name]
-        if {$trial_error < $error - 0.1} {
+        if {$trial_error < $error - $needed} {
             foreach move $moves {
                 lassign $move clock_pin leaf_net upper_net gate_name
                 puts $report [format "%-5s %-24s clock from %s" $name $gate_name [$upper_net getName]]
                 lappend retapped_nets $leaf_net $upper_net
                 dict unset leaves [[[clock_driver $leaf_net] getInst] getName]
             }
-            puts $report [format "%-5s %d gates moved up a level, predicted error %.1f ps" $name [llength $moves] $trial_error]
+            puts $report [format "%-5s %d %s moved up a level, predicted error %.1f ps" $name \
+                [llength $moves] $kind $trial_error]
             set error $trial_error
-        } else {
-            foreach move $moves {
-                lassign $move clock_pin leaf_net upper_net gate_name
-                $clock_pin disconnect
-                $clock_pin connect $leaf_net
-            }
-            puts $report [format "%-5s gates kept, predicted error %.1f ps with %d moved" $name $trial_error [llength $moves]]
+            break
         }
+        foreach move $moves {
+            lassign $move clock_pin leaf_net upper_net gate_name
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+        }
+        puts $report [format "%-5s %s kept, predicted error %.1f ps with %d moved" $name $kind \
+            $trial_error [llength $moves]]
     }
 
     foreach leaf_name [lsort [dict keys $leaves]] {
@@ -411,11 +427,7 @@ foreach clock {clk hclk} {
 # estimate, and its delay there is added to the routed figures; the one that
 # brings every register it drives inside the window at both corners, with
 # the least distance from the window's middle at SS, is kept. A root delay
-# moves every sink alike, so it leaves the windows as they are. Where a few
-# registers lie more than half a window above the group's mean, as the
-# ungated ones of a group whose gates were moved up, the window ends half a
-# window above the mean, so that those few do not pull the rest away from
-# the group's figure.
+# moves every sink alike, so it leaves the windows as they are.
 set spread_window [expr {$port_latency_spread - 4.0}]
 set delay_cells {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
@@ -427,8 +439,7 @@ set trims 0
 dict for {name registers} $routed_pins {
     set latest {}
     foreach scene {slow fast} {
-        set last [tcl::mathfunc::max {*}[lmap {pin corners} $registers {dict get $corners $scene}]]
-        dict set latest $scene [expr {min($last, [dict get $routed $name $scene] + $spread_window / 2.0)}]
+        dict set latest $scene [tcl::mathfunc::max {*}[lmap {pin corners} $registers {dict get $corners $scene}]]
     }
     set early {}
     dict for {pin corners} $registers {
