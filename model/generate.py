@@ -475,7 +475,8 @@ def workload(seed=11):
         if number == 4096:
             run.op(OP_MEASURE_START)
         run.beat(word)
-    run.op(OP_MEASURE_END)
+    # at the rated spacing the input is never held back
+    run.op(OP_MEASURE_END, 0, 16000)
     run.drain()
     run.idle(4000)
     run.drain()

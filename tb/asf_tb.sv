@@ -3007,10 +3007,13 @@ module asf_tb;
                     end_backlog_rate();
                 else
                 begin
+                longint rate;
+                rate = (longint'(beats_total - measure_beats) * 16000) / (cycle - measure_cycle);
                 $display("input held back in %0d of %0d cycles", held_cycles - measure_held, cycle - measure_cycle);
-                $display("FIGURE bases_per_kcycle %0d",
-                         (longint'(beats_total - measure_beats) * 16000)
-                         / (cycle - measure_cycle));
+                $display("FIGURE bases_per_kcycle %0d", rate);
+                // the case's least rate, where it gives one
+                if (data[31:0] != 0 && rate < longint'(data[31:0]))
+                    fail($sformatf("input taken at %0d bases per kilocycle, below %0d", rate, data[31:0]));
             end
             OP_SEED: begin
                 seed_shadow[data[37:32]] = data[27:0];
