@@ -763,7 +763,13 @@ budgets, which follow the clock's mean arrival, do not change. On
 ``hclk``, the buffer that the tree builder put in front of the snapshot
 counters' clock gate alone is removed, and the buffers that drive clock
 gates take the largest clock buffer, because slow edges into the gates
-held the gated AHB registers late (run record pd23). ``make
+held the gated AHB registers late (run record pd23). A port group that
+comes later than its figures, as the ``rec_`` registers beside the merge
+table do, takes the clock of its gates and of its ungated registers from
+the net above their leaf buffers, the whole group together, or of its
+gates alone where the whole group would come too early (run record pd26).
+Registers more than 16 ps earlier than their group's latest then get a
+delay in front of their clock pin. ``make
 port-insertion`` measures the figures on the routed slice at SS and FF and
 fails outside the band. It is one of the project's own checks in ``make
 signoff``.
