@@ -36,16 +36,27 @@ rebuilt on them from layout run pd07 on.
 ==========  ====================  ===============================  ==============================
 View        Levels                Corners or modes                 Status
 ==========  ====================  ===============================  ==============================
-GDS         slice and partitions  none                             pd25e, so16
-LEF         partitions            none                             pd25e, so16
-LEF         slice                 none                             pd25e, read back
-Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd25e, so16
+GDS         slice and partitions  none                             pd26g, so19
+LEF         partitions            none                             pd26g, so19
+LEF         slice                 none                             pd26g, read back
+Liberty     partitions            SS 0.63 V 100 C, TT 0.7 V 25 C,  pd26g, so19
                                   FF 0.77 V 0 C
-Liberty     slice                 SS, TT, FF                       pd25e, read back
-netlist     slice and partitions  none                             pd25e, so16
-SPEF        slice and partitions  none                             pd25e, so16
-SDC         slice and partitions  func, shift, at 909 and 833 ps   both grades, pd25e
+Liberty     slice                 SS, TT, FF                       pd26g, read back
+netlist     slice and partitions  none                             pd26g, so19
+SPEF        slice and partitions  none                             pd26g, so19
+SDC         slice and partitions  func, shift, at 909 and 833 ps   both grades, pd26g
 ==========  ====================  ===============================  ==============================
+
+The slice's Liberty views are written from the routed slice with the
+constraints' 5% OCV derates in place, as the partitions' views are. The
+timer's model writer folds the derates into the setup and hold arcs at the
+inputs, which therefore hold the slice's own variation on its clock and
+data paths, and leaves them out of the clock-to-output arcs. A chip
+derates those as it derates any cell's delay, and its cell and net delay
+derates do not reach the setup and hold arcs. With a 5% cell-delay derate
+on the slice, the slice model at SS lies within 0.7 ps of the slice's own
+timing at every ``bc_`` and ``rec_`` port (``make handoff``, comparison
+report, layout run pd26g).
 
 The memory timing in the kit is characterized at the typical corner only
 (0.7 V, 25 C). Memory arcs in the SS and FF Liberty views therefore rest on
@@ -56,9 +67,9 @@ The physical figures that integration needs are listed below.
 ==========================  ====================================  ======================
 Item                        Value                                 Status
 ==========================  ====================================  ======================
-outline                     specification, section 9              pd25e
-signal routing              M1 to M7                              pd25e
-power                       M8 and M9, bumps on M9                pd25e, so16
+outline                     specification, section 9              pd26g
+signal routing              M1 to M7                              pd26g
+power                       M8 and M9, bumps on M9                pd26g, so19
 pin layers and positions    west, east and south edges            pin plans
 ==========================  ====================================  ======================
 
@@ -597,3 +608,52 @@ The masks that a chip already taped out with release 1.5 must renew are
 the lane's and the top's metal and via layers listed above. The changed
 paths hold by more than 46 ps and meet setup by more than 90 ps at both
 grades (run record eco02, section 6).
+
+15. Changes in release 1.7
+==========================
+
+Release 1.7 repairs seven faults of release 1.6's RTL, and every level is
+laid out again (run record pd26). The outline, pins, abstracts and
+port-register insertion figures are release 1.6's. What software and the
+chip see change is listed below.
+
+=========================  ==============================================  ==============================
+Item                       Release 1.7                                     Release 1.6
+=========================  ==============================================  ==============================
+MERGE_AGE 0                every passing result leaves in a record of      results of the same beat
+                           its own, ``merged`` = 1                         merged into one record
+End of a batch (6.2)       no split record at the rated spacing; the       5 to 14 records with split
+                           merge table holds 80 boundaries                 set; 40 boundaries
+Read cut by a core reset   neither its rest nor its tail is scanned        scanned against stale bases
+Fabric reset alone         the core clears ENABLE; no candidate until      the lanes stayed enabled
+                           CTRL.ENABLE is written again
+Core reset entry           every partition and the top enter reset in      one partition could enter a
+                           one cycle; a SEED_DATA write that ends OKAY     cycle early and miss the write
+                           is in all four lanes
+Read of 2^20 bases         an adapter near its end is verified in its      taken as a read that started
+                           own read                                        inside an adapter
+Bursts of hits on one bus  verify keeps ENGINES / 64 results a cycle       173 to 176 results per
+                           while it holds 16 or more candidates            kilocycle at 12 engines
+=========================  ==============================================  ==============================
+
+ID still reads 0xA5F0020C. The views of the hand-off that changed are
+listed below.
+
+=====================  ==========================================================
+View                   Change against release 1.6
+=====================  ==========================================================
+GDS, netlists, SPEF    new layout of every level (run pd26g); an 80-entry merge
+                       table at the top; gates of the ``bc_`` and ``rec_`` port
+                       registers clocked one level above their leaves
+LEF                    none: every abstract has release 1.1's SHA-256
+partition Liberty      port arcs moved with the new layout
+slice Liberty          written with the 5% OCV derates in place (section 2), so
+                       the setup and hold arcs at the inputs hold the slice's
+                       own variation; the port arcs also moved with the new
+                       layout
+constraints            the lane's scan outputs keep 560 ps in the functional
+                       mode
+=====================  ==========================================================
+
+A chip that takes release 1.7 must time the slice with release 1.7's views
+and check hold at its neighbours' ``rec_`` inputs again.

@@ -23,9 +23,10 @@ proc required {path} {
 # ----------------------------------------------------------------------------
 # Both views get the same plain constraints: ports timed from the clock edge
 # at the slice's clk pin, no uncertainty, ideal input slews and the sign-off
-# load, so that only the views differ. The models hold the 5% OCV derates,
-# so the own timing takes them on the top's cells and wires, and not again
-# on the partitions, whose views hold their own.
+# load, so that only the views differ. The models hold the 5% OCV derates
+# in their setup and hold arcs, so the own timing takes them on the top's
+# cells and wires, and not again on the partitions, whose views hold their
+# own.
 if {[info exists ::env(COMPARE_PART)]} {
     set part $::env(COMPARE_PART)
     foreach vt {RVT LVT SLVT} {
@@ -77,6 +78,11 @@ if {[info exists ::env(COMPARE_PART)]} {
         close $channel
         read_verilog $wrapper
         link_design slice_wrapper
+
+        # The writer leaves the derates out of the clock-to-output arcs, so a
+        # chip derates them as any cell's delay, and so does this session.
+        set_timing_derate -early 0.95 -cell_delay [get_cells u_slice]
+        set_timing_derate -late 1.05 -cell_delay [get_cells u_slice]
     }
 
     create_clock -name clk -period $period [get_ports clk]
@@ -167,6 +173,7 @@ set report [open $handoff/compare.rpt w]
 puts $report "Slice Liberty (asf_top_slow.lib) against the slice's own timing at SS 0.63 V 100 C"
 puts $report "Own: routed top netlist, partitions' slow Liberty, top SPEF. Model: the slice Liberty in a wrapper."
 puts $report "Both: clk 909 ps propagated from the slice pin, port delays 0, no uncertainty, 5% OCV derates, 4 fF loads."
+puts $report "The model's clock-to-output arcs take the 5% derate as a cell delay, as a chip applies it."
 puts $report "Ideal: the same model written with ideal clocks; model minus ideal is the insertion the arcs carry."
 puts $report "Setup and hold are the worst bit's requirement at the pin, clock to out its delay, all in ps."
 puts $report ""
