@@ -281,7 +281,9 @@ After a reset, software starts the slice as follows:
 #. Write CTRL with ENABLE set.
 
 Base calls may be offered before step 6, but no candidate is made from them,
-except from the tails of reads that ended before step 6.
+except from the tails of reads that ended before step 6 and from the k-mers
+that the first beats after step 6 of a read still in progress scan, which
+can hold bases offered before it.
 Software changes the adapter and threshold only while CTRL.ENABLE is 0 and
 the slice has drained, because the adapter takes three writes and a candidate
 verified between them would meet a mixed adapter.
