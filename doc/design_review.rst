@@ -278,7 +278,8 @@ other runs in the last column.
      - serious
      - Closed. The default age is 4,608 and the table has 40 entries,
        which hold the 37 boundaries open at the rated spacing. A table of
-       48 entries crowded the top's routing and missed setup.
+       48 entries crowded the top's routing and missed setup. From release
+       1.7 the table has 80 entries (V11).
      - bench02 Queue priority and merge table size
    * - V3
      - Lane and verify took the second stage of the top's core reset

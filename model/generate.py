@@ -502,7 +502,7 @@ def check_ages(run, words, adapter, table, age, shortest):
     # close a queue delay later than these stamps, so its records match
     # while that delay varies by less than age - shortest beats within one
     # boundary. Splits from the full table are taken from the run's own
-    # 40-entry table at the same stamps.
+    # table of MERGE_ENTRIES at the same stamps.
     reference = None
     for limit in (shortest, age):
         trial = Slice(adapter, table, run.slice.threshold, age_limit=limit)
@@ -1473,10 +1473,10 @@ def seed_race(seed=22):
 def merge_wrap(seed=23):
     """Boundaries aged past the 16-bit beat count while records are held."""
     # MERGE_AGE is 65,535, so a boundary is due for a single beat before
-    # the age count wraps. All 40 entries are opened within a few hundred
+    # the age count wraps. All the table's entries are opened within a few hundred
     # beats, and rec_ready is held low while they come due. The first
     # boundary's record waits in the egress register and the second one's
-    # drain in the merge pipeline, so the other 38 pass their due beat and
+    # drain in the merge pipeline, so the others pass their due beat and
     # their ages wrap. Each must still leave as aged once the records flow,
     # and the later hits of its adapter then open a second boundary instead
     # of merging into the first. Dropped beats keep the lanes idle and still
