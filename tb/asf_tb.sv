@@ -285,6 +285,7 @@ module asf_tb;
                 "reset_both":   watchdog_us = 60.0;
                 "saturate":     watchdog_us = 80.0;
                 "merge_wrap":   watchdog_us = 120.0;
+                "merge_epoch":  watchdog_us = 120.0;
                 "reset_write_seed":   watchdog_us = 300.0;
                 "reset_write_core":   watchdog_us = 300.0;
                 "reset_write_fabric": watchdog_us = 400.0;
