@@ -1535,6 +1535,102 @@ def merge_wrap(seed=23):
     return run
 
 
+def merge_epoch(seed=34):
+    """Every table entry reopened after a wrap of the beat count, with a
+    hit that must merge just before the boundary's due beat and one that
+    must open a new boundary just after it."""
+    # The first boundary of each well is open while the 16-bit beat count
+    # wraps and is then flushed, so every entry's epoch has moved on. The
+    # second boundaries open 80 beats apart into entries 0 to 79 in turn,
+    # so each becomes the oldest as the one before it ages out. An entry
+    # that kept its old epoch looks a wrap older and leaves at that point,
+    # ahead of its well's later hit, which then opens a second record. The
+    # reads carry the adapter at base 20 and the table holds only offsets
+    # 0, 16 and 30, so beats 4, 5 and 6 of a read each give one passing
+    # result.
+    rng = Random(seed)
+    while True:
+        adapter = make_adapter(rng)
+        table = adapter_table(adapter, offsets=(0, 16, 30))
+        seeds = [offset for offset, _ in table.entries
+                 if offset != EMPTY_OFFSET]
+        if len(seeds) == 3:
+            break
+    for index in range(64):
+        if table.entries[index][0] == EMPTY_OFFSET:
+            table.set(index, EMPTY_OFFSET, rng.bits(22))
+    # The later hit comes 20 beats before the due beat and the third 40
+    # after it. The record may leave some cycles after its due beat, so a
+    # hit up to about 16 beats after that beat can still merge on the RTL.
+    spacing = 80
+    late = 20
+    after = 40
+    age = MERGE_ENTRIES * spacing
+    wells = list(range(100, 100 + MERGE_ENTRIES))
+    run = Run("merge_epoch", adapter, table, threshold=9, merge_age=age,
+              merge_entries=MERGE_ENTRIES, age_limit=age)
+
+    def adapter_read(well):
+        while True:
+            read = Read(16 * 7, rng)
+            read.place(20, adapter)
+            words = read.beats(well, False)
+            trial = Slice(adapter, table, 9)
+            counts = []
+            for word in words:
+                trial.beat(word)
+                counts.append(len(trial.results))
+            if (counts == [0, 0, 0, 0, 1, 2, 3]
+                    and all(result.passed for result in trial.results)):
+                return words
+
+    # first boundaries, drained before the wrap and flushed after it
+    first = [adapter_read(well)[:5] for well in wells]
+    run.mark()
+    run.dropped(65536 - 100 - 5 * MERGE_ENTRIES)
+    for words in first:
+        run.beats(words)
+    run.drain()
+    run.dropped(200)
+    run.flush()
+    run.collect()
+    run.records()
+    assert len(run.phases[0]) == MERGE_ENTRIES
+
+    # second boundaries: open, later hit before the due beat, third hit after
+    run.new_phase()
+    events = []
+    base = run.stamp
+    for index, well in enumerate(wells):
+        words = adapter_read(well)
+        opened = base + index * spacing + 4
+        events.append((opened - 4, words[:5]))
+        events.append((opened + age - late, words[5:6]))
+        events.append((opened + age + after, words[6:7]))
+    events.sort(key=lambda event: event[0])
+    for start, words in events:
+        assert start >= run.stamp, "merge_epoch: events overlap"
+        if start > run.stamp:
+            run.dropped(start - run.stamp)
+        run.beats(words)
+
+    # Ages count beats, and the last hits reach the table well after their
+    # beats, so dropped beats follow them until the last due beat is past.
+    run.dropped(256)
+    run.drain()
+    run.flush()
+    run.collect()
+    run.records()
+    run.check_counters()
+    assert run.slice.merge.splits == 0
+    merged = {}
+    for word in run.phases[1]:
+        fields = record_fields(word)
+        merged.setdefault(fields["well"], []).append(fields["merged"])
+    assert all(merged[well] == [2, 1] for well in wells), merged
+    return run
+
+
 # --------------------------------------------------------------------------
 # Merge age 0, end of a batch and verify bursts
 # --------------------------------------------------------------------------
@@ -2201,6 +2297,7 @@ RUNS = {
     "reset_cycle": reset_cycle,
     "reset_write_pair": reset_write_pair,
     "merge_age_zero": merge_age_zero,
+    "merge_epoch": merge_epoch,
     "batch_end": batch_end,
     "verify_burst": verify_burst,
     "reset_cut_read": reset_cut_read,
