@@ -10,7 +10,7 @@ BENCH_PERIOD   ?= 0.909
 BENCH_RUNS     := workload saturate reset_core reset_fabric reset_both seed_writes \
                   backpressure read_edges stall_enable merge registers flag_order seed_race \
                   merge_wrap reset_write_seed reset_write_core reset_write_fabric \
-                  reset_cycle reset_write_pair merge_age_zero batch_end verify_burst \
+                  reset_cycle reset_write_pair merge_age_zero merge_epoch batch_end verify_burst \
                   reset_cut_read reset_fabric_scan read_wrap
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_THREADS  ?= 4
