@@ -47,7 +47,7 @@
       "+test=seed_writes",
       "+test=backpressure",
       "+test=read_edges,stall_enable",
-      "+test=merge,merge_age_zero",
+      "+test=merge,merge_age_zero,merge_epoch",
       "+test=registers",
       "+test=flag_order,batch_end",
       "+test=seed_race"

@@ -76,7 +76,7 @@
       "+test=seed_writes,reset_write_seed",
       "+test=backpressure",
       "+test=read_edges,stall_enable",
-      "+test=merge,merge_wrap,merge_age_zero",
+      "+test=merge,merge_wrap,merge_age_zero,merge_epoch",
       "+test=registers,reset_write_core",
       "+test=flag_order,batch_end",
       "+test=seed_race,reset_write_pair"
