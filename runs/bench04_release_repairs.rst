@@ -117,7 +117,34 @@ cycle at the rated spacing (16,000 bases per kilocycle measured at 909 and
 script, and it is the better test for the lane mutant of run record
 mutants05, which kept every record right at 14,901 bases per kilocycle.
 
-4. Changes to the reference model
+4. Merge table epochs
+=====================
+
+The top's control draw of sign-off run so19 left one mutant alive: merge
+entry 29 never loads its epoch when a boundary opens in it, so it keeps
+the epoch of an earlier boundary. The case ``merge_epoch`` was written
+after that run. It opens a boundary in all 80 entries, carries the 16-bit
+beat count past its wrap, flushes them, and opens them again 80 beats
+apart; each well must merge a hit 20 beats before its boundary is due and
+open a new boundary with a hit 40 beats after it. A reopened entry that
+keeps its old epoch looks a wrap older and leaves early. On a copy of the
+RTL in which entry 29 does not load its epoch the case failed, and on the
+RTL of release 1.7 it passed (12.2 s):
+
+.. code-block:: text
+
+   got      well 129 start 20 end 64 distance 0 merged 1 split 0
+   expected well 129 start 20 end 64 distance 0 merged 2 split 0
+
+It joins the sign-off bench's merge runs, which run so19 did not hold. It
+catches the fault only where the entry's epoch starts at 0 or the wrap of
+``merge_wrap`` ran before it in the same simulation, as it does in the
+sign-off's run. The RTL starts a boundary's age at its table write, so a
+result up to about 16 beats past the model's due beat still merges; the
+specification leaves the delay of a due boundary's record free, and the
+case keeps its hits 20 and 40 beats from the due beat.
+
+5. Changes to the reference model
 =================================
 
 The reference model disagreed with the specification on three rules and
@@ -131,7 +158,7 @@ model before the change. The merge table has 80 entries in the model as in
 the RTL, which renewed the expected records of ``merge`` and
 ``merge_wrap``; no other existing case changed.
 
-5. Not checked
+6. Not checked
 ==============
 
 ``verify_burst`` judges whole windows, so a slow stretch inside a long
