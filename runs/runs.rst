@@ -100,6 +100,13 @@ pd25e   asf_verify  GDS             58.9       0.0       10.3       7 (7)       
 pd25e   asf_top     GDS             38.6       0.0       12.0       2 (0)         0      76,103      pd25_memory_clock_gates
 eco02   asf_lane    ECO GDS         42.6       0.0       9.7        --            0      7,909       eco02_metal_release
 eco02   asf_top     ECO GDS         36.2       0.0       12.0       --            0      76,103      eco02_metal_release
+pd26a   asf_top     8_eco           -19.0      -34.0     12.9       --            --     --          pd26_release_17_layout
+pd26c   asf_lane    GDS             42.9       0.0       5.3        --            0      --          pd26_release_17_layout
+pd26c   asf_verify  GDS             55.3       0.0       9.3        --            0      --          pd26_release_17_layout
+pd26c   asf_top     GDS             40.3       0.0       10.0       --            0      --          pd26_release_17_layout
+pd26g   asf_lane    GDS             53.6       0.0       11.4       --            0      --          pd26_release_17_layout
+pd26g   asf_verify  GDS             60.4       0.0       9.3        --            0      --          pd26_release_17_layout
+pd26g   asf_top     GDS             30.4       0.0       11.6       --            0      --          pd26_release_17_layout
 ======  ==========  ==============  =========  ========  =========  ============  =====  ==========  ==========================
 
 Layout run pd16 is the layout of release 1.0, pd17n that of release
@@ -108,7 +115,11 @@ pins now fixed) that of release 1.3. The pd24 runs are built at the 1.2
 GHz grade, and their slack is at 833 ps; pd24d (with pd24b's partitions)
 is the layout of release 1.4, and pd25e that of release 1.5, also built
 at the 1.2 GHz grade. Release 1.6 is pd25e with the metal-only ECO of run
-eco02, whose slack is from the ECO stage's own timing at 833 ps. From pd17 on, overflow is the last overflow line of the first global
+eco02, whose slack is from the ECO stage's own timing at 833 ps. The pd26
+runs are built at the 1.2 GHz grade from release 1.7's RTL; pd26a and pd26c
+give the ECO stage's own timing after its repair, pd26g the final stage's,
+and their overflow and area were not taken. pd26g is the layout of release
+1.7. From pd17 on, overflow is the last overflow line of the first global
 route and the bracket the total of the router's final congestion report. The release run so8 rebuilt
 it from a clean checkout of commit 96efdd8 with an empty build folder, with
 the sign-off figures of run so7 (release record). The area of pd15 and
