@@ -459,3 +459,12 @@ their result and where the figures are recorded.
        all four cases passed (bench03 Core writes and resets at the
        boundary, sections 2 and 3)
      - V3, V4, V5
+   * - bench04, the cases of release 1.7's repairs
+     - every case failed on release 1.6's RTL and passed on release 1.7's
+       (bench04 Cases for the repairs of release 1.7, sections 2 to 4)
+     - V6 to V12
+   * - layout run pd26g and its hand-off
+     - the slice model, written with the OCV derates, lies within 0.7 ps
+       of the slice's own timing with a chip's 5% cell derate (pd26 Layout
+       of the repaired RTL of release 1.7)
+     - V13

@@ -136,7 +136,12 @@ RTL of release 1.7 it passed (12.2 s):
    got      well 129 start 20 end 64 distance 0 merged 1 split 0
    expected well 129 start 20 end 64 distance 0 merged 2 split 0
 
-It joins the sign-off bench's merge runs, which run so19 did not hold. It
+It joins the sign-off bench's merge runs, which run so19 did not hold.
+``signoff run signoff/asf_top.toml --only bench,mutants`` on commit
+e90b405, in the build of run so19, drew the same mutants and caught this
+one with the merge runs (``merge,merge_wrap,merge_age_zero,merge_epoch``):
+28 of 30 caught and 19 of 20 in control logic, mutants 11, 12 and 90
+surviving as before. It
 catches the fault only where the entry's epoch starts at 0 or the wrap of
 ``merge_wrap`` ran before it in the same simulation, as it does in the
 sign-off's run. The RTL starts a boundary's age at its table write, so a

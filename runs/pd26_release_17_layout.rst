@@ -134,7 +134,7 @@ insertion, skew                     469.7 ps, 65.9 ps       441.5 ps, 42.9 ps
 ``rec_`` insertion at SS, FF        427.1, 250.2 ps         420.2, 247.0 ps
 ``bc_`` insertion at SS, FF         426.2, 258.0 ps         425.7, 249.5 ps
 SLVT share, top                     10.46%                  4.84%
-placed cells, spares included       145,189                 --
+placed cells without spares         143,303                 131,986
 utilization, lane and verify        52.09%, 52.04%          52.00%, 51.98%
 ==================================  ======================  ======================
 
@@ -142,6 +142,15 @@ The top's setup slack at 833 ps fell from 33.3 to 17.7 ps and its share
 of SLVT cells rose from 4.84% to 10.46% with the merge table's 7,900 more
 cells; both are inside their limits, and the paths that set them were not
 read.
+
+The hand-off of this layout (``make THREADS=8 handoff`` in the build of
+sign-off run so19, on commit e90b405) wrote and read back 41 files. Every
+LEF has release 1.1's SHA-256 (lane 003ed0eda49dcb2d, verify
+588439b556678605, slice e8902fbf0aa0e717), and the slice model, written
+with the 5% OCV derates, lies within 0.7 ps of the slice's own timing at
+every ``bc_`` and ``rec_`` arc at SS when a chip's 5% cell-delay derate is
+applied to its clock-to-output arcs; without that derate those arcs lie
+27.0 to 31.7 ps from the derated own timing.
 
 3. Not checked
 ==============

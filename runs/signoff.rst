@@ -15,6 +15,58 @@ empty build folder. Both gave SIGNOFF PASS at every level, on the same
 final DEF. Section 0 gives so10. Sections 1 to 5 give release 1.0's runs
 so7 and so8 (layout run pd16), as they were.
 
+Release 1.7 (so19)
+==================
+
+Release 1.7 (layout run pd26g, repaired RTL) was judged in both speed
+grades by run so19, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of commit 6a0f738 whose build folder was empty when its
+layout started, 05:01 to 07:24 UTC on 2026-12-26, each grade's partitions
+before its top. The layout was new, so the run wrote the record
+(``runs/signoff.csv``) rather than compared it. The clone lay where the
+lock folder was not found for the first two runs, so ``asf_lane`` and
+``asf_verify`` list the lock check as not applicable; ``signoff run
+--only lock`` of both passed afterwards in the same clone, and the later
+four runs compared the lock. The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS asf_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS asf_verify: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS asf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS asf_lane-1200: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS asf_verify-1200: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS asf_top-1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+An excerpt of ``asf_top-1200``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 197 s
+   PASS  bench        16 of 16 items passed, 545 s
+   PASS  power        4 of 4 items passed, 787 s
+   PASS  coverage     3 of 3 items passed, 854 s
+   PASS  ir           2 of 2 items passed, 998 s
+   PASS  gatesim      24 of 24 items passed, 1145 s
+   PASS  drc          3 of 3 items passed, 1453 s
+   PASS  mutants      2 of 2 items passed, 1671 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+The main figures (setup and hold at SS and FF, power at TT, static drop):
+
+=================  ========  ========  ==========  ==========
+Configuration      Setup ps  Hold ps   Power mW    Drop
+=================  ========  ========  ==========  ==========
+asf_lane           82.7      5.4       24.72       0.287%
+asf_verify         93.7      9.0       15.34       0.246%
+asf_top            93.7      11.3      121.61      1.116%
+asf_lane-1200      65.4      5.4       26.09       0.306%
+asf_verify-1200    61.4      9.0       16.12       0.268%
+asf_top-1200       17.7      11.3      128.51      1.177%
+=================  ========  ========  ==========  ==========
+
 Release 1.6 (so18)
 ==================
 
