@@ -64,7 +64,7 @@ cell_mix.py slvt           SLVT cells (``_SL``) among standard cells, of the    
 grade_design.py check      each 1.2 GHz design description against the one        no difference
                            made from its base
 eco_design.py check        each ECO design description against the one made       no difference
-                           from its base
+                           from its base (release 1.6's ECO, at commit 848f6f5)
 eco_placement.py           every instance of a changed level against the base     none added, removed, moved,
                            DEF: master, place, orientation, status, pins          resized or flipped
 eco_xor.py                 the base layers of a changed GDS against the base      no difference
