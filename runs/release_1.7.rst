@@ -72,7 +72,7 @@ The run was:
    make -k THREADS=8 eco-drill (the project's own build,   05:34 to 06:13 UTC
      same final DEFs)
    .ci/run (third clone of 21dee7b, empty HOME)            05:07 to 05:33 UTC, CI PASS
-   .ci/run (fresh clone of e90b405, empty HOME)            07:37 to CIEND
+   .ci/run (fresh clone of e90b405, empty HOME)            07:37 to 08:03 UTC, CI PASS
 
 The clone's build folder was empty when a first start of the run, on
 commit 01b746c, began its layout at 04:49. That start was stopped during
